@@ -1,0 +1,389 @@
+.. ===========================================================================
+.. interface.rst
+.. Spica-QRS ports, registers and ordering rules
+.. ===========================================================================
+
+==========================
+Spica-QRS interface
+==========================
+
+1 Overview
+==========
+
+Spica-QRS is the read-return scheduler of one memory slice. It takes read
+replies from four channel controllers, stores each beat in the bank of its
+traffic class and returns the beats to eight master ports. This document gives
+everything that can be seen at the ports and registers of the slice
+(``spica_qrs``) and of its hardened channel partition (``spica_chan``). All
+numbers that a testbench needs are given here once.
+
+Every port is synchronous to ``core_clk`` except the ``apb_`` ports, which are
+synchronous to ``apb_pclk``. The two clocks are asynchronous. Every output is
+driven from a flop. A cycle is one period of ``core_clk``.
+
+The package ``spica_pkg`` holds the sizes used below.
+
+.. table:: Sizes
+
+   ==================  =======  ==============================================
+   Name                Value    Meaning
+   ==================  =======  ==============================================
+   ``PORTS``           8        master ports
+   ``CHANNELS``        4        channel partitions
+   ``SLOTS``           64       beat slots per class and partition
+   ``DESCRIPTORS``     32       bursts stored per class and partition
+   ``MAX_BURST``       16       longest burst in beats
+   ``PORT_CREDIT``     32       beats a master port buffers
+   ==================  =======  ==============================================
+
+2 Slice ports
+=============
+
+2.1 Port list
+-------------
+
+The slice has the ports below. ``n`` is a channel (0 to 3) and ``m`` a master
+port (0 to 7).
+
+.. table:: Slice ports
+
+   ===================  =====  =====  ==========================================
+   Port                 Dir    Width  Function
+   ===================  =====  =====  ==========================================
+   ``core_clk``         in     1      core clock, 900 MHz
+   ``core_rst_n``       in     1      core reset, active low, asynchronous
+   ``chn_rvalid``       in     1      reply beat valid
+   ``chn_rready``       out    1      reply beat accepted
+   ``chn_rdata``        in     128    reply data
+   ``chn_rside``        in     32     reply sideband (table below)
+   ``mm_valid``         out    1      beat valid
+   ``mm_data``          out    128    beat data
+   ``mm_id``            out    11     transaction ID
+   ``mm_last``          out    1      last beat of the burst
+   ``mm_err``           out    1      error reported by the controller
+   ``mm_chan``          out    2      channel that delivered the beat
+   ``mm_credit``        in     1      one buffer entry freed
+   ``apb_pclk``         in     1      APB clock, 100 MHz
+   ``apb_presetn``      in     1      APB reset, active low, asynchronous
+   ``apb_psel``         in     1      APB3 select
+   ``apb_penable``      in     1      APB3 enable
+   ``apb_pwrite``       in     1      APB3 write
+   ``apb_paddr``        in     12     APB3 byte address
+   ``apb_pwdata``       in     32     APB3 write data
+   ``apb_prdata``       out    32     APB3 read data
+   ``apb_pready``       out    1      APB3 ready
+   ``apb_pslverr``      out    1      APB3 error
+   ``tb_count``         out    16     time base
+   ``scan_en``          in     1      scan shift enable
+   ``test_mode``        in     1      test mode, bypasses reset synchronizers
+   ``scan_in``          in     20     scan chain inputs
+   ``scan_out``         out    20     scan chain outputs
+   ===================  =====  =====  ==========================================
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0.
+
+2.2 Reply sideband
+------------------
+
+The controller packs each beat's sideband as follows. Port, ID and deadline
+are the same on every beat of a burst.
+
+.. table:: Reply sideband
+
+   ==========  ===========  ==============================================
+   Bits        Field        Meaning
+   ==========  ===========  ==============================================
+   [2:0]       port         master port of the burst
+   [13:3]      id           transaction ID
+   [29:14]     deadline     time base value by which the burst is due
+   [30]        last         last beat of the burst
+   [31]        err          error for this beat
+   ==========  ===========  ==============================================
+
+Ports 0 and 1 are display (hard real-time class), ports 2 and 3 camera (soft
+real-time class) and ports 4 to 7 compute (best-effort class).
+
+2.3 Channel reply link
+----------------------
+
+A beat moves at a rising edge of ``core_clk`` at which ``chn_rvalid`` and
+``chn_rready`` are both high. The controller must follow these rules.
+
+* Once ``chn_rvalid`` is high it stays high, with data and sideband stable,
+  until the beat moves.
+* A burst has 1 to 16 beats, and only its final beat has ``last`` set. The
+  beats of one burst are consecutive transfers on the link, so bursts never
+  interleave on one link. ``chn_rvalid`` may drop between beats of a burst.
+* The deadline lies between 16,384 cycles behind and 32,767 cycles ahead of
+  ``tb_count`` when the first beat moves.
+* After a core reset, and whenever channel ``n`` is disabled in ``CHAN_EN``,
+  the controller must have discarded every reply to a request made before,
+  including the rest of a partly sent burst, before software enables the
+  channel.
+
+``chn_rready`` is low during core reset, while the channel is disabled, and
+while the partition's two-entry ingress buffer is full. The buffer drains one
+beat per cycle while the beat's class bank has a free slot and, for the first
+beat of a burst, a free descriptor. A full class stalls the whole link.
+
+2.4 Master port link
+--------------------
+
+Each master port receives beats on a credit-based link with no ready signal.
+A beat is delivered in every cycle in which ``mm_valid`` is high. The master
+holds a buffer of ``PORT_CREDIT`` beats and pulses ``mm_credit`` high for one
+cycle for each entry that it frees. Several freed entries take several cycles.
+
+The slice keeps an outstanding count per port. The count rises by one at each
+beat granted to the port and falls by one at each credit pulse, and never goes
+below 0. It is never reloaded, not by a core reset and not by a port enable. A
+port is granted only while it is enabled and its count is below
+``PORT_CREDIT``, so the master's buffer never overflows. A credit pulse that
+meets a count of 0 is dropped.
+
+Software enables a port only while its master's buffer is empty. After a core
+reset the count restarts at 0, so the master must restart its link with the
+slice (its buffer empty and no credit still to return).
+
+The ordering rules at a master port are these.
+
+* The beats of one burst leave in order, with ``last`` on the final beat.
+* Bursts that one channel holds for a port leave in the order in which their
+  first beats arrived.
+* Beats of bursts from different channels may interleave at a port, beat by
+  beat. ``mm_chan`` gives the channel of each beat, so a master that reuses an
+  ID across channels separates the bursts by ``mm_id`` and ``mm_chan``.
+* At most one beat leaves a port per cycle.
+
+2.5 Latency
+-----------
+
+On an idle slice with credits available, the first beat of a reply leaves the
+master port 9 cycles after the cycle in which it moved on the channel link.
+The specification's bound is 11 cycles. Later beats of a burst that arrive
+back to back leave back to back.
+
+3 Registers
+===========
+
+3.1 Access
+----------
+
+The register file is an APB3 slave. Every register is 32 bits wide at a
+word address. ``apb_pready`` is low until the core domain has decided the
+access, which takes about four ``apb_pclk`` cycles and at least two. Bits
+that the table below does not list read 0 and ignore writes.
+
+An access ends with ``apb_pslverr`` high, and without effect on any register,
+when any of these holds:
+
+* the address is not in the table or not word aligned,
+* it writes a read-only register,
+* the core domain is in reset when it decides the access.
+
+A read that ends in error returns 0.
+
+3.2 Register map
+----------------
+
+The table lists every register. Addresses are byte addresses.
+
+.. table:: Register map
+
+   ===============  ======  ======  =======  ========================================
+   Address          Name    Access  Reset    Fields
+   ===============  ======  ======  =======  ========================================
+   0x000            ID      RO      0x51530100  [31:0] block identifier
+   0x004            PORT_EN RW      0x0      [7:0] port enables, bit m for port m
+   0x008            CHAN_EN RW      0x0      [3:0] channel enables, bit n for channel n
+   0x00C            TIME    RO      --       [15:0] time base
+   0x040 + 4m       QUANTUM RW      0x10     [7:0] DWRR quantum of port m in beats
+   0x060 + 4m       THRESH  RW      0x0      [15:0] urgency threshold of port m in cycles
+   0x080 + 4m       OUTSTD  RO      0x0      [5:0] outstanding count of port m
+   0x0C0 + 4n       OCCUPY  RO      0x0      [6:0], [14:8], [22:16] slots in use by
+                                             classes 0, 1 and 2 of channel n
+   0x0D0 + 4n       DESCUSE RO      0x0      [5:0], [13:8], [21:16] descriptors in use
+                                             by classes 0, 1 and 2 of channel n
+   ===============  ======  ======  =======  ========================================
+
+A quantum of 0 acts as 1. Status registers (TIME, OUTSTD, OCCUPY, DESCUSE)
+give a value sampled at most four cycles before the access is decided.
+
+4 Scheduling
+============
+
+4.1 Slack and urgency
+---------------------
+
+Each partition keeps, for each port, the burst at the head of its queue. The
+slack of that burst is
+
+  slack = (deadline - time base, taken modulo 2^16 as a signed value)
+          - remaining beats
+
+in cycles, computed 18 bits wide with saturation. Until the burst's last beat
+has arrived, its remaining beats count as 16 minus the beats already granted.
+A queue is urgent when its slack is below its port's threshold (a signed
+compare). A burst that is overdue (a negative deadline difference) stays
+urgent until its last beat is granted, and a burst that has been stored for
+long enough to be overdue before it reaches the head is urgent from the cycle
+it becomes head. The time base that a partition compares is at most two cycles
+behind ``tb_count``.
+
+4.2 Pick in the partition
+-------------------------
+
+Each partition runs a deficit-weighted round robin (DWRR) over its eight port
+queues. A queue takes part only while it holds a beat that the spine has not
+granted yet and its port's credit flag from the spine is set. Urgent queues
+come first, round robin among them. Otherwise the round-robin pointer rests on
+a queue while its deficit is positive. On arrival at a queue the deficit grows
+by the quantum, but never above the quantum. Each grant that reaches the
+partition charges one beat to its port, whichever pass granted it, and a
+deficit never falls below minus the largest quantum. A first choice that the
+spine does not grant passes the pointer on to the next queue and keeps its
+deficit, so a port that loses its first choice to another partition does not
+hold the pointer.
+
+The partition sends its pick every cycle as its first choice, together with
+the mask of its urgent queues.
+
+4.3 Allocation in the spine
+---------------------------
+
+For each partition and port the spine counts the beats stored and not yet
+granted. A port is grantable for a partition while that count is above 0, the
+port is enabled and its outstanding count is below ``PORT_CREDIT``. Each cycle
+the allocator grants at most one port per partition and at most one partition
+per port.
+
+* First pass: each port goes to one of the partitions whose first choice it
+  is and for which it is grantable, an urgent one first, then round robin
+  over partitions.
+* Fill pass: each partition still without a grant gets a grantable port that
+  no other grant holds, urgent ports first, in an order that rotates every
+  cycle.
+
+A grant is binding. The beat leaves the partition 3 cycles after the grant
+reaches it, and the master port 2 cycles after that.
+
+5 Ordering and conflicts
+========================
+
+Where two requests meet on one address or resource, the outcome is as the
+table below gives.
+
+.. table:: Conflicts
+
+   ==========================================  ===================================================
+   Case                                        Outcome
+   ==========================================  ===================================================
+   Two partitions' first choices on one port   The urgent one wins; between equals the per-port
+                                               round-robin pointer decides, and moves past the
+                                               winner. The loser may get another port in the fill
+                                               pass.
+   A grant and a credit return for one port    The count rises by one and falls by one, so it
+   in one cycle                                stays. At a count of 0 the grant's rise comes first.
+   A stored-beat event and a grant on one      The beat counter stays.
+   counter in one cycle
+   An APB access that meets the start of a     Decided in the core domain in the cycle that sees
+   core reset                                  the request: in reset, ``apb_pslverr`` and no
+                                               effect, otherwise done.
+   An APB access in the first cycle after a    Done normally, on the reset values.
+   core reset ends
+   An APB reset during an access               The access is dropped with no response. Whether a
+                                               write took effect is free. The next access waits
+                                               until the core side has answered the dropped one.
+   A register write while its port has         A new quantum counts from the port's next refill,
+   traffic                                     a new threshold from the next slack compare
+                                               (within 4 cycles). Disabling a port stops its
+                                               grants from the next allocation; grants already
+                                               made complete, and its stored beats stay.
+   A slot freed and allocated in one cycle     A slot freed in a cycle is allocated at the
+                                               earliest in the next cycle.
+   A descriptor read and its completion write  The read takes the completed value, so the burst's
+   in one cycle                                ID, deadline and beat count are those written.
+   Two credit pulses of different ports        Independent.
+   ==========================================  ===================================================
+
+6 Resets
+========
+
+A core reset alone returns every queue, counter and register of the core
+domain to its reset value. While it lasts, ``chn_rready`` and ``mm_valid``
+are low and every APB access ends with ``apb_pslverr``. The time base counts
+0 in the first cycle after reset ends. Every port and channel leaves reset
+disabled. ``core_clk`` must run during core reset, for at least 4 cycles.
+
+An APB reset alone resets only the APB slave. The core registers keep their
+values, and traffic goes on.
+
+Both reset pins are synchronized inside the slice, which adds 2 cycles of
+the clock concerned at each edge. No port accepts a transfer while the logic
+behind it is in reset.
+
+7 Partition ports
+=================
+
+The partition ``spica_chan`` is placed four times. All its ports are
+synchronous to ``core_clk``, and every output comes from a flop. Its reset is
+synchronous and active low. The ``ch_`` ports sit on its outer edge and all
+other ports on its spine edge.
+
+.. table:: Partition ports
+
+   ======================  =====  =====  ==============================================
+   Port                    Dir    Width  Function
+   ======================  =====  =====  ==============================================
+   ``core_clk``            in     1      core clock
+   ``core_rst_n``          in     1      synchronous reset, active low
+   ``ch_rvalid``           in     1      reply beat valid
+   ``ch_rready``           out    1      reply beat accepted
+   ``ch_rdata``            in     128    reply data
+   ``ch_rside``            in     32     reply sideband
+   ``xb_valid``            out    1      beat to the crossbar
+   ``xb_data``             out    128    beat data
+   ``xb_port``             out    3      master port
+   ``xb_id``               out    11     transaction ID
+   ``xb_last``             out    1      last beat
+   ``xb_err``              out    1      error
+   ``req_stored_valid``    out    1      one beat stored
+   ``req_stored_port``     out    3      port of the stored beat
+   ``req_first_valid``     out    1      first choice valid
+   ``req_first_port``      out    3      first choice
+   ``req_urgent``          out    8      urgent queues, bit per port
+   ``gnt_valid``           in     1      grant
+   ``gnt_port``            in     3      granted port
+   ``crd_ok``              in     8      credit flags, bit per port
+   ``cfg_quantum``         in     64     quantum of port p at [8p+7:8p]
+   ``cfg_threshold``       in     128    threshold of port p at [16p+15:16p]
+   ``cfg_chan_enable``     in     1      channel enable
+   ``tb_count``            in     16     time base
+   ``sts_slots``           out    21     slots in use, class c at [7c+6:7c]
+   ``sts_descs``           out    18     descriptors in use, class c at [6c+5:6c]
+   ``scan_en``             in     1      scan shift enable
+   ``test_mode``           in     1      test mode
+   ``scan_in``             in     4      scan chain inputs
+   ``scan_out``            out    4      scan chain outputs
+   ======================  =====  =====  ==============================================
+
+The cycle timing across the partition boundary is fixed, as the table shows.
+Cycle 0 is the cycle in which a beat moves on ``ch_``.
+
+.. table:: Partition boundary timing
+
+   =====  ================================================================
+   Cycle  Event
+   =====  ================================================================
+   1      the beat is in the ingress register
+   2      ``req_stored_valid`` and ``req_stored_port`` for the beat; the
+          beat is in its bank and linked into its port's list
+   t      ``gnt_valid`` for the port, at the earliest in cycle 4
+   t + 3  ``xb_valid`` with the beat, its ID, ``last`` and ``err``
+   =====  ================================================================
+
+Each stored beat gives exactly one ``req_stored_valid`` pulse. The spine
+grants a port to a partition only for a beat that the partition has reported
+and that no earlier grant has taken, and the partition serves every grant.
+Because the delay from grant to ``xb_valid`` is fixed, at most one partition
+drives a beat for any port in a cycle.

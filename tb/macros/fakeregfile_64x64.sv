@@ -1,0 +1,39 @@
+// ============================================================================
+// fakeregfile_64x64.sv
+// Behavioural model of the 64x64 register file macro
+// ============================================================================
+
+// Reads and writes are both registered on their own clocks. A read of the
+// word that is written at the same edge returns unknown data, as the macro
+// gives no defined value there.
+module fakeregfile_64x64 (
+  input  logic            rclk,
+  input  logic            wclk,
+  input  logic            ren_in,
+  input  logic [5:0]      raddr_in,
+  output logic [63:0]     rdata_out,
+  input  logic            wen_in,
+  input  logic [5:0]      waddr_in,
+  input  logic [63:0]     wdata_in,
+  input  logic [63:0]     wmask_in
+);
+
+  logic [63:0] mem [0:63];
+
+  // Write port
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // Read port
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= 'x;
+      else
+        rdata_out <= mem[raddr_in];
+    end
+  end
+
+endmodule
