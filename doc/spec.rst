@@ -1,0 +1,877 @@
+.. ===========================================================================
+.. spec.rst
+.. Spica-QRS specification with floorplan and clocking
+.. ===========================================================================
+
+==============================
+Spica-QRS specification
+==============================
+
+1 Design
+========
+
+Spica-QRS is the read-return scheduler of one memory slice of an automotive
+SoC. Four channel partitions take read replies from four LPDDR5 x16 channel
+controllers. Each partition stores every beat in the bank of its traffic class
+and schedules the stored beats toward eight master ports. A central spine joins
+the partitions to the master ports through a 4x8 return crossbar. It also holds
+the port credits, the time base, the APB3 register file and the clock tree.
+One partition design is hardened once and placed four times. The slice is
+built in ASAP7 for 900 MHz and holds about 99,000 cells and 36 SRAM macros.
+
+What is seen at the ports and registers, and the outcome wherever two requests
+meet on one address or resource, is given in the Spica-QRS interface. This
+document gives the units behind those ports, their floorplan and clocking, and
+the derivation of the main sizes and margins.
+
+The levels, clocks and modes below are fixed. Sign-off configurations, SDC
+clock names and mode names use exactly these names.
+
+.. table:: Levels, clocks and modes
+
+   ====================  ==============================  ==========================================
+   Item                  Name                            Value
+   ====================  ==============================  ==========================================
+   Partition level       ``spica_chan``                  hardened, placed as ``u_chan0`` to ``u_chan3``
+   Top level             ``spica_qrs``                   spine logic and four partitions
+   Core clock            ``core_clk``                    1.111 ns in ``func``, 10 ns in ``shift``
+   APB clock             ``apb_pclk``                    10 ns, asynchronous to ``core_clk``
+   Modes                 ``func``, ``shift``             scan shift runs both clocks at 10 ns
+   Sizing parameter      ``DESCRIPTORS``                 descriptors per class, 24 to 32, set to 32
+   ====================  ==============================  ==========================================
+
+The planned sizes are 21,000 cells per partition and 15,000 at the top. These
+counts are estimates. ``DESCRIPTORS`` moves the size most, and it is set at
+first synthesis to the value that comes nearest 21,000 cells per partition.
+
+2 Traffic and classes
+=====================
+
+A beat is 128 bits (16 bytes), so one beat per cycle at 900 MHz is 14.4 GB/s.
+A burst has 1 to 16 beats, and the beats of one burst arrive back to back on
+one channel link. Each beat carries a 32-bit sideband with the master port,
+transaction ID, 16-bit deadline stamp, last and error (the Spica-QRS
+interface, section 2.2). The master port fixes the traffic class, as the table
+shows.
+
+.. table:: Traffic classes
+
+   =====  ===================  ==========  ===================
+   Class  Name                 Ports       Typical master
+   =====  ===================  ==========  ===================
+   0      hard real-time       0, 1        display
+   1      soft real-time       2, 3        camera
+   2      best effort          4 to 7      compute
+   =====  ===================  ==========  ===================
+
+Deadlines are counted in core cycles against the slice's time base. A stamp
+lies between 16,384 cycles behind and 32,767 cycles ahead of the time base
+when its first beat arrives.
+
+3 Partition
+===========
+
+3.1 Data flow
+-------------
+
+The partition ``spica_chan`` holds the units below, in data-flow order. The
+ingress faces the channel controller on the partition's outer edge, and the
+egress faces the spine.
+
+.. table:: Partition units
+
+   =====================  =========================================================
+   Unit                   Function
+   =====================  =========================================================
+   Ingress                registers the channel link, two-entry skid buffer
+   Allocator              class decode, slot and descriptor allocation, bank write,
+                          list update, stored-beat report
+   Beat banks             one 64 x 128 bank per class, two 64x64 macros each
+   Descriptor stores      one 32x46 macro per class, one entry per burst
+   Port lists             per-port beat and burst lists in flops, head and prefetch
+                          registers
+   Scheduler              slack, urgency and deficit-weighted round robin over the
+                          eight port queues
+   Egress                 bank read on a grant, class select, beat output register
+   =====================  =========================================================
+
+The partition's ports and its cycle timing at the boundary are given in the
+Spica-QRS interface, section 7.
+
+3.2 Ingress
+-----------
+
+The ingress registers ``ch_rvalid``, ``ch_rdata`` and ``ch_rside`` at the outer
+edge. A two-entry skid buffer lets ``ch_rready`` come from a flop. The buffer
+drains one beat per cycle into the allocator while the beat's class bank has a
+free slot and, for the first beat of a burst, the class has a free descriptor.
+A full class therefore stalls the whole link.
+
+``ch_rready`` is low during reset, while ``cfg_chan_enable`` is low and while
+the skid buffer is full. The channel enable is bit n of ``CHAN_EN`` and resets
+to 0. After a core reset the controller must discard every reply to a request
+made before the reset, including the rest of a partly sent burst, before
+software sets the enable. The partition then takes the next beat as the first
+beat of a new burst. Because the partition keeps an open burst across a
+disable, software clears a channel's enable in operation only while its
+controller has no reply outstanding, and uses a core reset otherwise.
+
+3.3 Allocator
+-------------
+
+The allocator decodes the class from the port field and pops a slot from the
+class free list, a 64-bit bitmap. On the first beat of a burst it also pops a
+descriptor from the class descriptor free list and writes the descriptor. On
+every beat it writes the beat into the class bank, links the slot into its
+port's beat list and reports the beat to the spine (``req_stored_valid`` with
+``req_stored_port``). On the last beat it writes the burst's beat count into
+the descriptor, which completes it. A one-beat burst is written complete at
+once. Because a link carries one burst at a time, the allocator keeps a single
+open burst register per partition.
+
+A slot or descriptor freed in a cycle is allocated at the earliest in the next
+cycle.
+
+3.4 Beat banks
+--------------
+
+Each class has a 64-entry x 128-bit bank built from two ``fakeregfile_64x64``
+macros, one for the low and one for the high 64 bits. Both ports of each macro
+are clocked by ``core_clk`` through a clock gate, ``wclk`` enabled by the write
+and ``rclk`` by the read, to avoid the macros' clock power in idle cycles
+(section 9.1). The last and error flags of each beat and the slot links stay in
+flops, because the macros are exactly 128 bits wide.
+
+A slot is written at edge 2 of the latency table (section 5.1) and read at the
+earliest at edge 6, four cycles later. A slot is freed only after its read, so
+no read and write of one bank address meet in a cycle.
+
+3.5 Descriptor stores
+---------------------
+
+Each class has one ``fakeregfile_32x46`` macro with one entry per stored burst.
+The macro stays 32 deep whatever the value of ``DESCRIPTORS``, which sets only
+the free lists, links and flags in flops. An entry holds the fields below.
+
+.. table:: Descriptor entry
+
+   ==============  =====  ==================================================
+   Field           Bits   Content
+   ==============  =====  ==================================================
+   port            3      master port of the burst
+   id              11     transaction ID
+   deadline        16     deadline stamp
+   count           5      beats in the burst, 1 to 16, written on the last
+   head slot       6      bank slot of the first beat
+   ==============  =====  ==================================================
+
+Each descriptor also has two flags in flops. The complete flag is set when the
+count is written. The overdue flag is set when the burst's deadline has passed
+(section 3.7).
+
+The store has one write and one read per cycle. Writes come from the allocator
+(the first beat's entry and the completion write of the count), so at most one
+arrives per cycle. Reads serve the port lists' head and prefetch loads first
+and the deadline scrubber in the remaining cycles.
+
+The macro returns no defined value when a read meets a write of the same
+address at one edge. Two rules therefore hold:
+
+* A descriptor read that meets the completion write of the same descriptor
+  takes the written value (bypass).
+* A completion updates any head or prefetch register that already holds the
+  descriptor, so the burst's count is known from the cycle after the write.
+
+3.6 Port lists
+--------------
+
+Each port has a beat list and a burst list in flops, with head and tail
+pointers. Each port belongs to one class, so its lists run through that class's
+bank and descriptor store. The beat list links the port's slots in arrival
+order, and the burst list links its descriptors. A head register holds the
+burst at the head of the port's queue (ID, deadline, remaining beats, overdue
+and complete). A prefetch register holds the next burst, so that back-to-back
+bursts leave without a bubble. When the head burst's last beat is granted the
+prefetch register moves into the head register and a new load is started.
+Loads for several ports of one class are served one per cycle.
+
+Remaining beats are the count minus the beats already granted. Until the
+burst's last beat has arrived, its count is taken as 16, so remaining beats
+are 16 minus the beats already granted.
+
+3.7 Scheduler
+-------------
+
+The scheduler keeps a slack for each port queue with a head burst::
+
+  slack = (deadline - time base, modulo 2^16 as a signed value) - remaining beats
+
+The slack is in cycles, 18 bits wide, and saturates. A queue is urgent when its
+slack is below its port's threshold, or when its head burst is overdue. A head
+burst is overdue once its deadline difference is negative, or when its
+overdue flag was set before it reached the head. It then stays urgent until its
+last beat is granted.
+
+A burst can wait behind the head for longer than the 2^16 window allows. Its
+overdue flag is set in two ways so that it is urgent from the cycle it becomes
+head:
+
+* at allocation, when the stamp is already overdue,
+* by a scrubber that reads every stored descriptor's deadline in turn and sets
+  the flag once the deadline difference is negative.
+
+The scrubber uses descriptor read cycles that the port lists leave idle. After
+256 cycles without such a cycle it forces one read, which delays a list load
+by one cycle. It visits each of the 32 entries at least once every
+32 x 256 = 8,192 cycles. A deadline that passes is therefore flagged at most
+8,192 cycles late, while the signed difference wraps only after 32,768 cycles
+overdue. A stamp that arrives up to 16,384 cycles behind is negative and is
+flagged at allocation.
+
+The eight queues take part in a deficit-weighted round robin (DWRR) with these
+rules:
+
+* A queue takes part only while it holds a beat that the spine has not granted
+  yet and its credit flag (``crd_ok``) is set. A queue that does not take part
+  is not charged.
+* Urgent queues come first, round robin among them.
+* Otherwise the round-robin pointer rests on a queue while its deficit is
+  positive. On arrival of the pointer at a queue the deficit grows by the
+  port's quantum, but never above the quantum.
+* Each grant that reaches the partition charges one beat to its port, whether
+  the first or the fill pass gave it. A deficit never falls below minus the
+  largest quantum.
+* A first choice that the spine does not grant passes the pointer on to the
+  next queue and keeps its deficit.
+
+The cap at one quantum and the pass-on rule keep the weights while a
+partition's first choice keeps losing its port to another partition. Without
+them the losing queue would hold the pointer, or pile up deficit on every
+arrival and then take the port for a long run.
+
+The pick is sent every cycle as the first choice (``req_first_valid``,
+``req_first_port``) with the mask of urgent queues (``req_urgent``). A quantum
+of 0 acts as 1.
+
+3.8 Egress
+----------
+
+A grant (``gnt_valid``, ``gnt_port``) is registered at the partition's edge. The
+port's head slot addresses the class bank directly, so the macro captures the
+read address at the next edge without a separate address flop. The class
+select and the beat output register follow. The beat leaves on ``xb_`` with its
+port, ID, last and error 3 cycles after the grant reaches the partition. The
+slot is then freed and the head pointer follows the slot link. Every grant has
+a stored beat behind it, so the egress serves every grant.
+
+4 Spine
+=======
+
+4.1 Units
+---------
+
+The spine lies in ``spica_qrs`` between the two partition columns and holds the
+units below.
+
+.. table:: Spine units
+
+   =====================  ===========================================================
+   Unit                   Function
+   =====================  ===========================================================
+   Allocator              per-port channel arbiter and fill pass, one grant per
+                          partition and per port each cycle
+   Credit counters        outstanding count per master port, credit flag per port
+   Beat counters          beats stored and not granted, per partition and port
+   Stations               one pipeline register per partition on its beat bus
+   Crossbar               per master port a 4:1 select of the stations, and the
+                          master output register
+   Time base              16-bit count of core cycles
+   APB3 register file     APB slave on ``apb_pclk``, registers on ``core_clk``
+   Resets                 synchronizers and the reset distribution
+   =====================  ===========================================================
+
+4.2 Allocator
+-------------
+
+Each partition sends its stored-beat events, its first choice and its urgent
+mask every cycle. They are registered at the spine's request register. A port
+is grantable for a partition while the beat counter of that pair is above 0,
+the port is enabled in ``PORT_EN`` and its outstanding count is below
+``PORT_CREDIT``. Each cycle the allocator gives at most one grant per
+partition and one per port, in two passes:
+
+* First pass: each port goes to one of the partitions whose first choice it is
+  and for which it is grantable. An urgent first choice wins. Among equals a
+  per-port round-robin pointer over the partitions decides and moves past the
+  winner.
+* Fill pass: each partition still without a grant gets a grantable port that no
+  other grant holds, urgent ports first, in a partition order that rotates
+  every cycle. The picks are computed in parallel from masks rather than as a
+  chain of dependent picks, to keep the pass inside one cycle.
+
+Grants are registered and sent to the partitions (``gnt_valid``,
+``gnt_port``). A grant is binding and always has a stored beat behind it.
+Clearing a port's enable stops its grants from the next allocation. Grants
+already made complete, and the port's stored beats stay until it is enabled
+again.
+
+4.3 Credit and beat counters
+----------------------------
+
+The counters below move in the cycle of the grant, so the next cycle's
+allocation sees them.
+
+.. table:: Spine counters
+
+   ===============  ======  =====================================  =================================
+   Counter          Number  Up                                     Down
+   ===============  ======  =====================================  =================================
+   Outstanding      8       each grant to the port                 each ``m*_credit`` pulse, in
+                                                                   every state, never below 0
+   Beats stored     32      each ``req_stored_valid`` of the pair  each grant to the pair
+   ===============  ======  =====================================  =================================
+
+The outstanding count is 6 bits wide. A core reset returns it to 0, and it is
+never reloaded otherwise, in particular not by a port enable. A grant and a credit pulse
+in one cycle leave it unchanged. The beat counters are 7 bits wide, because a
+partition stores at most 64 beats of one class. A registered credit flag per
+port, set while the port is enabled and its count is below ``PORT_CREDIT``,
+goes to every partition (``crd_ok``).
+
+4.4 Stations and crossbar
+-------------------------
+
+Each partition's beat bus ends in a station register beside that partition.
+Because every grant leads to a beat a fixed number of cycles later, at most one
+station holds a beat for any port in a cycle. The crossbar therefore needs no
+arbitration. For each master port it selects the station whose beat carries
+that port and loads the master output register.
+
+Beats from different channels may interleave at a master port, beat by beat,
+because each cycle's allocation can give one port to another partition. Each
+master port therefore carries the two-bit source channel ``m*_chan``, taken
+from the station's index, and a master tells bursts apart by ID and channel.
+Within one channel, a port's bursts leave in arrival order.
+
+4.5 Time base
+-------------
+
+The time base is a 16-bit count of core cycles. It reads 0 in the first cycle
+after core reset ends and wraps at 2^16. It drives ``tb_count`` so that the
+controllers make their deadline stamps against it, and it is broadcast to the
+partitions through registers (``tb_count`` at the partition), at most two
+cycles behind the port.
+
+4.6 APB register file
+---------------------
+
+The APB3 slave runs on ``apb_pclk`` and the registers on ``core_clk``. The two
+sides are joined by a four-phase request and acknowledge handshake. The
+address, write flag and write data are held stable while the request is high,
+and the read data and error while the acknowledge is high, so only the
+request and the acknowledge pass through two-stage synchronizers. The four
+phases are:
+
+1. The APB side raises the request with the access held.
+2. The core side sees the request, decides the access and raises the
+   acknowledge with the read data and the error.
+3. The APB side sees the acknowledge, completes the transfer with
+   ``apb_pready`` and drops the request.
+4. The core side sees the request low and drops the acknowledge. The APB side
+   starts the next access only after it sees the acknowledge low.
+
+An access therefore takes about four ``apb_pclk`` cycles and at least two. The
+outcome is decided in the core domain only, and the core-side responder keeps
+answering during core reset. An access that the core side decides while the
+core is in reset ends with ``apb_pslverr`` and no effect. The registers, their
+reset values and the error rules are given in the Spica-QRS interface,
+section 3. Quantum, threshold and enable registers go to the partitions as
+quasi-static configuration (``cfg_``) and are timed as single-cycle paths.
+
+4.7 Resets
+----------
+
+``core_rst_n`` and ``apb_presetn`` are asynchronous inputs. Each passes a
+two-stage synchronizer in its own clock domain, so each reset adds 2 cycles of
+its clock at each edge. The functional flops use synchronous reset, because
+the ASAP7 scan flops have no asynchronous reset. ``core_clk`` must therefore
+run during core reset, for at least 4 cycles, and ``apb_pclk`` during APB
+reset. The core reset reaches the spine and every partition in the same cycle
+through pipelines of equal depth.
+
+A reset of one domain alone does the following.
+
+.. table:: Reset of one domain
+
+   ===============  ===============================================================
+   Reset            Effect
+   ===============  ===============================================================
+   Core alone       Every queue, counter and register of the core domain returns
+                    to its reset value, and every port and channel leaves reset
+                    disabled. ``ch*_rready`` and ``m*_valid`` are low while it
+                    lasts. The time base restarts at 0. Every APB access decided
+                    meanwhile ends with ``apb_pslverr`` and no effect. Credit
+                    pulses meet a count of 0 and are dropped.
+   APB alone        Only the APB slave is reset. An access in progress is dropped
+                    without a response, and the next access waits until the core
+                    side has answered the dropped one. The core registers keep
+                    their values and traffic goes on.
+   ===============  ===============================================================
+
+No port accepts a transfer while the logic behind it is in reset. After a core
+reset the masters restart their links with the slice (buffer empty, no credit
+still to return), and software enables a port only while its master's buffer
+is empty.
+
+4.8 Limitations
+---------------
+
+A master that stops returning credits holds the beats of its port in the
+class bank. Once that bank is full, every burst of the class waits, and the
+ingress stalls the channel link for all classes. The SoC must keep every
+master returning credits, or reset the slice.
+
+5 Latency and throughput
+========================
+
+5.1 Latency
+-----------
+
+The first beat of a reply on an idle slice moves through the registers below.
+Cycle 0 is the cycle in which the beat is valid and ready at the channel port,
+and each edge ends the cycle of the same number.
+
+.. table:: First-beat latency
+
+   =====  ==============================================================
+   Edge   Register
+   =====  ==============================================================
+   1      ingress register
+   2      bank write, descriptor write, port list update, partition
+          request register
+   3      spine request register, beat counter
+   4      spine grant register, outstanding count
+   5      partition grant register
+   6      macro read address capture
+   7      partition beat output register, after the macro and the class
+          select
+   8      spine station register
+   9      master output register, so the beat is at the master port in
+          cycle 9
+   =====  ==============================================================
+
+The bound is 11 cycles, so two stages are left for the macro read path to the
+crossbar if placement needs them. Later beats of a burst that arrive back to
+back leave back to back.
+
+5.2 Throughput
+--------------
+
+Each partition takes and sends one beat per cycle, which is 14.4 GB/s. With
+every port backlogged the allocator grants all four partitions in every cycle,
+so the slice delivers four beats per cycle, 57.6 GB/s, with at most one beat
+per port per cycle. A single port receives at most 14.4 GB/s.
+
+5.3 Credit loop
+---------------
+
+A port streams one beat per cycle only while its credit loop holds fewer beats
+than ``PORT_CREDIT``, which is 32. The loop runs from a grant around to the
+next grant that the returned credit allows, through the stages below.
+
+.. table:: Credit loop
+
+   ==============================================  ======
+   Stage                                           Cycles
+   ==============================================  ======
+   grant to beat at the master port                5
+   master, from beat to credit pulse               r
+   credit input register and outstanding count     2
+   credit flag to the partitions                   1
+   partition first choice                          1
+   spine request register and grant                2
+   ==============================================  ======
+
+The slice's part of the loop is 11 cycles, so a port streams at full rate
+while its master returns each credit within 32 - 11 = 21 cycles of the beat.
+A master that returns its credits within about 20 cycles therefore keeps its
+port at one beat per cycle. A slower master lowers its port's rate to 32 beats
+per loop, and a master that stops returning credits stops its port.
+
+6 Modes and test
+================
+
+6.1 Modes
+---------
+
+The slice has two modes, set by ``scan_en`` and ``test_mode`` as the table
+shows.
+
+.. table:: Modes
+
+   =========  =========  ===========  =====================================
+   Mode       scan_en    test_mode    Clocks
+   =========  =========  ===========  =====================================
+   ``func``   0          0            ``core_clk`` 1.111 ns, ``apb_pclk`` 10 ns
+   ``shift``  1          1            both at 10 ns
+   =========  =========  ===========  =====================================
+
+6.2 Scan
+--------
+
+Every flop is a scan flop except the two stages of each reset synchronizer.
+``test_mode`` bypasses those synchronizers, so the reset pins drive the
+domains directly under test. Clock gates are ``ICGx*`` cells behind the
+clock-gate wrapper, with ``scan_en`` on their test enable, so every gated
+clock runs in shift. A chain never mixes clock domains, because a chain from an
+``apb_pclk`` flop into a ``core_clk`` flop is never timed in shift. The chains
+are assigned as follows.
+
+.. table:: Scan chains
+
+   =====================  =======  ============================================
+   Scan pins              Chains   Flops
+   =====================  =======  ============================================
+   ``scan_in[4n+3:4n]``   4        partition n (n = 0 to 3), ``core_clk``
+   ``scan_in[18:16]``     3        spine, ``core_clk``
+   ``scan_in[19]``        1        spine, ``apb_pclk``
+   =====================  =======  ============================================
+
+The chains add up to 4 + 4 + 4 + 4 + 4 = 20, and ``scan_out`` carries the same
+numbering. The partition's chains are stitched by location inside the
+partition, which has its own four scan pins.
+
+7 Constraints
+=============
+
+The constraints are arranged by clock and by interface. The clock figures
+below hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also checked at FF.
+The macros have a typical view only and are derated by 10%.
+
+.. table:: Clocks
+
+   ==============  ========  =====================  ====================
+   Clock           Period    Setup uncertainty      Hold uncertainty
+   ==============  ========  =====================  ====================
+   ``core_clk``    1.111 ns  35 ps                  10 ps
+   ``apb_pclk``    10 ns     35 ps                  10 ps
+   ==============  ========  =====================  ====================
+
+The port budgets are counted from the mean clock arrival at the registers,
+because the controllers and the fabric are balanced to the insertion delay.
+Every minimum delay is 0. The slice's ports have the budgets below.
+
+.. table:: Slice port budgets
+
+   ========================================================  ==========  ================
+   Ports                                                     Direction   Budget
+   ========================================================  ==========  ================
+   ``ch*_rvalid``, ``ch*_rdata``, ``ch*_rside``              in          500 ps
+   ``ch*_rready``                                            out         500 ps
+   ``m*_valid``, ``m*_data``, ``m*_id``, ``m*_last``,        out         555 ps
+   ``m*_err``, ``m*_chan``
+   ``m*_credit``                                             in          610 ps
+   ``apb_*``                                                 in, out     40% of 10 ns
+   every other port                                          in, out     40% of its clock
+   ========================================================  ==========  ================
+
+Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The
+crossing between the two clocks is bounded by a maximum delay on the request,
+acknowledge and held buses of the handshake, with a written reason, and is
+not timed for hold. The partition's own port budgets are derived so that they
+hold in all four placements, and flat timing with the parasitics of both
+levels proves them.
+
+Across the partition boundary the non-common clock path is almost all of the
+insertion delay, because the branches to the partitions and to the spine part
+at the root buffer. At 5% early and 5% late derate on about 330 ps, a hold
+check between a partition register and a spine register carries about 33 ps of
+pessimism on top of the 10 ps hold uncertainty. Interface registers at both
+sides and hold buffers cover it.
+
+8 Floorplan
+===========
+
+8.1 Partition outline
+---------------------
+
+The partition outline follows from its area at 53% utilization and the 1:2
+aspect that the requirements fix. The first estimate is given below. The
+measured cell area of the frozen RTL fixes the outline.
+
+.. table:: Partition area estimate
+
+   ==========================================  ==========  ==============
+   Item                                        Count       Area (um2)
+   ==========================================  ==========  ==============
+   scan flops, 0.3645 um2 each                 4,800       1,750
+   other cells                                 16,000      1,500
+   ``fakeregfile_64x64``, 8.36 x 28 um         6           1,404
+   ``fakeregfile_32x46``, 6.08 x 16.8 um       3           306
+   total                                                   4,960
+   core at 53%                                             9,360
+   ==========================================  ==========  ==============
+
+The core is therefore about 9,400 um2, or 68.5 x 137 um at 1:2.
+
+The macros obstruct M1 to M4 and carry every signal pin on M4 along one long
+edge (x = 0 at R0). One column of nine macros facing one way would stand 218 um
+tall. The macros are therefore placed in two upright columns, each of three
+64x64 macros and one or two 32x46 macros, at most 118 um tall within the 137 um
+height. The columns' pin edges face each other across a logic channel that
+holds the write fan-out and the class read select. The ingress lies on the
+outer side of the columns, and the port lists, scheduler and egress on the
+spine side. The macros' halos and the exact channel width are set in the
+floorplan script from this data flow.
+
+The partition routes on M1 to M6. Its ``ch_`` pins lie on its outer edge and
+all other pins on its spine edge, with ``core_clk`` on M6 at mid-height.
+
+8.2 Top
+-------
+
+The top places the north-west and south-west partitions at R0 in the west
+column and the north-east and south-east partitions at MY in the east column,
+so the east pair mirrors the west pair about the spine axis. A strip of
+top-level rows about 4 um wide runs outside each column's outer edge. It holds
+the ``ch*_`` pins and the buffer that every top port needs, since a port that
+meets only a partition pin counts as unbuffered. The top routes on M1 to M7,
+and M8 and M9 carry power only.
+
+The spine width is set by the pins at its north end, which carry the four even
+master ports, the APB port and half the test pins. They lie on M3 and M5, one
+pin every third track, so that two tracks are left between pins for escape
+routes.
+
+.. table:: Pins at the spine's north end
+
+   ==========================================================  ======
+   Group                                                       Pins
+   ==========================================================  ======
+   4 master ports x 145 (valid, data 128, id 11, last, err,    580
+   chan 2, credit)
+   APB (clock, reset, select, enable, write, address 12,       83
+   write data 32, read data 32, ready, error)
+   ``tb_count``                                                16
+   ``core_rst_n``                                              1
+   ``scan_en``, ``test_mode``, chains 0 to 9 in and out        22
+   total                                                       702
+   ==========================================================  ======
+
+One pin every third track gives 1 / (3 x 0.036 um) on M3 and 1 / (3 x 0.048 um)
+on M5, 16.2 pins per um together. The 702 pins then need 43.3 um, so the spine
+is 44 um wide. The south end carries the four odd master ports and chains 10 to
+19, 600 pins. The die and its channels follow.
+
+.. table:: Die and channels
+
+   ==================================  =================================  ========
+   Dimension                           Derivation                         Value
+   ==================================  =================================  ========
+   die width                           4 + 68.5 + 44 + 68.5 + 4 um        189 um
+   die height                          137 + 10 + 137 um and margins      285 um
+   spine                               pin count at the north end         44 um
+   channel between north and south     plain channel, limit 10 um         <= 10 um
+   partitions
+   outer strips                        pins and port buffers              4 um
+   ==================================  =================================  ========
+
+The top-level area outside the four partitions is 189 x 285 - 4 x 9,385, about
+16,300 um2. At the partitions' average cell area (3,250 um2 over 20,800 cells)
+the 15,000 top cells take about 2,340 um2, or 14%. The spine is route-bound by
+design, because the 128-bit beat buses run from the stations to both ends.
+
+Stations sit beside their partitions. The allocator and the time base lie at
+the centre, the APB register file at the north end, and the crossbar selects
+with the master output registers at each end.
+
+9 Power
+=======
+
+9.1 Estimate
+------------
+
+The estimate follows the method of the sign-off power check. The macros'
+Liberty gives 1.345 pJ per clock edge on each of ``rclk`` and ``wclk``, about
+4.8 mW per macro at 900 MHz when both clocks run every cycle. Sign-off adds an
+assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro. Nine ungated macros
+would take about 55 mW, so every macro clock is gated by its enable. In the
+sustained workload a partition writes one beat and reads one beat per cycle,
+which clocks two ``wclk`` and two ``rclk`` pins. The partition estimate is
+given below.
+
+.. table:: Partition power estimate, sustained workload
+
+   ===============================================  ============
+   Part                                             Power (mW)
+   ===============================================  ============
+   bank macro clocks, 4 pins x 2 edges x 1.345 pJ   9.7
+   at 900 MHz
+   descriptor store clocks                          about 2
+   added macro power, 6 x 1.5 + 3 x 0.8             11.4
+   standard cells and clock tree                    about 27
+   partition                                        about 50
+   ===============================================  ============
+
+The slice takes about 4 x 50 mW for the partitions and about 25 mW for the
+spine, about 225 mW in all. These figures rest on the macros' typical-only
+views and are estimates. The partition's power density is about 5.3 W/mm2.
+
+9.2 Power grid and IR drop
+--------------------------
+
+The partition grid has M1 and M2 rails, M5 and M6 straps and M7 straps that are
+its supply pins. The top has M8 and M9 meshes over the whole die and M7 straps
+in the spine where the H-tree allows. The slice's supply pins are its M9
+straps, fed from the SoC grid at points that the integration notes state.
+
+The drops of the two levels add, so the 3% limit on each rail is shared out as
+the table shows. The drop is judged at the typical corner, 0.7 V.
+
+.. table:: Static IR drop budget
+
+   ==========  =====  ==========  ===========  ======================
+   Level       Share  Drop        Current      Grid resistance
+   ==========  =====  ==========  ===========  ======================
+   partition   1%     7 mV        71 mA        0.10 ohm
+   top         2%     14 mV       321 mA       0.044 ohm
+   slice       3%     21 mV
+   ==========  =====  ==========  ===========  ======================
+
+The currents are the power estimates above at 0.7 V, and the grid resistance
+is the drop over the current. Both grids are sized for these estimates.
+
+10 Clock
+========
+
+The ``core_clk`` pin is on M7 at the die centre. A scripted H-tree drives an M7
+trunk north and south from a root buffer at the pin to the height of the
+partitions' clock pins. M6 jogs inside the spine then run west and east to one
+tap buffer per partition, about 100 um of wire per branch with double width and
+spacing. The four branches are equal through the mirror.
+
+Each partition builds its own tree from its pin to about 4,800 flops and the
+clock pins of its nine macros. The macro clock pins are sinks of the register
+tree, behind their clock gates, and do not form a separate macro tree. The
+spine's own sinks hang on the same root and are balanced to the tap arrival
+plus the partition's latency.
+
+.. table:: Clock plan at SS
+
+   ==========================================  ============  ==========
+   Item                                        Plan          Limit
+   ==========================================  ============  ==========
+   root buffer, M7 trunk, M6 jog, tap buffer   about 80 ps
+   partition tree                              about 250 ps
+   insertion delay                             about 330 ps  590 ps
+   arrival spread across the four taps         <= 20 ps      20 ps
+   skew through the hierarchy                  <= 100 ps     100 ps
+   ==========================================  ============  ==========
+
+Of the 100 ps of skew, 20 ps go to the tap spread and 80 ps to a partition's
+own tree and the spine's balance. The insertion delay leaves about 260 ps for
+the 36 macros' clock pins and for routing detours. The figures into macro clock
+pins rest on the typical-only macro views and are estimates.
+
+The ``apb_pclk`` tree serves only the APB slave at the spine's north end.
+
+11 Targets
+==========
+
+The targets of the requirements are listed below with the run that measures
+each. No routed run of the slice exists yet, so every measured figure is to
+be measured by the run named. Timing and IR figures that involve the macros
+are estimates.
+
+.. table:: Targets
+
+   =====================================  ===================  ============  ==========================================
+   Target                                 Limit                Plan          Measured
+   =====================================  ===================  ============  ==========================================
+   core clock                             900 MHz              1.111 ns      to be measured: sign-off timing at
+                                                                             both levels, flat timing script
+   setup and hold uncertainty             35 ps, 10 ps         as limit      to be measured: sign-off constraint
+                                                                             check
+   port budgets                           section 7            as limit      to be measured: sign-off constraint
+                                                                             check, flat timing script
+   partition utilization                  53%                  53%           to be measured: floorplan check,
+                                                                             sign-off placement
+   channels between partitions            10 um                10 um         to be measured: floorplan check
+   insertion delay                        590 ps               330 ps        to be measured: clock report from
+                                                                             extracted parasitics (estimate)
+   tap spread                             20 ps                20 ps         to be measured: clock report from
+                                                                             extracted parasitics
+   skew through the hierarchy             100 ps               100 ps        to be measured: sign-off clock check,
+                                                                             flat timing script (estimate)
+   hold buffers                           under 8% of area                   to be measured: cell report of the
+                                                                             routed levels
+   SLVT cells                             28% of cells                       to be measured: cell report of the
+                                                                             routed levels
+   static IR drop                         1% + 2% = 3%         as limit      to be measured: sign-off drop at
+                                                                             both levels (estimate)
+   power                                                       225 mW        to be measured: sign-off power at
+                                                                             both levels (estimate)
+   first-beat latency                     11 cycles            9 cycles      to be measured: testbench,
+                                                                             ``+test=latency``
+   slice throughput                       57.6 GB/s            57.6 GB/s     to be measured: testbench,
+                                                                             ``+test=workload``
+   cells                                  42,000 and 30,000    99,000        to be measured: first synthesis,
+                                          ceilings                           sign-off size check
+   =====================================  ===================  ============  ==========================================
+
+The testbench's workload run reports ``FIGURE slice_gbps`` and the latency
+run ``FIGURE first_beat_latency_cycles``.
+
+12 Verification
+===============
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from the specification by
+another author than the RTL's. It checks every beat against the model: per-port
+burst order within a channel, data, ID, channel, last and error, credits never
+exceeded, and at most one beat per port per cycle. Its runs are named by
+plusargs, as the table shows.
+
+.. table:: Testbench runs
+
+   =====================  =========================================================
+   Run                    Content
+   =====================  =========================================================
+   ``+test=workload``     sustained traffic on every channel and port, throughput
+                          and the activity for power
+   ``+test=latency``      first-beat latency on an idle slice
+   ``+test=qos``          escalation, weights and contention on first choices
+   ``+test=credit``       slow and stalled masters
+   ``+test=banks``        full banks and descriptor stores
+   ``+test=apb``          register access and error responses
+   ``+test=disable``      port and channel disable and enable in mid-traffic
+   ``+test=timebase``     stamps at the window's edges and bursts held overdue
+   ``+test=core_reset``   core reset alone, in mid-traffic, and an access in the
+                          first cycle after it
+   ``+test=apb_reset``    APB reset alone, in mid-traffic, and an access in the
+                          first cycle after it
+   =====================  =========================================================
+
+The credit and request-grant protocol between the partitions and the spine is
+model-checked in Murphi before its RTL is written. ``make model`` runs the two
+models below, at two partitions, two ports and two credits, the smallest size
+at which requests collide.
+
+.. table:: Protocol models
+
+   ==========  =====================================================  ===========================
+   Model       Checks                                                 Result
+   ==========  =====================================================  ===========================
+   message     credit conservation, ownership of each beat, no        to be measured:
+               message that a state does not expect, no deadlock      ``make model``
+   pipeline    allocator passes, beat and outstanding counters and    to be measured:
+               the grant pipeline, cycle by cycle, order and          ``make model``
+               deadlock
+   ==========  =====================================================  ===========================
+
+Each counterexample that a model finds becomes a testbench case.
+
+The project's own scripts cover the scan shift simulation through every chain,
+a four-state simulation in which no control output is unknown after reset,
+flat timing across the hierarchy, the floorplan check and each target above
+that sign-off does not measure.
