@@ -359,8 +359,7 @@ Within one channel, a port's bursts leave in arrival order.
 The time base is a 16-bit count of core cycles. It reads 0 in the first cycle
 after core reset ends and wraps at 2^16. It drives ``tb_count`` so that the
 controllers make their deadline stamps against it, and it is broadcast to the
-partitions through registers (``tb_count`` at the partition), at most two
-cycles behind the port.
+partitions, which see it at most two cycles behind the port.
 
 4.6 APB register file
 ---------------------
@@ -381,8 +380,10 @@ phases are:
    starts the next access only after it sees the acknowledge low.
 
 An access therefore takes about four ``apb_pclk`` cycles and at least two. The
-outcome is decided in the core domain only, and the core-side responder keeps
-answering during core reset. An access that the core side decides while the
+outcome is decided in the core domain only, in the cycle after the core side
+sees the request. The core-side responder keeps answering during core reset,
+because its flops take no core reset, so an access that meets a core reset is
+answered once. An access that the core side decides while the
 core is in reset ends with ``apb_pslverr`` and no effect. The registers, their
 reset values and the error rules are given in the Spica-QRS interface,
 section 3. Quantum, threshold and enable registers go to the partitions as
@@ -392,12 +393,14 @@ quasi-static configuration (``cfg_``) and are timed as single-cycle paths.
 ----------
 
 ``core_rst_n`` and ``apb_presetn`` are asynchronous inputs. Each passes a
-two-stage synchronizer in its own clock domain, so each reset adds 2 cycles of
-its clock at each edge. The functional flops use synchronous reset, because
+two-stage synchronizer in its own clock domain. The synchronized core reset
+then passes a two-stage pipeline to the spine and one to each partition,
+placed beside it, so every level leaves core reset at the same edge. The
+functional flops use synchronous reset, because
 the ASAP7 scan flops have no asynchronous reset. ``core_clk`` must therefore
 run during core reset, for at least 4 cycles, and ``apb_pclk`` during APB
-reset. The core reset reaches the spine and every partition in the same cycle
-through pipelines of equal depth.
+reset. The handshake flops on the core side take no core reset (section
+4.6).
 
 A reset of one domain alone does the following.
 
@@ -486,14 +489,15 @@ next grant that the returned credit allows, through the stages below.
    ==============================================  ======
    grant to beat at the master port                5
    master, from beat to credit pulse               r
-   credit input register and outstanding count     2
-   credit flag to the partitions                   1
+   credit input register                           1
+   outstanding count and credit flag               1
    partition first choice                          1
-   spine request register and grant                2
+   spine request register                          1
+   spine grant register                            1
    ==============================================  ======
 
-The slice's part of the loop is 11 cycles, so a port streams at full rate
-while its master returns each credit within 32 - 11 = 21 cycles of the beat.
+The slice's part of the loop is 10 cycles, so a port streams at full rate
+while its master returns each credit within 32 - 10 = 22 cycles of the beat.
 A master that returns its credits within about 20 cycles therefore keeps its
 port at one beat per cycle. A slower master lowers its port's rate to 32 beats
 per loop, and a master that stops returning credits stops its port.
