@@ -783,45 +783,39 @@ The ``apb_pclk`` tree serves only the APB slave at the spine's north end.
 ==========
 
 The targets of the requirements are listed below with the run that measures
-each. No routed run of the slice exists yet, so every measured figure is to
-be measured by the run named. Timing and IR figures that involve the macros
-are estimates.
+each. No routed run of the slice exists yet, so every measured figure is left
+to the run named. Timing and IR figures that involve the macros are
+estimates.
 
 .. table:: Targets
 
-   =====================================  ===================  ============  ==========================================
-   Target                                 Limit                Plan          Measured
-   =====================================  ===================  ============  ==========================================
-   core clock                             900 MHz              1.111 ns      to be measured: sign-off timing at
-                                                                             both levels, flat timing script
-   setup and hold uncertainty             35 ps, 10 ps         as limit      to be measured: sign-off constraint
-                                                                             check
-   port budgets                           section 7            as limit      to be measured: sign-off constraint
-                                                                             check, flat timing script
-   partition utilization                  53%                  53%           to be measured: floorplan check,
-                                                                             sign-off placement
-   channels between partitions            10 um                10 um         to be measured: floorplan check
-   insertion delay                        590 ps               330 ps        to be measured: clock report from
-                                                                             extracted parasitics (estimate)
-   tap spread                             20 ps                20 ps         to be measured: clock report from
-                                                                             extracted parasitics
-   skew through the hierarchy             100 ps               100 ps        to be measured: sign-off clock check,
-                                                                             flat timing script (estimate)
-   hold buffers                           under 8% of area                   to be measured: cell report of the
-                                                                             routed levels
-   SLVT cells                             28% of cells                       to be measured: cell report of the
-                                                                             routed levels
-   static IR drop                         1% + 2% = 3%         as limit      to be measured: sign-off drop at
-                                                                             both levels (estimate)
-   power                                                       225 mW        to be measured: sign-off power at
-                                                                             both levels (estimate)
-   first-beat latency                     11 cycles            9 cycles      to be measured: testbench,
-                                                                             ``+test=latency``
-   slice throughput                       57.6 GB/s            57.6 GB/s     to be measured: testbench,
-                                                                             ``+test=workload``
-   cells                                  42,000 and 30,000    99,000        to be measured: first synthesis,
-                                          ceilings                           sign-off size check
-   =====================================  ===================  ============  ==========================================
+   ===========================  =================  ==========  ===============  ======================================
+   Target                       Limit              Plan        Measured         Run
+   ===========================  =================  ==========  ===============  ======================================
+   core clock                   900 MHz            1.111 ns    to be measured   sign-off timing at both levels, flat
+                                                                                timing script
+   setup, hold uncertainty      35 ps, 10 ps       as limit    to be measured   sign-off constraint check
+   port budgets                 section 7          as limit    to be measured   sign-off constraint check, flat
+                                                                                timing script
+   partition utilization        53%                53%         to be measured   floorplan check, sign-off placement
+   channels between partitions  10 um              10 um       to be measured   floorplan check
+   insertion delay              590 ps             330 ps      to be measured   clock report from extracted
+                                                                                parasitics (estimate)
+   tap spread                   20 ps              20 ps       to be measured   clock report from extracted
+                                                                                parasitics
+   skew through the hierarchy   100 ps             100 ps      to be measured   sign-off clock check, flat timing
+                                                                                script (estimate)
+   hold buffers                 under 8% of area               to be measured   cell report of the routed levels
+   SLVT cells                   28% of cells                   to be measured   cell report of the routed levels
+   static IR drop               1% + 2% = 3%       as limit    to be measured   sign-off drop at both levels
+                                                                                (estimate)
+   power                                           225 mW      to be measured   sign-off power at both levels
+                                                                                (estimate)
+   first-beat latency           11 cycles          9 cycles    to be measured   testbench, ``+test=latency``
+   slice throughput             57.6 GB/s          57.6 GB/s   to be measured   testbench, ``+test=workload``
+   cells                        42,000 and 30,000  99,000      to be measured   first synthesis, sign-off size check
+                                ceilings
+   ===========================  =================  ==========  ===============  ======================================
 
 The testbench's workload run reports ``FIGURE slice_gbps`` and the latency
 run ``FIGURE first_beat_latency_cycles``.
