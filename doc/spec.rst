@@ -192,8 +192,9 @@ order, and the burst list links its descriptors. A head register holds the
 burst at the head of the port's queue (ID, deadline, remaining beats, overdue
 and complete). A prefetch register holds the next burst, so that back-to-back
 bursts leave without a bubble. When the head burst's last beat is granted the
-prefetch register moves into the head register and a new load is started.
-Loads for several ports of one class are served one per cycle.
+prefetch register moves into the head register, the burst's descriptor is
+freed and a new load is started. Loads for several ports of one class are
+served one per cycle.
 
 Remaining beats are the count minus the beats already granted. Until the
 burst's last beat has arrived, its count is taken as 16, so remaining beats
@@ -304,10 +305,16 @@ partition and one per port, in two passes:
   and for which it is grantable. An urgent first choice wins. Among equals a
   per-port round-robin pointer over the partitions decides and moves past the
   winner.
-* Fill pass: each partition still without a grant gets a grantable port that no
-  other grant holds, urgent ports first, in a partition order that rotates
-  every cycle. The picks are computed in parallel from masks rather than as a
-  chain of dependent picks, to keep the pass inside one cycle.
+* Fill pass: the partitions still without a grant take grantable ports that no
+  other grant holds, urgent ports first, in an order that rotates every cycle.
+  The free ports and the waiting partitions are ranked in that order. Each
+  free port offers itself to the nearest waiting partition at or after its own
+  rank that holds a beat for it, and each partition accepts one offer. The
+  offers are computed in parallel from masks rather than as a chain of
+  dependent picks, to keep the pass inside one cycle. With every port
+  grantable, the port of each rank reaches the partition of the same rank, so
+  every partition is granted. Otherwise a partition whose candidate ports all
+  offered themselves elsewhere waits for the next cycle.
 
 Grants are registered and sent to the partitions (``gnt_valid``,
 ``gnt_port``). A grant is binding and always has a stored beat behind it.
@@ -332,11 +339,12 @@ allocation sees them.
    ===============  ======  =====================================  =================================
 
 The outstanding count is 6 bits wide. A core reset returns it to 0, and it is
-never reloaded otherwise, in particular not by a port enable. A grant and a credit pulse
-in one cycle leave it unchanged. The beat counters are 7 bits wide, because a
-partition stores at most 64 beats of one class. A registered credit flag per
-port, set while the port is enabled and its count is below ``PORT_CREDIT``,
-goes to every partition (``crd_ok``).
+never reloaded otherwise, in particular not by a port enable. A grant and a
+credit pulse in one cycle leave it unchanged. The beat counters are 7 bits
+wide, because a partition stores at most 64 beats of one class. A registered
+credit flag per port, set while the port is enabled and its count is below
+``PORT_CREDIT``, goes to every partition (``crd_ok``) and is also the
+allocator's credit test.
 
 4.4 Stations and crossbar
 -------------------------
@@ -383,8 +391,8 @@ An access therefore takes about four ``apb_pclk`` cycles and at least two. The
 outcome is decided in the core domain only, in the cycle after the core side
 sees the request. The core-side responder keeps answering during core reset,
 because its flops take no core reset, so an access that meets a core reset is
-answered once. An access that the core side decides while the
-core is in reset ends with ``apb_pslverr`` and no effect. The registers, their
+answered once. An access that the core side decides while the core is in
+reset ends with ``apb_pslverr`` and no effect. The registers, their
 reset values and the error rules are given in the Spica-QRS interface,
 section 3. Quantum, threshold and enable registers go to the partitions as
 quasi-static configuration (``cfg_``) and are timed as single-cycle paths.
@@ -396,11 +404,10 @@ quasi-static configuration (``cfg_``) and are timed as single-cycle paths.
 two-stage synchronizer in its own clock domain. The synchronized core reset
 then passes a two-stage pipeline to the spine and one to each partition,
 placed beside it, so every level leaves core reset at the same edge. The
-functional flops use synchronous reset, because
-the ASAP7 scan flops have no asynchronous reset. ``core_clk`` must therefore
-run during core reset, for at least 4 cycles, and ``apb_pclk`` during APB
-reset. The handshake flops on the core side take no core reset (section
-4.6).
+functional flops use synchronous reset, because the ASAP7 scan flops have no
+asynchronous reset. ``core_clk`` must therefore run during core reset, for at
+least 4 cycles, and ``apb_pclk`` during APB reset. The handshake flops on the
+core side take no core reset (section 4.6).
 
 A reset of one domain alone does the following.
 
@@ -699,7 +706,8 @@ The estimate follows the method of the sign-off power check. The macros'
 Liberty gives 1.345 pJ per clock edge on each of ``rclk`` and ``wclk``, about
 4.8 mW per macro at 900 MHz when both clocks run every cycle. Sign-off adds an
 assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro. Nine ungated macros
-would take about 55 mW, so every macro clock is gated by its enable. In the
+would take about 55 mW with the added power, so every macro clock is gated by
+its enable. In the
 sustained workload a partition writes one beat and reads one beat per cycle,
 which clocks two ``wclk`` and two ``rclk`` pins. The partition estimate is
 given below.
@@ -773,9 +781,10 @@ plus the partition's latency.
    ==========================================  ============  ==========
 
 Of the 100 ps of skew, 20 ps go to the tap spread and 80 ps to a partition's
-own tree and the spine's balance. The insertion delay leaves about 260 ps for
-the 36 macros' clock pins and for routing detours. The figures into macro clock
-pins rest on the typical-only macro views and are estimates.
+own tree and the spine's balance. The 260 ps between the plan and the limit
+is the margin for the 36 macros' clock pins and for detours of the tree. The
+figures into macro clock pins rest on the typical-only macro views and are
+estimates.
 
 The ``apb_pclk`` tree serves only the APB slave at the spine's north end.
 
