@@ -61,8 +61,10 @@ The Liberty views are written one corner at a time, for the corners below.
 Every port budget counts from the mean clock arrival at the slice's port
 registers, because the channel controllers and the fabric are balanced to the
 slice's insertion delay. Every minimum delay is 0. Each port is driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The budgets below are the time
-that the SoC side takes out of the 1.111 ns period.
+``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The external delays below are
+the time that the SoC side takes out of each period, and the slice meets the
+rest. ``core_rst_n`` and ``apb_presetn`` are asynchronous and carry no
+budget.
 
 .. table:: Port budgets
 
