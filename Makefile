@@ -1,0 +1,132 @@
+# ============================================================================
+# Makefile
+# Spica-QRS build, continuous integration and sign-off
+# ============================================================================
+
+# Content stamps: a rule on FORCE runs $(call content_stamp,STAMP,FILES,TEXT),
+# which rewrites STAMP only when the sha256 of FILES or TEXT changes, so a
+# target that depends on STAMP is redone on content and never on dates.
+
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+.PHONY: FORCE ci signoff synth-chan synth-qrs equiv-chan equiv-chan-placed \
+        function-chan function-qrs early-chan early-qrs
+
+content_stamp = mkdir -p $(dir $(1)) \
+  && { sha256sum $(2) && echo '$(strip $(3))' | sha256sum; } > $(1).new \
+  && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+FORCE:
+
+include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include $(wildcard flow/*/block.mk)
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+PACKAGE   := rtl/spica_pkg.sv
+LIB_RTL   := $(sort $(wildcard rtl/lib/*.sv))
+CHAN_RTL  := $(PACKAGE) $(LIB_RTL) $(sort $(wildcard rtl/chan_*.sv)) rtl/spica_chan.sv
+SPINE_RTL := $(sort $(wildcard rtl/spine_*.sv)) rtl/spica_qrs.sv
+QRS_RTL   := $(CHAN_RTL) $(SPINE_RTL)
+
+CHAN_SDC  := constraints/spica_chan.sdc
+QRS_SDC   := constraints/spica_qrs.sdc
+
+# Partition views for the top, from the partition's layout
+CHAN_VIEW_LIB ?= build/spica_chan/views/spica_chan_slow.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth-chan: build/spica_chan/1_synth.v
+synth-qrs:  build/spica_qrs/1_synth.v
+
+build/spica_chan/synth.sha256: FORCE
+	@$(call content_stamp,$@,$(CHAN_RTL) $(CHAN_SDC) $(SYNTH_SCRIPTS),$(SYNTH_VERSION) $(SYNTH_VT))
+
+build/spica_chan/1_synth.v: build/spica_chan/synth.sha256
+	$(call SYNTH,spica_chan,build/spica_chan,$(CHAN_RTL),$(CHAN_SDC),,)
+
+# The top takes the partition as a black box until its timing view exists.
+QRS_BLOCK_LIB := $(wildcard $(CHAN_VIEW_LIB))
+QRS_BLACKBOX  := $(if $(QRS_BLOCK_LIB),,spica_chan)
+
+build/spica_qrs/synth.sha256: FORCE
+	@$(call content_stamp,$@,$(QRS_RTL) $(QRS_SDC) $(SYNTH_SCRIPTS) $(QRS_BLOCK_LIB),$(SYNTH_VERSION) $(SYNTH_VT))
+
+build/spica_qrs/1_synth.v: build/spica_qrs/synth.sha256
+	$(call SYNTH,spica_qrs,build/spica_qrs,$(QRS_RTL),$(QRS_SDC),$(QRS_BLACKBOX),$(QRS_BLOCK_LIB))
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+equiv-chan: build/spica_chan/1_synth.v
+	$(call EQUIV,spica_chan,$(CHAN_RTL),$<,build/spica_chan/synth_stages,build/spica_chan/equiv,core_clk)
+
+# CHAN_GPL_NETLIST comes from the partition's layout package.
+equiv-chan-placed: build/spica_chan/1_synth.v
+	test -n "$(CHAN_GPL_NETLIST)" && test -f "$(CHAN_GPL_NETLIST)"
+	$(call EQUIV,spica_chan,$(CHAN_RTL),$(CHAN_GPL_NETLIST),build/spica_chan/synth_stages,build/spica_chan/equiv_placed,core_clk)
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+
+SIGNOFF := signoff
+
+# Mutants join the CI checks once the bench passes: make ci CI_MUTANTS=1
+CI_MUTANTS  ?= 0
+CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+function-chan:
+	$(SIGNOFF) run signoff/spica_chan.toml --only $(CI_FUNCTION) --out build/signoff/spica_chan.function
+
+function-qrs:
+	$(SIGNOFF) run signoff/spica_qrs.toml --only $(CI_FUNCTION) --out build/signoff/spica_qrs.function
+
+# CHAN_GPL_DEF comes from the partition's layout package.
+early-chan:
+	test -n "$(CHAN_GPL_DEF)" && test -f "$(CHAN_GPL_DEF)"
+	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_GPL_DEF) --out build/signoff/spica_chan.early
+
+early-qrs: build/spica_qrs/1_synth.v
+	$(SIGNOFF) run signoff/spica_qrs.toml --early $< --out build/signoff/spica_qrs.early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci:
+	$(MAKE) function-chan function-qrs
+	$(MAKE) synth-chan synth-qrs
+	$(MAKE) place-chan-gpl
+	$(MAKE) equiv-chan-placed
+	$(MAKE) early-chan early-qrs
+	$(MAKE) check-floorplan
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Layout packages name their GDS targets in SIGNOFF_LAYOUTS and their own
+# checks in SIGNOFF_CHECKS.
+SIGNOFF_LAYOUTS ?= gds-chan gds-qrs
+SIGNOFF_CHECKS  ?=
+
+# Every level is judged even when one fails, and the target fails at the end.
+signoff:
+	$(MAKE) synth-chan synth-qrs
+	$(MAKE) $(SIGNOFF_LAYOUTS)
+	status=0; \
+	$(SIGNOFF) run signoff/spica_chan.toml || status=1; \
+	$(SIGNOFF) run signoff/spica_qrs.toml || status=1; \
+	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
+	exit $$status

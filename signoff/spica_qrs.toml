@@ -1,0 +1,71 @@
+# ============================================================================
+# spica_qrs.toml
+# Sign-off configuration of the slice top
+# ============================================================================
+
+include = "signoff/spica_qrs.limits.toml"
+design  = "designs/spica_qrs.json"
+
+[vars]
+chan = "build/spica_chan/views"
+
+[files]
+synth = "build/spica_qrs/1_synth.v"
+def   = "build/spica_qrs/final/spica_qrs.def"
+gds   = "build/spica_qrs/final/spica_qrs.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spica_qrs.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spica_qrs.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "spica_chan"
+lef  = "$chan/spica_chan.lef"
+gds  = "$chan/spica_chan.gds"
+lib  = { slow = "$chan/spica_chan_slow.lib", typical = "$chan/spica_chan_typical.lib", fast = "$chan/spica_chan_fast.lib" }
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["tb/macros/fakeregfile_32x46.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "spine flops are swapped for scan flops and stitched into four chains after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["shift"]
+reason = "test_mode is held low in shift, so the synchronizers stay in the reset paths as in func"
