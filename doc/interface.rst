@@ -120,6 +120,9 @@ A beat moves at a rising edge of ``core_clk`` at which ``chn_rvalid`` and
   the controller must have discarded every reply to a request made before,
   including the rest of a partly sent burst, before software enables the
   channel.
+* Software clears a channel's bit in ``CHAN_EN`` during operation only while
+  its controller has no reply outstanding. To stop a channel in the middle of
+  a burst, a core reset is used.
 
 ``chn_rready`` is low during core reset, while the channel is disabled, and
 while the partition's two-entry ingress buffer is full. The buffer drains one
@@ -190,21 +193,22 @@ The table lists every register. Addresses are byte addresses.
 
 .. table:: Register map
 
-   ===============  ======  ======  =======  ========================================
-   Address          Name    Access  Reset    Fields
-   ===============  ======  ======  =======  ========================================
-   0x000            ID      RO      0x51530100  [31:0] block identifier
-   0x004            PORT_EN RW      0x0      [7:0] port enables, bit m for port m
-   0x008            CHAN_EN RW      0x0      [3:0] channel enables, bit n for channel n
-   0x00C            TIME    RO      --       [15:0] time base
-   0x040 + 4m       QUANTUM RW      0x10     [7:0] DWRR quantum of port m in beats
-   0x060 + 4m       THRESH  RW      0x0      [15:0] urgency threshold of port m in cycles
-   0x080 + 4m       OUTSTD  RO      0x0      [5:0] outstanding count of port m
-   0x0C0 + 4n       OCCUPY  RO      0x0      [6:0], [14:8], [22:16] slots in use by
+   ===========  =======  ======  ==========  ==========================================
+   Address      Name     Access  Reset       Fields
+   ===========  =======  ======  ==========  ==========================================
+   0x000        ID       RO      0x51530100  [31:0] block identifier
+   0x004        PORT_EN  RW      0x0         [7:0] port enables, bit m for port m
+   0x008        CHAN_EN  RW      0x0         [3:0] channel enables, bit n for channel n
+   0x00C        TIME     RO      0x0         [15:0] time base
+   0x040 + 4m   QUANTUM  RW      0x10        [7:0] DWRR quantum of port m in beats
+   0x060 + 4m   THRESH   RW      0x0         [15:0] urgency threshold of port m in
+                                             cycles
+   0x080 + 4m   OUTSTD   RO      0x0         [5:0] outstanding count of port m
+   0x0C0 + 4n   OCCUPY   RO      0x0         [6:0], [14:8], [22:16] slots in use by
                                              classes 0, 1 and 2 of channel n
-   0x0D0 + 4n       DESCUSE RO      0x0      [5:0], [13:8], [21:16] descriptors in use
-                                             by classes 0, 1 and 2 of channel n
-   ===============  ======  ======  =======  ========================================
+   0x0D0 + 4n   DESCUSE  RO      0x0         [5:0], [13:8], [21:16] descriptors in
+                                             use by classes 0, 1 and 2 of channel n
+   ===========  =======  ======  ==========  ==========================================
 
 A quantum of 0 acts as 1. Status registers (TIME, OUTSTD, OCCUPY, DESCUSE)
 give a value sampled at most four cycles before the access is decided.
@@ -318,8 +322,11 @@ disabled. ``core_clk`` must run during core reset, for at least 4 cycles.
 An APB reset alone resets only the APB slave. The core registers keep their
 values, and traffic goes on.
 
-Both reset pins are synchronized inside the slice, which adds 2 cycles of
-the clock concerned at each edge. No port accepts a transfer while the logic
+Both reset pins are synchronized inside the slice. The APB reset takes
+effect 2 ``apb_pclk`` cycles after each edge of ``apb_presetn``. The core
+reset takes effect in the spine and in all four partitions 4 ``core_clk``
+cycles after each edge of ``core_rst_n`` (2 in the synchronizer and 2 in the
+pipeline to the partitions). No port accepts a transfer while the logic
 behind it is in reset.
 
 7 Partition ports
