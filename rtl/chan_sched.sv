@@ -1,0 +1,158 @@
+// ============================================================================
+// chan_sched.sv
+// Deficit round robin with urgent override
+// ============================================================================
+
+module chan_sched
+  import spica_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+
+  input  logic [PORTS-1:0]             has_beat,
+  input  logic [PORTS-1:0]             credit_ok,
+  input  logic [PORTS-1:0]             urgent,
+  input  logic [PORTS*QUANTUM_W-1:0]   quantum,
+
+  input  logic                         grant_valid,
+  input  logic [PORT_W-1:0]            grant_port,
+
+  output logic                         first_valid,
+  output logic [PORT_W-1:0]            first_port
+);
+
+  localparam int DEFICIT_W = QUANTUM_W + 2;
+  localparam int HISTORY   = 3;
+
+  typedef logic signed [DEFICIT_W-1:0] deficit_t;
+
+  logic [PORTS-1:0][QUANTUM_W-1:0] share;
+  logic [PORTS/2-1:0][QUANTUM_W-1:0] pair_max;
+  logic [QUANTUM_W-1:0]            largest;
+  logic [QUANTUM_W-1:0]            low_max;
+  logic [QUANTUM_W-1:0]            high_max;
+  deficit_t                        floor_level;
+
+  deficit_t [PORTS-1:0]            deficit;
+  deficit_t [PORTS-1:0]            charged;
+  deficit_t [PORTS-1:0]            arrived;
+  logic [PORT_W-1:0]               pointer;
+  logic [PORT_W-1:0]               urgent_pointer;
+
+  logic [HISTORY-1:0]              sent_valid;
+  logic [HISTORY-1:0][PORT_W-1:0]  sent_port;
+
+  logic [PORTS-1:0]                eligible;
+  logic [PORTS-1:0]                grant_hot;
+  logic                            missed;
+  logic                            pass;
+  logic                            stay;
+  logic                            move;
+  logic                            next_found;
+  logic [PORT_W-1:0]               next_port;
+  logic                            urgent_found;
+  logic [PORT_W-1:0]               urgent_port;
+
+  // A quantum of 0 acts as 1
+  for (genvar p = 0; p < PORTS; p++) begin : g_share
+    assign share[p] = quantum[p*QUANTUM_W +: QUANTUM_W] == '0 ? QUANTUM_W'(1)
+                                                              : quantum[p*QUANTUM_W +: QUANTUM_W];
+  end
+
+  // Largest quantum, two register stages
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PORTS/2; i++)
+      pair_max[i] <= share[2*i] > share[2*i+1] ? share[2*i] : share[2*i+1];
+  end
+
+  assign low_max  = pair_max[0] > pair_max[1] ? pair_max[0] : pair_max[1];
+  assign high_max = pair_max[2] > pair_max[3] ? pair_max[2] : pair_max[3];
+
+  always_ff @(posedge clk) begin
+    largest <= low_max > high_max ? low_max : high_max;
+  end
+
+  assign floor_level = -deficit_t'({1'b0, largest});
+
+  // Candidates
+  assign eligible = has_beat & credit_ok;
+
+  always_comb begin
+    grant_hot = '0;
+    grant_hot[grant_port] = grant_valid;
+  end
+
+  // Charge one beat per grant, never below minus the largest quantum; on
+  // arrival grow by the quantum, never above it
+  for (genvar p = 0; p < PORTS; p++) begin : g_deficit
+    assign charged[p] = (grant_hot[p] && deficit[p] > floor_level) ? deficit[p] - deficit_t'(1)
+                                                                    : deficit[p];
+    assign arrived[p] = charged[p] > deficit_t'(0) ? deficit_t'({1'b0, share[p]})
+                                                   : charged[p] + deficit_t'({1'b0, share[p]});
+  end
+
+  // A first choice that the spine did not grant passes the pointer on
+  assign missed = sent_valid[HISTORY-1]
+               && !(grant_valid && grant_port == sent_port[HISTORY-1]);
+  assign pass   = missed && sent_port[HISTORY-1] == pointer;
+  assign stay   = !pass && eligible[pointer] && deficit[pointer] > deficit_t'(0);
+
+  chan_rotate_pick #(
+    .WIDTH (PORTS)
+  ) u_next (
+    .request (eligible),
+    .after   (pointer),
+    .found   (next_found),
+    .index   (next_port)
+  );
+
+  assign move = !stay && next_found;
+
+  // Urgent queues first, round robin among them
+  chan_rotate_pick #(
+    .WIDTH (PORTS)
+  ) u_urgent (
+    .request (eligible & urgent),
+    .after   (urgent_pointer),
+    .found   (urgent_found),
+    .index   (urgent_port)
+  );
+
+  // Pointers and deficits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer        <= '0;
+      urgent_pointer <= '0;
+      deficit        <= '0;
+    end else begin
+      if (move)
+        pointer <= next_port;
+      if (urgent_found)
+        urgent_pointer <= urgent_port;
+      for (int p = 0; p < PORTS; p++)
+        deficit[p] <= (move && next_port == PORT_W'(p)) ? arrived[p] : charged[p];
+    end
+  end
+
+  // First choice and its history until the grant comes back
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= 1'b0;
+      sent_valid  <= '0;
+    end else begin
+      first_valid <= urgent_found || stay || move;
+      sent_valid  <= {sent_valid[HISTORY-2:0], first_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (urgent_found)
+      first_port <= urgent_port;
+    else if (stay)
+      first_port <= pointer;
+    else
+      first_port <= next_port;
+    sent_port <= {sent_port[HISTORY-2:0], first_port};
+  end
+
+endmodule
