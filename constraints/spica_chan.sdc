@@ -35,10 +35,6 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Test pins
 # ----------------------------------------------------------------------------
 
-# test_mode only bypasses reset synchronizers, which sit outside the
-# partition, and is held low in both modes.
-set_case_analysis 0 [get_ports test_mode]
-
 # scan_en selects the scan path of every flop and opens the clock gates in
 # shift; func holds it low.
 set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]

@@ -36,9 +36,9 @@ set_timing_derate -late  1.05 -net_delay
 # Test pins
 # ----------------------------------------------------------------------------
 
-# test_mode bypasses the reset synchronizers for capture, which neither mode
-# runs, so it is held low in both.
-set_case_analysis 0 [get_ports test_mode]
+# test_mode bypasses the reset synchronizers so that the tester drives both
+# resets directly; func holds it low and shift high.
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports test_mode]
 
 # scan_en selects the scan path of every flop and opens the clock gates in
 # shift; func holds it low.
@@ -69,9 +69,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 # Reset inputs
 # ----------------------------------------------------------------------------
 
-# Both resets are asynchronous and enter only their synchronizers' first
-# stage, so they carry a bound of one period of the receiving clock in place
-# of a port delay, and no hold check.
+# Both resets are asynchronous and enter their synchronizers' first stage, or
+# in shift the bypass behind it, so they carry a bound of one period of the
+# receiving clock in place of a port delay, and no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $apb_period  -ignore_clock_latency -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports {core_rst_n apb_presetn}]

@@ -65,7 +65,27 @@ modes  = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its own clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["shift"]
-reason = "test_mode is held low in shift, so the synchronizers stay in the reset paths as in func"
+reason = "test_mode bypasses both reset synchronizers in shift, so the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_slave.req"]
+reason = "request of the register handshake, held until its acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack"]
+reason = "acknowledge of the register handshake, which follows the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_slave.req_address", "u_apb_slave.req_write", "u_apb_slave.req_wdata"]
+reason = "loaded with the request and held until the acknowledge; the core side reads them in the cycle the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rsp_rdata", "u_regs.rsp_error"]
+reason = "loaded at the decision and held until the next request; the APB side reads them in the cycle the synchronized acknowledge rises"
