@@ -69,10 +69,12 @@ foreach box $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -ignore_assertions {*}$boxes {*}$::env(SYNTH_FILES)
 
 # Registers stay one to one with the RTL, never complemented, so that the
-# sign-off comparison with the RTL can pair them.
+# sign-off comparison with the RTL can pair them. Choices whose arms agree
+# keep that value under an unknown select, as the RTL does in four-state
+# simulation.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 
 # Clock gates come from the RTL's wrapper only. An inferred gate would get its
 # test enable tied low and stop its registers during scan shift.

@@ -87,7 +87,7 @@ $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
   || { tail -n 20 $(5)/ref.log; exit 1; }
 python3 tools/strip_ports.py $(1) scan_out < $(3) > $(5)/in/net.v
 cp -r $(4) $(5)/in/stages
-{ echo "input_paths:"; \
+@{ echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: '$(1)'"; \
