@@ -1,0 +1,127 @@
+# ============================================================================
+# setup.tcl
+# Libraries, corner and stage settings of spica_chan
+# ============================================================================
+
+set design        spica_chan
+set build_dir     $::env(CHAN_BUILD)
+set platform_dir  $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $platform_dir/lib/NLDM
+set lef_dir       $platform_dir/lef
+
+source [file dirname [info script]]/../lib/stage.tcl
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The corner of a session: SS for every stage, TT and FF for the views only.
+set corner        [expr {[info exists ::env(CHAN_CORNER)] ? $::env(CHAN_CORNER) : "SS"}]
+set threshold_set {RVT LVT SLVT}
+set macro_masters {fakeregfile_64x64 fakeregfile_32x46}
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $lef_dir/$master.lef
+}
+
+foreach threshold $threshold_set {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+}
+
+# The macros have a typical view only; it stands in at every corner.
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# ----------------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------------
+
+set site          asap7sc7p5t
+set tap_master    TAPCELL_ASAP7_75t_R
+set tie_hi        TIEHIx1_ASAP7_75t_R/H
+set tie_lo        TIELOx1_ASAP7_75t_R/L
+set hold_buffer   BUFx2_ASAP7_75t_R
+set fill_masters  {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
+                   DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
+                   DECAPx10_ASAP7_75t_R}
+
+# Scan flop for each plain flop; SDFH has only QN, as DFFHQN.
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# The smallest drives crowd the pins, and DFFHQx4, DFFL and ICG copies have
+# no scan or test twin.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL*
+                    DHL* DLL* ICG*DC*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization  0.53
+set utilization_band    0.01
+set aspect_height       2.0
+set core_margin_x       0.864
+set core_margin_y       1.080
+set die_step_x          1.728
+set die_step_y          0.540
+
+# Empty until the outline is frozen with the RTL; then die width and height.
+set frozen_outline      {}
+
+set macro_halo_x        1.080
+set macro_halo_y        0.540
+set macro_gap_y         1.080
+set channel_width       19.440
+set tap_distance        25
+
+set signal_layers       M1-M6
+set pin_layer           M4
+set pin_layer_upper     M6
+set clock_pin_layer     M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_width            0.120
+set m5_pitch            5.400
+set m5_offset           0.300
+set m6_width            0.288
+set m6_pitch            5.400
+set m6_offset           0.513
+set m7_width            0.544
+set m7_pitch            10.800
+set m7_offset           2.000
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains         4
+set scan_flop_pattern   SDFH*
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+
+# ----------------------------------------------------------------------------
+# Placement and timing
+# ----------------------------------------------------------------------------
+
+set place_density       0.62
+set setup_margin        0.0
+set hold_margin         15.0
+set clock_wire_layer    M5
