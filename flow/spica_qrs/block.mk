@@ -1,0 +1,100 @@
+# ============================================================================
+# block.mk
+# Layout stages and clock checks of spica_qrs
+# ============================================================================
+
+.PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs picture-qrs \
+        check-channels check-channels-fails check-htree check-htree-fails
+
+include tools/pnr_top.mk
+
+QRS_FLOW     := flow/spica_qrs
+QRS_BUILD    := build/spica_qrs
+QRS_SCRATCH  := build/qrs_pnr
+
+# Partition views: the hand-off when it exists, else the scratch abstract
+QRS_CHAN_LEF ?= $(firstword $(wildcard build/spica_chan/views/spica_chan.lef) $(QRS_SCRATCH)/spica_chan.lef)
+QRS_CHAN_LIB ?= $(wildcard $(CHAN_VIEW_LIB))
+
+QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
+          QRS_BUILD=$(QRS_BUILD) \
+          QRS_THREADS=$(QRS_THREADS) \
+          QRS_NETLIST=$(QRS_BUILD)/1_synth.v \
+          QRS_SDC=$(QRS_SDC) \
+          CHAN_LEF=$(QRS_CHAN_LEF) \
+          CHAN_LIB=$(QRS_CHAN_LIB)
+
+QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk
+
+# $(call qrs_stage,NAME,SCRIPT): one stage session with its log
+define qrs_stage
+mkdir -p $(QRS_BUILD)/logs $(QRS_BUILD)/reports
+env $(QRS_ENV) $(QRS_PNR) $(QRS_FLOW)/$(2) > $(QRS_BUILD)/logs/$(1).log 2>&1 \
+  || { tail -n 30 $(QRS_BUILD)/logs/$(1).log; exit 1; }
+grep -h 'FLOW NOTE\|FLOW FAIL\|^floorplan:\|^htree:' $(QRS_BUILD)/logs/$(1).log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+floorplan-qrs: $(QRS_BUILD)/2_floorplan.odb
+place-qrs:     $(QRS_BUILD)/3_place.odb
+cts-qrs:       $(QRS_BUILD)/4_cts.odb
+route-qrs:     $(QRS_BUILD)/5_route.odb
+gds-qrs:       $(QRS_BUILD)/6_final.gds
+
+$(QRS_BUILD)/floorplan.sha256: FORCE $(QRS_BUILD)/1_synth.v
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/floorplan.tcl $(QRS_BUILD)/1_synth.v $(QRS_SDC) $(QRS_CHAN_LEF) $(QRS_CHAN_LIB),$(QRS_CHAN_LEF))
+
+$(QRS_BUILD)/2_floorplan.odb: $(QRS_BUILD)/floorplan.sha256
+	$(call qrs_stage,2_floorplan,floorplan.tcl)
+
+$(QRS_BUILD)/place.sha256: FORCE $(QRS_BUILD)/2_floorplan.odb
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/place.tcl $(QRS_BUILD)/2_floorplan.odb,)
+
+$(QRS_BUILD)/3_place.odb: $(QRS_BUILD)/place.sha256
+	$(call qrs_stage,3_place,place.tcl)
+
+$(QRS_BUILD)/cts.sha256: FORCE $(QRS_BUILD)/3_place.odb
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/htree.tcl $(QRS_FLOW)/clock.tcl $(QRS_BUILD)/3_place.odb,)
+
+$(QRS_BUILD)/4_cts.odb: $(QRS_BUILD)/cts.sha256
+	$(call qrs_stage,4_cts,clock.tcl)
+
+$(QRS_BUILD)/route.sha256: FORCE $(QRS_BUILD)/4_cts.odb
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/route.tcl $(QRS_BUILD)/4_cts.odb,)
+
+$(QRS_BUILD)/5_route.odb: $(QRS_BUILD)/route.sha256
+	$(call qrs_stage,5_route,route.tcl)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+QRS_PICTURE_STAGE ?= 3_place
+
+picture-qrs: $(QRS_BUILD)/$(QRS_PICTURE_STAGE).odb
+	env $(QRS_ENV) QRS_STAGE=$(QRS_PICTURE_STAGE) $(QRS_VIEW) $(QRS_FLOW)/picture.tcl \
+	  > $(QRS_BUILD)/logs/picture.log 2>&1 || { tail -n 20 $(QRS_BUILD)/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+QRS_CELL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+check-channels: $(QRS_BUILD)/2_floorplan.odb
+	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(QRS_BUILD)/2_floorplan.def \
+	  CHECK_LEFS="$(QRS_CELL_LEFS) $(QRS_CHAN_LEF)" \
+	  $(QRS_STA) scripts/check_channels.tcl > $(QRS_BUILD)/reports/channels.rpt 2>&1; \
+	  status=$$?; grep -h '^channel\|^FIGURE\|^check_channels' $(QRS_BUILD)/reports/channels.rpt; exit $$status
+
+# The check must fail on its case of a 12 um plain channel, and fail for that
+# reason only.
+check-channels-fails:
+	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=tests/cases/channels_wide/floorplan.def \
+	  CHECK_LEFS="$(QRS_CELL_LEFS) tests/cases/channels_wide/partition.lef" \
+	  $(QRS_STA) scripts/check_channels.tcl > $(QRS_SCRATCH)/channels_wide.rpt 2>&1; \
+	  status=$$?; grep -h '^channel\|^check_channels' $(QRS_SCRATCH)/channels_wide.rpt; \
+	  test $$status -eq 1 && grep -q 'check_channels: FAIL, 1 plain' $(QRS_SCRATCH)/channels_wide.rpt
