@@ -1,16 +1,17 @@
 # ============================================================================
 # pnr.mk
-# Command lines of the router, viewer and GDS merge
+# Command lines of the partition's layout, pictures and GDS merge
 # ============================================================================
 
-FLOW_HOME   ?= /opt/orfs/flow
-PNR_THREADS ?= 4
+PNR          ?= laypnr
+CHAN_THREADS ?= 4
 
-# Router: OpenROAD command line and Tcl, one stage script a session.
-PNR         ?= laypnr -no_splash -threads $(PNR_THREADS) -exit
+# Layout stages, one session a stage, thread count pinned
+CHAN_PNR         = $(PNR) -threads $(CHAN_THREADS) -no_splash -exit
+CHAN_PNR_VERSION = $(shell $(PNR) -version)
 
-# Pictures: the router draws none, so OpenROAD renders a DEF off screen.
-PNR_VIEW    ?= env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(PNR_THREADS) -exit
+# Pictures from DEF, since the router draws none and its database is its own
+CHAN_VIEW        = QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(CHAN_THREADS) -exit
 
-# GDS merge of the routed DEF with the cell layouts.
-GDS_MERGE   ?= klayout -zz
+# GDS merge of the routed DEF with the cell layouts
+CHAN_GDS_MERGE   = klayout -zz
