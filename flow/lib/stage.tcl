@@ -18,7 +18,7 @@ proc stage_note {message} {
 
 # Every object query in the SDC is counted while it is read, because the
 # reader only warns where a name matches nothing.
-proc read_constraints {sdc_file} {
+proc read_constraints {sdc_file {free_ports {}}} {
   set ::unmatched_queries {}
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
@@ -44,6 +44,9 @@ proc read_constraints {sdc_file} {
   }
   if {[llength $::unmatched_queries] > 0} {
     stage_fail "[llength $::unmatched_queries] constraint queries match nothing"
+  }
+  foreach port $free_ports {
+    unset_case_analysis [get_ports $port]
   }
 }
 

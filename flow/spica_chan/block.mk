@@ -3,13 +3,19 @@
 # Layout stages of the channel partition
 # ============================================================================
 
+include tools/pnr.mk
+
 CHAN_FLOW    := flow/spica_chan
 CHAN_BUILD   ?= build/spica_chan
 CHAN_NETLIST ?= $(CHAN_BUILD)/1_synth.v
 CHAN_SDC     ?= constraints/spica_chan.sdc
 CHAN_SETUP   := $(CHAN_FLOW)/setup.tcl flow/lib/stage.tcl flow/lib/pins.tcl
-CHAN_SIG     := $(CHAN_BUILD)/signatures
+CHAN_SIG     := $(CHAN_BUILD)/stamps
 CHAN_LOGS    := $(CHAN_BUILD)/logs
+
+# Handed to the equivalence and early sign-off runs
+CHAN_GPL_NETLIST := $(CHAN_BUILD)/3_gpl.v
+CHAN_GPL_DEF     := $(CHAN_BUILD)/3_gpl.def
 
 CHAN_ENV = CHAN_BUILD=$(CHAN_BUILD) CHAN_NETLIST=$(CHAN_NETLIST) \
            CHAN_SDC=$(CHAN_SDC) FLOW_HOME=$(FLOW_HOME)
@@ -24,14 +30,14 @@ cts-chan:       $(CHAN_BUILD)/4_cts.odb
 route-chan:     $(CHAN_BUILD)/6_route.odb
 
 # ----------------------------------------------------------------------------
-# Input signatures
+# Input stamps
 # ----------------------------------------------------------------------------
 
-# A stage runs again only when the content of one of its inputs changes:
-# each signature file is rewritten only when the sums differ.
-define chan_signature
+# A stage runs again only when the content of one of its inputs or the
+# router's version changes: each stamp is rewritten only when its sums differ.
+define chan_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^) && echo '$(CHAN_PNR_VERSION)' | md5sum; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -39,35 +45,35 @@ FORCE:
 
 $(CHAN_SIG)/2_floorplan: $(CHAN_NETLIST) $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/floorplan.tcl $(CHAN_FLOW)/scan_swap.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/3_gpl: $(CHAN_BUILD)/2_floorplan.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/place.tcl $(CHAN_FLOW)/scan_stitch.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/3_place: $(CHAN_BUILD)/3_gpl.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/place.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/4_cts: $(CHAN_BUILD)/3_place.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/clock.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/5_grt: $(CHAN_BUILD)/4_cts.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/route.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/6_route: $(CHAN_BUILD)/5_grt.odb $(CHAN_SETUP) \
     $(CHAN_FLOW)/route.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/6_final: $(CHAN_BUILD)/6_route.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/eco.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 $(CHAN_SIG)/views: $(CHAN_BUILD)/6_final.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/views.tcl FORCE
-	$(chan_signature)
+	$(chan_stamp)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -76,7 +82,7 @@ $(CHAN_SIG)/views: $(CHAN_BUILD)/6_final.odb $(CHAN_SDC) $(CHAN_SETUP) \
 # run_stage: database, script, step
 define run_stage
 	@mkdir -p $(CHAN_LOGS)
-	$(CHAN_ENV) CHAN_STEP=$(3) $(PNR) -log $(CHAN_LOGS)/$(1).log $(CHAN_FLOW)/$(2) \
+	$(CHAN_ENV) CHAN_STEP=$(3) $(CHAN_PNR) -log $(CHAN_LOGS)/$(1).log $(CHAN_FLOW)/$(2) \
 	  > $(CHAN_LOGS)/$(1).out 2>&1 || (tail -30 $(CHAN_LOGS)/$(1).out; exit 1)
 	@grep 'FLOW NOTE' $(CHAN_LOGS)/$(1).out | tail -12
 endef
@@ -106,19 +112,20 @@ $(CHAN_BUILD)/6_final.odb: $(CHAN_SIG)/6_final
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-CHECK_DEF  ?= $(CHAN_BUILD)/3_gpl.def
+CHECK_DEF  ?= $(CHAN_BUILD)/3_place.def
 CHECK_BAD  := tests/cases/check_floorplan_bad
 
-check-floorplan: $(CHAN_BUILD)/3_gpl.odb
+# Halos are judged on legal cells, so the check reads the detailed placement.
+check-floorplan: $(CHAN_BUILD)/3_place.odb
 	@mkdir -p $(CHAN_LOGS)
-	$(CHAN_ENV) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl \
+	$(CHAN_ENV) CHECK_DEF=$(CHECK_DEF) $(CHAN_PNR) scripts/check_floorplan.tcl \
 	  > $(CHAN_LOGS)/check_floorplan.out 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|  )|check_floorplan:' $(CHAN_LOGS)/check_floorplan.out; exit $$status
 
 # The check must reject a small layout with known faults, each by name.
 check-floorplan-fails:
 	@mkdir -p $(CHAN_LOGS)
-	@if $(CHAN_ENV) CHECK_DEF=$(CHECK_BAD)/layout.def $(PNR) scripts/check_floorplan.tcl \
+	@if $(CHAN_ENV) CHECK_DEF=$(CHECK_BAD)/layout.def $(CHAN_PNR) scripts/check_floorplan.tcl \
 	    > $(CHAN_LOGS)/check_floorplan_bad.out 2>&1; then \
 	  echo "check_floorplan passed a faulty layout"; exit 1; fi
 	@grep -E '^FAIL' $(CHAN_LOGS)/check_floorplan_bad.out

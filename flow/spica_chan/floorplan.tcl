@@ -8,7 +8,7 @@ source [file dirname [info script]]/../lib/pins.tcl
 
 read_verilog $::env(CHAN_NETLIST)
 link_design $design
-read_constraints $::env(CHAN_SDC)
+read_constraints $::env(CHAN_SDC) $free_test_ports
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -79,15 +79,15 @@ set east_column {desc_srt bank_hrt_hi bank_srt_hi bank_be_hi}
 # Instance of each slot by master and name, escapes dropped; the class is the
 # generate index.
 set slot_query {
-  bank_hrt_lo  fakeregfile_64x64  {\[0\]\.u_bank_lo}
-  bank_hrt_hi  fakeregfile_64x64  {\[0\]\.u_bank_hi}
-  bank_srt_lo  fakeregfile_64x64  {\[1\]\.u_bank_lo}
-  bank_srt_hi  fakeregfile_64x64  {\[1\]\.u_bank_hi}
-  bank_be_lo   fakeregfile_64x64  {\[2\]\.u_bank_lo}
-  bank_be_hi   fakeregfile_64x64  {\[2\]\.u_bank_hi}
-  desc_hrt     fakeregfile_32x46  {\[0\]\.u_desc}
-  desc_srt     fakeregfile_32x46  {\[1\]\.u_desc}
-  desc_be      fakeregfile_32x46  {\[2\]\.u_desc}
+  bank_hrt_lo  fakeregfile_64x64  {bank\[0\]\..*low}
+  bank_hrt_hi  fakeregfile_64x64  {bank\[0\]\..*high}
+  bank_srt_lo  fakeregfile_64x64  {bank\[1\]\..*low}
+  bank_srt_hi  fakeregfile_64x64  {bank\[1\]\..*high}
+  bank_be_lo   fakeregfile_64x64  {bank\[2\]\..*low}
+  bank_be_hi   fakeregfile_64x64  {bank\[2\]\..*high}
+  desc_hrt     fakeregfile_32x46  {desc\[0\]\.}
+  desc_srt     fakeregfile_32x46  {desc\[1\]\.}
+  desc_be      fakeregfile_32x46  {desc\[2\]\.}
 }
 
 set slot_inst {}

@@ -13,7 +13,7 @@ set step $::env(CHAN_STEP)
 
 if {$step eq "global"} {
   read_db $build_dir/2_floorplan.odb
-  read_constraints $::env(CHAN_SDC)
+  read_constraints $::env(CHAN_SDC) $free_test_ports
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 
@@ -39,7 +39,7 @@ if {$step eq "global"} {
 
 if {$step eq "detail"} {
   read_db $build_dir/3_gpl.odb
-  read_constraints $::env(CHAN_SDC)
+  read_constraints $::env(CHAN_SDC) $free_test_ports
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 

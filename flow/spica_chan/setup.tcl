@@ -117,6 +117,10 @@ set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
 
+# The functional mode holds the scan enable by case analysis. The flow frees
+# it so that the shift paths into SI are timed and repaired for hold too.
+set free_test_ports     {scan_en}
+
 # ----------------------------------------------------------------------------
 # Placement and timing
 # ----------------------------------------------------------------------------
