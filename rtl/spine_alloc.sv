@@ -19,65 +19,68 @@ module spine_alloc
   output logic [CHANNELS-1:0][PORT_W-1:0] gnt_port
 );
 
-  localparam int RANK_W = 2;
+  localparam int RANK_W = CHAN_W;
 
   // ==========================================================================
   // Helpers
   // ==========================================================================
 
+  // Position of a partition in the cyclic order that begins at start
+  function automatic logic [CHAN_W-1:0] chan_order(
+    input logic [CHAN_W-1:0] chan,
+    input logic [CHAN_W-1:0] start,
+    input bit                descending
+  );
+    if (descending)
+      return start - chan;
+    else
+      return chan - start;
+  endfunction
+
   // Set bits of request, keeping the first at or after start in cyclic order
   function automatic logic [CHANNELS-1:0] pick_channel(
     input logic [CHANNELS-1:0] request,
-    input logic [CHAN_W-1:0]   start
+    input logic [CHAN_W-1:0]   start,
+    input bit                  descending
   );
     logic [CHANNELS-1:0] pick;
     for (int i = 0; i < CHANNELS; i++) begin
       pick[i] = request[i];
       for (int j = 0; j < CHANNELS; j++)
-        if (CHAN_W'(j - int'(start)) < CHAN_W'(i - int'(start)))
+        if (chan_order(CHAN_W'(j), start, descending) < chan_order(CHAN_W'(i), start, descending))
           pick[i] = pick[i] && !request[j];
     end
     return pick;
   endfunction
 
-  function automatic logic [PORTS-1:0] pick_port(
-    input logic [PORTS-1:0]  request,
-    input logic [PORT_W-1:0] start
+  // Port j comes before port i in the order that starts at the turn token
+  function automatic logic port_before(
+    input logic [PORTS-1:0] token,
+    input int               j,
+    input int               i
   );
-    logic [PORTS-1:0] pick;
-    for (int i = 0; i < PORTS; i++) begin
-      pick[i] = request[i];
-      for (int j = 0; j < PORTS; j++)
-        if (PORT_W'(j - int'(start)) < PORT_W'(i - int'(start)))
-          pick[i] = pick[i] && !request[j];
-    end
-    return pick;
+    logic ahead;
+    ahead = 1'b0;
+    for (int step = 1; step < PORTS; step++)
+      if (step <= (j - i + PORTS) % PORTS)
+        ahead = ahead || token[(i + step) % PORTS];
+    return ahead;
   endfunction
 
-  // Set bits ahead of position in cyclic order from start, modulo 4
+  // Set bits before position in the turn order, plus base, modulo 4
   function automatic logic [RANK_W-1:0] rank_port(
     input logic [PORTS-1:0]  bits,
     input int                position,
-    input logic [PORT_W-1:0] start
+    input logic [PORTS-1:0]  token,
+    input logic [RANK_W-1:0] base
   );
-    logic [PORTS-1:0]             ahead;
+    logic [PORTS-1:0]               ahead;
     logic [PORTS/2-1:0][RANK_W-1:0] pair;
     for (int j = 0; j < PORTS; j++)
-      ahead[j] = bits[j] && PORT_W'(j - int'(start)) < PORT_W'(position - int'(start));
+      ahead[j] = bits[j] && j != position && port_before(token, j, position);
     for (int i = 0; i < PORTS / 2; i++)
       pair[i] = RANK_W'(ahead[2*i]) + RANK_W'(ahead[2*i+1]);
-    return (pair[0] + pair[1]) + (pair[2] + pair[3]);
-  endfunction
-
-  function automatic logic [RANK_W-1:0] rank_channel(
-    input logic [CHANNELS-1:0] bits,
-    input int                  position,
-    input logic [CHAN_W-1:0]   start
-  );
-    logic [CHANNELS-1:0] ahead;
-    for (int j = 0; j < CHANNELS; j++)
-      ahead[j] = bits[j] && CHAN_W'(j - int'(start)) < CHAN_W'(position - int'(start));
-    return (RANK_W'(ahead[0]) + RANK_W'(ahead[1])) + (RANK_W'(ahead[2]) + RANK_W'(ahead[3]));
+    return ((pair[0] + pair[1]) + (pair[2] + pair[3])) + base;
   endfunction
 
   function automatic logic [PORT_W-1:0] encode_port(input logic [PORTS-1:0] hot);
@@ -116,27 +119,30 @@ module spine_alloc
   // First pass
   // ==========================================================================
 
-  logic [PORTS-1:0][CHAN_W-1:0]   pointer;
-  logic [CHANNELS-1:0][PORTS-1:0] grantable;
-  logic [PORTS-1:0][CHANNELS-1:0] candidate;
-  logic [PORTS-1:0][CHANNELS-1:0] candidate_urgent;
-  logic [PORTS-1:0][CHANNELS-1:0] winner;
-  logic [PORTS-1:0]               taken;
+  logic [PORTS-1:0][CHAN_W-1:0]                 pointer;
+  logic [CHANNELS-1:0][PORTS-1:0]               grantable;
+  logic [PORTS-1:0][CHANNELS-1:0]               candidate;
+  logic [PORTS-1:0][CHANNELS-1:0][CHANNELS-1:0] first_before;
+  logic [PORTS-1:0][CHANNELS-1:0]               winner;
+  logic [PORTS-1:0]                             taken;
 
+  // Partition j goes before partition i on a port when it alone is urgent
+  // there, or when both are alike and j comes first from the pointer.
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++)
       grantable[chan] = present[chan] & eligible;
 
     for (int port = 0; port < PORTS; port++) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        candidate[port][chan]        = first_hot[chan][port] && grantable[chan][port];
-        candidate_urgent[port][chan] = candidate[port][chan] && urgent_q[chan][port];
+      for (int i = 0; i < CHANNELS; i++) begin
+        candidate[port][i] = first_hot[i][port] && grantable[i][port];
+        for (int j = 0; j < CHANNELS; j++)
+          first_before[port][i][j] = (urgent_q[j][port] && !urgent_q[i][port])
+                                     || (urgent_q[j][port] == urgent_q[i][port]
+                                         && chan_order(CHAN_W'(j), pointer[port], 1'b0) < chan_order(CHAN_W'(i), pointer[port], 1'b0));
       end
 
-      if (|candidate_urgent[port])
-        winner[port] = pick_channel(candidate_urgent[port], pointer[port]);
-      else
-        winner[port] = pick_channel(candidate[port], pointer[port]);
+      for (int i = 0; i < CHANNELS; i++)
+        winner[port][i] = candidate[port][i] && !(|(candidate[port] & first_before[port][i]));
 
       taken[port] = |candidate[port];
     end
@@ -146,23 +152,25 @@ module spine_alloc
   // Fill pass
   // ==========================================================================
 
-  // Free ports and partitions still without a grant are each ranked in an
-  // order that rotates every cycle. A free port offers itself to the waiting
-  // partition whose rank is nearest at or after its own, among those holding
-  // a beat for it, and each partition accepts one offer. With every port
-  // grantable the port of rank r always reaches the partition of rank r, so
-  // every partition is granted.
-  logic [PORT_W-1:0]                           fill_turn;
-  logic [CHANNELS-1:0]                         won;
-  logic [CHANNELS-1:0]                         waiting;
-  logic [PORTS-1:0]                            free;
-  logic [PORTS-1:0][RANK_W-1:0]                port_rank;
-  logic [CHANNELS-1:0][RANK_W-1:0]             chan_rank;
-  logic [PORTS-1:0][CHANNELS-1:0]              offer_ok;
-  logic [PORTS-1:0][CHANNELS-1:0][RANK_W-1:0]  distance;
-  logic [CHANNELS-1:0][PORTS-1:0]              offer;
-  logic [CHANNELS-1:0][PORTS-1:0]              offer_urgent;
-  logic [CHANNELS-1:0][PORTS-1:0]              fill_grant;
+  // Free ports are ranked in an order that rotates every cycle, and the
+  // partitions in a rotating order too. A free port offers itself to the
+  // partition of its own rank if that one waits and holds a beat for it,
+  // else to the nearest such partition, searching upward from even ports and
+  // downward from odd ones so that a partition next to a winner is not left
+  // without offers. Each partition accepts one offer. With every port
+  // grantable there are at least four free ports, and the port of rank r
+  // reaches the partition of rank r, so every partition is granted.
+  logic [CHAN_W-1:0]                fill_turn;
+  logic [PORTS-1:0]                 turn_token;
+  logic [CHANNELS-1:0]              won;
+  logic [CHANNELS-1:0]              waiting;
+  logic [PORTS-1:0]                 free;
+  logic [PORTS-1:0][CHAN_W-1:0]     designated;
+  logic [PORTS-1:0][CHANNELS-1:0]   offer_ok;
+  logic [PORTS-1:0][CHANNELS-1:0]   offered;
+  logic [CHANNELS-1:0][PORTS-1:0]   offer;
+  logic [CHANNELS-1:0][PORTS-1:0][PORTS-1:0] fill_before;
+  logic [CHANNELS-1:0][PORTS-1:0]   fill_grant;
 
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++) begin
@@ -179,37 +187,25 @@ module spine_alloc
       free[port] = free[port] && !taken[port];
     end
 
-    // Ranks
-    for (int port = 0; port < PORTS; port++)
-      port_rank[port] = rank_port(free, port, fill_turn);
-    for (int chan = 0; chan < CHANNELS; chan++)
-      chan_rank[chan] = rank_channel(waiting, chan, fill_turn[CHAN_W-1:0]);
-
     // Offers
     for (int port = 0; port < PORTS; port++) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
+      designated[port] = rank_port(free, port, turn_token, fill_turn);
+      for (int chan = 0; chan < CHANNELS; chan++)
         offer_ok[port][chan] = waiting[chan] && grantable[chan][port] && free[port];
-        distance[port][chan] = chan_rank[chan] - port_rank[port];
-      end
+      offered[port] = pick_channel(offer_ok[port], designated[port], port % 2 == 1);
+      for (int chan = 0; chan < CHANNELS; chan++)
+        offer[chan][port] = offered[port][chan];
     end
 
-    for (int port = 0; port < PORTS; port++) begin
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        offer[chan][port] = offer_ok[port][chan];
-        for (int other = 0; other < CHANNELS; other++)
-          if (other != chan)
-            offer[chan][port] = offer[chan][port]
-                                && !(offer_ok[port][other] && distance[port][other] < distance[port][chan]);
-      end
-    end
-
-    // Acceptance, urgent ports first
+    // Acceptance, urgent ports first, then in rotating order
     for (int chan = 0; chan < CHANNELS; chan++) begin
-      offer_urgent[chan] = offer[chan] & urgent_q[chan];
-      if (|offer_urgent[chan])
-        fill_grant[chan] = pick_port(offer_urgent[chan], fill_turn);
-      else
-        fill_grant[chan] = pick_port(offer[chan], fill_turn);
+      for (int i = 0; i < PORTS; i++) begin
+        for (int j = 0; j < PORTS; j++)
+          fill_before[chan][i][j] = (urgent_q[chan][j] && !urgent_q[chan][i])
+                                    || (urgent_q[chan][j] == urgent_q[chan][i]
+                                        && j != i && port_before(turn_token, j, i));
+        fill_grant[chan][i] = offer[chan][i] && !(|(offer[chan] & fill_before[chan][i]));
+      end
     end
   end
 
@@ -230,13 +226,15 @@ module spine_alloc
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pointer   <= '0;
-      fill_turn <= '0;
+      fill_turn  <= '0;
+      turn_token <= PORTS'(1);
       gnt_valid <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (|winner[port])
           pointer[port] <= encode_channel(winner[port]) + 1'b1;
-      fill_turn <= fill_turn + 1'b1;
+      fill_turn  <= fill_turn + 1'b1;
+      turn_token <= {turn_token[PORTS-2:0], turn_token[PORTS-1]};
       for (int chan = 0; chan < CHANNELS; chan++)
         gnt_valid[chan] <= |grant[chan];
     end

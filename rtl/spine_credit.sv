@@ -16,7 +16,10 @@ module spine_credit
 );
 
   logic [PORTS-1:0]               credit_q;
+  logic [PORTS-1:0][CREDIT_W-1:0] count_granted;
+  logic [PORTS-1:0][CREDIT_W-1:0] count_idle;
   logic [PORTS-1:0][CREDIT_W-1:0] outstanding_next;
+  logic [PORTS-1:0]               crd_ok_next;
 
   // Credit input register
   always_ff @(posedge core_clk) begin
@@ -24,15 +27,24 @@ module spine_credit
   end
 
   // Count update
-  // A credit that meets a count of 0 with no grant in the same cycle is
-  // dropped, so the count saturates at 0.
+  // Both outcomes are formed ahead of the grant, which arrives last. A credit
+  // that meets a count of 0 with no grant in the same cycle is dropped, so
+  // the count saturates at 0.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      case ({granted[port], credit_q[port]})
-        2'b10:   outstanding_next[port] = outstanding[port] + 1'b1;
-        2'b01:   outstanding_next[port] = outstanding[port] - CREDIT_W'(outstanding[port] != '0);
-        default: outstanding_next[port] = outstanding[port];
-      endcase
+      count_granted[port] = credit_q[port] ? outstanding[port] : outstanding[port] + 1'b1;
+      if (credit_q[port] && outstanding[port] != '0)
+        count_idle[port] = outstanding[port] - 1'b1;
+      else
+        count_idle[port] = outstanding[port];
+
+      if (granted[port]) begin
+        outstanding_next[port] = count_granted[port];
+        crd_ok_next[port]      = port_enable[port] && count_granted[port] < CREDIT_W'(PORT_CREDIT);
+      end else begin
+        outstanding_next[port] = count_idle[port];
+        crd_ok_next[port]      = port_enable[port] && count_idle[port] < CREDIT_W'(PORT_CREDIT);
+      end
     end
   end
 
@@ -45,8 +57,7 @@ module spine_credit
       crd_ok      <= '0;
     end else begin
       outstanding <= outstanding_next;
-      for (int port = 0; port < PORTS; port++)
-        crd_ok[port] <= port_enable[port] && outstanding_next[port] < CREDIT_W'(PORT_CREDIT);
+      crd_ok      <= crd_ok_next;
     end
   end
 
