@@ -1,0 +1,159 @@
+// ============================================================================
+// spica_master.sv
+// Master port models with credit-managed buffers
+// ============================================================================
+
+module spica_master #(
+  parameter int PORTS       = 8,
+  parameter int PORT_CREDIT = 32
+) (
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             armed,
+  input  int               cycle,
+  input  logic [PORTS-1:0] valid,
+  output logic [PORTS-1:0] credit,
+  output int               errors
+);
+
+  // Entry release policies
+  localparam int PROMPT = 0;
+  localparam int RATE   = 1;
+  localparam int HOLD   = 2;
+  localparam int DELAY  = 3;
+  localparam int RANDOM = 4;
+
+  int mode         [PORTS];
+  int setting      [PORTS];
+  int credit_delay [PORTS];
+
+  int occupancy    [PORTS];
+  int received     [PORTS];
+  int freed        [PORTS];
+  int pulses       [PORTS];
+  int free_now     [PORTS];
+  int rate_count   [PORTS];
+  int peak         [PORTS];
+
+  int arrival   [PORTS][$];
+  int pulse_due [PORTS][$];
+
+  initial begin
+    credit = '0;
+    errors = 0;
+    for (int m = 0; m < PORTS; m++) begin
+      mode[m]         = PROMPT;
+      setting[m]      = 1;
+      credit_delay[m] = 0;
+      occupancy[m]    = 0;
+      received[m]     = 0;
+      freed[m]        = 0;
+      pulses[m]       = 0;
+      free_now[m]     = 0;
+      rate_count[m]   = 0;
+      peak[m]         = 0;
+    end
+  end
+
+  task automatic set_mode(input int port, input int new_mode, input int value = 1, input int delay = 0);
+    mode[port]         = new_mode;
+    setting[port]      = (value < 1) ? 1 : value;
+    credit_delay[port] = delay;
+  endtask
+
+  task automatic set_all(input int new_mode, input int value = 1, input int delay = 0);
+    for (int m = 0; m < PORTS; m++)
+      set_mode(m, new_mode, value, delay);
+  endtask
+
+  // Free entries now, whatever the policy
+  task automatic free_entries(input int port, input int count);
+    free_now[port] += count;
+  endtask
+
+  // Credit pulses with no entry freed, for a port whose count is 0
+  task automatic extra_pulses(input int port, input int count);
+    for (int i = 0; i < count; i++)
+      pulse_due[port].push_back(cycle + 1);
+  endtask
+
+  function automatic int pending_pulses(input int port);
+    return pulse_due[port].size();
+  endfunction
+
+  function automatic int unreturned(input int port);
+    return occupancy[port] + pulse_due[port].size();
+  endfunction
+
+  always @(posedge core_clk) begin
+    int release_count;
+
+    for (int m = 0; m < PORTS; m++) begin
+
+      // The link restarts with the slice after a core reset
+      if (!core_rst_n || !armed) begin
+        occupancy[m] = 0;
+        arrival[m].delete();
+        pulse_due[m].delete();
+        free_now[m]   = 0;
+        rate_count[m] = 0;
+        credit[m]    <= 1'b0;
+      end else begin
+
+        // Arrival
+        if (valid[m]) begin
+          received[m]++;
+          occupancy[m]++;
+          arrival[m].push_back(cycle);
+          if (occupancy[m] > peak[m])
+            peak[m] = occupancy[m];
+          if (occupancy[m] > PORT_CREDIT) begin
+            errors++;
+            $display("MISMATCH cycle %0d m%0d_valid: beat into a full buffer, %0d entries held",
+                     cycle, m, occupancy[m]);
+          end
+        end
+
+        // Release
+        release_count = 0;
+        case (mode[m])
+          PROMPT: release_count = occupancy[m];
+          RATE: begin
+            rate_count[m]++;
+            if (rate_count[m] >= setting[m]) begin
+              rate_count[m] = 0;
+              release_count = (occupancy[m] > 0) ? 1 : 0;
+            end
+          end
+          DELAY, RANDOM:
+            foreach (arrival[m][i])
+              if (cycle - arrival[m][i] >= setting[m])
+                release_count++;
+          default: release_count = 0;
+        endcase
+        if (mode[m] == RANDOM && release_count > 0 && ($urandom % 2) == 0)
+          release_count = 0;
+        release_count += free_now[m];
+        free_now[m] = 0;
+        if (release_count > occupancy[m])
+          release_count = occupancy[m];
+        for (int i = 0; i < release_count; i++) begin
+          void'(arrival[m].pop_front());
+          pulse_due[m].push_back(cycle + 1 + credit_delay[m]);
+        end
+        occupancy[m] -= release_count;
+        freed[m]     += release_count;
+
+        // One pulse per cycle
+        if (pulse_due[m].size() > 0 && pulse_due[m][0] <= cycle + 1) begin
+          void'(pulse_due[m].pop_front());
+          pulses[m]++;
+          credit[m] <= 1'b1;
+        end else begin
+          credit[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule

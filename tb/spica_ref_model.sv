@@ -1,0 +1,261 @@
+// ============================================================================
+// spica_ref_model.sv
+// Reference model and scoreboard of the slice
+// ============================================================================
+
+module spica_ref_model #(
+  parameter int CHANNELS    = 4,
+  parameter int PORTS       = 8,
+  parameter int PORT_CREDIT = 32,
+  parameter int MAX_BURST   = 16,
+  parameter int LATENCY     = 9
+) (
+  input  logic                          core_clk,
+  input  logic                          core_rst_n,
+  input  logic                          armed,
+  input  int                            cycle,
+  input  logic [15:0]                   tb_count,
+  input  logic [CHANNELS-1:0]           ch_rvalid,
+  input  logic [CHANNELS-1:0]           ch_rready,
+  input  logic [CHANNELS-1:0][127:0]    ch_rdata,
+  input  logic [CHANNELS-1:0][31:0]     ch_rside,
+  input  logic [PORTS-1:0]              m_valid,
+  input  logic [PORTS-1:0][127:0]       m_data,
+  input  logic [PORTS-1:0][10:0]        m_id,
+  input  logic [PORTS-1:0]              m_last,
+  input  logic [PORTS-1:0]              m_err,
+  input  logic [PORTS-1:0][1:0]         m_chan,
+  input  logic [PORTS-1:0]              m_credit,
+  input  logic [CHANNELS-1:0]           chan_off,
+  input  logic [PORTS-1:0]              port_off,
+  output int                            errors
+);
+
+  typedef struct {
+    logic [127:0] data;
+    logic [10:0]  id;
+    logic         last;
+    logic         err;
+    logic         first;
+    logic [15:0]  deadline;
+    int           cycle;
+  } beat_t;
+
+  // Expected beats, per channel and port, in arrival order
+  beat_t expected [CHANNELS][PORTS][$];
+
+  // Link state
+  logic        in_burst    [CHANNELS];
+  int          burst_beats [CHANNELS];
+  logic [2:0]  burst_port  [CHANNELS];
+  logic [10:0] burst_id    [CHANNELS];
+  logic [15:0] burst_dead  [CHANNELS];
+
+  // Statistics
+  int accepted        [CHANNELS];
+  int delivered       [PORTS];
+  int delivered_from  [CHANNELS][PORTS];
+  int last_delivery   [PORTS];
+  int last_latency    [PORTS];
+  int last_first_latency;
+  int latency_min     = 1 << 30;
+  int latency_max     = 0;
+  int outstanding     [PORTS];
+  int reset_low       = 0;
+  int since_reset     = 0;
+  int total_delivered = 0;
+  logic [15:0] tb_previous = '0;
+
+  localparam int REPORTS = 25;
+
+  initial begin
+    errors = 0;
+    last_first_latency = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      in_burst[n] = 1'b0;
+      accepted[n] = 0;
+      burst_beats[n] = 0;
+    end
+    for (int m = 0; m < PORTS; m++) begin
+      delivered[m] = 0;
+      last_delivery[m] = 0;
+      last_latency[m] = 0;
+      outstanding[m] = 0;
+      for (int n = 0; n < CHANNELS; n++)
+        delivered_from[n][m] = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Queries
+  // ==========================================================================
+
+  function automatic int pending(input int channel, input int port);
+    return expected[channel][port].size();
+  endfunction
+
+  function automatic int pending_port(input int port);
+    int total = 0;
+    for (int n = 0; n < CHANNELS; n++)
+      total += expected[n][port].size();
+    return total;
+  endfunction
+
+  function automatic int pending_total();
+    int total = 0;
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++)
+        total += expected[n][m].size();
+    return total;
+  endfunction
+
+  // Slack of a head burst, 18 bits wide with saturation
+  function automatic int slack(input logic [15:0] deadline, input logic [15:0] time_base,
+                               input int remaining);
+    int difference;
+    int value;
+    difference = int'($signed(16'(deadline - time_base)));
+    value = difference - remaining;
+    if (value > 131071)
+      value = 131071;
+    if (value < -131072)
+      value = -131072;
+    return value;
+  endfunction
+
+  function automatic bit urgent(input logic [15:0] deadline, input logic [15:0] time_base,
+                                input int remaining, input logic [15:0] threshold);
+    return slack(deadline, time_base, remaining) < int'($signed(threshold));
+  endfunction
+
+  // First tb_count value at which a waiting head burst turns urgent
+  function automatic logic [15:0] escalation_time(input logic [15:0] deadline, input int remaining,
+                                                  input logic [15:0] threshold);
+    return 16'(int'(deadline) - remaining - int'($signed(threshold)) + 1);
+  endfunction
+
+  task automatic report(input string text);
+    errors++;
+    if (errors <= REPORTS)
+      $display("MISMATCH cycle %0d %s", cycle, text);
+  endtask
+
+  // ==========================================================================
+  // Link side
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    beat_t beat;
+    logic [2:0] port;
+
+    if (!core_rst_n) begin
+      reset_low++;
+      since_reset = 0;
+    end else begin
+      if (reset_low > 0) begin
+        for (int n = 0; n < CHANNELS; n++) begin
+          for (int m = 0; m < PORTS; m++)
+            expected[n][m].delete();
+          in_burst[n] = 1'b0;
+        end
+        for (int m = 0; m < PORTS; m++)
+          outstanding[m] = 0;
+      end
+      reset_low = 0;
+      since_reset++;
+    end
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (armed && ch_rvalid[n] && ch_rready[n]) begin
+        port          = ch_rside[n][2:0];
+        beat.data     = ch_rdata[n];
+        beat.id       = ch_rside[n][13:3];
+        beat.deadline = ch_rside[n][29:14];
+        beat.last     = ch_rside[n][30];
+        beat.err      = ch_rside[n][31];
+        beat.first    = !in_burst[n];
+        beat.cycle    = cycle;
+        accepted[n]++;
+
+        // The controller model keeps to the link rules
+        if (in_burst[n] && (port != burst_port[n] || beat.id != burst_id[n] || beat.deadline != burst_dead[n]))
+          report($sformatf("ch%0d_rside: sideband changed inside a burst", n));
+        if (!in_burst[n]) begin
+          burst_beats[n] = 0;
+          burst_port[n]  = port;
+          burst_id[n]    = beat.id;
+          burst_dead[n]  = beat.deadline;
+        end
+        burst_beats[n]++;
+        if (burst_beats[n] > MAX_BURST)
+          report($sformatf("ch%0d_rside: burst longer than %0d beats", n, MAX_BURST));
+        in_burst[n] = !beat.last;
+
+        expected[n][port].push_back(beat);
+      end
+
+      if (armed && core_rst_n && chan_off[n] && ch_rready[n])
+        report($sformatf("ch%0d_rready: high while the channel is disabled", n));
+      if (armed && reset_low >= 4 && ch_rready[n])
+        report($sformatf("ch%0d_rready: high during core reset", n));
+    end
+  end
+
+  // ==========================================================================
+  // Master side
+  // ==========================================================================
+
+  always @(posedge core_clk) begin
+    beat_t beat;
+    int channel;
+    int latency;
+
+    for (int m = 0; m < PORTS; m++) begin
+      if (armed && m_valid[m]) begin
+        channel = int'(m_chan[m]);
+        if (reset_low >= 4)
+          report($sformatf("m%0d_valid: high during core reset", m));
+        if (port_off[m] && core_rst_n)
+          report($sformatf("m%0d_valid: beat for a disabled port", m));
+        if (expected[channel][m].size() == 0) begin
+          report($sformatf("m%0d_valid: beat from channel %0d (id 0x%03h) that no reply holds", m, channel, m_id[m]));
+        end else begin
+          beat = expected[channel][m].pop_front();
+          if (m_data[m] !== beat.data)
+            report($sformatf("m%0d_data: 0x%032h, expected 0x%032h (channel %0d)", m, m_data[m], beat.data, channel));
+          if (m_id[m] !== beat.id)
+            report($sformatf("m%0d_id: 0x%03h, expected 0x%03h (channel %0d)", m, m_id[m], beat.id, channel));
+          if (m_last[m] !== beat.last)
+            report($sformatf("m%0d_last: %0b, expected %0b (channel %0d, id 0x%03h)", m, m_last[m], beat.last, channel, beat.id));
+          if (m_err[m] !== beat.err)
+            report($sformatf("m%0d_err: %0b, expected %0b (channel %0d, id 0x%03h)", m, m_err[m], beat.err, channel, beat.id));
+          latency = cycle - beat.cycle;
+          if (latency < LATENCY)
+            report($sformatf("m%0d_valid: beat left %0d cycles after it arrived, sooner than %0d", m, latency, LATENCY));
+          if (latency < latency_min)
+            latency_min = latency;
+          if (latency > latency_max)
+            latency_max = latency;
+          last_latency[m] = latency;
+          if (beat.first)
+            last_first_latency = latency;
+        end
+        delivered[m]++;
+        delivered_from[channel][m]++;
+        last_delivery[m] = cycle;
+        total_delivered++;
+        outstanding[m]++;
+      end
+
+      // A credit that meets a count of 0 is dropped
+      if (armed && core_rst_n && m_credit[m] && outstanding[m] > 0)
+        outstanding[m]--;
+    end
+
+    // Time base
+    if (armed && core_rst_n && since_reset > 8 && tb_count !== 16'(tb_previous + 1))
+      report($sformatf("tb_count: 0x%04h after 0x%04h", tb_count, tb_previous));
+    tb_previous = tb_count;
+  end
+
+endmodule

@@ -1,0 +1,696 @@
+// ============================================================================
+// spica_tb.sv
+// Self-checking testbench of the Spica-QRS slice
+// ============================================================================
+
+module spica_tb;
+
+  import spica_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_PORT_EN = 12'h004;
+  localparam logic [11:0] ADDR_CHAN_EN = 12'h008;
+  localparam logic [11:0] ADDR_TIME    = 12'h00C;
+  localparam logic [11:0] ADDR_QUANTUM = 12'h040;
+  localparam logic [11:0] ADDR_THRESH  = 12'h060;
+  localparam logic [11:0] ADDR_OUTSTD  = 12'h080;
+  localparam logic [11:0] ADDR_OCCUPY  = 12'h0C0;
+  localparam logic [11:0] ADDR_DESCUSE = 12'h0D0;
+
+  localparam logic [31:0] ID_VALUE     = 32'h5153_0100;
+  localparam int          LATENCY      = 9;
+  localparam int          LATENCY_MAX  = 11;
+  localparam real         APB_PERIOD   = 10.0;
+
+  // Master release policies
+  localparam int PROMPT = 0;
+  localparam int RATE   = 1;
+  localparam int HOLD   = 2;
+  localparam int DELAY  = 3;
+  localparam int RANDOM = 4;
+
+  // ==========================================================================
+  // Signals
+  // ==========================================================================
+
+  logic core_clk    = 1'b0;
+  logic apb_pclk    = 1'b0;
+  logic core_rst_n  = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  wire  [CHANNELS-1:0]        ch_rvalid;
+  wire  [CHANNELS-1:0]        ch_rready;
+  wire  [CHANNELS-1:0][127:0] ch_rdata;
+  wire  [CHANNELS-1:0][31:0]  ch_rside;
+
+  wire  [PORTS-1:0]           m_valid;
+  wire  [PORTS-1:0][127:0]    m_data;
+  wire  [PORTS-1:0][10:0]     m_id;
+  wire  [PORTS-1:0]           m_last;
+  wire  [PORTS-1:0]           m_err;
+  wire  [PORTS-1:0][1:0]      m_chan;
+  wire  [PORTS-1:0]           m_credit;
+
+  wire                        apb_psel;
+  wire                        apb_penable;
+  wire                        apb_pwrite;
+  wire  [11:0]                apb_paddr;
+  wire  [31:0]                apb_pwdata;
+  wire  [31:0]                apb_prdata;
+  wire                        apb_pready;
+  wire                        apb_pslverr;
+
+  wire  [15:0]                tb_count;
+  wire  [CHAINS_TOP-1:0]      scan_out;
+  logic                       scan_en   = 1'b0;
+  logic                       test_mode = 1'b0;
+  logic [CHAINS_TOP-1:0]      scan_in   = '0;
+
+  // Bench state
+  int                         cycle     = 0;
+  logic                       armed     = 1'b0;
+  logic [PORTS-1:0]           port_off  = '1;
+  logic [CHANNELS-1:0]        chan_off  = '1;
+  logic                       measuring = 1'b0;
+  int                         failures  = 0;
+  int                         watchdog  = 200000;
+  string                      test_name = "workload";
+  real                        period_ns = 1.111;
+
+  int                         model_errors;
+  int                         master_errors;
+  int                         apb_errors;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  spica_qrs dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .ch0_rvalid  (ch_rvalid[0]),
+    .ch0_rready  (ch_rready[0]),
+    .ch0_rdata   (ch_rdata[0]),
+    .ch0_rside   (ch_rside[0]),
+    .ch1_rvalid  (ch_rvalid[1]),
+    .ch1_rready  (ch_rready[1]),
+    .ch1_rdata   (ch_rdata[1]),
+    .ch1_rside   (ch_rside[1]),
+    .ch2_rvalid  (ch_rvalid[2]),
+    .ch2_rready  (ch_rready[2]),
+    .ch2_rdata   (ch_rdata[2]),
+    .ch2_rside   (ch_rside[2]),
+    .ch3_rvalid  (ch_rvalid[3]),
+    .ch3_rready  (ch_rready[3]),
+    .ch3_rdata   (ch_rdata[3]),
+    .ch3_rside   (ch_rside[3]),
+    .m0_valid    (m_valid[0]),
+    .m0_data     (m_data[0]),
+    .m0_id       (m_id[0]),
+    .m0_last     (m_last[0]),
+    .m0_err      (m_err[0]),
+    .m0_chan     (m_chan[0]),
+    .m0_credit   (m_credit[0]),
+    .m1_valid    (m_valid[1]),
+    .m1_data     (m_data[1]),
+    .m1_id       (m_id[1]),
+    .m1_last     (m_last[1]),
+    .m1_err      (m_err[1]),
+    .m1_chan     (m_chan[1]),
+    .m1_credit   (m_credit[1]),
+    .m2_valid    (m_valid[2]),
+    .m2_data     (m_data[2]),
+    .m2_id       (m_id[2]),
+    .m2_last     (m_last[2]),
+    .m2_err      (m_err[2]),
+    .m2_chan     (m_chan[2]),
+    .m2_credit   (m_credit[2]),
+    .m3_valid    (m_valid[3]),
+    .m3_data     (m_data[3]),
+    .m3_id       (m_id[3]),
+    .m3_last     (m_last[3]),
+    .m3_err      (m_err[3]),
+    .m3_chan     (m_chan[3]),
+    .m3_credit   (m_credit[3]),
+    .m4_valid    (m_valid[4]),
+    .m4_data     (m_data[4]),
+    .m4_id       (m_id[4]),
+    .m4_last     (m_last[4]),
+    .m4_err      (m_err[4]),
+    .m4_chan     (m_chan[4]),
+    .m4_credit   (m_credit[4]),
+    .m5_valid    (m_valid[5]),
+    .m5_data     (m_data[5]),
+    .m5_id       (m_id[5]),
+    .m5_last     (m_last[5]),
+    .m5_err      (m_err[5]),
+    .m5_chan     (m_chan[5]),
+    .m5_credit   (m_credit[5]),
+    .m6_valid    (m_valid[6]),
+    .m6_data     (m_data[6]),
+    .m6_id       (m_id[6]),
+    .m6_last     (m_last[6]),
+    .m6_err      (m_err[6]),
+    .m6_chan     (m_chan[6]),
+    .m6_credit   (m_credit[6]),
+    .m7_valid    (m_valid[7]),
+    .m7_data     (m_data[7]),
+    .m7_id       (m_id[7]),
+    .m7_last     (m_last[7]),
+    .m7_err      (m_err[7]),
+    .m7_chan     (m_chan[7]),
+    .m7_credit   (m_credit[7]),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .tb_count    (tb_count),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  spica_chan_driver #(
+    .CHANNELS (CHANNELS)
+  ) u_driver (
+    .core_clk (core_clk),
+    .tb_count (tb_count),
+    .rvalid   (ch_rvalid),
+    .rready   (ch_rready),
+    .rdata    (ch_rdata),
+    .rside    (ch_rside)
+  );
+
+  spica_master #(
+    .PORTS       (PORTS),
+    .PORT_CREDIT (PORT_CREDIT)
+  ) u_master (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .armed      (armed),
+    .cycle      (cycle),
+    .valid      (m_valid),
+    .credit     (m_credit),
+    .errors     (master_errors)
+  );
+
+  spica_apb_master u_apb (
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .errors      (apb_errors)
+  );
+
+  spica_ref_model #(
+    .CHANNELS    (CHANNELS),
+    .PORTS       (PORTS),
+    .PORT_CREDIT (PORT_CREDIT),
+    .MAX_BURST   (MAX_BURST),
+    .LATENCY     (LATENCY)
+  ) u_model (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .armed      (armed),
+    .cycle      (cycle),
+    .tb_count   (tb_count),
+    .ch_rvalid  (ch_rvalid),
+    .ch_rready  (ch_rready),
+    .ch_rdata   (ch_rdata),
+    .ch_rside   (ch_rside),
+    .m_valid    (m_valid),
+    .m_data     (m_data),
+    .m_id       (m_id),
+    .m_last     (m_last),
+    .m_err      (m_err),
+    .m_chan     (m_chan),
+    .m_credit   (m_credit),
+    .chan_off   (chan_off),
+    .port_off   (port_off),
+    .errors     (model_errors)
+  );
+
+  // ==========================================================================
+  // Clocks and watchdog
+  // ==========================================================================
+
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(APB_PERIOD / 2.0) apb_pclk = 1'b1;
+      #(APB_PERIOD / 2.0) apb_pclk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog) begin
+      $display("MISMATCH cycle %0d watchdog: test %s did not finish", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic fail(input string text);
+    failures++;
+    if (failures <= 40)
+      $display("MISMATCH cycle %0d %s", cycle, text);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic finish();
+    int total;
+    total = failures + model_errors + master_errors + apb_errors;
+    $display("test %s: %0d beats delivered, latency %0d to %0d cycles, %0d APB accesses",
+             test_name, u_model.total_delivered, u_model.latency_min, u_model.latency_max, u_apb.accesses);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed (bench %0d, model %0d, masters %0d, APB %0d)",
+               total, failures, model_errors, master_errors, apb_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Register access
+  task automatic apb_raw(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                         output logic [31:0] rdata, output logic error, output logic dropped);
+    int waits;
+    u_apb.access(write, address, wdata, rdata, error, dropped, waits);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    apb_raw(1'b1, address, value, rdata, error, dropped);
+    if (error || dropped)
+      fail($sformatf("apb_pslverr: write of 0x%08h to 0x%03h failed", value, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    logic dropped;
+    apb_raw(1'b0, address, 32'h0, value, error, dropped);
+    if (error || dropped)
+      fail($sformatf("apb_pslverr: read of 0x%03h failed", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected,
+                            input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("apb_prdata: %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
+  endtask
+
+  // Port and channel enables keep the model's idea of which may move
+  task automatic set_ports(input logic [PORTS-1:0] mask);
+    port_off &= ~mask;
+    reg_write(ADDR_PORT_EN, 32'(mask));
+    port_off = ~mask;
+  endtask
+
+  task automatic set_channels(input logic [CHANNELS-1:0] mask);
+    chan_off &= ~mask;
+    reg_write(ADDR_CHAN_EN, 32'(mask));
+    chan_off = ~mask;
+  endtask
+
+  task automatic set_quantum(input int port, input int value);
+    reg_write(ADDR_QUANTUM + 12'(4 * port), 32'(value));
+  endtask
+
+  task automatic set_threshold(input int port, input int value);
+    reg_write(ADDR_THRESH + 12'(4 * port), 32'(value));
+  endtask
+
+  task automatic read_outstanding(input int port, output int value);
+    logic [31:0] data;
+    reg_read(ADDR_OUTSTD + 12'(4 * port), data);
+    value = int'(data);
+  endtask
+
+  // Resets at the start of every test
+  task automatic power_on();
+    core_rst_n  = 1'b0;
+    apb_presetn = 1'b0;
+    wait_cycles(20);
+    @(posedge apb_pclk);
+    apb_presetn <= 1'b1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    port_off = '1;
+    chan_off = '1;
+    wait_cycles(4);
+    armed = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // Core reset alone, for a number of cycles
+  task automatic core_reset(input int length);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(length);
+    port_off = '1;
+    chan_off = '1;
+    core_rst_n <= 1'b1;
+    @(posedge core_clk);
+  endtask
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  // The port of the set with the fewest beats waiting in the channel
+  function automatic int least_pending(input int channel, input logic [PORTS-1:0] ports);
+    int best = -1;
+    int best_count = 1 << 30;
+    int start = $urandom % PORTS;
+    for (int i = 0; i < PORTS; i++) begin
+      int m = (start + i) % PORTS;
+      if (ports[m] && u_model.pending(channel, m) + u_driver.queued_for(channel, m) < best_count) begin
+        best = m;
+        best_count = u_model.pending(channel, m) + u_driver.queued_for(channel, m);
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic int random_port(input logic [PORTS-1:0] ports);
+    int m;
+    do
+      m = $urandom % PORTS;
+    while (!ports[m]);
+    return m;
+  endfunction
+
+  function automatic int random_length(input int shortest, input int longest);
+    return shortest + ($urandom % (longest - shortest + 1));
+  endfunction
+
+  // Keeps the channel's controller busy with bursts until the given cycle
+  task automatic traffic(input int channel, input logic [PORTS-1:0] ports, input int stop_cycle,
+                         input int shortest = 1, input int longest = 16, input int deadline = 20000,
+                         input bit balanced = 1'b1, input int errors_percent = 0);
+    int port;
+    logic [15:0] error_bits;
+    while (cycle < stop_cycle) begin
+      if (u_driver.queued(channel) < 12) begin
+        port = balanced ? least_pending(channel, ports) : random_port(ports);
+        error_bits = 16'h0;
+        if (errors_percent > 0)
+          for (int i = 0; i < 16; i++)
+            error_bits[i] = (($urandom % 100) < errors_percent);
+        u_driver.send(channel, port, int'($urandom % 2048), random_length(shortest, longest),
+                      deadline, 1'b0, 0, 1'b0, error_bits);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Waits until every queued beat has been delivered
+  task automatic drain(input int limit);
+    int start = cycle;
+    while (cycle - start < limit) begin
+      int busy = 0;
+      for (int n = 0; n < CHANNELS; n++)
+        if (!u_driver.idle_link(n))
+          busy++;
+      if (busy == 0 && u_model.pending_total() == 0)
+        break;
+      @(posedge core_clk);
+    end
+    if (u_model.pending_total() != 0) begin
+      for (int n = 0; n < CHANNELS; n++)
+        for (int m = 0; m < PORTS; m++)
+          if (u_model.pending(n, m) > 0)
+            fail($sformatf("m%0d_valid: %0d beats from channel %0d never delivered", m, u_model.pending(n, m), n));
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      if (!u_driver.idle_link(n))
+        fail($sformatf("ch%0d_rready: %0d beats never accepted", n, u_driver.queued(n)));
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int window_start;
+    int window_cycles = 3000;
+    int delivered_before;
+    int delivered_window;
+    int stop_at;
+    real gbps;
+
+    power_on();
+    for (int m = 0; m < PORTS; m++)
+      set_quantum(m, 4);
+    set_channels('1);
+
+    // Fill the banks while the ports are disabled, then open every port
+    stop_at = cycle + 400 + 300 + window_cycles + 200;
+    for (int n = 0; n < CHANNELS; n++)
+      fork
+        automatic int channel = n;
+        traffic(channel, '1, stop_at, 2, 8);
+      join_none
+    wait_cycles(400);
+    set_ports('1);
+
+    // Every channel streams and every port is backlogged in this window
+    wait_cycles(300);
+    window_start = cycle;
+    delivered_before = u_model.total_delivered;
+    measuring = 1'b1;
+    wait_cycles(window_cycles);
+    measuring = 1'b0;
+    delivered_window = u_model.total_delivered - delivered_before;
+    gbps = real'(delivered_window) * 16.0 / (real'(window_cycles) * period_ns);
+    $display("workload window: %0d beats in %0d cycles from cycle %0d", delivered_window, window_cycles, window_start);
+    $display("FIGURE slice_gbps %0.3f", gbps);
+
+    while (cycle <= stop_at)
+      @(posedge core_clk);
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Test: idle first-beat latency
+  // ==========================================================================
+
+  task automatic test_latency();
+    int worst = 0;
+    int first_cycle [PORTS];
+    int last_cycle  [PORTS];
+    int count       [PORTS];
+
+    power_on();
+    set_channels('1);
+    set_ports('1);
+
+    // One beat at a time from every channel to every port
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++) begin
+        int delivered_earlier = u_model.delivered[m];
+        u_driver.send(n, m, 11'(16 * n + m), 1, 1000);
+        while (u_model.delivered[m] == delivered_earlier)
+          @(posedge core_clk);
+        if (u_model.last_latency[m] != LATENCY)
+          fail($sformatf("m%0d_valid: first beat from channel %0d after %0d cycles, expected %0d",
+                         m, n, u_model.last_latency[m], LATENCY));
+        if (u_model.last_latency[m] > worst)
+          worst = u_model.last_latency[m];
+        wait_cycles(6);
+      end
+    $display("FIGURE first_beat_latency_cycles %0d", worst);
+    if (worst > LATENCY_MAX)
+      fail($sformatf("m*_valid: first-beat latency %0d cycles exceeds the bound of %0d", worst, LATENCY_MAX));
+
+    // Back-to-back beats leave back to back, four channels at once
+    for (int m = 0; m < PORTS; m++) begin
+      first_cycle[m] = 0;
+      last_cycle[m] = 0;
+      count[m] = 0;
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      u_driver.send(n, 2 * n + 1, 11'h400 + 11'(n), 16, 1000);
+    while (u_model.pending_total() > 0 || !u_driver.idle_link(0) || !u_driver.idle_link(3)) begin
+      @(negedge core_clk);
+      for (int m = 0; m < PORTS; m++)
+        if (m_valid[m]) begin
+          if (count[m] == 0)
+            first_cycle[m] = cycle;
+          last_cycle[m] = cycle;
+          count[m]++;
+        end
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      int m = 2 * n + 1;
+      if (count[m] != 16 || last_cycle[m] - first_cycle[m] != 15)
+        fail($sformatf("m%0d_valid: 16-beat burst from channel %0d left over %0d cycles, expected 16",
+                       m, n, last_cycle[m] - first_cycle[m] + 1));
+    end
+    drain(200);
+  endtask
+
+  // ==========================================================================
+  // Test: register access
+  // ==========================================================================
+
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic [11:0] bad_addresses [$];
+    logic [31:0] quantum [PORTS];
+    logic [31:0] threshold [PORTS];
+    int          time_read;
+
+    power_on();
+
+    // Reset values
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_PORT_EN, 32'h0, "PORT_EN");
+    reg_expect(ADDR_CHAN_EN, 32'h0, "CHAN_EN");
+    for (int m = 0; m < PORTS; m++) begin
+      reg_expect(ADDR_QUANTUM + 12'(4 * m), 32'h10, $sformatf("QUANTUM%0d", m));
+      reg_expect(ADDR_THRESH  + 12'(4 * m), 32'h0,  $sformatf("THRESH%0d", m));
+      reg_expect(ADDR_OUTSTD  + 12'(4 * m), 32'h0,  $sformatf("OUTSTD%0d", m));
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      reg_expect(ADDR_OCCUPY  + 12'(4 * n), 32'h0, $sformatf("OCCUPY%0d", n));
+      reg_expect(ADDR_DESCUSE + 12'(4 * n), 32'h0, $sformatf("DESCUSE%0d", n));
+    end
+
+    // Time base, sampled at most four cycles before the access is decided
+    reg_read(ADDR_TIME, value);
+    time_read = int'(16'(tb_count - value[15:0]));
+    if (value[31:16] != 16'h0 || time_read < 0 || time_read > 64)
+      fail($sformatf("apb_prdata: TIME reads 0x%08h with tb_count at 0x%04h", value, tb_count));
+
+    // Writable fields, with bits outside them reading 0
+    port_off = '0;
+    chan_off = '0;
+    reg_write(ADDR_PORT_EN, 32'hFFFF_FFFF);
+    reg_expect(ADDR_PORT_EN, 32'h0000_00FF, "PORT_EN");
+    reg_write(ADDR_PORT_EN, 32'h1234_56A5);
+    reg_expect(ADDR_PORT_EN, 32'h0000_00A5, "PORT_EN");
+    reg_write(ADDR_PORT_EN, 32'h0);
+    reg_write(ADDR_CHAN_EN, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CHAN_EN, 32'h0000_000F, "CHAN_EN");
+    reg_write(ADDR_CHAN_EN, 32'hABCD_EF0A);
+    reg_expect(ADDR_CHAN_EN, 32'h0000_000A, "CHAN_EN");
+    reg_write(ADDR_CHAN_EN, 32'h0);
+    port_off = '1;
+    chan_off = '1;
+    for (int m = 0; m < PORTS; m++) begin
+      quantum[m]   = $urandom;
+      threshold[m] = $urandom;
+      reg_write(ADDR_QUANTUM + 12'(4 * m), quantum[m]);
+      reg_write(ADDR_THRESH + 12'(4 * m), threshold[m]);
+    end
+    for (int m = 0; m < PORTS; m++) begin
+      reg_expect(ADDR_QUANTUM + 12'(4 * m), {24'h0, quantum[m][7:0]}, $sformatf("QUANTUM%0d", m));
+      reg_expect(ADDR_THRESH + 12'(4 * m), {16'h0, threshold[m][15:0]}, $sformatf("THRESH%0d", m));
+    end
+
+    // Read-only registers refuse writes
+    bad_addresses = '{ADDR_ID, ADDR_TIME, ADDR_OUTSTD, ADDR_OUTSTD + 12'h1C, ADDR_OCCUPY,
+                      ADDR_OCCUPY + 12'hC, ADDR_DESCUSE, ADDR_DESCUSE + 12'h8};
+    foreach (bad_addresses[i]) begin
+      apb_raw(1'b1, bad_addresses[i], 32'hFFFF_FFFF, rdata, error, dropped);
+      if (!error || dropped)
+        fail($sformatf("apb_pslverr: write to read-only 0x%03h was not refused", bad_addresses[i]));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a refused write");
+    reg_expect(ADDR_OUTSTD, 32'h0, "OUTSTD0 after a refused write");
+    reg_expect(ADDR_OCCUPY, 32'h0, "OCCUPY0 after a refused write");
+
+    // Unmapped and unaligned addresses refuse reads and writes
+    bad_addresses = '{12'h010, 12'h014, 12'h03C, 12'h0A0, 12'h0BC, 12'h0E0, 12'h0FC, 12'h100,
+                      12'h800, 12'hFFC, 12'h001, 12'h006, 12'h007, 12'h041, 12'h062, 12'h083,
+                      12'h0C2, 12'h0D1};
+    foreach (bad_addresses[i]) begin
+      apb_raw(1'b0, bad_addresses[i], 32'h0, rdata, error, dropped);
+      if (!error || dropped || rdata != 32'h0)
+        fail($sformatf("apb_pslverr: read of 0x%03h gave error %0b and data 0x%08h, expected an error and 0",
+                       bad_addresses[i], error, rdata));
+      apb_raw(1'b1, bad_addresses[i], 32'hFFFF_FFFF, rdata, error, dropped);
+      if (!error || dropped)
+        fail($sformatf("apb_pslverr: write to 0x%03h was not refused", bad_addresses[i]));
+    end
+
+    // Refused writes leave the neighbouring registers alone
+    reg_expect(ADDR_PORT_EN, 32'h0, "PORT_EN after refused writes");
+    reg_expect(ADDR_CHAN_EN, 32'h0, "CHAN_EN after refused writes");
+    reg_expect(ADDR_QUANTUM, {24'h0, quantum[0][7:0]}, "QUANTUM0 after refused writes");
+    reg_expect(ADDR_THRESH, {16'h0, threshold[0][15:0]}, "THRESH0 after refused writes");
+    reg_expect(ADDR_OUTSTD, 32'h0, "OUTSTD0 after refused writes");
+
+    if (u_apb.waits_min < 1)
+      fail($sformatf("apb_pready: an access was decided with %0d wait states", u_apb.waits_min));
+    $display("APB wait states %0d to %0d", u_apb.waits_min, u_apb.waits_max);
+  endtask
+
+  // ==========================================================================
+  // Test selection
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, core clock period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "latency":  test_latency();
+      "apb":      test_apb();
+      default:    fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_cycles(20);
+    finish();
+  end
+
+endmodule
