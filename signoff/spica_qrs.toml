@@ -11,8 +11,8 @@ chan = "build/spica_chan/views"
 
 [files]
 synth = "build/spica_qrs/1_synth.v"
-def   = "build/spica_qrs/final/spica_qrs.def"
-gds   = "build/spica_qrs/final/spica_qrs.gds"
+def   = "build/spica_qrs/6_final.def"
+gds   = "build/spica_qrs/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
