@@ -15,10 +15,11 @@ source [file dirname [info script]]/../lib/stage.tcl
 # Libraries
 # ----------------------------------------------------------------------------
 
-# The corner of a session: SS for every stage, TT and FF for the views only.
-set corner        [expr {[info exists ::env(CHAN_CORNER)] ? $::env(CHAN_CORNER) : "SS"}]
-set threshold_set {RVT LVT SLVT}
-set macro_masters {fakeregfile_64x64 fakeregfile_32x46}
+# Stages time setup at SS and hold at SS and FF; a view is written from one
+# corner alone, named in CHAN_CORNER.
+set corners         [expr {[info exists ::env(CHAN_CORNER)] ? $::env(CHAN_CORNER) : {SS FF}}]
+set threshold_set   {RVT LVT SLVT}
+set macro_masters   {fakeregfile_64x64 fakeregfile_32x46}
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -28,17 +29,20 @@ foreach master $macro_masters {
   read_lef $lef_dir/$master.lef
 }
 
-foreach threshold $threshold_set {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
-}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach threshold $threshold_set {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+  }
 
-# The macros have a typical view only; it stands in at every corner.
-foreach master $macro_masters {
-  read_liberty $lib_dir/$master.lib
+  # The macros have a typical view only; it stands in at every corner.
+  foreach master $macro_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
 }
 
 # ----------------------------------------------------------------------------
