@@ -110,12 +110,6 @@ puts "floorplan: [llength $north_ports] ports north, [llength $south_ports] sout
 # Outline
 # ----------------------------------------------------------------------------
 
-foreach lib [[ord::get_db] getLibs] {
-  if {[set found [$lib findSite $site]] ne "NULL"} {
-    set site_master $found
-  }
-}
-set site_w    [$site_master getWidth]
 set m3_pitch  [[$tech findLayer M3] getPitch]
 set m5_pitch  [[$tech findLayer M5] getPitch]
 set m7_pitch  [[$tech findLayer M7] getPitch]
@@ -146,13 +140,9 @@ set pins_per_dbu   [expr {1.0 / (3 * $m3_pitch) + 1.0 / (3 * $m5_pitch)}]
 set strap_share    [expr {double($m5_strap_pair + 6 * $m5_pitch) / $m5_strap_pitch}]
 set spine_min      [expr {int(ceil(($spine_pins / $pins_per_dbu + 2000) / (1.0 - $strap_share)))}]
 
-# The die centre carries the clock pin on an M7 track, and the die width is a
-# whole number of sites so that the rows mirror about it.
+# The die centre carries the clock pin on an M7 track.
 set centre_x [expr {$strip_w + $chan_w + ($spine_min + 1) / 2}]
 set centre_x [expr {(($centre_x - $m7_offset + $m7_pitch - 1) / $m7_pitch) * $m7_pitch + $m7_offset}]
-while {(2 * $centre_x) % $site_w != 0} {
-  incr centre_x $m7_pitch
-}
 set die_w    [expr {2 * $centre_x}]
 set centre_y [expr {$die_h / 2}]
 set spine_x0 [expr {$strip_w + $chan_w}]

@@ -14,12 +14,54 @@ set die   [$block getDieArea]
 set place_density 0.40
 
 # ----------------------------------------------------------------------------
-# Pins
+# Spine regions
 # ----------------------------------------------------------------------------
 
-# A first placement with the movable pins floating, then the pins again, each
-# on the end of the spine that the floorplan gave it.
-global_placement -skip_io -density $place_density
+# The registers of a unit keep their unit's name and join its region with
+# the gates that drive them. Other cells may use the
+# region too.
+proc spine_region {name prefixes box} {
+  set block  [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+
+  set front {}
+  foreach inst [$block getInsts] {
+    foreach prefix $prefixes {
+      if {[string match $prefix.* [$inst getName]]} {
+        lappend front $inst
+        break
+      }
+    }
+  }
+  set count 0
+  for {set level 0} {$level <= 1} {incr level} {
+    set next {}
+    foreach inst $front {
+      if {[$inst getGroup] ne "NULL"} {
+        continue
+      }
+      $group addInst $inst
+      incr count
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set master [[$driver getInst] getMaster]
+          if {[$driver isOutputSignal] && ![$master isSequential] && ![$master isBlock]} {
+            lappend next [$driver getInst]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  stage_note "region $name: $count cells"
+}
 
 set spine_x0 [$die xMin]
 set spine_x1 [$die xMax]
@@ -34,7 +76,32 @@ foreach inst [$block getInsts] {
   }
 }
 set um [expr {1.0 / [$block getDbUnitsPerMicron]}]
-set spine_region [format "%.3f-%.3f" [expr {$spine_x0 * $um + 1.0}] [expr {$spine_x1 * $um - 1.0}]]
+
+# The master output registers and their selects sit at the end of their
+# ports, so that the 555 ps output budget leaves only the port buffer's wire.
+# Even ports leave at the north end.
+set end_depth 20000
+set north_end {}
+set south_end {}
+for {set port 0} {$port < 8} {incr port} {
+  if {$port % 2 == 0} {
+    lappend north_end u_xbar$port
+  } else {
+    lappend south_end u_xbar$port
+  }
+}
+spine_region xbar_north $north_end [list $spine_x0 [expr {[$die yMax] - $end_depth}] $spine_x1 [$die yMax]]
+spine_region xbar_south $south_end [list $spine_x0 [$die yMin] $spine_x1 [expr {[$die yMin] + $end_depth}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# A first placement with the movable pins floating, then the pins again, each
+# on the end of the spine that the floorplan gave it.
+global_placement -skip_io -density $place_density
+
+set pin_span [format "%.3f-%.3f" [expr {$spine_x0 * $um + 1.0}] [expr {$spine_x1 * $um - 1.0}]]
 
 set north_ports {}
 set south_ports {}
@@ -50,8 +117,8 @@ foreach bterm [$block getBTerms] {
     lappend south_ports [$bterm getName]
   }
 }
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_region
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_region
+set_io_pin_constraint -pin_names $north_ports -region top:$pin_span
+set_io_pin_constraint -pin_names $south_ports -region bottom:$pin_span
 place_pins \
   -hor_layers   {M4 M6} \
   -ver_layers   {M3 M5} \
@@ -113,6 +180,14 @@ check_supplies 1
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+set open 0
+foreach pin [sta::endpoints] {
+  if {[get_property $pin slack_max] eq "INF"} {
+    puts "  unconstrained: [get_full_name $pin]"
+    incr open
+  }
+}
+stage_note "$open unconstrained endpoints"
 report_timing_summary 3_place
 report_design_area
 
