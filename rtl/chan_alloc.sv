@@ -13,14 +13,14 @@ module chan_alloc #(
   input  logic [spica_pkg::SIDE_W-1:0]                   entry_side,
   output logic                                           entry_take,
 
-  input  logic                                           slot_free,
-  input  logic [spica_pkg::CLASSES-1:0]                  slot_free_class,
-  input  logic [spica_pkg::SLOT_W-1:0]                   slot_free_index,
+  input  logic [spica_pkg::CLASSES-1:0]                  slot_free,
+  input  logic [spica_pkg::CLASSES-1:0][spica_pkg::SLOT_W-1:0] slot_free_index,
   input  logic                                           desc_free,
   input  logic [spica_pkg::CLASSES-1:0]                  desc_free_class,
   input  logic [4:0]                                     desc_free_index,
 
   output logic [spica_pkg::CLASSES-1:0]                  beat_write,
+  output logic [spica_pkg::CLASSES-1:0][spica_pkg::SLOT_W-1:0] class_slot,
   output logic [spica_pkg::PORT_W-1:0]                   beat_port,
   output logic [spica_pkg::SLOT_W-1:0]                   beat_slot,
   output logic                                           beat_last,
@@ -48,11 +48,17 @@ module chan_alloc #(
   logic [CLASSES-1:0]     class_hot;
 
   logic [CLASSES-1:0][SLOTS-1:0]       slot_map;
+  logic [CLASSES-1:0][SLOTS-1:0]       slot_map_next;
   logic [CLASSES-1:0][DESCRIPTORS-1:0] desc_map;
+  logic [CLASSES-1:0][DESCRIPTORS-1:0] desc_map_left;
   logic [CLASSES-1:0]                  slot_found;
   logic [CLASSES-1:0][SLOT_W-1:0]      slot_pick;
+  logic [CLASSES-1:0]                  slot_found_next;
+  logic [CLASSES-1:0][SLOT_W-1:0]      slot_pick_next;
   logic [CLASSES-1:0]                  desc_found;
   logic [CLASSES-1:0][4:0]             desc_pick;
+  logic [CLASSES-1:0]                  desc_found_next;
+  logic [CLASSES-1:0][4:0]             desc_pick_next;
 
   logic                   in_burst;
   logic [4:0]             burst_desc;
@@ -79,24 +85,54 @@ module chan_alloc #(
     class_hot[class_of(port)] = 1'b1;
   end
 
-  // Free slot and descriptor per class
+  // Free maps after this cycle
+  always_comb begin
+    slot_map_next = slot_map;
+    desc_map_left = desc_map;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (beat_write[c])
+        slot_map_next[c][slot_pick[c]] = 1'b0;
+      if (slot_free[c])
+        slot_map_next[c][slot_free_index[c]] = 1'b1;
+      if (desc_write[c] && first)
+        desc_map_left[c][desc_pick[c]] = 1'b0;
+    end
+  end
+
+  // Next free slot and descriptor per class, picked a cycle ahead so that
+  // each bank's write address comes straight from a flop. A descriptor freed
+  // in a cycle joins the pick one cycle later.
   for (genvar c = 0; c < CLASSES; c++) begin : g_pick
     chan_first_set #(
       .WIDTH (SLOTS)
     ) u_slot (
-      .bits  (slot_map[c]),
-      .found (slot_found[c]),
-      .index (slot_pick[c])
+      .bits  (slot_map_next[c]),
+      .found (slot_found_next[c]),
+      .index (slot_pick_next[c])
     );
 
     chan_first_set #(
       .WIDTH   (DESCRIPTORS),
       .INDEX_W (5)
     ) u_desc (
-      .bits  (desc_map[c]),
-      .found (desc_found[c]),
-      .index (desc_pick[c])
+      .bits  (desc_map_left[c]),
+      .found (desc_found_next[c]),
+      .index (desc_pick_next[c])
     );
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_found <= '1;
+      slot_pick  <= '0;
+      desc_found <= '1;
+      desc_pick  <= '0;
+    end else begin
+      slot_found <= slot_found_next;
+      slot_pick  <= slot_pick_next;
+      desc_found <= desc_found_next;
+      desc_pick  <= desc_pick_next;
+    end
   end
 
   always_comb begin
@@ -116,6 +152,7 @@ module chan_alloc #(
 
   // Beat write
   assign beat_write = entry_take ? class_hot : '0;
+  assign class_slot = slot_pick;
   assign beat_port  = port;
   assign beat_slot  = slot;
   assign beat_last  = last;
@@ -151,12 +188,8 @@ module chan_alloc #(
         slot_map[c] <= '1;
         desc_map[c] <= '1;
       end else begin
-        if (beat_write[c])
-          slot_map[c][slot] <= 1'b0;
-        if (slot_free && slot_free_class[c])
-          slot_map[c][slot_free_index] <= 1'b1;
-        if (desc_write[c] && first)
-          desc_map[c][new_desc] <= 1'b0;
+        slot_map[c] <= slot_map_next[c];
+        desc_map[c] <= desc_map_left[c];
         if (desc_free && desc_free_class[c])
           desc_map[c][desc_free_index] <= 1'b1;
       end
@@ -183,8 +216,7 @@ module chan_alloc #(
         slot_count[c]      <= '0;
         desc_count_used[c] <= '0;
       end else begin
-        slot_count[c]      <= slot_count[c] + OCC_W'(beat_write[c])
-                                            - OCC_W'(slot_free && slot_free_class[c]);
+        slot_count[c]      <= slot_count[c] + OCC_W'(beat_write[c]) - OCC_W'(slot_free[c]);
         desc_count_used[c] <= desc_count_used[c] + DESC_CNT_W'(desc_write[c] && first)
                                                  - DESC_CNT_W'(desc_free && desc_free_class[c]);
       end

@@ -81,6 +81,9 @@ module chan_desc_class #(
   logic [DEADLINE_W-1:0]       write_gap;
   logic                        check_late;
   logic [DESCRIPTORS-1:0]      late_hot;
+  logic                        opened;
+  logic                        opened_late;
+  logic [4:0]                  opened_index;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_member
     assign member[p] = class_of(PORT_W'(p)) == CLASS;
@@ -191,11 +194,29 @@ module chan_desc_class #(
     end
   end
 
-  // Overdue flags, set at allocation from the stamp and sticky until reuse
+  // Stamp of a new burst, compared one cycle after allocation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= write && write_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opened_late  <= write_gap[DEADLINE_W-1];
+    opened_index <= write_index;
+  end
+
+  // Overdue flags. Allocation clears the flag at once, so that the old
+  // burst's flag never shows on the new one, and the stamp sets it a cycle
+  // later. Any set of that cycle comes from the new burst's own deadline.
   always_ff @(posedge clk) begin
     for (int d = 0; d < DESCRIPTORS; d++) begin
       if (write && write_first && write_index == 5'(d))
-        overdue[d] <= write_gap[DEADLINE_W-1];
+        overdue[d] <= 1'b0;
+      else if (opened && opened_index == 5'(d))
+        overdue[d] <= opened_late || late_hot[d];
       else if (late_hot[d])
         overdue[d] <= 1'b1;
     end

@@ -59,19 +59,20 @@ module chan_ingress
     end
   end
 
-  // Beat registers
+  // Beat registers load without looking at the link's valid, which keeps the
+  // late input off their enables; an entry that stays empty holds no beat.
   always_ff @(posedge clk) begin
     if (head_free) begin
       if (skid_valid) begin
         head_data <= skid_data;
         head_side <= skid_side;
-      end else if (accept) begin
+      end else begin
         head_data <= in_data;
         head_side <= in_side;
       end
     end
 
-    if (!head_free && accept) begin
+    if (!head_free && !skid_valid) begin
       skid_data <= in_data;
       skid_side <= in_side;
     end

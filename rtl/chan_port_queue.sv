@@ -187,7 +187,9 @@ module chan_port_queue #(
     end
   end
 
-  assign link_write = first_here && live;
+  // Linking behind a burst that completes in the same cycle is harmless,
+  // because a freed descriptor's link is written again before it is read.
+  assign link_write = first_here && head.state != EMPTY;
   assign link_index = tail_index;
 
   always_ff @(posedge clk) begin

@@ -3,37 +3,41 @@
 // Round-robin pick starting after a pointer
 // ============================================================================
 
-// WIDTH must be a power of two, so that the index arithmetic wraps by itself.
 module chan_rotate_pick #(
   parameter int WIDTH   = 8,
   parameter int INDEX_W = $clog2(WIDTH)
 ) (
   input  logic [WIDTH-1:0]   request,
   input  logic [INDEX_W-1:0] after,
-  output logic               found,
+  output logic [WIDTH-1:0]   pick_hot,
   output logic [INDEX_W-1:0] index
 );
 
-  logic [INDEX_W-1:0] start;
-  logic [WIDTH-1:0]   rotated;
-  logic [INDEX_W-1:0] offset;
+  logic [WIDTH-1:0] upper_mask;
+  logic [WIDTH-1:0] upper;
+  logic [WIDTH-1:0] upper_below;
+  logic [WIDTH-1:0] all_below;
 
-  // Rotate so that the slot after the pointer is bit 0
-  assign start = after + 1'b1;
-
+  // Requests above the pointer win over those at or below it
   always_comb begin
     for (int i = 0; i < WIDTH; i++)
-      rotated[i] = request[INDEX_W'(i) + start];
+      upper_mask[i] = INDEX_W'(i) > after;
   end
 
-  chan_first_set #(
-    .WIDTH (WIDTH)
-  ) u_first (
-    .bits  (rotated),
-    .found (found),
-    .index (offset)
-  );
+  assign upper = request & upper_mask;
 
-  assign index = offset + start;
+  // Lowest set bit of each group
+  for (genvar i = 0; i < WIDTH; i++) begin : g_below
+    assign upper_below[i] = |(upper & ((WIDTH'(1) << i) - WIDTH'(1)));
+    assign all_below[i]   = |(request & ((WIDTH'(1) << i) - WIDTH'(1)));
+  end
+
+  assign pick_hot = |upper ? upper & ~upper_below : request & ~all_below;
+
+  always_comb begin
+    index = '0;
+    for (int i = 0; i < WIDTH; i++)
+      index |= pick_hot[i] ? INDEX_W'(i) : '0;
+  end
 
 endmodule

@@ -49,8 +49,10 @@ module chan_sched
   logic                            stay;
   logic                            move;
   logic                            next_found;
+  logic [PORTS-1:0]                next_hot;
   logic [PORT_W-1:0]               next_port;
   logic                            urgent_found;
+  logic [PORTS-1:0]                urgent_hot;
   logic [PORT_W-1:0]               urgent_port;
 
   // A quantum of 0 acts as 1
@@ -100,23 +102,26 @@ module chan_sched
   chan_rotate_pick #(
     .WIDTH (PORTS)
   ) u_next (
-    .request (eligible),
-    .after   (pointer),
-    .found   (next_found),
-    .index   (next_port)
+    .request  (eligible),
+    .after    (pointer),
+    .pick_hot (next_hot),
+    .index    (next_port)
   );
 
-  assign move = !stay && next_found;
+  assign next_found = |next_hot;
+  assign move       = !stay && next_found;
 
   // Urgent queues first, round robin among them
   chan_rotate_pick #(
     .WIDTH (PORTS)
   ) u_urgent (
-    .request (eligible & urgent),
-    .after   (urgent_pointer),
-    .found   (urgent_found),
-    .index   (urgent_port)
+    .request  (eligible & urgent),
+    .after    (urgent_pointer),
+    .pick_hot (urgent_hot),
+    .index    (urgent_port)
   );
+
+  assign urgent_found = |urgent_hot;
 
   // Pointers and deficits
   always_ff @(posedge clk) begin
@@ -130,7 +135,7 @@ module chan_sched
       if (urgent_found)
         urgent_pointer <= urgent_port;
       for (int p = 0; p < PORTS; p++)
-        deficit[p] <= (move && next_port == PORT_W'(p)) ? arrived[p] : charged[p];
+        deficit[p] <= (move && next_hot[p]) ? arrived[p] : charged[p];
     end
   end
 

@@ -10,6 +10,7 @@ module chan_slot_lists
   input  logic                            rst_n,
 
   input  logic [CLASSES-1:0]              beat_write,
+  input  logic [CLASSES-1:0][SLOT_W-1:0]  class_slot,
   input  logic [PORT_W-1:0]               beat_port,
   input  logic [SLOT_W-1:0]               beat_slot,
   input  logic                            beat_last,
@@ -18,7 +19,7 @@ module chan_slot_lists
   input  logic                            grant_valid,
   input  logic [PORT_W-1:0]               grant_port,
   output logic [CLASSES-1:0]              read_class,
-  output logic [SLOT_W-1:0]               read_slot,
+  output logic [CLASSES-1:0][SLOT_W-1:0]  read_slot,
   output logic                            grant_last,
   output logic                            grant_err,
 
@@ -55,18 +56,21 @@ module chan_slot_lists
     grant_class[class_of(grant_port)] = grant_valid;
   end
 
-  // Granted beat
+  // Granted beat, addressed per class from that class's own ports
   assign read_class = grant_class;
-  assign read_slot  = head[grant_port];
+
+  assign read_slot[CLASS_HRT] = head[{2'b00, grant_port[0]}];
+  assign read_slot[CLASS_SRT] = head[{2'b01, grant_port[0]}];
+  assign read_slot[CLASS_BE]  = head[{1'b1, grant_port[1:0]}];
 
   always_comb begin
     next_slot  = '0;
     grant_last = 1'b0;
     grant_err  = 1'b0;
     for (int c = 0; c < CLASSES; c++) begin
-      next_slot  |= grant_class[c] ? link[c][read_slot] : '0;
-      grant_last |= grant_class[c] && last_flag[c][read_slot];
-      grant_err  |= grant_class[c] && err_flag[c][read_slot];
+      next_slot  |= grant_class[c] ? link[c][read_slot[c]] : '0;
+      grant_last |= grant_class[c] && last_flag[c][read_slot[c]];
+      grant_err  |= grant_class[c] && err_flag[c][read_slot[c]];
     end
   end
 
@@ -101,11 +105,11 @@ module chan_slot_lists
   always_ff @(posedge clk) begin
     for (int c = 0; c < CLASSES; c++) begin
       if (beat_write[c]) begin
-        last_flag[c][beat_slot] <= beat_last;
-        err_flag[c][beat_slot]  <= beat_err;
+        last_flag[c][class_slot[c]] <= beat_last;
+        err_flag[c][class_slot[c]]  <= beat_err;
       end
       if (link_write && beat_write[c])
-        link[c][link_slot] <= beat_slot;
+        link[c][link_slot] <= class_slot[c];
     end
   end
 

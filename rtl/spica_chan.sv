@@ -57,6 +57,7 @@ module spica_chan #(
   logic                                        entry_take;
 
   logic [CLASSES-1:0]                          beat_write;
+  logic [CLASSES-1:0][SLOT_W-1:0]              class_slot;
   logic [PORT_W-1:0]                           beat_port;
   logic [SLOT_W-1:0]                           beat_slot;
   logic                                        beat_last;
@@ -72,7 +73,7 @@ module spica_chan #(
   logic                                        grant_valid;
   logic [PORT_W-1:0]                           grant_port;
   logic [CLASSES-1:0]                          read_class;
-  logic [SLOT_W-1:0]                           read_slot;
+  logic [CLASSES-1:0][SLOT_W-1:0]              read_slot;
   logic                                        grant_last;
   logic                                        grant_err;
   logic [PORTS-1:0]                            has_beat;
@@ -128,13 +129,13 @@ module spica_chan #(
     .entry_valid     (entry_valid),
     .entry_side      (entry_side),
     .entry_take      (entry_take),
-    .slot_free       (grant_valid),
-    .slot_free_class (read_class),
+    .slot_free       (read_class),
     .slot_free_index (read_slot),
     .desc_free       (|done),
     .desc_free_class (read_class),
     .desc_free_index (head_index[grant_port]),
     .beat_write      (beat_write),
+    .class_slot      (class_slot),
     .beat_port       (beat_port),
     .beat_slot       (beat_slot),
     .beat_last       (beat_last),
@@ -157,10 +158,10 @@ module spica_chan #(
       .clk        (core_clk),
       .scan_en    (scan_en),
       .write      (beat_write[c]),
-      .write_slot (beat_slot),
+      .write_slot (class_slot[c]),
       .write_data (entry_data),
       .read       (read_class[c]),
-      .read_slot  (read_slot),
+      .read_slot  (read_slot[c]),
       .read_data  (bank_data[c])
     );
   end
@@ -170,6 +171,7 @@ module spica_chan #(
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .beat_write  (beat_write),
+    .class_slot  (class_slot),
     .beat_port   (beat_port),
     .beat_slot   (beat_slot),
     .beat_last   (beat_last),
