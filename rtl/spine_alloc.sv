@@ -167,6 +167,9 @@ module spine_alloc
   logic [PORTS-1:0]                 free;
   logic [PORTS-1:0][CHAN_W-1:0]     designated;
   logic [PORTS-1:0][CHANNELS-1:0]   offer_ok;
+  logic [PORTS-1:0]                 shared;
+  logic [CHANNELS-1:0]              exclusive;
+  logic [PORTS-1:0][CHANNELS-1:0]   offer_preferred;
   logic [PORTS-1:0][CHANNELS-1:0]   offered;
   logic [CHANNELS-1:0][PORTS-1:0]   offer;
   logic [CHANNELS-1:0][PORTS-1:0][PORTS-1:0] fill_before;
@@ -189,10 +192,30 @@ module spine_alloc
 
     // Offers
     for (int port = 0; port < PORTS; port++) begin
-      designated[port] = rank_port(free, port, turn_token, fill_turn);
       for (int chan = 0; chan < CHANNELS; chan++)
         offer_ok[port][chan] = waiting[chan] && grantable[chan][port] && free[port];
-      offered[port] = pick_channel(offer_ok[port], designated[port], port % 2 == 1);
+      shared[port] = 1'b0;
+      for (int i = 0; i < CHANNELS; i++)
+        for (int j = i + 1; j < CHANNELS; j++)
+          shared[port] = shared[port] || (offer_ok[port][i] && offer_ok[port][j]);
+    end
+
+    // A port that several partitions could take passes over those that have
+    // a port of their own, which would otherwise be left unused.
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      exclusive[chan] = 1'b0;
+      for (int port = 0; port < PORTS; port++)
+        exclusive[chan] = exclusive[chan] || (offer_ok[port][chan] && !shared[port]);
+    end
+
+    for (int port = 0; port < PORTS; port++) begin
+      designated[port] = rank_port(free, port, turn_token, fill_turn);
+      for (int chan = 0; chan < CHANNELS; chan++)
+        offer_preferred[port][chan] = offer_ok[port][chan] && !(shared[port] && exclusive[chan]);
+      if (|offer_preferred[port])
+        offered[port] = pick_channel(offer_preferred[port], designated[port], port % 2 == 1);
+      else
+        offered[port] = pick_channel(offer_ok[port], designated[port], port % 2 == 1);
       for (int chan = 0; chan < CHANNELS; chan++)
         offer[chan][port] = offered[port][chan];
     end

@@ -18,12 +18,18 @@ module spine_beat_count
 
   logic [CHANNELS-1:0][PORTS-1:0]              stored;
   logic [CHANNELS-1:0][PORTS-1:0][COUNT_W-1:0] count;
+  logic [CHANNELS-1:0][PORTS-1:0][COUNT_W-1:0] count_granted;
+  logic [CHANNELS-1:0][PORTS-1:0][COUNT_W-1:0] count_idle;
 
-  // Stored-beat events
+  // Stored-beat events and both outcomes of the grant, which arrives last
   always_comb begin
-    for (int chan = 0; chan < CHANNELS; chan++)
-      for (int port = 0; port < PORTS; port++)
-        stored[chan][port] = stored_valid[chan] && stored_port[chan] == PORT_W'(port);
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        stored[chan][port]        = stored_valid[chan] && stored_port[chan] == PORT_W'(port);
+        count_granted[chan][port] = stored[chan][port] ? count[chan][port] : count[chan][port] - 1'b1;
+        count_idle[chan][port]    = stored[chan][port] ? count[chan][port] + 1'b1 : count[chan][port];
+      end
+    end
   end
 
   // Counters
@@ -36,16 +42,13 @@ module spine_beat_count
     end else begin
       for (int chan = 0; chan < CHANNELS; chan++) begin
         for (int port = 0; port < PORTS; port++) begin
-          case ({stored[chan][port], grant[chan][port]})
-            2'b10:   count[chan][port] <= count[chan][port] + 1'b1;
-            2'b01:   count[chan][port] <= count[chan][port] - 1'b1;
-            default: count[chan][port] <= count[chan][port];
-          endcase
-
-          if (grant[chan][port])
+          if (grant[chan][port]) begin
+            count[chan][port]   <= count_granted[chan][port];
             present[chan][port] <= stored[chan][port] || count[chan][port] > COUNT_W'(1);
-          else
+          end else begin
+            count[chan][port]   <= count_idle[chan][port];
             present[chan][port] <= stored[chan][port] || present[chan][port];
+          end
         end
       end
     end
