@@ -35,7 +35,7 @@ module chan_egress
   logic                 read_err;
   logic [DATA_W-1:0]    selected;
 
-  // Grant register; its port addresses the bank directly
+  // Grant register, which addresses the bank directly
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;

@@ -60,7 +60,7 @@ module chan_ingress
   end
 
   // Beat registers load without looking at the link's valid, which keeps the
-  // late input off their enables; an entry that stays empty holds no beat.
+  // late input off their enables. An entry that stays empty holds no beat.
   always_ff @(posedge clk) begin
     if (head_free) begin
       if (skid_valid) begin

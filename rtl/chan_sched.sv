@@ -84,8 +84,7 @@ module chan_sched
     grant_hot[grant_port] = grant_valid;
   end
 
-  // Charge one beat per grant, never below minus the largest quantum; on
-  // arrival grow by the quantum, never above it
+  // Deficit charge and refill
   for (genvar p = 0; p < PORTS; p++) begin : g_deficit
     assign charged[p] = (grant_hot[p] && deficit[p] > floor_level) ? deficit[p] - deficit_t'(1)
                                                                     : deficit[p];
