@@ -152,14 +152,12 @@ module spine_alloc
   // Fill pass
   // ==========================================================================
 
-  // Free ports are ranked in an order that rotates every cycle, and the
-  // partitions in a rotating order too. A free port offers itself to the
-  // partition of its own rank if that one waits and holds a beat for it,
-  // else to the nearest such partition, searching upward from even ports and
-  // downward from odd ones so that a partition next to a winner is not left
-  // without offers. Each partition accepts one offer. With every port
-  // grantable there are at least four free ports, and the port of rank r
-  // reaches the partition of rank r, so every partition is granted.
+  // Free ports and partitions are ranked in orders that rotate every cycle.
+  // A free port is offered to the partition of its own rank, or else to the
+  // nearest waiting one that holds a beat for it, searching up from even ports
+  // and down from odd ones. With every port grantable at least four ports are
+  // free and each partition is offered the port of its rank, so all four are
+  // granted.
   logic [CHAN_W-1:0]                fill_turn;
   logic [PORTS-1:0]                 turn_token;
   logic [CHANNELS-1:0]              won;
@@ -248,10 +246,10 @@ module spine_alloc
   // Pointers move past the first-pass winner of their port
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      pointer   <= '0;
+      pointer    <= '0;
       fill_turn  <= '0;
       turn_token <= PORTS'(1);
-      gnt_valid <= '0;
+      gnt_valid  <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (|winner[port])
