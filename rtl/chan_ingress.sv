@@ -25,6 +25,7 @@ module chan_ingress
   logic [DATA_W-1:0] skid_data;
   logic [SIDE_W-1:0] skid_side;
 
+  logic              ready_q;
   logic              accept;
   logic              head_free;
   logic              head_valid_next;
@@ -51,13 +52,18 @@ module chan_ingress
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready   <= 1'b0;
+      ready_q    <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
-      in_ready   <= enable && !skid_valid_next;
+      ready_q    <= enable && !skid_valid_next;
     end
   end
+
+  // The reset is synchronous, so the flop would still show ready in the
+  // first cycle of reset and a beat taken then would be lost. The reset
+  // input comes from a flop beside the partition.
+  assign in_ready = ready_q && rst_n;
 
   // Beat registers load without looking at the link's valid, which keeps the
   // late input off their enables. An entry that stays empty holds no beat.
