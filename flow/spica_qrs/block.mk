@@ -98,3 +98,31 @@ check-channels-fails:
 	  $(QRS_STA) scripts/check_channels.tcl > $(QRS_SCRATCH)/channels_wide.rpt 2>&1; \
 	  status=$$?; grep -h '^channel\|^check_channels' $(QRS_SCRATCH)/channels_wide.rpt; \
 	  test $$status -eq 1 && grep -q 'check_channels: FAIL, 1 plain' $(QRS_SCRATCH)/channels_wide.rpt
+
+# The clock figures are flat: the top's and the partition's netlists with the
+# parasitics that sign-off extracts at each level (their own extraction of the
+# top until sign-off has run).
+QRS_HTREE_CORNER   ?= slow
+QRS_HTREE_TOP_V    ?= $(firstword $(wildcard build/signoff/spica_qrs/layout/final.v) $(QRS_BUILD)/5_route.v)
+QRS_HTREE_TOP_SPEF ?= $(firstword $(wildcard build/signoff/spica_qrs/parasitics/$(QRS_HTREE_CORNER).spef) $(QRS_BUILD)/5_route.spef)
+QRS_HTREE_CHAN_V   ?= build/signoff/spica_chan/layout/final.v
+QRS_HTREE_CHAN_SPEF ?= build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef
+QRS_HTREE_LIBS     ?= $(SLOW_LIBS) $(MACRO_LIBS)
+
+check-htree:
+	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_TOP_V) $(QRS_HTREE_CHAN_V)" \
+	  HTREE_LIBS="$(QRS_HTREE_LIBS)" HTREE_SDC=$(QRS_SDC) \
+	  HTREE_TOP_SPEF=$(QRS_HTREE_TOP_SPEF) HTREE_BLOCK_SPEF=$(QRS_HTREE_CHAN_SPEF) \
+	  $(QRS_STA) scripts/check_htree.tcl > $(QRS_BUILD)/reports/htree.rpt 2>&1; \
+	  status=$$?; grep -h '^tap\|^latest\|^earliest\|^sinks\|^FIGURE\|^check_htree' $(QRS_BUILD)/reports/htree.rpt; exit $$status
+
+# The check must fail on its case of one branch 24 buffers longer.
+QRS_HTREE_CASE := tests/cases/htree_skewed
+
+check-htree-fails:
+	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_CASE)/top.v $(QRS_HTREE_CASE)/partition.v" \
+	  HTREE_LIBS="$(SLOW_LIBS)" HTREE_SDC=$(QRS_HTREE_CASE)/clocks.sdc \
+	  HTREE_TOP_SPEF=$(QRS_HTREE_CASE)/top.spef HTREE_BLOCK_SPEF=$(QRS_HTREE_CASE)/partition.spef \
+	  $(QRS_STA) scripts/check_htree.tcl > $(QRS_SCRATCH)/htree_skewed.rpt 2>&1; \
+	  status=$$?; grep -h '^tap\|^FIGURE\|^check_htree' $(QRS_SCRATCH)/htree_skewed.rpt; \
+	  test $$status -eq 1 && grep -q 'check_htree: FAIL, tap_spread, insertion, skew over' $(QRS_SCRATCH)/htree_skewed.rpt
