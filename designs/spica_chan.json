@@ -58,6 +58,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=qos",
       "+test=apb"
     ]
   },

@@ -69,6 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
+      "+test=qos",
       "+test=apb"
     ]
   },

@@ -68,6 +68,10 @@ module spica_ref_model #(
 
   localparam int REPORTS = 25;
 
+  // Sampled cycles of core_rst_n low after which the outputs must be idle:
+  // 4 cycles of synchronizer and pipeline, the output register and one spare
+  localparam int RESET_SETTLE = 7;
+
   initial begin
     errors = 0;
     last_first_latency = 0;
@@ -107,6 +111,10 @@ module spica_ref_model #(
       for (int m = 0; m < PORTS; m++)
         total += expected[n][m].size();
     return total;
+  endfunction
+
+  function automatic logic [15:0] head_deadline(input int channel, input int port);
+    return (expected[channel][port].size() > 0) ? expected[channel][port][0].deadline : 16'h0;
   endfunction
 
   // Slack of a head burst, 18 bits wide with saturation
@@ -196,7 +204,7 @@ module spica_ref_model #(
 
       if (armed && core_rst_n && chan_off[n] && ch_rready[n])
         report($sformatf("ch%0d_rready: high while the channel is disabled", n));
-      if (armed && reset_low >= 4 && ch_rready[n])
+      if (armed && reset_low >= RESET_SETTLE && ch_rready[n])
         report($sformatf("ch%0d_rready: high during core reset", n));
     end
   end
@@ -213,7 +221,7 @@ module spica_ref_model #(
     for (int m = 0; m < PORTS; m++) begin
       if (armed && m_valid[m]) begin
         channel = int'(m_chan[m]);
-        if (reset_low >= 4)
+        if (reset_low >= RESET_SETTLE)
           report($sformatf("m%0d_valid: high during core reset", m));
         if (port_off[m] && core_rst_n)
           report($sformatf("m%0d_valid: beat for a disabled port", m));

@@ -76,6 +76,8 @@ module spica_tb;
   logic [PORTS-1:0]           port_off  = '1;
   logic [CHANNELS-1:0]        chan_off  = '1;
   logic                       measuring = 1'b0;
+  logic                       traffic_stop = 1'b0;
+  logic                       paused [CHANNELS] = '{default: 1'b0};
   int                         failures  = 0;
   int                         watchdog  = 200000;
   string                      test_name = "workload";
@@ -433,8 +435,8 @@ module spica_tb;
                          input bit balanced = 1'b1, input int errors_percent = 0);
     int port;
     logic [15:0] error_bits;
-    while (cycle < stop_cycle) begin
-      if (u_driver.queued(channel) < 12) begin
+    while (cycle < stop_cycle && !traffic_stop) begin
+      if (!paused[channel] && u_driver.queued(channel) < 12) begin
         port = balanced ? least_pending(channel, ports) : random_port(ports);
         error_bits = 16'h0;
         if (errors_percent > 0)
@@ -446,6 +448,75 @@ module spica_tb;
       @(posedge core_clk);
     end
   endtask
+
+  task automatic start_traffic(input logic [CHANNELS-1:0] channels, input logic [PORTS-1:0] ports,
+                               input int cycles, input int shortest = 1, input int longest = 16,
+                               input int deadline = 20000, input bit balanced = 1'b1,
+                               input int errors_percent = 0);
+    int stop_cycle = cycle + cycles;
+    traffic_stop = 1'b0;
+    for (int n = 0; n < CHANNELS; n++)
+      if (channels[n])
+        fork
+          automatic int channel = n;
+          traffic(channel, ports, stop_cycle, shortest, longest, deadline, balanced, errors_percent);
+        join_none
+  endtask
+
+  // Ends every traffic process at its next cycle
+  task automatic stop_traffic();
+    traffic_stop = 1'b1;
+    wait_cycles(2);
+  endtask
+
+  // Queue whole bursts for one port
+  task automatic send_beats(input int channel, input int port, input int beats, input int length,
+                            input int deadline = 20000, input int first_id = 0);
+    int left = beats;
+    int id = first_id;
+    while (left > 0) begin
+      int size = (left < length) ? left : length;
+      u_driver.send(channel, port, id, size, deadline);
+      left -= size;
+      id++;
+    end
+  endtask
+
+  task automatic wait_accepted(input int channel, input int limit = 2000);
+    int start = cycle;
+    while (!u_driver.idle_link(channel) && cycle - start < limit)
+      @(posedge core_clk);
+    if (!u_driver.idle_link(channel))
+      fail($sformatf("ch%0d_rready: %0d beats not accepted within %0d cycles", channel, u_driver.queued(channel), limit));
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_delivered(input int port, input int count, input int limit = 2000);
+    int start = cycle;
+    while (u_model.delivered[port] < count && cycle - start < limit)
+      @(posedge core_clk);
+    if (u_model.delivered[port] < count)
+      fail($sformatf("m%0d_valid: %0d beats delivered within %0d cycles, expected %0d",
+                     port, u_model.delivered[port], limit, count));
+  endtask
+
+  // Records which channel delivers each of the port's next beats
+  task automatic record_port(input int port, input int count, input int limit, output int channels [$]);
+    int start = cycle;
+    channels.delete();
+    while (channels.size() < count && cycle - start < limit) begin
+      @(negedge core_clk);
+      if (m_valid[port])
+        channels.push_back(int'(m_chan[port]));
+    end
+  endtask
+
+  function automatic string channel_list(input int channels [$]);
+    string text = "";
+    foreach (channels[i])
+      text = {text, $sformatf("%0d", channels[i])};
+    return text;
+  endfunction
 
   // Waits until every queued beat has been delivered
   task automatic drain(input int limit);
@@ -479,7 +550,7 @@ module spica_tb;
     int window_cycles = 3000;
     int delivered_before;
     int delivered_window;
-    int stop_at;
+    int order [$];
     real gbps;
 
     power_on();
@@ -488,12 +559,7 @@ module spica_tb;
     set_channels('1);
 
     // Fill the banks while the ports are disabled, then open every port
-    stop_at = cycle + 400 + 300 + window_cycles + 200;
-    for (int n = 0; n < CHANNELS; n++)
-      fork
-        automatic int channel = n;
-        traffic(channel, '1, stop_at, 2, 8);
-      join_none
+    start_traffic('1, '1, 400 + 300 + window_cycles + 200, 2, 8);
     wait_cycles(400);
     set_ports('1);
 
@@ -508,10 +574,38 @@ module spica_tb;
     gbps = real'(delivered_window) * 16.0 / (real'(window_cycles) * period_ns);
     $display("workload window: %0d beats in %0d cycles from cycle %0d", delivered_window, window_cycles, window_start);
     $display("FIGURE slice_gbps %0.3f", gbps);
-
-    while (cycle <= stop_at)
-      @(posedge core_clk);
+    stop_traffic();
     drain(4000);
+
+    // Four partitions with 2-beat bursts for one port keep it streaming
+    set_ports(8'h00);
+    for (int n = 0; n < CHANNELS; n++)
+      send_beats(n, 6, 40, 2, 20000, 16 * n);
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
+    set_ports(8'h40);
+    wait_delivered(6, u_model.delivered[6] + 8, 200);
+    delivered_before = u_model.delivered[6];
+    wait_cycles(60);
+    if (u_model.delivered[6] - delivered_before != 60)
+      fail($sformatf("m6_valid: %0d beats in 60 cycles from four partitions with short bursts, expected 60",
+                     u_model.delivered[6] - delivered_before));
+    drain(1000);
+
+    // Two channels reuse ID 7 for 2-beat bursts of one port
+    set_ports(8'h00);
+    u_driver.send(0, 4, 7, 2, 20000);
+    u_driver.send(1, 4, 7, 2, 20000);
+    u_driver.send(0, 4, 7, 4, 20000);
+    u_driver.send(1, 4, 7, 4, 20000);
+    wait_accepted(0);
+    wait_accepted(1);
+    fork
+      set_ports(8'h10);
+      record_port(4, 12, 300, order);
+    join
+    $display("port 4 channel order with ID 7 reused: %s", channel_list(order));
+    drain(500);
   endtask
 
   // ==========================================================================
@@ -674,6 +768,216 @@ module spica_tb;
   endtask
 
   // ==========================================================================
+  // Test: QoS escalation, weights and contention
+  // ==========================================================================
+
+  // Deliveries per channel and port over a window
+  task automatic window_counts(input int cycles, output int counts [CHANNELS][PORTS]);
+    int earlier [CHANNELS][PORTS];
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++)
+        earlier[n][m] = u_model.delivered_from[n][m];
+    wait_cycles(cycles);
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++)
+        counts[n][m] = u_model.delivered_from[n][m] - earlier[n][m];
+  endtask
+
+  task automatic check_share(input string what, input int got, input int total, input real expected,
+                             input real tolerance);
+    real share;
+    share = (total > 0) ? real'(got) / real'(total) : 0.0;
+    if (share < expected - tolerance || share > expected + tolerance)
+      fail($sformatf("%s: share %0.3f of %0d beats, expected %0.3f within %0.3f", what, share, total, expected, tolerance));
+    else
+      $display("%s: share %0.3f of %0d beats, expected %0.3f", what, share, total, expected);
+  endtask
+
+  // Cycles from the time base reaching the escalation time of a waiting
+  // display burst to its first beat at port 0. Partition 0 streams port 4
+  // with a quantum of 255, so only urgency lets port 0 in.
+  task automatic escalation_case(input bit held, input int threshold, output int offset);
+    logic [15:0] deadline;
+    logic [15:0] escalation;
+    int          remaining;
+    int          reference = -1;
+    int          served = -1;
+    int          start;
+    int          delivered_earlier;
+
+    // Park the pointer on port 2, so that enabling port 4 moves it to a
+    // fresh refill of port 4 without passing port 0.
+    set_ports(8'h05);
+    send_beats(0, 4, 64, 16, 20000, 16);
+    wait_accepted(0);
+    u_driver.send(0, 2, 11'h2A0, 1, 20000);
+    wait_delivered(2, u_model.delivered[2] + 1, 100);
+    wait_cycles(4);
+
+    // The burst goes out early in the port 4 stream. A complete burst counts
+    // as 16 beats until its last beat is stored, so its deadline keeps it
+    // out of urgency for those first cycles.
+    remaining = held ? MAX_BURST : 2;
+    delivered_earlier = u_model.delivered[4];
+    fork
+      set_ports(8'h15);
+      begin
+        wait_delivered(4, delivered_earlier + 1, 300);
+        wait_cycles(4);
+        u_driver.send(0, 0, held ? 11'h2A1 : 11'h2A2, 2, threshold + (held ? 30 : 20), 1'b0, 0, held);
+      end
+    join
+    while (u_model.pending(0, 0) == 0)
+      @(posedge core_clk);
+    deadline   = u_model.head_deadline(0, 0);
+    escalation = u_model.escalation_time(deadline, remaining, 16'(threshold));
+
+    start = cycle;
+    while (served < 0 && cycle - start < 300) begin
+      @(negedge core_clk);
+      if (m_valid[0]) begin
+        served = cycle;
+        reference = cycle - int'($signed(16'(tb_count - escalation)));
+      end
+    end
+    if (u_model.pending(0, 4) == 0)
+      fail("m4_valid: port 4 ran dry before port 0 escalated, so the case shows nothing");
+    offset = (served >= 0 && reference >= 0) ? served - reference : -1000;
+    $display("escalation (%s burst): deadline 0x%04h, escalation at tb 0x%04h (cycle %0d), first beat at cycle %0d",
+             held ? "incomplete" : "complete", deadline, escalation, reference, served);
+    if (offset < 8 || offset > 13)
+      fail($sformatf("m0_valid: %s display burst served %0d cycles after its escalation time, expected 8 to 13",
+                     held ? "incomplete" : "complete", offset));
+    if (held)
+      u_driver.release_hold(0);
+    drain(1000);
+  endtask
+
+  task automatic test_qos();
+    int counts [CHANNELS][PORTS];
+    int total;
+    int offset;
+    int longest;
+    int last_cycle;
+    int start;
+
+    power_on();
+
+    // Weights in one partition, with a quantum of 0 acting as 1
+    set_quantum(0, 2);
+    set_quantum(2, 4);
+    set_quantum(4, 8);
+    set_quantum(5, 0);
+    set_channels(4'h1);
+    start_traffic(4'h1, 8'h35, 2500, 2, 8);
+    wait_cycles(300);
+    set_ports(8'h35);
+    wait_cycles(200);
+    window_counts(1500, counts);
+    total = counts[0][0] + counts[0][2] + counts[0][4] + counts[0][5];
+    check_share("weights, port 0 at quantum 2", counts[0][0], total, 2.0 / 15.0, 0.02);
+    check_share("weights, port 2 at quantum 4", counts[0][2], total, 4.0 / 15.0, 0.03);
+    check_share("weights, port 4 at quantum 8", counts[0][4], total, 8.0 / 15.0, 0.04);
+    check_share("weights, port 5 at quantum 0", counts[0][5], total, 1.0 / 15.0, 0.015);
+    stop_traffic();
+    drain(2000);
+
+    // Escalation of a waiting burst, with and without its last beat
+    set_quantum(0, 1);
+    set_quantum(4, 255);
+    set_threshold(0, 30);
+    escalation_case(1'b1, 30, offset);
+    escalation_case(1'b0, 30, offset);
+
+    // Credit-limited urgent display port beside an urgent camera port
+    set_ports(8'h00);
+    set_quantum(0, 16);
+    set_quantum(4, 16);
+    set_threshold(0, 16'h7FFF);
+    set_threshold(2, 16'h7FFF);
+    send_beats(0, 4, 16, 16, 20000, 32);
+    send_beats(0, 0, 64, 16, 1000, 48);
+    send_beats(0, 2, 48, 16, 1000, 64);
+    wait_accepted(0);
+    u_master.set_mode(0, RATE, 8);
+    set_ports(8'h15);
+    start_traffic(4'h1, 8'h04, 600, 16, 16, 1000);
+    start = cycle;
+    while (u_master.occupancy[0] < PORT_CREDIT - 4 && cycle - start < 300)
+      @(posedge core_clk);
+    wait_cycles(16);
+    window_counts(120, counts);
+    if (u_model.pending(0, 0) == 0)
+      fail("m0_valid: display port 0 ran dry in the window, so the case shows nothing");
+    check_share("urgent camera port 2 beside a credit-limited display port", counts[0][2], 120, 0.875, 0.035);
+    check_share("credit-limited urgent display port 0", counts[0][0], 120, 0.125, 0.035);
+    check_share("compute port 4 under urgent traffic", counts[0][4], 120, 0.0, 0.02);
+    stop_traffic();
+    u_master.set_mode(0, PROMPT);
+    set_threshold(0, 0);
+    set_threshold(2, 0);
+    drain(2000);
+
+    // Weights kept while a first choice keeps losing to an urgent stream
+    set_ports(8'h00);
+    set_quantum(4, 8);
+    set_quantum(5, 8);
+    set_quantum(6, 1);
+    set_threshold(4, 100);
+    set_channels(4'h3);
+    send_beats(0, 4, 16, 16, 20000, 80);
+    start_traffic(4'h1, 8'h60, 1800, 4, 16, 20000);
+    start_traffic(4'h2, 8'h10, 1800, 16, 16, -1000);
+    wait_cycles(300);
+    set_ports(8'h70);
+    wait_cycles(150);
+    window_counts(1000, counts);
+    check_share("urgent port 4 stream from partition 1", counts[1][4], 1000, 1.0, 0.03);
+    check_share("losing first choice, port 4 of partition 0", counts[0][4], 1000, 0.0, 0.02);
+    // The grant loop delay lets fill grants take port 6 to its deficit floor,
+    // so the ratio lies between 3:1 and 11:1 with the nominal 8:1 inside;
+    // a pointer held by the losing queue gives about 1:1.
+    check_share("port 5 beside port 6 at quanta 8:1", counts[0][5], counts[0][5] + counts[0][6], 0.85, 0.07);
+    stop_traffic();
+    set_threshold(4, 0);
+    drain(3000);
+
+    // Deficit debt after contention for port 4 ends
+    set_ports(8'h00);
+    for (int m = 4; m < 7; m++)
+      set_quantum(m, 16);
+    set_channels('1);
+    start_traffic(4'h1, 8'h30, 3500, 4, 16);
+    start_traffic(4'hE, 8'h10, 1800, 16, 16);
+    wait_cycles(200);
+    set_ports(8'h30);
+    wait_cycles(1500);
+    for (int n = 1; n < CHANNELS; n++)
+      paused[n] = 1'b1;
+    start = cycle;
+    while ((u_model.pending(1, 4) + u_model.pending(2, 4) + u_model.pending(3, 4) > 0 ||
+            !u_driver.idle_link(1) || !u_driver.idle_link(2) || !u_driver.idle_link(3)) && cycle - start < 2000)
+      @(posedge core_clk);
+    longest = 0;
+    last_cycle = cycle;
+    start = cycle;
+    while (cycle - start < 600) begin
+      @(negedge core_clk);
+      if ((m_valid[5] && m_chan[5] == 2'd0) || u_model.pending(0, 5) == 0)
+        last_cycle = cycle;
+      if (cycle - last_cycle > longest)
+        longest = cycle - last_cycle;
+    end
+    $display("longest wait of backlogged port 5 after the contention: %0d cycles", longest);
+    if (longest > 80)
+      fail($sformatf("m5_valid: backlogged port 5 with credit waited %0d cycles after the contention, bound 80", longest));
+    stop_traffic();
+    for (int n = 1; n < CHANNELS; n++)
+      paused[n] = 1'b0;
+    drain(3000);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -687,6 +991,7 @@ module spica_tb;
       "workload": test_workload();
       "latency":  test_latency();
       "apb":      test_apb();
+      "qos":      test_qos();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(20);
