@@ -97,8 +97,12 @@ early-chan:
 	test -n "$(CHAN_GPL_DEF)" && test -f "$(CHAN_GPL_DEF)"
 	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_GPL_DEF) --out build/signoff/spica_chan.early
 
+# The top is judged with the timing views of the globally placed partition,
+# which views-chan-gpl of the partition's layout package writes.
+CHAN_EARLY_VIEWS ?= build/spica_chan/views_gpl
+
 early-qrs: build/spica_qrs/1_synth.v
-	$(SIGNOFF) run signoff/spica_qrs.toml --early $< --out build/signoff/spica_qrs.early
+	$(SIGNOFF) run signoff/spica_qrs.toml --early $< -D chan=$(CHAN_EARLY_VIEWS) --out build/signoff/spica_qrs.early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -107,7 +111,7 @@ early-qrs: build/spica_qrs/1_synth.v
 ci:
 	$(MAKE) function-chan function-qrs
 	$(MAKE) synth-chan synth-qrs
-	$(MAKE) place-chan-gpl
+	$(MAKE) place-chan-gpl views-chan-gpl
 	$(MAKE) equiv-chan-placed
 	$(MAKE) early-chan early-qrs
 	$(MAKE) check-floorplan

@@ -8,8 +8,8 @@ design  = "designs/spica_chan.json"
 
 [files]
 synth = "build/spica_chan/1_synth.v"
-def   = "build/spica_chan/6_final.def"
-gds   = "build/spica_chan/6_final.gds"
+def   = "build/spica_chan/final/spica_chan.def"
+gds   = "build/spica_chan/final/spica_chan.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
