@@ -4,8 +4,7 @@
 # ============================================================================
 
 # Content stamps: a rule on FORCE runs $(call content_stamp,STAMP,FILES,TEXT),
-# which rewrites STAMP only when the sha256 of FILES or TEXT changes, so a
-# target that depends on STAMP is redone on content and never on dates.
+# which rewrites STAMP only when the sha256 of FILES or TEXT changes.
 
 SHELL := /bin/bash
 
@@ -120,15 +119,19 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Layout packages name their GDS targets in SIGNOFF_LAYOUTS and their own
-# checks in SIGNOFF_CHECKS.
-SIGNOFF_LAYOUTS ?= gds-chan gds-qrs
-SIGNOFF_CHECKS  ?=
+# The top is synthesized again once the partition's views exist, so that it
+# reads them as a library cell. Layout packages add their own checks to
+# SIGNOFF_CHECKS.
+CHAN_LAYOUT    ?= gds-chan
+QRS_LAYOUT     ?= gds-qrs
+SIGNOFF_CHECKS ?=
 
 # Every level is judged even when one fails, and the target fails at the end.
 signoff:
-	$(MAKE) synth-chan synth-qrs
-	$(MAKE) $(SIGNOFF_LAYOUTS)
+	$(MAKE) synth-chan
+	$(MAKE) $(CHAN_LAYOUT)
+	$(MAKE) synth-qrs
+	$(MAKE) $(QRS_LAYOUT)
 	status=0; \
 	$(SIGNOFF) run signoff/spica_chan.toml || status=1; \
 	$(SIGNOFF) run signoff/spica_qrs.toml || status=1; \
