@@ -14,4 +14,4 @@ QRS_STA   = $(LAYPNR) -threads $(QRS_THREADS) -no_splash -exit
 QRS_VIEW  = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(QRS_THREADS) -exit
 
 # GDS merge of the top with the partition copies
-QRS_MERGE = klayout -zz -r
+QRS_MERGE = klayout -zz
