@@ -51,6 +51,15 @@ proc read_constraints {sdc_file {free_ports {}}} {
 }
 
 # Outputs of cells that drive nothing are no endpoints here.
+# Behind the tree the port budgets count from the registers' mean clock
+# arrival, which the constraints take from the parasitics at hand when they
+# are read. They are read again whenever the wires change much.
+proc read_tree_constraints {sdc_file {free_ports {}}} {
+  set ::clock_tree_built 1
+  read_constraints $sdc_file $free_ports
+  set_propagated_clock [all_clocks]
+}
+
 proc check_constrained {} {
   set open {}
   foreach pin [sta::endpoints] {
@@ -161,6 +170,22 @@ proc check_macros {halo_x_um halo_y_um} {
     stage_fail "$bad illegal macro placements"
   }
   stage_note "[llength $boxes] macros placed legally"
+}
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# The timer is given the parasitics by way of a SPEF file, as at sign-off:
+# annotated in place, they left the clock network about 40% faster.
+proc extract_layout {spef} {
+  foreach {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::rc_rules
+  file mkdir [file dirname $spef]
+  write_spef $spef
+  read_spef $spef
 }
 
 # ----------------------------------------------------------------------------

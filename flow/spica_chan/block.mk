@@ -13,21 +13,28 @@ CHAN_SETUP   := $(CHAN_FLOW)/setup.tcl flow/lib/stage.tcl flow/lib/pins.tcl
 CHAN_SIG     := $(CHAN_BUILD)/stamps
 CHAN_LOGS    := $(CHAN_BUILD)/logs
 
+CHAN_VIEWS := $(addprefix $(CHAN_BUILD)/views/spica_chan, \
+                _slow.lib _typical.lib _fast.lib .lef .v)
+
 # Handed to the equivalence and early sign-off runs
 CHAN_GPL_NETLIST := $(CHAN_BUILD)/3_gpl.v
 CHAN_GPL_DEF     := $(CHAN_BUILD)/3_gpl.def
 
 CHAN_ENV = CHAN_BUILD=$(CHAN_BUILD) CHAN_NETLIST=$(CHAN_NETLIST) \
-           CHAN_SDC=$(CHAN_SDC) FLOW_HOME=$(FLOW_HOME)
+           CHAN_SDC=$(CHAN_SDC) FLOW_HOME=$(FLOW_HOME) \
+           CHAN_ROUTED_REPAIR='$(CHAN_ROUTED_REPAIR)'
+
 
 .PHONY: floorplan-chan place-chan-gpl place-chan cts-chan route-chan \
-        views-chan check-floorplan check-floorplan-fails picture-chan
+        views-chan gds-chan check-floorplan check-floorplan-fails picture-chan
 
 floorplan-chan: $(CHAN_BUILD)/2_floorplan.odb
 place-chan-gpl: $(CHAN_BUILD)/3_gpl.odb
 place-chan:     $(CHAN_BUILD)/3_place.odb
 cts-chan:       $(CHAN_BUILD)/4_cts.odb
 route-chan:     $(CHAN_BUILD)/6_route.odb
+views-chan:     $(CHAN_VIEWS)
+gds-chan:       $(CHAN_BUILD)/final/spica_chan.gds $(CHAN_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -63,12 +70,12 @@ $(CHAN_SIG)/5_grt: $(CHAN_BUILD)/4_cts.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/route.tcl FORCE
 	$(chan_stamp)
 
-$(CHAN_SIG)/6_route: $(CHAN_BUILD)/5_grt.odb $(CHAN_SETUP) \
-    $(CHAN_FLOW)/route.tcl FORCE
+$(CHAN_SIG)/6_route: $(CHAN_BUILD)/5_grt.odb $(CHAN_SDC) $(CHAN_SETUP) \
+    $(CHAN_FLOW)/route.tcl tools/pnr.mk FORCE
 	$(chan_stamp)
 
 $(CHAN_SIG)/6_final: $(CHAN_BUILD)/6_route.odb $(CHAN_SDC) $(CHAN_SETUP) \
-    $(CHAN_FLOW)/eco.tcl FORCE
+    $(CHAN_FLOW)/eco.tcl $(wildcard $(CHAN_FLOW)/eco/*.tcl) FORCE
 	$(chan_stamp)
 
 $(CHAN_SIG)/views: $(CHAN_BUILD)/6_final.odb $(CHAN_SDC) $(CHAN_SETUP) \
@@ -79,10 +86,10 @@ $(CHAN_SIG)/views: $(CHAN_BUILD)/6_final.odb $(CHAN_SDC) $(CHAN_SETUP) \
 # Stages
 # ----------------------------------------------------------------------------
 
-# run_stage: database, script, step
+# run_stage: log name, script, step, further settings
 define run_stage
 	@mkdir -p $(CHAN_LOGS)
-	$(CHAN_ENV) CHAN_STEP=$(3) $(CHAN_PNR) -log $(CHAN_LOGS)/$(1).log $(CHAN_FLOW)/$(2) \
+	$(CHAN_ENV) $(4) CHAN_STEP=$(3) $(CHAN_PNR) -log $(CHAN_LOGS)/$(1).log $(CHAN_FLOW)/$(2) \
 	  > $(CHAN_LOGS)/$(1).out 2>&1 || (tail -30 $(CHAN_LOGS)/$(1).out; exit 1)
 	@grep 'FLOW NOTE' $(CHAN_LOGS)/$(1).out | tail -12
 endef
@@ -107,6 +114,52 @@ $(CHAN_BUILD)/6_route.odb: $(CHAN_SIG)/6_route
 
 $(CHAN_BUILD)/6_final.odb: $(CHAN_SIG)/6_final
 	$(call run_stage,6_final,eco.tcl,eco)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+CHAN_PICTURE_DEF ?= $(CHAN_BUILD)/final/spica_chan.def
+
+picture-chan: $(CHAN_PICTURE_DEF)
+	CHAN_DEF=$< CHAN_PICTURE=runs/spica_chan_layout.png CHAN_PICTURE_WIDTH=360 \
+	  $(CHAN_ENV) $(CHAN_VIEW) $(CHAN_FLOW)/picture.tcl > $(CHAN_LOGS)/picture.out 2>&1
+
+# ----------------------------------------------------------------------------
+# Views and GDS
+# ----------------------------------------------------------------------------
+
+# One session a corner; the slow one also writes the abstract and netlist.
+$(CHAN_BUILD)/views/spica_chan_slow.lib: $(CHAN_SIG)/views
+	$(call run_stage,views_slow,views.tcl,views,CHAN_CORNER=SS SDC_NO_DRIVER=1)
+
+$(CHAN_BUILD)/views/spica_chan_typical.lib: $(CHAN_SIG)/views
+	$(call run_stage,views_typical,views.tcl,views,CHAN_CORNER=TT SDC_NO_DRIVER=1)
+
+$(CHAN_BUILD)/views/spica_chan_fast.lib: $(CHAN_SIG)/views
+	$(call run_stage,views_fast,views.tcl,views,CHAN_CORNER=FF SDC_NO_DRIVER=1)
+
+$(CHAN_BUILD)/views/spica_chan.lef $(CHAN_BUILD)/views/spica_chan.v: \
+    $(CHAN_BUILD)/views/spica_chan_slow.lib
+
+$(CHAN_BUILD)/final/spica_chan.def: $(CHAN_BUILD)/6_final.odb
+
+# The merge reads the LEF files that a run-time copy of the kit's layer
+# setup names; the register files have no layout of their own.
+CHAN_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_32x46.lef
+CHAN_GDS  := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(CHAN_BUILD)/final/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.def
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(CHAN_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(CHAN_BUILD)/final/layers.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(CHAN_GDS_MERGE) \
+	  -rd design_name=spica_chan -rd in_def=$< -rd in_files="$(CHAN_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd tech_file=$(CHAN_BUILD)/final/layers.lyt \
+	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(CHAN_LOGS)/gds.out 2>&1 \
+	  || (tail -20 $(CHAN_LOGS)/gds.out; exit 1)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check

@@ -54,9 +54,12 @@ set tap_master    TAPCELL_ASAP7_75t_R
 set tie_hi        TIEHIx1_ASAP7_75t_R/H
 set tie_lo        TIELOx1_ASAP7_75t_R/L
 set hold_buffer   BUFx2_ASAP7_75t_R
-set fill_masters  {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R
-                   DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R
-                   DECAPx10_ASAP7_75t_R}
+set fill_masters  {}
+foreach flavour {R L SL} {
+  foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_masters ${fill}_ASAP7_75t_$flavour
+  }
+}
 
 # Scan flop for each plain flop; SDFH has only QN, as DFFHQN.
 set scan_map {
@@ -131,5 +134,26 @@ set free_test_ports     {scan_en}
 
 set place_density       0.62
 set setup_margin        0.0
-set hold_margin         15.0
+set hold_margin         6.0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
 set clock_wire_layer    M5
+set clock_max_skew      30.0
+set clock_max_slew      60.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Extraction rules, and resistance per cut in ohms: the technology LEF gives
+# none, so extraction would take every via as a short.
+set rc_rules            $platform_dir/rcx_patterns.rules
+set cut_resistance      {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# M1 carries the cell pins only.
+set route_signal_layers M2-M6
+set route_clock_layers  M2-M6
+set route_adjustment    0.25

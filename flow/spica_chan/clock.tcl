@@ -1,0 +1,55 @@
+# ============================================================================
+# clock.tcl
+# Clock tree and its timing repair for spica_chan
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/3_place.odb
+read_constraints $::env(CHAN_SDC) $free_test_ports
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# The platform prices clock wires at M2-like resistance; the tree routes
+# on M5 and above.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The macro clock pins sit behind their clock gates, whose CLK pins are
+# sinks of the register tree, so no separate macro tree arises. The skew
+# bound keeps the builder from spending skew on paths, since the port
+# budgets count from the mean arrival at the registers.
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_tree_constraints $::env(CHAN_SDC) $free_test_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Checks and hand-over
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+read_tree_constraints $::env(CHAN_SDC) $free_test_ports
+check_constrained
+global_connect
+check_supplies 1
+
+set report $build_dir/reports/4_cts.clock.rpt
+file mkdir [file dirname $report]
+report_clock_skew -digits 1 > $report
+report_clock_latency -digits 1 >> $report
+report_timing_summary 4_cts
+
+save_stage 4_cts
+write_def $build_dir/4_cts.def
