@@ -55,6 +55,20 @@ stage  = "layout"
 reason = "spine flops are swapped for scan flops and stitched into four chains after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+           "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+           "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+           "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+           "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+           "apb_pwdata[31]"]
+reason = "no register holds more than 16 bits, so the upper write data is never read (Spica-QRS interface, section 3)"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
