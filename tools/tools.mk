@@ -16,6 +16,8 @@ EQCHECK := eqcheck
 # Libraries
 # ----------------------------------------------------------------------------
 
+export FLOW_HOME ?= /opt/orfs/flow
+
 ASAP7_NLDM  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT    ?= L R SL
 SLOW_LIBS   := $(foreach vt,$(SYNTH_VT), \
