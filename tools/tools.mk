@@ -52,6 +52,10 @@ SYNTH_THREADS=$(SYNTH_THREADS) \
 $(GATESYN) tools/synth.tcl > $(2)/synth/synth.log 2>&1 \
   || { tail -n 30 $(2)/synth/synth.log; exit 1; }
 grep -h 'FLOW-040\|FLOW-042\|PROOF-001' $(2)/synth/synth.log
+awk '$$3 ~ /_ASAP7_75t_/ { split($$3, cell, "_75t_"); count[cell[2]] += $$1; total += $$1 } \
+  END { for (vt in count) printf "%s %d cells, %.1f%%\n", vt, count[vt], 100 * count[vt] / total }' \
+  $(2)/synth/cells.txt | sort > $(2)/synth/thresholds.txt
+cat $(2)/synth/thresholds.txt
 endef
 
 # ----------------------------------------------------------------------------
