@@ -69,6 +69,31 @@ $(QRS_BUILD)/5_route.odb: $(QRS_BUILD)/route.sha256
 	$(call qrs_stage,5_route,route.tcl)
 
 # ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The final DEF is the routed one. The merge reads the LEF files that a
+# run-time copy of the kit's layer setup names, with paths from the root;
+# the partition's register files have no layout of their own.
+QRS_CHAN_GDS ?= $(firstword $(wildcard build/spica_chan/views/spica_chan.gds) build/spica_chan/final/spica_chan.gds)
+QRS_LEFS      = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(QRS_CELL_LEFS) $(QRS_CHAN_LEF)
+QRS_CELL_GDS  = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(QRS_BUILD)/gds.sha256: FORCE $(QRS_BUILD)/5_route.odb
+	@$(call content_stamp,$@,$(QRS_FLOW)/assemble.py tools/pnr_top.mk $(QRS_BUILD)/5_route.def $(QRS_CHAN_GDS) $(QRS_CHAN_LEF),)
+
+$(QRS_BUILD)/6_final.gds: $(QRS_BUILD)/gds.sha256
+	mkdir -p $(QRS_BUILD)/final $(QRS_BUILD)/logs
+	cp $(QRS_BUILD)/5_route.def $(QRS_BUILD)/6_final.def
+	sed 's#<lef-files>.*</lef-files>#$(foreach lef,$(QRS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)#' \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(QRS_BUILD)/final/layers.lyt
+	$(QRS_MERGE) -rd def_file=$(QRS_BUILD)/6_final.def -rd layers=$(QRS_BUILD)/final/layers.lyt \
+	  -rd gds_files="$(QRS_CELL_GDS) $(QRS_CHAN_GDS)" -rd top=spica_qrs -rd out_file=$@ \
+	  -rd empty_ok='fakeregfile_.*' -r $(QRS_FLOW)/assemble.py > $(QRS_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(QRS_BUILD)/logs/6_gds.log; exit 1; }
+	grep -h '^assemble' $(QRS_BUILD)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 

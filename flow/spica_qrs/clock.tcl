@@ -18,36 +18,32 @@ foreach inst $htree_cells {
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# Register clock pins below a clock net, through clock gates, and the gated
-# nets met on the way, which need trees of their own.
-proc clock_loads {net_name} {
+# Register clock pins below a clock net, through clock gates
+proc clock_registers {net_name} {
   set registers {}
-  set gated {}
   foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction==input"] {
     set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
     if {[get_property $cell is_clock_gate]} {
-      set out [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]]
-      lappend gated [get_full_name $out]
-      lassign [clock_loads [get_full_name $out]] below_registers below_gated
-      lappend registers {*}$below_registers
-      lappend gated {*}$below_gated
+      set out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+      lappend registers {*}[clock_registers [get_full_name [get_nets -of_objects $out]]]
     } elseif {[get_property $cell is_sequential]} {
       lappend registers [get_full_name $pin]
     }
   }
-  list $registers $gated
+  return $registers
 }
 
-set tree_nets $spine_nets
 foreach net $spine_nets {
-  lassign [clock_loads $net] quadrant_registers($net) gated
-  lappend tree_nets {*}$gated
+  set quadrant_registers($net) [clock_registers $net]
 }
-set apb_net [get_full_name [get_nets -of_objects [get_property [get_clocks apb_pclk] sources]]]
-lappend tree_nets $apb_net
 
+# The tree builder starts from the clock ports and stops at the H-tree,
+# whose nets are held. Trees built from the spine nets alone, with the gated
+# nets listed apart, left the gated registers 156 ps behind the others, since
+# the builder balances gated branches only within one tree.
+set_dont_touch [get_cells htree_*]
+set_dont_touch [get_nets [concat $clock_port $trunk_nets [lmap iterm $partition_pins {[$iterm getNet] getName}]]]
 clock_tree_synthesis \
-  -clk_nets  $tree_nets \
   -buf_list  $clock_buffers \
   -root_buf  BUFx12f_ASAP7_75t_L \
   -max_skew  20
@@ -94,6 +90,7 @@ proc mean_arrival {pins} {
 # its partition by a chain of buffers behind the quadrant's spine buffer.
 set delay_cell  BUFx12f_ASAP7_75t_R
 set chain_limit 24
+unset_dont_touch [get_cells htree_spine_*]
 if {$chan_lib eq ""} {
   stage_note "no partition Liberty: the spine trees are not balanced to the partitions"
 } else {

@@ -119,14 +119,26 @@ set m7_offset [expr {$m7_pitch / 4}]
 # partition on the M1 to M7 tracks.
 set strip_w 3456
 
-# The north partition sits on the 8.64 um grid on which rows and the M4 and M6
-# tracks repeat, so both rows of partitions see the same tracks and the north
-# and south clock branches are copies.
+# The north partition's origin sits on the grid on which the M4 and M6
+# tracks repeat, so that both rows of partitions meet the same tracks, with
+# at least 1 um of plain channel between them.
+set m4_pitch  [[$tech findLayer M4] getPitch]
+set m6_pitch  [[$tech findLayer M6] getPitch]
+set grid_y    $m4_pitch
+while {$grid_y % $m6_pitch != 0} {
+  incr grid_y $m4_pitch
+}
 set gap_min   1000
-set grid_y    8640
 set north_y   [expr {(($chan_h + $gap_min + $grid_y - 1) / $grid_y) * $grid_y}]
 set gap       [expr {$north_y - $chan_h}]
-set die_h     [expr {$north_y + $chan_h}]
+
+# The rows fill the die's height, so that the north partition lies in the core.
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $site]] ne "NULL"} {
+    set row_h [$found getHeight]
+  }
+}
+set die_h     [expr {(($north_y + $chan_h + $row_h - 1) / $row_h) * $row_h}]
 
 # Spine pins every third track on M3 and on M5, with 1 um kept free at each
 # side and none within three M5 tracks of the spine's M5 strap pairs.

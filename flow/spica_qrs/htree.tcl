@@ -3,16 +3,20 @@
 # Core clock H-tree from the die-centre pin to the partitions
 # ============================================================================
 
-# One net leaves a root buffer at the core clock pin: an M7 trunk north and
-# south to the height of the partitions' clock pins, then M6 jogs west and
-# east inside the spine to one tap buffer per partition. Beside each tap a
-# spine buffer takes the spine's own registers of that quadrant, so the four
-# branches carry the same load and mirror each other.
+# A root buffer at the core clock pin drives an M7 trunk north and south to
+# a trunk buffer at the height of each row's partition clock pins. Each trunk
+# buffer drives M6 jogs west and east inside the spine to one tap buffer per
+# partition. Beside each tap a spine buffer takes the spine's own registers
+# of that quadrant, so the four branches carry the same load and mirror each
+# other. The trunk buffers cut the tree where its wires turn, so that every
+# net is one straight line and the router cannot move the trunk off the
+# die centre.
 
-set htree_root_cell   BUFx24_ASAP7_75t_L
+set htree_root_cell   BUFx16f_ASAP7_75t_L
+set htree_trunk_cell  BUFx16f_ASAP7_75t_L
 set htree_tap_cell    BUFx16f_ASAP7_75t_L
 set htree_spine_cell  BUFx12f_ASAP7_75t_L
-set htree_ndr         htree_2w2s
+set htree_ndr         htree_2s
 
 # Tap buffers stand this far inside the spine from the partition edge, and
 # the spine buffers this much further in.
@@ -73,12 +77,24 @@ set root     [htree_cell htree_root $htree_root_cell [expr {$root_x * $um}] [exp
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net
 set htree_cells [list $root]
+set trunk_nets  [list [$root_net getName]]
 
 set spine_nets {}
 foreach iterm $partition_pins {
   set part [[$iterm getInst] getName]
   lassign [centre_of $iterm] pin_x tap_y
-  set inward [expr {$pin_x < $root_x ? 1 : -1}]
+  set row [expr {$tap_y > $root_y ? "north" : "south"}]
+
+  if {![info exists row_net($row)]} {
+    set row_net($row) [odb::dbNet_create $block htree_trunk_$row]
+    set trunk [htree_cell htree_trunk_$row $htree_trunk_cell [expr {$root_x * $um}] [expr {$tap_y * $um}]]
+    [$trunk findITerm A] connect $root_net
+    [$trunk findITerm Y] connect $row_net($row)
+    lappend htree_cells $trunk
+    lappend trunk_nets [$row_net($row) getName]
+  }
+
+  set inward  [expr {$pin_x < $root_x ? 1 : -1}]
   set tap_x   [expr {$pin_x * $um + $inward * $tap_inset}]
   set spine_x [expr {$tap_x + $inward * $spine_tap_offset}]
 
@@ -86,19 +102,19 @@ foreach iterm $partition_pins {
   set tap     [htree_cell htree_tap_$part $htree_tap_cell $tap_x [expr {$tap_y * $um}]]
   $iterm disconnect
   $iterm connect $tap_net
-  [$tap findITerm A] connect $root_net
+  [$tap findITerm A] connect $row_net($row)
   [$tap findITerm Y] connect $tap_net
 
   set spine_net [odb::dbNet_create $block htree_spine_$part]
   set spine     [htree_cell htree_spine_$part $htree_spine_cell $spine_x [expr {$tap_y * $um}]]
-  [$spine findITerm A] connect $root_net
+  [$spine findITerm A] connect $row_net($row)
   [$spine findITerm Y] connect $spine_net
 
   lappend htree_cells $tap $spine
   lappend spine_nets [$spine_net getName]
   set quadrant([expr {$tap_y > $root_y}],[expr {$pin_x > $root_x}]) $spine_net
 }
-foreach name [concat htree_root $spine_nets] {
+foreach name [concat $trunk_nets $spine_nets] {
   [$block findNet $name] setSigType CLOCK
 }
 foreach iterm $partition_pins {
@@ -121,8 +137,11 @@ stage_note "H-tree: root at ([format %.3f [expr {$root_x * $um}]], [format %.3f 
 # Wire rule
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on the trunk and the jogs. The layers are held to
-# M6 and M7 at routing, where the trunk is the only clock net that reaches no
-# register.
-create_ndr -name $htree_ndr -width {M6:M7 *2} -spacing {M6:M7 *2}
-assign_ndr -ndr $htree_ndr -net htree_root
+# Double spacing on the trunk and the jogs, at the least width: the width
+# tables of M6 and M7 allow 0.032 um and then 0.160 um, which the router's
+# vias cannot reach. The layers are held to M6 and M7 at routing, where these
+# are the clock nets that reach no register.
+create_ndr -name $htree_ndr -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+  assign_ndr -ndr $htree_ndr -net $name
+}
