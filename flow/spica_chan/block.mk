@@ -122,7 +122,7 @@ $(CHAN_BUILD)/6_final.odb: $(CHAN_SIG)/6_final
 CHAN_PICTURE_DEF ?= $(CHAN_BUILD)/final/spica_chan.def
 
 picture-chan: $(CHAN_PICTURE_DEF)
-	CHAN_DEF=$< CHAN_PICTURE=runs/spica_chan_layout.png CHAN_PICTURE_WIDTH=360 \
+	CHAN_DEF=$< CHAN_PICTURE=runs/spica_chan_layout.png CHAN_PICTURE_WIDTH=300 \
 	  $(CHAN_ENV) $(CHAN_VIEW) $(CHAN_FLOW)/picture.tcl > $(CHAN_LOGS)/picture.out 2>&1
 
 # ----------------------------------------------------------------------------

@@ -7,13 +7,12 @@ source [file dirname [info script]]/setup.tcl
 
 read_def $::env(CHAN_DEF)
 
-# Cells and pins only: the grid would hide them.
+# Cells, macros and pins only: the grid and the wires would hide them.
 set view {
   Layers/*              false
   Layers/M4             true
   Layers/M6             true
   Nets/*                false
-  Nets/Signal           true
   Instances/Physical/*  false
   Misc/Scale\ bar       true
 }

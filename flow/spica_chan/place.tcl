@@ -43,6 +43,9 @@ if {$step eq "detail"} {
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
 
+  # Every port meets a buffer of its own, as the parent's budgets assume.
+  buffer_ports -inputs -outputs
+
   estimate_parasitics -placement
   repair_tie_fanout -separation 0.5 $tie_hi
   repair_tie_fanout -separation 0.5 $tie_lo
