@@ -70,7 +70,13 @@
       "+test=workload",
       "+test=latency",
       "+test=qos",
-      "+test=apb"
+      "+test=credit",
+      "+test=banks",
+      "+test=apb",
+      "+test=disable",
+      "+test=timebase",
+      "+test=core_reset",
+      "+test=apb_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -978,6 +978,691 @@ module spica_tb;
   endtask
 
   // ==========================================================================
+  // Test: slow and stalled masters
+  // ==========================================================================
+
+  // Every master has returned every credit it owes
+  task automatic wait_credits(input int limit = 200);
+    int start = cycle;
+    int owed;
+    do begin
+      @(posedge core_clk);
+      owed = 0;
+      for (int m = 0; m < PORTS; m++)
+        owed += u_master.unreturned(m);
+    end while (owed > 0 && cycle - start < limit);
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_outstanding(input int port, input int expected);
+    reg_expect(ADDR_OUTSTD + 12'(4 * port), 32'(expected), $sformatf("OUTSTD%0d", port));
+  endtask
+
+  task automatic expect_count(input int port, input int start, input int expected, input string what);
+    if (u_model.delivered[port] - start != expected)
+      fail($sformatf("m%0d_valid: %0d beats %s, expected %0d", port, u_model.delivered[port] - start, what, expected));
+  endtask
+
+  task automatic test_credit();
+    int start [PORTS];
+    int counts [CHANNELS][PORTS];
+    int total;
+    real shares [2][3];
+
+    power_on();
+    set_channels('1);
+    set_ports('1);
+
+    // A stalled master stops its port at exactly PORT_CREDIT beats
+    u_master.set_mode(4, HOLD);
+    for (int m = 0; m < PORTS; m++)
+      start[m] = u_model.delivered[m];
+    send_beats(0, 4, 48, 16, 20000, 16);
+    send_beats(1, 0, 64, 16, 20000, 32);
+    send_beats(2, 2, 64, 16, 20000, 48);
+    wait_cycles(400);
+    expect_count(4, start[4], PORT_CREDIT, "reached a master that returns no credit");
+    expect_count(0, start[0], 64, "reached port 0 beside a stalled port");
+    expect_count(2, start[2], 64, "reached port 2 beside a stalled port");
+    expect_outstanding(4, PORT_CREDIT);
+    u_master.free_entries(4, 8);
+    wait_cycles(100);
+    expect_count(4, start[4], PORT_CREDIT + 8, "after 8 credits");
+    expect_outstanding(4, PORT_CREDIT);
+    u_master.set_mode(4, PROMPT);
+    wait_cycles(100);
+    expect_count(4, start[4], 48, "after the master resumed");
+    wait_credits();
+    expect_outstanding(4, 0);
+
+    // Credits that meet a count of 0 are dropped
+    expect_outstanding(7, 0);
+    u_master.extra_pulses(7, 5);
+    wait_cycles(20);
+    expect_outstanding(7, 0);
+    u_master.set_mode(7, HOLD);
+    start[7] = u_model.delivered[7];
+    send_beats(3, 7, 40, 8, 20000, 64);
+    wait_cycles(300);
+    expect_count(7, start[7], PORT_CREDIT, "after dropped credits reached a stalled master");
+    expect_outstanding(7, PORT_CREDIT);
+    u_master.set_mode(7, PROMPT);
+    drain(500);
+    wait_credits();
+    expect_outstanding(7, 0);
+
+    // Late credits across a disable and enable are never reloaded
+    u_master.set_mode(5, HOLD);
+    start[5] = u_model.delivered[5];
+    send_beats(0, 5, 8, 8, 20000, 80);
+    wait_delivered(5, start[5] + 8, 200);
+    set_ports(8'hDF);
+    u_master.set_mode(5, HOLD, 1, 150);
+    u_master.free_entries(5, 8);
+    wait_cycles(2);
+    if (u_master.occupancy[5] != 0 || u_master.pending_pulses(5) != 8)
+      fail("m5_credit: the master model did not hold 8 late credits with an empty buffer");
+    set_ports(8'hFF);
+    start[5] = u_model.delivered[5];
+    send_beats(0, 5, 40, 8, 20000, 96);
+    wait_cycles(400);
+    expect_count(5, start[5], PORT_CREDIT, "after an enable with 8 credits still to return");
+    u_master.set_mode(5, PROMPT);
+    drain(500);
+    wait_credits();
+    expect_outstanding(5, 0);
+
+    // Weights of the other ports, first with port 4 empty, then with port 4
+    // backlogged behind a stalled master, which must not take part
+    set_quantum(2, 4);
+    set_quantum(4, 4);
+    set_quantum(5, 1);
+    set_quantum(6, 1);
+    for (int stalled = 0; stalled < 2; stalled++) begin
+      set_ports(8'h00);
+      if (stalled) begin
+        u_master.set_mode(4, HOLD);
+        start[4] = u_model.delivered[4];
+        send_beats(0, 4, 48, 16, 20000, 112);
+      end
+      start_traffic(4'h1, 8'h64, 2000, 4, 16);
+      wait_cycles(300);
+      set_ports(8'h74);
+      wait_cycles(300);
+      window_counts(1200, counts);
+      total = counts[0][2] + counts[0][5] + counts[0][6];
+      shares[stalled][0] = real'(counts[0][2]) / real'(total);
+      shares[stalled][1] = real'(counts[0][5]) / real'(total);
+      shares[stalled][2] = real'(counts[0][6]) / real'(total);
+      $display("shares of ports 2, 5 and 6 at quanta 4:1:1 with port 4 %s: %0.3f %0.3f %0.3f",
+               stalled ? "stalled" : "empty", shares[stalled][0], shares[stalled][1], shares[stalled][2]);
+      stop_traffic();
+      if (stalled) begin
+        expect_count(4, start[4], PORT_CREDIT, "to a stalled master in the weights case");
+        u_master.set_mode(4, PROMPT);
+      end
+      drain(3000);
+    end
+
+    // The grant loop delay moves small quanta off their nominal shares, so
+    // the shares are held to the quanta loosely and to the empty case closely.
+    if (shares[0][0] < 0.55 || shares[0][0] > 0.75)
+      fail($sformatf("m2_valid: port 2 share %0.3f at quanta 4:1:1, expected 0.55 to 0.75", shares[0][0]));
+    for (int i = 0; i < 3; i++)
+      if (shares[1][i] - shares[0][i] > 0.015 || shares[0][i] - shares[1][i] > 0.015)
+        fail($sformatf("m%0d_valid: share %0.3f with a stalled port 4 against %0.3f with port 4 empty",
+                       (i == 0) ? 2 : i + 4, shares[1][i], shares[0][i]));
+    wait_credits();
+    for (int m = 0; m < PORTS; m++)
+      expect_outstanding(m, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: full banks and descriptor stores
+  // ==========================================================================
+
+  task automatic expect_status(input int channel, input int slots [3], input int descriptors [3]);
+    logic [31:0] occupy;
+    logic [31:0] descuse;
+    occupy  = {9'h0, 7'(slots[2]), 1'b0, 7'(slots[1]), 1'b0, 7'(slots[0])};
+    descuse = {10'h0, 6'(descriptors[2]), 2'h0, 6'(descriptors[1]), 2'h0, 6'(descriptors[0])};
+    reg_expect(ADDR_OCCUPY + 12'(4 * channel), occupy, $sformatf("OCCUPY%0d", channel));
+    reg_expect(ADDR_DESCUSE + 12'(4 * channel), descuse, $sformatf("DESCUSE%0d", channel));
+  endtask
+
+  task automatic expect_accepted(input int channel, input int expected, input string what);
+    if (u_model.accepted[channel] != expected)
+      fail($sformatf("ch%0d_rready: %0d beats accepted %s, expected %0d", channel, u_model.accepted[channel], what, expected));
+    if (ch_rready[channel])
+      fail($sformatf("ch%0d_rready: high with the class full %s", channel, what));
+  endtask
+
+  task automatic test_banks();
+    int id;
+    int base;
+    int order;
+    int counts [CHANNELS][PORTS];
+
+    power_on();
+    set_channels('1);
+
+    // One class full stalls the link with two beats in the ingress buffer
+    send_beats(0, 4, 80, 16, 20000, 16);
+    u_driver.send(0, 0, 11'h020, 4, 20000);
+
+    // Descriptors of one class run out before its slots
+    for (int i = 0; i < 40; i++)
+      u_driver.send(1, 5, 11'h100 + 11'(i), 1, 20000);
+
+    // Every class of one partition fills
+    send_beats(2, 0, 64, 16, 20000, 32);
+    send_beats(2, 2, 64, 16, 20000, 48);
+    send_beats(2, 6, 16, 16, 20000, 64);
+    send_beats(2, 1, 16, 16, 20000, 80);
+
+    // Descriptors of every class run out
+    for (int i = 0; i < 32; i++) begin
+      u_driver.send(3, 1, 11'h200 + 11'(i), 1, 20000);
+      u_driver.send(3, 3, 11'h300 + 11'(i), 1, 20000);
+      u_driver.send(3, 7, 11'h400 + 11'(i), 1, 20000);
+    end
+    u_driver.send(3, 7, 11'h4FF, 1, 20000);
+    u_driver.send(3, 7, 11'h4FE, 1, 20000);
+    u_driver.send(3, 7, 11'h4FD, 1, 20000);
+
+    wait_cycles(300);
+    @(negedge core_clk);
+    expect_accepted(0, 66, "with the best-effort bank full");
+    expect_accepted(1, 34, "with the best-effort descriptors used up");
+    expect_accepted(2, 146, "with the hard real-time bank full");
+    expect_accepted(3, 98, "with every class's descriptors used up");
+    expect_status(0, '{0, 0, 64}, '{0, 0, 4});
+    expect_status(1, '{0, 0, 32}, '{0, 0, 32});
+    expect_status(2, '{64, 64, 16}, '{4, 4, 1});
+    expect_status(3, '{32, 32, 32}, '{32, 32, 32});
+
+    // Everything drains in order once the ports open
+    set_ports('1);
+    drain(3000);
+    for (int n = 0; n < CHANNELS; n++)
+      expect_status(n, '{0, 0, 0}, '{0, 0, 0});
+
+    // Stalls and gaps on every link with slow masters
+    for (int n = 0; n < CHANNELS; n++)
+      u_driver.gap_percent[n] = 30;
+    u_master.set_all(RANDOM, 40);
+    start_traffic('1, '1, 2500, 1, 16, 20000, 1'b0, 10);
+    wait_cycles(2500);
+    stop_traffic();
+    for (int n = 0; n < CHANNELS; n++)
+      u_driver.gap_percent[n] = 0;
+    u_master.set_all(PROMPT);
+    drain(4000);
+
+    // Bursts that complete while they reach the head: burst C arrives while
+    // A leaves and B becomes head, at every offset around the credit release
+    u_master.set_mode(4, HOLD);
+    base = u_model.delivered[4];
+    send_beats(0, 4, PORT_CREDIT, 16, 20000, 0);
+    wait_delivered(4, base + PORT_CREDIT, 300);
+    id = 11'h500;
+    for (int offset = -8; offset <= 16; offset++) begin
+      base = u_model.delivered[4];
+      u_driver.send(0, 4, id, 4, 20000);
+      u_driver.send(0, 4, id + 1, 2, 20000);
+      wait_accepted(0);
+      if (offset < 0) begin
+        u_driver.send(0, 4, id + 2, 4, 20000);
+        wait_cycles(-offset);
+        u_master.free_entries(4, 10);
+      end else begin
+        u_master.free_entries(4, 10);
+        wait_cycles(offset);
+        u_driver.send(0, 4, id + 2, 4, 20000);
+      end
+      wait_delivered(4, base + 10, 200);
+      id += 3;
+    end
+    u_master.set_mode(4, PROMPT);
+    drain(500);
+  endtask
+
+  // ==========================================================================
+  // Test: port and channel disable and enable in mid-traffic
+  // ==========================================================================
+
+  task automatic test_disable();
+    logic [PORTS-1:0]    off;
+    logic [CHANNELS-1:0] channels;
+    int                  channel;
+    int                  start;
+    int                  idle_cycles;
+
+    power_on();
+    set_channels('1);
+    set_ports('1);
+    u_master.set_all(RANDOM, 12);
+    start_traffic('1, '1, 7000, 1, 16, 20000, 1'b0, 5);
+
+    for (int round = 0; round < 14; round++) begin
+      wait_cycles(100 + ($urandom % 150));
+      if (round % 3 == 2) begin
+
+        // A channel stops between bursts, with no reply outstanding
+        channel = $urandom % CHANNELS;
+        paused[channel] = 1'b1;
+        start = cycle;
+        while (!u_driver.idle_link(channel) && cycle - start < 2000)
+          @(posedge core_clk);
+        channels = 4'hF & ~(4'h1 << channel);
+        set_channels(channels);
+        start = u_driver.beats_moved[channel];
+        u_driver.send(channel, $urandom % PORTS, 11'h7F0 + 11'(round), 4, 20000);
+        wait_cycles(80);
+        if (u_driver.beats_moved[channel] != start)
+          fail($sformatf("ch%0d_rready: a beat moved on a disabled channel", channel));
+        set_channels('1);
+        paused[channel] = 1'b0;
+      end else begin
+
+        // Some ports stop; their beats stay stored until they are enabled
+        off = 8'($urandom) | (8'h1 << ($urandom % PORTS));
+        set_ports(~off);
+        wait_cycles(150 + ($urandom % 100));
+
+        // Enabled again only once their masters' buffers are empty
+        start = cycle;
+        idle_cycles = 0;
+        while (idle_cycles == 0 && cycle - start < 1000) begin
+          idle_cycles = 1;
+          for (int m = 0; m < PORTS; m++)
+            if (off[m] && u_master.occupancy[m] != 0)
+              idle_cycles = 0;
+          @(posedge core_clk);
+        end
+        set_ports('1);
+      end
+    end
+
+    stop_traffic();
+    u_master.set_all(PROMPT);
+    drain(6000);
+    wait_credits();
+    for (int m = 0; m < PORTS; m++)
+      expect_outstanding(m, 0);
+  endtask
+
+  // ==========================================================================
+  // Test: time base extremes and bursts held overdue
+  // ==========================================================================
+
+  // Bursts of two channels for one port, stored while the port is off; the
+  // port's first beats then show which of them was urgent.
+  task automatic contest(input int port, input int first_channel, input int first_deadline,
+                         input int second_channel, input int second_deadline, input int beats,
+                         input int first_id, output int order [$]);
+    set_ports(8'h00);
+    send_beats(first_channel, port, beats, 16, first_deadline, first_id);
+    send_beats(second_channel, port, beats, 16, second_deadline, first_id + 4);
+    wait_accepted(first_channel);
+    wait_accepted(second_channel);
+    fork
+      set_ports(8'h1 << port);
+      record_port(port, beats + 4, 600, order);
+    join
+  endtask
+
+  function automatic int from_channel(input int order [$], input int channel, input int count);
+    int found = 0;
+    for (int i = 0; i < count && i < order.size(); i++)
+      if (order[i] == channel)
+        found++;
+    return found;
+  endfunction
+
+  // The urgent channel's beats leave before the other channel's, except
+  // for a few beats in the first cycles after the enable, which the fill
+  // pass may hand to either partition while the first choices still lag.
+  task automatic expect_urgent_first(input int order [$], input int channel, input int beats,
+                                     input int port, input string what);
+    localparam int SETTLE = 4;
+    int found = 0;
+    int late = 0;
+    foreach (order[i]) begin
+      if (found < beats && order[i] == channel)
+        found++;
+      else if (found < beats && i >= SETTLE)
+        late++;
+    end
+    if (found < beats || late > 0)
+      fail($sformatf("m%0d_chan: beats from channels %s, expected the %0d beats of urgent channel %0d first (%s)",
+                     port, channel_list(order), beats, channel, what));
+  endtask
+
+  task automatic drain_port(input int port, input int limit);
+    int start = cycle;
+    while (u_model.pending_port(port) > 0 && cycle - start < limit)
+      @(posedge core_clk);
+    if (u_model.pending_port(port) > 0)
+      fail($sformatf("m%0d_valid: %0d beats never delivered", port, u_model.pending_port(port)));
+  endtask
+
+  task automatic wait_time_base(input logic [15:0] value);
+    while (tb_count != value)
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_timebase();
+    int order [$];
+    int held_from;
+
+    power_on();
+    set_channels('1);
+    set_threshold(1, 0);
+    set_threshold(3, 100);
+
+    // A stamp 32,767 cycles ahead is not urgent: the port alternates
+    contest(3, 2, 32767, 3, 20000, 32, 11'h310, order);
+    $display("stamp 32767 ahead against 20000 ahead, port 3 order: %s", channel_list(order));
+    if (from_channel(order, 2, 16) < 4 || from_channel(order, 3, 16) < 4)
+      fail($sformatf("m3_chan: first 16 beats from channels %s, expected both channels while neither is urgent",
+                     channel_list(order)));
+    drain(500);
+
+    // A stamp 16,384 cycles behind is urgent: its bursts leave first
+    contest(3, 2, 20000, 3, -16384, 32, 11'h320, order);
+    $display("stamp 16384 behind against 20000 ahead, port 3 order: %s", channel_list(order));
+    expect_urgent_first(order, 3, 32, 3, "stamp 16384 behind");
+    drain(500);
+
+    // An overdue head and a burst behind it wait on a disabled port across
+    // the wrap of the time base
+    wait_time_base(16'd32500);
+    set_ports(8'h00);
+    u_driver.send(0, 1, 11'h410, 4, -1000);
+    u_driver.send(0, 1, 11'h411, 4, 100);
+    wait_accepted(0);
+    held_from = cycle;
+
+    // Stamps ahead across the wrap are not urgent
+    wait_time_base(16'd65000);
+    contest(3, 2, 1000, 3, 20000, 32, 11'h330, order);
+    $display("stamp ahead across the wrap, port 3 order: %s", channel_list(order));
+    if (from_channel(order, 2, 16) < 4 || from_channel(order, 3, 16) < 4)
+      fail($sformatf("m3_chan: first 16 beats from channels %s, expected both channels with a stamp across the wrap",
+                     channel_list(order)));
+    drain_port(3, 500);
+
+    // Stamps behind across the wrap are urgent
+    wait_time_base(16'd300);
+    contest(3, 2, -1000, 3, 20000, 32, 11'h340, order);
+    $display("stamp behind across the wrap, port 3 order: %s", channel_list(order));
+    expect_urgent_first(order, 2, 32, 3, "stamp behind across the wrap");
+    drain_port(3, 500);
+
+    // Held past 32,768 cycles overdue, both bursts are urgent as they reach the head
+    while (cycle - held_from < 33800)
+      @(posedge core_clk);
+    send_beats(1, 1, 32, 16, 20000, 11'h420);
+    wait_accepted(1);
+    fork
+      set_ports(8'h02);
+      record_port(1, 16, 600, order);
+    join
+    $display("bursts held %0d cycles overdue against a fresh stream, port 1 order: %s", cycle - held_from,
+             channel_list(order));
+    expect_urgent_first(order, 0, 8, 1, "head and next burst held overdue past 32,768 cycles");
+    drain(500);
+  endtask
+
+  // ==========================================================================
+  // Test: core reset alone
+  // ==========================================================================
+
+  task automatic release_core_reset();
+    port_off = '1;
+    chan_off = '1;
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  // An access whose decision meets the start of a core reset
+  task automatic straddle_start(input int delay, inout int done, inout int refused);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic        write = delay[0];
+
+    set_threshold(0, 16'h1234);
+    fork
+      apb_raw(write, ADDR_THRESH + 12'(write ? 4 : 0), 32'h5A5A, rdata, error, dropped);
+      begin
+        @(posedge apb_pclk);
+        wait_cycles(delay);
+        core_rst_n <= 1'b0;
+      end
+    join
+    wait_cycles(12);
+    release_core_reset();
+    wait_cycles(8);
+    if (dropped)
+      fail("apb_pready: an access that met a core reset got no response");
+    else if (error)
+      refused++;
+    else
+      done++;
+    if (!write && error && rdata != 32'h0)
+      fail($sformatf("apb_prdata: refused read at a core reset returned 0x%08h, expected 0", rdata));
+    if (!write && !error && rdata != 32'h1234)
+      fail($sformatf("apb_prdata: read done before a core reset returned 0x%08h, expected 0x00001234", rdata));
+    reg_expect(ADDR_THRESH + 12'h4, 32'h0, "THRESH1 after a core reset");
+  endtask
+
+  // An access whose decision meets the end of a core reset
+  task automatic straddle_end(input int delay, inout int done, inout int refused);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic        write = delay[0];
+
+    set_quantum(3, 8'h55);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(10);
+    fork
+      apb_raw(write, write ? ADDR_THRESH + 12'h8 : ADDR_QUANTUM + 12'hC, 32'h2200 + 32'(delay),
+              rdata, error, dropped);
+      begin
+        @(posedge apb_pclk);
+        wait_cycles(delay);
+        release_core_reset();
+      end
+    join
+    wait_cycles(8);
+    if (dropped)
+      fail("apb_pready: an access that met the end of a core reset got no response");
+    else if (error)
+      refused++;
+    else
+      done++;
+    if (write)
+      reg_expect(ADDR_THRESH + 12'h8, error ? 32'h0 : 32'h2200 + 32'(delay), "THRESH2 written at the end of a core reset");
+    else if (rdata != (error ? 32'h0 : 32'h10))
+      fail($sformatf("apb_prdata: QUANTUM3 read at the end of a core reset (error %0b) returned 0x%08h",
+                     error, rdata));
+    set_threshold(2, 0);
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    int          moved;
+    int          released_at;
+    int          first_count = -1;
+    int          start;
+    int          done;
+    int          refused;
+
+    power_on();
+    set_channels('1);
+    set_ports('1);
+    set_quantum(3, 8'h55);
+    set_threshold(6, 16'h0777);
+    u_master.set_all(RANDOM, 10);
+    u_master.set_mode(5, HOLD);
+    start_traffic(4'hE, '1, 100000, 1, 16, 20000, 1'b0);
+    wait_cycles(600);
+
+    // Reset in the middle of a 16-beat burst on channel 0
+    moved = u_driver.beats_moved[0];
+    u_driver.send(0, 6, 11'h660, 16, 20000, 1'b0, 2);
+    while (u_driver.beats_moved[0] < moved + 5)
+      @(posedge core_clk);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    wait_cycles(8);
+    apb_raw(1'b0, ADDR_PORT_EN, 32'h0, rdata, error, dropped);
+    if (dropped || !error || rdata != 32'h0)
+      fail($sformatf("apb_pslverr: read during a core reset gave error %0b and data 0x%08h, expected an error and 0",
+                     error, rdata));
+    stop_traffic();
+    release_core_reset();
+    released_at = cycle;
+
+    // The time base restarts at the end of reset
+    start = cycle;
+    while (cycle - start < 16) begin
+      @(negedge core_clk);
+      if (first_count < 0 && tb_count == 16'd1)
+        first_count = cycle - released_at;
+    end
+    $display("tb_count reads 1 in cycle %0d after core_rst_n rose", first_count);
+    if (first_count < 4 || first_count > 6)
+      fail($sformatf("tb_count: reads 1 in cycle %0d after core_rst_n rose, expected 0 in the first cycle after the reset's 4 cycles",
+                     first_count));
+
+    // The cut burst stays on the link while the channel is disabled, and the
+    // controllers discard every reply of before the reset
+    wait_cycles(100);
+    for (int n = 0; n < CHANNELS; n++)
+      u_driver.discard(n);
+
+    // Every register holds its reset value
+    reg_expect(ADDR_PORT_EN, 32'h0, "PORT_EN after a core reset");
+    reg_expect(ADDR_CHAN_EN, 32'h0, "CHAN_EN after a core reset");
+    reg_expect(ADDR_QUANTUM + 12'hC, 32'h10, "QUANTUM3 after a core reset");
+    reg_expect(ADDR_THRESH + 12'h18, 32'h0, "THRESH6 after a core reset");
+    for (int m = 0; m < PORTS; m++)
+      expect_outstanding(m, 0);
+    for (int n = 0; n < CHANNELS; n++)
+      expect_status(n, '{0, 0, 0}, '{0, 0, 0});
+
+    // Links restart: a stalled master again stops its port at PORT_CREDIT beats
+    set_channels('1);
+    set_ports('1);
+    moved = u_model.delivered[5];
+    send_beats(1, 5, 40, 8, 20000, 16);
+    wait_cycles(300);
+    expect_count(5, moved, PORT_CREDIT, "to a stalled master after a core reset");
+    u_master.set_mode(5, PROMPT);
+    start_traffic('1, '1, 1000, 1, 16);
+    wait_cycles(1000);
+    stop_traffic();
+    drain(3000);
+
+    // Accesses across the start and the end of a core reset, one cycle apart
+    done = 0;
+    refused = 0;
+    for (int delay = 0; delay < 44; delay++)
+      straddle_start(delay, done, refused);
+    $display("accesses across the start of a core reset: %0d done, %0d refused", done, refused);
+    if (done == 0 || refused == 0)
+      fail("apb_pslverr: the accesses did not straddle the start of the core reset");
+    done = 0;
+    refused = 0;
+    for (int delay = 0; delay < 44; delay++)
+      straddle_end(delay, done, refused);
+    $display("accesses across the end of a core reset: %0d done, %0d refused", done, refused);
+    if (done == 0 || refused == 0)
+      fail("apb_pslverr: the accesses did not straddle the end of the core reset");
+  endtask
+
+  // ==========================================================================
+  // Test: APB reset alone
+  // ==========================================================================
+
+  task automatic test_apb_reset();
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic [31:0] quantum_now = 32'h21;
+    int          delivered_before;
+    int          in_reset;
+
+    power_on();
+    set_channels('1);
+    set_ports('1);
+    set_quantum(5, quantum_now);
+    set_threshold(2, 16'h0077);
+    u_master.set_all(RANDOM, 8);
+    start_traffic('1, '1, 100000, 1, 16, 20000, 1'b0);
+    wait_cycles(400);
+
+    for (int round = 0; round < 8; round++) begin
+
+      // A write dropped by an APB reset
+      fork
+        apb_raw(1'b1, ADDR_QUANTUM + 12'h14, 32'h30 + 32'(round), rdata, error, dropped);
+        begin
+          repeat (1 + round % 3) @(posedge apb_pclk);
+          apb_presetn <= 1'b0;
+        end
+      join
+      if (!dropped)
+        fail("apb_pready: an access completed through an APB reset");
+      delivered_before = u_model.total_delivered;
+
+      // No transfer is accepted while the slave is in reset
+      in_reset = 0;
+      repeat (3 + round % 4) begin
+        @(negedge apb_pclk);
+        in_reset++;
+        if (in_reset > 2 && apb_pready)
+          fail("apb_pready: high during an APB reset");
+      end
+
+      // An access in the first cycle after the reset ends
+      fork
+        begin
+          @(posedge apb_pclk);
+          apb_presetn <= 1'b1;
+        end
+        apb_raw(1'b0, ADDR_THRESH + 12'h8, 32'h0, rdata, error, dropped);
+      join
+      if (dropped || error || rdata != 32'h77)
+        fail($sformatf("apb_prdata: read in the first cycle after an APB reset gave error %0b and 0x%08h, expected 0x00000077",
+                       error, rdata));
+      if (u_model.total_delivered == delivered_before)
+        fail("m*_valid: traffic stopped during an APB reset");
+
+      // The dropped write may or may not have taken effect
+      reg_read(ADDR_QUANTUM + 12'h14, rdata);
+      if (rdata != quantum_now && rdata != 32'h30 + 32'(round))
+        fail($sformatf("apb_prdata: QUANTUM5 reads 0x%08h after a dropped write, expected 0x%08h or 0x%08h",
+                       rdata, quantum_now, 32'h30 + 32'(round)));
+      quantum_now = rdata;
+      reg_expect(ADDR_PORT_EN, 32'hFF, "PORT_EN after an APB reset");
+      reg_expect(ADDR_CHAN_EN, 32'hF, "CHAN_EN after an APB reset");
+      wait_cycles(50 + ($urandom % 50));
+    end
+
+    stop_traffic();
+    u_master.set_all(PROMPT);
+    drain(4000);
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -992,6 +1677,12 @@ module spica_tb;
       "latency":  test_latency();
       "apb":      test_apb();
       "qos":      test_qos();
+      "credit":   test_credit();
+      "banks":    test_banks();
+      "disable":  test_disable();
+      "timebase":   test_timebase();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
     wait_cycles(20);
