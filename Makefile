@@ -96,9 +96,9 @@ early-chan:
 	test -n "$(CHAN_GPL_DEF)" && test -f "$(CHAN_GPL_DEF)"
 	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_GPL_DEF) --out build/signoff/spica_chan.early
 
-# The top is judged with the timing views of the globally placed partition,
-# which views-chan-gpl of the partition's layout package writes.
-CHAN_EARLY_VIEWS ?= build/spica_chan/views_gpl
+# The top is judged with the partition's timing views, so that paths into and
+# out of the copies are timed too.
+CHAN_EARLY_VIEWS ?= build/spica_chan/views
 
 early-qrs: build/spica_qrs/1_synth.v
 	$(SIGNOFF) run signoff/spica_qrs.toml --early $< -D chan=$(CHAN_EARLY_VIEWS) --out build/signoff/spica_qrs.early
@@ -109,9 +109,11 @@ early-qrs: build/spica_qrs/1_synth.v
 
 ci:
 	$(MAKE) function-chan function-qrs
-	$(MAKE) synth-chan synth-qrs
-	$(MAKE) place-chan-gpl views-chan-gpl
+	$(MAKE) synth-chan
+	$(MAKE) place-chan-gpl
 	$(MAKE) equiv-chan-placed
+	$(MAKE) views-chan
+	$(MAKE) synth-qrs
 	$(MAKE) early-chan early-qrs
 	$(MAKE) check-floorplan
 
