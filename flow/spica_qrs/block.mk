@@ -15,6 +15,7 @@ QRS_SCRATCH  := build/qrs_pnr
 # Partition views: the hand-off when it exists, else the scratch abstract
 QRS_CHAN_LEF ?= $(firstword $(wildcard build/spica_chan/views/spica_chan.lef) $(QRS_SCRATCH)/spica_chan.lef)
 QRS_CHAN_LIB ?= $(wildcard $(CHAN_VIEW_LIB))
+QRS_CHAN_LIB_FAST ?= $(wildcard $(subst _slow.lib,_fast.lib,$(QRS_CHAN_LIB)))
 
 QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
           QRS_BUILD=$(QRS_BUILD) \
@@ -22,7 +23,8 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
           QRS_NETLIST=$(QRS_BUILD)/1_synth.v \
           QRS_SDC=$(QRS_SDC) \
           CHAN_LEF=$(QRS_CHAN_LEF) \
-          CHAN_LIB=$(QRS_CHAN_LIB)
+          CHAN_LIB=$(QRS_CHAN_LIB) \
+          CHAN_LIB_FAST=$(QRS_CHAN_LIB_FAST)
 
 QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk
 
@@ -31,7 +33,7 @@ define qrs_stage
 mkdir -p $(QRS_BUILD)/logs $(QRS_BUILD)/reports
 env $(QRS_ENV) $(QRS_PNR) $(QRS_FLOW)/$(2) > $(QRS_BUILD)/logs/$(1).log 2>&1 \
   || { tail -n 30 $(QRS_BUILD)/logs/$(1).log; exit 1; }
-grep -h 'FLOW NOTE\|FLOW FAIL\|^floorplan:\|^htree:' $(QRS_BUILD)/logs/$(1).log || true
+grep -h 'FLOW NOTE\|FLOW FAIL\|^floorplan:\|Percentage drop' $(QRS_BUILD)/logs/$(1).log || true
 endef
 
 # ----------------------------------------------------------------------------
@@ -45,7 +47,7 @@ route-qrs:     $(QRS_BUILD)/5_route.odb
 gds-qrs:       $(QRS_BUILD)/6_final.gds
 
 $(QRS_BUILD)/floorplan.sha256: FORCE $(QRS_BUILD)/1_synth.v
-	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/floorplan.tcl $(QRS_BUILD)/1_synth.v $(QRS_SDC) $(QRS_CHAN_LEF) $(QRS_CHAN_LIB),$(QRS_CHAN_LEF))
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/floorplan.tcl $(QRS_BUILD)/1_synth.v $(QRS_SDC) $(QRS_CHAN_LEF) $(QRS_CHAN_LIB) $(QRS_CHAN_LIB_FAST),$(QRS_CHAN_LEF))
 
 $(QRS_BUILD)/2_floorplan.odb: $(QRS_BUILD)/floorplan.sha256
 	$(call qrs_stage,2_floorplan,floorplan.tcl)

@@ -14,9 +14,10 @@ foreach flavour {R L SL} {
 read_lef $::env(CHAN_LEF)
 read_def $build_dir/$stage.def
 
-# Supply wires cover the spine's rows, so they are left out.
+# Supply and signal wires cover the spine's rows, so they are left out and
+# the clock wires stay.
 set options {}
-foreach control {Nets/Power Nets/Ground Misc/Instances/Pins} {
+foreach control {Nets/Power Nets/Ground Nets/Signal Misc/Instances/Pins} {
   lappend options -display_option [list $control false]
 }
 save_image -width 900 {*}$options $build_dir/reports/$stage.png

@@ -59,4 +59,77 @@ write_verilog $build_dir/5_route.v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_route.spef
+read_spef $build_dir/5_route.spef
 report_timing_summary 5_route
+
+# ----------------------------------------------------------------------------
+# Supply feeds and static drop
+# ----------------------------------------------------------------------------
+
+# The SoC grid feeds the slice's M9 straps at pads of 16 um on a 30 um
+# checkerboard, VDD and VSS alternating, so that each rail has a feed every
+# 42.4 um on the diagonal. A pad feeds every strap of its net beneath it.
+# The partitions draw the plan's estimate until their own power is known.
+set feed_pitch     30.0
+set feed_pad       16.0
+set partition_mw   [expr {[info exists ::env(QRS_CHAN_POWER_MW)] ? $::env(QRS_CHAN_POWER_MW) : 50.0}]
+set supply         0.63
+
+set block [ord::get_db_block]
+set um    [expr {1.0 / [$block getDbUnitsPerMicron]}]
+set die   [$block getDieArea]
+set die_w [expr {[$die dx] * $um}]
+set die_h [expr {[$die dy] * $um}]
+set columns [expr {int($die_w / $feed_pitch)}]
+set rows    [expr {int($die_h / $feed_pitch)}]
+set x0      [expr {($die_w - ($columns - 1) * $feed_pitch) / 2}]
+set y0      [expr {($die_h - ($rows - 1) * $feed_pitch) / 2}]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$partition_mw / 1000.0}]
+  }
+}
+
+set sources [open $build_dir/reports/5_route.feeds.toml w]
+foreach net {VDD VSS} {
+  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage $volts
+
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M9"} {
+        lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 * $um}]
+      }
+    }
+  }
+  set straps [lsort -real -unique $straps]
+
+  set points {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if {(($column + $row) % 2 == 0) != ($net eq "VDD")} {
+        continue
+      }
+      set x [expr {$x0 + $column * $feed_pitch}]
+      set y [expr {$y0 + $row * $feed_pitch}]
+      foreach strap $straps {
+        if {abs($strap - $x) <= $feed_pad / 2} {
+          lappend points [list $strap $y]
+        }
+      }
+    }
+  }
+  set file [open $build_dir/reports/5_route.feeds_$net.csv w]
+  foreach point $points {
+    puts $file [format "%.3f,%.3f,1.6,%.2f" {*}$point $volts]
+  }
+  close $file
+  puts $sources "sources.$net = \[[join [lmap point $points {format {["M9", %.3f, %.3f]} {*}$point}] {, }]\]"
+
+  analyze_power_grid -net $net -vsrc $build_dir/reports/5_route.feeds_$net.csv \
+    -voltage_file $build_dir/reports/5_route.drop_$net.csv
+  stage_note "$net fed at [llength $points] points on M9"
+}
+close $sources

@@ -18,14 +18,15 @@ set_thread_count $::env(QRS_THREADS)
 # Libraries
 # ----------------------------------------------------------------------------
 
-# SS for every stage; the checks of the clock tree take others.
-set corner        [expr {[info exists ::env(QRS_CORNER)] ? $::env(QRS_CORNER) : "SS"}]
+# Setup is met at SS and hold at FF, so every stage loads both corners.
+set corners       {slow SS fast FF}
 set threshold_set {RVT LVT SLVT}
 
 # The partition's views come with its hand-off. Until then the abstract is a
 # scratch one at the planned outline, and there is no Liberty.
 set chan_lef      $::env(CHAN_LEF)
 set chan_lib      [expr {[info exists ::env(CHAN_LIB)] ? $::env(CHAN_LIB) : ""}]
+set chan_lib_fast [expr {[info exists ::env(CHAN_LIB_FAST)] ? $::env(CHAN_LIB_FAST) : ""}]
 
 proc read_technology {} {
   read_lef $::lef_dir/asap7_tech_1x_201209.lef
@@ -35,15 +36,19 @@ proc read_technology {} {
   read_lef $::chan_lef
 }
 
-foreach threshold $threshold_set {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+define_corners {*}[dict keys $corners]
+dict for {name corner} $corners {
+  foreach threshold $threshold_set {
+    read_liberty -corner $name $lib_dir/asap7sc7p5t_AO_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $lib_dir/asap7sc7p5t_INVBUF_${threshold}_${corner}_nldm_220122.lib.gz
+    read_liberty -corner $name $lib_dir/asap7sc7p5t_OA_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $lib_dir/asap7sc7p5t_SIMPLE_${threshold}_${corner}_nldm_211120.lib.gz
+    read_liberty -corner $name $lib_dir/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+  }
 }
-if {$chan_lib ne ""} {
-  read_liberty $chan_lib
+if {$chan_lib ne "" && $chan_lib_fast ne ""} {
+  read_liberty -corner slow $chan_lib
+  read_liberty -corner fast $chan_lib_fast
 } else {
   stage_note "no partition Liberty: paths through the partitions are not timed"
 }
