@@ -54,8 +54,9 @@ set_load 5 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Every port is registered on both sides of the boundary, and each budget
-# counts from the mean clock arrival at the registers. In func:
+# Each output comes from a flop and each input from a spine flop or the strip
+# buffer of a top port. The budgets count from the mean clock arrival at the
+# registers. In func:
 #
 #   ch_ inputs      530  top port delay 500, port driver and strip wire 30;
 #                        the driving cell stands for the strip buffer itself
@@ -87,19 +88,18 @@ set spine_outputs   [get_ports {xb_valid xb_data[*] xb_port[*] xb_id[*]
                                 req_first_port[*] req_urgent[*] sts_slots[*]
                                 sts_descs[*] scan_out[*]}]
 
-set budget [dict get {
-  func  {channel_in 530  channel_out 530  spine_in 300  spine_out 450}
-  shift {channel_in 4000 channel_out 4000 spine_in 4000 spine_out 4000}
-} $mode]
+set channel_budget   [dict get {func 530 shift 4000} $mode]
+set spine_in_budget  [dict get {func 300 shift 4000} $mode]
+set spine_out_budget [dict get {func 450 shift 4000} $mode]
 
 # Channel link
-set_input_delay  {*}$core -max [dict get $budget channel_in] $channel_inputs
-set_input_delay  {*}$core -min 0                             $channel_inputs
-set_output_delay {*}$core -max [dict get $budget channel_out] $channel_outputs
-set_output_delay {*}$core -min 0                              $channel_outputs
+set_input_delay  {*}$core -max $channel_budget   $channel_inputs
+set_input_delay  {*}$core -min 0                 $channel_inputs
+set_output_delay {*}$core -max $channel_budget   $channel_outputs
+set_output_delay {*}$core -min 0                 $channel_outputs
 
 # Spine edge
-set_input_delay  {*}$core -max [dict get $budget spine_in] $spine_inputs
-set_input_delay  {*}$core -min 0                           $spine_inputs
-set_output_delay {*}$core -max [dict get $budget spine_out] $spine_outputs
-set_output_delay {*}$core -min 0                            $spine_outputs
+set_input_delay  {*}$core -max $spine_in_budget  $spine_inputs
+set_input_delay  {*}$core -min 0                 $spine_inputs
+set_output_delay {*}$core -max $spine_out_budget $spine_outputs
+set_output_delay {*}$core -min 0                 $spine_outputs
