@@ -83,6 +83,9 @@
   "model": "tb/spica_ref_model.sv",
   "macros": [
     {
+      "name": "spica_chan"
+    },
+    {
       "name": "fakeregfile_64x64",
       "model": [
         "tb/macros/fakeregfile_64x64.sv"
