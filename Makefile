@@ -15,7 +15,8 @@ SHELL := /bin/bash
 
 content_stamp = mkdir -p $(dir $(1)) \
   && { sha256sum $(2) && echo '$(strip $(3))' | sha256sum; } > $(1).new \
-  && if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+  && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); } \
+  || { rm -f $(1).new; false; }
 
 FORCE:
 
