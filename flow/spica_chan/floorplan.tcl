@@ -185,10 +185,14 @@ add_pdn_connect -grid core_grid -layers {M5 M6}
 # Default V6 arrays stand closer than the deck allows.
 add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Macro supply pins are M4 bars across each macro, met by the M5 straps.
+# Macro supply pins are M4 bars across each macro. Each macro draws several
+# times the current of the logic beside it, so M5 straps cross it at half
+# the core pitch.
 define_pdn_grid -name macro_grid -voltage_domains Core -macro \
   -cells {fakeregfile_.*} -halo [list $macro_halo_x $macro_halo_y]
+add_pdn_stripe -grid macro_grid -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $m5_offset
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}
 
 pdngen
 

@@ -53,7 +53,6 @@ set site          asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
 set tie_hi        TIEHIx1_ASAP7_75t_R/H
 set tie_lo        TIELOx1_ASAP7_75t_R/L
-set hold_buffer   BUFx2_ASAP7_75t_R
 set fill_masters  {}
 foreach flavour {R L SL} {
   foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -78,7 +77,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* SDFL*
 # ----------------------------------------------------------------------------
 
 set target_utilization  0.53
-set utilization_band    0.01
 set aspect_height       2.0
 set core_margin_x       0.864
 set core_margin_y       1.080
@@ -111,8 +109,12 @@ set m6_width            0.288
 set m6_pitch            5.400
 set m6_offset           0.513
 set m7_width            0.544
-set m7_pitch            10.800
-set m7_offset           2.000
+set m7_pitch            5.400
+set macro_m5_pitch      2.700
+
+# Each M7 strap stands over an M5 strap of its net, so a macro's current
+# climbs a via stack instead of running along M6 to a distant M7 strap.
+set m7_offset           [expr {$m5_offset + ($m5_width - $m7_width) / 2}]
 
 # ----------------------------------------------------------------------------
 # Scan
