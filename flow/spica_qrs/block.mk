@@ -127,14 +127,14 @@ check-channels-fails:
 	  test $$status -eq 1 && grep -q 'check_channels: FAIL, 1 plain' $(QRS_SCRATCH)/channels_wide.rpt
 
 # The clock figures are flat: the top's and the partition's netlists with the
-# parasitics that sign-off extracts at each level (their own extraction of the
-# top until sign-off has run).
+# parasitics that sign-off extracts at each level, or each level's own
+# extraction until sign-off has run.
 QRS_HTREE_CORNER   ?= slow
 QRS_HTREE_TOP_V    ?= $(firstword $(wildcard build/signoff/spica_qrs/layout/final.v) $(QRS_BUILD)/5_route.v)
 QRS_HTREE_TOP_SPEF ?= $(firstword $(wildcard build/signoff/spica_qrs/parasitics/$(QRS_HTREE_CORNER).spef) $(QRS_BUILD)/5_route.spef)
-QRS_HTREE_CHAN_V   ?= build/signoff/spica_chan/layout/final.v
-QRS_HTREE_CHAN_SPEF ?= build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef
-QRS_HTREE_LIBS     ?= $(SLOW_LIBS) $(MACRO_LIBS)
+QRS_HTREE_CHAN_V   ?= $(firstword $(wildcard build/signoff/spica_chan/layout/final.v) build/spica_chan/views/spica_chan.v)
+QRS_HTREE_CHAN_SPEF ?= $(firstword $(wildcard build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef) build/spica_chan/views/spica_chan_$(QRS_HTREE_CORNER).spef)
+QRS_HTREE_LIBS     ?= $(if $(filter fast,$(QRS_HTREE_CORNER)),$(subst _SS_,_FF_,$(SLOW_LIBS)),$(SLOW_LIBS)) $(MACRO_LIBS)
 
 check-htree:
 	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_TOP_V) $(QRS_HTREE_CHAN_V)" \

@@ -167,7 +167,7 @@ foreach bterm [$block getBTerms] {
 }
 stage_note "$added more port buffers"
 
-repair_design
+repair_design -case_ports
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 
