@@ -112,7 +112,7 @@ $(CHAN_BUILD)/5_grt.odb: $(CHAN_SIG)/5_grt
 $(CHAN_BUILD)/6_route.odb: $(CHAN_SIG)/6_route
 	$(call run_stage,6_route,route.tcl,detail)
 
-$(CHAN_BUILD)/6_final.odb: $(CHAN_SIG)/6_final
+$(CHAN_BUILD)/6_final.odb $(CHAN_BUILD)/final/spica_chan.def &: $(CHAN_SIG)/6_final
 	$(call run_stage,6_final,eco.tcl,eco)
 
 # ----------------------------------------------------------------------------
@@ -130,7 +130,8 @@ picture-chan: $(CHAN_PICTURE_DEF)
 # ----------------------------------------------------------------------------
 
 # One session a corner; the slow one also writes the abstract and netlist.
-$(CHAN_BUILD)/views/spica_chan_slow.lib: $(CHAN_SIG)/views
+$(CHAN_BUILD)/views/spica_chan_slow.lib $(CHAN_BUILD)/views/spica_chan.lef \
+    $(CHAN_BUILD)/views/spica_chan.v &: $(CHAN_SIG)/views
 	$(call run_stage,views_slow,views.tcl,views,CHAN_CORNER=SS SDC_NO_DRIVER=1)
 
 $(CHAN_BUILD)/views/spica_chan_typical.lib: $(CHAN_SIG)/views
@@ -138,11 +139,6 @@ $(CHAN_BUILD)/views/spica_chan_typical.lib: $(CHAN_SIG)/views
 
 $(CHAN_BUILD)/views/spica_chan_fast.lib: $(CHAN_SIG)/views
 	$(call run_stage,views_fast,views.tcl,views,CHAN_CORNER=FF SDC_NO_DRIVER=1)
-
-$(CHAN_BUILD)/views/spica_chan.lef $(CHAN_BUILD)/views/spica_chan.v: \
-    $(CHAN_BUILD)/views/spica_chan_slow.lib
-
-$(CHAN_BUILD)/final/spica_chan.def: $(CHAN_BUILD)/6_final.odb
 
 # The merge reads the LEF files that a run-time copy of the kit's layer
 # setup names; the register files have no layout of their own.
