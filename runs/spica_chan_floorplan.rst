@@ -97,10 +97,35 @@ bus and status, then test. ``core_clk`` is on M6 at 68.85 um, the free track
 nearest mid-height. Pins avoid the M6 straps by a track.
 
 The grid has M1 and M2 rails, M5 straps of 0.12 um in pairs every 5.4 um, M6
-straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um, which
-are the supply pins. The M5 straps meet the macros' M4 supply bars. The
+straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 5.4 um, which
+are the supply pins. Each M7 strap stands over an M5 strap of its net, and
+over the macros M5 straps run every 2.7 um to meet their M4 supply bars. The
 M6 to M7 vias use a cut pitch of 0.34 x 0.08 um for the deck's V6 spacing.
-Static drop against the 1% budget has not been measured yet.
+
+The first grid had M7 straps every 10.8 um and no extra M5 over the macros.
+Sign-off read 28.2 mW and a static drop of 1.62% on VDD, against the
+partition's 1% share, at the low bank of the best-effort class. Its current
+climbed an M5 strap at x = 3.9 um and ran 4.4 um along M6 to the nearest
+M7 VDD strap at x = 8.3 um, about 0.9 mA in each such M6 piece. The grid
+was then tried on the placed layout with sign-off's instance powers, macro
+power added, before the flow ran again.
+
+.. table:: Static drop on VDD, placed layout, sign-off's powers
+
+   ==========================================  ============  ===========
+   Grid                                        Trial (%)     Sign-off (%)
+   ==========================================  ============  ===========
+   M7 every 10.8 um                            1.95          1.62
+   M7 every 5.4 um over M5                     1.20          -
+   and M5 every 2.7 um over the macros         0.70          0.52
+   M5 every 2.7 um everywhere                  0.45          -
+   ==========================================  ============  ===========
+
+The trial reads about a fifth above sign-off. The third grid keeps the M5
+tracks over the logic as they were. Sign-off then read 0.52% on VDD, at a
+hold buffer in the channel, and 0.63% on VSS, at a clock buffer beside the
+east column, for 28.2 mW. These figures rest on the macros' typical-only
+views and are estimates.
 
 5 Check
 =======

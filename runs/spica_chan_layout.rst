@@ -29,6 +29,9 @@ without fill.
    Port buffers            3_place     +51.6      0         -1.4      -           -       3,289
    Port buffers            6_final     +22.1      0         +9.3      0           0       3,444
    Sign-off, same layout   final       +28.3      0         +9.1      -           -       3,444
+   Macro grid              3_place     +74.3      0         -1.2      -           -       3,296
+   Macro grid              6_final     +17.1      0         +11.6     0           0       3,439
+   Sign-off, same layout   final       +25.0      0         +11.9     -           -       3,439
    ======================  ==========  =========  ========  ========  ==========  ======  ========
 
 2 Placement
@@ -37,7 +40,7 @@ without fill.
 Global placement is timing- and routability-driven at a target density of
 0.62. Without the routability pass the top 1% of the routing estimate stood
 at 1.04 of its target, at the macros' pin edges; with it 0.94, for 2 ps of
-slack. Placed timing at SS is +51.6 ps of worst slack with no negative
+slack. Placed timing at SS is +74.3 ps of worst slack with no negative
 slack, against the floor of -56 ps. The worst placed path runs from the
 ``cfg_threshold`` port, with its 300 ps budget, through the slack compare to
 a port queue's urgent flag, all within the spine-side logic.
@@ -57,12 +60,14 @@ after legalization, so the check now reads the detailed placement.
 The tree runs from ``core_clk`` with a skew bound of 30 ps and clock wires
 priced on M5. The nine macros' clocks come from their own clock gates, whose
 CLK pins are sinks of the register tree, so no separate macro tree arises.
-The tree has 89 buffers in up to four levels. Extracted at SS, the register
-clock pins are reached between 154 and 202 ps and the macro clock pins by
-215 ps; the clock gates see the clock about 70 ps before the last register.
-The 1,353 hold buffers that remain take 115 um2, 3.4% of the cell area, most
-of them on the shift paths between neighbouring flops. SLVT cells are 3.4%
-of the count.
+The tree has 89 buffers in up to four levels, and the builder reports 194 to
+223 ps of latency with 28 ps of skew. Extracted at SS, the register clock
+pins are reached between 154 and 202 ps and the macro clock pins by 215 ps;
+the clock gates see the clock about 70 ps before the last register. The
+1,418 hold buffers take 120 um2, 3.5% of the cell area, most of them on the
+shift paths between neighbouring flops. SLVT cells are 1.7% of the count.
+The worst routed path runs from the egress grant register to a port
+queue's head pointer, +17.1 ps in the flow and +25.0 ps at sign-off.
 
 4 Routing
 =========
@@ -90,6 +95,6 @@ the check passes, and setup at sign-off rose to +28.3 ps.
 ``signoff run signoff/spica_chan.toml --only`` with placement, macros, grid,
 routing, antenna, electrical, parasitics, slack, constrained and clocks
 passed (antenna not applicable on ASAP7). DRC passed on 36 of the die's 98
-windows, with 16,355 markers in the 12 rules that stock blocks break too, and
-LVS passed with the macros as their LEF pins. Power and static drop were not
-run on this layout.
+windows, with 16,724 markers in the 12 rules that stock blocks break too, and
+LVS passed with the macros as their LEF pins. Power and static drop are in
+the floorplan record: 1.62% at first, 0.52% after the macro grid.
