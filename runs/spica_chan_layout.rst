@@ -89,7 +89,42 @@ Sign-off's electrical check then failed on 170 ports that met logic with no
 buffer between. Every port now gets its own buffer before ``repair_design``;
 the check passes, and setup at sign-off rose to +28.3 ps.
 
-5 Sign-off checks on the routed layout
+5 Stage checks
+==============
+
+Each stage stops with a nonzero status on a constraint query that matches
+nothing, an unconstrained endpoint, a macro that is not fixed, outside the
+core, off grid, turned other than R0 or MY or inside another's halo, and a
+supply pin or grid piece that is not joined. Each was seen to fail once on a
+scratch input: an SDC with a false path to a missing pin stopped the
+floorplan (``1 constraint queries match nothing``), an SDC without the
+spine outputs' maximum delay stopped global placement (``204 unconstrained
+endpoints``), a bank macro set movable and shifted by 3 um failed the macro
+check, and a flop with its VDD pin taken off failed the supply check.
+
+6 Run times
+===========
+
+The flow from the synthesized netlist to GDS and views takes under 90 s of
+wall time at four threads, as the table shows.
+
+.. table:: Stage run times, four threads
+
+   ==============================  ==========
+   Stage                           Wall (s)
+   ==============================  ==========
+   Floorplan, grid, scan swap      1.6
+   Global placement and stitch     7.6
+   Repair and detailed placement   10.1
+   Clock tree and repair           13.9
+   Global route, repair, fill      11.4
+   Detailed route, routed repair   11.1
+   Final database                  4.2
+   Views, three corners            17.7
+   GDS merge                       5.7
+   ==============================  ==========
+
+7 Sign-off checks on the routed layout
 ======================================
 
 ``signoff run signoff/spica_chan.toml --only`` with placement, macros, grid,

@@ -10,8 +10,8 @@ read_constraints $::env(CHAN_SDC) $free_test_ports
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
-# The platform prices clock wires at M2-like resistance; the tree routes
-# on M5 and above.
+# The platform prices clock wires at 51 ohm/um, where the tree's M5 wires
+# have 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
 # ----------------------------------------------------------------------------
