@@ -22,7 +22,6 @@ module spica_apb_master #(
   int   accesses = 0;
   int   waits_max = 0;
   int   waits_min = 1 << 30;
-  logic busy = 1'b0;
 
   initial begin
     apb_psel    = 1'b0;
@@ -42,7 +41,6 @@ module spica_apb_master #(
     error   = 1'b0;
     dropped = 1'b0;
     waits   = 0;
-    busy    = 1'b1;
 
     // Setup phase
     @(posedge apb_pclk);
@@ -88,13 +86,6 @@ module spica_apb_master #(
       if (waits < waits_min)
         waits_min = waits;
     end
-    busy = 1'b0;
   endtask
-
-  always @(posedge apb_pclk)
-    if (!apb_presetn) begin
-      apb_psel    <= 1'b0;
-      apb_penable <= 1'b0;
-    end
 
 endmodule

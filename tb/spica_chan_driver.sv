@@ -36,8 +36,6 @@ module spica_chan_driver #(
 
   // Counters
   int   beats_moved   [CHANNELS];
-  int   bursts_moved  [CHANNELS];
-  int   bursts_queued [CHANNELS];
   int   waiting       [CHANNELS][8];
   int   sequence_number = 0;
 
@@ -55,8 +53,6 @@ module spica_chan_driver #(
       released[n]       = 1'b0;
       discarding[n]     = 1'b0;
       beats_moved[n]    = 0;
-      bursts_moved[n]   = 0;
-      bursts_queued[n]  = 0;
       for (int m = 0; m < 8; m++)
         waiting[n][m] = 0;
       presenting[n]     = 1'b0;
@@ -87,7 +83,6 @@ module spica_chan_driver #(
       beats[channel].push_back(beat);
     end
     sequence_number++;
-    bursts_queued[channel]++;
     waiting[channel][port] += length;
   endtask
 
@@ -101,11 +96,6 @@ module spica_chan_driver #(
 
   function automatic bit idle_link(input int channel);
     return (beats[channel].size() == 0) && !presenting[channel];
-  endfunction
-
-  // True between bursts, where the link may stop without cutting one
-  function automatic bit at_boundary(input int channel);
-    return !presenting[channel] && (beats[channel].size() == 0 || beats[channel][0].first);
   endfunction
 
   task automatic release_hold(input int channel);
@@ -135,8 +125,6 @@ module spica_chan_driver #(
         // Beat moved
         if (presenting[n] && rready[n]) begin
           beats_moved[n]++;
-          if (beats[n][0].last)
-            bursts_moved[n]++;
           if (beats[n][0].hold)
             released[n] = 1'b0;
           waiting[n][beats[n][0].port]--;

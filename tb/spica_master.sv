@@ -28,9 +28,6 @@ module spica_master #(
   int credit_delay [PORTS];
 
   int occupancy    [PORTS];
-  int received     [PORTS];
-  int freed        [PORTS];
-  int pulses       [PORTS];
   int free_now     [PORTS];
   int rate_count   [PORTS];
   int peak         [PORTS];
@@ -46,9 +43,6 @@ module spica_master #(
       setting[m]      = 1;
       credit_delay[m] = 0;
       occupancy[m]    = 0;
-      received[m]     = 0;
-      freed[m]        = 0;
-      pulses[m]       = 0;
       free_now[m]     = 0;
       rate_count[m]   = 0;
       peak[m]         = 0;
@@ -102,7 +96,6 @@ module spica_master #(
 
         // Arrival
         if (valid[m]) begin
-          received[m]++;
           occupancy[m]++;
           arrival[m].push_back(cycle);
           if (occupancy[m] > peak[m])
@@ -126,7 +119,7 @@ module spica_master #(
             end
           end
           DELAY, RANDOM:
-            foreach (arrival[m][i])
+            for (int i = 0; i < arrival[m].size(); i++)
               if (cycle - arrival[m][i] >= setting[m])
                 release_count++;
           default: release_count = 0;
@@ -142,12 +135,10 @@ module spica_master #(
           pulse_due[m].push_back(cycle + 1 + credit_delay[m]);
         end
         occupancy[m] -= release_count;
-        freed[m]     += release_count;
 
         // One pulse per cycle
         if (pulse_due[m].size() > 0 && pulse_due[m][0] <= cycle + 1) begin
           void'(pulse_due[m].pop_front());
-          pulses[m]++;
           credit[m] <= 1'b1;
         end else begin
           credit[m] <= 1'b0;

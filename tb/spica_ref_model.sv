@@ -36,9 +36,9 @@ module spica_ref_model #(
     logic [10:0]  id;
     logic         last;
     logic         err;
-    logic         first;
     logic [15:0]  deadline;
     int           cycle;
+    int           due;
   } beat_t;
 
   // Expected beats, per channel and port, in arrival order
@@ -50,14 +50,13 @@ module spica_ref_model #(
   logic [2:0]  burst_port  [CHANNELS];
   logic [10:0] burst_id    [CHANNELS];
   logic [15:0] burst_dead  [CHANNELS];
+  int          burst_due   [CHANNELS];
 
   // Statistics
   int accepted        [CHANNELS];
   int delivered       [PORTS];
   int delivered_from  [CHANNELS][PORTS];
-  int last_delivery   [PORTS];
   int last_latency    [PORTS];
-  int last_first_latency;
   int latency_min     = 1 << 30;
   int latency_max     = 0;
   int outstanding     [PORTS];
@@ -74,7 +73,6 @@ module spica_ref_model #(
 
   initial begin
     errors = 0;
-    last_first_latency = 0;
     for (int n = 0; n < CHANNELS; n++) begin
       in_burst[n] = 1'b0;
       accepted[n] = 0;
@@ -82,7 +80,6 @@ module spica_ref_model #(
     end
     for (int m = 0; m < PORTS; m++) begin
       delivered[m] = 0;
-      last_delivery[m] = 0;
       last_latency[m] = 0;
       outstanding[m] = 0;
       for (int n = 0; n < CHANNELS; n++)
@@ -117,12 +114,9 @@ module spica_ref_model #(
     return (expected[channel][port].size() > 0) ? expected[channel][port][0].deadline : 16'h0;
   endfunction
 
-  // Slack of a head burst, 18 bits wide with saturation
-  function automatic int slack(input logic [15:0] deadline, input logic [15:0] time_base,
-                               input int remaining);
-    int difference;
+  // Slack, 18 bits wide with saturation
+  function automatic int slack(input int difference, input int remaining);
     int value;
-    difference = int'($signed(16'(deadline - time_base)));
     value = difference - remaining;
     if (value > 131071)
       value = 131071;
@@ -131,9 +125,14 @@ module spica_ref_model #(
     return value;
   endfunction
 
-  function automatic bit urgent(input logic [15:0] deadline, input logic [15:0] time_base,
-                                input int remaining, input logic [15:0] threshold);
-    return slack(deadline, time_base, remaining) < int'($signed(threshold));
+  // Urgency of the burst that holds a stored beat, were it head now. The
+  // deadline difference is counted in whole cycles from arrival, so a burst
+  // once overdue stays overdue however long it waits.
+  function automatic bit burst_urgent(input int channel, input int port, input int beat,
+                                      input int remaining, input logic [15:0] threshold);
+    int difference;
+    difference = expected[channel][port][beat].due - cycle;
+    return difference < 0 || slack(difference, remaining) < int'($signed(threshold));
   endfunction
 
   // First tb_count value at which a waiting head burst turns urgent
@@ -181,7 +180,6 @@ module spica_ref_model #(
         beat.deadline = ch_rside[n][29:14];
         beat.last     = ch_rside[n][30];
         beat.err      = ch_rside[n][31];
-        beat.first    = !in_burst[n];
         beat.cycle    = cycle;
         accepted[n]++;
 
@@ -193,7 +191,11 @@ module spica_ref_model #(
           burst_port[n]  = port;
           burst_id[n]    = beat.id;
           burst_dead[n]  = beat.deadline;
+          burst_due[n]   = cycle + int'($signed(16'(beat.deadline - tb_count)));
         end
+        beat.due = burst_due[n];
+        if (!in_burst[n] && (burst_due[n] - cycle < -16384 || burst_due[n] - cycle > 32767))
+          report($sformatf("ch%0d_rside: deadline 0x%04h outside the window around tb_count 0x%04h", n, beat.deadline, tb_count));
         burst_beats[n]++;
         if (burst_beats[n] > MAX_BURST)
           report($sformatf("ch%0d_rside: burst longer than %0d beats", n, MAX_BURST));
@@ -245,12 +247,9 @@ module spica_ref_model #(
           if (latency > latency_max)
             latency_max = latency;
           last_latency[m] = latency;
-          if (beat.first)
-            last_first_latency = latency;
         end
         delivered[m]++;
         delivered_from[channel][m]++;
-        last_delivery[m] = cycle;
         total_delivered++;
         outstanding[m]++;
       end

@@ -75,7 +75,6 @@ module spica_tb;
   logic                       armed     = 1'b0;
   logic [PORTS-1:0]           port_off  = '1;
   logic [CHANNELS-1:0]        chan_off  = '1;
-  logic                       measuring = 1'b0;
   logic                       traffic_stop = 1'b0;
   logic                       paused [CHANNELS] = '{default: 1'b0};
   int                         failures  = 0;
@@ -298,10 +297,15 @@ module spica_tb;
   endtask
 
   task automatic finish();
-    int total;
+    int    total;
+    string peaks;
     total = failures + model_errors + master_errors + apb_errors;
     $display("test %s: %0d beats delivered, latency %0d to %0d cycles, %0d APB accesses",
              test_name, u_model.total_delivered, u_model.latency_min, u_model.latency_max, u_apb.accesses);
+    peaks = "";
+    for (int m = 0; m < PORTS; m++)
+      peaks = {peaks, $sformatf(" %0d", u_master.peak[m])};
+    $display("master buffers peaked at%s entries", peaks);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -363,12 +367,6 @@ module spica_tb;
 
   task automatic set_threshold(input int port, input int value);
     reg_write(ADDR_THRESH + 12'(4 * port), 32'(value));
-  endtask
-
-  task automatic read_outstanding(input int port, output int value);
-    logic [31:0] data;
-    reg_read(ADDR_OUTSTD + 12'(4 * port), data);
-    value = int'(data);
   endtask
 
   // Resets at the start of every test
@@ -567,9 +565,7 @@ module spica_tb;
     wait_cycles(300);
     window_start = cycle;
     delivered_before = u_model.total_delivered;
-    measuring = 1'b1;
     wait_cycles(window_cycles);
-    measuring = 1'b0;
     delivered_window = u_model.total_delivered - delivered_before;
     gbps = real'(delivered_window) * 16.0 / (real'(window_cycles) * period_ns);
     $display("workload window: %0d beats in %0d cycles from cycle %0d", delivered_window, window_cycles, window_start);
@@ -994,8 +990,9 @@ module spica_tb;
     wait_cycles(4);
   endtask
 
-  task automatic expect_outstanding(input int port, input int expected);
-    reg_expect(ADDR_OUTSTD + 12'(4 * port), 32'(expected), $sformatf("OUTSTD%0d", port));
+  // The model's count: beats delivered less credits, never below 0
+  task automatic expect_outstanding(input int port);
+    reg_expect(ADDR_OUTSTD + 12'(4 * port), 32'(u_model.outstanding[port]), $sformatf("OUTSTD%0d", port));
   endtask
 
   task automatic expect_count(input int port, input int start, input int expected, input string what);
@@ -1024,32 +1021,32 @@ module spica_tb;
     expect_count(4, start[4], PORT_CREDIT, "reached a master that returns no credit");
     expect_count(0, start[0], 64, "reached port 0 beside a stalled port");
     expect_count(2, start[2], 64, "reached port 2 beside a stalled port");
-    expect_outstanding(4, PORT_CREDIT);
+    expect_outstanding(4);
     u_master.free_entries(4, 8);
     wait_cycles(100);
     expect_count(4, start[4], PORT_CREDIT + 8, "after 8 credits");
-    expect_outstanding(4, PORT_CREDIT);
+    expect_outstanding(4);
     u_master.set_mode(4, PROMPT);
     wait_cycles(100);
     expect_count(4, start[4], 48, "after the master resumed");
     wait_credits();
-    expect_outstanding(4, 0);
+    expect_outstanding(4);
 
     // Credits that meet a count of 0 are dropped
-    expect_outstanding(7, 0);
+    expect_outstanding(7);
     u_master.extra_pulses(7, 5);
     wait_cycles(20);
-    expect_outstanding(7, 0);
+    expect_outstanding(7);
     u_master.set_mode(7, HOLD);
     start[7] = u_model.delivered[7];
     send_beats(3, 7, 40, 8, 20000, 64);
     wait_cycles(300);
     expect_count(7, start[7], PORT_CREDIT, "after dropped credits reached a stalled master");
-    expect_outstanding(7, PORT_CREDIT);
+    expect_outstanding(7);
     u_master.set_mode(7, PROMPT);
     drain(500);
     wait_credits();
-    expect_outstanding(7, 0);
+    expect_outstanding(7);
 
     // Late credits across a disable and enable are never reloaded
     u_master.set_mode(5, HOLD);
@@ -1070,7 +1067,7 @@ module spica_tb;
     u_master.set_mode(5, PROMPT);
     drain(500);
     wait_credits();
-    expect_outstanding(5, 0);
+    expect_outstanding(5);
 
     // Weights of the other ports, first with port 4 empty, then with port 4
     // backlogged behind a stalled master, which must not take part
@@ -1114,7 +1111,7 @@ module spica_tb;
                        (i == 0) ? 2 : i + 4, shares[1][i], shares[0][i]));
     wait_credits();
     for (int m = 0; m < PORTS; m++)
-      expect_outstanding(m, 0);
+      expect_outstanding(m);
   endtask
 
   // ==========================================================================
@@ -1289,27 +1286,42 @@ module spica_tb;
     drain(6000);
     wait_credits();
     for (int m = 0; m < PORTS; m++)
-      expect_outstanding(m, 0);
+      expect_outstanding(m);
   endtask
 
   // ==========================================================================
   // Test: time base extremes and bursts held overdue
   // ==========================================================================
 
-  // Bursts of two channels for one port, stored while the port is off; the
-  // port's first beats then show which of them was urgent.
+  // Bursts of two channels for one port, stored while the port is off. The
+  // model tells which head is urgent, and the port's first beats show it.
   task automatic contest(input int port, input int first_channel, input int first_deadline,
                          input int second_channel, input int second_deadline, input int beats,
-                         input int first_id, output int order [$]);
+                         input int first_id, input int threshold, input string what);
+    int order [$];
+    bit first_urgent;
+    bit second_urgent;
+
     set_ports(8'h00);
     send_beats(first_channel, port, beats, 16, first_deadline, first_id);
     send_beats(second_channel, port, beats, 16, second_deadline, first_id + 4);
     wait_accepted(first_channel);
     wait_accepted(second_channel);
+    first_urgent  = u_model.burst_urgent(first_channel, port, 0, MAX_BURST, 16'(threshold));
+    second_urgent = u_model.burst_urgent(second_channel, port, 0, MAX_BURST, 16'(threshold));
     fork
       set_ports(8'h1 << port);
       record_port(port, beats + 4, 600, order);
     join
+    $display("%s: urgent %0b and %0b, port %0d order %s", what, first_urgent, second_urgent, port, channel_list(order));
+    if (first_urgent == second_urgent) begin
+      if (from_channel(order, first_channel, 16) < 4 || from_channel(order, second_channel, 16) < 4)
+        fail($sformatf("m%0d_chan: first 16 beats from channels %s, expected both channels (%s)",
+                       port, channel_list(order), what));
+    end else begin
+      expect_urgent_first(order, first_urgent ? first_channel : second_channel, beats, port, what);
+    end
+    drain_port(port, 500);
   endtask
 
   function automatic int from_channel(input int order [$], input int channel, input int count);
@@ -1355,25 +1367,17 @@ module spica_tb;
   task automatic test_timebase();
     int order [$];
     int held_from;
+    bit head_urgent;
+    bit next_urgent;
 
     power_on();
     set_channels('1);
     set_threshold(1, 0);
     set_threshold(3, 100);
 
-    // A stamp 32,767 cycles ahead is not urgent: the port alternates
-    contest(3, 2, 32767, 3, 20000, 32, 11'h310, order);
-    $display("stamp 32767 ahead against 20000 ahead, port 3 order: %s", channel_list(order));
-    if (from_channel(order, 2, 16) < 4 || from_channel(order, 3, 16) < 4)
-      fail($sformatf("m3_chan: first 16 beats from channels %s, expected both channels while neither is urgent",
-                     channel_list(order)));
-    drain(500);
-
-    // A stamp 16,384 cycles behind is urgent: its bursts leave first
-    contest(3, 2, 20000, 3, -16384, 32, 11'h320, order);
-    $display("stamp 16384 behind against 20000 ahead, port 3 order: %s", channel_list(order));
-    expect_urgent_first(order, 3, 32, 3, "stamp 16384 behind");
-    drain(500);
+    // Stamps at both edges of the window
+    contest(3, 2, 32767, 3, 20000, 32, 11'h310, 100, "stamp 32,767 ahead");
+    contest(3, 2, 20000, 3, -16384, 32, 11'h320, 100, "stamp 16,384 behind");
 
     // An overdue head and a burst behind it wait on a disabled port across
     // the wrap of the time base
@@ -1384,27 +1388,21 @@ module spica_tb;
     wait_accepted(0);
     held_from = cycle;
 
-    // Stamps ahead across the wrap are not urgent
+    // Stamps ahead and behind across the wrap
     wait_time_base(16'd65000);
-    contest(3, 2, 1000, 3, 20000, 32, 11'h330, order);
-    $display("stamp ahead across the wrap, port 3 order: %s", channel_list(order));
-    if (from_channel(order, 2, 16) < 4 || from_channel(order, 3, 16) < 4)
-      fail($sformatf("m3_chan: first 16 beats from channels %s, expected both channels with a stamp across the wrap",
-                     channel_list(order)));
-    drain_port(3, 500);
-
-    // Stamps behind across the wrap are urgent
+    contest(3, 2, 1000, 3, 20000, 32, 11'h330, 100, "stamp ahead across the wrap");
     wait_time_base(16'd300);
-    contest(3, 2, -1000, 3, 20000, 32, 11'h340, order);
-    $display("stamp behind across the wrap, port 3 order: %s", channel_list(order));
-    expect_urgent_first(order, 2, 32, 3, "stamp behind across the wrap");
-    drain_port(3, 500);
+    contest(3, 2, -1000, 3, 20000, 32, 11'h340, 100, "stamp behind across the wrap");
 
     // Held past 32,768 cycles overdue, both bursts are urgent as they reach the head
     while (cycle - held_from < 33800)
       @(posedge core_clk);
     send_beats(1, 1, 32, 16, 20000, 11'h420);
     wait_accepted(1);
+    head_urgent = u_model.burst_urgent(0, 1, 0, 4, 16'h0);
+    next_urgent = u_model.burst_urgent(0, 1, 4, 4, 16'h0);
+    if (!head_urgent || !next_urgent)
+      fail("m1_valid: the model does not hold the waiting bursts overdue, so the case shows nothing");
     fork
       set_ports(8'h02);
       record_port(1, 16, 600, order);
@@ -1554,7 +1552,7 @@ module spica_tb;
     reg_expect(ADDR_QUANTUM + 12'hC, 32'h10, "QUANTUM3 after a core reset");
     reg_expect(ADDR_THRESH + 12'h18, 32'h0, "THRESH6 after a core reset");
     for (int m = 0; m < PORTS; m++)
-      expect_outstanding(m, 0);
+      expect_outstanding(m);
     for (int n = 0; n < CHANNELS; n++)
       expect_status(n, '{0, 0, 0}, '{0, 0, 0});
 
