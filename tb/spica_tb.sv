@@ -369,12 +369,13 @@ module spica_tb;
     reg_write(ADDR_THRESH + 12'(4 * port), 32'(value));
   endtask
 
-  // Resets at the start of every test
+  // Resets at the start of every test, each long enough to pass its
+  // synchronizer from any start state
   task automatic power_on();
     core_rst_n  = 1'b0;
     apb_presetn = 1'b0;
     wait_cycles(20);
-    @(posedge apb_pclk);
+    repeat (6) @(posedge apb_pclk);
     apb_presetn <= 1'b1;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -383,17 +384,6 @@ module spica_tb;
     wait_cycles(4);
     armed = 1'b1;
     wait_cycles(4);
-  endtask
-
-  // Core reset alone, for a number of cycles
-  task automatic core_reset(input int length);
-    @(posedge core_clk);
-    core_rst_n <= 1'b0;
-    wait_cycles(length);
-    port_off = '1;
-    chan_off = '1;
-    core_rst_n <= 1'b1;
-    @(posedge core_clk);
   endtask
 
   // ==========================================================================
@@ -1603,7 +1593,7 @@ module spica_tb;
     set_ports('1);
     set_quantum(5, quantum_now);
     set_threshold(2, 16'h0077);
-    u_master.set_all(RANDOM, 8);
+    u_master.set_all(DELAY, 20);
     start_traffic('1, '1, 100000, 1, 16, 20000, 1'b0);
     wait_cycles(400);
 

@@ -7,6 +7,8 @@ include tools/sim.mk
 
 .PHONY: bench reset-x
 
+SIGNOFF_CHECKS += reset-x
+
 TB_BUILD  := build/tb
 TB_DESIGN := designs/spica_qrs.json
 TB_PERIOD := 1.111
