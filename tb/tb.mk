@@ -18,7 +18,7 @@ TB_CELLS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 tb_json = $(shell python3 -c 'import json; d = json.load(open("$(TB_DESIGN)")); print(" ".join($(1)))')
 
 TB_RTL    = $(call tb_json,d["files"])
-TB_MODELS = $(call tb_json,path for macro in d["macros"] for path in macro["model"])
+TB_MODELS = $(call tb_json,path for macro in d["macros"] for path in macro.get("model", []))
 TB_FILES  = $(call tb_json,d["bench"]["files"])
 
 # ----------------------------------------------------------------------------
