@@ -111,6 +111,7 @@ module spica_master #(
         release_count = 0;
         case (mode[m])
           PROMPT: release_count = occupancy[m];
+          HOLD:   release_count = 0;
           RATE: begin
             rate_count[m]++;
             if (rate_count[m] >= setting[m]) begin

@@ -6,7 +6,6 @@
 module spica_ref_model #(
   parameter int CHANNELS    = 4,
   parameter int PORTS       = 8,
-  parameter int PORT_CREDIT = 32,
   parameter int MAX_BURST   = 16,
   parameter int LATENCY     = 9
 ) (

@@ -227,7 +227,6 @@ module spica_tb;
   spica_ref_model #(
     .CHANNELS    (CHANNELS),
     .PORTS       (PORTS),
-    .PORT_CREDIT (PORT_CREDIT),
     .MAX_BURST   (MAX_BURST),
     .LATENCY     (LATENCY)
   ) u_model (
@@ -782,7 +781,7 @@ module spica_tb;
   // Cycles from the time base reaching the escalation time of a waiting
   // display burst to its first beat at port 0. Partition 0 streams port 4
   // with a quantum of 255, so only urgency lets port 0 in.
-  task automatic escalation_case(input bit held, input int threshold, output int offset);
+  task automatic escalation_case(input bit held, input int threshold);
     logic [15:0] deadline;
     logic [15:0] escalation;
     int          remaining;
@@ -790,6 +789,7 @@ module spica_tb;
     int          served = -1;
     int          start;
     int          delivered_earlier;
+    int          offset;
 
     // Park the pointer on port 2, so that enabling port 4 moves it to a
     // fresh refill of port 4 without passing port 0.
@@ -842,7 +842,6 @@ module spica_tb;
   task automatic test_qos();
     int counts [CHANNELS][PORTS];
     int total;
-    int offset;
     int longest;
     int last_cycle;
     int start;
@@ -872,8 +871,8 @@ module spica_tb;
     set_quantum(0, 1);
     set_quantum(4, 255);
     set_threshold(0, 30);
-    escalation_case(1'b1, 30, offset);
-    escalation_case(1'b0, 30, offset);
+    escalation_case(1'b1, 30);
+    escalation_case(1'b0, 30);
 
     // Credit-limited urgent display port beside an urgent camera port
     set_ports(8'h00);
@@ -1127,8 +1126,6 @@ module spica_tb;
   task automatic test_banks();
     int id;
     int base;
-    int order;
-    int counts [CHANNELS][PORTS];
 
     power_on();
     set_channels('1);
