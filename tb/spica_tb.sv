@@ -1095,7 +1095,7 @@ module spica_tb;
     if (shares[0][0] < 0.55 || shares[0][0] > 0.75)
       fail($sformatf("m2_valid: port 2 share %0.3f at quanta 4:1:1, expected 0.55 to 0.75", shares[0][0]));
     for (int i = 0; i < 3; i++)
-      if (shares[1][i] - shares[0][i] > 0.015 || shares[0][i] - shares[1][i] > 0.015)
+      if (shares[1][i] - shares[0][i] > 0.01 || shares[0][i] - shares[1][i] > 0.01)
         fail($sformatf("m%0d_valid: share %0.3f with a stalled port 4 against %0.3f with port 4 empty",
                        (i == 0) ? 2 : i + 4, shares[1][i], shares[0][i]));
     wait_credits();
