@@ -141,16 +141,20 @@ foreach lib [[ord::get_db] getLibs] {
 set die_h     [expr {(($north_y + $chan_h + $row_h - 1) / $row_h) * $row_h}]
 
 # Spine pins every third track on M3 and on M5, with 1 um kept free at each
-# side and none within three M5 tracks of the spine's M5 strap pairs.
+# side and none within three M5 tracks of the spine's M5 strap pairs. The
+# pairs stand every 10.8 um from the centre out to within 5.4 um of the edges.
 set spine_pins [llength $north_ports]
 if {[llength $south_ports] > $spine_pins} {
   set spine_pins [llength $south_ports]
 }
-set m5_strap_pitch 10800
+set m5_strap_pitch 5400
 set m5_strap_pair  312
 set pins_per_dbu   [expr {1.0 / (3 * $m3_pitch) + 1.0 / (3 * $m5_pitch)}]
-set strap_share    [expr {double($m5_strap_pair + 6 * $m5_pitch) / $m5_strap_pitch}]
-set spine_min      [expr {int(ceil(($spine_pins / $pins_per_dbu + 2000) / (1.0 - $strap_share)))}]
+set spine_min      [expr {int(ceil($spine_pins / $pins_per_dbu)) + 2000}]
+while {$spine_min - 2000 - ($spine_min / $m5_strap_pitch + 1) * ($m5_strap_pair + 6 * $m5_pitch)
+       < $spine_pins / $pins_per_dbu} {
+  incr spine_min $m5_pitch
+}
 
 # The die centre carries the clock pin on an M7 track.
 set centre_x [expr {$strip_w + $chan_w + ($spine_min + 1) / 2}]
@@ -228,7 +232,7 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
 set m5_pitch_um [expr {$m5_strap_pitch * $um}]
 set m5_pair_um  [expr {$m5_strap_pair * $um}]
-set m5_count    [expr {int(($spine_x1 - $spine_x0) / $m5_strap_pitch)}]
+set m5_count    [expr {($spine_x1 - $spine_x0) / $m5_strap_pitch + 1}]
 set m5_first    [expr {$centre_x * $um - ($m5_count - 1) * $m5_pitch_um / 2 - $m5_pair_um / 2}]
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch_um -offset $m5_first -number_of_straps $m5_count
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch_um -offset 1.0 -number_of_straps 1

@@ -14,6 +14,43 @@ set die   [$block getDieArea]
 set place_density 0.40
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Every spine flop becomes its scan flop, with its enable on scan_en, except
+# the two stages of each reset synchronizer, which test_mode bypasses. The
+# scan flops have only QN, as the plain ones do, and keep their names and nets.
+set scan_map  {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_free {*_reset_sync.*}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$inst getName]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] ||
+      [string match SDF* [$master getName]] || [string match $scan_free $name]} {
+    continue
+  }
+  if {![regexp {^(\w+)_ASAP7_75t_(\w+)$} [$master getName] -> base flavour] || ![dict exists $scan_map $base]} {
+    stage_fail "no scan flop for $name ([$master getName])"
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block [[ord::get_db] findMaster "[dict get $scan_map $base]_ASAP7_75t_$flavour"] $name]
+  foreach {pin net} $connections {
+    [$scan_inst findITerm $pin] connect $net
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+stage_note "$swapped spine flops swapped for scan flops"
+
+# ----------------------------------------------------------------------------
 # Spine regions
 # ----------------------------------------------------------------------------
 
@@ -101,6 +138,115 @@ spine_region xbar_south $south_end [list $spine_x0 [$die yMin] $spine_x1 [expr {
 # on the end of the spine that the floorplan gave it.
 global_placement -skip_io -density $place_density
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# The spine's chains are the scan ports that meet no partition. Chains never
+# mix clocks: the last of them takes the apb_pclk flops, the others the
+# core_clk flops. Each clock's flops are strung by location, in bands of
+# 5.4 um from south to north that run west and east in turn.
+set chain_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] &&
+      ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+    lappend chain_ports $chain
+  }
+}
+set chain_ports [lsort -integer $chain_ports]
+set apb_chain   [lindex $chain_ports end]
+set core_chains [lrange $chain_ports 0 end-1]
+
+# Clock port behind a clock pin, through gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      foreach term [[$driver getInst] getITerms] {
+        if {[[$term getMTerm] getName] in {A CLK}} {
+          return [clock_port $term]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set band 5400
+foreach clock {core_clk apb_pclk} {
+  set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![info exists flops($clock)]} {
+    stage_fail "[$inst getName] is clocked by no clock port"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  lappend flops($clock) [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+foreach clock {core_clk apb_pclk} {
+  set flops($clock) [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $flops($clock)]] {lindex $entry 2}]
+}
+
+# A chain must not end on a synchronizer's first stage, whose output the
+# other clock's logic would then meet at the port.
+proc stitch_chain {chain links} {
+  set block [ord::get_db_block]
+  if {[string match *_sync.stage1* [[lindex $links end] getName]]} {
+    set links [concat [lrange $links 0 end-2] [lindex $links end] [lindex $links end-1]]
+  }
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $previous
+  }
+  foreach inst $links {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+
+  # The output keeps the buffer that drove its constant, else meets the last
+  # flop itself; the tie goes once it drives nothing.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net  [$out_port getNet]
+  foreach iterm [$tie_net getITerms] {
+    if {[$iterm isOutputSignal] && [set input [[$iterm getInst] findITerm A]] ne "NULL"} {
+      set tie_net [$input getNet]
+      $input connect $previous
+      set previous ""
+    }
+  }
+  if {$previous ne ""} {
+    $out_port connect $previous
+  }
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+  }
+  stage_note "scan chain $chain: [llength $links] flops"
+}
+
+set count [llength $flops(core_clk)]
+set first 0
+foreach chain $core_chains {
+  set index [lsearch $core_chains $chain]
+  set last  [expr {($index + 1) * $count / [llength $core_chains] - 1}]
+  stitch_chain $chain [lrange $flops(core_clk) $first $last]
+  set first [expr {$last + 1}]
+}
+stitch_chain $apb_chain $flops(apb_pclk)
+
 set pin_span [format "%.3f-%.3f" [expr {$spine_x0 * $um + 1.0}] [expr {$spine_x1 * $um - 1.0}]]
 
 set north_ports {}
@@ -167,7 +313,18 @@ foreach bterm [$block getBTerms] {
 }
 stage_note "$added more port buffers"
 
-repair_design -case_ports
+# Timing repair may take out a buffer that it finds idle, so the port buffers
+# are held; repairs can still buffer the nets behind them.
+set held {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    lappend held [[[lindex [$net getITerms] 0] getInst] getName]
+  }
+}
+set_dont_touch [get_cells $held]
+
+repair_design -case_ports -slew_margin 40
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_R/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_R/L
 

@@ -21,7 +21,10 @@ global_route -congestion_report_file $build_dir/reports/5_route.congestion.rpt
 estimate_parasitics -global_routing
 report_timing_summary 5_global
 
+# Slew on routed estimates, with room for extraction; the test nets under
+# case analysis get buffers too.
 global_route -start_incremental
+repair_design -case_ports -slew_margin 40
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
