@@ -97,12 +97,12 @@ if {$chan_lib eq ""} {
   foreach iterm $partition_pins {
     set part      [[$iterm getInst] getName]
     set pin       $part/[[$iterm getMTerm] getName]
-    set spine_net htree_spine_$part
+    set spine_net core_clk_spine_$part
     set registers $quadrant_registers($spine_net)
     set slew      [get_property [get_pins $pin] slew_max]
     set latency   [partition_latency $chan_lib [[$iterm getMTerm] getName] $slew]
     set target    [expr {[get_property [get_pins $pin] arrival_max_rise] + $latency}]
-    set spine     [$block findInst $spine_net]
+    set spine     [$block findInst htree_spine_$part]
     lassign [centre_of $spine] x y
     set added 0
     set step  20.0
@@ -110,7 +110,7 @@ if {$chan_lib eq ""} {
     while {[set short [expr {$target - [mean_arrival $registers]}]] > $step / 2 && $added < $chain_limit} {
       insert_buffer -buffer_cell $delay_cell -net $spine_net \
         -location [list [expr {$x * $um}] [expr {$y * $um}]] \
-        -buffer_name htree_delay_$part -net_name htree_delay_$part
+        -buffer_name htree_delay_$part -net_name core_clk_delay_$part
       estimate_parasitics -placement
       incr added
       set step [expr {max(5.0, $short - ($target - [mean_arrival $registers]))}]

@@ -62,7 +62,8 @@ set root_y [expr {([tcl::mathfunc::min {*}$tap_heights] + [tcl::mathfunc::max {*
 # Root, taps and spine buffers
 # ----------------------------------------------------------------------------
 
-# Places a new buffer centred on x y; legalizing follows.
+# Places a new buffer centred on x y; legalizing follows. The nets are named
+# apart from the cells, since Verilog gives both one name space.
 proc htree_cell {name master x y} {
   set cell  [[ord::get_db] findMaster $master]
   set um    [expr {1.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -72,7 +73,7 @@ proc htree_cell {name master x y} {
   return [[ord::get_db_block] findInst $name]
 }
 
-set root_net [odb::dbNet_create $block htree_root]
+set root_net [odb::dbNet_create $block core_clk_root]
 set root     [htree_cell htree_root $htree_root_cell [expr {$root_x * $um}] [expr {$root_y * $um}]]
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net
@@ -86,7 +87,7 @@ foreach iterm $partition_pins {
   set row [expr {$tap_y > $root_y ? "north" : "south"}]
 
   if {![info exists row_net($row)]} {
-    set row_net($row) [odb::dbNet_create $block htree_trunk_$row]
+    set row_net($row) [odb::dbNet_create $block core_clk_trunk_$row]
     set trunk [htree_cell htree_trunk_$row $htree_trunk_cell [expr {$root_x * $um}] [expr {$tap_y * $um}]]
     [$trunk findITerm A] connect $root_net
     [$trunk findITerm Y] connect $row_net($row)
@@ -98,14 +99,14 @@ foreach iterm $partition_pins {
   set tap_x   [expr {$pin_x * $um + $inward * $tap_inset}]
   set spine_x [expr {$tap_x + $inward * $spine_tap_offset}]
 
-  set tap_net [odb::dbNet_create $block htree_tap_$part]
+  set tap_net [odb::dbNet_create $block core_clk_tap_$part]
   set tap     [htree_cell htree_tap_$part $htree_tap_cell $tap_x [expr {$tap_y * $um}]]
   $iterm disconnect
   $iterm connect $tap_net
   [$tap findITerm A] connect $row_net($row)
   [$tap findITerm Y] connect $tap_net
 
-  set spine_net [odb::dbNet_create $block htree_spine_$part]
+  set spine_net [odb::dbNet_create $block core_clk_spine_$part]
   set spine     [htree_cell htree_spine_$part $htree_spine_cell $spine_x [expr {$tap_y * $um}]]
   [$spine findITerm A] connect $row_net($row)
   [$spine findITerm Y] connect $spine_net
