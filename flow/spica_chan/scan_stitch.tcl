@@ -46,7 +46,41 @@ proc port_net {block name} {
   return $net
 }
 
-# A scan output that the RTL ties low loses its tie cell.
+# A scan output that the RTL ties low loses its tie cell and the buffers
+# that synthesis put behind it. Left in place, the old net keeps the port's
+# name and a second driver.
+proc drop_unloaded_net {net} {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  if {$driver ne "NULL"} {
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      drop_unloaded_net $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 proc free_output_port {block name} {
   set bterm [$block findBTerm $name]
   set net   [$bterm getNet]
@@ -54,15 +88,7 @@ proc free_output_port {block name} {
     return
   }
   $bterm disconnect
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-    }
-  }
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
+  drop_unloaded_net $net
 }
 
 set first 0
