@@ -24,6 +24,7 @@ include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include $(wildcard flow/*/block.mk)
+-include $(wildcard scripts/*.mk)
 
 # ----------------------------------------------------------------------------
 # Sources
