@@ -3,7 +3,7 @@
 # Layout stages and clock checks of spica_qrs
 # ============================================================================
 
-.PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs picture-qrs \
+.PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs eco-qrs picture-qrs \
         check-channels check-channels-fails check-htree check-htree-fails
 
 include tools/pnr_top.mk
@@ -28,10 +28,10 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
 
 QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk
 
-# $(call qrs_stage,NAME,SCRIPT): one stage session with its log
+# $(call qrs_stage,NAME,SCRIPT,MORE_ENV): one stage session with its log
 define qrs_stage
 mkdir -p $(QRS_BUILD)/logs $(QRS_BUILD)/reports
-env $(QRS_ENV) $(QRS_PNR) $(QRS_FLOW)/$(2) > $(QRS_BUILD)/logs/$(1).log 2>&1 \
+env $(QRS_ENV) $(3) $(QRS_PNR) $(QRS_FLOW)/$(2) > $(QRS_BUILD)/logs/$(1).log 2>&1 \
   || { tail -n 30 $(QRS_BUILD)/logs/$(1).log; exit 1; }
 grep -h 'FLOW NOTE\|FLOW FAIL\|^floorplan:\|Percentage drop' $(QRS_BUILD)/logs/$(1).log || true
 endef
@@ -69,6 +69,24 @@ $(QRS_BUILD)/route.sha256: FORCE $(QRS_BUILD)/4_cts.odb
 
 $(QRS_BUILD)/5_route.odb: $(QRS_BUILD)/route.sha256
 	$(call qrs_stage,5_route,route.tcl)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# A repair round on the routed top against the parasitics that sign-off
+# extracted from it.
+QRS_SIGNOFF_OUT    ?= build/signoff/spica_qrs
+QRS_ECO_SPEF_SLOW  ?= $(QRS_SIGNOFF_OUT)/parasitics/SS.spef
+QRS_ECO_SPEF_FAST  ?= $(QRS_SIGNOFF_OUT)/parasitics/FF.spef
+
+eco-qrs: $(QRS_BUILD)/7_eco.odb
+
+$(QRS_BUILD)/eco.sha256: FORCE $(QRS_BUILD)/5_route.odb
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/eco.tcl $(QRS_BUILD)/5_route.odb $(QRS_ECO_SPEF_SLOW) $(QRS_ECO_SPEF_FAST),)
+
+$(QRS_BUILD)/7_eco.odb: $(QRS_BUILD)/eco.sha256
+	$(call qrs_stage,7_eco,eco.tcl,QRS_ECO_SPEF_SLOW=$(QRS_ECO_SPEF_SLOW) QRS_ECO_SPEF_FAST=$(QRS_ECO_SPEF_FAST))
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -129,12 +147,13 @@ check-channels-fails:
 # The clock figures are flat: the top's and the partition's netlists with the
 # parasitics that sign-off extracts at each level, or each level's own
 # extraction until sign-off has run.
-QRS_HTREE_CORNER   ?= slow
-QRS_HTREE_TOP_V    ?= $(firstword $(wildcard build/signoff/spica_qrs/layout/final.v) $(QRS_BUILD)/5_route.v)
-QRS_HTREE_TOP_SPEF ?= $(firstword $(wildcard build/signoff/spica_qrs/parasitics/$(QRS_HTREE_CORNER).spef) $(QRS_BUILD)/5_route.spef)
+QRS_HTREE_CORNER   ?= SS
+QRS_HTREE_VIEW      = $(if $(filter FF,$(QRS_HTREE_CORNER)),fast,slow)
+QRS_HTREE_TOP_V    ?= $(firstword $(wildcard $(QRS_SIGNOFF_OUT)/layout/final.v) $(QRS_BUILD)/5_route.v)
+QRS_HTREE_TOP_SPEF ?= $(firstword $(wildcard $(QRS_SIGNOFF_OUT)/parasitics/$(QRS_HTREE_CORNER).spef) $(QRS_BUILD)/5_route.spef)
 QRS_HTREE_CHAN_V   ?= $(firstword $(wildcard build/signoff/spica_chan/layout/final.v) build/spica_chan/views/spica_chan.v)
-QRS_HTREE_CHAN_SPEF ?= $(firstword $(wildcard build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef) build/spica_chan/views/spica_chan_$(QRS_HTREE_CORNER).spef)
-QRS_HTREE_LIBS     ?= $(if $(filter fast,$(QRS_HTREE_CORNER)),$(subst _SS_,_FF_,$(SLOW_LIBS)),$(SLOW_LIBS)) $(MACRO_LIBS)
+QRS_HTREE_CHAN_SPEF ?= $(firstword $(wildcard build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef) build/spica_chan/views/spica_chan_$(QRS_HTREE_VIEW).spef)
+QRS_HTREE_LIBS     ?= $(if $(filter FF,$(QRS_HTREE_CORNER)),$(subst _SS_,_FF_,$(SLOW_LIBS)),$(SLOW_LIBS)) $(MACRO_LIBS)
 
 check-htree:
 	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_TOP_V) $(QRS_HTREE_CHAN_V)" \
