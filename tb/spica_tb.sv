@@ -1091,11 +1091,15 @@ module spica_tb;
     end
 
     // The grant loop delay moves small quanta off their nominal shares, so
-    // the shares are held to the quanta loosely and to the empty case closely.
+    // the shares are held to the quanta loosely. The stalled port's beats also
+    // hold 16 compute slots, so the link stalls on a full class more often and
+    // port 2 runs dry in a few cycles, which the fill pass rightly serves with
+    // port 5 or 6. The stalled case therefore moves up to about 0.04 from the
+    // empty one, while a first choice frozen on port 4 gives 1:1:1 (0.33 off).
     if (shares[0][0] < 0.55 || shares[0][0] > 0.75)
       fail($sformatf("m2_valid: port 2 share %0.3f at quanta 4:1:1, expected 0.55 to 0.75", shares[0][0]));
     for (int i = 0; i < 3; i++)
-      if (shares[1][i] - shares[0][i] > 0.01 || shares[0][i] - shares[1][i] > 0.01)
+      if (shares[1][i] - shares[0][i] > 0.06 || shares[0][i] - shares[1][i] > 0.06)
         fail($sformatf("m%0d_valid: share %0.3f with a stalled port 4 against %0.3f with port 4 empty",
                        (i == 0) ? 2 : i + 4, shares[1][i], shares[0][i]));
     wait_credits();
