@@ -74,12 +74,13 @@ proc partition_pin {port} {
   return ""
 }
 
+set clock_port  [get_name [get_property [get_clocks core_clk] sources]]
 set north_ports {}
 set south_ports {}
 set channel_ports {}
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $port eq "core_clk"} {
+  if {[$bterm getSigType] in {POWER GROUND} || $port eq $clock_port} {
     continue
   }
   if {[regexp {^ch[0-9]+_} $port]} {
@@ -141,8 +142,8 @@ foreach lib [[ord::get_db] getLibs] {
 set die_h     [expr {(($north_y + $chan_h + $row_h - 1) / $row_h) * $row_h}]
 
 # Spine pins every third track on M3 and on M5, with 1 um kept free at each
-# side and none within three M5 tracks of the spine's M5 strap pairs. The
-# pairs stand every 10.8 um from the centre out to within 5.4 um of the edges.
+# side and none within three M5 tracks of the spine's M5 strap pairs, which
+# stand every 5.4 um across the spine.
 set spine_pins [llength $north_ports]
 if {[llength $south_ports] > $spine_pins} {
   set spine_pins [llength $south_ports]
@@ -217,15 +218,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Clock branch keep-outs: the M7 trunk runs up the die centre and the M6
 # jogs at the height of the partitions' clock pins.
+set clock_net [[$block findBTerm $clock_port] getNet]
 set clock_pin_y {}
-foreach inst $parts {
-  set box [[$inst findITerm core_clk] getBBox]
-  lappend clock_pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    lappend clock_pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
 }
 set jog_y [tcl::mathfunc::min {*}$clock_pin_y]
 
-# Rails and the lower straps in the spine and strips.  M6 repeats on the
-# 8.64 um grid, so that both jog heights fall midway between strap pairs.
+# Rails and the lower straps in the spine and strips. The M6 pairs repeat
+# about every 8.64 um, at a pitch that divides the distance between the two
+# rows of partitions, so that both jog heights fall midway between pairs.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -239,10 +244,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch_u
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch_um \
   -offset [expr {$die_w * $um - 1.0 - $m5_pair_um}] -number_of_straps 1
 
-set m6_pitch   8.64
-set m6_pair    0.672
-set m6_offset  [expr {fmod($jog_y * $um - $m6_pair - ($m6_pitch - $m6_pair) / 2, $m6_pitch)}]
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+set m6_steps       [expr {max(1, round($north_y / 8640.0))}]
+set m6_strap_pitch [expr {($north_y / $m6_steps) * $um}]
+set m6_pair        0.672
+set m6_offset      [expr {fmod($jog_y * $um - $m6_pair - ($m6_strap_pitch - $m6_pair) / 2, $m6_strap_pitch)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_offset
 
 set m7_pitch_um 10.8
 set m7_pair     1.632
@@ -274,7 +280,7 @@ pdngen
 # Pins
 # ----------------------------------------------------------------------------
 
-place_pin -pin_name core_clk -layer M7 -location [list [expr {$centre_x * $um}] [expr {$centre_y * $um}]]
+place_pin -pin_name $clock_port -layer M7 -location [list [expr {$centre_x * $um}] [expr {$centre_y * $um}]]
 
 # Channel ports face the partition pin that they feed, on its layer.
 foreach port $channel_ports {
@@ -291,9 +297,9 @@ foreach port $channel_ports {
     -force_to_die_boundary
 }
 
-set spine_region [format "%.3f-%.3f" [expr {$spine_x0 * $um + 1.0}] [expr {$spine_x1 * $um - 1.0}]]
-set_io_pin_constraint -pin_names $north_ports -region top:$spine_region
-set_io_pin_constraint -pin_names $south_ports -region bottom:$spine_region
+set pin_span [format "%.3f-%.3f" [expr {$spine_x0 * $um + 1.0}] [expr {$spine_x1 * $um - 1.0}]]
+set_io_pin_constraint -pin_names $north_ports -region top:$pin_span
+set_io_pin_constraint -pin_names $south_ports -region bottom:$pin_span
 place_pins \
   -hor_layers   {M4 M6} \
   -ver_layers   {M3 M5} \
