@@ -1,0 +1,79 @@
+.. ===========================================================================
+.. spica_qrs_signoff.rst
+.. Slice top layout before sign-off's partial run
+.. ===========================================================================
+
+=====================================
+Slice top layout under sign-off
+=====================================
+
+1 Run
+=====
+
+``make gds-qrs`` rebuilt the top from the same synthesized netlist and the
+partition's hand-off views after the floorplan found its clock port and the
+partitions' clock pins by query and spaced the M6 pairs to both rows of jogs.
+Sign-off then ran every layout, logic and timing check that needs neither the
+bench nor the partition's GDS, with the partition timed by its own Liberty
+views:
+
+.. code-block:: text
+
+   signoff run signoff/spica_qrs.toml --only structure,crossings,equiv,placement,
+     macros,grid,routing,slack,clocks,electrical,constrained,sdc,exceptions,
+     corners,parasitics --out build/qrs_pnr/signoff_qrs
+
+All fifteen checks passed, and the run took six minutes. The table gives its
+main figures with the flow's own.
+
+.. table:: Sign-off figures and the flow's
+
+   ==============================  ============  ============
+   Figure                          Sign-off      Flow
+   ==============================  ============  ============
+   Setup slack, worst corner       +46.6 ps SS   +38.1 ps
+   Hold slack, worst corner        +7.3 ps FF    +8.0 ps
+   Clock latency, top registers    270 ps SS     --
+   Clock skew, top registers       31.5 ps       --
+   Clock slew at registers         28.4 ps       --
+   Port skew                       17.6 ps       --
+   Cells placed                    22,894        --
+   Cell area                       2,806.9 um2   --
+   Wire length                     366,970 um    --
+   Router violations               0             0
+   ==============================  ============  ============
+
+The flat clock check then read sign-off's SS and FF parasitics of the top
+with the partition's own netlist and SPEF. The tap spread was 0.5 ps before
+the M6 pairs moved and is now about 1 ps, because the two trunk buffers sit in
+rows 0.27 um apart relative to their jogs.
+
+.. code-block:: text
+
+   tap      u_chan0         109.2 ps
+   tap      u_chan3         108.1 ps
+   latest   u_chan0/g_bank[2].u_bank.u_low.u_macro/wclk    308.4 ps
+   earliest u_station1.data[15]$_DFF_P_/CLK             272.1 ps
+   FIGURE htree_tap_spread_ps 1.1 (limit 20) ok        SS
+   FIGURE htree_insertion_ps 308.4 (limit 590) ok
+   FIGURE htree_skew_ps 36.3 (limit 100) ok
+   FIGURE htree_tap_spread_ps 0.9 (limit 20) ok        FF
+   FIGURE htree_insertion_ps 186.0 (limit 590) ok
+   FIGURE htree_skew_ps 27.0 (limit 100) ok
+
+2 Not run
+=========
+
+``lvs`` stopped at once: the configuration takes the partition's layout from
+``build/spica_chan/views/spica_chan.gds``, which the partition's hand-off does
+not write yet (its GDS is in ``build/spica_chan/final``, and the top's merge
+reads it there). ``drc`` was not run for the same reason. ``power`` and
+``ir`` need the bench's workload on the final netlist and the feed points in
+the configuration, so the static drop stands only as the flow's estimate
+(1.38% on VDD and 1.37% on VSS). ``levels`` waits for a whole sign-off run of
+the partition.
+
+The repair round of ``eco.tcl`` ran once on the routed top against sign-off's
+SS and FF parasitics. It added 80 hold buffers, routed them with no violation
+and ended at +47.4 ps setup and +12.1 ps hold by its own extraction. Its
+database is not the hand-off.
