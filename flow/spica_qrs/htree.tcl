@@ -51,7 +51,7 @@ if {[llength $partition_pins] != 4} {
   stage_fail "core clock reaches [llength $partition_pins] partition pins, not 4"
 }
 
-lassign [centre_of [$block findBTerm $clock_port]] root_x pin_y
+set root_x [lindex [centre_of [$block findBTerm $clock_port]] 0]
 set tap_heights {}
 foreach iterm $partition_pins {
   lappend tap_heights [lindex [centre_of $iterm] 1]

@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Spine placement and placed timing of spica_qrs
+# Scan chains, spine placement and placed timing of spica_qrs
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -55,8 +55,7 @@ stage_note "$swapped spine flops swapped for scan flops"
 # ----------------------------------------------------------------------------
 
 # The registers of a unit keep their unit's name and join its region with
-# the gates that drive them. Other cells may use the
-# region too.
+# the gates that drive them. Other cells may use the region too.
 proc spine_region {name prefixes box} {
   set block  [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -283,7 +282,7 @@ buffer_ports -buffer_cell $port_buffer
 # buffer_ports leaves out ports whose net meets only partition pins (the
 # channel links, ch*_rready) and ports under case analysis. Each gets its
 # buffer here, 2 um inside its pin, so that the channel ones sit in the strip.
-set clock_ports {core_clk apb_pclk}
+set clock_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]
 set inset 2.0
 set added 0
 foreach bterm [$block getBTerms] {
