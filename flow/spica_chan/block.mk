@@ -34,7 +34,7 @@ place-chan:     $(CHAN_BUILD)/3_place.odb
 cts-chan:       $(CHAN_BUILD)/4_cts.odb
 route-chan:     $(CHAN_BUILD)/6_route.odb
 views-chan:     $(CHAN_VIEWS)
-gds-chan:       $(CHAN_BUILD)/final/spica_chan.gds $(CHAN_VIEWS)
+gds-chan:       $(CHAN_BUILD)/views/spica_chan.gds $(CHAN_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -156,6 +156,10 @@ $(CHAN_BUILD)/final/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.def
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(CHAN_BUILD)/final/layers.lyt \
 	  -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(CHAN_LOGS)/gds.out 2>&1 \
 	  || (tail -20 $(CHAN_LOGS)/gds.out; exit 1)
+
+# The hand-off folder holds the GDS beside the abstract and timing views.
+$(CHAN_BUILD)/views/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.gds
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
