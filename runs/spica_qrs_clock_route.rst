@@ -3,9 +3,9 @@
 .. Slice top H-tree, spine trees and routing
 .. ===========================================================================
 
-======================================
+=======================================
 Slice top H-tree, clock trees and route
-======================================
+=======================================
 
 1 Run
 =====

@@ -23,21 +23,20 @@ count, as the table shows.
 
 .. table:: Derived floorplan
 
-   ==========================  ============  ==========================================
-   Item                        Value         Derivation
-   ==========================  ============  ==========================================
-   Partition outline           69.120 x      from the partition's abstract
-                               136.620 um
-   Channel port strips         3.456 um      64 sites, keeps the partitions on track
-   Plain channel (N to S)      1.620 um      north partition on the 8.64 um grid of
-                                             rows and M4 and M6 tracks, at least 1 um
-   Spine                       47.776 um     698 north-end pins every third M3 and M5
-                                             track, clear of the M5 strap pairs
-   Die                         192.928 x     centre on an M7 track
-                               274.860 um
-   Partitions                  u_chan0 NW, u_chan1 SW at R0 (3.456, 138.240) and
-                               (3.456, 0); u_chan2 NE, u_chan3 SE at MY (120.352, ...)
-   ==========================  ============  ==========================================
+   ==========================  ==================  ==========================================
+   Item                        Value               Derivation
+   ==========================  ==================  ==========================================
+   Partition outline           69.120 x 136.620    from the partition's abstract
+   Channel port strips         3.456               64 sites, keeps the partitions on track
+   Plain channel (N to S)      1.620               north partition on the 8.64 um grid of
+                                                   rows and M4 and M6 tracks, at least 1 um
+   Spine                       47.776              698 north-end pins every third M3 and M5
+                                                   track, clear of the M5 strap pairs
+   Die                         192.928 x 274.860   centre on an M7 track
+   ==========================  ==================  ==========================================
+
+Sizes are in um. u_chan0 (NW) and u_chan1 (SW) stand at R0 at x = 3.456 um,
+u_chan2 (NE) and u_chan3 (SE) at MY at x = 120.352 um.
 
 Channels 0 and 1 face the west controllers and 2 and 3 the east ones. Each
 ``chN_`` pin stands on the track and layer of the partition pin it feeds, so

@@ -67,22 +67,22 @@ regions; the rest follow their pins and partitions.
 
 .. table:: Spine units in the final layout
 
-   ============  =========  ==========  ==============  =========================
-   Unit          Registers  Mean x um   Mean y um       Place
-   ============  =========  ==========  ==============  =========================
-   u_station0    150        85.0        178.7           beside u_chan0 (NW)
-   u_station1    150        82.1        42.1            beside u_chan1 (SW)
-   u_station2    150        108.9       179.4           beside u_chan2 (NE)
-   u_station3    150        113.0       41.9            beside u_chan3 (SE)
-   u_alloc       106        99.8        139.4           centre
-   u_beat_count  256        99.1        135.7           centre
-   u_credit      64         101.0       151.7           centre
-   u_timebase    16         96.7        167.4           centre
-   u_regs        240        103.4       180.4           north half
-   u_apb_slave   68         94.8        210.5           north half
-   u_xbar0/2/4/6 4 x 145    97.1-98.1   266.5-266.7     north end
-   u_xbar1/3/5/7 4 x 145    97.1-97.9   9.1-10.2        south end
-   ============  =========  ==========  ==============  =========================
+   ==============  =========  ==========  ==============  =========================
+   Unit            Registers  Mean x um   Mean y um       Place
+   ==============  =========  ==========  ==============  =========================
+   u_station0      150        85.0        178.7           beside u_chan0 (NW)
+   u_station1      150        82.1        42.1            beside u_chan1 (SW)
+   u_station2      150        108.9       179.4           beside u_chan2 (NE)
+   u_station3      150        113.0       41.9            beside u_chan3 (SE)
+   u_alloc         106        99.8        139.4           centre
+   u_beat_count    256        99.1        135.7           centre
+   u_credit        64         101.0       151.7           centre
+   u_timebase      16         96.7        167.4           centre
+   u_regs          240        103.4       180.4           north half
+   u_apb_slave     68         94.8        210.5           north half
+   u_xbar0/2/4/6   4 x 145    97.1-98.1   266.5-266.7     north end
+   u_xbar1/3/5/7   4 x 145    97.1-97.9   9.1-10.2        south end
+   ==============  =========  ==========  ==============  =========================
 
 
 2 Not run
