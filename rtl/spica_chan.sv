@@ -50,6 +50,8 @@ module spica_chan #(
   import spica_pkg::*;
 
   logic [TIME_W-1:0]                           time_now;
+  logic [PORTS*QUANTUM_W-1:0]                  quantum_setting;
+  logic [PORTS*THRESHOLD_W-1:0]                threshold_setting;
 
   logic                                        entry_valid;
   logic [DATA_W-1:0]                           entry_data;
@@ -100,9 +102,14 @@ module spica_chan #(
   logic [PORTS-1:0]                            head_late;
   logic [PORTS-1:0][ID_W-1:0]                  head_id;
 
-  // Time base
+  // Time base and settings
+  // The settings come from the register file at the spine's north end, up
+  // to 450 ps after the clock in the far copy, so they are taken into flops
+  // at the pin before the slack compare and the deficit update use them.
   always_ff @(posedge core_clk) begin
-    time_now <= tb_count;
+    time_now          <= tb_count;
+    quantum_setting   <= cfg_quantum;
+    threshold_setting <= cfg_threshold;
   end
 
   // Ingress
@@ -233,7 +240,7 @@ module spica_chan #(
       .clk            (core_clk),
       .rst_n          (core_rst_n),
       .time_now       (time_now),
-      .threshold      (cfg_threshold[p*THRESHOLD_W +: THRESHOLD_W]),
+      .threshold      (threshold_setting[p*THRESHOLD_W +: THRESHOLD_W]),
       .grant          (grant_valid && grant_port == PORT_W'(p)),
       .grant_last     (grant_last),
       .write          (|desc_write && beat_port == PORT_W'(p)),
@@ -272,7 +279,7 @@ module spica_chan #(
     .has_beat    (has_beat),
     .credit_ok   (crd_ok),
     .urgent      (req_urgent),
-    .quantum     (cfg_quantum),
+    .quantum     (quantum_setting),
     .grant_valid (grant_valid),
     .grant_port  (grant_port),
     .first_valid (req_first_valid),
