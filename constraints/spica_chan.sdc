@@ -56,50 +56,75 @@ set_load 5 [all_outputs]
 
 # Each output comes from a flop and each input from a spine flop or the strip
 # buffer of a top port. The budgets count from the mean clock arrival at the
-# registers. In func:
+# registers and are set from flat timing of the routed slice, in which the
+# latest arrival of each group in any of the four copies stood as below
+# (func, SS):
 #
-#   ch_ inputs      530  top port delay 500, port driver and strip wire 30;
-#                        the driving cell stands for the strip buffer itself
-#   ch_rready       530  top port delay 500, strip buffer and wire 30
-#   spine inputs    300  spine flop 50, up to 220 um of buffered spine wire
-#                        (register file at the north end to the far
-#                        partition) 160, tap spread 20, margin 70
-#   spine outputs   450  up to 90 um to the request register at the centre
-#                        70, setup 20, tap spread 20, margin 340; inside,
-#                        clock to output 50 and 70 um to the pin 50
+#   group            budget  latest  source of the delay
+#   ch_ inputs          545     537  top port delay 500, strip buffer, wire
+#   ch_rready           545     540  top port delay 500, strip buffer, wire
+#   control inputs      300     --   grant, credit and reset flops at the
+#                                    spine centre and beside the copy
+#   settings inputs     500     433  register file and time base at the
+#                                    north end, to the far copy; taken
+#                                    into flops at the pin
+#   scan_in             700     624  top scan port delay 444 and wire
+#   beat outputs        450     --   station beside the copy
+#   stored-beat event   700     685  beat counters after the pin
+#   status outputs      650     617  register file at the north end
+#   scan_out            700     678  top scan port delay 444 and wire
 #
-# The figures hold in every placement because the mirrored copies keep the
-# same pin sides and the spine is symmetric about its centre. Minimum delays
-# are zero, since any spine or strip path adds at least a clock to output
-# delay. Hold across the boundary is closed at the top from the partition's
-# timing views and checked in flat timing at the fast corner. In shift every
-# port takes 40% of the period.
+# The stations capture the beat outputs up to 51 ps after the copy's mean
+# clock edge, so those outputs take a minimum delay of -60 (-20 in shift).
+# Every other minimum delay is zero, since any spine or strip path adds a
+# clock to output delay. In shift the top gives its ports 40% of the period,
+# and the partition adds the strip and spine wires on top.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set channel_inputs  [get_ports {ch_rvalid ch_rdata[*] ch_rside[*]}]
 set channel_outputs [get_ports {ch_rready}]
-set spine_inputs    [get_ports {core_rst_n gnt_valid gnt_port[*] crd_ok[*]
-                                cfg_quantum[*] cfg_threshold[*] cfg_chan_enable
-                                tb_count[*] scan_en test_mode scan_in[*]}]
-set spine_outputs   [get_ports {xb_valid xb_data[*] xb_port[*] xb_id[*]
-                                xb_last xb_err req_stored_valid
-                                req_stored_port[*] req_first_valid
-                                req_first_port[*] req_urgent[*] sts_slots[*]
-                                sts_descs[*] scan_out[*]}]
+set control_inputs  [get_ports {core_rst_n gnt_valid gnt_port[*] crd_ok[*]
+                                scan_en test_mode}]
+set setting_inputs  [get_ports {cfg_quantum[*] cfg_threshold[*]
+                                cfg_chan_enable tb_count[*]}]
+set scan_inputs     [get_ports {scan_in[*]}]
+set beat_outputs    [get_ports {xb_valid xb_data[*] xb_port[*] xb_id[*]
+                                xb_last xb_err req_first_valid
+                                req_first_port[*] req_urgent[*]}]
+set stored_outputs  [get_ports {req_stored_valid req_stored_port[*]}]
+set status_outputs  [get_ports {sts_slots[*] sts_descs[*]}]
+set scan_outputs    [get_ports {scan_out[*]}]
 
-set channel_budget   [dict get {func 530 shift 4000} $mode]
-set spine_in_budget  [dict get {func 300 shift 4000} $mode]
-set spine_out_budget [dict get {func 450 shift 4000} $mode]
+set channel_budget  [dict get {func 545 shift 4050} $mode]
+set control_budget  [dict get {func 300 shift 4000} $mode]
+set setting_budget  [dict get {func 500 shift 4000} $mode]
+set scan_budget     [dict get {func 700 shift 4250} $mode]
+set beat_budget     [dict get {func 450 shift 4000} $mode]
+set stored_budget   [dict get {func 700 shift 4000} $mode]
+set status_budget   [dict get {func 650 shift 4000} $mode]
+set beat_hold       [dict get {func -60 shift -20} $mode]
 
 # Channel link
-set_input_delay  {*}$core -max $channel_budget   $channel_inputs
-set_input_delay  {*}$core -min 0                 $channel_inputs
-set_output_delay {*}$core -max $channel_budget   $channel_outputs
-set_output_delay {*}$core -min 0                 $channel_outputs
+set_input_delay  {*}$core -max $channel_budget $channel_inputs
+set_input_delay  {*}$core -min 0               $channel_inputs
+set_output_delay {*}$core -max $channel_budget $channel_outputs
+set_output_delay {*}$core -min 0               $channel_outputs
 
-# Spine edge
-set_input_delay  {*}$core -max $spine_in_budget  $spine_inputs
-set_input_delay  {*}$core -min 0                 $spine_inputs
-set_output_delay {*}$core -max $spine_out_budget $spine_outputs
-set_output_delay {*}$core -min 0                 $spine_outputs
+# Spine edge, inputs
+set_input_delay  {*}$core -max $control_budget $control_inputs
+set_input_delay  {*}$core -min 0               $control_inputs
+set_input_delay  {*}$core -max $setting_budget $setting_inputs
+set_input_delay  {*}$core -min 0               $setting_inputs
+set_input_delay  {*}$core -max $scan_budget    $scan_inputs
+set_input_delay  {*}$core -min 0               $scan_inputs
+
+# Spine edge, outputs
+set_output_delay {*}$core -max $beat_budget    $beat_outputs
+set_output_delay {*}$core -min $beat_hold      $beat_outputs
+set_output_delay {*}$core -max $stored_budget  $stored_outputs
+set_output_delay {*}$core -min 0               $stored_outputs
+set_output_delay {*}$core -max $status_budget  $status_outputs
+set_output_delay {*}$core -min 0               $status_outputs
+set_output_delay {*}$core -max $scan_budget    $scan_outputs
+set_output_delay {*}$core -min 0               $scan_outputs

@@ -27,39 +27,124 @@ sdc  = ["constraints/spica_chan.sdc"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Derived for all four placements in the constraints; shift takes 40% of the
-# period on every port.
+# Derived from flat timing of the routed slice in all four placements;
+# the constraints give the derivation.
 
+# channel inputs, func
 [[timing.port]]
-name     = ["ch_rvalid", "ch_rdata", "ch_rside"]
-modes    = ["func"]
-input_ns = [0.0, 0.530]
+name       = ["ch_rvalid", "ch_rdata", "ch_rside"]
+modes      = ["func"]
+input_ns   = [0.000, 0.545]
 
+# channel inputs, shift
 [[timing.port]]
-name      = ["ch_rready"]
-modes     = ["func"]
-output_ns = [0.0, 0.530]
-
-[[timing.port]]
-name     = ["core_rst_n", "gnt_valid", "gnt_port", "crd_ok", "cfg_quantum",
-            "cfg_threshold", "cfg_chan_enable", "tb_count", "scan_en",
-            "test_mode", "scan_in"]
-modes    = ["func"]
-input_ns = [0.0, 0.300]
-
-[[timing.port]]
-name      = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last", "xb_err",
-             "req_stored_valid", "req_stored_port", "req_first_valid",
-             "req_first_port", "req_urgent", "sts_slots", "sts_descs",
-             "scan_out"]
-modes     = ["func"]
-output_ns = [0.0, 0.450]
-
-[[timing.port]]
-name       = "*"
+name       = ["ch_rvalid", "ch_rdata", "ch_rside"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_ns   = [0.000, 4.050]
+
+# channel ready, func
+[[timing.port]]
+name       = ["ch_rready"]
+modes      = ["func"]
+output_ns  = [0.000, 0.545]
+
+# channel ready, shift
+[[timing.port]]
+name       = ["ch_rready"]
+modes      = ["shift"]
+output_ns  = [0.000, 4.050]
+
+# control inputs, func
+[[timing.port]]
+name       = ["core_rst_n", "gnt_valid", "gnt_port", "crd_ok", "scan_en",
+             "test_mode"]
+modes      = ["func"]
+input_ns   = [0.000, 0.300]
+
+# control inputs, shift
+[[timing.port]]
+name       = ["core_rst_n", "gnt_valid", "gnt_port", "crd_ok", "scan_en",
+             "test_mode"]
+modes      = ["shift"]
+input_ns   = [0.000, 4.000]
+
+# settings and time base, func
+[[timing.port]]
+name       = ["cfg_quantum", "cfg_threshold", "cfg_chan_enable",
+             "tb_count"]
+modes      = ["func"]
+input_ns   = [0.000, 0.500]
+
+# settings and time base, shift
+[[timing.port]]
+name       = ["cfg_quantum", "cfg_threshold", "cfg_chan_enable",
+             "tb_count"]
+modes      = ["shift"]
+input_ns   = [0.000, 4.000]
+
+# scan inputs, func
+[[timing.port]]
+name       = ["scan_in"]
+modes      = ["func"]
+input_ns   = [0.000, 0.700]
+
+# scan inputs, shift
+[[timing.port]]
+name       = ["scan_in"]
+modes      = ["shift"]
+input_ns   = [0.000, 4.250]
+
+# beat, first choice and urgent outputs, func
+[[timing.port]]
+name       = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last",
+             "xb_err", "req_first_valid", "req_first_port",
+             "req_urgent"]
+modes      = ["func"]
+output_ns  = [-0.060, 0.450]
+
+# beat, first choice and urgent outputs, shift
+[[timing.port]]
+name       = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last",
+             "xb_err", "req_first_valid", "req_first_port",
+             "req_urgent"]
+modes      = ["shift"]
+output_ns  = [-0.020, 4.000]
+
+# stored-beat event, func
+[[timing.port]]
+name       = ["req_stored_valid", "req_stored_port"]
+modes      = ["func"]
+output_ns  = [0.000, 0.700]
+
+# stored-beat event, shift
+[[timing.port]]
+name       = ["req_stored_valid", "req_stored_port"]
+modes      = ["shift"]
+output_ns  = [0.000, 4.000]
+
+# status outputs, func
+[[timing.port]]
+name       = ["sts_slots", "sts_descs"]
+modes      = ["func"]
+output_ns  = [0.000, 0.650]
+
+# status outputs, shift
+[[timing.port]]
+name       = ["sts_slots", "sts_descs"]
+modes      = ["shift"]
+output_ns  = [0.000, 4.000]
+
+# scan outputs, func
+[[timing.port]]
+name       = ["scan_out"]
+modes      = ["func"]
+output_ns  = [0.000, 0.700]
+
+# scan outputs, shift
+[[timing.port]]
+name       = ["scan_out"]
+modes      = ["shift"]
+output_ns  = [0.000, 4.250]
 
 # ----------------------------------------------------------------------------
 # Macros
