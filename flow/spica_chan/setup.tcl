@@ -83,8 +83,9 @@ set core_margin_y       1.080
 set die_step_x          1.728
 set die_step_y          0.540
 
-# Empty until the outline is frozen with the RTL; then die width and height.
-set frozen_outline      {}
+# Die width and height, fixed at RTL freeze from the measured cell area at
+# 53% utilization (the floorplan derives them when this is empty).
+set frozen_outline      {69.120 139.320}
 
 set macro_halo_x        1.080
 set macro_halo_y        0.540
