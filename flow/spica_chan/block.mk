@@ -159,6 +159,7 @@ $(CHAN_BUILD)/final/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.def
 
 # The hand-off folder holds the GDS beside the abstract and timing views.
 $(CHAN_BUILD)/views/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.gds
+	mkdir -p $(@D)
 	cp $< $@
 
 # ----------------------------------------------------------------------------
