@@ -91,7 +91,16 @@ regions; the rest follow their pins and partitions.
 ``lvs`` stopped at once: the configuration takes the partition's layout from
 ``build/spica_chan/views/spica_chan.gds``, which the partition's hand-off does
 not write yet (its GDS is in ``build/spica_chan/final``, and the top's merge
-reads it there). ``drc`` was not run for the same reason. ``power`` and
+reads it there). ``drc`` was not run for the same reason.
+
+As a preview, the kit's DRC deck ran on the top's own layout (the partition
+cells emptied) with its M4 to M9 and via rules only, in 4 minutes. It found
+no spacing fault on any cut layer, so the cut pitches of the grid hold. It
+marked 2,386 M4.S.5 and 966 M5.S.5 (parallel run on adjacent tracks), 51
+M4.S.3 and 11 M4.S.4 on the spine's signal wires, and the rule that a cut be
+as wide as its upper metal (V4.M5.AUX.2 to V7.M8.AUX.2) in the via arrays of
+the grid's wide straps: 2, 6, 28 and 196 cuts of the via cells. Whether these
+classes lie beyond a stock block's is for sign-off's own run to tell. ``power`` and
 ``ir`` need the bench's workload on the final netlist and the feed points in
 the configuration, so the static drop stands only as the flow's estimate
 (1.38% on VDD and 1.37% on VSS). ``levels`` waits for a whole sign-off run of
