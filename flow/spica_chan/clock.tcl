@@ -32,6 +32,10 @@ estimate_parasitics -placement
 read_tree_constraints $::env(CHAN_SDC) $free_test_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Setup repair can remove the buffer that a port met after placement, and
+# the parent counts on one at every port.
+buffer_ports -inputs -outputs
 detailed_placement
 check_placement
 

@@ -31,6 +31,7 @@ if {$step eq "global"} {
   read_tree_constraints $::env(CHAN_SDC) $free_test_ports
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  buffer_ports -inputs -outputs
 
   global_route -start_incremental
   detailed_placement
