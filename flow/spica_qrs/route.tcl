@@ -22,11 +22,12 @@ estimate_parasitics -global_routing
 report_timing_summary 5_global
 
 # Slew on routed estimates, with room for extraction; the test nets under
-# case analysis get buffers too.
+# case analysis get buffers too. Detailed routing took about 8 ps of hold
+# from the global routes' estimate, so hold is repaired to 20 ps here.
 global_route -start_incremental
 repair_design -case_ports -slew_margin 40
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -39,6 +40,25 @@ detailed_route \
   -output_drc           $build_dir/reports/5_route.drc.rpt \
   -bottom_routing_layer M2 \
   -top_routing_layer    M7
+
+# The clock wires as routed can take hold from short paths between quadrant
+# trees, mostly scan links, beyond what the global routes showed. Where the
+# extracted hold slack is under 10 ps, a further round repairs it and routes
+# the new buffers.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_route.first.spef
+read_spef $build_dir/5_route.first.spef
+if {[sta::worst_slack_cmd min] < 10.0} {
+  stage_note [format "hold %.1f ps after routing, repaired again" [sta::worst_slack_cmd min]]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental
+  detailed_route \
+    -output_drc           $build_dir/reports/5_route.drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7
+}
 
 # Fillers and decaps of each threshold flavour, so that every implant finds
 # its own.
