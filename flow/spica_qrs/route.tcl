@@ -22,12 +22,11 @@ estimate_parasitics -global_routing
 report_timing_summary 5_global
 
 # Slew on routed estimates, with room for extraction; the test nets under
-# case analysis get buffers too. Detailed routing took about 8 ps of hold
-# from the global routes' estimate, so hold is repaired to 20 ps here.
+# case analysis get buffers too.
 global_route -start_incremental
 repair_design -case_ports -slew_margin 40
 repair_timing -setup
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 global_connect
