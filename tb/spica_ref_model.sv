@@ -109,8 +109,8 @@ module spica_ref_model #(
     return total;
   endfunction
 
-  function automatic logic [15:0] head_deadline(input int channel, input int port);
-    return (expected[channel][port].size() > 0) ? expected[channel][port][0].deadline : 16'h0;
+  function automatic logic [15:0] head_deadline(input int channel, input int port, input int beat = 0);
+    return (expected[channel][port].size() > beat) ? expected[channel][port][beat].deadline : 16'h0;
   endfunction
 
   // Slack, 18 bits wide with saturation

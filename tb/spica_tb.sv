@@ -562,6 +562,21 @@ module spica_tb;
     stop_traffic();
     drain(4000);
 
+    // One-beat bursts need a descriptor per beat, and every partition still
+    // moves one beat per cycle
+    for (int n = 0; n < CHANNELS; n++)
+      start_traffic(4'h1 << n, 8'h10 << n, 1400, 1, 1);
+    wait_cycles(400);
+    delivered_before = u_model.total_delivered;
+    wait_cycles(800);
+    delivered_window = u_model.total_delivered - delivered_before;
+    $display("one-beat bursts: %0d beats in 800 cycles", delivered_window);
+    if (delivered_window != 4 * 800)
+      fail($sformatf("m*_valid: %0d beats of one-beat bursts in 800 cycles, expected %0d",
+                     delivered_window, 4 * 800));
+    stop_traffic();
+    drain(1000);
+
     // Four partitions with 2-beat bursts for one port keep it streaming
     set_ports(8'h00);
     for (int n = 0; n < CHANNELS; n++)
@@ -778,101 +793,234 @@ module spica_tb;
       $display("%s: share %0.3f of %0d beats, expected %0.3f", what, share, total, expected);
   endtask
 
+  // Shares of four ports at quanta 2, 4, 8 and 0 in one partition
+  task automatic check_weights(input int channel, input int ports [4], input int counts [CHANNELS][PORTS]);
+    int total = 0;
+    foreach (ports[i])
+      total += counts[channel][ports[i]];
+    check_share($sformatf("weights in partition %0d, port %0d at quantum 2", channel, ports[0]),
+                counts[channel][ports[0]], total, 2.0 / 15.0, 0.02);
+    check_share($sformatf("weights in partition %0d, port %0d at quantum 4", channel, ports[1]),
+                counts[channel][ports[1]], total, 4.0 / 15.0, 0.03);
+    check_share($sformatf("weights in partition %0d, port %0d at quantum 8", channel, ports[2]),
+                counts[channel][ports[2]], total, 8.0 / 15.0, 0.04);
+    check_share($sformatf("weights in partition %0d, port %0d at quantum 0", channel, ports[3]),
+                counts[channel][ports[3]], total, 1.0 / 15.0, 0.015);
+  endtask
+
+  // A stream of 64 beats that only urgency interrupts. The park port's beat
+  // leaves the pointer just before the stream port, so that enabling the
+  // stream moves it there with a fresh refill of a quantum of 255, without
+  // passing the port under test.
+  task automatic start_stream(input int channel, input int stream, input int park,
+                              input logic [PORTS-1:0] ports);
+    int delivered_earlier;
+
+    set_ports(ports | (PORTS'(1) << park));
+    send_beats(channel, stream, 64, 16, 20000, 16);
+    wait_accepted(channel);
+    delivered_earlier = u_model.delivered[park];
+    u_driver.send(channel, park, 11'h2A0 + 11'(park), 1, 20000);
+    wait_delivered(park, delivered_earlier + 1, 100);
+    wait_cycles(4);
+    set_ports(ports | (PORTS'(1) << park) | (PORTS'(1) << stream));
+  endtask
+
   // Cycles from the time base reaching the escalation time of a waiting
-  // display burst to its first beat at port 0. Partition 0 streams port 4
-  // with a quantum of 255, so only urgency lets port 0 in.
-  task automatic escalation_case(input bit held, input int threshold);
+  // burst to its first beat. The pipeline from the time base to the port is
+  // fixed, so every case gives the same offset.
+  task automatic escalation_case(input int channel, input int port, input int stream, input int park,
+                                 input bit held, input bit behind, input int threshold, inout int offsets [$]);
     logic [15:0] deadline;
     logic [15:0] escalation;
-    int          remaining;
+    logic [10:0] id;
+    int          length;
+    int          riding = 0;
+    int          previous = -1000;
     int          reference = -1;
     int          served = -1;
     int          start;
     int          delivered_earlier;
     int          offset;
 
-    // Park the pointer on port 2, so that enabling port 4 moves it to a
-    // fresh refill of port 4 without passing port 0.
-    set_ports(8'h05);
-    send_beats(0, 4, 64, 16, 20000, 16);
-    wait_accepted(0);
-    u_driver.send(0, 2, 11'h2A0, 1, 20000);
-    wait_delivered(2, u_model.delivered[2] + 1, 100);
-    wait_cycles(4);
-
-    // The burst goes out early in the port 4 stream. A complete burst counts
-    // as 16 beats until its last beat is stored, so its deadline keeps it
-    // out of urgency for those first cycles.
-    remaining = held ? MAX_BURST : 2;
-    delivered_earlier = u_model.delivered[4];
+    // The burst goes out early in the stream. A complete burst counts as 16
+    // beats until its last beat is stored, so its deadline keeps it out of
+    // urgency for those first cycles. Behind a beat that escalates first,
+    // the burst completes in the prefetch register, and the first choices
+    // still in flight when that beat is granted may take its first beats
+    // along.
+    length = behind ? 8 : 2;
+    id = held ? 11'h2A1 : 11'h2A2;
+    delivered_earlier = u_model.delivered[stream];
     fork
-      set_ports(8'h15);
+      start_stream(channel, stream, park, PORTS'(1) << port);
       begin
-        wait_delivered(4, delivered_earlier + 1, 300);
+        wait_delivered(stream, delivered_earlier + 2, 400);
         wait_cycles(4);
-        u_driver.send(0, 0, held ? 11'h2A1 : 11'h2A2, 2, threshold + (held ? 30 : 20), 1'b0, 0, held);
+        if (behind)
+          u_driver.send(channel, port, 11'h2A3, 1, threshold + 20);
+        u_driver.send(channel, port, id, length, threshold + (held ? 30 : behind ? 60 : 20), 1'b0, 0, held);
+        if (behind)
+          send_beats(channel, stream, 48, 16, 20000, 20);
+        while (u_model.pending(channel, port) < (behind ? 2 : 1))
+          @(posedge core_clk);
+        deadline = u_model.head_deadline(channel, port, behind ? 1 : 0);
+
+        start = cycle;
+        while (served < 0 && cycle - start < 300) begin
+          @(negedge core_clk);
+          if (m_valid[port] && m_id[port] == id && behind && cycle - previous <= 3) begin
+            riding++;
+          end else if (m_valid[port] && m_id[port] == id) begin
+            served     = cycle;
+            escalation = u_model.escalation_time(deadline, held ? MAX_BURST : length - riding, 16'(threshold));
+            reference  = cycle - int'($signed(16'(tb_count - escalation)));
+          end
+          if (m_valid[port])
+            previous = cycle;
+        end
       end
     join
-    while (u_model.pending(0, 0) == 0)
-      @(posedge core_clk);
-    deadline   = u_model.head_deadline(0, 0);
-    escalation = u_model.escalation_time(deadline, remaining, 16'(threshold));
-
-    start = cycle;
-    while (served < 0 && cycle - start < 300) begin
-      @(negedge core_clk);
-      if (m_valid[0]) begin
-        served = cycle;
-        reference = cycle - int'($signed(16'(tb_count - escalation)));
-      end
-    end
-    if (u_model.pending(0, 4) == 0)
-      fail("m4_valid: port 4 ran dry before port 0 escalated, so the case shows nothing");
+    if (u_model.pending(channel, stream) == 0)
+      fail($sformatf("m%0d_valid: port %0d ran dry before port %0d escalated, so the case shows nothing",
+                     stream, stream, port));
     offset = (served >= 0 && reference >= 0) ? served - reference : -1000;
-    $display("escalation (%s burst): deadline 0x%04h, escalation at tb 0x%04h (cycle %0d), first beat at cycle %0d",
-             held ? "incomplete" : "complete", deadline, escalation, reference, served);
-    if (offset < 8 || offset > 13)
-      fail($sformatf("m0_valid: %s display burst served %0d cycles after its escalation time, expected 8 to 13",
-                     held ? "incomplete" : "complete", offset));
+    offsets.push_back(offset);
+    if (offset < 8 || offset > 13 || offset != offsets[0])
+      fail($sformatf("m%0d_valid: %s burst%s from channel %0d served %0d cycles after its escalation time, expected 8 to 13 and %0d as before",
+                     port, held ? "incomplete" : "complete", behind ? " behind an earlier beat" : "", channel, offset,
+                     offsets[0]));
     if (held)
-      u_driver.release_hold(0);
+      u_driver.release_hold(channel);
+    drain(1000);
+  endtask
+
+  // A burst that is not due stays behind the stream, even in a descriptor
+  // that an overdue burst has just left. Bursts of the other port of the
+  // class hold the lower descriptors, so that the overdue burst and the new
+  // one both take the given index. The park port is of another class.
+  task automatic reused_descriptor_case(input int channel, input int port, input int index,
+                                        input int stream, input int park);
+    int filler = port ^ 1;
+    int delivered_earlier;
+    int delivered_stream;
+    int stream_left;
+    int start;
+
+    // Overdue burst through the given descriptor
+    set_ports(PORTS'(1) << port);
+    for (int i = 0; i < index; i++)
+      u_driver.send(channel, filler, 11'h590 + 11'(i), 1, 20000);
+    delivered_earlier = u_model.delivered[port];
+    u_driver.send(channel, port, 11'h5A0 + 11'(port), 1, -1000);
+    wait_delivered(port, delivered_earlier + 1, 100);
+
+    // A fresh burst takes the same descriptor while the stream runs
+    delivered_stream = u_model.delivered[stream];
+    fork
+      start_stream(channel, stream, park, PORTS'(1) << port);
+      begin
+        wait_delivered(stream, delivered_stream + 1, 400);
+        wait_cycles(4);
+        delivered_earlier = u_model.delivered[port];
+        u_driver.send(channel, port, 11'h5C0 + 11'(port), 2, 20000);
+        start = cycle;
+        while (u_model.delivered[port] == delivered_earlier && cycle - start < 300)
+          @(posedge core_clk);
+        stream_left = u_model.pending(channel, stream);
+      end
+    join
+    if (stream_left > 0)
+      fail($sformatf("m%0d_valid: a burst that is not due in descriptor %0d of channel %0d left with %0d stream beats still stored",
+                     port, index, channel, stream_left));
+    set_ports(PORTS'(1) << filler);
     drain(1000);
   endtask
 
   task automatic test_qos();
     int counts [CHANNELS][PORTS];
-    int total;
+    int offsets [$];
+    int stream;
     int longest;
     int last_cycle;
     int start;
 
     power_on();
 
-    // Weights in one partition, with a quantum of 0 acting as 1
+    // Weights in two partitions at a time on disjoint port sets, each
+    // partition with both sets, and a quantum of 0 acting as 1
     set_quantum(0, 2);
     set_quantum(2, 4);
     set_quantum(4, 8);
     set_quantum(5, 0);
-    set_channels(4'h1);
-    start_traffic(4'h1, 8'h35, 2500, 2, 8);
-    wait_cycles(300);
-    set_ports(8'h35);
-    wait_cycles(200);
-    window_counts(1500, counts);
-    total = counts[0][0] + counts[0][2] + counts[0][4] + counts[0][5];
-    check_share("weights, port 0 at quantum 2", counts[0][0], total, 2.0 / 15.0, 0.02);
-    check_share("weights, port 2 at quantum 4", counts[0][2], total, 4.0 / 15.0, 0.03);
-    check_share("weights, port 4 at quantum 8", counts[0][4], total, 8.0 / 15.0, 0.04);
-    check_share("weights, port 5 at quantum 0", counts[0][5], total, 1.0 / 15.0, 0.015);
-    stop_traffic();
-    drain(2000);
+    set_quantum(6, 2);
+    set_quantum(1, 4);
+    set_quantum(3, 8);
+    set_quantum(7, 0);
+    set_channels('1);
+    for (int round = 0; round < CHANNELS; round++) begin
+      set_ports(8'h00);
+      start_traffic(4'h1 << round, 8'h35, 2500, 2, 8);
+      start_traffic(4'h1 << (round ^ 1), 8'hCA, 2500, 2, 8);
+      wait_cycles(300);
+      set_ports(8'hFF);
+      wait_cycles(200);
+      window_counts(1500, counts);
+      check_weights(round, '{0, 2, 4, 5}, counts);
+      check_weights(round ^ 1, '{6, 1, 3, 7}, counts);
+      stop_traffic();
+      drain(2000);
+    end
 
-    // Escalation of a waiting burst, with and without its last beat
-    set_quantum(0, 1);
+    // A quantum above 127 beside a small one, each partition on a port pair
+    // of its own, each port large in one round and small in the next
+    for (int round = 0; round < CHANNELS; round++) begin
+      set_ports(8'h00);
+      for (int m = 0; m < PORTS; m++)
+        set_quantum(m, (m % 2 == round % 2) ? 136 : 8);
+      for (int n = 0; n < CHANNELS; n++)
+        start_traffic(4'h1 << n, 8'h3 << (2 * ((n + round) % 4)), 2500, 2, 8);
+      wait_cycles(300);
+      set_ports(8'hFF);
+      wait_cycles(200);
+      window_counts(1500, counts);
+      for (int n = 0; n < CHANNELS; n++) begin
+        int light = 2 * ((n + round) % 4) + 1 - round % 2;
+        check_share($sformatf("quanta 136:8 in partition %0d, port %0d at quantum 8", n, light),
+                    counts[n][light], counts[n][light] + counts[n][light ^ 1], 8.0 / 144.0, 0.015);
+      end
+      stop_traffic();
+      drain(2000);
+    end
+
+    // Escalation of a waiting burst, with and without its last beat and
+    // behind a beat that escalates first, on every port of every partition.
+    // A compute port is tested beside a display stream, the others beside a
+    // compute stream.
+    set_quantum(0, 255);
     set_quantum(4, 255);
-    set_threshold(0, 30);
-    escalation_case(1'b1, 30);
-    escalation_case(1'b0, 30);
+    for (int m = 0; m < PORTS; m++)
+      set_threshold(m, 30);
+    set_channels('1);
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++) begin
+        stream = (m < 4) ? 4 : 0;
+        escalation_case(n, m, stream, (m == 2) ? 3 : 2, 1'b1, 1'b0, 30, offsets);
+        escalation_case(n, m, stream, (m == 2) ? 3 : 2, 1'b0, 1'b0, 30, offsets);
+        escalation_case(n, m, stream, (m == 2) ? 3 : 2, 1'b0, 1'b1, 30, offsets);
+      end
+    $display("escalation: %0d cases, first beats %0d cycles after the escalation time", offsets.size(), offsets[0]);
+
+    // Overdue flags left in freed descriptors, in each class the lowest
+    // eight descriptors over the four partitions
+    for (int n = 0; n < CHANNELS; n++)
+      for (int index = n; index < 8; index += 4) begin
+        reused_descriptor_case(n, n % 2, index, 4, 3);
+        reused_descriptor_case(n, 2 + n % 2, index, 4, 1);
+        reused_descriptor_case(n, 4 + n, index, 0, 3);
+      end
+    for (int m = 0; m < PORTS; m++)
+      set_threshold(m, 0);
 
     // Credit-limited urgent display port beside an urgent camera port
     set_ports(8'h00);
@@ -1127,53 +1275,74 @@ module spica_tb;
       fail($sformatf("ch%0d_rready: high with the class full %s", channel, what));
   endtask
 
-  task automatic test_banks();
-    int id;
-    int base;
+  // Each fill pattern moves to the next channel in each round, and its ports
+  // to the next port of their class
+  function automatic int moved_port(input int port, input int round);
+    if (port < 4)
+      return port ^ (round % 2);
+    return 4 + (port - 4 + round) % 4;
+  endfunction
 
-    power_on();
-    set_channels('1);
+  task automatic fill_banks(input int round);
+    int channel  [4];
+    int accepted [4];
+
+    set_ports(8'h00);
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      channel[pattern]  = (pattern + round) % CHANNELS;
+      accepted[pattern] = u_model.accepted[channel[pattern]];
+    end
 
     // One class full stalls the link with two beats in the ingress buffer
-    send_beats(0, 4, 80, 16, 20000, 16);
-    u_driver.send(0, 0, 11'h020, 4, 20000);
+    send_beats(channel[0], moved_port(4, round), 80, 16, 20000, 16);
+    u_driver.send(channel[0], moved_port(0, round), 11'h020, 4, 20000);
 
     // Descriptors of one class run out before its slots
     for (int i = 0; i < 40; i++)
-      u_driver.send(1, 5, 11'h100 + 11'(i), 1, 20000);
+      u_driver.send(channel[1], moved_port(5, round), 11'h100 + 11'(i), 1, 20000);
 
     // Every class of one partition fills
-    send_beats(2, 0, 64, 16, 20000, 32);
-    send_beats(2, 2, 64, 16, 20000, 48);
-    send_beats(2, 6, 16, 16, 20000, 64);
-    send_beats(2, 1, 16, 16, 20000, 80);
+    send_beats(channel[2], moved_port(0, round), 64, 16, 20000, 32);
+    send_beats(channel[2], moved_port(2, round), 64, 16, 20000, 48);
+    send_beats(channel[2], moved_port(6, round), 16, 16, 20000, 64);
+    send_beats(channel[2], moved_port(1, round), 16, 16, 20000, 80);
 
     // Descriptors of every class run out
     for (int i = 0; i < 32; i++) begin
-      u_driver.send(3, 1, 11'h200 + 11'(i), 1, 20000);
-      u_driver.send(3, 3, 11'h300 + 11'(i), 1, 20000);
-      u_driver.send(3, 7, 11'h400 + 11'(i), 1, 20000);
+      u_driver.send(channel[3], moved_port(1, round), 11'h200 + 11'(i), 1, 20000);
+      u_driver.send(channel[3], moved_port(3, round), 11'h300 + 11'(i), 1, 20000);
+      u_driver.send(channel[3], moved_port(7, round), 11'h400 + 11'(i), 1, 20000);
     end
-    u_driver.send(3, 7, 11'h4FF, 1, 20000);
-    u_driver.send(3, 7, 11'h4FE, 1, 20000);
-    u_driver.send(3, 7, 11'h4FD, 1, 20000);
+    u_driver.send(channel[3], moved_port(7, round), 11'h4FF, 1, 20000);
+    u_driver.send(channel[3], moved_port(7, round), 11'h4FE, 1, 20000);
+    u_driver.send(channel[3], moved_port(7, round), 11'h4FD, 1, 20000);
 
     wait_cycles(300);
     @(negedge core_clk);
-    expect_accepted(0, 66, "with the best-effort bank full");
-    expect_accepted(1, 34, "with the best-effort descriptors used up");
-    expect_accepted(2, 146, "with the hard real-time bank full");
-    expect_accepted(3, 98, "with every class's descriptors used up");
-    expect_status(0, '{0, 0, 64}, '{0, 0, 4});
-    expect_status(1, '{0, 0, 32}, '{0, 0, 32});
-    expect_status(2, '{64, 64, 16}, '{4, 4, 1});
-    expect_status(3, '{32, 32, 32}, '{32, 32, 32});
+    expect_accepted(channel[0], accepted[0] + 66, "with the best-effort bank full");
+    expect_accepted(channel[1], accepted[1] + 34, "with the best-effort descriptors used up");
+    expect_accepted(channel[2], accepted[2] + 146, "with the hard real-time bank full");
+    expect_accepted(channel[3], accepted[3] + 98, "with every class's descriptors used up");
+    expect_status(channel[0], '{0, 0, 64}, '{0, 0, 4});
+    expect_status(channel[1], '{0, 0, 32}, '{0, 0, 32});
+    expect_status(channel[2], '{64, 64, 16}, '{4, 4, 1});
+    expect_status(channel[3], '{32, 32, 32}, '{32, 32, 32});
 
     // Everything drains in order once the ports open
     set_ports('1);
     drain(3000);
     for (int n = 0; n < CHANNELS; n++)
       expect_status(n, '{0, 0, 0}, '{0, 0, 0});
+  endtask
+
+  task automatic test_banks();
+    int id;
+    int base;
+
+    power_on();
+    set_channels('1);
+    for (int round = 0; round < CHANNELS; round++)
+      fill_banks(round);
 
     // Stalls and gaps on every link with slow masters
     for (int n = 0; n < CHANNELS; n++)
@@ -1310,7 +1479,7 @@ module spica_tb;
         fail($sformatf("m%0d_chan: first 16 beats from channels %s, expected both channels (%s)",
                        port, channel_list(order), what));
     end else begin
-      expect_urgent_first(order, first_urgent ? first_channel : second_channel, beats, port, what);
+      expect_urgent_first(order, CHANNELS'(1) << (first_urgent ? first_channel : second_channel), beats, port, what);
     end
     drain_port(port, 500);
   endtask
@@ -1323,23 +1492,23 @@ module spica_tb;
     return found;
   endfunction
 
-  // The urgent channel's beats leave before the other channel's, except
+  // The urgent channels' beats leave before the other channels', except
   // for a few beats in the first cycles after the enable, which the fill
-  // pass may hand to either partition while the first choices still lag.
-  task automatic expect_urgent_first(input int order [$], input int channel, input int beats,
+  // pass may hand to any partition while the first choices still lag.
+  task automatic expect_urgent_first(input int order [$], input logic [CHANNELS-1:0] channels, input int beats,
                                      input int port, input string what);
     localparam int SETTLE = 4;
     int found = 0;
     int late = 0;
     foreach (order[i]) begin
-      if (found < beats && order[i] == channel)
+      if (found < beats && channels[order[i]])
         found++;
       else if (found < beats && i >= SETTLE)
         late++;
     end
     if (found < beats || late > 0)
-      fail($sformatf("m%0d_chan: beats from channels %s, expected the %0d beats of urgent channel %0d first (%s)",
-                     port, channel_list(order), beats, channel, what));
+      fail($sformatf("m%0d_chan: beats from channels %s, expected the %0d beats of urgent channels %b first (%s)",
+                     port, channel_list(order), beats, channels, what));
   endtask
 
   task automatic drain_port(input int port, input int limit);
@@ -1356,6 +1525,7 @@ module spica_tb;
   endtask
 
   task automatic test_timebase();
+    localparam logic [PORTS-1:0] HELD = 8'hF7;
     int order [$];
     int held_from;
     bit head_urgent;
@@ -1370,13 +1540,27 @@ module spica_tb;
     contest(3, 2, 32767, 3, 20000, 32, 11'h310, 100, "stamp 32,767 ahead");
     contest(3, 2, 20000, 3, -16384, 32, 11'h320, 100, "stamp 16,384 behind");
 
-    // An overdue head and a burst behind it wait on a disabled port across
-    // the wrap of the time base
+    // On every port but the contest's, overdue beats and a burst that is due
+    // shortly wait on a disabled port across the wrap of the time base, in
+    // every partition but the one that later sends the port a fresh stream.
+    // The overdue beats come as one or two bursts, so that the burst behind
+    // them, which only the scrubber can flag, lies at even and at odd
+    // descriptors.
     wait_time_base(16'd32500);
     set_ports(8'h00);
-    u_driver.send(0, 1, 11'h410, 4, -1000);
-    u_driver.send(0, 1, 11'h411, 4, 100);
-    wait_accepted(0);
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++)
+        if (HELD[m] && m % CHANNELS != n) begin
+          if ((n + m) % 2 == 1) begin
+            u_driver.send(n, m, 11'h410 + 11'(2 * m), 2, -1000);
+            u_driver.send(n, m, 11'h410 + 11'(2 * m), 2, -1000);
+          end else begin
+            u_driver.send(n, m, 11'h410 + 11'(2 * m), 4, -1000);
+          end
+          u_driver.send(n, m, 11'h411 + 11'(2 * m), 4, 100);
+        end
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
     held_from = cycle;
 
     // Stamps ahead and behind across the wrap
@@ -1388,19 +1572,29 @@ module spica_tb;
     // Held past 32,768 cycles overdue, both bursts are urgent as they reach the head
     while (cycle - held_from < 33800)
       @(posedge core_clk);
-    send_beats(1, 1, 32, 16, 20000, 11'h420);
-    wait_accepted(1);
-    head_urgent = u_model.burst_urgent(0, 1, 0, 4, 16'h0);
-    next_urgent = u_model.burst_urgent(0, 1, 4, 4, 16'h0);
-    if (!head_urgent || !next_urgent)
-      fail("m1_valid: the model does not hold the waiting bursts overdue, so the case shows nothing");
-    fork
-      set_ports(8'h02);
-      record_port(1, 16, 600, order);
-    join
-    $display("bursts held %0d cycles overdue against a fresh stream, port 1 order: %s", cycle - held_from,
-             channel_list(order));
-    expect_urgent_first(order, 0, 8, 1, "head and next burst held overdue past 32,768 cycles");
+    for (int m = 0; m < PORTS; m++) begin
+      int fresh = m % CHANNELS;
+      if (!HELD[m])
+        continue;
+      send_beats(fresh, m, 32, 16, 20000, 11'h420 + 11'(4 * m));
+      wait_accepted(fresh);
+      for (int n = 0; n < CHANNELS; n++)
+        if (n != fresh) begin
+          head_urgent = u_model.burst_urgent(n, m, 0, 4, 16'h0);
+          next_urgent = u_model.burst_urgent(n, m, 4, 4, 16'h0);
+          if (!head_urgent || !next_urgent)
+            fail($sformatf("m%0d_valid: the model does not hold the bursts of channel %0d overdue, so the case shows nothing",
+                           m, n));
+        end
+      fork
+        set_ports(PORTS'(1) << m);
+        record_port(m, 32, 600, order);
+      join
+      $display("bursts held %0d cycles overdue against a fresh stream, port %0d order: %s", cycle - held_from,
+               m, channel_list(order));
+      expect_urgent_first(order, ~(CHANNELS'(1) << fresh), 24, m, "bursts held overdue past 32,768 cycles");
+      drain_port(m, 500);
+    end
     drain(500);
   endtask
 
@@ -1590,6 +1784,22 @@ module spica_tb;
     int          in_reset;
 
     power_on();
+
+    // The slave keeps its last read data until its reset takes effect, two
+    // apb_pclk edges after apb_presetn falls
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    @(posedge apb_pclk);
+    apb_presetn <= 1'b0;
+    for (int edges = 1; edges <= 3; edges++) begin
+      @(negedge apb_pclk);
+      if (apb_prdata !== ((edges < 3) ? ID_VALUE : 32'h0))
+        fail($sformatf("apb_prdata: 0x%08h %0d apb_pclk edges after apb_presetn fell, expected the APB reset to act after 2",
+                       apb_prdata, edges));
+    end
+    @(posedge apb_pclk);
+    apb_presetn <= 1'b1;
+    repeat (4) @(posedge apb_pclk);
+
     set_channels('1);
     set_ports('1);
     set_quantum(5, quantum_now);
