@@ -26,7 +26,10 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
           CHAN_LIB=$(QRS_CHAN_LIB) \
           CHAN_LIB_FAST=$(QRS_CHAN_LIB_FAST)
 
-QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk
+# Every stage reads the constraints and the partition's timing views afresh,
+# so these count as its inputs beside its database.
+QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk \
+             $(QRS_SDC) $(QRS_CHAN_LIB) $(QRS_CHAN_LIB_FAST)
 
 # $(call qrs_stage,NAME,SCRIPT,MORE_ENV): one stage session with its log
 define qrs_stage
@@ -47,7 +50,7 @@ route-qrs:     $(QRS_BUILD)/5_route.odb
 gds-qrs:       $(QRS_BUILD)/6_final.gds
 
 $(QRS_BUILD)/floorplan.sha256: FORCE $(QRS_BUILD)/1_synth.v
-	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/floorplan.tcl $(QRS_BUILD)/1_synth.v $(QRS_SDC) $(QRS_CHAN_LEF) $(QRS_CHAN_LIB) $(QRS_CHAN_LIB_FAST),$(QRS_CHAN_LEF))
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/floorplan.tcl $(QRS_BUILD)/1_synth.v $(QRS_CHAN_LEF),$(QRS_CHAN_LEF))
 
 $(QRS_BUILD)/2_floorplan.odb: $(QRS_BUILD)/floorplan.sha256
 	$(call qrs_stage,2_floorplan,floorplan.tcl)
