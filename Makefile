@@ -128,7 +128,10 @@ ci:
 # SIGNOFF_CHECKS.
 CHAN_LAYOUT    ?= gds-chan
 QRS_LAYOUT     ?= gds-qrs
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS += check-floorplan check-channels check-htree
+
+# A release run records its figures: make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FLAGS  ?=
 
 # Every level is judged even when one fails, and the target fails at the end.
 signoff:
@@ -137,7 +140,7 @@ signoff:
 	$(MAKE) synth-qrs
 	$(MAKE) $(QRS_LAYOUT)
 	status=0; \
-	$(SIGNOFF) run signoff/spica_chan.toml || status=1; \
-	$(SIGNOFF) run signoff/spica_qrs.toml || status=1; \
+	$(SIGNOFF) run signoff/spica_chan.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/spica_qrs.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
