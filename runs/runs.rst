@@ -1,0 +1,40 @@
+.. ===========================================================================
+.. runs.rst
+.. Table of the layout and sign-off runs
+.. ===========================================================================
+
+=========
+Run table
+=========
+
+The table lists every run that decided something, in the order in which they
+ran. Slacks are the worst over the SS and FF corners with 5% OCV, estimates
+before routing and extracted after it. Area is standard-cell area without
+fill, taps or macros. Each run has its record in this folder.
+
+.. table:: Runs
+
+   ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
+   Run   Level       Change                                 Stage       WNS       TNS     Hold      Overflow  DRC   Area      Record
+                                                                        (ps)      (ps)    (ps)                      (um2)
+   ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
+   P1    spica_chan  first placement                        3_place     +86.5     0       -5.0      --        --    --        spica_chan_layout
+   P2    spica_chan  routed, parasitics annotated in place  6_route     +52.8     0       -29.5     0         0     3,397     spica_chan_layout
+   P3    spica_chan  parasitics written and read as SPEF    6_route     +5.5      0       +11.2     0         0     3,397     spica_chan_layout
+   P4    spica_chan  a buffer at every port                 sign-off    +28.3     0       +9.1      0         0     3,444     spica_chan_layout
+   P5    spica_chan  macro grid, drop 1.62% to 0.52%        sign-off    +25.0     0       +11.9     0         0     3,439     spica_chan_floorplan
+   T1    spica_qrs   first floorplan, scratch views         3_place     +32.1     0       +29.6     --        --    --        spica_qrs_place
+   T2    spica_qrs   H-tree, trunk buffers, spine trees     6_route     +55.5     0       +11.5     0         0     2,262     spica_qrs_clock_route
+   T3    spica_qrs   partial sign-off                       sign-off    +46.6     0       +7.3      0         0     2,807     spica_qrs_signoff
+   F1    slice       flat timing, first budgets             flat        +23.6     0       +8.0      --        --    --        flat_timing
+   P6    spica_chan  settings in flops, budgets by group    6_final     +30.0     0       +8.1      0         0     --        signoff_full
+   S1    spica_chan  whole sign-off, clean checkout         sign-off    +34.9     0       +8.1      0         0     3,544     signoff_full
+   S1    spica_qrs   whole sign-off, clean checkout         sign-off    +95.9     0       +9.0      0         0     2,770     signoff_full
+   S1    slice       flat timing, budgets by group          flat        +34.9     0       +8.1      --        --    --        signoff_full
+   P7    spica_chan  ports buffered again after repair      6_final     +30.5     0       +8.2      0         0     --        signoff_full
+   ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
+
+Run S1 is the figure source of the README. Its DRC column counts the
+markers of rules that the kit's stock blocks do not break; the stock rules'
+markers (16,909 in the partition, 107,380 at the top) are counted apart by
+sign-off.
