@@ -218,3 +218,33 @@ the test or run that covers it.
        16,384 cycles behind and 32,767 ahead.
      - ``+test=timebase`` with a burst held overdue behind the head and
        stamps at both edges of the window
+
+2 Known weaknesses
+==================
+
+The weaknesses below were found by reasoning, by unit tests or by the
+protocol models after the fixes above. None breaks a rule of the
+specification, and each is stated here so that it can be judged.
+
+.. table:: Known weaknesses
+
+   ====  ==================================================  ===================================================
+   No.   Weakness                                            Effect and limit
+   ====  ==================================================  ===================================================
+   W1    The fill pass makes one round of offers, so it      In random traffic about 1% of cycles leave a waiting
+         does not always find the largest matching of        partition without a grant that a free port could
+         waiting partitions to free ports.                   have given. With every port backlogged every
+                                                             partition is granted in every cycle (57.6 GB/s).
+   W2    A forced scrub never delays a prefetch that is      When one class needs a descriptor read in every
+         already waiting.                                    cycle for a long time (single-beat bursts at full
+                                                             rate, three or more queued per port), a stored
+                                                             descriptor can go unchecked for more than 8,192
+                                                             cycles. Only stamps more than 32,768 cycles overdue
+                                                             are affected, since a head compares its own stamp.
+   W3    The APB slave restarts after an APB reset once the  Holds with the specified clocks (900 and 100 MHz).
+         core side's acknowledge has fallen, which takes     Clocks much closer in frequency would need a longer
+         less than one ``apb_pclk`` period.                  wait.
+   W4    The cycle-level protocol model abstracts the        Starvation of one partition by another on a shared
+         partition's pick to any grantable port and sends    port is covered by the testbench only (the Spica-QRS
+         first choices from one partition only.              protocol model check, section 5).
+   ====  ==================================================  ===================================================
