@@ -227,12 +227,15 @@ slack of that burst is
 
 in cycles, computed 18 bits wide with saturation. Until the burst's last beat
 has arrived, its remaining beats count as 16 minus the beats already granted.
-A queue is urgent when its slack is below its port's threshold (a signed
-compare). A burst that is overdue (a negative deadline difference) stays
+A queue is urgent when its slack is below its port's threshold. The
+threshold is unsigned and the slack signed, so a negative slack is always
+below it. A burst that is overdue (a negative deadline difference) stays
 urgent until its last beat is granted, and a burst that has been stored for
 long enough to be overdue before it reaches the head is urgent from the cycle
 it becomes head. The time base that a partition compares is at most two cycles
-behind ``tb_count``.
+behind ``tb_count``, and the urgent mask reaches the spine one cycle after the
+compare. A new quantum or threshold reaches the partition's flops one cycle
+after the register write is done.
 
 4.2 Pick in the partition
 -------------------------

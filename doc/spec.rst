@@ -155,15 +155,19 @@ the free lists, links and flags in flops. An entry holds the fields below.
 
 .. table:: Descriptor entry
 
-   ==============  =====  ==================================================
-   Field           Bits   Content
-   ==============  =====  ==================================================
-   port            3      master port of the burst
-   id              11     transaction ID
-   deadline        16     deadline stamp
-   count           5      beats in the burst, 1 to 16, written on the last
-   head slot       6      bank slot of the first beat
-   ==============  =====  ==================================================
+   ==============  =======  ==================================================
+   Field           Bits     Content
+   ==============  =======  ==================================================
+   id              [10:0]   transaction ID
+   deadline        [26:11]  deadline stamp
+   count           [31:27]  beats in the burst, 1 to 16; 16 until the last
+                            beat writes the true count
+   ==============  =======  ==================================================
+
+Bits [45:32] are written as zero. The port and the order of the slots are
+held by the per-port lists in flops, so the entry does not repeat them. A
+count of 16 until the last beat arrives gives the rule for remaining beats
+directly (16 minus the beats already granted).
 
 Each descriptor also has two flags in flops. The complete flag is set when the
 count is written. The overdue flag is set when the burst's deadline has passed
