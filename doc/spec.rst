@@ -597,6 +597,32 @@ not timed for hold. The partition's own port budgets are derived so that they
 hold in all four placements, and flat timing with the parasitics of both
 levels proves them.
 
+The partition's budgets are given below. Each counts from the mean clock
+arrival at the partition's registers and exceeds, with margin, the latest
+arrival that flat timing of the routed slice showed in any of the four copies
+at SS (runs S1 and F1 of the run table).
+
+.. table:: Partition port budgets
+
+   ==============================================  ==========  ==========  ==========  =====================================
+   Ports                                           func (ps)   shift (ps)  Latest      Source of the delay
+                                                                           seen (ps)
+   ==============================================  ==========  ==========  ==========  =====================================
+   ``ch_`` inputs, ``ch_rready``                   545         4,050       540         top port delay 500, strip buffer, wire
+   ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       136         flops beside the copy or at the centre
+   ``cfg_``, ``tb_count``                          500         4,000       433         register file at the north end
+   ``scan_in``, ``scan_out``                       700         4,250       678         top scan ports at 40% and wire
+   ``xb_``, ``req_first_``, ``req_urgent``         450         4,000       221         station and request registers
+   ``req_stored_``                                 700         4,000       685         beat counters after the pin
+   ``sts_``                                        650         4,000       617         register file at the north end
+   ==============================================  ==========  ==========  ==========  =====================================
+
+Every minimum delay is 0 except on the beat outputs (``xb_``,
+``req_first_``, ``req_urgent``), whose stations capture up to 51 ps after the
+copy's mean clock edge. They take a minimum output delay of -60 ps in func and
+-20 ps in shift. The settings inputs enter flops at the pins, because the
+slack compare and the deficit update had no room for the spine's wire.
+
 Across the partition boundary the non-common clock path is almost all of the
 insertion delay, because the branches to the partitions and to the spine part
 at the root buffer. At 5% early and 5% late derate on about 330 ps, a hold
@@ -628,6 +654,30 @@ measured cell area of the frozen RTL fixes the outline.
    ==========================================  ==========  ==============
 
 The core is therefore about 9,400 um2, or 68.5 x 137 um at 1:2.
+
+The RTL was frozen at commit d1ebe18. Its synthesized partition has 20,495
+cells, 4,376 of them flops, with 3,192.8 um2 of cell area once the flops are
+scan flops, and the macros take 1,710.9 um2. At 53% this fixed the outline
+below (run S1 of the run table). The die width is a multiple of 1.728 um so
+that the mirrored copies stay on the site and track grids.
+
+.. table:: Measured outline
+
+   ====================  =====================  ==============
+   Item                  Size (um)              Area (um2)
+   ====================  =====================  ==============
+   partition die         69.120 x 139.320       9,629.8
+   partition core        67.392 x 137.160       9,243.5
+   slice die             196.256 x 279.720      54,896.7
+   spine                 51.104 wide            --
+   plain channel         1.032                  --
+   channel port strips   3.456 wide             --
+   ====================  =====================  ==============
+
+Utilization is 53.05% at the floorplan and 57.5% after placement, clock tree
+and repair, counting taps. The spine is wider than the planned 44 um because
+its north-end pins keep three M5 tracks clear beside each strap pair of the
+grid.
 
 The macros obstruct M1 to M4 and carry every signal pin on M4 along one long
 edge (x = 0 at R0). One column of nine macros facing one way would stand 218 um
@@ -795,40 +845,41 @@ The ``apb_pclk`` tree serves only the APB slave at the spine's north end.
 11 Targets
 ==========
 
-The targets of the requirements are listed below with the run that measures
-each. No routed run of the slice exists yet, so every measured figure is left
-to the run named. Timing and IR figures that involve the macros are
-estimates.
+The targets of the requirements are listed below with the figure measured in
+run S1, the whole sign-off from a clean checkout (the run table gives its
+record). Timing and IR figures that involve the macros are estimates.
 
 .. table:: Targets
 
-   ===========================  =================  ==========  ===============  ======================================
-   Target                       Limit              Plan        Measured         Run
-   ===========================  =================  ==========  ===============  ======================================
-   core clock                   900 MHz            1.111 ns    to be measured   sign-off timing at both levels, flat
-                                                                                timing script
-   setup, hold uncertainty      35 ps, 10 ps       as limit    to be measured   sign-off constraint check
-   port budgets                 section 7          as limit    to be measured   sign-off constraint check, flat
-                                                                                timing script
-   partition utilization        53%                53%         to be measured   floorplan check, sign-off placement
-   channels between partitions  10 um              10 um       to be measured   floorplan check
-   insertion delay              590 ps             330 ps      to be measured   clock report from extracted
-                                                                                parasitics (estimate)
-   tap spread                   20 ps              20 ps       to be measured   clock report from extracted
-                                                                                parasitics
-   skew through the hierarchy   100 ps             100 ps      to be measured   sign-off clock check, flat timing
-                                                                                script (estimate)
-   hold buffers                 under 8% of area               to be measured   cell report of the routed levels
-   SLVT cells                   28% of cells                   to be measured   cell report of the routed levels
-   static IR drop               1% + 2% = 3%       as limit    to be measured   sign-off drop at both levels
-                                                                                (estimate)
-   power                                           225 mW      to be measured   sign-off power at both levels
-                                                                                (estimate)
-   first-beat latency           11 cycles          9 cycles    to be measured   testbench, ``+test=latency``
-   slice throughput             57.6 GB/s          57.6 GB/s   to be measured   testbench, ``+test=workload``
-   cells                        42,000 and 30,000  99,000      to be measured   first synthesis, sign-off size check
-                                ceilings
-   ===========================  =================  ==========  ===============  ======================================
+   ===========================  =================  ==========  ==============================  ====================
+   Target                       Limit              Plan        Measured                        Source
+   ===========================  =================  ==========  ==============================  ====================
+   core clock, setup            900 MHz            1.111 ns    +34.9 ps partition, +95.9 ps    sign-off slack, flat
+                                                               top, +34.9 ps flat              timing
+   hold (SS and FF)             slack >= 0                     +8.1 ps partition, +9.0 ps      sign-off slack, flat
+                                                               top, +8.1 ps flat               timing
+   setup, hold uncertainty      35 ps, 10 ps       as limit    35 ps, 10 ps                    sign-off sdc check
+   port budgets                 section 7          as limit    +1.5 ps least margin            flat timing
+   partition utilization        53%                53%         53.05% at the floorplan         floorplan check
+   plain channels               10 um              10 um       1.032 um                        channel check
+   insertion delay              590 ps             330 ps      302.9 ps                        clock tree check
+   tap spread                   20 ps              20 ps       0.5 ps                          clock tree check
+   skew through the hierarchy   100 ps             100 ps      34.0 ps                         clock tree check
+   hold buffers                 under 8% of area               4.47% partition, 3.35% top      cell share check
+   SLVT cells                   28% of cells                   2.99% partition, 4.97% top      cell share check
+   static IR drop               1% + 2% = 3%       as limit    0.85% partition; top 1.38%      sign-off drop, top
+                                                               with the feed checkerboard      flow (estimates)
+   power                                           225 mW      28.6 mW partition, 122.3 mW     sign-off power
+                                                               slice (estimate)                (estimate)
+   first-beat latency           11 cycles          9 cycles    9 cycles                        ``+test=latency``
+   slice throughput             57.6 GB/s          57.6 GB/s   57.606 GB/s                     ``+test=workload``
+   cells                        42,000 and 30,000  99,000      20,495 per partition, 11,847    sign-off size check
+                                ceilings                       top, 93,798 slice
+   ===========================  =================  ==========  ==============================  ====================
+
+The power figures are sign-off's on the testbench's workload at the typical
+corner, which keeps the channels and ports only partly busy. They lie below
+the plan's estimate for a sustained workload.
 
 The testbench's workload run reports ``FIGURE slice_gbps`` and the latency
 run ``FIGURE first_beat_latency_cycles``.
