@@ -684,13 +684,17 @@ edge (x = 0 at R0). One column of nine macros facing one way would stand 218 um
 tall. The macros are therefore placed in two upright columns, each of three
 64x64 macros and one or two 32x46 macros, at most 118 um tall within the 137 um
 height. The columns' pin edges face each other across a logic channel that
-holds the write fan-out and the class read select. The ingress lies on the
-outer side of the columns, and the port lists, scheduler and egress on the
-spine side. The macros' halos and the exact channel width are set in the
+holds the write fan-out and the class read select. The west column stands
+flush with the outer core edge, so that no short row without a tap arises
+beside it. The channel link crosses it on M6 to the ingress, which sits in the
+channel behind the column's pin edge, and the port lists, scheduler and
+egress lie on the spine side. Each class's two bank halves share a row, so a
+beat bit goes to one column only. The macros' halos and the exact channel width are set in the
 floorplan script from this data flow.
 
-The partition routes on M1 to M6. Its ``ch_`` pins lie on its outer edge and
-all other pins on its spine edge, with ``core_clk`` on M6 at mid-height.
+The partition routes on M1 to M6. Its ``ch_`` pins lie on M6 on its outer
+edge and all other pins on M4 on its spine edge, with ``core_clk`` on M6 at
+mid-height. Its supply pins are M7 straps.
 
 8.2 Top
 -------
