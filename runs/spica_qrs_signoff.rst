@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. spica_qrs_signoff.rst
-.. Slice top layout before sign-off's partial run
+.. Slice top layout under sign-off's checks
 .. ===========================================================================
 
 =====================================
@@ -10,60 +10,66 @@ Slice top layout under sign-off
 1 Run
 =====
 
-``make gds-qrs`` rebuilt the top from the same synthesized netlist and the
+``make gds-qrs`` rebuilt the top from the synthesized netlist and the
 partition's latest hand-off, which had grown to 69.120 x 139.320 um and now
 carries its GDS in its views folder. The floorplan followed without a change:
 the die is 196.256 x 279.720 um, the plain channel 1.032 um, and the north
-partitions stand at y = 140.352 um. Two changes of this run decided the
-result. Hold is repaired once more on the extracted wires when routing
-leaves under 10 ps, since short scan links between quadrant trees lost up to
-10 ps from the global routes' estimate; a global-route margin of 20 ps had
-done the same with 1,667 hold buffers against 1,292 now (113 um2, 4.1% of the
-cell area). Sign-off then ran every layout, logic and timing check that needs
-neither the bench nor a whole partition run:
+partitions stand at y = 140.352 um.
+
+One change of this run decided the result. Short scan links between quadrant
+trees lost up to 10 ps of hold from the global routes' estimate to the
+extracted wires, and the first sign-off of this layout read +2.4 ps. Hold is
+now repaired once more on the extracted wires wherever routing leaves under
+10 ps. A global-route margin of 20 ps had reached the same end with 1,667 hold
+buffers; the final layout has 1,366 (112.8 um2, 4.2% of the cell area).
+
+Sign-off then ran every check that needs neither the bench nor a whole run of
+the partition:
 
 .. code-block:: text
 
    signoff run signoff/spica_qrs.toml --only structure,crossings,equiv,placement,
      macros,grid,routing,slack,clocks,electrical,constrained,sdc,exceptions,
-     corners,parasitics,lvs --out build/qrs_pnr/signoff_qrs
+     corners,parasitics,lvs,drc --out build/qrs_pnr/signoff_qrs
 
-All sixteen checks passed, LVS of the merged GDS among them, in five minutes.
-The table gives the main figures with the flow's own.
+All seventeen passed in 16 minutes, DRC and LVS of the merged GDS among them.
+The deck ran on 112 of the die's 560 windows, and its 105,436 markers lie in
+14 rules that stock blocks break too, which sign-off does not judge. The table
+gives the main figures with the flow's own.
 
 .. table:: Sign-off figures and the flow's
 
    ==============================  ============  ============
    Figure                          Sign-off      Flow
    ==============================  ============  ============
-   Setup slack, worst corner       +63.3 ps SS   +52.0 ps
-   Hold slack, worst corner        +9.6 ps FF    +10.0 ps
-   Clock latency, top registers    268 ps SS     --
-   Clock skew, top registers       28.3 ps       --
-   Clock slew at registers         31.9 ps       --
-   Port skew                       14.4 ps       --
-   Cells placed                    22,698        --
-   Cell area                       2,764.0 um2   --
-   Wire length                     366,676 um    --
+   Setup slack, worst corner       +53.6 ps SS   +42.7 ps
+   Hold slack, worst corner        +9.3 ps FF    +10.3 ps
+   Clock latency, top registers    255 ps SS     --
+   Clock skew, top registers       21.3 ps       --
+   Clock slew at registers         28.6 ps       --
+   Port skew                       11.6 ps       --
+   Cells placed                    22,311        --
+   Cell area                       2,709.7 um2   --
+   Wire length                     358,288 um    --
    Router violations               0             0
    ==============================  ============  ============
 
-The flat clock check then read sign-off's SS and FF parasitics of the top
-with the partition's own netlist and SPEF.
+The flat clock check read sign-off's SS and FF parasitics of the top with the
+partition's own netlist and SPEF.
 
 .. code-block:: text
 
-   tap      u_chan0         108.0 ps
-   tap      u_chan2         107.7 ps
-   latest   u_xbar5.m_last$_DFF_P_/CLK                  303.0 ps
-   earliest u_xbar1.m_data[40]$_DFF_P_/CLK              273.7 ps
+   tap      u_chan0         107.2 ps
+   tap      u_chan3         106.5 ps
+   latest   u_chan0/g_bank[2].u_bank.u_low.u_macro/rclk    299.2 ps
+   earliest u_xbar5.m_data[100]$_DFF_P_/CLK             265.7 ps
    sinks    20054
-   FIGURE htree_tap_spread_ps 0.8 (limit 20) ok        SS
-   FIGURE htree_insertion_ps 303.0 (limit 590) ok
-   FIGURE htree_skew_ps 29.3 (limit 100) ok
-   FIGURE htree_tap_spread_ps 0.8 (limit 20) ok        FF
-   FIGURE htree_insertion_ps 182.7 (limit 590) ok
-   FIGURE htree_skew_ps 20.5 (limit 100) ok
+   FIGURE htree_tap_spread_ps 0.7 (limit 20) ok        SS
+   FIGURE htree_insertion_ps 299.2 (limit 590) ok
+   FIGURE htree_skew_ps 33.5 (limit 100) ok
+   FIGURE htree_tap_spread_ps 0.6 (limit 20) ok        FF
+   FIGURE htree_insertion_ps 180.2 (limit 590) ok
+   FIGURE htree_skew_ps 26.5 (limit 100) ok
 
 The spine's units settled as the table shows, by the mean place of their
 registers. Only the crossbar registers and their last gates are held to
@@ -74,46 +80,47 @@ regions; the rest follow their pins and partitions.
    ==============  =========  ==========  ==============  =========================
    Unit            Registers  Mean x um   Mean y um       Place
    ==============  =========  ==========  ==============  =========================
-   u_station0      150        84.1        181.3           beside u_chan0 (NW)
+   u_station0      150        83.9        181.4           beside u_chan0 (NW)
    u_station1      150        83.5        43.2            beside u_chan1 (SW)
-   u_station2      150        107.6       181.1           beside u_chan2 (NE)
+   u_station2      150        107.7       181.2           beside u_chan2 (NE)
    u_station3      150        114.0       42.8            beside u_chan3 (SE)
-   u_alloc         106        98.4        144.2           centre
-   u_beat_count    256        97.2        141.9           centre
-   u_credit        64         93.3        157.0           centre
-   u_timebase      16         92.1        173.0           centre
-   u_regs          240        83.4        185.3           north half
-   u_apb_slave     68         88.8        217.6           north half
-   u_xbar0/2/4/6   4 x 145    97.4-98.3   268.9-269.9     north end
-   u_xbar1/3/5/7   4 x 145    97.4-98.1   9.4-10.2        south end
+   u_alloc         106        98.3        144.3           centre
+   u_beat_count    256        97.3        141.8           centre
+   u_credit        64         93.3        157.2           centre
+   u_timebase      16         91.6        172.9           centre
+   u_regs          240        83.4        185.4           north half
+   u_apb_slave     68         88.6        219.4           north half
+   u_xbar0/2/4/6   4 x 145    97.3-98.3   268.1-269.2     north end
+   u_xbar1/3/5/7   4 x 145    97.3-98.1   10.4-10.6       south end
    ==============  =========  ==========  ==============  =========================
 
-
 2 Other checks
-===============
+==============
 
-A first sign-off run on the layout before this one stopped in ``lvs``: the
-configuration reads the partition's layout from its views folder, which held
-no GDS until the partition's hand-off began to copy it there. ``power`` and
-``ir`` need the bench's workload on the final netlist and the feed points in
-the configuration, so the static drop stands only as the flow's estimate
-(1.53% on VDD and 1.39% on VSS). ``levels`` waits for a whole sign-off run of
-the partition.
+A whole sign-off of the top, run by another package on the layout before
+this one, gave 128.4 mW for the slice on the workload at TT (30.1 mW for each
+partition) and passed ``power``. Its ``ir`` read 0.44% on VDD and 0.42% on
+VSS, but fed over all 30 and 32 M9 pin shapes, since the configuration lists
+no feed points yet. With the feed points of the flow, 50 mW in each partition
+and 0.63 V, the flow's own estimate reads 1.53% on VDD and 1.28% on VSS.
+That run failed ``levels`` on the partition's own sign-off, and ``record``
+on a missing row in the runs' table.
 
-``drc`` then ran alone on the same GDS in 16 minutes and passed: the kit's
-deck ran on 112 of the die's 560 windows, and its 105,243 markers lie in 14
-rules that stock blocks break too, which sign-off does not judge.
+Before that, as a preview on an earlier layout, the kit's DRC deck ran on the
+top's own layout (the partition cells emptied) with its M4 to M9 and via
+rules only, in 4 minutes. It found no spacing fault on any cut layer, so the
+cut pitches of the grid hold. Its markers were 2,386 M4.S.5 and 966 M5.S.5
+(parallel run on adjacent tracks), 51 M4.S.3 and 11 M4.S.4 on the spine's
+signal wires, and the rule that a cut be as wide as its upper metal
+(V4.M5.AUX.2 to V7.M8.AUX.2) in the via arrays of the grid's wide straps: 2,
+6, 28 and 196 cuts of the via cells. Sign-off's run counts these among the
+classes that stock blocks break too.
 
-Before that, as a preview on the layout before this one, the kit's DRC deck
-ran on the top's own layout (the partition cells emptied) with its M4 to M9
-and via rules only, in 4 minutes. It found no spacing fault on any cut layer, so the
-cut pitches of the grid hold. It marked 2,386 M4.S.5 and 966 M5.S.5 (parallel
-run on adjacent tracks), 51 M4.S.3 and 11 M4.S.4 on the spine's signal wires,
-and the rule that a cut be as wide as its upper metal (V4.M5.AUX.2 to
-V7.M8.AUX.2) in the via arrays of the grid's wide straps: 2, 6, 28 and 196
-cuts of the via cells.
+The repair round of ``eco.tcl`` ran once, on an earlier layout, against
+sign-off's SS and FF parasitics. It added 80 hold buffers, routed them with
+no violation and ended at +47.4 ps setup and +12.1 ps hold by its own
+extraction. Its database is not the hand-off.
 
-The repair round of ``eco.tcl`` ran once, on the layout before this one,
-against sign-off's SS and FF parasitics. It added 80 hold buffers, routed them with no violation
-and ended at +47.4 ps setup and +12.1 ps hold by its own extraction. Its
-database is not the hand-off.
+Two layout runs from the same inputs gave different placements (placed setup
+slack +97.4 and +58.1 ps), so the figures above belong to this run's
+databases.
