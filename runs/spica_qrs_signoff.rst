@@ -103,6 +103,12 @@ partition) and passed ``power``. Its ``ir`` read 0.44% on VDD and 0.42% on
 VSS, but fed over all 30 and 32 M9 pin shapes, since the configuration lists
 no feed points yet. With the feed points of the flow, 50 mW in each partition
 and 0.63 V, the flow's own estimate reads 1.53% on VDD and 1.28% on VSS.
+
+Sign-off's ``power`` and ``ir`` then ran on this layout from a scratch
+configuration that includes the project's and adds the flow's 63 VDD and 72
+VSS feed points as ``power.sources``. Power was 128.2 mW, and the drop 1.58%
+on VDD (11.0 mV at ``u_chan2``) and 1.47% on VSS (10.3 mV at ``u_chan1``),
+against the top's 2%.
 That run failed ``levels`` on the partition's own sign-off, and ``record``
 on a missing row in the runs' table.
 
