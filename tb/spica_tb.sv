@@ -559,6 +559,9 @@ module spica_tb;
     gbps = real'(delivered_window) * 16.0 / (real'(window_cycles) * period_ns);
     $display("workload window: %0d beats in %0d cycles from cycle %0d", delivered_window, window_cycles, window_start);
     $display("FIGURE slice_gbps %0.3f", gbps);
+    if (delivered_window != 4 * window_cycles)
+      fail($sformatf("m*_valid: %0d beats in %0d cycles with every port backlogged, expected four per cycle",
+                     delivered_window, window_cycles));
     stop_traffic();
     drain(4000);
 
@@ -1052,28 +1055,47 @@ module spica_tb;
     drain(2000);
 
     // Weights kept while a first choice keeps losing to an urgent stream
-    set_ports(8'h00);
+    // from the next partition, each partition losing in turn, with the
+    // larger quantum on either port
     set_quantum(4, 8);
-    set_quantum(5, 8);
-    set_quantum(6, 1);
     set_threshold(4, 100);
-    set_channels(4'h3);
-    send_beats(0, 4, 16, 16, 20000, 80);
-    start_traffic(4'h1, 8'h60, 1800, 4, 16, 20000);
-    start_traffic(4'h2, 8'h10, 1800, 16, 16, -1000);
-    wait_cycles(300);
-    set_ports(8'h70);
-    wait_cycles(150);
-    window_counts(1000, counts);
-    check_share("urgent port 4 stream from partition 1", counts[1][4], 1000, 1.0, 0.03);
-    check_share("losing first choice, port 4 of partition 0", counts[0][4], 1000, 0.0, 0.02);
-    // The grant loop delay lets fill grants take port 6 to its deficit floor,
-    // so the ratio lies between 3:1 and 11:1 with the nominal 8:1 inside;
-    // a pointer held by the losing queue gives about 1:1.
-    check_share("port 5 beside port 6 at quanta 8:1", counts[0][5], counts[0][5] + counts[0][6], 0.85, 0.07);
-    stop_traffic();
+    set_channels('1);
+    for (int losing = 0; losing < CHANNELS; losing++)
+      for (int heavy = 5; heavy <= 6; heavy++) begin
+        int winning = (losing + 1) % CHANNELS;
+        real share;
+        set_quantum(heavy, 8);
+        set_quantum(11 - heavy, 1);
+        set_ports(8'h00);
+        send_beats(losing, 4, 16, 16, 20000, 80);
+        start_traffic(4'h1 << losing, 8'h60, 1800, 4, 16, 20000);
+        start_traffic(4'h1 << winning, 8'h10, 1800, 16, 16, -1000);
+        wait_cycles(300);
+        set_ports(8'h70);
+        wait_cycles(150);
+        window_counts(1000, counts);
+        check_share($sformatf("urgent port 4 stream from partition %0d", winning), counts[winning][4], 1000, 1.0, 0.03);
+        check_share($sformatf("losing first choice, port 4 of partition %0d", losing), counts[losing][4], 1000, 0.0, 0.02);
+
+        // The fill pass offers port 5 before port 6 in seven cycles of
+        // eight, and the grant loop delay lets those fill grants take the
+        // light port to its deficit floor. At 8:1 the ratio then lies
+        // between 3:1 and 11:1 with the nominal one inside. At 1:8 port 6
+        // still takes the larger share, while a pointer held by the losing
+        // queue leaves the choice to the fill order, about 7:1 for port 5.
+        share = real'(counts[losing][5]) / real'(counts[losing][5] + counts[losing][6]);
+        if (heavy == 5)
+          check_share($sformatf("port 5 beside port 6 at quanta 8:1 in partition %0d", losing), counts[losing][5],
+                      counts[losing][5] + counts[losing][6], 0.85, 0.07);
+        else if (share >= 0.5)
+          fail($sformatf("m5_valid: share %0.3f beside port 6 at quanta 1:8 in partition %0d, expected below 0.5",
+                         share, losing));
+        else
+          $display("port 5 beside port 6 at quanta 1:8 in partition %0d: share %0.3f", losing, share);
+        stop_traffic();
+        drain(3000);
+      end
     set_threshold(4, 0);
-    drain(3000);
 
     // Deficit debt after contention for port 4 ends
     set_ports(8'h00);
@@ -1786,14 +1808,15 @@ module spica_tb;
     power_on();
 
     // The slave keeps its last read data until its reset takes effect, two
-    // apb_pclk edges after apb_presetn falls
+    // apb_pclk edges after apb_presetn falls. The pin falls between edges,
+    // so that no edge samples it as it changes.
     reg_expect(ADDR_ID, ID_VALUE, "ID");
-    @(posedge apb_pclk);
+    @(negedge apb_pclk);
     apb_presetn <= 1'b0;
     for (int edges = 1; edges <= 3; edges++) begin
       @(negedge apb_pclk);
       if (apb_prdata !== ((edges < 3) ? ID_VALUE : 32'h0))
-        fail($sformatf("apb_prdata: 0x%08h %0d apb_pclk edges after apb_presetn fell, expected the APB reset to act after 2",
+        fail($sformatf("apb_prdata: 0x%08h after %0d apb_pclk edges with apb_presetn low, expected the read data held for 2 edges and cleared at the third",
                        apb_prdata, edges));
     end
     @(posedge apb_pclk);
