@@ -3,7 +3,7 @@
 # Sign-off configuration of the slice top
 # ============================================================================
 
-include = "signoff/spica_qrs.limits.toml"
+include = ["signoff/spica_qrs.limits.toml", "signoff/spica_qrs.feeds.toml"]
 design  = "designs/spica_qrs.json"
 
 [vars]
