@@ -31,7 +31,9 @@ fill, taps or macros. Each run has its record in this folder.
    S1    spica_chan  whole sign-off, clean checkout         sign-off    +34.9     0       +8.1      0         0     3,544     signoff_full
    S1    spica_qrs   whole sign-off, clean checkout         sign-off    +95.9     0       +9.0      0         0     2,770     signoff_full
    S1    slice       flat timing, budgets by group          flat        +34.9     0       +8.1      --        --    --        signoff_full
-   P7    spica_chan  ports buffered again after repair      6_final     +30.5     0       +8.2      0         0     --        signoff_full
+   P7    spica_chan  ports buffered again after repair      sign-off    +36.1     0       +8.1      0         0     3,579     signoff_full
+   T4    spica_qrs   final top on the latest partition      sign-off    +53.6     0       +9.3      0         0     --        spica_qrs_signoff
+                     views, drop at the stated feed points
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S1 is the figure source of the README. Its DRC column counts the
