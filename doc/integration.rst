@@ -128,11 +128,17 @@ coordinates are taken from the top's power grid script.
 .. table:: Feed points
 
    ======  =======  ======================================  ======================================
-   Net     Layer    x (um)                                  y (um)
+   Net     Layer    Pad centre x (um)                       Pad centre y (um)
    ======  =======  ======================================  ======================================
-   VDD     M9       from the top's power grid script        from the top's power grid script
-   VSS     M9       from the top's power grid script        from the top's power grid script
+   VDD     M9       23.128 + 30 i, i = 0 to 5               19.860 + 30 j, j = 0 to 8, i + j even
+   VSS     M9       23.128 + 30 i, i = 0 to 5               19.860 + 30 j, j = 0 to 8, i + j odd
    ======  =======  ======================================  ======================================
+
+Each pad is 16 um square and feeds every M9 strap of its net beneath it,
+which gives 63 VDD and 72 VSS points on the straps. The sign-off
+configuration lists them (``signoff/spica_qrs.feeds.toml``). With them the
+top's drop is 1.58% on VDD and 1.47% on VSS at 128.2 mW of the testbench's
+workload, an estimate that rests on the macros' typical-only views.
 
 7 Operating rules
 =================

@@ -871,8 +871,8 @@ record). Timing and IR figures that involve the macros are estimates.
    skew through the hierarchy   100 ps             100 ps      34.0 ps                         clock tree check
    hold buffers                 under 8% of area               4.47% partition, 3.35% top      cell share check
    SLVT cells                   28% of cells                   2.99% partition, 4.97% top      cell share check
-   static IR drop               1% + 2% = 3%       as limit    0.85% partition; top 1.38%      sign-off drop, top
-                                                               with the feed checkerboard      flow (estimates)
+   static IR drop               1% + 2% = 3%       as limit    0.85% partition; top 1.58% at   sign-off drop
+                                                               the stated feed points          (estimates)
    power                                           225 mW      28.6 mW partition, 122.3 mW     sign-off power
                                                                slice (estimate)                (estimate)
    first-beat latency           11 cycles          9 cycles    9 cycles                        ``+test=latency``
