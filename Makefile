@@ -83,9 +83,10 @@ equiv-chan-placed: build/spica_chan/1_synth.v
 
 SIGNOFF := signoff
 
-# Mutants join the CI checks once the bench passes: make ci CI_MUTANTS=1
-CI_MUTANTS  ?= 0
-CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+# The bench passes and the RTL is frozen, so CI judges coverage and mutants
+# too; make ci CI_MUTANTS=0 leaves both out for a quick local run.
+CI_MUTANTS  ?= 1
+CI_FUNCTION := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)coverage$(comma)mutants)
 
 function-chan:
 	$(SIGNOFF) run signoff/spica_chan.toml --only $(CI_FUNCTION) --out build/signoff/spica_chan.function
