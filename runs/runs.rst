@@ -34,9 +34,14 @@ fill, taps or macros. Each run has its record in this folder.
    P7    spica_chan  ports buffered again after repair      sign-off    +36.1     0       +8.1      0         0     3,579     signoff_full
    T4    spica_qrs   final top on the latest partition      sign-off    +53.6     0       +9.3      0         0     --        spica_qrs_signoff
                      views, drop at the stated feed points
+   V1    both        bench with checks spread over every    coverage,   --        --      --        --        --    --        verification
+                     copy and port (commit f562e9d)         mutants
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
-Run S1 is the figure source of the README. Its DRC column counts the
+Run S1 is the figure source of the README. Run V1 judged only coverage and
+mutants, on the bench of commit f562e9d: the partition caught 27 of 30
+mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
+slice 26 of 30 (17 of 20) with 99.7% and 98.7%. Its DRC column counts the
 markers of rules that the kit's stock blocks do not break; the stock rules'
 markers (16,909 in the partition, 107,380 at the top) are counted apart by
 sign-off.
