@@ -580,6 +580,25 @@ module spica_tb;
     stop_traffic();
     drain(1000);
 
+    // A quantum of 255 on port 0 holds every partition's first choice there,
+    // so three partitions each cycle take their grant from the fill pass
+    set_ports(8'h00);
+    set_quantum(0, 255);
+    start_traffic('1, '1, 1400, 2, 8);
+    wait_cycles(400);
+    set_ports('1);
+    wait_cycles(100);
+    delivered_before = u_model.total_delivered;
+    wait_cycles(800);
+    delivered_window = u_model.total_delivered - delivered_before;
+    $display("first choices on one port: %0d beats in 800 cycles", delivered_window);
+    if (delivered_window != 4 * 800)
+      fail($sformatf("m*_valid: %0d beats in 800 cycles with every first choice on port 0, expected %0d",
+                     delivered_window, 4 * 800));
+    stop_traffic();
+    drain(2000);
+    set_quantum(0, 4);
+
     // Four partitions with 2-beat bursts for one port keep it streaming
     set_ports(8'h00);
     for (int n = 0; n < CHANNELS; n++)
