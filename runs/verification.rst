@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. verification.rst
+.. Testbench coverage and mutant runs at both levels
+.. ===========================================================================
+
+==========================================
+Testbench coverage and mutants
+==========================================
+
+1 Runs
+======
+
+Coverage and mutants were judged by sign-off at both levels, with the ten
+runs of ``designs/spica_qrs.json`` and, for the partition, the same runs with
+``dut.u_chan0`` as the instance under test. The commands were the ones below,
+each alone on four threads.
+
+.. code-block:: text
+
+   signoff run signoff/spica_chan.toml --only coverage -j 4 --out build/signoff/cov_chan
+   signoff run signoff/spica_chan.toml --only mutants -j 4 --out build/signoff/mut_chan
+   signoff run signoff/spica_qrs.toml --only coverage -j 4 --out build/signoff/cov_qrs
+   signoff run signoff/spica_qrs.toml --only mutants -j 4 --out build/signoff/mut_qrs
+
+The first figures were taken while the ``credit`` run still failed on the
+scheduler fault, which stops sign-off from judging either check. They come
+from a scratch configuration that left that run out, on the RTL before
+commit d1ebe18, and are marked as nine runs below. The final figures are
+sign-off's own, with all ten runs passing, on the RTL of commit d1ebe18
+(settings taken into flops at the partition pins) and the bench of commit
+814ee3b.
+
+.. table:: Coverage and mutants before and after
+
+   ==========  =================  ======  ========  ===========  ===========  ========
+   Level       Bench              Lines   Branches  Mutants,     Mutants,     Bench
+                                  (%)     (%)       all          control      CPU (s)
+   ==========  =================  ======  ========  ===========  ===========  ========
+   spica_chan  before (9 runs)    97.9    94.5      24 of 30     16 of 20     10.8
+   spica_chan  after              99.5    98.2      27 of 30     17 of 20     11.9
+   spica_qrs   before (9 runs)    98.8    96.2      21 of 30     16 of 20     10.6
+   spica_qrs   after              99.7    98.7      26 of 30     17 of 20     14.2
+   ==========  =================  ======  ========  ===========  ===========  ========
+
+The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. Bench CPU is the sum over the ten runs as
+built for coverage, on a shared machine. Built plainly, as the bench check
+builds it, the ten runs simulate in 2.6 s together against the limit of 40 s
+(``rtl_simulation_s`` 2.552), and the bench check passes at both levels with
+57.606 GB/s and 9 cycles of first-beat latency.
+
+2 Cause and fix
+===============
+
+The partition passed coverage from the start. Its mutants missed by two, on
+a quantum decoder of port 6, on the overdue flag of a reused descriptor and
+on port 5's overdue urgency. At the slice each mutant sits in one copy of the
+partition and often in one port queue, while the weights, escalation and
+descriptor cases ran in partition 0 on ports 0, 2, 4 and 5 only. Most of the
+slice's nine survivors lay in copies or ports that those cases never
+reached, so the cases were spread over every copy and port rather than
+sharpened for one draw.
+
+.. code-block:: text
+
+   survivor 19 (all): rtl/chan_sched.sv:60: 'quantum[p*QUANTUM_W +: QUANTUM_W] == '0' stuck at 1 ... u_sched.share
+   survivor 3 (all): rtl/chan_sched.sv:91: bit 7 of 'charged[p] + deficit_t'({1'b0, share[p]})' stuck at 0 ... u_chan3.u_sched.arrived
+   survivor 26 (all): rtl/chan_desc_class.sv:142: u_chan2.g_desc[1].u_desc.link[56] stuck at 0
+   survivor 24 (all): rtl/lib/spica_reset_sync.sv:23: u_apb_slave.u_apb_reset_sync.test_mode inverted ...
+
+The runs gained the checks below. Each was seen to fail on the mutant it
+answers, the one-beat check on an allocator that takes a first beat only
+every other cycle (1,600 of 3,200 beats), and the four-beat checks on a fill
+pass that was cut (4,800 of 12,000 beats) or lost its rotating rank (10,945
+of 12,000 and 3,102 of 3,200).
+
+.. table:: New checks and the survivors they catch
+
+   =========  =================================================  ===========================================
+   Run        Check                                              Survivor caught
+   =========  =================================================  ===========================================
+   qos        weights 2:4:8:0 in all four partitions, on both    partition 19 (port 6 quantum); slice 16
+              port sets                                          (rotation in ``u_chan1``)
+   qos        quanta 136:8 on a port pair per partition, each    slice 3 (refill bit 7 in ``u_chan3``)
+              port large in one round
+   qos        escalation on every port of every partition, with  slice 0 (count completion in the prefetch
+              the same offset in all 96 cases, also for a burst  register of ``u_chan3`` port 7)
+              that completes in the prefetch register
+   qos        a burst that is not due, in a descriptor that an   partition 24 (overdue flag kept at
+              overdue burst has left, stays behind a stream;     allocation of descriptor 1)
+              descriptors 0 to 7 of each class
+   timebase   bursts held 33,800 cycles overdue in every         partition 29 (overdue urgency of port 5)
+              partition and on seven ports, with the scrubbed
+              burst at even and odd descriptors
+   banks      each fill pattern on each channel                  slice 26 (descriptor link in ``u_chan2``)
+   apb_reset  ``apb_prdata`` holds until the APB reset acts two  slice 24 (APB reset synchronizer bypassed)
+              ``apb_pclk`` edges after ``apb_presetn`` falls
+   workload   one-beat bursts move four beats per cycle          none drawn; covers the delayed prefetch
+   workload   four beats per cycle with every port backlogged,   none drawn
+              and with every first choice held on port 0
+   qos        a losing first choice in every partition, at       second draw 91 (pointer never passed on in
+              quanta 8:1 and 1:8                                 ``u_chan2``)
+   =========  =================================================  ===========================================
+
+3 Survivors
+===========
+
+The survivors below are left. Each changes no output that the interface
+defines in any reachable state, or only the order or the cycle of an internal
+event that another path already covers.
+
+.. table:: Survivors left
+
+   ======  ========  ====================================  ======================================================
+   Level   Number    Change                                Reason
+   ======  ========  ====================================  ======================================================
+   chan    1         ``urgent_found`` stuck at 1 in the    Only raises ``req_first_valid`` when no queue takes
+                     first-choice valid                    part; the spine grants no port without a stored beat
+   chan    3         overdue flag of a new burst cleared   The slack compare makes an overdue head urgent at once,
+                     instead of set from its stamp         and the scrubber flags a waiting one within 8,192
+                                                           cycles, long before its difference wraps
+   chan    27        bit 1 of the largest quantum of       Only moves the deficit floor by two beats when a
+                     ports 0 to 3 stuck at 0               display or camera quantum is the largest
+   slice   1         descriptor store read every cycle     Only sets overdue flags earlier from reads of the
+                     in ``u_chan0`` class 1                scrub pointer's entry; costs power, not function
+   slice   13        ``grant_valid`` stuck at 1 in the     Equivalent: the grant port register holds port 6 only
+                     grant of ``u_chan0`` port 6           in a cycle after a valid grant of port 6
+   slice   27        ``head_late`` compares against        Flag already set by the slack path, the allocation
+                     WAITING, a state a head never holds   stamp and the scrubber
+   slice   28        scrub pointer bit 0 inverted in       The pointer still visits every entry, in another
+                     ``u_chan1``                           order
+   ======  ========  ====================================  ======================================================
+
+The control survivors are partition 90, 98 and 109 and slice 94, 102 and 108.
+Partition 90 and 98 change only when the scrubber reads, and slice 94 acts on
+a head in the waiting state, which no head reaches. Slice 108 forces the
+select of a prefetch register's index field, whose two inputs hold the same
+index in every reachable state. Slice 102 makes port 3's quantum in
+``u_chan3`` odd (8 becomes 9), which moves its share by 0.03, inside the
+weights tolerance.
+
+4 Second draw
+=============
+
+To see how far the bench reaches beyond the draw that sign-off judges, the
+slice was also judged with ``--seed 2``. It caught 24 of 30 mutants (18 of 20
+in control) before the losing-first-choice case was spread over the
+partitions, and 24 of 30 (19 of 20) after it. The six survivors are listed
+below. Only the two in the fill pass's ranking change a grant, and both
+leave every partition granted in every cycle of both four-beat checks.
+
+.. table:: Survivors of the second draw
+
+   ======  ===========================================  ================================================
+   Number  Change                                       Reason
+   ======  ===========================================  ================================================
+   5, 28   one term of the fill pass's turn order       Moves a free port's offer to the next waiting
+           lost                                         partition in some cycles; throughput and the
+                                                        shares that the bench checks stay the same
+   6       descriptor store read every cycle in         As slice survivor 1 of the first draw
+           ``u_chan0`` class 0
+   22      test enable of a descriptor store's write    The write clock runs every cycle, and the macro
+           clock gate inverted                          still writes only on its enable
+   25      deadline bit of an empty prefetch register   Every load of the register writes the field again
+   29      scrub spacing compare misread                Changes only when the scrubber reads
+   ======  ===========================================  ================================================
+
+5 Coverage exclusions
+=====================
+
+No exclusion is needed at either level. Three points stay uncovered, and the
+first two are proposed as exclusions should the figures ever need them.
+
+* ``rtl/chan_port_queue.sv:225``, the head branch of ``wait_index``. A head
+  enters the waiting state only from a prefetch register that is waiting and
+  not issued, but a waiting register always issues in that cycle, so the
+  branch is unreachable.
+* ``rtl/lib/spica_reset_sync.sv:23``, the ``test_mode`` branch. Functional
+  operation holds ``test_mode`` at 0, and the scan shift simulation runs it.
+* ``rtl/chan_port_queue.sv:115``, a delayed prefetch that meets the
+  completion write of its own burst. It is reachable, but needs a two-beat
+  burst to complete in the cycle of a forced scrub, which no run arranges.
+
+6 Open points
+=============
+
+The threshold compare in ``chan_port_queue`` widens the 16-bit threshold
+without its sign, while the Spica-QRS interface, section 4.1, calls the
+compare signed and the reference model reads the threshold as signed. A
+threshold of 0x8000 or more therefore makes the RTL's queue urgent at every
+slack, where the model expects a negative threshold. No run writes such a
+threshold, so this difference is unchecked until the interface states which
+reading holds.
+
+The specification, section 3.7, says that the quantum cap and the pass-on
+rule keep the weights while a first choice keeps losing its port. At quanta
+8:1 on ports 5 and 6 the partition gives 0.857 to port 5, near the nominal
+0.889. At 1:8 it gives 0.36 to port 5 against a nominal 0.11, because each
+cycle in which the losing first choice leaves the partition to the fill
+pass, the fill pass offers port 5 first in seven cycles of eight. The bench
+holds the 1:8 case only to port 6 taking the larger share, and the weights
+claim needs a stated tolerance or a scheduler change.
+
+The slice's mutant figure sits exactly at the bar of 26, and its four
+survivors cannot be caught, so an RTL change that moves the draw can bring
+it below. The before figures leave out the ``credit`` run, which failed
+until commit d1ebe18.
