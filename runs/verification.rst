@@ -37,16 +37,16 @@ sign-off's own, with all ten runs passing, on the RTL of commit d1ebe18
                                   (%)     (%)       all          control      CPU (s)
    ==========  =================  ======  ========  ===========  ===========  ========
    spica_chan  before (9 runs)    97.9    94.5      24 of 30     16 of 20     10.8
-   spica_chan  after              99.5    98.2      27 of 30     17 of 20     11.9
+   spica_chan  after              99.5    98.2      27 of 30     17 of 20     11.7
    spica_qrs   before (9 runs)    98.8    96.2      21 of 30     16 of 20     10.6
-   spica_qrs   after              99.7    98.7      26 of 30     17 of 20     14.2
+   spica_qrs   after              99.7    98.7      26 of 30     17 of 20     13.5
    ==========  =================  ======  ========  ===========  ===========  ========
 
 The bars are 90% of lines and of branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. Bench CPU is the sum over the ten runs as
 built for coverage, on a shared machine. Built plainly, as the bench check
-builds it, the ten runs simulate in 2.6 s together against the limit of 40 s
-(``rtl_simulation_s`` 2.552), and the bench check passes at both levels with
+builds it, the ten runs simulate in 3.6 s together against the limit of 40 s
+(``rtl_simulation_s`` 3.637), and the bench check passes at both levels with
 57.606 GB/s and 9 cycles of first-beat latency.
 
 2 Cause and fix
