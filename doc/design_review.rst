@@ -244,6 +244,14 @@ specification, and each is stated here so that it can be judged.
    W3    The APB slave restarts after an APB reset once the  Holds with the specified clocks (900 and 100 MHz).
          core side's acknowledge has fallen, which takes     Clocks much closer in frequency would need a longer
          less than one ``apb_pclk`` period.                  wait.
+   W5    While a partition's first choice keeps losing its   At quanta 8:1 the pair shares 0.857 (nominal 0.889).
+         port, the fill pass picks the partition's other     At 1:8 the light port gets 0.36 against a nominal
+         ports in its own rotating order, not by deficit.    0.11, because the fill pass offers it first in seven
+                                                             cycles of eight. The bench checks only which port
+                                                             gets the larger share.
+   W6    The reference model reads the urgency threshold     The RTL and the interface treat it as unsigned. No
+         as signed.                                          run writes a threshold of 0x8000 or more, so that
+                                                             range is unchecked.
    W4    The cycle-level protocol model abstracts the        Starvation of one partition by another on a shared
          partition's pick to any grantable port and sends    port is covered by the testbench only (the Spica-QRS
          first choices from one partition only.              protocol model check, section 5).

@@ -35,11 +35,11 @@ fill, taps or macros. Each run has its record in this folder.
    T4    spica_qrs   final top on the latest partition      sign-off    +53.6     0       +9.3      0         0     --        spica_qrs_signoff
                      views, drop at the stated feed points
    V1    both        bench with checks spread over every    coverage,   --        --      --        --        --    --        verification
-                     copy and port (commit f562e9d)         mutants
+                     copy and port (commit 814ee3b)         mutants
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S1 is the figure source of the README. Run V1 judged only coverage and
-mutants, on the bench of commit f562e9d: the partition caught 27 of 30
+mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
 mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
 slice 26 of 30 (17 of 20) with 99.7% and 98.7%. Its DRC column counts the
 markers of rules that the kit's stock blocks do not break; the stock rules'
