@@ -10,6 +10,12 @@ ir_drop_pct = 1.0                  # partition share of the 3% rail budget
 [routing]
 top_layer = "M6"
 
+# Outline fixed at RTL freeze from the measured cell and macro area at 53%
+# utilization: 69.120 x 139.320 um = 9,629.8 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 9630
+
 [power.macro_mw]
 fakeregfile_64x64 = 1.5
 fakeregfile_32x46 = 0.8
