@@ -12,20 +12,53 @@ Spica-QRS integration notes
 
 Spica-QRS is the read-return scheduler of one memory slice. It takes read
 replies from four LPDDR5 x16 channel controllers and returns them to eight
-master ports on credit-based links. The slice is a hard block of about
-189 x 285 um in ASAP7, timed for 900 MHz. It holds four placements of one
-hardened channel partition around a spine. The SoC carries two slices. Each is
-a separate instance with its own clock pin, resets, APB port and time base.
+master ports on credit-based links. The slice is a hard block in ASAP7, timed
+for 900 MHz, that holds four placements of one hardened channel partition
+(``spica_chan``) around a spine. The SoC carries two slices. Each is a
+separate instance with its own clock pin, resets, APB port and time base.
 
 The ports, registers and ordering rules are given in the Spica-QRS interface.
 The design, floorplan and clock are given in the Spica-QRS specification.
+
+Every figure below carries the tag of the run that produced it. The runs are
+listed in the run table, and section 10 names the ones cited here. Figures
+that rest on the register files' typical-only views (their timing into and
+out of the macros, their power and the static drop) are estimates, and are
+marked so wherever they appear.
+
+1.1 Outline
+-----------
+
+The slice's outline and the placement of its four partitions are given
+below. The lower left corner of the die is the origin.
+
+.. table:: Slice outline
+
+   ============================  ===========================================  =======
+   Item                          Built                                        Run
+   ============================  ===========================================  =======
+   die                           196.256 x 279.720 um, 54,896.7 um2           S1
+   partition outline             69.120 x 139.320 um, 9,629.8 um2             S1
+   ``u_chan0`` (channel 0, NW)   origin (3.456, 140.352) um, R0               S1
+   ``u_chan1`` (channel 1, SW)   origin (3.456, 0) um, R0                     S1
+   ``u_chan2`` (channel 2, NE)   origin (123.680, 140.352) um, MY             S1
+   ``u_chan3`` (channel 3, SE)   origin (123.680, 0) um, MY                   S1
+   spine                         51.104 um wide, x = 72.576 to 123.680 um     S1
+   plain channel N to S          1.032 um, both columns                       S1
+   channel port strips           3.456 um outside each column                 S1
+   routing layers                top M1 to M7, partitions M1 to M6,           S1
+                                 M8 and M9 power only
+   ============================  ===========================================  =======
+
+The east partitions are mirrored about the spine axis (MY), so every
+partition has its channel pins on the die's outer edge and its other pins
+facing the spine.
 
 2 Hand-off
 ==========
 
 The block is handed over with the views below. Make builds all of them from a
-clean checkout of the repository and the installed tools. Figures that rest on
-the macros' typical-only views are marked as estimates in the specification.
+clean checkout of the repository and the installed tools.
 
 .. table:: Hand-off views
 
@@ -55,75 +88,343 @@ The Liberty views are written one corner at a time, for the corners below.
    TT          0.70 V    25 C         power and IR drop
    ==========  ========  ===========  ===============================
 
-3 Port timing
+3 Pins
+======
+
+The slice has 1,953 pins: 1,950 signal pins, ``core_clk`` and the VDD and VSS
+straps on M9. The table gives them by edge as they stand in the routed top
+(run T4, the same groups and channel pin positions as run S1).
+
+.. table:: Pin map by edge
+
+   ======  ===================================================  =====  ======  ===========================
+   Edge    Ports                                                Pins   Layer   Span (um)
+   ======  ===================================================  =====  ======  ===========================
+   west    ``ch0_*``                                            162    M6      y = 167.120 to 252.880
+   west    ``ch1_*``                                            162    M6      y = 26.768 to 112.528
+   east    ``ch2_*``                                            162    M6      y = 167.120 to 252.880
+   east    ``ch3_*``                                            162    M6      y = 26.768 to 112.528
+   north   ``m0_*``, ``m2_*``, ``m4_*``, ``m6_*`` (4 x 145),    698    M3, M5  x = 73.773 to 122.589
+           ``apb_*`` (83), ``tb_count`` (16), ``core_rst_n``,
+           ``scan_en``, ``test_mode``, ``scan_in`` and
+           ``scan_out`` 0 to 3 and 8 to 11
+   south   ``m1_*``, ``m3_*``, ``m5_*``, ``m7_*`` (4 x 145),    604    M3, M5  x = 73.773 to 122.589
+           ``scan_in`` and ``scan_out`` 4 to 7 and 12 to 19
+   centre  ``core_clk``                                         1      M7      (98.128, 139.860)
+   ======  ===================================================  =====  ======  ===========================
+
+Each channel's pins face the partition pins that they feed, at the same
+height. Within a channel the data bits run over the whole span, with
+``chn_rside`` at y = 60.496 to 76.944 um above the partition's origin,
+``chn_rready`` at 77.840 um and ``chn_rvalid`` at 78.288 um (``ch1_`` and
+``ch3_``; add 140.352 um for ``ch0_`` and ``ch2_``).
+
+The pins at the spine's ends lie one every third track on M3 and M5. Their
+order along an end is set by the pin placer at each build and differs
+between runs S1 and T4, so it must be read from the LEF of the release.
+Chains 0 to 3 and 8 to 11 belong to the north partitions, 4 to 7 and 12 to
+15 to the south ones, and 16 to 19 to the spine (19 on ``apb_pclk``).
+
+4 Port timing
 =============
 
 Every port budget counts from the mean clock arrival at the slice's port
 registers, because the channel controllers and the fabric are balanced to the
 slice's insertion delay. Every minimum delay is 0. Each port is driven by a
-``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The external delays below are
-the time that the SoC side takes out of each period, and the slice meets the
-rest. ``core_rst_n`` and ``apb_presetn`` are asynchronous and carry no
-budget.
+``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. The external delays below are the
+time that the SoC side takes out of each period, and the slice meets the
+rest.
 
-.. table:: Port budgets
+.. table:: Slice port budgets
 
-   ========================================================  ==========  ===================
-   Ports                                                     Direction   External delay
-   ========================================================  ==========  ===================
-   ``ch*_rvalid``, ``ch*_rdata``, ``ch*_rside``              in          500 ps
-   ``ch*_rready``                                            out         500 ps
-   ``m*_valid``, ``m*_data``, ``m*_id``, ``m*_last``,        out         555 ps
+   ========================================================  ==========  ============  ============  ===========
+   Ports                                                     Direction   ``func``      ``shift``     Clock
+   ========================================================  ==========  ============  ============  ===========
+   ``ch*_rvalid``, ``ch*_rdata``, ``ch*_rside``              in          500 ps        4 ns          core_clk
+   ``ch*_rready``                                            out         500 ps        4 ns          core_clk
+   ``m*_valid``, ``m*_data``, ``m*_id``, ``m*_last``,        out         555 ps        4 ns          core_clk
    ``m*_err``, ``m*_chan``
-   ``m*_credit``                                             in          610 ps
-   ``apb_*``                                                 in, out     4 ns (40% of 10 ns)
-   ``tb_count``                                              out         444 ps (40%)
-   ``scan_*``, ``test_mode`` in ``shift``                    in, out     4 ns (40% of 10 ns)
-   ========================================================  ==========  ===================
+   ``m*_credit``                                             in          610 ps        4 ns          core_clk
+   ``tb_count``, ``scan_in``, ``scan_out`` 0 to 18           in, out     444 ps        4 ns          core_clk
+   ``apb_*``, ``scan_in[19]``, ``scan_out[19]``              in, out     4 ns          4 ns          apb_pclk
+   ========================================================  ==========  ============  ============  ===========
 
-The channel controllers abut the slice's outer edges, channels 0 and 1 on the
-west and channels 2 and 3 on the east, each aligned with its partition. The
-master ports leave at the spine's ends, the even ports at the north end and
-the odd ports at the south end. The APB port, ``tb_count`` and ``core_rst_n``
-are at the north end.
+The shift budgets and the 444 ps of the time base and scan ports are 40% of
+the clock's period. ``core_rst_n`` and ``apb_presetn`` are asynchronous. Each
+carries a maximum delay of one period of its own clock to its synchronizer
+and no hold check. ``scan_en`` and ``test_mode`` are held by case analysis in
+each mode.
 
-4 Clock
+The built slice meets these budgets with the slack below (func, 5% OCV).
+The channel figures come from flat timing through the strip buffers, the
+master port figures from the top's sign-off.
+
+.. table:: Slack at the slice ports
+
+   ==============================  ================  ================  =======
+   Ports                           Setup, SS (ps)    Hold, FF (ps)     Run
+   ==============================  ================  ================  =======
+   channel inputs                  +201.1            +16.6             S1
+   ``ch*_rready``                  +270.3            +100.1            S1
+   master outputs                  +175.7 or more    +62.1             S1
+   ``m*_credit``                   +95.9 or more     --                S1
+   ==============================  ================  ================  =======
+
+The worst output setup slack of the top is a scan output, so the master
+outputs have at least that figure. At SS the credit inputs are no worse than
+the top's worst setup slack, and at TT and FF they are the top's worst setup
+path (+262.8 ps and +314.8 ps, ``m5_credit``). Their hold slack is not
+reported apart.
+
+The mean clock arrival at the 1,184 ``core_clk`` port registers, to which the
+budgets count, is given below with the port skew.
+
+.. table:: Clock at the port registers
+
+   ============================  ==========  ==========  ==========  =======
+   Figure                        SS          TT          FF          Run
+   ============================  ==========  ==========  ==========  =======
+   mean arrival, ``core_clk``    263.3 ps    194.4 ps    156.2 ps    S1
+   port skew, ``core_clk``       11.6 ps     8.5 ps      7.9 ps      S1
+   mean arrival, ``apb_pclk``    108.7 ps    78.9 ps     62.3 ps     S1
+   ============================  ==========  ==========  ==========  =======
+
+5 Partition budgets
+===================
+
+The partition is hardened once, with one set of port budgets, and placed in
+the four ways of section 1.1. The budgets come from ``constraints/spica_chan.sdc``
+and count from the mean clock arrival at the partition's own registers.
+
+.. table:: Partition port budgets by group
+
+   ===================  ===============================================  ==========  ===========  ==========
+   Group                Ports                                            func (ps)   shift (ps)   min (ps)
+   ===================  ===============================================  ==========  ===========  ==========
+   channel inputs       ``ch_rvalid``, ``ch_rdata``, ``ch_rside``        545         4,050        0
+   channel output       ``ch_rready``                                    545         4,050        0
+   control inputs       ``core_rst_n``, ``gnt_*``, ``crd_ok``,           300         4,000        0
+                        ``scan_en``, ``test_mode``
+   settings inputs      ``cfg_*``, ``tb_count``                          500         4,000        0
+   scan inputs          ``scan_in``                                      700         4,250        0
+   beat outputs         ``xb_*``, ``req_first_*``, ``req_urgent``,       450         4,000        -60 (func),
+                        ``req_deficit``                                                           -20 (shift)
+   stored-beat outputs  ``req_stored_*``                                 700         4,000        0
+   status outputs       ``sts_*``                                        650         4,000        0
+   scan outputs         ``scan_out``                                     700         4,250        0
+   ===================  ===============================================  ==========  ===========  ==========
+
+Flat timing of the routed slice, with the parasitics of both levels, checks
+each budget in each of the four copies. The margin is the budget less the
+flat figure for setup and the flat figure less the minimum for hold, so every
+positive margin means that the partition's own sign-off assumed no better
+than the slice gives. The tables give the least margin of each group in each
+copy (run S1).
+
+.. table:: Setup margins, func at SS (ps, run S1)
+
+   ===================  ======  ========  ========  ========  ========  ===========
+   Group                Budget  u_chan0   u_chan1   u_chan2   u_chan3   Flat slack
+   ===================  ======  ========  ========  ========  ========  ===========
+   channel inputs       545     +10.8     +10.6     +10.4     +10.1     +201.1
+   channel output       545     +5.6      +5.8      +6.1      +6.4      +270.3
+   control inputs       300     +26.4     +41.1     +26.2     +29.8     +181.0
+   settings inputs      500     +42.0     +123.5    +117.9    +124.9    +413.1
+   scan inputs          700     +73.9     +169.0    +64.6     +174.4    +242.4
+   beat outputs         450     +178.3    +73.7     +134.8    +4.8      +307.2
+   stored-beat outputs  700     +71.8     +18.8     +51.0     +77.8     +230.2
+   status outputs       650     +215.0    +1.5      +224.0    +27.7     +246.2
+   scan outputs         700     +31.1     +184.1    +39.0     +179.9    +184.4
+   ===================  ======  ========  ========  ========  ========  ===========
+
+.. table:: Hold margins, func at FF (ps, run S1)
+
+   ===================  ======  ========  ========  ========  ========  ===========
+   Group                Min     u_chan0   u_chan1   u_chan2   u_chan3   Flat slack
+   ===================  ======  ========  ========  ========  ========  ===========
+   channel inputs       0       +7.8      +7.9      +8.2      +8.3      +16.6
+   channel output       0       +21.6     +21.5     +21.2     +21.1     +100.1
+   control inputs       0       +42.7     +51.7     +43.8     +46.9     +73.7
+   settings inputs      0       +64.6     +73.2     +63.6     +59.5     +75.7
+   scan inputs          0       +66.3     +26.5     +69.2     +24.3     +39.6
+   beat outputs         -60     +35.5     +42.2     +45.3     +35.0     +71.4
+   stored-beat outputs  0       +78.9     +72.8     +71.5     +80.7     +119.5
+   status outputs       0       +58.2     +129.9    +63.1     +142.7    +114.8
+   scan outputs         0       +87.1     +33.8     +80.0     +34.3     +96.4
+   ===================  ======  ========  ========  ========  ========  ===========
+
+The least margin over all groups and copies is given below for each mode and
+corner.
+
+.. table:: Least budget margin
+
+   ======  ======  ===========  =======
+   Mode    Corner  Margin (ps)  Run
+   ======  ======  ===========  =======
+   func    SS      +1.5         S1
+   func    FF      +7.8         S1
+   shift   SS      +12.1        S1
+   shift   FF      +8.0         S1
+   ======  ======  ===========  =======
+
+The two thinnest margins are the status outputs of the south-west copy
+(``sts_descs``, +1.5 ps), which run to the register file at the north end,
+and the beat outputs of the south-east copy (+4.8 ps). ``req_deficit``
+joined the beat outputs after run S1, so its margins come with the next
+whole run.
+
+6 Clock
 =======
 
-``core_clk`` enters on an M7 pin at the die centre. From that pin the slice
-adds an insertion delay of at most 590 ps to every flop and macro clock pin,
-and the channel controllers and the fabric are balanced to that delay. The
-SoC balances them to the slice's insertion delay as its Liberty view gives
-it. The slice's insertion delay and tap spread are reported from extracted
-parasitics with the sign-off results.
+6.1 Structure
+-------------
 
-``apb_pclk`` runs at 100 MHz and is asynchronous to ``core_clk``. In scan
-shift both clocks run at 10 ns.
+``core_clk`` enters on an M7 pin at the die centre. A root buffer at the pin
+drives an M7 trunk north and south to a trunk buffer at the height of each
+row of partition clock pins. Each trunk buffer drives M6 jogs west and east
+inside the spine to one tap buffer per partition, 2 um inside the spine from
+the partition edge. A spine buffer 3 um further in takes the spine's own
+registers of that quadrant, so the four branches carry the same load. The
+script ``flow/spica_qrs/htree.tcl`` builds the tree, and the branches are
+equal through the mirror. The built tree is given below.
 
-5 Resets
-========
+.. table:: H-tree as built (run T4 database)
 
-``core_rst_n`` and ``apb_presetn`` are asynchronous, active-low inputs. Each is
-synchronized inside the slice. The functional flops take synchronous reset, so
-``core_clk`` must run during core reset, for at least 4 cycles, and
-``apb_pclk`` must run during APB reset. Either reset may be asserted alone, and
-the Spica-QRS interface, section 6, gives what each does. ``test_mode`` bypasses
+   ==========================  ============================================
+   Item                        Built
+   ==========================  ============================================
+   clock pin                   M7, (98.128, 139.860) um
+   root, trunk, tap buffers    ``BUFx16f_ASAP7_75t_L``
+   spine buffers               ``BUFx12f_ASAP7_75t_L``
+   M7 trunk                    70.0 um north and 70.0 um south
+   M6 jogs                     23.6 um to each side, at double spacing
+   tap to partition pin        1.5 to 2.6 um
+   root to tap                 about 94 um of wire per branch
+   ==========================  ============================================
+
+Each partition builds its own tree from its clock pin (M6, 69.648 um above
+its origin, on its spine edge) to its flops and the clock pins of its nine register files. The
+register-file clock pins are sinks of the register tree, behind their clock
+gates.
+
+6.2 Figures
+-----------
+
+The clock check times the flat slice with the extracted parasitics of both
+levels (``scripts/check_htree.tcl``). Insertion delay is the latest arrival,
+from the clock port, at any of the 20,054 sinks: every flop and every
+register-file clock pin of the slice.
+
+.. table:: Clock figures
+
+   ==================================  ==========  ==========  ==========  =======
+   Figure                              Limit       SS          FF          Run
+   ==================================  ==========  ==========  ==========  =======
+   tap arrivals                                    108.3 to                S1
+                                                   108.7 ps
+   arrival spread across the taps      20 ps       0.5 ps                  S1
+   insertion delay, every sink         590 ps      302.9 ps                S1
+   earliest sink                                   268.9 ps                S1
+   skew through the hierarchy          100 ps      34.0 ps                 S1
+   arrival spread across the taps      20 ps       0.7 ps      0.6 ps      T4
+   insertion delay, every sink         590 ps      299.2 ps    180.2 ps    T4
+   skew through the hierarchy          100 ps      33.5 ps     26.5 ps     T4
+   partition latency, own tree                     180.5 ps                S1
+   partition skew, own tree                        14.4 ps                 S1
+   top registers latency                           263.3 ps                S1
+   top registers skew                              30.3 ps                 S1
+   ==================================  ==========  ==========  ==========  =======
+
+In both runs the latest sink is a register-file read clock (``rclk`` of the
+best-effort bank's low half in ``u_chan0``), so the insertion delay is an
+estimate that rests on the register files' typical-only views. The earliest
+sink in run S1 is a beat counter flop of the spine (``u_beat_count``). The
+clock slew at the registers is at most 42.0 ps in the partition and 32.9 ps
+at the top at TT (run S1).
+
+The SoC balances the channel controllers and the fabric to the slice's
+insertion delay as its Liberty view gives it, which is the mean arrival at
+the port registers of section 4.
+
+``apb_pclk`` runs at 100 MHz and is asynchronous to ``core_clk``. Its tree
+serves only the APB slave at the north end. In scan shift both clocks run at
+10 ns.
+
+7 Resets and bring-up
+=====================
+
+``core_rst_n`` and ``apb_presetn`` are asynchronous, active-low inputs. Each
+passes a two-stage synchronizer on its own clock. The core reset then passes
+a two-stage pipeline to the spine and to each partition, so it takes effect
+everywhere 4 ``core_clk`` cycles after each edge of the pin. The APB reset
+takes effect 2 ``apb_pclk`` cycles after each edge. The functional flops take
+synchronous reset, so ``core_clk`` must run during core reset, for at least
+4 cycles, and ``apb_pclk`` must run during APB reset. ``test_mode`` bypasses
 the synchronizers, so the reset pins drive the domains directly under test.
 
-6 Power
-=======
+Either reset may be asserted alone, and the Spica-QRS interface, section 6,
+gives what each does. No port accepts a transfer while the logic behind it is
+in reset, and an APB access in the first cycle after a core reset ends is
+done normally on the reset values.
 
-The slice has one supply, VDD and VSS. Its supply pins are its M9 straps, and
-M8 and M9 carry power only. The slice takes about 225 mW in the sustained
-workload, about 50 mW in each partition. This figure is an estimate that rests
-on the macros' typical-only views.
+The slice is brought up in the order below.
+
+1. Both clocks run. ``core_rst_n`` is held low for at least 4 ``core_clk``
+   cycles, and ``apb_presetn`` is held low while ``apb_pclk`` runs.
+2. The resets are released. The channel controllers discard every reply to a
+   request made before the reset, and every master restarts its link with
+   its buffer empty and no credit still to return.
+3. Software writes ``QUANTUM`` and ``THRESH`` of every port it uses. The
+   threshold is an unsigned count of cycles.
+4. Software sets ``PORT_EN`` for each port whose master's buffer is empty,
+   then ``CHAN_EN`` for each channel whose controller is ready.
+
+Every port and channel leaves core reset disabled, and ``ch*_rready`` stays
+low until the channel's enable is set.
+
+8 Power and IR drop
+===================
+
+8.1 Supply
+----------
+
+The slice has one supply, VDD and VSS. Its supply pins are its M9 straps,
+1.6 um wide with one strap of each net every 6.4 um, and M8 and M9 carry
+power only. The
+partitions take their supply through their M7 straps.
+
+8.2 Power
+---------
+
+Sign-off measures power at TT on the testbench's sustained workload, which
+keeps the channels and ports only partly busy. Every figure below is an
+estimate, because the register files have typical-only views and sign-off
+adds an assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro.
+
+.. table:: Power at the workload (estimates)
+
+   ==============================  ============  =======  ============  =======
+   Part                            Power (mW)    Run      Power (mW)    Run
+   ==============================  ============  =======  ============  =======
+   partition                       28.6          S1       30.1          P7
+   of which register files         20.6          S1       21.9          P7
+   spine cells                     7.8           S1       7.8           T4
+   slice                           122.3         S1       128.2         T4
+   ==============================  ============  =======  ============  =======
+
+Run T4 counts each partition at the 30.1 mW of its own run P7. The
+specification's estimate for a sustained workload, with every channel and
+port busy, is about 225 mW for the slice.
+
+8.3 Feed points
+---------------
 
 The static IR drop limit of 3% per rail is shared out as 1% in the partitions
 and 2% at the top. The top's share is judged with the slice fed at stated
 points on its M9 straps. These feed points are an integration assumption. The
 SoC grid must reach the slice at these points, or at a denser set, for the
-slice's drop to hold. Their pitch is the grid designer's choice, and the
-coordinates are taken from the top's power grid script.
+slice's drop to hold. The coordinates are taken from the top's power grid
+script, as the table gives them.
 
 .. table:: Feed points
 
@@ -136,23 +437,37 @@ coordinates are taken from the top's power grid script.
 
 Each pad is 16 um square and feeds every M9 strap of its net beneath it,
 which gives 63 VDD and 72 VSS points on the straps. The sign-off
-configuration lists them (``signoff/spica_qrs.feeds.toml``). With them the
-top's drop is 1.58% on VDD and 1.47% on VSS at 128.2 mW of the testbench's
-workload, an estimate that rests on the macros' typical-only views.
+configuration lists them (``signoff/spica_qrs.feeds.toml``).
 
-7 Operating rules
+8.4 Static drop
+---------------
+
+The drops of the two levels add. The table stacks the top's drop at the feed
+points on the partition's own drop at its M7 supply pins, worst point on
+worst point, against the specification's 3% (21 mV at 0.7 V). Every figure
+is an estimate that rests on the register files' typical-only views.
+
+.. table:: Static IR drop per rail at TT (estimates)
+
+   ======  ==================  ==================  ==================  ========
+   Rail    Top, feed points    Partition           Slice, stacked      Limit
+           (T4, limit 2%)      (P7, limit 1%)
+   ======  ==================  ==================  ==================  ========
+   VDD     1.58%, 11.0 mV      0.86%, 5.99 mV      2.43%, 17.0 mV      3%
+   VSS     1.47%, 10.3 mV      0.60%, 4.17 mV      2.06%, 14.5 mV      3%
+   ======  ==================  ==================  ==================  ========
+
+The top's worst VDD point is at ``u_chan2`` and its worst VSS point at
+``u_chan1``. The partition's worst VDD point is a clock buffer and its worst
+VSS point the high half of the best-effort bank. The partition of run S1 read
+0.85% on VDD and 0.51% on VSS at 28.6 mW.
+
+9 Operating rules
 =================
 
 The rules below bind the SoC's channel controllers, masters and software.
 
-7.1 Bring-up
-------------
-
-Every port and channel leaves core reset disabled. Software normally sets
-``QUANTUM`` and ``THRESH`` first, then ``PORT_EN`` and then ``CHAN_EN``. It
-enables a port only while its master's buffer is empty.
-
-7.2 Master link after a core reset
+9.1 Master link after a core reset
 ----------------------------------
 
 The slice's outstanding count of each port restarts at 0 after a core reset,
@@ -162,7 +477,7 @@ still to return, before software enables its port. A master must return each
 credit within about 20 cycles of the beat to keep its port at one beat per
 cycle.
 
-7.3 Channel discard rule
+9.2 Channel discard rule
 ------------------------
 
 A channel's enable in ``CHAN_EN`` resets to 0 and holds ``ch*_rready`` low.
@@ -172,7 +487,7 @@ sets the channel's enable. In operation, software clears a channel's enable
 only while its controller has no reply outstanding, and uses a core reset
 otherwise.
 
-7.4 Deadline stamps
+9.3 Deadline stamps
 -------------------
 
 The controllers make their deadline stamps against their own slice's
@@ -181,10 +496,29 @@ ahead of ``tb_count`` when the burst's first beat moves. The time base restarts
 at 0 after a core reset, so stamps made before the reset must not be sent
 after it.
 
-7.5 Stalled master
+9.4 Stalled master
 ------------------
 
 A master that stops returning credits holds its port's beats in the class bank
 of every channel that serves it. Once a bank is full, the channel link stalls
 for every class. This is a stated limitation. The SoC must keep every master
 returning credits, or reset the slice.
+
+10 Runs cited
+=============
+
+The figures above come from the runs below. The run table gives each run's
+record.
+
+.. table:: Runs cited
+
+   =====  ==========  ==========================================================
+   Run    Level       Content
+   =====  ==========  ==========================================================
+   S1     both        whole sign-off from a clean checkout, flat timing,
+                      clock, channel and cell share checks
+   P7     spica_chan  partition rebuilt with its ports buffered again, sign-off
+                      power and drop
+   T4     spica_qrs   final top on the partition of P7, clock check, drop at
+                      the feed points
+   =====  ==========  ==========================================================

@@ -17,7 +17,8 @@ and schedules the stored beats toward eight master ports. A central spine joins
 the partitions to the master ports through a 4x8 return crossbar. It also holds
 the port credits, the time base, the APB3 register file and the clock tree.
 One partition design is hardened once and placed four times. The slice is
-built in ASAP7 for 900 MHz and holds about 99,000 cells and 36 SRAM macros.
+built in ASAP7 for 900 MHz and holds 36 SRAM macros and 93,798 cells as built
+in run S1 (about 99,000 in the plan).
 
 What is seen at the ports and registers, and the outcome wherever two requests
 meet on one address or resource, is given in the Spica-QRS interface. This
@@ -41,7 +42,8 @@ clock names and mode names use exactly these names.
    ====================  ==============================  ==========================================
 
 The planned sizes are 21,000 cells per partition and 15,000 at the top. These
-counts are estimates. ``DESCRIPTORS`` moves the size most, and it is set at
+counts are estimates. As built they are 20,495 and 11,847 (run S1).
+``DESCRIPTORS`` moves the size most, and it is set at
 first synthesis to the value that comes nearest 21,000 cells per partition.
 
 2 Traffic and classes
@@ -598,9 +600,9 @@ hold in all four placements, and flat timing with the parasitics of both
 levels proves them.
 
 The partition's budgets are given below. Each counts from the mean clock
-arrival at the partition's registers and exceeds, with margin, the latest
-arrival that flat timing of the routed slice showed in any of the four copies
-at SS (runs S1 and F1 of the run table).
+arrival at the partition's registers and exceeds, by 1.5 ps at the least, the
+latest arrival that flat timing of the routed slice showed in any of the four
+copies at SS (run S1 of the run table).
 
 .. table:: Partition port budgets
 
@@ -608,26 +610,27 @@ at SS (runs S1 and F1 of the run table).
    Ports                                           func (ps)   shift (ps)  Latest      Source of the delay
                                                                            seen (ps)
    ==============================================  ==========  ==========  ==========  =====================================
-   ``ch_`` inputs, ``ch_rready``                   545         4,050       540         top port delay 500, strip buffer, wire
-   ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       136         flops beside the copy or at the centre
-   ``cfg_``, ``tb_count``                          500         4,000       433         register file at the north end
-   ``scan_in``, ``scan_out``                       700         4,250       678         top scan ports at 40% and wire
-   ``xb_``, ``req_first_``, ``req_urgent``         450         4,000       221         station and request registers
-   ``req_stored_``                                 700         4,000       685         beat counters after the pin
-   ``sts_``                                        650         4,000       617         register file at the north end
+   ``ch_`` inputs, ``ch_rready``                   545         4,050       539.4       top port delay 500, strip buffer, wire
+   ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       273.8       flops beside the copy or at the centre
+   ``cfg_``, ``tb_count``                          500         4,000       458.0       register file at the north end
+   ``scan_in``, ``scan_out``                       700         4,250       668.9       top scan ports at 40% and wire
+   ``xb_``, ``req_first_``, ``req_urgent``         450         4,000       445.2       station and request registers
+   ``req_stored_``                                 700         4,000       681.2       beat counters after the pin
+   ``sts_``                                        650         4,000       648.5       register file at the north end
    ==============================================  ==========  ==========  ==========  =====================================
 
 Every minimum delay is 0 except on the beat outputs (``xb_``,
-``req_first_``, ``req_urgent``), whose stations capture up to 51 ps after the
-copy's mean clock edge. They take a minimum output delay of -60 ps in func and
--20 ps in shift. The settings inputs enter flops at the pins, because the
-slack compare and the deficit update had no room for the spine's wire.
+``req_first_``, ``req_urgent``), whose stations capture up to 51 ps (run F1)
+after the copy's mean clock edge. They take a minimum output delay of -60 ps
+in func and -20 ps in shift. The settings inputs enter flops at the pins,
+because the slack compare and the deficit update had no room for the spine's wire.
 
 Across the partition boundary the non-common clock path is almost all of the
 insertion delay, because the branches to the partitions and to the spine part
-at the root buffer. At 5% early and 5% late derate on about 330 ps, a hold
-check between a partition register and a spine register carries about 33 ps of
-pessimism on top of the 10 ps hold uncertainty. Interface registers at both
+at the root buffer. At 5% early and 5% late derate on the 302.9 ps of
+insertion delay measured in run S1, a hold check between a partition register
+and a spine register carries about 30 ps of pessimism on top of the 10 ps hold
+uncertainty. Interface registers at both
 sides and hold buffers cover it.
 
 8 Floorplan
@@ -674,6 +677,14 @@ that the mirrored copies stay on the site and track grids.
    channel port strips   3.456 wide             --
    ====================  =====================  ==============
 
+The outline is 1:2.016, not exactly 1:2. The height moves in steps of the
+0.270 um row and the width in steps of 1.728 um, so no outline is exactly 1:2
+at exactly 53%. The nearest exact 1:2, 69.120 x 138.240 um, gives 53.5% at the
+floorplan. Utilization was held to the requirement instead, because it sets the
+routing room that the partition was closed with, while the 1.080 um of extra
+height changes no pin edge, channel or macro column. The top allows for the
+height as built.
+
 Utilization is 53.05% at the floorplan and 57.5% after placement, clock tree
 and repair, counting taps. The spine is wider than the planned 44 um because
 its north-end pins keep three M5 tracks clear beside each strap pair of the
@@ -682,8 +693,9 @@ grid.
 The macros obstruct M1 to M4 and carry every signal pin on M4 along one long
 edge (x = 0 at R0). One column of nine macros facing one way would stand 218 um
 tall. The macros are therefore placed in two upright columns, each of three
-64x64 macros and one or two 32x46 macros, at most 118 um tall within the 137 um
-height. The columns' pin edges face each other across a logic channel that
+64x64 macros and one or two 32x46 macros, 121.9 um (west) and 104.0 um
+(east) tall as built (run P5) within the 137.160 um core height. The columns'
+pin edges face each other across a logic channel that
 holds the write fan-out and the class read select. The west column stands
 flush with the outer core edge, so that no short row without a tap arises
 beside it. The channel link crosses it on M6 to the ingress, which sits in the
@@ -702,7 +714,8 @@ mid-height. Its supply pins are M7 straps.
 The top places the north-west and south-west partitions at R0 in the west
 column and the north-east and south-east partitions at MY in the east column,
 so the east pair mirrors the west pair about the spine axis. A strip of
-top-level rows about 4 um wide runs outside each column's outer edge. It holds
+top-level rows 3.456 um wide (run S1) runs outside each column's outer edge.
+It holds
 the ``ch*_`` pins and the buffer that every top port needs, since a port that
 meets only a partition pin counts as unbuffered. The top routes on M1 to M7,
 and M8 and M9 carry power only.
@@ -723,31 +736,38 @@ routes.
    write data 32, read data 32, ready, error)
    ``tb_count``                                                16
    ``core_rst_n``                                              1
-   ``scan_en``, ``test_mode``, chains 0 to 9 in and out        22
-   total                                                       702
+   ``scan_en``, ``test_mode``, chains 0 to 3 and 8 to 11 in    18
+   and out
+   total                                                       698
    ==========================================================  ======
 
 One pin every third track gives 1 / (3 x 0.036 um) on M3 and 1 / (3 x 0.048 um)
-on M5, 16.2 pins per um together. The 702 pins then need 43.3 um, so the spine
-is 44 um wide. The south end carries the four odd master ports and chains 10 to
-19, 600 pins. The die and its channels follow.
+on M5, 16.2 pins per um together. The 698 pins then need 43.1 um, so the plan
+gave the spine 44 um. As built it is 51.104 um (run S1), because 1 um is kept
+free at each side and no pin lies within three M5 tracks of the grid's strap
+pairs. The south end carries the four odd master ports and chains 4 to 7 and
+12 to 19, 604 pins (run T2). The pin counts are those of the routed top. The
+table gives the die and its channels as planned and as built.
 
 .. table:: Die and channels
 
-   ==================================  =================================  ========
-   Dimension                           Derivation                         Value
-   ==================================  =================================  ========
-   die width                           4 + 68.5 + 44 + 68.5 + 4 um        189 um
-   die height                          137 + 10 + 137 um and margins      285 um
-   spine                               pin count at the north end         44 um
-   channel between north and south     plain channel, limit 10 um         <= 10 um
+   ==================================  =================================  ========  ============
+   Dimension                           Derivation                         Plan      Built (S1)
+   ==================================  =================================  ========  ============
+   die width                           4 + 68.5 + 44 + 68.5 + 4 um        189 um    196.256 um
+   die height                          137 + 10 + 137 um and margins      285 um    279.720 um
+   spine                               pin count at the north end         44 um     51.104 um
+   channel between north and south     plain channel, limit 10 um         <= 10 um  1.032 um
    partitions
-   outer strips                        pins and port buffers              4 um
-   ==================================  =================================  ========
+   outer strips                        pins and port buffers              4 um      3.456 um
+   ==================================  =================================  ========  ============
 
-The top-level area outside the four partitions is 189 x 285 - 4 x 9,385, about
-16,300 um2. At the partitions' average cell area (3,250 um2 over 20,800 cells)
-the 15,000 top cells take about 2,340 um2, or 14%. The spine is route-bound by
+The plan put the top-level area outside the four partitions at 189 x 285 -
+4 x 9,385, about 16,300 um2, and the 15,000 top cells at about 2,340 um2, or
+14%, at the partitions' average cell area (3,250 um2 over 20,800 cells). As
+built the area is 196.256 x 279.720 - 4 x 9,629.8 = 16,378 um2, and the top's
+11,847 cells place at 2,769.9 um2 of cell area, or 16.9% (run S1). The spine
+is route-bound by
 design, because the 128-bit beat buses run from the stations to both ends.
 
 Stations sit beside their partitions. The allocator and the time base lie at
@@ -817,30 +837,33 @@ is the drop over the current. Both grids are sized for these estimates.
 The ``core_clk`` pin is on M7 at the die centre. A scripted H-tree drives an M7
 trunk north and south from a root buffer at the pin to the height of the
 partitions' clock pins. M6 jogs inside the spine then run west and east to one
-tap buffer per partition, about 100 um of wire per branch with double width and
-spacing. The four branches are equal through the mirror.
+tap buffer per partition. As built each branch has about 94 um of wire, 70.0
+um of trunk and 23.6 um of jog, at the least width and double spacing (run T4
+database). The four branches are equal through the mirror.
 
-Each partition builds its own tree from its pin to about 4,800 flops and the
-clock pins of its nine macros. The macro clock pins are sinks of the register
+Each partition builds its own tree from its pin to its 4,376 flops (run S1)
+and the clock pins of its nine macros. The macro clock pins are sinks of the
+register
 tree, behind their clock gates, and do not form a separate macro tree. The
 spine's own sinks hang on the same root and are balanced to the tap arrival
 plus the partition's latency.
 
-.. table:: Clock plan at SS
+.. table:: Clock plan and built figures at SS
 
-   ==========================================  ============  ==========
-   Item                                        Plan          Limit
-   ==========================================  ============  ==========
-   root buffer, M7 trunk, M6 jog, tap buffer   about 80 ps
-   partition tree                              about 250 ps
-   insertion delay                             about 330 ps  590 ps
-   arrival spread across the four taps         <= 20 ps      20 ps
-   skew through the hierarchy                  <= 100 ps     100 ps
-   ==========================================  ============  ==========
+   ==========================================  ============  ==========  ==========
+   Item                                        Plan          Built (S1)  Limit
+   ==========================================  ============  ==========  ==========
+   root buffer, M7 trunk, M6 jog, tap buffer   about 80 ps   108.7 ps
+   partition tree                              about 250 ps  180.5 ps
+   insertion delay                             about 330 ps  302.9 ps    590 ps
+   arrival spread across the four taps         <= 20 ps      0.5 ps      20 ps
+   skew through the hierarchy                  <= 100 ps     34.0 ps     100 ps
+   ==========================================  ============  ==========  ==========
 
 Of the 100 ps of skew, 20 ps go to the tap spread and 80 ps to a partition's
 own tree and the spine's balance. The 260 ps between the plan and the limit
-is the margin for the 36 macros' clock pins and for detours of the tree. The
+(287 ps as built) is the margin for the 36 macros' clock pins and for detours
+of the tree. The
 figures into macro clock pins rest on the typical-only macro views and are
 estimates.
 
@@ -872,7 +895,7 @@ record). Timing and IR figures that involve the macros are estimates.
    hold buffers                 under 8% of area               4.47% partition, 3.35% top      cell share check
    SLVT cells                   28% of cells                   2.99% partition, 4.97% top      cell share check
    static IR drop               1% + 2% = 3%       as limit    0.85% partition; top 1.58% at   sign-off drop
-                                                               the stated feed points          (estimates)
+                                                               the feed points (run T4)        (estimates)
    power                                           225 mW      28.6 mW partition, 122.3 mW     sign-off power
                                                                slice (estimate)                (estimate)
    first-beat latency           11 cycles          9 cycles    9 cycles                        ``+test=latency``
