@@ -39,13 +39,16 @@ module chan_desc_class #(
   output logic [spica_pkg::DEADLINE_W-1:0]              read_deadline,
   output logic [4:0]                                    read_count,
   output logic [4:0]                                    link_next,
-  output logic [DESCRIPTORS-1:0]                        overdue
+  output logic [DESCRIPTORS-1:0]                        overdue,
+  output logic                                          starved
 );
 
   import spica_pkg::*;
 
   // Scrub every 32 idle cycles at most, and force a slot after 256 cycles
-  // without one, so each of 32 descriptors is checked within 8,192 cycles.
+  // without one. A forced scrub still yields to a delayed prefetch, so while
+  // one is waiting at the limit the class reports itself starved and the
+  // partition asks the spine for no grants until the read port is free.
   localparam int STARVE_W    = 8;
   localparam int SCRUB_GAP   = 32;
   localparam int SCRUB_LIMIT = 256;
@@ -109,6 +112,7 @@ module chan_desc_class #(
   assign issue_old = old_valid;
   assign issue_new = take_here && !old_valid && !forced;
   assign scrub     = forced || (!old_valid && !candidate && scrub_due);
+  assign starved   = starve == STARVE_W'(SCRUB_LIMIT - 1) && old_valid;
   assign read      = issue_old || issue_new || scrub;
 
   always_comb begin

@@ -18,7 +18,8 @@ module chan_sched
   input  logic [PORT_W-1:0]            grant_port,
 
   output logic                         first_valid,
-  output logic [PORT_W-1:0]            first_port
+  output logic [PORT_W-1:0]            first_port,
+  output logic [PORTS-1:0]             deficit_positive
 );
 
   localparam int DEFICIT_W = QUANTUM_W + 2;
@@ -36,6 +37,7 @@ module chan_sched
   deficit_t [PORTS-1:0]            deficit;
   deficit_t [PORTS-1:0]            charged;
   deficit_t [PORTS-1:0]            arrived;
+  deficit_t [PORTS-1:0]            deficit_next;
   logic [PORT_W-1:0]               pointer;
   logic [PORT_W-1:0]               urgent_pointer;
 
@@ -45,6 +47,11 @@ module chan_sched
   logic [PORTS-1:0]                eligible;
   logic [PORTS-1:0]                grant_hot;
   logic                            missed;
+  logic [PORTS-1:0]                missed_hot;
+  logic [PORTS-1:0]                losing;
+  logic [PORTS-1:0]                losing_now;
+  logic [PORTS-1:0]                holding;
+  logic                            new_round;
   logic                            pass;
   logic                            stay;
   logic                            move;
@@ -98,6 +105,32 @@ module chan_sched
   assign pass   = missed && sent_port[HISTORY-1] == pointer;
   assign stay   = !pass && eligible[pointer] && deficit[pointer] > deficit_t'(0);
 
+  // Queues whose last first choice the spine did not grant
+  always_comb begin
+    missed_hot = '0;
+    missed_hot[sent_port[HISTORY-1]] = missed;
+  end
+
+  assign losing_now = (losing | missed_hot) & ~grant_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      losing <= '0;
+    else
+      losing <= losing_now;
+  end
+
+  // While the pointer rests on a losing queue and only losing queues hold
+  // deficit, every queue takes its arrival refill. The fill pass then has
+  // positive deficits to follow instead of its rotating order. The refill
+  // waits for the pointer to reach the losing queue, so that it never holds
+  // the pointer on a queue that the spine grants.
+  for (genvar p = 0; p < PORTS; p++) begin : g_holding
+    assign holding[p] = eligible[p] && charged[p] > deficit_t'(0);
+  end
+
+  assign new_round = holding[pointer] && losing_now[pointer] && !(|(holding & ~losing_now));
+
   chan_rotate_pick #(
     .WIDTH (PORTS)
   ) u_next (
@@ -123,6 +156,10 @@ module chan_sched
   assign urgent_found = |urgent_hot;
 
   // Pointers and deficits
+  for (genvar p = 0; p < PORTS; p++) begin : g_next
+    assign deficit_next[p] = (new_round || (move && next_hot[p])) ? arrived[p] : charged[p];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer        <= '0;
@@ -133,19 +170,22 @@ module chan_sched
         pointer <= next_port;
       if (urgent_found)
         urgent_pointer <= urgent_port;
-      for (int p = 0; p < PORTS; p++)
-        deficit[p] <= (move && next_hot[p]) ? arrived[p] : charged[p];
+      deficit <= deficit_next;
     end
   end
 
-  // First choice and its history until the grant comes back
+  // First choice, its history until the grant comes back, and the mask of
+  // positive deficits for the fill pass
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      first_valid <= 1'b0;
-      sent_valid  <= '0;
+      first_valid      <= 1'b0;
+      sent_valid       <= '0;
+      deficit_positive <= '0;
     end else begin
-      first_valid <= urgent_found || stay || move;
-      sent_valid  <= {sent_valid[HISTORY-2:0], first_valid};
+      first_valid      <= urgent_found || stay || move;
+      sent_valid       <= {sent_valid[HISTORY-2:0], first_valid};
+      for (int p = 0; p < PORTS; p++)
+        deficit_positive[p] <= deficit_next[p] > deficit_t'(0);
     end
   end
 

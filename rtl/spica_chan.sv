@@ -26,6 +26,8 @@ module spica_chan #(
   output logic                                                  req_first_valid,
   output logic [spica_pkg::PORT_W-1:0]                          req_first_port,
   output logic [spica_pkg::PORTS-1:0]                           req_urgent,
+  output logic [spica_pkg::PORTS-1:0]                           req_deficit,
+  output logic                                                  req_hold,
 
   input  logic                                                  gnt_valid,
   input  logic [spica_pkg::PORT_W-1:0]                          gnt_port,
@@ -89,6 +91,7 @@ module spica_chan #(
   logic [CLASSES-1:0][4:0]                     read_count;
   logic [CLASSES-1:0][4:0]                     link_next;
   logic [CLASSES-1:0][DESCRIPTORS-1:0]         overdue;
+  logic [CLASSES-1:0]                          starved;
 
   logic [PORTS-1:0]                            wait_valid;
   logic [PORTS-1:0][4:0]                       wait_index;
@@ -226,8 +229,17 @@ module spica_chan #(
       .read_deadline  (read_deadline[c]),
       .read_count     (read_count[c]),
       .link_next      (link_next[c]),
-      .overdue        (overdue[c])
+      .overdue        (overdue[c]),
+      .starved        (starved[c])
     );
+  end
+
+  // Grant hold while a forced scrub waits for the read port
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n)
+      req_hold <= 1'b0;
+    else
+      req_hold <= |starved;
   end
 
   // Port queues
@@ -274,16 +286,17 @@ module spica_chan #(
 
   // Scheduler
   chan_sched u_sched (
-    .clk         (core_clk),
-    .rst_n       (core_rst_n),
-    .has_beat    (has_beat),
-    .credit_ok   (crd_ok),
-    .urgent      (req_urgent),
-    .quantum     (quantum_setting),
-    .grant_valid (grant_valid),
-    .grant_port  (grant_port),
-    .first_valid (req_first_valid),
-    .first_port  (req_first_port)
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .has_beat         (has_beat),
+    .credit_ok        (crd_ok),
+    .urgent           (req_urgent),
+    .quantum          (quantum_setting),
+    .grant_valid      (grant_valid),
+    .grant_port       (grant_port),
+    .first_valid      (req_first_valid),
+    .first_port       (req_first_port),
+    .deficit_positive (req_deficit)
   );
 
   // Egress

@@ -126,6 +126,8 @@ module spica_qrs
   logic [CHANNELS-1:0]                          req_first_valid;
   logic [CHANNELS-1:0][PORT_W-1:0]              req_first_port;
   logic [CHANNELS-1:0][PORTS-1:0]               req_urgent;
+  logic [CHANNELS-1:0][PORTS-1:0]               req_deficit;
+  logic [CHANNELS-1:0]                          req_hold;
   logic [CHANNELS-1:0]                          gnt_valid;
   logic [CHANNELS-1:0][PORT_W-1:0]              gnt_port;
   logic [CHANNELS-1:0][CLASSES*OCC_W-1:0]       sts_slots;
@@ -301,6 +303,8 @@ module spica_qrs
     .req_first_valid  (req_first_valid[0]),
     .req_first_port   (req_first_port[0]),
     .req_urgent       (req_urgent[0]),
+    .req_deficit      (req_deficit[0]),
+    .req_hold         (req_hold[0]),
     .gnt_valid        (gnt_valid[0]),
     .gnt_port         (gnt_port[0]),
     .crd_ok           (crd_ok),
@@ -334,6 +338,8 @@ module spica_qrs
     .req_first_valid  (req_first_valid[1]),
     .req_first_port   (req_first_port[1]),
     .req_urgent       (req_urgent[1]),
+    .req_deficit      (req_deficit[1]),
+    .req_hold         (req_hold[1]),
     .gnt_valid        (gnt_valid[1]),
     .gnt_port         (gnt_port[1]),
     .crd_ok           (crd_ok),
@@ -367,6 +373,8 @@ module spica_qrs
     .req_first_valid  (req_first_valid[2]),
     .req_first_port   (req_first_port[2]),
     .req_urgent       (req_urgent[2]),
+    .req_deficit      (req_deficit[2]),
+    .req_hold         (req_hold[2]),
     .gnt_valid        (gnt_valid[2]),
     .gnt_port         (gnt_port[2]),
     .crd_ok           (crd_ok),
@@ -400,6 +408,8 @@ module spica_qrs
     .req_first_valid  (req_first_valid[3]),
     .req_first_port   (req_first_port[3]),
     .req_urgent       (req_urgent[3]),
+    .req_deficit      (req_deficit[3]),
+    .req_hold         (req_hold[3]),
     .gnt_valid        (gnt_valid[3]),
     .gnt_port         (gnt_port[3]),
     .crd_ok           (crd_ok),
@@ -434,6 +444,8 @@ module spica_qrs
     .first_valid (req_first_valid),
     .first_port  (req_first_port),
     .urgent      (req_urgent),
+    .deficit     (req_deficit),
+    .hold        (req_hold),
     .present     (present),
     .eligible    (crd_ok),
     .grant       (grant),

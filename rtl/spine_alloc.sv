@@ -11,6 +11,8 @@ module spine_alloc
   input  logic [CHANNELS-1:0]             first_valid,
   input  logic [CHANNELS-1:0][PORT_W-1:0] first_port,
   input  logic [CHANNELS-1:0][PORTS-1:0]  urgent,
+  input  logic [CHANNELS-1:0][PORTS-1:0]  deficit,
+  input  logic [CHANNELS-1:0]             hold,
   input  logic [CHANNELS-1:0][PORTS-1:0]  present,
   input  logic [PORTS-1:0]                eligible,
   output logic [CHANNELS-1:0][PORTS-1:0]  grant,
@@ -107,12 +109,16 @@ module spine_alloc
 
   logic [CHANNELS-1:0][PORTS-1:0] first_hot;
   logic [CHANNELS-1:0][PORTS-1:0] urgent_q;
+  logic [CHANNELS-1:0][PORTS-1:0] deficit_q;
+  logic [CHANNELS-1:0]            hold_q;
 
   // No reset: the beat counters hold every grant off during reset.
   always_ff @(posedge core_clk) begin
     for (int chan = 0; chan < CHANNELS; chan++)
       first_hot[chan] <= first_valid[chan] ? PORTS'(1) << first_port[chan] : '0;
-    urgent_q <= urgent;
+    urgent_q  <= urgent;
+    deficit_q <= deficit;
+    hold_q    <= hold;
   end
 
   // ==========================================================================
@@ -127,10 +133,11 @@ module spine_alloc
   logic [PORTS-1:0]                             taken;
 
   // Partition j goes before partition i on a port when it alone is urgent
-  // there, or when both are alike and j comes first from the pointer.
+  // there, or when both are alike and j comes first from the pointer. A
+  // partition that holds its requests takes no grant in either pass.
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++)
-      grantable[chan] = present[chan] & eligible;
+      grantable[chan] = present[chan] & eligible & {PORTS{!hold_q[chan]}};
 
     for (int port = 0; port < PORTS; port++) begin
       for (int i = 0; i < CHANNELS; i++) begin
@@ -218,12 +225,16 @@ module spine_alloc
         offer[chan][port] = offered[port][chan];
     end
 
-    // Acceptance, urgent ports first, then in rotating order
+    // Acceptance, urgent ports first, then ports with positive deficit, then
+    // in rotating order
     for (int chan = 0; chan < CHANNELS; chan++) begin
       for (int i = 0; i < PORTS; i++) begin
         for (int j = 0; j < PORTS; j++)
           fill_before[chan][i][j] = (urgent_q[chan][j] && !urgent_q[chan][i])
                                     || (urgent_q[chan][j] == urgent_q[chan][i]
+                                        && deficit_q[chan][j] && !deficit_q[chan][i])
+                                    || (urgent_q[chan][j] == urgent_q[chan][i]
+                                        && deficit_q[chan][j] == deficit_q[chan][i]
                                         && j != i && port_before(turn_token, j, i));
         fill_grant[chan][i] = offer[chan][i] && !(|(offer[chan] & fill_before[chan][i]));
       end
