@@ -45,6 +45,8 @@
       "rtl/spine_timebase.sv",
       "rtl/spine_xbar.sv",
       "rtl/spica_qrs.sv",
+      "tb/spica_check_pkg.sv",
+      "tb/spica_macro_check.sv",
       "tb/spica_chan_driver.sv",
       "tb/spica_master.sv",
       "tb/spica_apb_master.sv",
@@ -64,6 +66,7 @@
       "+test=apb",
       "+test=disable",
       "+test=timebase",
+      "+test=scrub",
       "+test=core_reset",
       "+test=apb_reset"
     ]

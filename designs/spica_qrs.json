@@ -57,6 +57,8 @@
   "bench": {
     "top": "spica_tb",
     "files": [
+      "tb/spica_check_pkg.sv",
+      "tb/spica_macro_check.sv",
       "tb/spica_chan_driver.sv",
       "tb/spica_master.sv",
       "tb/spica_apb_master.sv",
@@ -75,6 +77,7 @@
       "+test=apb",
       "+test=disable",
       "+test=timebase",
+      "+test=scrub",
       "+test=core_reset",
       "+test=apb_reset"
     ]

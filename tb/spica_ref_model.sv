@@ -131,13 +131,13 @@ module spica_ref_model #(
                                       input int remaining, input logic [15:0] threshold);
     int difference;
     difference = expected[channel][port][beat].due - cycle;
-    return difference < 0 || slack(difference, remaining) < int'($signed(threshold));
+    return difference < 0 || slack(difference, remaining) < int'(threshold);
   endfunction
 
   // First tb_count value at which a waiting head burst turns urgent
   function automatic logic [15:0] escalation_time(input logic [15:0] deadline, input int remaining,
                                                   input logic [15:0] threshold);
-    return 16'(int'(deadline) - remaining - int'($signed(threshold)) + 1);
+    return 16'(int'(deadline) - remaining - int'(threshold) + 1);
   endfunction
 
   task automatic report(input string text);

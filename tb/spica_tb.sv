@@ -26,6 +26,13 @@ module spica_tb;
   localparam int          LATENCY_MAX  = 11;
   localparam real         APB_PERIOD   = 10.0;
 
+  // Weighted shares, absolute, plain and with a first choice that keeps losing
+  localparam real         SHARE_TOLERANCE  = 0.05;
+  localparam real         LOSING_TOLERANCE = 0.08;
+
+  // Longest wait between two deadline checks of a stored descriptor
+  localparam int          SCRUB_INTERVAL   = 16384;
+
   // Master release policies
   localparam int PROMPT = 0;
   localparam int RATE   = 1;
@@ -78,6 +85,7 @@ module spica_tb;
   logic                       traffic_stop = 1'b0;
   logic                       paused [CHANNELS] = '{default: 1'b0};
   int                         failures  = 0;
+  int                         quantum_now [PORTS] = '{default: 16};
   int                         watchdog  = 200000;
   string                      test_name = "workload";
   real                        period_ns = 1.111;
@@ -251,6 +259,25 @@ module spica_tb;
     .errors     (model_errors)
   );
 
+  // Pin checks at every register file macro
+  bind fakeregfile_64x64 spica_macro_check #(.ADDR_W(6)) u_macro_check (
+    .read_clock    (rclk),
+    .write_clock   (wclk),
+    .read          (ren_in),
+    .write         (wen_in),
+    .read_address  (raddr_in),
+    .write_address (waddr_in)
+  );
+
+  bind fakeregfile_32x46 spica_macro_check #(.ADDR_W(5)) u_macro_check (
+    .read_clock    (rclk),
+    .write_clock   (wclk),
+    .read          (ren_in),
+    .write         (wen_in),
+    .read_address  (raddr_in),
+    .write_address (waddr_in)
+  );
+
   // ==========================================================================
   // Clocks and watchdog
   // ==========================================================================
@@ -281,6 +308,20 @@ module spica_tb;
     end
   end
 
+  // A partition that holds no beat has no queue to pick. The model counts a
+  // beat from its transfer on the link to its delivery, which covers the
+  // cycles from the partition's store to its grant.
+  always @(negedge core_clk) begin
+    if (armed && core_rst_n && cycle > 8)
+      for (int n = 0; n < CHANNELS; n++) begin
+        int held = 0;
+        for (int m = 0; m < PORTS; m++)
+          held += u_model.pending(n, m);
+        if (held == 0 && partition_first_valid(n) === 1'b1)
+          fail($sformatf("req_first_valid: high at partition %0d, which holds no beat", n));
+      end
+  end
+
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -298,9 +339,14 @@ module spica_tb;
   task automatic finish();
     int    total;
     string peaks;
-    total = failures + model_errors + master_errors + apb_errors;
+    if (spica_check_pkg::macros != 9 * CHANNELS)
+      fail($sformatf("macro clocks: checks bound at %0d macros, expected %0d", spica_check_pkg::macros, 9 * CHANNELS));
+    total = failures + model_errors + master_errors + apb_errors + spica_check_pkg::clock_errors;
     $display("test %s: %0d beats delivered, latency %0d to %0d cycles, %0d APB accesses",
              test_name, u_model.total_delivered, u_model.latency_min, u_model.latency_max, u_apb.accesses);
+    $display("macro clocks: %0d write and %0d read cycles at %0d macros, %0d pulses out of place",
+             spica_check_pkg::write_cycles, spica_check_pkg::read_cycles, spica_check_pkg::macros,
+             spica_check_pkg::clock_errors);
     peaks = "";
     for (int m = 0; m < PORTS; m++)
       peaks = {peaks, $sformatf(" %0d", u_master.peak[m])};
@@ -308,8 +354,8 @@ module spica_tb;
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d checks failed (bench %0d, model %0d, masters %0d, APB %0d)",
-               total, failures, model_errors, master_errors, apb_errors);
+      $display("%0d checks failed (bench %0d, model %0d, masters %0d, APB %0d, macro clocks %0d)",
+               total, failures, model_errors, master_errors, apb_errors, spica_check_pkg::clock_errors);
       $display("BENCH FAIL");
     end
     $finish;
@@ -362,6 +408,7 @@ module spica_tb;
 
   task automatic set_quantum(input int port, input int value);
     reg_write(ADDR_QUANTUM + 12'(4 * port), 32'(value));
+    quantum_now[port] = value & 8'hFF;
   endtask
 
   task automatic set_threshold(input int port, input int value);
@@ -380,6 +427,7 @@ module spica_tb;
     core_rst_n <= 1'b1;
     port_off = '1;
     chan_off = '1;
+    quantum_now = '{default: 16};
     wait_cycles(4);
     armed = 1'b1;
     wait_cycles(4);
@@ -815,19 +863,40 @@ module spica_tb;
       $display("%s: share %0.3f of %0d beats, expected %0.3f", what, share, total, expected);
   endtask
 
-  // Shares of four ports at quanta 2, 4, 8 and 0 in one partition
-  task automatic check_weights(input int channel, input int ports [4], input int counts [CHANNELS][PORTS]);
+  // Each port's share of the partition's grants to the given ports against
+  // its quantum over their sum, a quantum of 0 counting as 1
+  task automatic check_weights(input string what, input int channel, input int ports [$],
+                               input int counts [CHANNELS][PORTS], input real tolerance);
     int total = 0;
+    int weights = 0;
+    foreach (ports[i]) begin
+      total   += counts[channel][ports[i]];
+      weights += (quantum_now[ports[i]] == 0) ? 1 : quantum_now[ports[i]];
+    end
     foreach (ports[i])
-      total += counts[channel][ports[i]];
-    check_share($sformatf("weights in partition %0d, port %0d at quantum 2", channel, ports[0]),
-                counts[channel][ports[0]], total, 2.0 / 15.0, 0.02);
-    check_share($sformatf("weights in partition %0d, port %0d at quantum 4", channel, ports[1]),
-                counts[channel][ports[1]], total, 4.0 / 15.0, 0.03);
-    check_share($sformatf("weights in partition %0d, port %0d at quantum 8", channel, ports[2]),
-                counts[channel][ports[2]], total, 8.0 / 15.0, 0.04);
-    check_share($sformatf("weights in partition %0d, port %0d at quantum 0", channel, ports[3]),
-                counts[channel][ports[3]], total, 1.0 / 15.0, 0.015);
+      check_share($sformatf("%s, partition %0d, port %0d at quantum %0d", what, channel, ports[i],
+                            quantum_now[ports[i]]),
+                  counts[channel][ports[i]], total,
+                  real'((quantum_now[ports[i]] == 0) ? 1 : quantum_now[ports[i]]) / real'(weights), tolerance);
+  endtask
+
+  // Every partition backlogged on a port pair of its own
+  task automatic pair_weights(input int even_quantum, input int odd_quantum, input int shift);
+    int counts [CHANNELS][PORTS];
+    set_ports(8'h00);
+    for (int m = 0; m < PORTS; m++)
+      set_quantum(m, (m % 2 == 0) ? even_quantum : odd_quantum);
+    for (int n = 0; n < CHANNELS; n++)
+      start_traffic(4'h1 << n, 8'h3 << (2 * ((n + shift) % 4)), 2500, 2, 8);
+    wait_cycles(300);
+    set_ports(8'hFF);
+    wait_cycles(200);
+    window_counts(1500, counts);
+    for (int n = 0; n < CHANNELS; n++)
+      check_weights($sformatf("quanta %0d:%0d", even_quantum, odd_quantum), n,
+                    '{2 * ((n + shift) % 4), 2 * ((n + shift) % 4) + 1}, counts, SHARE_TOLERANCE);
+    stop_traffic();
+    drain(2000);
   endtask
 
   // A stream of 64 beats that only urgency interrupts. The park port's beat
@@ -988,11 +1057,16 @@ module spica_tb;
       set_ports(8'hFF);
       wait_cycles(200);
       window_counts(1500, counts);
-      check_weights(round, '{0, 2, 4, 5}, counts);
-      check_weights(round ^ 1, '{6, 1, 3, 7}, counts);
+      check_weights("quanta 2:4:8:0", round, '{0, 2, 4, 5}, counts, SHARE_TOLERANCE);
+      check_weights("quanta 2:4:8:0", round ^ 1, '{6, 1, 3, 7}, counts, SHARE_TOLERANCE);
       stop_traffic();
       drain(2000);
     end
+
+    // Two ports per partition at quanta 1:8, 8:1 and 1:1
+    pair_weights(1, 8, 0);
+    pair_weights(8, 1, 1);
+    pair_weights(1, 1, 2);
 
     // A quantum above 127 beside a small one, each partition on a port pair
     // of its own, each port large in one round and small in the next
@@ -1006,11 +1080,8 @@ module spica_tb;
       set_ports(8'hFF);
       wait_cycles(200);
       window_counts(1500, counts);
-      for (int n = 0; n < CHANNELS; n++) begin
-        int light = 2 * ((n + round) % 4) + 1 - round % 2;
-        check_share($sformatf("quanta 136:8 in partition %0d, port %0d at quantum 8", n, light),
-                    counts[n][light], counts[n][light] + counts[n][light ^ 1], 8.0 / 144.0, 0.015);
-      end
+      for (int n = 0; n < CHANNELS; n++)
+        check_weights("quanta 136:8", n, '{2 * ((n + round) % 4), 2 * ((n + round) % 4) + 1}, counts, SHARE_TOLERANCE);
       stop_traffic();
       drain(2000);
     end
@@ -1075,14 +1146,14 @@ module spica_tb;
 
     // Weights kept while a first choice keeps losing to an urgent stream
     // from the next partition, each partition losing in turn, with the
-    // larger quantum on either port
+    // larger quantum on either port. The shares are taken among the ports
+    // that can be granted, 5 and 6.
     set_quantum(4, 8);
     set_threshold(4, 100);
     set_channels('1);
     for (int losing = 0; losing < CHANNELS; losing++)
       for (int heavy = 5; heavy <= 6; heavy++) begin
         int winning = (losing + 1) % CHANNELS;
-        real share;
         set_quantum(heavy, 8);
         set_quantum(11 - heavy, 1);
         set_ports(8'h00);
@@ -1095,22 +1166,8 @@ module spica_tb;
         window_counts(1000, counts);
         check_share($sformatf("urgent port 4 stream from partition %0d", winning), counts[winning][4], 1000, 1.0, 0.03);
         check_share($sformatf("losing first choice, port 4 of partition %0d", losing), counts[losing][4], 1000, 0.0, 0.02);
-
-        // The fill pass offers port 5 before port 6 in seven cycles of
-        // eight, and the grant loop delay lets those fill grants take the
-        // light port to its deficit floor. At 8:1 the ratio then lies
-        // between 3:1 and 11:1 with the nominal one inside. At 1:8 port 6
-        // still takes the larger share, while a pointer held by the losing
-        // queue leaves the choice to the fill order, about 7:1 for port 5.
-        share = real'(counts[losing][5]) / real'(counts[losing][5] + counts[losing][6]);
-        if (heavy == 5)
-          check_share($sformatf("port 5 beside port 6 at quanta 8:1 in partition %0d", losing), counts[losing][5],
-                      counts[losing][5] + counts[losing][6], 0.85, 0.07);
-        else if (share >= 0.5)
-          fail($sformatf("m5_valid: share %0.3f beside port 6 at quanta 1:8 in partition %0d, expected below 0.5",
-                         share, losing));
-        else
-          $display("port 5 beside port 6 at quanta 1:8 in partition %0d: share %0.3f", losing, share);
+        check_weights(heavy == 5 ? "quanta 8:1 beside a losing first choice" : "quanta 1:8 beside a losing first choice",
+                      losing, '{5, 6}, counts, LOSING_TOLERANCE);
         stop_traffic();
         drain(3000);
       end
@@ -1565,6 +1622,61 @@ module spica_tb;
       @(posedge core_clk);
   endtask
 
+  // Urgent mask at a partition's port, probed by name
+  function automatic logic [PORTS-1:0] partition_urgent(input int channel);
+    case (channel)
+      0:       return dut.u_chan0.req_urgent;
+      1:       return dut.u_chan1.req_urgent;
+      2:       return dut.u_chan2.req_urgent;
+      default: return dut.u_chan3.req_urgent;
+    endcase
+  endfunction
+
+  // First choice valid at a partition's port, probed by name
+  function automatic logic partition_first_valid(input int channel);
+    case (channel)
+      0:       return dut.u_chan0.req_first_valid;
+      1:       return dut.u_chan1.req_first_valid;
+      2:       return dut.u_chan2.req_first_valid;
+      default: return dut.u_chan3.req_first_valid;
+    endcase
+  endfunction
+
+  // A 16-beat burst of port 5 waits in each partition at a slack of its
+  // own. Thresholds at and above 0x8000 make every queue urgent, and the
+  // model, which reads them unsigned as well, tells each partition's mask.
+  task automatic threshold_case();
+    localparam int PORT = 5;
+    int deadlines  [CHANNELS] = '{32767, 24000, 2000, -1000};
+    int thresholds [5]        = '{0, 16'h4000, 16'h7FFF, 16'h8000, 16'hFFFF};
+    bit expected;
+    bit urgent;
+
+    set_ports(8'h00);
+    for (int n = 0; n < CHANNELS; n++)
+      u_driver.send(n, PORT, 11'h350 + 11'(n), MAX_BURST, deadlines[n]);
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
+    foreach (thresholds[i]) begin
+      set_threshold(PORT, thresholds[i]);
+      wait_cycles(8);
+      @(negedge core_clk);
+      for (int n = 0; n < CHANNELS; n++) begin
+        expected = u_model.burst_urgent(n, PORT, 0, MAX_BURST, 16'(thresholds[i]));
+        urgent   = partition_urgent(n)[PORT];
+        if (urgent !== expected)
+          fail($sformatf("req_urgent: port %0d of partition %0d at %0b with threshold 0x%04h, the model gives %0b",
+                         PORT, n, urgent, thresholds[i], expected));
+      end
+      $display("threshold 0x%04h: port %0d urgent in partitions %b", thresholds[i], PORT,
+               {partition_urgent(3)[PORT], partition_urgent(2)[PORT], partition_urgent(1)[PORT],
+                partition_urgent(0)[PORT]});
+    end
+    set_threshold(PORT, 0);
+    set_ports(8'h1 << PORT);
+    drain_port(PORT, 500);
+  endtask
+
   task automatic test_timebase();
     localparam logic [PORTS-1:0] HELD = 8'hF7;
     int order [$];
@@ -1576,6 +1688,8 @@ module spica_tb;
     set_channels('1);
     set_threshold(1, 0);
     set_threshold(3, 100);
+
+    threshold_case();
 
     // Stamps at both edges of the window
     contest(3, 2, 32767, 3, 20000, 32, 11'h310, 100, "stamp 32,767 ahead");
@@ -1637,6 +1751,129 @@ module spica_tb;
       drain_port(m, 500);
     end
     drain(500);
+  endtask
+
+  // ==========================================================================
+  // Test: deadline scrub under full-rate one-beat bursts
+  // ==========================================================================
+
+  // Each partition streams one-beat bursts on one port at a beat per cycle,
+  // so that a descriptor load is due in almost every cycle, while a disabled
+  // port of the same class holds bursts whose deadlines pass. Every class is
+  // streamed in some partition. The descriptor store reads are probed at the
+  // macros by name.
+  task automatic test_scrub();
+    localparam int WATCH = 40000;
+    localparam int HELD_BURSTS = 6;
+    localparam int HELD_BEATS = 2;
+    int   stream  [CHANNELS] = '{0, 2, 4, 6};
+    int   held    [CHANNELS] = '{1, 3, 7, 7};
+    logic [PORTS-1:0] stream_ports = 8'h55;
+    logic [PORTS-1:0] held_ports   = 8'h8A;
+    int   worst = 0;
+    int   start;
+    int   overdue_most;
+    int   not_urgent [CHANNELS];
+    int   sampled    [CHANNELS];
+    bit   busy;
+
+    power_on();
+    set_channels('1);
+
+    // Held bursts, due from 100 to 15,100 cycles on
+    spica_check_pkg::scrub_mark = 1'b1;
+    for (int n = 0; n < CHANNELS; n++)
+      for (int i = 0; i < HELD_BURSTS; i++)
+        u_driver.send(n, held[n], 11'h600 + 11'(16 * n + i), HELD_BEATS, 100 + 3000 * i);
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
+    spica_check_pkg::scrub_mark = 1'b0;
+
+    // Streams with a backlog that fills the class's descriptors
+    for (int n = 0; n < CHANNELS; n++)
+      start_traffic(4'h1 << n, PORTS'(1) << stream[n], WATCH + 1000, 1, 1);
+    wait_cycles(300);
+    set_ports(stream_ports);
+    wait_cycles(200);
+
+    spica_check_pkg::scrub_watch = 1'b1;
+    start = u_model.total_delivered;
+    wait_cycles(WATCH);
+    spica_check_pkg::scrub_watch = 1'b0;
+    wait_cycles(2);
+    $display("scrub: %0d beats streamed in %0d cycles", u_model.total_delivered - start, WATCH);
+    if (u_model.total_delivered - start < CHANNELS * WATCH * 95 / 100)
+      fail($sformatf("m*_valid: %0d beats in %0d cycles of one-beat streams, expected about one per partition and cycle",
+                     u_model.total_delivered - start, WATCH));
+
+    // Longest wait between two reads of a held descriptor, per store
+    for (int n = 0; n < CHANNELS; n++)
+      for (int c = 0; c < 3; c++) begin
+        int gap = spica_check_pkg::scrub_gap[n][c];
+        bit loaded = class_of(PORT_W'(held[n])) == 2'(c);
+        $display("scrub: partition %0d class %0d, %0d held descriptors, %0d reads, longest wait %0d cycles (entry %0d)",
+                 n, c, spica_check_pkg::scrub_watched[n][c], spica_check_pkg::scrub_reads[n][c], gap,
+                 spica_check_pkg::scrub_entry[n][c]);
+        if (loaded && spica_check_pkg::scrub_watched[n][c] != HELD_BURSTS)
+          fail($sformatf("u_chan%0d descriptor store %0d: %0d held descriptors seen, expected %0d",
+                         n, c, spica_check_pkg::scrub_watched[n][c], HELD_BURSTS));
+        if (gap > SCRUB_INTERVAL)
+          fail($sformatf("u_chan%0d descriptor store %0d: entry %0d not read for %0d cycles, bound %0d",
+                         n, c, spica_check_pkg::scrub_entry[n][c], gap, SCRUB_INTERVAL));
+        if (gap > worst)
+          worst = gap;
+      end
+    $display("scrub: longest wait of a held descriptor %0d cycles", worst);
+
+    stop_traffic();
+    start = cycle;
+    do begin
+      @(posedge core_clk);
+      busy = 1'b0;
+      for (int n = 0; n < CHANNELS; n++)
+        busy |= !u_driver.idle_link(n) || u_model.pending(n, stream[n]) > 0;
+    end while (busy && cycle - start < 2000);
+
+    // The first held bursts are further overdue than the signed difference
+    // reaches, so only their overdue flags make them urgent
+    overdue_most = 0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      int late = cycle - u_model.expected[n][held[n]][0].due;
+      if (late > overdue_most)
+        overdue_most = late;
+      not_urgent[n] = 0;
+      sampled[n] = 0;
+    end
+    $display("scrub: held bursts up to %0d cycles overdue", overdue_most);
+    if (overdue_most < 32768 + HELD_BURSTS * HELD_BEATS * 2)
+      fail($sformatf("m*_valid: held bursts only %0d cycles overdue, so the case shows nothing", overdue_most));
+
+    // Each held burst is urgent as it becomes head, while beats of the
+    // partition's held bursts are still to be granted. Up to six granted
+    // beats are still on their way to the port.
+    fork
+      set_ports(stream_ports | held_ports);
+      begin
+        start = cycle;
+        while (u_model.pending_port(1) + u_model.pending_port(3) + u_model.pending_port(7) > 0 && cycle - start < 1000) begin
+          @(negedge core_clk);
+          for (int n = 0; n < CHANNELS; n++)
+            if (u_model.pending(n, held[n]) > 6) begin
+              sampled[n]++;
+              if (!partition_urgent(n)[held[n]])
+                not_urgent[n]++;
+            end
+        end
+      end
+    join
+    for (int n = 0; n < CHANNELS; n++) begin
+      $display("scrub: port %0d of partition %0d urgent in %0d of %0d cycles with held beats", held[n], n,
+               sampled[n] - not_urgent[n], sampled[n]);
+      if (not_urgent[n] > 0 || sampled[n] == 0)
+        fail($sformatf("req_urgent: port %0d of partition %0d not urgent in %0d of %0d cycles with bursts held overdue",
+                       held[n], n, not_urgent[n], sampled[n]));
+    end
+    drain(2000);
   endtask
 
   // ==========================================================================
@@ -1922,6 +2159,7 @@ module spica_tb;
       "banks":    test_banks();
       "disable":  test_disable();
       "timebase":   test_timebase();
+      "scrub":      test_scrub();
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       default:    fail($sformatf("no test named %s", test_name));

@@ -1,0 +1,26 @@
+// ============================================================================
+// spica_check_pkg.sv
+// Shared state of the macro pin checks
+// ============================================================================
+
+package spica_check_pkg;
+
+  localparam int CHANNELS = 4;
+  localparam int CLASSES  = 3;
+
+  // Clock activity
+  int macros         = 0;
+  int clock_errors   = 0;
+  int write_cycles   = 0;
+  int read_cycles    = 0;
+
+  // Descriptor reads. Entries written while marking are watched, and the
+  // longest wait between two reads of a watched entry is kept per store.
+  bit scrub_mark     = 1'b0;
+  bit scrub_watch    = 1'b0;
+  int scrub_watched  [CHANNELS][CLASSES];
+  int scrub_gap      [CHANNELS][CLASSES];
+  int scrub_entry    [CHANNELS][CLASSES];
+  int scrub_reads    [CHANNELS][CLASSES];
+
+endpackage
