@@ -58,21 +58,21 @@ set_load 5 [all_outputs]
 # buffer of a top port. The budgets count from the mean clock arrival at the
 # registers and are set from flat timing of the routed slice, in which the
 # latest arrival of each group in any of the four copies stood as below
-# (func, SS):
+# (func, SS, run S1):
 #
 #   group            budget  latest  source of the delay
-#   ch_ inputs          545     537  top port delay 500, strip buffer, wire
-#   ch_rready           545     540  top port delay 500, strip buffer, wire
-#   control inputs      300     --   grant, credit and reset flops at the
+#   ch_ inputs          545     535  top port delay 500, strip buffer, wire
+#   ch_rready           545     539  top port delay 500, strip buffer, wire
+#   control inputs      300     274  grant, credit and reset flops at the
 #                                    spine centre and beside the copy
-#   settings inputs     500     433  register file and time base at the
+#   settings inputs     500     458  register file and time base at the
 #                                    north end, to the far copy; taken
 #                                    into flops at the pin
-#   scan_in             700     624  top scan port delay 444 and wire
-#   beat outputs        450     --   station beside the copy
-#   stored-beat event   700     685  beat counters after the pin
-#   status outputs      650     617  register file at the north end
-#   scan_out            700     678  top scan port delay 444 and wire
+#   scan_in             700     635  top scan port delay 444 and wire
+#   beat outputs        450     445  station beside the copy
+#   stored-beat event   700     681  beat counters after the pin
+#   status outputs      650     649  register file at the north end
+#   scan_out            700     669  top scan port delay 444 and wire
 #
 # The stations capture the beat outputs up to 51 ps after the copy's mean
 # clock edge, so those outputs take a minimum delay of -60 (-20 in shift).
@@ -91,7 +91,8 @@ set setting_inputs  [get_ports {cfg_quantum[*] cfg_threshold[*]
 set scan_inputs     [get_ports {scan_in[*]}]
 set beat_outputs    [get_ports {xb_valid xb_data[*] xb_port[*] xb_id[*]
                                 xb_last xb_err req_first_valid
-                                req_first_port[*] req_urgent[*]}]
+                                req_first_port[*] req_urgent[*]
+                                req_deficit[*] req_hold}]
 set stored_outputs  [get_ports {req_stored_valid req_stored_port[*]}]
 set status_outputs  [get_ports {sts_slots[*] sts_descs[*]}]
 set scan_outputs    [get_ports {scan_out[*]}]

@@ -142,7 +142,7 @@ the test or run that covers it.
        within reach.
      - serious
      - A strip of top-level rows about 4 um wide outside each column holds the
-       pins and buffers. The die grows to about 189 x 285 um.
+       pins and buffers. The die grows to 196.256 x 279.720 um as built (run S1).
      - Sign-off electrical check at the top, floorplan check of pin sides
    * - DR-13
      - The locked cell figure is 42,000 for the partition and 30,000 for the

@@ -250,17 +250,27 @@ partition charges one beat to its port, whichever pass granted it, and a
 deficit never falls below minus the largest quantum. A first choice that the
 spine does not grant passes the pointer on to the next queue and keeps its
 deficit, so a port that loses its first choice to another partition does not
-hold the pointer.
+hold the pointer. When only queues that keep losing still hold deficit, every
+queue's deficit grows by its quantum, capped at the quantum, and a new round
+starts.
 
 The partition sends its pick every cycle as its first choice, together with
-the mask of its urgent queues.
+the mask of its urgent queues and the mask of queues whose deficit is
+positive. It raises its hold while a forced deadline scrub waits for the
+descriptor read port (the Spica-QRS specification, section 3.7).
+
+A backlogged port's share of its partition's grants stays within 0.05 of its
+quantum over the sum of the backlogged ports' quanta, and within 0.08 among
+the grantable ports while the partition's first choice keeps losing its port
+to another partition.
 
 4.3 Allocation in the spine
 ---------------------------
 
 For each partition and port the spine counts the beats stored and not yet
 granted. A port is grantable for a partition while that count is above 0, the
-port is enabled and its outstanding count is below ``PORT_CREDIT``. Each cycle
+port is enabled, its outstanding count is below ``PORT_CREDIT`` and the
+partition does not hold. Each cycle
 the allocator grants at most one port per partition and at most one partition
 per port.
 
@@ -268,8 +278,8 @@ per port.
   is and for which it is grantable, an urgent one first, then round robin
   over partitions.
 * Fill pass: each partition still without a grant gets a grantable port that
-  no other grant holds, urgent ports first, in an order that rotates every
-  cycle.
+  no other grant holds, urgent ports first, then ports with positive deficit,
+  in an order that rotates every cycle.
 
 A grant is binding. The beat leaves the partition 3 cycles after the grant
 reaches it, and the master port 2 cycles after that.
@@ -362,6 +372,8 @@ other ports on its spine edge.
    ``req_first_valid``     out    1      first choice valid
    ``req_first_port``      out    3      first choice
    ``req_urgent``          out    8      urgent queues, bit per port
+   ``req_deficit``         out    8      queues with positive deficit, bit per port
+   ``req_hold``            out    1      take no grant (forced scrub waiting)
    ``gnt_valid``           in     1      grant
    ``gnt_port``            in     3      granted port
    ``crd_ok``              in     8      credit flags, bit per port

@@ -229,11 +229,25 @@ head:
 
 The scrubber uses descriptor read cycles that the port lists leave idle. After
 256 cycles without such a cycle it forces one read, which delays a list load
-by one cycle. It visits each of the 32 entries at least once every
-32 x 256 = 8,192 cycles. A deadline that passes is therefore flagged at most
-8,192 cycles late, while the signed difference wraps only after 32,768 cycles
-overdue. A stamp that arrives up to 16,384 cycles behind is negative and is
-flagged at allocation.
+by one cycle. A forced read never displaces a list load that is already
+delayed, because that load's burst can be granted in the next cycle and its
+ID must be read by then. When a class reads every cycle for 256 cycles and a
+delayed load is waiting, the class is starved. The partition then raises
+``req_hold``, and the spine gives it no grant, in either pass, until the
+forced read is done. No grant means no new list load, so the delayed load is
+read and the forced read takes the next cycle. Hold and release each take two
+cycles through the registers, so a forced read comes at most 264 cycles after
+the last scrub read. Every stored descriptor is therefore checked at least
+once every 16,384 cycles (32 x 264 = 8,448 in the worst case), whatever the
+traffic. A deadline that passes is flagged at most 16,384 cycles late, while
+the signed difference wraps only after 32,768 cycles overdue. A stamp that
+arrives up to 16,384 cycles behind is negative and is flagged at allocation.
+
+The hold costs grants only in that corner, one class granted a single-beat
+burst in almost every cycle. There the partition loses up to 6 grant cycles in
+every 264 (about 2%), and the other partitions can take the free ports in the
+meantime. In every other traffic an idle read cycle comes within 256 cycles
+and no hold is raised.
 
 The eight queues take part in a deficit-weighted round robin (DWRR) with these
 rules:
@@ -251,14 +265,40 @@ rules:
 * A first choice that the spine does not grant passes the pointer on to the
   next queue and keeps its deficit.
 
-The cap at one quantum and the pass-on rule keep the weights while a
-partition's first choice keeps losing its port to another partition. Without
-them the losing queue would hold the pointer, or pile up deficit on every
-arrival and then take the port for a long run.
+* A queue whose first choice was not granted is marked losing until the spine
+  grants it. When the pointer rests on a losing queue that holds deficit and
+  no other eligible queue holds a positive deficit, a new round starts: every
+  queue's deficit grows by its quantum, capped at the quantum, as on an
+  arrival of the pointer.
+
+The cap at one quantum and the pass-on rule keep a losing queue from holding
+the pointer, or from piling up deficit on every arrival and then taking the
+port for a long run. The new round and the fill pass's preference for
+positive deficits (section 4.2) keep the weights among the ports that the
+partition can still be granted. Without them the fill pass would hand those
+ports grants in its own rotating order.
+
+The weights hold within the tolerances below, measured as a port's share of
+its partition's grants over windows of several thousand beats, against the
+nominal share (its quantum over the sum of the backlogged ports' quanta).
+
+.. table:: Weighted share tolerance
+
+   ====================================================  ===========
+   Case                                                  Tolerance
+   ====================================================  ===========
+   every backlogged port can be granted                  +/- 0.05
+   the first choice keeps losing its port to another     +/- 0.08
+   partition, shares among the ports still grantable
+   ====================================================  ===========
+
+The bench asserts both at quanta 1:8, 8:1, 2:4:8:0 and 1:1 in every
+partition. The largest errors measured on the RTL are 0.026 and 0.043.
 
 The pick is sent every cycle as the first choice (``req_first_valid``,
-``req_first_port``) with the mask of urgent queues (``req_urgent``). A quantum
-of 0 acts as 1.
+``req_first_port``) with the mask of urgent queues (``req_urgent``) and the
+mask of queues whose deficit is positive (``req_deficit``). A quantum of 0
+acts as 1.
 
 3.8 Egress
 ----------
@@ -300,11 +340,11 @@ units below.
 4.2 Allocator
 -------------
 
-Each partition sends its stored-beat events, its first choice and its urgent
-mask every cycle. They are registered at the spine's request register. A port
+Each partition sends its stored-beat events, its first choice, its urgent and
+deficit masks and its hold every cycle. They are registered at the spine's request register. A port
 is grantable for a partition while the beat counter of that pair is above 0,
-the port is enabled in ``PORT_EN`` and its outstanding count is below
-``PORT_CREDIT``. Each cycle the allocator gives at most one grant per
+the port is enabled in ``PORT_EN``, its outstanding count is below
+``PORT_CREDIT`` and the partition's hold is low. Each cycle the allocator gives at most one grant per
 partition and one per port, in two passes:
 
 * First pass: each port goes to one of the partitions whose first choice it is
@@ -312,7 +352,8 @@ partition and one per port, in two passes:
   per-port round-robin pointer over the partitions decides and moves past the
   winner.
 * Fill pass: the partitions still without a grant take grantable ports that no
-  other grant holds, urgent ports first, in an order that rotates every cycle.
+  other grant holds, urgent ports first, then ports with positive deficit, in
+  an order that rotates every cycle.
   The free ports and the waiting partitions are ranked in that order. Each
   free port offers itself to the nearest waiting partition at or after its own
   rank that holds a beat for it, and each partition accepts one offer. The

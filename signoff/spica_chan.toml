@@ -94,19 +94,21 @@ name       = ["scan_in"]
 modes      = ["shift"]
 input_ns   = [0.000, 4.250]
 
-# beat, first choice and urgent outputs, func
+# beat, first choice, urgent, deficit and hold outputs, func
 [[timing.port]]
 name       = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last",
              "xb_err", "req_first_valid", "req_first_port",
-             "req_urgent"]
+             "req_urgent", "req_deficit",
+             "req_hold"]
 modes      = ["func"]
 output_ns  = [-0.060, 0.450]
 
-# beat, first choice and urgent outputs, shift
+# beat, first choice, urgent, deficit and hold outputs, shift
 [[timing.port]]
 name       = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last",
              "xb_err", "req_first_valid", "req_first_port",
-             "req_urgent"]
+             "req_urgent", "req_deficit",
+             "req_hold"]
 modes      = ["shift"]
 output_ns  = [-0.020, 4.000]
 
