@@ -31,6 +31,7 @@ FLAT_CHAN_SPEF_FF ?= $(if $(FLAT_CHAN_FROM_SIGNOFF),$(FLAT_CHAN_SIGNOFF)/parasit
 FLAT_TOP_NETLIST  ?= build/spica_qrs/5_route.v
 FLAT_TOP_SPEF     ?= build/spica_qrs/5_route.spef
 FLAT_BUDGETS      ?= constraints/spica_chan.sdc
+FLAT_CHAN_SDC     ?= constraints/spica_chan.sdc
 
 FLAT_LIBS_SS := $(SLOW_LIBS) $(MACRO_LIBS)
 FLAT_LIBS_FF := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIBS)
@@ -38,7 +39,7 @@ FLAT_LIBS_FF := $(subst _SS_,_FF_,$(SLOW_LIBS)) $(MACRO_LIBS)
 # $(call flat_env,MODE,CORNER,BUDGETS,FOLDER)
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
            FLAT_BLOCK=spica_chan FLAT_BLOCK_NETLIST=$(FLAT_CHAN_NETLIST) \
-           FLAT_BLOCK_SPEF=$(FLAT_CHAN_SPEF_$(2)) FLAT_BLOCK_SDC=constraints/spica_chan.sdc \
+           FLAT_BLOCK_SPEF=$(FLAT_CHAN_SPEF_$(2)) FLAT_BLOCK_SDC=$(FLAT_CHAN_SDC) \
            FLAT_TOP=spica_qrs FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
            FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_SDC=constraints/spica_qrs.sdc \
            FLAT_BUDGETS=$(3) FLAT_PORTS=$(4)/$(1)_$(2).ports
@@ -94,8 +95,10 @@ cell-shares:
 
 # Each check must reject its case, and for the reason the case states: the
 # flat check every copy's pins in each group of the tight budgets, the share
-# check both limits on the small layout.
+# check both limits on the small layout. A partition constraint file without
+# the register-file derate must stop flat timing before it reports.
 FLAT_TIGHT   := tests/cases/flat_budgets_tight
+FLAT_NO_DERATE  = $(CASES_BUILD)/spica_chan_no_derate.sdc
 SHARES_OVER  := tests/cases/cell_shares_over
 CASES_BUILD  := $(CHECKS_BUILD)/cases
 
@@ -110,6 +113,12 @@ checks-fail-cases:
 	  echo "flat_timing: $$group $$check short in $$found of $$copies copies"; \
 	  test "$$found" -eq "$$copies" -a "$$copies" -gt 0 || { echo "flat_timing missed $$group $$check"; exit 1; }; \
 	done < $(FLAT_TIGHT)/expected
+	@grep -v 'set_timing_derate.*get_lib_cells' constraints/spica_chan.sdc > $(FLAT_NO_DERATE)
+	@if $(MAKE) --no-print-directory flat-timing-func-SS FLAT_CHAN_SDC=$(FLAT_NO_DERATE) \
+	    CHECKS_BUILD=$(CASES_BUILD)/no_derate > $(CASES_BUILD)/flat_no_derate.out 2>&1; then \
+	  echo "flat_timing passed without the register-file derate"; exit 1; fi
+	@grep 'flat_timing: FAIL, expected an early and a late register-file derate' $(CASES_BUILD)/flat_no_derate.out \
+	  || { echo "flat_timing failed without the derate, but not for it"; exit 1; }
 	@if $(CHECKS_PYTHON) scripts/cell_shares.py $(addprefix --lef ,$(CELL_SHARES_LEFS)) \
 	    case=$(SHARES_OVER)/layout.def > $(CASES_BUILD)/cell_shares_over.out 2>&1; then \
 	  echo "cell_shares passed the layout over both limits"; exit 1; fi

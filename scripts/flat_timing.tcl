@@ -15,8 +15,8 @@ proc flat_fail {message} {
 # the slice and judges every copy's pins against the budgets with them.
 set step [expr {[info exists ::env(FLAT_STEP)] ? $::env(FLAT_STEP) : "flat"}]
 set inputs(partition) {FLAT_BLOCK FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF FLAT_BLOCK_SDC}
-set inputs(flat)      {FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF FLAT_TOP FLAT_TOP_NETLIST
-                       FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_BUDGETS}
+set inputs(flat)      {FLAT_BLOCK_NETLIST FLAT_BLOCK_SPEF FLAT_BLOCK_SDC FLAT_TOP
+                       FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TOP_SDC FLAT_BUDGETS}
 if {![info exists inputs($step)]} {
   flat_fail "no step $step"
 }
@@ -309,6 +309,28 @@ read_parasitics $blocks
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# Register-file derate
+# The register files have typical views only, so the partition's constraints
+# derate them more than other cells. The same lines are taken from the
+# partition's constraints here, or every path through a register file would
+# be timed kinder flat than in the partition.
+set macro_derates 0
+set budget_file [open $::env(FLAT_BLOCK_SDC)]
+foreach line [split [read $budget_file] \n] {
+  if {[regexp {^\s*set_timing_derate\s.*\[get_lib_cells\s+([^]]+)\]} $line -> pattern]} {
+    if {[llength [get_lib_cells -quiet $pattern]] == 0} {
+      flat_fail "no library cell matches $pattern"
+    }
+    eval $line
+    puts "flat_timing: derate from the partition: [string trim $line]"
+    incr macro_derates
+  }
+}
+close $budget_file
+if {$macro_derates != 2} {
+  flat_fail "expected an early and a late register-file derate in $::env(FLAT_BLOCK_SDC), found $macro_derates"
+}
 read_parasitics $blocks
 
 # ----------------------------------------------------------------------------
