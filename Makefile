@@ -145,3 +145,11 @@ signoff:
 	$(SIGNOFF) run signoff/spica_qrs.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# make handoff packs what make signoff built into build/handoff with its
+# manifest; make views-update copies the partition's views into views/.
+include flow/handoff.mk
