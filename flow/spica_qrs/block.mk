@@ -22,6 +22,7 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
           QRS_THREADS=$(QRS_THREADS) \
           QRS_NETLIST=$(QRS_BUILD)/1_synth.v \
           QRS_SDC=$(QRS_SDC) \
+          CHAN_SDC=$(CHAN_SDC) \
           CHAN_LEF=$(QRS_CHAN_LEF) \
           CHAN_LIB=$(QRS_CHAN_LIB) \
           CHAN_LIB_FAST=$(QRS_CHAN_LIB_FAST)
@@ -29,7 +30,7 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
 # Every stage reads the constraints and the partition's timing views afresh,
 # so these count as its inputs beside its database.
 QRS_COMMON = $(QRS_FLOW)/setup.tcl flow/lib/stage.tcl tools/pnr_top.mk \
-             $(QRS_SDC) $(QRS_CHAN_LIB) $(QRS_CHAN_LIB_FAST)
+             $(QRS_SDC) $(CHAN_SDC) $(QRS_CHAN_LIB) $(QRS_CHAN_LIB_FAST)
 
 # $(call qrs_stage,NAME,SCRIPT,MORE_ENV): one stage session with its log
 define qrs_stage

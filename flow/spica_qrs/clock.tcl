@@ -129,11 +129,12 @@ set_dont_touch [get_cells htree_*]
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $::env(QRS_SDC)
+constrain_partition_settings
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 check_placement
 global_connect

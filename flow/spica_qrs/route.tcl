@@ -26,7 +26,7 @@ report_timing_summary 5_global
 global_route -start_incremental
 repair_design -case_ports -slew_margin 40
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold
 detailed_placement
 global_route -end_incremental
 global_connect
@@ -50,7 +50,7 @@ read_spef $build_dir/5_route.first.spef
 if {[sta::worst_slack_cmd min] < 10.0} {
   stage_note [format "hold %.1f ps after routing, repaired again" [sta::worst_slack_cmd min]]
   global_route -start_incremental
-  repair_timing -hold -hold_margin 10
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route \

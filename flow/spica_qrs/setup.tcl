@@ -83,8 +83,43 @@ proc set_wire_parasitics {} {
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
   read_constraints $::env(QRS_SDC)
+  constrain_partition_settings
   set_wire_parasitics
   set_dont_use $::dont_use_cells
+}
+
+# The top times the partitions by their views, in which the settings inputs
+# enter flops at the pins and show hundreds of ps of slack. Repair would then
+# leave the settings nets as long as it likes, although the partitions were
+# closed to a budget at those pins. For the flow only, the budget bounds the
+# path from each spine register to the pins, counted from the register's
+# clock pin, whose arrival lies within 20 ps of the partitions' mean.
+proc constrain_partition_settings {} {
+  set sdc [open $::env(CHAN_SDC)]
+  set text [read $sdc]
+  close $sdc
+  if {![regexp {set\s+setting_budget\s+\[dict get \{func (\d+)} $text -> budget]} {
+    stage_fail "no settings budget in $::env(CHAN_SDC)"
+  }
+  set pins [get_pins -quiet {u_chan*/cfg_* u_chan*/tb_count*}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition settings pins"
+  }
+  set_max_delay -ignore_clock_latency $budget -from [get_clocks core_clk] -to $pins
+}
+
+# The partitions repair hold at their channel inputs to a budget of 0 behind
+# their pins. A top hold buffer there, put in for the flow's own margin, only
+# eats into the 545 ps setup budget of those pins, so hold repair leaves them
+# out and sign-off times their hold in full.
+proc repair_hold {} {
+  set pins [get_pins -quiet {u_chan*/ch_rdata* u_chan*/ch_rside* u_chan*/ch_rvalid}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition channel pins"
+  }
+  set_false_path -hold -to $pins
+  repair_timing -hold -hold_margin 10
+  unset_path_exceptions -hold -to $pins
 }
 
 proc write_layout {name} {
