@@ -74,8 +74,9 @@ set_load 5 [all_outputs]
 #   status outputs      650     649  register file at the north end
 #   scan_out            700     669  top scan port delay 444 and wire
 #
-# The stations capture the beat outputs up to 51 ps after the copy's mean
-# clock edge, so those outputs take a minimum delay of -60 (-20 in shift).
+# The stations and the request registers capture the beat outputs up to 45 ps
+# after the copy's mean clock edge, in both modes (run S1 and later), so those
+# outputs take a minimum delay of -60.
 # Every other minimum delay is zero, since any spine or strip path adds a
 # clock to output delay. In shift the top gives its ports 40% of the period,
 # and the partition adds the strip and spine wires on top.
@@ -104,7 +105,7 @@ set scan_budget     [dict get {func 700 shift 4250} $mode]
 set beat_budget     [dict get {func 450 shift 4000} $mode]
 set stored_budget   [dict get {func 700 shift 4000} $mode]
 set status_budget   [dict get {func 650 shift 4000} $mode]
-set beat_hold       [dict get {func -60 shift -20} $mode]
+set beat_hold       -60
 
 # Channel link
 set_input_delay  {*}$core -max $channel_budget $channel_inputs

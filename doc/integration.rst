@@ -207,8 +207,8 @@ and count from the mean clock arrival at the partition's own registers.
                         ``scan_en``, ``test_mode``
    settings inputs      ``cfg_*``, ``tb_count``                          500         4,000        0
    scan inputs          ``scan_in``                                      700         4,250        0
-   beat outputs         ``xb_*``, ``req_first_*``, ``req_urgent``,       450         4,000        -60 (func),
-                        ``req_deficit``                                                           -20 (shift)
+   beat outputs         ``xb_*``, ``req_first_*``, ``req_urgent``,       450         4,000        -60
+                        ``req_deficit``, ``req_hold``
    stored-beat outputs  ``req_stored_*``                                 700         4,000        0
    status outputs       ``sts_*``                                        650         4,000        0
    scan outputs         ``scan_out``                                     700         4,250        0

@@ -655,15 +655,18 @@ copies at SS (run S1 of the run table).
    ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       273.8       flops beside the copy or at the centre
    ``cfg_``, ``tb_count``                          500         4,000       458.0       register file at the north end
    ``scan_in``, ``scan_out``                       700         4,250       668.9       top scan ports at 40% and wire
-   ``xb_``, ``req_first_``, ``req_urgent``         450         4,000       445.2       station and request registers
+   ``xb_``, ``req_``, except ``req_stored_``       450         4,000       445.2       station and request registers
    ``req_stored_``                                 700         4,000       681.2       beat counters after the pin
    ``sts_``                                        650         4,000       648.5       register file at the north end
    ==============================================  ==========  ==========  ==========  =====================================
 
 Every minimum delay is 0 except on the beat outputs (``xb_``,
-``req_first_``, ``req_urgent``), whose stations capture up to 51 ps (run F1)
-after the copy's mean clock edge. They take a minimum output delay of -60 ps
-in func and -20 ps in shift. The settings inputs enter flops at the pins,
+``req_first_``, ``req_urgent``, ``req_deficit``, ``req_hold``), whose
+stations and request registers capture up to 45 ps after the copy's mean
+clock edge in both modes. They take a minimum output delay of -60 ps in both
+modes. Shift had -20 ps until the request registers of the deficit mask
+moved, which showed the same capture times in shift as in func (run B1 of the
+run table). The settings inputs enter flops at the pins,
 because the slack compare and the deficit update had no room for the spine's wire.
 
 Across the partition boundary the non-common clock path is almost all of the
