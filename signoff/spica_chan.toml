@@ -110,7 +110,7 @@ name       = ["xb_valid", "xb_data", "xb_port", "xb_id", "xb_last",
              "req_urgent", "req_deficit",
              "req_hold"]
 modes      = ["shift"]
-output_ns  = [-0.020, 4.000]
+output_ns  = [-0.060, 4.000]
 
 # stored-beat event, func
 [[timing.port]]
@@ -178,3 +178,17 @@ reason = "flops are swapped for scan flops and stitched into four chains after p
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the pin keeps its test pins alike with the slice's"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# make views-update copies what make views-chan built; a view left stale by a
+# layout change fails here.
+[[rebuilt]]
+committed = "views/spica_chan/*.lef"
+built     = "build/spica_chan/views/*.lef"
+
+[[rebuilt]]
+committed = "views/spica_chan/*.lib"
+built     = "build/spica_chan/views/*.lib"

@@ -103,3 +103,17 @@ reason = "loaded with the request and held until the acknowledge; the core side 
 scheme = "qualified"
 from   = ["u_regs.rsp_rdata", "u_regs.rsp_error"]
 reason = "loaded at the decision and held until the next request; the APB side reads them in the cycle the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# make views-update copies what make views-chan built; a view left stale by a
+# layout change fails here.
+[[rebuilt]]
+committed = "views/spica_chan/*.lef"
+built     = "build/spica_chan/views/*.lef"
+
+[[rebuilt]]
+committed = "views/spica_chan/*.lib"
+built     = "build/spica_chan/views/*.lib"
