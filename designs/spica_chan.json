@@ -45,8 +45,6 @@
       "rtl/spine_timebase.sv",
       "rtl/spine_xbar.sv",
       "rtl/spica_qrs.sv",
-      "tb/spica_check_pkg.sv",
-      "tb/spica_macro_check.sv",
       "tb/spica_chan_driver.sv",
       "tb/spica_master.sv",
       "tb/spica_apb_master.sv",
@@ -77,6 +75,8 @@
     {
       "name": "fakeregfile_64x64",
       "model": [
+        "tb/spica_check_pkg.sv",
+        "tb/spica_macro_check.sv",
         "tb/macros/fakeregfile_64x64.sv"
       ]
     },

@@ -57,8 +57,6 @@
   "bench": {
     "top": "spica_tb",
     "files": [
-      "tb/spica_check_pkg.sv",
-      "tb/spica_macro_check.sv",
       "tb/spica_chan_driver.sv",
       "tb/spica_master.sv",
       "tb/spica_apb_master.sv",
@@ -91,6 +89,8 @@
     {
       "name": "fakeregfile_64x64",
       "model": [
+        "tb/spica_check_pkg.sv",
+        "tb/spica_macro_check.sv",
         "tb/macros/fakeregfile_64x64.sv"
       ]
     },

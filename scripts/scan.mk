@@ -12,7 +12,7 @@ SIGNOFF_CHECKS += scan-chan scan-qrs
 SCAN_BUILD     := build/scan
 SCAN_KIT        = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS      = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v)) $(SCAN_KIT)/empty.v
-SCAN_MACROS    := $(sort $(wildcard tb/macros/*.sv))
+SCAN_MACROS    := tb/spica_check_pkg.sv tb/spica_macro_check.sv $(sort $(wildcard tb/macros/*.sv))
 SCAN_UNSCANNED := *_reset_sync.*
 
 SCAN_CHAN_NETLIST := build/spica_chan/views/spica_chan.v

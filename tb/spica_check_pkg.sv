@@ -8,6 +8,9 @@ package spica_check_pkg;
   localparam int CHANNELS = 4;
   localparam int CLASSES  = 3;
 
+  // Bench clock period, for the cycle count at the macros
+  real period_ns     = 1.111;
+
   // Clock activity
   int macros         = 0;
   int clock_errors   = 0;

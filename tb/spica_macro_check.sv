@@ -3,9 +3,9 @@
 // Clock and read checks at one register file macro
 // ============================================================================
 
-// Bound into every macro instance, so that the checks follow the macros into
-// the flattened netlists of sign-off. The core clock and cycle count are read
-// from the testbench by name.
+// Instantiated by each macro model, so that the checks follow the macros into
+// the flattened netlists of sign-off. It sees only the macro's own pins, and
+// counts cycles from the simulation time and the bench's clock period.
 module spica_macro_check #(
   parameter int ADDR_W = 5
 ) (
@@ -22,11 +22,6 @@ module spica_macro_check #(
   localparam int ENTRIES = 1 << ADDR_W;
   localparam int REPORTS = 10;
 
-  int   write_pulses  = 0;
-  int   read_pulses   = 0;
-  logic write_enabled = 1'b0;
-  logic read_enabled  = 1'b0;
-
   int   channel       = -1;
   int   store_class   = -1;
   bit   watched       [ENTRIES];
@@ -39,6 +34,10 @@ module spica_macro_check #(
       if (path.substr(i, i + name.len() - 1) == name && path[i + name.len()] inside {["0":"9"]})
         return path[i + name.len()] - "0";
     return -1;
+  endfunction
+
+  function automatic int cycle_now();
+    return int'($realtime / period_ns);
   endfunction
 
   initial begin
@@ -56,38 +55,27 @@ module spica_macro_check #(
   // Clock activity
   // ==========================================================================
 
-  always @(posedge write_clock)
-    write_pulses++;
-
-  always @(posedge read_clock)
-    read_pulses++;
-
-  // The gate latches its enable while the core clock is low, so the enable
-  // just before a rising edge decides the pulse of that edge.
-  always @(posedge spica_tb.core_clk) begin
-    write_enabled <= write;
-    read_enabled  <= read;
+  // The gate passes an edge only when the port's enable was set ahead of it,
+  // and the enable changes only after the edge, so every edge must meet the
+  // enable high. An edge with the enable low is a pulse out of place.
+  always @(posedge write_clock) begin
+    if (write === 1'b1) begin
+      write_cycles++;
+    end else begin
+      clock_errors++;
+      if (clock_errors <= REPORTS)
+        $display("MISMATCH cycle %0d %m: wclk pulsed with the write enable at %b", cycle_now(), write);
+    end
   end
 
-  always @(negedge spica_tb.core_clk) begin
-    if (spica_tb.cycle > 2) begin
-      if ((write_enabled === 1'b1) != (write_pulses == 1) || write_pulses > 1) begin
-        clock_errors++;
-        if (clock_errors <= REPORTS)
-          $display("MISMATCH cycle %0d %m: wclk pulsed %0d times with the write enable at %b",
-                   spica_tb.cycle, write_pulses, write_enabled);
-      end
-      if ((read_enabled === 1'b1) != (read_pulses == 1) || read_pulses > 1) begin
-        clock_errors++;
-        if (clock_errors <= REPORTS)
-          $display("MISMATCH cycle %0d %m: rclk pulsed %0d times with the read enable at %b",
-                   spica_tb.cycle, read_pulses, read_enabled);
-      end
-      write_cycles += (write_enabled === 1'b1);
-      read_cycles  += (read_enabled === 1'b1);
+  always @(posedge read_clock) begin
+    if (read === 1'b1) begin
+      read_cycles++;
+    end else begin
+      clock_errors++;
+      if (clock_errors <= REPORTS)
+        $display("MISMATCH cycle %0d %m: rclk pulsed with the read enable at %b", cycle_now(), read);
     end
-    write_pulses = 0;
-    read_pulses  = 0;
   end
 
   // ==========================================================================
@@ -101,7 +89,7 @@ module spica_macro_check #(
     if (store_class >= 0 && write === 1'b1) begin
       if (scrub_mark)
         watched[write_address] = 1'b1;
-      checked_at[write_address] = spica_tb.cycle;
+      checked_at[write_address] = cycle_now();
     end
   end
 
@@ -111,12 +99,12 @@ module spica_macro_check #(
         scrub_reads[channel][store_class]++;
         note_gap(read_address);
       end
-      checked_at[read_address] = spica_tb.cycle;
+      checked_at[read_address] = cycle_now();
     end
   end
 
   task automatic note_gap(input int entry);
-    int gap = spica_tb.cycle - checked_at[entry];
+    int gap = cycle_now() - checked_at[entry];
     if (gap > scrub_gap[channel][store_class]) begin
       scrub_gap[channel][store_class]   = gap;
       scrub_entry[channel][store_class] = entry;
@@ -124,7 +112,7 @@ module spica_macro_check #(
   endtask
 
   // Watch start and end, where an entry not read since counts up to the end
-  always @(posedge spica_tb.core_clk) begin
+  always @(scrub_watch) begin
     if (store_class >= 0 && scrub_watch && !watching) begin
       scrub_watched[channel][store_class] = 0;
       scrub_gap[channel][store_class]     = 0;

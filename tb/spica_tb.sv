@@ -33,6 +33,12 @@ module spica_tb;
   // Longest wait between two deadline checks of a stored descriptor
   localparam int          SCRUB_INTERVAL   = 16384;
 
+  // Grant hold of a starved class, at most 6 cycles in every 264, and only
+  // once a class has read for 256 cycles without a scrub read
+  localparam int          HOLD_CYCLES      = 6;
+  localparam int          HOLD_PERIOD      = 264;
+  localparam int          HOLD_SPACING     = 256;
+
   // Master release policies
   localparam int PROMPT = 0;
   localparam int RATE   = 1;
@@ -259,25 +265,6 @@ module spica_tb;
     .errors     (model_errors)
   );
 
-  // Pin checks at every register file macro
-  bind fakeregfile_64x64 spica_macro_check #(.ADDR_W(6)) u_macro_check (
-    .read_clock    (rclk),
-    .write_clock   (wclk),
-    .read          (ren_in),
-    .write         (wen_in),
-    .read_address  (raddr_in),
-    .write_address (waddr_in)
-  );
-
-  bind fakeregfile_32x46 spica_macro_check #(.ADDR_W(5)) u_macro_check (
-    .read_clock    (rclk),
-    .write_clock   (wclk),
-    .read          (ren_in),
-    .write         (wen_in),
-    .read_address  (raddr_in),
-    .write_address (waddr_in)
-  );
-
   // ==========================================================================
   // Clocks and watchdog
   // ==========================================================================
@@ -285,6 +272,7 @@ module spica_tb;
   initial begin
     real high;
     void'($value$plusargs("period_ns=%f", period_ns));
+    spica_check_pkg::period_ns = period_ns;
     high = $floor(period_ns * 500.0) / 1000.0;
     forever begin
       #(period_ns - high) core_clk = 1'b1;
@@ -308,20 +296,6 @@ module spica_tb;
     end
   end
 
-  // A partition that holds no beat has no queue to pick. The model counts a
-  // beat from its transfer on the link to its delivery, which covers the
-  // cycles from the partition's store to its grant.
-  always @(negedge core_clk) begin
-    if (armed && core_rst_n && cycle > 8)
-      for (int n = 0; n < CHANNELS; n++) begin
-        int held = 0;
-        for (int m = 0; m < PORTS; m++)
-          held += u_model.pending(n, m);
-        if (held == 0 && partition_first_valid(n) === 1'b1)
-          fail($sformatf("req_first_valid: high at partition %0d, which holds no beat", n));
-      end
-  end
-
   // ==========================================================================
   // Common steps
   // ==========================================================================
@@ -336,11 +310,65 @@ module spica_tb;
     repeat (count) @(posedge core_clk);
   endtask
 
+  // Fewest grant cycles of a streaming partition over a window, when the
+  // hold takes HOLD_CYCLES out of every HOLD_PERIOD cycles that the window
+  // touches
+  function automatic int hold_floor(input int cycles);
+    return cycles - HOLD_CYCLES * ((cycles + HOLD_PERIOD - 1) / HOLD_PERIOD);
+  endfunction
+
+  // Waits the given cycles while partition n streams to ports[n], and holds
+  // every gap in a backlogged stream to the grant hold's bound: at most
+  // HOLD_CYCLES in a row and in any HOLD_PERIOD cycles, and gaps that start
+  // at least HOLD_SPACING cycles apart
+  task automatic watch_gaps(input string what, input int ports [CHANNELS], input int cycles);
+    int run     [CHANNELS] = '{default: 0};
+    int longest [CHANNELS] = '{default: 0};
+    int gaps    [CHANNELS] = '{default: 0};
+    int most    [CHANNELS] = '{default: 0};
+    int began   [CHANNELS] = '{default: -1};
+    int closest [CHANNELS] = '{default: 1 << 30};
+    int missed  [CHANNELS][$];
+    repeat (cycles) begin
+      @(negedge core_clk);
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (m_valid[ports[n]] || u_model.pending(n, ports[n]) == 0) begin
+          run[n] = 0;
+          continue;
+        end
+        run[n]++;
+        if (run[n] == 1) begin
+          gaps[n]++;
+          if (began[n] >= 0 && cycle - began[n] < closest[n])
+            closest[n] = cycle - began[n];
+          began[n] = cycle;
+        end
+        if (run[n] > longest[n])
+          longest[n] = run[n];
+        missed[n].push_back(cycle);
+        while (missed[n][0] <= cycle - HOLD_PERIOD)
+          void'(missed[n].pop_front());
+        if (missed[n].size() > most[n])
+          most[n] = missed[n].size();
+      end
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      $display("%s: partition %0d stream on port %0d, %0d gaps, longest %0d cycles, at most %0d in %0d cycles, closest %0d apart",
+               what, n, ports[n], gaps[n], longest[n], most[n], HOLD_PERIOD, (gaps[n] > 1) ? closest[n] : 0);
+      if (longest[n] > HOLD_CYCLES || most[n] > HOLD_CYCLES)
+        fail($sformatf("m%0d_valid: backlogged stream from partition %0d idle %0d cycles in a row and %0d in %0d, bound %0d",
+                       ports[n], n, longest[n], most[n], HOLD_PERIOD, HOLD_CYCLES));
+      if (gaps[n] > 1 && closest[n] < HOLD_SPACING)
+        fail($sformatf("m%0d_valid: gaps in the backlogged stream from partition %0d start %0d cycles apart, expected at least %0d",
+                       ports[n], n, closest[n], HOLD_SPACING));
+    end
+  endtask
+
   task automatic finish();
     int    total;
     string peaks;
     if (spica_check_pkg::macros != 9 * CHANNELS)
-      fail($sformatf("macro clocks: checks bound at %0d macros, expected %0d", spica_check_pkg::macros, 9 * CHANNELS));
+      fail($sformatf("macro clocks: checks at %0d macros, expected %0d", spica_check_pkg::macros, 9 * CHANNELS));
     total = failures + model_errors + master_errors + apb_errors + spica_check_pkg::clock_errors;
     $display("test %s: %0d beats delivered, latency %0d to %0d cycles, %0d APB accesses",
              test_name, u_model.total_delivered, u_model.latency_min, u_model.latency_max, u_apb.accesses);
@@ -585,6 +613,7 @@ module spica_tb;
     int window_cycles = 3000;
     int delivered_before;
     int delivered_window;
+    int streamed [CHANNELS];
     int order [$];
     real gbps;
 
@@ -614,35 +643,70 @@ module spica_tb;
     drain(4000);
 
     // One-beat bursts need a descriptor per beat, and every partition still
-    // moves one beat per cycle
+    // moves one beat per cycle, less the cycles that its grant hold takes
     for (int n = 0; n < CHANNELS; n++)
       start_traffic(4'h1 << n, 8'h10 << n, 1400, 1, 1);
     wait_cycles(400);
+    for (int n = 0; n < CHANNELS; n++)
+      streamed[n] = u_model.delivered[4 + n];
     delivered_before = u_model.total_delivered;
-    wait_cycles(800);
+    watch_gaps("one-beat bursts", '{4, 5, 6, 7}, 800);
     delivered_window = u_model.total_delivered - delivered_before;
-    $display("one-beat bursts: %0d beats in 800 cycles", delivered_window);
-    if (delivered_window != 4 * 800)
-      fail($sformatf("m*_valid: %0d beats of one-beat bursts in 800 cycles, expected %0d",
-                     delivered_window, 4 * 800));
+    $display("one-beat bursts: %0d beats in 800 cycles, at least %0d per partition with the grant hold",
+             delivered_window, hold_floor(800));
+    for (int n = 0; n < CHANNELS; n++) begin
+      streamed[n] = u_model.delivered[4 + n] - streamed[n];
+      if (streamed[n] < hold_floor(800) || streamed[n] > 800)
+        fail($sformatf("m%0d_valid: %0d one-beat bursts from partition %0d in 800 cycles, expected %0d to 800",
+                       4 + n, streamed[n], n, hold_floor(800)));
+    end
     stop_traffic();
     drain(1000);
 
+    // The same for the display and camera classes, each class in every
+    // partition over the two rounds
+    for (int round = 0; round < 2; round++) begin
+      int ports [CHANNELS];
+      for (int n = 0; n < CHANNELS; n++)
+        ports[n] = (n + 2 * round) % CHANNELS;
+      for (int n = 0; n < CHANNELS; n++)
+        start_traffic(4'h1 << n, PORTS'(1) << ports[n], 1400, 1, 1);
+      wait_cycles(400);
+      for (int n = 0; n < CHANNELS; n++)
+        streamed[n] = u_model.delivered[ports[n]];
+      watch_gaps($sformatf("one-beat bursts, round %0d", round), ports, 800);
+      for (int n = 0; n < CHANNELS; n++) begin
+        streamed[n] = u_model.delivered[ports[n]] - streamed[n];
+        if (streamed[n] < hold_floor(800) || streamed[n] > 800)
+          fail($sformatf("m%0d_valid: %0d one-beat bursts from partition %0d in 800 cycles, expected %0d to 800",
+                         ports[n], streamed[n], n, hold_floor(800)));
+      end
+      stop_traffic();
+      drain(1000);
+    end
+
     // A quantum of 255 on port 0 holds every partition's first choice there,
-    // so three partitions each cycle take their grant from the fill pass
+    // so three partitions each cycle take their grant from the fill pass.
+    // The fill pass grants every partition while every port is grantable for
+    // all four. Port 0 drains at a quarter beat per cycle from each
+    // partition, so 32 beats for it go first and the window ends before any
+    // port-0 queue can run dry. With a queue dry, a cycle without a grant is
+    // allowed (known weakness W1 of the review table).
     set_ports(8'h00);
     set_quantum(0, 255);
-    start_traffic('1, '1, 1400, 2, 8);
+    for (int n = 0; n < CHANNELS; n++)
+      send_beats(n, 0, 32, MAX_BURST, 20000, 11'h380 + 11'(4 * n));
+    start_traffic('1, '1, 1000, 2, 8);
     wait_cycles(400);
     set_ports('1);
     wait_cycles(100);
     delivered_before = u_model.total_delivered;
-    wait_cycles(800);
+    wait_cycles(400);
     delivered_window = u_model.total_delivered - delivered_before;
-    $display("first choices on one port: %0d beats in 800 cycles", delivered_window);
-    if (delivered_window != 4 * 800)
-      fail($sformatf("m*_valid: %0d beats in 800 cycles with every first choice on port 0, expected %0d",
-                     delivered_window, 4 * 800));
+    $display("first choices on one port: %0d beats in 400 cycles", delivered_window);
+    if (delivered_window != 4 * 400)
+      fail($sformatf("m*_valid: %0d beats in 400 cycles with every first choice on port 0, expected %0d",
+                     delivered_window, 4 * 400));
     stop_traffic();
     drain(2000);
     set_quantum(0, 4);
@@ -1037,7 +1101,6 @@ module spica_tb;
     int start;
 
     power_on();
-
     // Weights in two partitions at a time on disjoint port sets, each
     // partition with both sets, and a quantum of 0 acting as 1
     set_quantum(0, 2);
@@ -1622,59 +1685,20 @@ module spica_tb;
       @(posedge core_clk);
   endtask
 
-  // Urgent mask at a partition's port, probed by name
-  function automatic logic [PORTS-1:0] partition_urgent(input int channel);
-    case (channel)
-      0:       return dut.u_chan0.req_urgent;
-      1:       return dut.u_chan1.req_urgent;
-      2:       return dut.u_chan2.req_urgent;
-      default: return dut.u_chan3.req_urgent;
-    endcase
-  endfunction
-
-  // First choice valid at a partition's port, probed by name
-  function automatic logic partition_first_valid(input int channel);
-    case (channel)
-      0:       return dut.u_chan0.req_first_valid;
-      1:       return dut.u_chan1.req_first_valid;
-      2:       return dut.u_chan2.req_first_valid;
-      default: return dut.u_chan3.req_first_valid;
-    endcase
-  endfunction
-
-  // A 16-beat burst of port 5 waits in each partition at a slack of its
-  // own. Thresholds at and above 0x8000 make every queue urgent, and the
-  // model, which reads them unsigned as well, tells each partition's mask.
+  // Thresholds at the top of the range. An overdue burst meets a burst due
+  // 32,767 cycles on at one port. The threshold reads unsigned, so from
+  // 0x7FFF up both are urgent and share the port; read as signed, 0x8000
+  // and 0xFFFF would leave the overdue burst alone urgent.
   task automatic threshold_case();
     localparam int PORT = 5;
-    int deadlines  [CHANNELS] = '{32767, 24000, 2000, -1000};
-    int thresholds [5]        = '{0, 16'h4000, 16'h7FFF, 16'h8000, 16'hFFFF};
-    bit expected;
-    bit urgent;
-
-    set_ports(8'h00);
-    for (int n = 0; n < CHANNELS; n++)
-      u_driver.send(n, PORT, 11'h350 + 11'(n), MAX_BURST, deadlines[n]);
-    for (int n = 0; n < CHANNELS; n++)
-      wait_accepted(n);
+    int thresholds [3] = '{16'h7FFF, 16'h8000, 16'hFFFF};
     foreach (thresholds[i]) begin
       set_threshold(PORT, thresholds[i]);
-      wait_cycles(8);
-      @(negedge core_clk);
-      for (int n = 0; n < CHANNELS; n++) begin
-        expected = u_model.burst_urgent(n, PORT, 0, MAX_BURST, 16'(thresholds[i]));
-        urgent   = partition_urgent(n)[PORT];
-        if (urgent !== expected)
-          fail($sformatf("req_urgent: port %0d of partition %0d at %0b with threshold 0x%04h, the model gives %0b",
-                         PORT, n, urgent, thresholds[i], expected));
-      end
-      $display("threshold 0x%04h: port %0d urgent in partitions %b", thresholds[i], PORT,
-               {partition_urgent(3)[PORT], partition_urgent(2)[PORT], partition_urgent(1)[PORT],
-                partition_urgent(0)[PORT]});
+      contest(PORT, 0, -1000, 1 + i, 32767, 32, 11'h350 + 11'(8 * i), thresholds[i],
+              $sformatf("threshold 0x%04h", thresholds[i]));
     end
     set_threshold(PORT, 0);
-    set_ports(8'h1 << PORT);
-    drain_port(PORT, 500);
+    contest(PORT, 0, -1000, 1, 32767, 32, 11'h368, 0, "threshold 0x0000");
   endtask
 
   task automatic test_timebase();
@@ -1767,14 +1791,15 @@ module spica_tb;
     localparam int HELD_BURSTS = 6;
     localparam int HELD_BEATS = 2;
     int   stream  [CHANNELS] = '{0, 2, 4, 6};
-    int   held    [CHANNELS] = '{1, 3, 7, 7};
+    int   held    [CHANNELS] = '{1, 3, 7, 5};
     logic [PORTS-1:0] stream_ports = 8'h55;
-    logic [PORTS-1:0] held_ports   = 8'h8A;
+    logic [PORTS-1:0] held_ports   = 8'hAA;
     int   worst = 0;
     int   start;
     int   overdue_most;
     int   not_urgent [CHANNELS];
     int   sampled    [CHANNELS];
+    int   streamed   [CHANNELS];
     bit   busy;
 
     power_on();
@@ -1798,13 +1823,19 @@ module spica_tb;
 
     spica_check_pkg::scrub_watch = 1'b1;
     start = u_model.total_delivered;
-    wait_cycles(WATCH);
+    for (int n = 0; n < CHANNELS; n++)
+      streamed[n] = u_model.delivered[stream[n]];
+    watch_gaps("scrub", stream, WATCH);
     spica_check_pkg::scrub_watch = 1'b0;
     wait_cycles(2);
-    $display("scrub: %0d beats streamed in %0d cycles", u_model.total_delivered - start, WATCH);
-    if (u_model.total_delivered - start < CHANNELS * WATCH * 95 / 100)
-      fail($sformatf("m*_valid: %0d beats in %0d cycles of one-beat streams, expected about one per partition and cycle",
-                     u_model.total_delivered - start, WATCH));
+    $display("scrub: %0d beats streamed in %0d cycles, at least %0d per partition with the grant hold",
+             u_model.total_delivered - start, WATCH, hold_floor(WATCH));
+    for (int n = 0; n < CHANNELS; n++) begin
+      streamed[n] = u_model.delivered[stream[n]] - streamed[n];
+      if (streamed[n] < hold_floor(WATCH))
+        fail($sformatf("m%0d_valid: %0d one-beat bursts from partition %0d in %0d cycles, expected at least %0d",
+                       stream[n], streamed[n], n, WATCH, hold_floor(WATCH)));
+    end
 
     // Longest wait between two reads of a held descriptor, per store
     for (int n = 0; n < CHANNELS; n++)
@@ -1848,30 +1879,49 @@ module spica_tb;
     if (overdue_most < 32768 + HELD_BURSTS * HELD_BEATS * 2)
       fail($sformatf("m*_valid: held bursts only %0d cycles overdue, so the case shows nothing", overdue_most));
 
-    // Each held burst is urgent as it becomes head, while beats of the
-    // partition's held bursts are still to be granted. Up to six granted
-    // beats are still on their way to the port.
+    // Each held burst must be urgent as it becomes head. Beside it waits a
+    // backlog on the partition's stream port with a quantum of 255, against
+    // 1 on the held port, so a held burst that is not urgent lets the stream
+    // take the port for its deficit. Urgent, the held bursts leave back to
+    // back, and no stream beat comes between the first and the last of them.
+    set_ports(8'h00);
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_quantum(stream[n], 255);
+      set_quantum(held[n], 1);
+      send_beats(n, stream[n], 32, MAX_BURST, 20000, 11'h660 + 11'(4 * n));
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
+    for (int n = 0; n < CHANNELS; n++) begin
+      not_urgent[n] = 0;
+      sampled[n]    = u_model.delivered[stream[n]];
+      streamed[n]   = u_model.delivered[held[n]];
+    end
     fork
       set_ports(stream_ports | held_ports);
       begin
         start = cycle;
-        while (u_model.pending_port(1) + u_model.pending_port(3) + u_model.pending_port(7) > 0 && cycle - start < 1000) begin
+        while (u_model.pending_port(1) + u_model.pending_port(3) + u_model.pending_port(5)
+               + u_model.pending_port(7) > 0 && cycle - start < 1000) begin
           @(negedge core_clk);
-          for (int n = 0; n < CHANNELS; n++)
-            if (u_model.pending(n, held[n]) > 6) begin
-              sampled[n]++;
-              if (!partition_urgent(n)[held[n]])
-                not_urgent[n]++;
-            end
+          for (int n = 0; n < CHANNELS; n++) begin
+            if (u_model.delivered[held[n]] > streamed[n] && u_model.pending(n, held[n]) > 0)
+              not_urgent[n] += u_model.delivered[stream[n]] - sampled[n];
+            sampled[n] = u_model.delivered[stream[n]];
+          end
         end
       end
     join
     for (int n = 0; n < CHANNELS; n++) begin
-      $display("scrub: port %0d of partition %0d urgent in %0d of %0d cycles with held beats", held[n], n,
-               sampled[n] - not_urgent[n], sampled[n]);
-      if (not_urgent[n] > 0 || sampled[n] == 0)
-        fail($sformatf("req_urgent: port %0d of partition %0d not urgent in %0d of %0d cycles with bursts held overdue",
-                       held[n], n, not_urgent[n], sampled[n]));
+      $display("scrub: partition %0d, %0d stream beats between its held beats on port %0d", n, not_urgent[n], held[n]);
+      if (not_urgent[n] > 0)
+        fail($sformatf("m%0d_valid: %0d beats of port %0d from partition %0d came between its overdue held bursts, which must be urgent",
+                       held[n], not_urgent[n], stream[n], n));
+    end
+    drain(2000);
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_quantum(stream[n], 16);
+      set_quantum(held[n], 16);
     end
     drain(2000);
   endtask

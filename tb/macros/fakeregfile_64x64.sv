@@ -26,6 +26,18 @@ module fakeregfile_64x64 (
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // Pin checks
+  spica_macro_check #(
+    .ADDR_W (6)
+  ) u_macro_check (
+    .read_clock    (rclk),
+    .write_clock   (wclk),
+    .read          (ren_in),
+    .write         (wen_in),
+    .read_address  (raddr_in),
+    .write_address (waddr_in)
+  );
+
   // Read port
   always_ff @(posedge rclk) begin
     if (ren_in) begin
