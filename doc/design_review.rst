@@ -12,8 +12,11 @@ Spica-QRS design review
 
 The plan was reviewed before design work against the requirements. Each
 finding was worked through the plan as a concrete case, and the plan was fixed.
-Findings DR-15 to DR-19 come from a second review of the plan. The
-specification carries every fix below. Testbench runs follow the bench's run
+Findings DR-15 to DR-19 come from a second review of the plan, and DR-20 to
+DR-26 from a review of the built design after the first whole sign-off (run
+S1). DR-20 and DR-21 changed the RTL after its freeze. The specification
+carries every fix below. Each new check was seen to fail on the RTL or bench
+before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
 
 The table gives each finding with its failing case, its severity, the fix and
@@ -218,13 +221,95 @@ the test or run that covers it.
        16,384 cycles behind and 32,767 ahead.
      - ``+test=timebase`` with a burst held overdue behind the head and
        stamps at both edges of the window
+   * - DR-20
+     - Partition 0 is backlogged on ports 4, 5 and 6 at quanta 1:8 on ports 5
+       and 6, and its first choice, port 4, loses every cycle to an urgent
+       stream of partition 1. The fill pass gives ports 5 and 6 grants in its
+       rotating order, so port 5 gets 0.361 of them against a nominal 0.111
+       (all four partitions, 0.361 to 0.366).
+     - serious
+     - Each partition sends the mask of its queues with positive deficit
+       (``req_deficit``), and the fill pass takes urgent ports, then ports
+       with positive deficit, then its rotating order. A queue whose first
+       choice was not granted is marked losing, and when only losing queues
+       hold deficit every queue is refilled (a new round). The specification
+       states tolerances of 0.05 (plain) and 0.08 (losing first choice).
+     - ``+test=qos``, shares in every partition at 1:8, 8:1, 2:4:8:0 and 1:1,
+       plain and with a losing first choice (largest errors 0.026 and 0.043)
+   * - DR-21
+     - One class carries single-beat bursts at full rate, about 26 queued,
+       while a disabled port of that class holds bursts whose deadlines pass.
+       A delayed list load waits in every cycle, so the forced scrub never
+       gets the read port. Held descriptors go unread for 40,583 cycles and
+       their port is not urgent when the bursts become head.
+     - serious
+     - A class that has waited 256 cycles for a scrub slot behind a delayed
+       load raises the partition's ``req_hold``, and the spine grants the
+       partition nothing until the scrub read is done. Every descriptor is
+       read at least once every 16,384 cycles (8,448 at most by
+       construction). The hold costs up to 6 grant cycles in 264 in that
+       corner only (section 3.7 of the specification).
+     - ``+test=scrub``, 40,000 cycles, every store of every partition:
+       longest wait 8,272 cycles, 158,468 of 160,000 beats delivered; the
+       held port is urgent in every cycle while its overdue beats remain
+   * - DR-22
+     - The reference model read the urgency threshold as signed while the
+       interface and the RTL read it unsigned. At a threshold of 0x8000 the
+       model predicts no urgency where the RTL is urgent at every slack.
+     - moderate
+     - The threshold is unsigned everywhere: the model compares it unsigned.
+       A threshold of 0x7FFF or more makes every queue with a head burst
+       urgent.
+     - ``+test=timebase``, thresholds 0, 0x4000, 0x7FFF, 0x8000 and 0xFFFF
+       against the model in every partition
+   * - DR-23
+     - Flat timing read the slice's constraints, which derate every cell by
+       5%, while the partition derates the typical-only register files by
+       10%. Every path through a register file was timed 5% kinder flat than
+       in the partition, and so were the budgets proved from flat timing.
+     - moderate
+     - Flat timing takes the register-file derate lines from the partition's
+       constraints and fails when it finds none. On the layouts of run S1 the
+       figures did not move (setup +34.9 ps, hold +24.0 ps, least budget
+       margin +1.5 ps at func SS), since no worst path runs through a
+       register file.
+     - Flat timing in both modes at SS and FF; ``make checks-fail-cases``
+       runs it without the derate and expects it to stop
+   * - DR-24
+     - The integration notes gave the slice as about 189 x 285 um, a plan
+       figure; it is built at 196.256 x 279.720 um. Other plan figures stood
+       in the specification without a run.
+     - minor
+     - Every figure in the documents names the run that made it, or is
+       marked as a plan figure or an estimate. Figures that rest on the
+       register files' typical-only views are marked as estimates.
+     - Documents swept against the run table
+   * - DR-25
+     - The partition outline is 69.120 x 139.320 um, 1:2.016, while the
+       requirements give 1:2. The grids allow an exact 1:2 at 69.120 x
+       138.240 um, which is 53.5% at the floorplan.
+     - minor
+     - The outline is kept. Utilization is held to the required 53% because
+       it sets the routing room, and the specification states the aspect as
+       built and the reason (section 8.1).
+     - ``make check-floorplan``, sign-off goal on the die area
+   * - DR-26
+     - Mutants that survived the bench of run V1 included a store's write
+       clock running every cycle, although the specification promises gated
+       macro clocks.
+     - moderate
+     - A check bound to every register file asserts that its write and read
+       clocks pulse exactly in the cycles whose enable was set. Survivors of
+       the new draw are listed in the verification record with their reasons.
+     - Every bench run; mutant draws at both levels
 
 2 Known weaknesses
 ==================
 
 The weaknesses below were found by reasoning, by unit tests or by the
-protocol models after the fixes above. None breaks a rule of the
-specification, and each is stated here so that it can be judged.
+protocol models after the fixes above. Weaknesses W2, W5 and W6 of the first
+list became findings DR-21, DR-20 and DR-22 and are closed. None breaks a
+rule of the specification, and each is stated here so that it can be judged.
 
 .. table:: Known weaknesses
 
@@ -235,24 +320,16 @@ specification, and each is stated here so that it can be judged.
          does not always find the largest matching of        partition without a grant that a free port could
          waiting partitions to free ports.                   have given. With every port backlogged every
                                                              partition is granted in every cycle (57.6 GB/s).
-   W2    A forced scrub never delays a prefetch that is      When one class needs a descriptor read in every
-         already waiting.                                    cycle for a long time (single-beat bursts at full
-                                                             rate, three or more queued per port), a stored
-                                                             descriptor can go unchecked for more than 8,192
-                                                             cycles. Only stamps more than 32,768 cycles overdue
-                                                             are affected, since a head compares its own stamp.
    W3    The APB slave restarts after an APB reset once the  Holds with the specified clocks (900 and 100 MHz).
          core side's acknowledge has fallen, which takes     Clocks much closer in frequency would need a longer
          less than one ``apb_pclk`` period.                  wait.
-   W5    While a partition's first choice keeps losing its   At quanta 8:1 the pair shares 0.857 (nominal 0.889).
-         port, the fill pass picks the partition's other     At 1:8 the light port gets 0.36 against a nominal
-         ports in its own rotating order, not by deficit.    0.11, because the fill pass offers it first in seven
-                                                             cycles of eight. The bench checks only which port
-                                                             gets the larger share.
-   W6    The reference model reads the urgency threshold     The RTL and the interface treat it as unsigned. No
-         as signed.                                          run writes a threshold of 0x8000 or more, so that
-                                                             range is unchecked.
    W4    The cycle-level protocol model abstracts the        Starvation of one partition by another on a shared
          partition's pick to any grantable port and sends    port is covered by the testbench only (the Spica-QRS
          first choices from one partition only.              protocol model check, section 5).
+   W7    A first choice that misses on a port whose last     In the plain mix of bursts of 1 to 16 beats at
+         beat is already granted marks its queue losing,     2:4:8:0 the largest share error rose from 0.009 to
+         although no other partition took the port.          0.026, within the 0.05 of the specification.
+   W8    The grant hold of DR-21 stops the whole partition,  Only in the starved corner: up to 6 grant cycles in
+         not only the starved class.                         264 (1% of the slice in ``+test=scrub``). The other
+                                                             partitions can take the free ports meanwhile.
    ====  ==================================================  ===================================================
