@@ -111,7 +111,7 @@ early-qrs: build/spica_qrs/1_synth.v
 # ----------------------------------------------------------------------------
 
 ci:
-	$(MAKE) function-chan function-qrs
+	$(MAKE) -j2 function-chan function-qrs
 	$(MAKE) synth-chan
 	$(MAKE) place-chan-gpl
 	$(MAKE) equiv-chan-placed
