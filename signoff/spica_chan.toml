@@ -154,7 +154,8 @@ output_ns  = [0.000, 4.250]
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+model = ["tb/spica_check_pkg.sv", "tb/spica_macro_check.sv",
+         "tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_32x46"

@@ -38,7 +38,8 @@ lib  = { slow = "$chan/spica_chan_slow.lib", typical = "$chan/spica_chan_typical
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
+model = ["tb/spica_check_pkg.sv", "tb/spica_macro_check.sv",
+         "tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name  = "fakeregfile_32x46"
