@@ -43,7 +43,8 @@ model = ["tb/spica_check_pkg.sv", "tb/spica_macro_check.sv",
 
 [[macro]]
 name  = "fakeregfile_32x46"
-model = ["tb/macros/fakeregfile_32x46.sv"]
+model = ["tb/spica_check_pkg.sv", "tb/spica_macro_check.sv",
+         "tb/macros/fakeregfile_32x46.sv"]
 
 # ----------------------------------------------------------------------------
 # Scan
