@@ -235,7 +235,8 @@ the test or run that covers it.
        hold deficit every queue is refilled (a new round). The specification
        states tolerances of 0.05 (plain) and 0.08 (losing first choice).
      - ``+test=qos``, shares in every partition at 1:8, 8:1, 2:4:8:0 and 1:1,
-       plain and with a losing first choice (largest errors 0.026 and 0.043)
+       plain and with a losing first choice (largest errors 0.026 and 0.043).
+       Closed.
    * - DR-21
      - One class carries single-beat bursts at full rate, about 26 queued,
        while a disabled port of that class holds bursts whose deadlines pass.
@@ -250,8 +251,9 @@ the test or run that covers it.
        construction). The hold costs up to 6 grant cycles in 264 in that
        corner only (section 3.7 of the specification).
      - ``+test=scrub``, 40,000 cycles, every store of every partition:
-       longest wait 8,272 cycles, 158,468 of 160,000 beats delivered; the
-       held port is urgent in every cycle while its overdue beats remain
+       longest wait 8,272 cycles, 158,464 of 160,000 beats delivered; the
+       held bursts leave back to back ahead of a stream with a quantum of
+       255. Closed.
    * - DR-22
      - The reference model read the urgency threshold as signed while the
        interface and the RTL read it unsigned. At a threshold of 0x8000 the
@@ -260,8 +262,8 @@ the test or run that covers it.
      - The threshold is unsigned everywhere: the model compares it unsigned.
        A threshold of 0x7FFF or more makes every queue with a head burst
        urgent.
-     - ``+test=timebase``, thresholds 0, 0x4000, 0x7FFF, 0x8000 and 0xFFFF
-       against the model in every partition
+     - ``+test=timebase``, an overdue burst against one due 32,767 cycles on
+       at thresholds 0x7FFF, 0x8000, 0xFFFF and 0. Closed.
    * - DR-23
      - Flat timing read the slice's constraints, which derate every cell by
        5%, while the partition derates the typical-only register files by
@@ -274,7 +276,7 @@ the test or run that covers it.
        margin +1.5 ps at func SS), since no worst path runs through a
        register file.
      - Flat timing in both modes at SS and FF; ``make checks-fail-cases``
-       runs it without the derate and expects it to stop
+       runs it without the derate and expects it to stop. Closed.
    * - DR-24
      - The integration notes gave the slice as about 189 x 285 um, a plan
        figure; it is built at 196.256 x 279.720 um. Other plan figures stood
@@ -283,7 +285,7 @@ the test or run that covers it.
      - Every figure in the documents names the run that made it, or is
        marked as a plan figure or an estimate. Figures that rest on the
        register files' typical-only views are marked as estimates.
-     - Documents swept against the run table
+     - Documents swept against the run table. Closed.
    * - DR-25
      - The partition outline is 69.120 x 139.320 um, 1:2.016, while the
        requirements give 1:2. The grids allow an exact 1:2 at 69.120 x
@@ -292,7 +294,7 @@ the test or run that covers it.
      - The outline is kept. Utilization is held to the required 53% because
        it sets the routing room, and the specification states the aspect as
        built and the reason (section 8.1).
-     - ``make check-floorplan``, sign-off goal on the die area
+     - ``make check-floorplan``, sign-off goal on the die area. Closed.
    * - DR-26
      - Mutants that survived the bench of run V1 included a store's write
        clock running every cycle, although the specification promises gated
@@ -301,7 +303,9 @@ the test or run that covers it.
      - A check bound to every register file asserts that its write and read
        clocks pulse exactly in the cycles whose enable was set. Survivors of
        the new draw are listed in the verification record with their reasons.
-     - Every bench run; mutant draws at both levels
+     - Every bench run; mutant draws at both levels (run V2, 26 of 30 at
+       each). Open: partition survivors 1, 25 and 28 and slice survivor 103
+       can change outputs and have no test yet.
 
 2 Known weaknesses
 ==================

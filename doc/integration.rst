@@ -37,16 +37,16 @@ below. The lower left corner of the die is the origin.
    ============================  ===========================================  =======
    Item                          Built                                        Run
    ============================  ===========================================  =======
-   die                           196.256 x 279.720 um, 54,896.7 um2           S1
-   partition outline             69.120 x 139.320 um, 9,629.8 um2             S1
-   ``u_chan0`` (channel 0, NW)   origin (3.456, 140.352) um, R0               S1
-   ``u_chan1`` (channel 1, SW)   origin (3.456, 0) um, R0                     S1
-   ``u_chan2`` (channel 2, NE)   origin (123.680, 140.352) um, MY             S1
-   ``u_chan3`` (channel 3, SE)   origin (123.680, 0) um, MY                   S1
-   spine                         51.104 um wide, x = 72.576 to 123.680 um     S1
-   plain channel N to S          1.032 um, both columns                       S1
-   channel port strips           3.456 um outside each column                 S1
-   routing layers                top M1 to M7, partitions M1 to M6,           S1
+   die                           196.256 x 279.720 um, 54,896.7 um2           S2
+   partition outline             69.120 x 139.320 um, 9,629.8 um2             S2
+   ``u_chan0`` (channel 0, NW)   origin (3.456, 140.352) um, R0               S2
+   ``u_chan1`` (channel 1, SW)   origin (3.456, 0) um, R0                     S2
+   ``u_chan2`` (channel 2, NE)   origin (123.680, 140.352) um, MY             S2
+   ``u_chan3`` (channel 3, SE)   origin (123.680, 0) um, MY                   S2
+   spine                         51.104 um wide, x = 72.576 to 123.680 um     S2
+   plain channel N to S          1.032 um, both columns                       S2
+   channel port strips           3.456 um outside each column                 S2
+   routing layers                top M1 to M7, partitions M1 to M6,           S2
                                  M8 and M9 power only
    ============================  ===========================================  =======
 
@@ -93,7 +93,7 @@ The Liberty views are written one corner at a time, for the corners below.
 
 The slice has 1,953 pins: 1,950 signal pins, ``core_clk`` and the VDD and VSS
 straps on M9. The table gives them by edge as they stand in the routed top
-(run T4, the same groups and channel pin positions as run S1).
+of run S2.
 
 .. table:: Pin map by edge
 
@@ -120,8 +120,9 @@ height. Within a channel the data bits run over the whole span, with
 ``ch3_``; add 140.352 um for ``ch0_`` and ``ch2_``).
 
 The pins at the spine's ends lie one every third track on M3 and M5. Their
-order along an end is set by the pin placer at each build and differs
-between runs S1 and T4, so it must be read from the LEF of the release.
+order along an end is set by the pin placer at each build and differs from
+one run to the next (runs T4 and S2, for example), so it must be read from
+the LEF of the release.
 Chains 0 to 3 and 8 to 11 belong to the north partitions, 4 to 7 and 12 to
 15 to the south ones, and 16 to 19 to the spine (19 on ``apb_pclk``).
 
@@ -164,16 +165,17 @@ master port figures from the top's sign-off.
    ==============================  ================  ================  =======
    Ports                           Setup, SS (ps)    Hold, FF (ps)     Run
    ==============================  ================  ================  =======
-   channel inputs                  +201.1            +16.6             S1
-   ``ch*_rready``                  +270.3            +100.1            S1
-   master outputs                  +175.7 or more    +62.1             S1
-   ``m*_credit``                   +95.9 or more     --                S1
+   channel inputs                  +219.1            +20.3             S2
+   ``ch*_rready``                  +259.8            +99.1             S2
+   master outputs                  +179.1 or more    +59.8             S2
+   ``m*_credit``                   +76.6 or more     --                S2
    ==============================  ================  ================  =======
 
-The worst output setup slack of the top is a scan output, so the master
-outputs have at least that figure. At SS the credit inputs are no worse than
-the top's worst setup slack, and at TT and FF they are the top's worst setup
-path (+262.8 ps and +314.8 ps, ``m5_credit``). Their hold slack is not
+The worst output setup slack of the top is a scan output (``scan_out[11]``),
+so the master outputs have at least that figure. Their worst hold slack is
+``m2_id[10]``. At SS the credit inputs are no worse than the top's worst setup
+slack, and at TT and FF they are the top's worst setup path (+258.9 ps on
+``m5_credit`` and +309.4 ps on ``m7_credit``). Their hold slack is not
 reported apart.
 
 The mean clock arrival at the 1,184 ``core_clk`` port registers, to which the
@@ -184,13 +186,57 @@ budgets count, is given below with the port skew.
    ============================  ==========  ==========  ==========  =======
    Figure                        SS          TT          FF          Run
    ============================  ==========  ==========  ==========  =======
-   mean arrival, ``core_clk``    263.3 ps    194.4 ps    156.2 ps    S1
-   port skew, ``core_clk``       11.6 ps     8.5 ps      7.9 ps      S1
-   mean arrival, ``apb_pclk``    108.7 ps    78.9 ps     62.3 ps     S1
+   mean arrival, ``core_clk``    271.5 ps    199.9 ps    160.4 ps    S2
+   port skew, ``core_clk``       11.0 ps     9.1 ps      8.8 ps      S2
+   mean arrival, ``apb_pclk``    110.6 ps    80.4 ps     63.7 ps     S2
    ============================  ==========  ==========  ==========  =======
 
 5 Partition budgets
 ===================
+
+5.1 Partition pins
+------------------
+
+The partition has 603 signal pins and ``core_clk``. The channel pins lie on M6
+on its outer edge and every other pin on M4 on its spine edge, with
+``core_clk`` on M6. The table gives them by group from the bottom of the
+spine edge, as they stand in the partition of run S2. Heights count from the
+partition's origin and hold in all four copies, since the east copies are
+mirrored about a vertical axis only.
+
+.. table:: Partition pin map
+
+   ======  ================================================  =====  ======  ===================
+   Edge    Pins                                              Count  Layer   y (um)
+   ======  ================================================  =====  ======  ===================
+   outer   ``ch_rdata``, ``ch_rside``, ``ch_rvalid``,        162    M6      26.768 to 112.528
+           ``ch_rready``
+   spine   ``scan_out``, ``scan_in``, ``test_mode``,         10     M4      2.268 to 5.004
+           ``scan_en``
+   spine   ``sts_descs``, ``sts_slots``                      39     M4      5.340 to 16.956
+   spine   ``xb_data``, ``xb_err``, ``xb_last``, ``xb_id``,  145    M4      17.244 to 61.404
+           ``xb_port``, ``xb_valid``
+   spine   ``core_rst_n``                                    1      M4      61.692
+   spine   ``req_stored_port``, ``req_stored_valid``         4      M4      61.980 to 62.940
+   spine   ``req_hold``                                      1      M4      63.228
+   spine   ``req_deficit[7:0]``                              8      M4      63.516 to 65.676
+   spine   ``req_urgent``, ``req_first_port``,               12     M4      65.964 to 69.372
+           ``req_first_valid``
+   spine   ``core_clk``                                      1      M6      69.648
+   spine   ``gnt_port``, ``gnt_valid``, ``crd_ok``           12     M4      69.660 to 73.020
+   spine   ``tb_count``                                      16     M4      73.356 to 77.916
+   spine   ``cfg_threshold``, ``cfg_quantum``,               193    M4      78.252 to 137.052
+           ``cfg_chan_enable``
+   ======  ================================================  =====  ======  ===================
+
+``req_deficit`` carries the mask of the partition's queues with a positive
+deficit to the spine's fill pass. ``req_hold`` is asserted while a starved
+class waits for its forced scrub read, and the spine then grants the partition
+nothing. Both are registered in the partition and take the beat-output
+budgets.
+
+5.2 Budgets
+-----------
 
 The partition is hardened once, with one set of port budgets, and placed in
 the four ways of section 1.1. The budgets come from ``constraints/spica_chan.sdc``
@@ -214,43 +260,59 @@ and count from the mean clock arrival at the partition's own registers.
    scan outputs         ``scan_out``                                     700         4,250        0
    ===================  ===============================================  ==========  ===========  ==========
 
+The beat outputs have a minimum output delay of -60 ps in both modes, because
+the stations and request registers of the spine capture them up to 45 ps after
+the copy's mean clock edge. The top flow holds the paths from the spine
+registers to the settings pins to the 500 ps budget, and its hold
+repair leaves the channel pins alone, since the partition repairs their hold
+behind the pins.
+
+5.3 Margins in flat timing
+--------------------------
+
 Flat timing of the routed slice, with the parasitics of both levels, checks
 each budget in each of the four copies. The margin is the budget less the
 flat figure for setup and the flat figure less the minimum for hold, so every
 positive margin means that the partition's own sign-off assumed no better
 than the slice gives. The tables give the least margin of each group in each
-copy (run S1).
+copy (run S2). ``req_deficit`` and ``req_hold`` are timed with the beat
+outputs in every copy. In func the worst beat-output pins are ``xb_`` and
+``req_first_port`` pins. In shift ``req_deficit`` is the group's worst hold
+pin in every copy, with least margins of +29.5 ps at SS (``u_chan0``) and
++50.6 ps at FF (``u_chan2``) against the -60 ps minimum. ``req_hold`` is the
+worst pin of its group in no copy, mode or corner, so it has at least the
+group's margin.
 
-.. table:: Setup margins, func at SS (ps, run S1)
+.. table:: Setup margins, func at SS (ps, run S2)
 
    ===================  ======  ========  ========  ========  ========  ===========
    Group                Budget  u_chan0   u_chan1   u_chan2   u_chan3   Flat slack
    ===================  ======  ========  ========  ========  ========  ===========
-   channel inputs       545     +10.8     +10.6     +10.4     +10.1     +201.1
-   channel output       545     +5.6      +5.8      +6.1      +6.4      +270.3
-   control inputs       300     +26.4     +41.1     +26.2     +29.8     +181.0
-   settings inputs      500     +42.0     +123.5    +117.9    +124.9    +413.1
-   scan inputs          700     +73.9     +169.0    +64.6     +174.4    +242.4
-   beat outputs         450     +178.3    +73.7     +134.8    +4.8      +307.2
-   stored-beat outputs  700     +71.8     +18.8     +51.0     +77.8     +230.2
-   status outputs       650     +215.0    +1.5      +224.0    +27.7     +246.2
-   scan outputs         700     +31.1     +184.1    +39.0     +179.9    +184.4
+   channel inputs       545     +9.7      +9.4      +9.2      +8.8      +219.1
+   channel output       545     +8.7      +9.0      +9.3      +9.6      +259.8
+   control inputs       300     +28.0     +38.3     +42.4     +37.1     +113.5
+   settings inputs      500     +129.2    +117.9    +121.8    +116.0    +495.2
+   scan inputs          700     +69.8     +142.3    +84.4     +180.3    +210.7
+   beat outputs         450     +203.3    +189.3    +211.7    +178.6    +452.7
+   stored-beat outputs  700     +100.5    +27.6     +87.6     +45.8     +214.6
+   status outputs       650     +211.1    +92.5     +196.9    +77.3     +278.3
+   scan outputs         700     +39.4     +192.9    +58.5     +197.8    +178.5
    ===================  ======  ========  ========  ========  ========  ===========
 
-.. table:: Hold margins, func at FF (ps, run S1)
+.. table:: Hold margins, func at FF (ps, run S2)
 
    ===================  ======  ========  ========  ========  ========  ===========
    Group                Min     u_chan0   u_chan1   u_chan2   u_chan3   Flat slack
    ===================  ======  ========  ========  ========  ========  ===========
-   channel inputs       0       +7.8      +7.9      +8.2      +8.3      +16.6
-   channel output       0       +21.6     +21.5     +21.2     +21.1     +100.1
-   control inputs       0       +42.7     +51.7     +43.8     +46.9     +73.7
-   settings inputs      0       +64.6     +73.2     +63.6     +59.5     +75.7
-   scan inputs          0       +66.3     +26.5     +69.2     +24.3     +39.6
-   beat outputs         -60     +35.5     +42.2     +45.3     +35.0     +71.4
-   stored-beat outputs  0       +78.9     +72.8     +71.5     +80.7     +119.5
-   status outputs       0       +58.2     +129.9    +63.1     +142.7    +114.8
-   scan outputs         0       +87.1     +33.8     +80.0     +34.3     +96.4
+   channel inputs       0       +7.5      +7.7      +8.0      +8.2      +20.3
+   channel output       0       +21.1     +20.9     +20.6     +20.4     +99.1
+   control inputs       0       +43.9     +44.1     +36.1     +40.6     +85.9
+   settings inputs      0       +64.0     +66.0     +70.2     +70.2     +86.4
+   scan inputs          0       +67.8     +23.8     +65.3     +23.2     +32.1
+   beat outputs         -60     +39.6     +38.3     +41.8     +37.0     +80.3
+   stored-beat outputs  0       +65.7     +71.3     +59.8     +67.1     +123.1
+   status outputs       0       +70.6     +129.1    +88.3     +150.9    +143.9
+   scan outputs         0       +76.5     +30.1     +76.9     +29.6     +105.0
    ===================  ======  ========  ========  ========  ========  ===========
 
 The least margin over all groups and copies is given below for each mode and
@@ -258,20 +320,19 @@ corner.
 
 .. table:: Least budget margin
 
-   ======  ======  ===========  =======
-   Mode    Corner  Margin (ps)  Run
-   ======  ======  ===========  =======
-   func    SS      +1.5         S1
-   func    FF      +7.8         S1
-   shift   SS      +12.1        S1
-   shift   FF      +8.0         S1
-   ======  ======  ===========  =======
+   ======  ======  ===========  ========================================  =======
+   Mode    Corner  Margin (ps)  Group and copy                            Run
+   ======  ======  ===========  ========================================  =======
+   func    SS      +8.7         channel output, ``u_chan0``, setup        S2
+   func    FF      +7.5         channel inputs, ``u_chan0``, hold         S2
+   shift   SS      +13.2        channel output, ``u_chan0``, setup        S2
+   shift   FF      +7.3         channel inputs, ``u_chan0``, hold         S2
+   ======  ======  ===========  ========================================  =======
 
-The two thinnest margins are the status outputs of the south-west copy
-(``sts_descs``, +1.5 ps), which run to the register file at the north end,
-and the beat outputs of the south-east copy (+4.8 ps). ``req_deficit``
-joined the beat outputs after run S1, so its margins come with the next
-whole run.
+The thinnest margins are on the channel link, where the 500 ps of the slice's
+port, the strip buffer and the wire across the strip leave the partition
+about 9 ps in setup at SS and 7.3 to 8.2 ps in hold at FF. The path is the
+same in every copy, so the four copies lie within 1 ps of each other.
 
 6 Clock
 =======
@@ -284,11 +345,13 @@ drives an M7 trunk north and south to a trunk buffer at the height of each
 row of partition clock pins. Each trunk buffer drives M6 jogs west and east
 inside the spine to one tap buffer per partition, 2 um inside the spine from
 the partition edge. A spine buffer 3 um further in takes the spine's own
-registers of that quadrant, so the four branches carry the same load. The
-script ``flow/spica_qrs/htree.tcl`` builds the tree, and the branches are
-equal through the mirror. The built tree is given below.
+registers of that quadrant, so the four branches carry the same load. A
+chain of delay buffers behind each spine buffer brings the quadrant's spine
+registers to the arrival of the registers inside its partition. The script
+``flow/spica_qrs/htree.tcl`` builds the tree, and the branches are equal
+through the mirror. The built tree is given below.
 
-.. table:: H-tree as built (run T4 database)
+.. table:: H-tree as built (run S2 database)
 
    ==========================  ============================================
    Item                        Built
@@ -296,6 +359,7 @@ equal through the mirror. The built tree is given below.
    clock pin                   M7, (98.128, 139.860) um
    root, trunk, tap buffers    ``BUFx16f_ASAP7_75t_L``
    spine buffers               ``BUFx12f_ASAP7_75t_L``
+   spine delay buffers         three ``BUFx12f_ASAP7_75t_R`` per quadrant
    M7 trunk                    70.0 um north and 70.0 um south
    M6 jogs                     23.6 um to each side, at double spacing
    tap to partition pin        1.5 to 2.6 um
@@ -303,44 +367,48 @@ equal through the mirror. The built tree is given below.
    ==========================  ============================================
 
 Each partition builds its own tree from its clock pin (M6, 69.648 um above
-its origin, on its spine edge) to its flops and the clock pins of its nine register files. The
-register-file clock pins are sinks of the register tree, behind their clock
-gates.
+its origin, on its spine edge) to its flops and the clock pins of its nine
+register files. The register-file clock pins are sinks of the register tree,
+behind their clock gates.
 
 6.2 Figures
 -----------
 
 The clock check times the flat slice with the extracted parasitics of both
 levels (``scripts/check_htree.tcl``). Insertion delay is the latest arrival,
-from the clock port, at any of the 20,054 sinks: every flop and every
-register-file clock pin of the slice.
+from the clock port, at any of the 20,158 sinks: every flop and every
+register-file clock pin of the slice. Run S2 ran the check at SS only, so the
+FF figures below are those of run T4.
 
 .. table:: Clock figures
 
    ==================================  ==========  ==========  ==========  =======
    Figure                              Limit       SS          FF          Run
    ==================================  ==========  ==========  ==========  =======
-   tap arrivals                                    108.3 to                S1
-                                                   108.7 ps
-   arrival spread across the taps      20 ps       0.5 ps                  S1
-   insertion delay, every sink         590 ps      302.9 ps                S1
-   earliest sink                                   268.9 ps                S1
-   skew through the hierarchy          100 ps      34.0 ps                 S1
-   arrival spread across the taps      20 ps       0.7 ps      0.6 ps      T4
-   insertion delay, every sink         590 ps      299.2 ps    180.2 ps    T4
-   skew through the hierarchy          100 ps      33.5 ps     26.5 ps     T4
-   partition latency, own tree                     180.5 ps                S1
-   partition skew, own tree                        14.4 ps                 S1
-   top registers latency                           263.3 ps                S1
-   top registers skew                              30.3 ps                 S1
+   tap arrivals                                    107.5 to                S2
+                                                   109.0 ps
+   arrival spread across the taps      20 ps       1.4 ps                  S2
+   insertion delay, every sink         590 ps      308.6 ps                S2
+                                                   (estimate)
+   earliest sink                                   280.8 ps                S2
+   skew through the hierarchy          100 ps      27.8 ps                 S2
+   arrival spread across the taps      20 ps                   0.6 ps      T4
+   insertion delay, every sink         590 ps                  180.2 ps    T4
+                                                               (estimate)
+   skew through the hierarchy          100 ps                  26.5 ps     T4
+   partition latency, own tree                     185.5 ps                S2
+   partition skew, own tree                        17.8 ps                 S2
+   top registers latency                           271.5 ps                S2
+   top registers skew                              25.9 ps                 S2
    ==================================  ==========  ==========  ==========  =======
 
-In both runs the latest sink is a register-file read clock (``rclk`` of the
-best-effort bank's low half in ``u_chan0``), so the insertion delay is an
-estimate that rests on the register files' typical-only views. The earliest
-sink in run S1 is a beat counter flop of the spine (``u_beat_count``). The
-clock slew at the registers is at most 42.0 ps in the partition and 32.9 ps
-at the top at TT (run S1).
+The latest sink in run S2 is a register-file write clock (``wclk`` of the
+soft real-time bank's low half in ``u_chan0``), and in run T4 it was a read
+clock of the best-effort bank, so the insertion delay is an estimate that
+rests on the register files' typical-only views. The earliest sink in run S2
+is an output register of master port 0 (``u_xbar0``). The clock slew at the
+registers is at most 41.1 ps in the partition and 32.0 ps at the top at TT
+(run S2).
 
 The SoC balances the channel controllers and the fabric to the slice's
 insertion delay as its Liberty view gives it, which is the mean arrival at
@@ -403,18 +471,19 @@ adds an assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro.
 
 .. table:: Power at the workload (estimates)
 
-   ==============================  ============  =======  ============  =======
-   Part                            Power (mW)    Run      Power (mW)    Run
-   ==============================  ============  =======  ============  =======
-   partition                       28.6          S1       30.1          P7
-   of which register files         20.6          S1       21.9          P7
-   spine cells                     7.8           S1       7.8           T4
-   slice                           122.3         S1       128.2         T4
-   ==============================  ============  =======  ============  =======
+   ==============================  ============  =======
+   Part                            Power (mW)    Run
+   ==============================  ============  =======
+   partition                       31.0          S2
+   of which register files         22.8          S2
+   spine cells                     8.1           S2
+   slice                           132.1         S2
+   ==============================  ============  =======
 
-Run T4 counts each partition at the 30.1 mW of its own run P7. The
-specification's estimate for a sustained workload, with every channel and
-port busy, is about 225 mW for the slice.
+The slice counts each partition at the 31.0 mW of the partition's own
+sign-off in the same run. The workload runs for 11,006 ns, and the slice
+takes 1,454 nJ in that time. The specification's estimate for a sustained
+workload, with every channel and port busy, is about 225 mW for the slice.
 
 8.3 Feed points
 ---------------
@@ -451,16 +520,17 @@ is an estimate that rests on the register files' typical-only views.
 
    ======  ==================  ==================  ==================  ========
    Rail    Top, feed points    Partition           Slice, stacked      Limit
-           (T4, limit 2%)      (P7, limit 1%)
+           (S2, limit 2%)      (S2, limit 1%)
    ======  ==================  ==================  ==================  ========
-   VDD     1.58%, 11.0 mV      0.86%, 5.99 mV      2.43%, 17.0 mV      3%
-   VSS     1.47%, 10.3 mV      0.60%, 4.17 mV      2.06%, 14.5 mV      3%
+   VDD     1.62%, 11.4 mV      0.62%, 4.36 mV      2.25%, 15.7 mV      3%
+   VSS     1.51%, 10.6 mV      0.68%, 4.79 mV      2.20%, 15.4 mV      3%
    ======  ==================  ==================  ==================  ========
 
-The top's worst VDD point is at ``u_chan2`` and its worst VSS point at
-``u_chan1``. The partition's worst VDD point is a clock buffer and its worst
-VSS point the high half of the best-effort bank. The partition of run S1 read
-0.85% on VDD and 0.51% on VSS at 28.6 mW.
+The top's worst VDD point is at ``u_chan2`` (159.448, 210.012) and its worst
+VSS point at ``u_chan1`` (36.808, 69.660). The partition's worst VDD point is
+the best-effort descriptor store and its worst VSS point a leaf buffer of its
+clock tree. The partition takes its supply over 12 VDD and 13 VSS pin
+shapes on M7.
 
 9 Operating rules
 =================
@@ -515,10 +585,10 @@ record.
    =====  ==========  ==========================================================
    Run    Level       Content
    =====  ==========  ==========================================================
-   S1     both        whole sign-off from a clean checkout, flat timing,
-                      clock, channel and cell share checks
-   P7     spica_chan  partition rebuilt with its ports buffered again, sign-off
-                      power and drop
-   T4     spica_qrs   final top on the partition of P7, clock check, drop at
-                      the feed points
+   S2     both        whole sign-off from a clean checkout of commit 38e9a41,
+                      after findings DR-20 and DR-21: flat timing, clock,
+                      channel, floorplan, scan and cell share checks, power
+                      and drop
+   T4     spica_qrs   top on the partition before those findings, clock check
+                      at FF (no such figure in run S2)
    =====  ==========  ==========================================================

@@ -17,8 +17,8 @@ and schedules the stored beats toward eight master ports. A central spine joins
 the partitions to the master ports through a 4x8 return crossbar. It also holds
 the port credits, the time base, the APB3 register file and the clock tree.
 One partition design is hardened once and placed four times. The slice is
-built in ASAP7 for 900 MHz and holds 36 SRAM macros and 93,798 cells as built
-in run S1 (about 99,000 in the plan).
+built in ASAP7 for 900 MHz and holds 36 SRAM macros and 96,529 cells as built
+in run S2 (about 99,000 in the plan).
 
 What is seen at the ports and registers, and the outcome wherever two requests
 meet on one address or resource, is given in the Spica-QRS interface. This
@@ -42,7 +42,7 @@ clock names and mode names use exactly these names.
    ====================  ==============================  ==========================================
 
 The planned sizes are 21,000 cells per partition and 15,000 at the top. These
-counts are estimates. As built they are 20,495 and 11,847 (run S1).
+counts are estimates. As built they are 21,092 and 12,215 (run S2).
 ``DESCRIPTORS`` moves the size most, and it is set at
 first synthesis to the value that comes nearest 21,000 cells per partition.
 
@@ -641,9 +641,9 @@ hold in all four placements, and flat timing with the parasitics of both
 levels proves them.
 
 The partition's budgets are given below. Each counts from the mean clock
-arrival at the partition's registers and exceeds, by 1.5 ps at the least, the
+arrival at the partition's registers and exceeds, by 8.7 ps at the least, the
 latest arrival that flat timing of the routed slice showed in any of the four
-copies at SS (run S1 of the run table).
+copies at SS (run S2 of the run table).
 
 .. table:: Partition port budgets
 
@@ -651,13 +651,13 @@ copies at SS (run S1 of the run table).
    Ports                                           func (ps)   shift (ps)  Latest      Source of the delay
                                                                            seen (ps)
    ==============================================  ==========  ==========  ==========  =====================================
-   ``ch_`` inputs, ``ch_rready``                   545         4,050       539.4       top port delay 500, strip buffer, wire
-   ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       273.8       flops beside the copy or at the centre
-   ``cfg_``, ``tb_count``                          500         4,000       458.0       register file at the north end
-   ``scan_in``, ``scan_out``                       700         4,250       668.9       top scan ports at 40% and wire
-   ``xb_``, ``req_``, except ``req_stored_``       450         4,000       445.2       station and request registers
-   ``req_stored_``                                 700         4,000       681.2       beat counters after the pin
-   ``sts_``                                        650         4,000       648.5       register file at the north end
+   ``ch_`` inputs, ``ch_rready``                   545         4,050       536.3       top port delay 500, strip buffer, wire
+   ``core_rst_n``, ``gnt_``, ``crd_ok``, test      300         4,000       272.0       flops beside the copy or at the centre
+   ``cfg_``, ``tb_count``                          500         4,000       384.0       register file at the north end
+   ``scan_in``, ``scan_out``                       700         4,250       660.6       top scan ports at 40% and wire
+   ``xb_``, ``req_``, except ``req_stored_``       450         4,000       271.4       station and request registers
+   ``req_stored_``                                 700         4,000       672.4       beat counters after the pin
+   ``sts_``                                        650         4,000       572.7       register file at the north end
    ==============================================  ==========  ==========  ==========  =====================================
 
 Every minimum delay is 0 except on the beat outputs (``xb_``,
@@ -671,8 +671,8 @@ because the slack compare and the deficit update had no room for the spine's wir
 
 Across the partition boundary the non-common clock path is almost all of the
 insertion delay, because the branches to the partitions and to the spine part
-at the root buffer. At 5% early and 5% late derate on the 302.9 ps of
-insertion delay measured in run S1, a hold check between a partition register
+at the root buffer. At 5% early and 5% late derate on the 308.6 ps of
+insertion delay measured in run S2, a hold check between a partition register
 and a spine register carries about 30 ps of pessimism on top of the 10 ps hold
 uncertainty. Interface registers at both
 sides and hold buffers cover it.
@@ -702,11 +702,12 @@ measured cell area of the frozen RTL fixes the outline.
 
 The core is therefore about 9,400 um2, or 68.5 x 137 um at 1:2.
 
-The RTL was frozen at commit d1ebe18. Its synthesized partition has 20,495
+The RTL was frozen at commit d1ebe18. Its synthesized partition had 20,495
 cells, 4,376 of them flops, with 3,192.8 um2 of cell area once the flops are
 scan flops, and the macros take 1,710.9 um2. At 53% this fixed the outline
-below (run S1 of the run table). The die width is a multiple of 1.728 um so
-that the mirrored copies stay on the site and track grids.
+below (run S1 of the run table, unchanged in run S2). The die width is a
+multiple of 1.728 um so that the mirrored copies stay on the site and track
+grids.
 
 .. table:: Measured outline
 
@@ -729,10 +730,11 @@ routing room that the partition was closed with, while the 1.080 um of extra
 height changes no pin edge, channel or macro column. The top allows for the
 height as built.
 
-Utilization is 53.05% at the floorplan and 57.5% after placement, clock tree
-and repair, counting taps. The spine is wider than the planned 44 um because
-its north-end pins keep three M5 tracks clear beside each strap pair of the
-grid.
+The RTL grew after the freeze (findings DR-20 and DR-21) and the outline
+stayed. Utilization is 53.59% at the floorplan, 56.1% after placement and
+58.4% in the routed partition as sign-off counts it (run S2). The spine is
+wider than the planned 44 um because its north-end pins keep three M5 tracks
+clear beside each strap pair of the grid.
 
 The macros obstruct M1 to M4 and carry every signal pin on M4 along one long
 edge (x = 0 at R0). One column of nine macros facing one way would stand 218 um
@@ -758,7 +760,7 @@ mid-height. Its supply pins are M7 straps.
 The top places the north-west and south-west partitions at R0 in the west
 column and the north-east and south-east partitions at MY in the east column,
 so the east pair mirrors the west pair about the spine axis. A strip of
-top-level rows 3.456 um wide (run S1) runs outside each column's outer edge.
+top-level rows 3.456 um wide (run S2) runs outside each column's outer edge.
 It holds
 the ``ch*_`` pins and the buffer that every top port needs, since a port that
 meets only a partition pin counts as unbuffered. The top routes on M1 to M7,
@@ -787,16 +789,16 @@ routes.
 
 One pin every third track gives 1 / (3 x 0.036 um) on M3 and 1 / (3 x 0.048 um)
 on M5, 16.2 pins per um together. The 698 pins then need 43.1 um, so the plan
-gave the spine 44 um. As built it is 51.104 um (run S1), because 1 um is kept
+gave the spine 44 um. As built it is 51.104 um (run S2), because 1 um is kept
 free at each side and no pin lies within three M5 tracks of the grid's strap
 pairs. The south end carries the four odd master ports and chains 4 to 7 and
-12 to 19, 604 pins (run T2). The pin counts are those of the routed top. The
+12 to 19, 604 pins (run S2). The pin counts are those of the routed top. The
 table gives the die and its channels as planned and as built.
 
 .. table:: Die and channels
 
    ==================================  =================================  ========  ============
-   Dimension                           Derivation                         Plan      Built (S1)
+   Dimension                           Derivation                         Plan      Built (S2)
    ==================================  =================================  ========  ============
    die width                           4 + 68.5 + 44 + 68.5 + 4 um        189 um    196.256 um
    die height                          137 + 10 + 137 um and margins      285 um    279.720 um
@@ -810,7 +812,7 @@ The plan put the top-level area outside the four partitions at 189 x 285 -
 4 x 9,385, about 16,300 um2, and the 15,000 top cells at about 2,340 um2, or
 14%, at the partitions' average cell area (3,250 um2 over 20,800 cells). As
 built the area is 196.256 x 279.720 - 4 x 9,629.8 = 16,378 um2, and the top's
-11,847 cells place at 2,769.9 um2 of cell area, or 16.9% (run S1). The spine
+12,215 cells place at 2,733.1 um2 of cell area, or 16.7% (run S2). The spine
 is route-bound by
 design, because the 128-bit beat buses run from the stations to both ends.
 
@@ -882,10 +884,10 @@ The ``core_clk`` pin is on M7 at the die centre. A scripted H-tree drives an M7
 trunk north and south from a root buffer at the pin to the height of the
 partitions' clock pins. M6 jogs inside the spine then run west and east to one
 tap buffer per partition. As built each branch has about 94 um of wire, 70.0
-um of trunk and 23.6 um of jog, at the least width and double spacing (run T4
+um of trunk and 23.6 um of jog, at the least width and double spacing (run S2
 database). The four branches are equal through the mirror.
 
-Each partition builds its own tree from its pin to its 4,376 flops (run S1)
+Each partition builds its own tree from its pin to its 4,393 flops (run S2)
 and the clock pins of its nine macros. The macro clock pins are sinks of the
 register
 tree, behind their clock gates, and do not form a separate macro tree. The
@@ -895,18 +897,18 @@ plus the partition's latency.
 .. table:: Clock plan and built figures at SS
 
    ==========================================  ============  ==========  ==========
-   Item                                        Plan          Built (S1)  Limit
+   Item                                        Plan          Built (S2)  Limit
    ==========================================  ============  ==========  ==========
-   root buffer, M7 trunk, M6 jog, tap buffer   about 80 ps   108.7 ps
-   partition tree                              about 250 ps  180.5 ps
-   insertion delay                             about 330 ps  302.9 ps    590 ps
-   arrival spread across the four taps         <= 20 ps      0.5 ps      20 ps
-   skew through the hierarchy                  <= 100 ps     34.0 ps     100 ps
+   root buffer, M7 trunk, M6 jog, tap buffer   about 80 ps   109.0 ps
+   partition tree                              about 250 ps  185.5 ps
+   insertion delay                             about 330 ps  308.6 ps    590 ps
+   arrival spread across the four taps         <= 20 ps      1.4 ps      20 ps
+   skew through the hierarchy                  <= 100 ps     27.8 ps     100 ps
    ==========================================  ============  ==========  ==========
 
 Of the 100 ps of skew, 20 ps go to the tap spread and 80 ps to a partition's
 own tree and the spine's balance. The 260 ps between the plan and the limit
-(287 ps as built) is the margin for the 36 macros' clock pins and for detours
+(281 ps as built) is the margin for the 36 macros' clock pins and for detours
 of the tree. The
 figures into macro clock pins rest on the typical-only macro views and are
 estimates.
@@ -917,35 +919,36 @@ The ``apb_pclk`` tree serves only the APB slave at the spine's north end.
 ==========
 
 The targets of the requirements are listed below with the figure measured in
-run S1, the whole sign-off from a clean checkout (the run table gives its
-record). Timing and IR figures that involve the macros are estimates.
+run S2, the whole sign-off from a clean checkout of the RTL after findings
+DR-20 and DR-21 (the run table gives its record). Timing and IR figures that
+involve the macros are estimates.
 
 .. table:: Targets
 
    ===========================  =================  ==========  ==============================  ====================
    Target                       Limit              Plan        Measured                        Source
    ===========================  =================  ==========  ==============================  ====================
-   core clock, setup            900 MHz            1.111 ns    +34.9 ps partition, +95.9 ps    sign-off slack, flat
-                                                               top, +34.9 ps flat              timing
-   hold (SS and FF)             slack >= 0                     +8.1 ps partition, +9.0 ps      sign-off slack, flat
-                                                               top, +8.1 ps flat               timing
+   core clock, setup            900 MHz            1.111 ns    +22.5 ps partition, +76.6 ps    sign-off slack, flat
+                                                               top, +22.6 ps flat              timing
+   hold (SS and FF)             slack >= 0                     +8.3 ps partition, +11.5 ps     sign-off slack, flat
+                                                               top, +8.5 ps flat               timing
    setup, hold uncertainty      35 ps, 10 ps       as limit    35 ps, 10 ps                    sign-off sdc check
-   port budgets                 section 7          as limit    +1.5 ps least margin            flat timing
-   partition utilization        53%                53%         53.05% at the floorplan         floorplan check
+   port budgets                 section 7          as limit    +7.3 ps least margin            flat timing
+   partition utilization        53%                53%         53.59% at the floorplan         floorplan stage
    plain channels               10 um              10 um       1.032 um                        channel check
-   insertion delay              590 ps             330 ps      302.9 ps                        clock tree check
-   tap spread                   20 ps              20 ps       0.5 ps                          clock tree check
-   skew through the hierarchy   100 ps             100 ps      34.0 ps                         clock tree check
-   hold buffers                 under 8% of area               4.47% partition, 3.35% top      cell share check
-   SLVT cells                   28% of cells                   2.99% partition, 4.97% top      cell share check
-   static IR drop               1% + 2% = 3%       as limit    0.85% partition; top 1.58% at   sign-off drop
-                                                               the feed points (run T4)        (estimates)
-   power                                           225 mW      28.6 mW partition, 122.3 mW     sign-off power
+   insertion delay              590 ps             330 ps      308.6 ps (estimate)             clock tree check
+   tap spread                   20 ps              20 ps       1.4 ps                          clock tree check
+   skew through the hierarchy   100 ps             100 ps      27.8 ps                         clock tree check
+   hold buffers                 under 8% of area               4.09% partition, 2.84% top      cell share check
+   SLVT cells                   28% of cells                   2.13% partition, 1.87% top      cell share check
+   static IR drop               1% + 2% = 3%       as limit    0.68% partition; top 1.62% at   sign-off drop
+                                                               the feed points; 2.25% stacked  (estimates)
+   power                                           225 mW      31.0 mW partition, 132.1 mW     sign-off power
                                                                slice (estimate)                (estimate)
    first-beat latency           11 cycles          9 cycles    9 cycles                        ``+test=latency``
    slice throughput             57.6 GB/s          57.6 GB/s   57.606 GB/s                     ``+test=workload``
-   cells                        42,000 and 30,000  99,000      20,495 per partition, 11,847    sign-off size check
-                                ceilings                       top, 93,798 slice
+   cells                        42,000 and 30,000  99,000      21,092 per partition, 12,215    sign-off size check
+                                ceilings                       top, 96,529 slice
    ===========================  =================  ==========  ==============================  ====================
 
 The power figures are sign-off's on the testbench's workload at the typical

@@ -36,9 +36,23 @@ fill, taps or macros. Each run has its record in this folder.
                      views, drop at the stated feed points
    V1    both        bench with checks spread over every    coverage,   --        --      --        --        --    --        verification
                      copy and port (commit 814ee3b)         mutants
+   B1    spica_chan  RTL after findings DR-20 and DR-21,    sign-off    +22.5     0       +8.3      0         0     3,626     closure
+                     working tree
+   B1    spica_qrs   RTL after findings DR-20 and DR-21     sign-off    +129.4    0       +9.8      0         0     --        closure
+   B2    spica_qrs   settings nets held to their budget     flat        +22.6     0       +22.2     --        --    --        closure
+   B3    spica_qrs   channel pins out of top hold repair    flat        +22.6     0       +22.2     --        --    --        closure
+   B4    both        beat-output hold budget -60 in shift   flat        +15.8     0       +22.8     --        --    --        closure
+   V2    both        bench without probes (commit 94f2e00)  coverage,   --        --      --        --        --    --        verification
+                                                            mutants
+   S2    spica_chan  whole sign-off, clean checkout of      sign-off    +22.5     0       +8.3      0         0     3,626     release
+                     38e9a41, recorded
+   S2    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
+   S2    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
-Run S1 is the figure source of the README. Run V1 judged only coverage and
+Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds
+its recorded figures (written by ``signoff run --record``). Run S1 was the
+figure source before the review fixes. Run V1 judged only coverage and
 mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
 mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
 slice 26 of 30 (17 of 20) with 99.7% and 98.7%. Its DRC column counts the

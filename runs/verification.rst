@@ -181,27 +181,79 @@ first two are proposed as exclusions should the figures ever need them.
   completion write of its own burst. It is reachable, but needs a two-beat
   burst to complete in the cycle of a forced scrub, which no run arranges.
 
-6 Open points
+6 Bench after the review fixes
+==============================
+
+The RTL changed for findings DR-20 and DR-21 (commit da17cc6), and the bench
+grew the weight, scrub, threshold and register-file clock checks (commits
+1a9ef02 and 94f2e00, run V2 of the run table). Each new check was seen to
+fail once:
+
+.. table:: New checks against a bad input
+
+   ============================  ==========================================  ==============================================
+   Check                         Bad input                                   Failing line
+   ============================  ==========================================  ==============================================
+   shares, losing first choice   RTL before da17cc6                          share 0.361 of 1000 beats, expected 0.111
+                                                                             within 0.080
+   scrub interval                RTL before da17cc6                          entry 0 not read for 40582 cycles, bound 16384
+   held bursts urgent            RTL before da17cc6                          4 beats of port 0 from partition 0 came between
+                                                                             its overdue held bursts
+   thresholds 0x8000, 0xFFFF     model reading the threshold signed          expected the 32 beats of urgent channels 0001
+                                                                             first (threshold 0x8000)
+   register-file clocks          write gate's enable tied to 1               wclk pulsed with the write enable at 0
+   grant hold per partition      hold held 8 cycles                          774 one-beat bursts from partition 0 in 800
+                                                                             cycles, expected 776 to 800
+   ============================  ==========================================  ==============================================
+
+The mutant and coverage draws on the bench of commit 94f2e00 gave the figures
+below (run V2).
+
+.. table:: Draws of run V2
+
+   ==========  =========  =========  ========  ========
+   Level       Mutants    Control    Lines     Branches
+   ==========  =========  =========  ========  ========
+   partition   26 of 30   19 of 20   99.50%    98.20%
+   slice       26 of 30   17 of 20   99.70%    98.76%
+   ==========  =========  =========  ========  ========
+
+The clock-gate survivor of the earlier draw (a store's write clock running
+every cycle) is now caught by the register-file clock check. The survivors
+left are listed with their state.
+
+.. table:: Survivors of run V2
+
+   ======  =========  =======================================================  ======================================================
+   Level   No.        Mutation                                                 State
+   ======  =========  =======================================================  ======================================================
+   chan    1          ``urgent_found`` stuck at 1 in ``first_valid``           open: a first choice with no beat behind it reaches no
+                                                                               slice port in the runs; no port-level test yet
+   chan    3          overdue flag of a new burst not set at allocation        a stamp arrives at most 16,384 cycles behind, and the
+                                                                               scrubber reads every entry within 8,448 (longest wait
+                                                                               8,272, ``+test=scrub``) before the difference wraps
+   chan    25         ``losing[2]`` stuck at 0                                 open: changes grants while port 2 keeps losing; no
+                                                                               test yet
+   chan    28         bit 1 of the largest quantum of ports 0 to 3 stuck at 0  open: changes the deficit floor and ``req_deficit``; no
+                                                                               port-level test yet
+   slice   1          class-1 store read every cycle                           extra deadline checks of the scrub entry only; no
+                                                                               output changes
+   slice   13         ``grant_valid`` stuck at 1 for port 6 in the egress      reason of the earlier draw, not run again
+   slice   27         ``head_late`` against a state no head holds              the flag is also set by the slack path, the stamp
+                                                                               and the scrubber
+   slice   28         scrub index bit 0 inverted                               every entry is still visited, in another order
+   ======  =========  =======================================================  ======================================================
+
+Slice mutants 94, 103 and 109 (control) also survived. Mutant 94 sits in an
+unreachable state (its branch is uncovered), and 109 selects between two equal
+indices. Mutant 103 (quantum 8 read as 9 on port 3 of ``u_chan3``) changes
+the weights and needs a case with a small quantum on port 3.
+
+7 Open points
 =============
 
-The threshold compare in ``chan_port_queue`` widens the 16-bit threshold
-without its sign, while the Spica-QRS interface, section 4.1, calls the
-compare signed and the reference model reads the threshold as signed. A
-threshold of 0x8000 or more therefore makes the RTL's queue urgent at every
-slack, where the model expects a negative threshold. No run writes such a
-threshold, so this difference is unchecked until the interface states which
-reading holds.
-
-The specification, section 3.7, says that the quantum cap and the pass-on
-rule keep the weights while a first choice keeps losing its port. At quanta
-8:1 on ports 5 and 6 the partition gives 0.857 to port 5, near the nominal
-0.889. At 1:8 it gives 0.36 to port 5 against a nominal 0.11, because each
-cycle in which the losing first choice leaves the partition to the fill
-pass, the fill pass offers port 5 first in seven cycles of eight. The bench
-holds the 1:8 case only to port 6 taking the larger share, and the weights
-claim needs a stated tolerance or a scheduler change.
-
-The slice's mutant figure sits exactly at the bar of 26, and its four
-survivors cannot be caught, so an RTL change that moves the draw can bring
-it below. The before figures leave out the ``credit`` run, which failed
-until commit d1ebe18.
+Survivors 1, 25 and 28 of the partition and 103 of the slice can change
+outputs that the interface defines and have no test yet. Both levels sit
+exactly at the bar of 26 of 30, so an RTL change that moves the draw can
+bring either below it. The bench's one-beat corner can show a grant hold
+only where the hold costs a beat.
