@@ -377,8 +377,9 @@ behind their clock gates.
 The clock check times the flat slice with the extracted parasitics of both
 levels (``scripts/check_htree.tcl``). Insertion delay is the latest arrival,
 from the clock port, at any of the 20,158 sinks: every flop and every
-register-file clock pin of the slice. Run S2 ran the check at SS only, so the
-FF figures below are those of run T4.
+register-file clock pin of the slice. Sign-off's check in run S2 ran at SS
+only. The FF figures below come from the same check on the hand-off's own
+netlists and parasitics in run S3, which gave 0.8, 306.2 and 28.6 ps at SS.
 
 .. table:: Clock figures
 
@@ -392,10 +393,10 @@ FF figures below are those of run T4.
                                                    (estimate)
    earliest sink                                   280.8 ps                S2
    skew through the hierarchy          100 ps      27.8 ps                 S2
-   arrival spread across the taps      20 ps                   0.6 ps      T4
-   insertion delay, every sink         590 ps                  180.2 ps    T4
+   arrival spread across the taps      20 ps                   0.7 ps      S3
+   insertion delay, every sink         590 ps                  183.7 ps    S3
                                                                (estimate)
-   skew through the hierarchy          100 ps                  26.5 ps     T4
+   skew through the hierarchy          100 ps                  24.9 ps     S3
    partition latency, own tree                     185.5 ps                S2
    partition skew, own tree                        17.8 ps                 S2
    top registers latency                           271.5 ps                S2
@@ -589,6 +590,7 @@ record.
                       after findings DR-20 and DR-21: flat timing, clock,
                       channel, floorplan, scan and cell share checks, power
                       and drop
-   T4     spica_qrs   top on the partition before those findings, clock check
-                      at FF (no such figure in run S2)
+   S3     both        release run from a clean checkout of commit abdffae,
+                      same figures as run S2; clock check at FF on the
+                      hand-off's views
    =====  ==========  ==========================================================

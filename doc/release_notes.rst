@@ -16,8 +16,9 @@ built in ASAP7 at 900 MHz: four placements of the hardened channel partition
 register-file macros. The figures below come from run S2, a whole
 ``make signoff`` from a clean checkout of commit 38e9a41, which gave SIGNOFF
 PASS at both levels. The release run S3 is a whole ``make signoff`` from a
-clean checkout of commit abdffae, and every entry marked "S3: to fill" is
-taken from that run.
+clean checkout of commit abdffae with the release bars, which also gave
+SIGNOFF PASS at both levels. Every figure of run S3 but the simulation time
+equals that of run S2, and the S3 column says so.
 
 .. table:: Release identity
 
@@ -25,12 +26,12 @@ taken from that run.
    Item                                 Run S2                Run S3
    ===================================  ====================  ====================
    commit of the clean checkout         38e9a41               abdffae
-   sign-off verdict, ``spica_chan``     PASS                  S3: to fill
-   sign-off verdict, ``spica_qrs``      PASS                  S3: to fill
-   flat timing, both modes, SS and FF   pass                  S3: to fill
-   reset four-state simulation          pass                  S3: to fill
-   cell shares                          pass                  S3: to fill
-   scan shift, floorplan, channels,     pass                  S3: to fill
+   sign-off verdict, ``spica_chan``     PASS                  PASS, release bars
+   sign-off verdict, ``spica_qrs``      PASS                  PASS, release bars
+   flat timing, both modes, SS and FF   pass                  pass
+   reset four-state simulation          pass                  pass
+   cell shares                          pass                  pass
+   scan shift, floorplan, channels,     pass                  pass
    clock tree
    ===================================  ====================  ====================
 
@@ -112,38 +113,38 @@ files' typical-only views are marked as estimates.
    ==================================  ====================  ===============================  ======  ============
    Target                              Limit                 Figure                           Run     S3
    ==================================  ====================  ===============================  ======  ============
-   setup, func, SS, 5% OCV             slack >= 0            +22.5 ps partition,              S2      S3: to fill
+   setup, func, SS, 5% OCV             slack >= 0            +22.5 ps partition,              S2      same
                                                              +76.6 ps top, +22.6 ps flat
-   hold, SS and FF                     slack >= 0            +8.3 ps partition, +11.5 ps      S2      S3: to fill
+   hold, SS and FF                     slack >= 0            +8.3 ps partition, +11.5 ps      S2      same
                                                              top, +8.5 ps flat
-   flat timing, shift                  slack >= 0            +5,420.7 ps setup, +8.5 ps hold  S2      S3: to fill
-   setup and hold uncertainty          35 ps, 10 ps          35 ps, 10 ps                     S2      S3: to fill
-   partition budgets, four copies      margin >= 0           +7.3 ps least (shift, FF)        S2      S3: to fill
-   partition utilization               53%                   53.59% at the floorplan          S2      S3: to fill
-   plain channel between partitions    <= 10 um              1.032 um                         S2      S3: to fill
-   insertion delay, every sink         <= 590 ps             308.6 ps (estimate)              S2      S3: to fill
-   tap spread                          <= 20 ps              1.4 ps                           S2      S3: to fill
-   skew through the hierarchy          <= 100 ps             27.8 ps                          S2      S3: to fill
-   hold buffers                        < 8% of cell area     4.09% partition, 2.84% top       S2      S3: to fill
-   SLVT cells                          <= 28%                2.13% partition, 1.87% top       S2      S3: to fill
-   static drop, partition              <= 1% per rail        0.62% VDD, 0.68% VSS             S2      S3: to fill
+   flat timing, shift                  slack >= 0            +5,420.7 ps setup, +8.5 ps hold  S2      same
+   setup and hold uncertainty          35 ps, 10 ps          35 ps, 10 ps                     S2      same
+   partition budgets, four copies      margin >= 0           +7.3 ps least (shift, FF)        S2      same
+   partition utilization               53%                   53.59% at the floorplan          S2      same
+   plain channel between partitions    <= 10 um              1.032 um                         S2      same
+   insertion delay, every sink         <= 590 ps             308.6 ps (estimate)              S2      same
+   tap spread                          <= 20 ps              1.4 ps                           S2      same
+   skew through the hierarchy          <= 100 ps             27.8 ps                          S2      same
+   hold buffers                        < 8% of cell area     4.09% partition, 2.84% top       S2      same
+   SLVT cells                          <= 28%                2.13% partition, 1.87% top       S2      same
+   static drop, partition              <= 1% per rail        0.62% VDD, 0.68% VSS             S2      same
                                                              (estimate)
-   static drop, top at feed points     <= 2% per rail        1.62% VDD, 1.51% VSS             S2      S3: to fill
+   static drop, top at feed points     <= 2% per rail        1.62% VDD, 1.51% VSS             S2      same
                                                              (estimate)
-   static drop, slice stacked          <= 3% per rail        2.25% VDD, 2.20% VSS             S2      S3: to fill
+   static drop, slice stacked          <= 3% per rail        2.25% VDD, 2.20% VSS             S2      same
                                                              (estimate)
-   first beat, channel to master       <= 11 cycles          9 cycles                         S2      S3: to fill
-   slice throughput                    57.6 GB/s             57.606 GB/s                      S2      S3: to fill
-   cells per partition                 about 21,000          21,092                           S2      S3: to fill
-   cells at the top                    about 15,000          12,215                           S2      S3: to fill
-   cells of the slice                  about 99,000          96,529, buffers and ties aside   S2      S3: to fill
-   power at the workload, TT           none                  31.0 mW partition, 132.1 mW      S2      S3: to fill
+   first beat, channel to master       <= 11 cycles          9 cycles                         S2      same
+   slice throughput                    57.6 GB/s             57.606 GB/s                      S2      same
+   cells per partition                 about 21,000          21,092                           S2      same
+   cells at the top                    about 15,000          12,215                           S2      same
+   cells of the slice                  about 99,000          96,529, buffers and ties aside   S2      same
+   power at the workload, TT           none                  31.0 mW partition, 132.1 mW      S2      same
                                                              slice (estimate)
-   coverage, lines and branches        90%, 90%              99.50%, 98.20% partition,        S2      S3: to fill
+   coverage, lines and branches        90%, 90%              99.50%, 98.20% partition,        S2      same
                                                              99.70%, 98.76% slice
-   mutants caught                      85%, 70% in control   26 of 30 (19 of 20) partition,   S2      S3: to fill
+   mutants caught                      85%, 70% in control   26 of 30 (19 of 20) partition,   S2      same
                                                              26 of 30 (17 of 20) slice
-   DRC and LVS                         no class beyond a     pass at both levels              S2      S3: to fill
+   DRC and LVS                         no class beyond a     pass at both levels              S2      same
                                        stock block's
    ==================================  ====================  ===============================  ======  ============
 

@@ -63,3 +63,112 @@ figures with those of run S2, and then builds the hand-off folder
 (``make handoff``) and times the slice's Liberty (``make slice-readback``).
 
 Its outcome follows in section 3.
+
+3 Outcome of run S3
+===================
+
+Run S3 took 51 minutes for the sign-off, the hand-off and the read-back
+together. Both levels passed with the release bars, with ``lock`` judged
+against the locked limits and ``record`` against run S2.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  levels       1 of 1 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: frozen, antenna, faults
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   FIGURE flat_budget_margin_ns_shift_FF 0.0073
+   FIGURE htree_tap_spread_ps 1.4 (limit 20) ok
+   FIGURE htree_insertion_ps 308.6 (limit 590) ok
+   FIGURE htree_skew_ps 27.8 (limit 100) ok
+   check_htree: PASS
+   handoff: 28 files in build/handoff/MANIFEST, commit abdffaeb4570a44e5523ff9e4742e47a87a625c1
+
+Every figure of both sign-off reports equals that of run S2 but the bench's
+simulation time, so the layouts rebuilt bit for bit from the committed files.
+
+3.1 Hand-off manifest
+---------------------
+
+``make handoff`` checked that none of the 49 and 50 inputs of the two
+sign-off runs had changed, and wrote the manifest below (``build/handoff``).
+The two GDS files carry the date they were written, so only their checksums
+differ from one build to the next. Every other file had the same checksum
+in a hand-off built from run S2.
+
+.. code-block:: text
+
+   # commit abdffaeb4570a44e5523ff9e4742e47a87a625c1
+   # signoff  spica_chan   PASS     49 inputs unchanged
+   # signoff  spica_qrs    PASS     50 inputs unchanged
+   f663421334070387c10c61a026117c12c25964bc81e06aad186f881f0e20ee50  htree/htree.tcl
+   8d55703e8581eba41e96f7a22a76c468d857e1da6df54df894dd60de81fa9c4e  htree/htree.txt
+   f921ab7dd38fa97d155b8b357f54b1f1f6c639cfca3682c4c08c3be877704355  partition/placements.txt
+   25ff1c9519ca01ebfda993112b2a267911f220dc21ce44c77156a4971f043b39  partition/spica_chan.gds
+   6180241be89eb6c6f2241408297133df75429c05dd37571ba5603476d8758528  partition/spica_chan.lef
+   f9b9827524e420da1b113eab9f9c492b03601d5864c6a50ab30caf8790098b98  partition/spica_chan.sdc
+   9b5d8d42fab90343d9a2dcd09afbac731e773eb86d88e1a09924567397c6e144  partition/spica_chan.v
+   99ccdb5556aedc76a3b63a1df22aed73f45dac828a952f5bd56048aa9f9d1722  partition/spica_chan_fast.lib
+   1549b149f62eba38fce35d6ee314a498ba7cf954b4e5023815353fd4611e17e2  partition/spica_chan_slow.lib
+   560337ca9137c74d0fd343d76bf8e736dad412084e6437836f750df617e353d8  partition/spica_chan_typical.lib
+   c131e443b0d72d4877cf9ab9cbed54c0beb49b5f5c1ce19dceb863dc94ca42c7  slice/clock_arrival.txt
+   dfb1aa75a39723f4a8f13db05235da090a39286a3a9a43d71d2d89e5b360190d  slice/parasitics/spica_chan_fast.spef
+   15152146d70a7387817741d49dd8d2f6029526698de4fc516e48650de03fad51  slice/parasitics/spica_chan_slow.spef
+   1fa40d0d1a3824ab00887a0f198fbf83a76464359dd59fcfbc1c4e19367bae6d  slice/parasitics/spica_chan_typical.spef
+   7e134597b6b283713a4cda0b55fd8974a08ef2a1860887c4e9b3967c3fce71dd  slice/parasitics/spica_qrs_fast.spef
+   a26809fa3a2ce1e03f6149f1e850e645a8c94e1a6750a019565c39afebc79cb7  slice/parasitics/spica_qrs_slow.spef
+   b35d90ca50ac18f051de372c09cfdbe1f5a97fcc98887bb7f660f4e8d512bd12  slice/parasitics/spica_qrs_typical.spef
+   3cc82009b506a7ab832ea07b66274cde27763293746a9e086a0ab741641628de  slice/pins.txt
+   9b5d8d42fab90343d9a2dcd09afbac731e773eb86d88e1a09924567397c6e144  slice/spica_chan.v
+   3a6de9ea117fb3f7b8f9e3d1fa7ed30a51b83f8119b4ad560cfe53963f739b09  slice/spica_qrs.gds
+   990447167e9a271d63ff1fee7e824132dc6b5914964d5ce5bd697a0adc5d9ef7  slice/spica_qrs.lef
+   188c4ad841a71f259a102e4d69a330f8b684e16aa11a56a64e2adec988b3161d  slice/spica_qrs.v
+   82141d3ed65a95fb08b154175db0989804c40eac2bee3aef621e5f929e24b4d9  slice/spica_qrs_fast.lib
+   0ac25f1927e6218e0a6e994dd56c725d8fbadfd95f0abf193eac2d440f77ab6d  slice/spica_qrs_func.sdc
+   7e47a56ad4bf24b19390e46bb862f2d3b7270ec7610e9693d4c65ecdfac5f32c  slice/spica_qrs_shift.sdc
+   24738936a235950669a7b05393a625a6fd30930a9adeb82ef6b9fbee4cac6824  slice/spica_qrs_slow.lib
+   652eabfcc5220418ab79c3f5b9f5acde5de52a61ec697101e2965066ad9523a3  slice/spica_qrs_source.sdc
+   f546845e54950b3080e79c267fb9e201b2fd3dbcf60368da03e1db2ed7e99c12  slice/spica_qrs_typical.lib
+
+The H-tree figures in the hand-off come from the hand-off's own netlists and
+parasitics: at SS a tap spread of 0.8 ps, 306.2 ps of insertion delay and
+28.6 ps of skew, at FF 0.7, 183.7 and 24.9 ps (estimates, since the latest
+sinks are register-file clock pins). Sign-off's parasitics gave 1.4, 308.6
+and 27.8 ps at SS.
+
+3.2 Slice Liberty read back
+---------------------------
+
+``make slice-readback`` timed the slice's Liberty with the slice constraints'
+port budgets, with a propagated clock and no second derate, and set each port
+group's slack beside flat timing of the hand-off's netlists and parasitics.
+The table gives the setup slack (ps) and the difference, Liberty less flat.
+
+.. table:: Read-back against flat timing, setup
+
+   ================  ==============  ==============  ==============  ==============
+   Port group        SS Liberty      SS difference   FF Liberty      FF difference
+   ================  ==============  ==============  ==============  ==============
+   ``ch*_rdata``     254.4           +36.4           426.0           +20.0
+   ``ch*_rready``    252.2           -7.7            418.1           -4.6
+   ``m*_credit``     194.1           +37.2           327.3           +19.9
+   ``m*_data``       244.4           -10.1           386.6           -5.7
+   ``m*_valid``      258.7           -10.6           400.4           -6.4
+   ``apb_pwdata``    5,713.7         +37.0           5,843.7         +16.4
+   ``core_rst_n``    847.4           +232.6          1,002.4         +136.4
+   ================  ==============  ==============  ==============  ==============
+
+The inputs read about 37 ps (SS) kinder in the Liberty because the budgets of
+the slice constraints count from the mean clock arrival at the spine's
+registers (271.5 ps at SS), while flat timing takes its reference register
+from the partitions, whose arrival lies later. The outputs read 5 to 17 ps
+harsher at setup and up to 39 ps kinder at hold, because the model's
+clock-to-output arcs spread less between early and late than the flat paths.
+``core_rst_n`` has a bound that ignores clock latency, which a Liberty cell
+cannot express. ``scan_en`` and ``test_mode`` are held by case analysis, so
+their rows (-699.9 ps in both columns at SS) time no real path and mean
+nothing. The read-back covers func only; shift is not modelled.

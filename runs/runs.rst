@@ -48,6 +48,9 @@ fill, taps or macros. Each run has its record in this folder.
                      38e9a41, recorded
    S2    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
    S2    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release
+   S3    spica_chan  release bars, clean checkout of        sign-off    +22.5     0       +8.3      0         0     3,626     release
+                     abdffae
+   S3    spica_qrs   release bars, hand-off, read-back      sign-off    +76.6     0       +11.5     0         0     2,733     release
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds
