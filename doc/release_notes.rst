@@ -193,14 +193,12 @@ The items below stay open in 1.0, each with its reason.
    ==================================================  ================================================================
    Item                                                Reason
    ==================================================  ================================================================
-   partition mutants 1, 25 and 28 survive              Each can change outputs that the interface defines, and no test
-                                                       arranges its case yet. Mutant 1 makes a first choice with no
-                                                       beat behind it, 25 changes grants while port 2 keeps losing,
-                                                       and 28 changes the deficit floor and ``req_deficit``.
-   slice mutant 103 survives                           Quantum 8 read as 9 on port 3 of ``u_chan3`` changes the
-                                                       weights. It needs a case with a small quantum on port 3.
-   mutant figures at the bar                           Both levels catch exactly 26 of 30, so an RTL change that moves
-                                                       the draw can bring either below the bar.
+   partition mutant 1 survives                         A first choice raised with no beat behind it changes the order
+                                                       of grants after an idle spell, but no check asserts that order
+                                                       yet. Cases added after the release (run V3) catch the earlier
+                                                       survivors 25 and 28 of the partition and 103 of the slice.
+   slice mutant figure at the bar                      The slice catches exactly 26 of 30 (the partition 28 of 30), so
+                                                       an RTL change that moves the draw can bring it below the bar.
    three uncovered points                              One unreachable branch, one test-mode branch run by the scan
                                                        simulation, and one reachable case that no run arranges.
    estimates on the register files                     The register files have typical-only views, so every timing
@@ -208,8 +206,8 @@ The items below stay open in 1.0, each with its reason.
                                                        estimates.
    H-tree figures in the router's timer                The clock check runs in the router's session, and its figures
                                                        have not been read against OpenSTA.
-   layout repeatability                                Two top layout runs from the same inputs placed differently, so
-                                                       every layout figure belongs to its own run. Pin order at the
-                                                       spine's ends also differs between runs and is read from the
-                                                       release LEF.
+   GDS checksums                                       The GDS files carry the date they were written, so their
+                                                       checksums differ from one build to the next. Every other file
+                                                       of the hand-off, and every sign-off figure, repeated exactly
+                                                       between runs S2 and S3.
    ==================================================  ================================================================

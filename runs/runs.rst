@@ -51,6 +51,8 @@ fill, taps or macros. Each run has its record in this folder.
    S3    spica_chan  release bars, clean checkout of        sign-off    +22.5     0       +8.3      0         0     3,626     release
                      abdffae
    S3    spica_qrs   release bars, hand-off, read-back      sign-off    +76.6     0       +11.5     0         0     2,733     release
+   V3    both        cases for survivors 25, 28 and 103     coverage,   --        --      --        --        --    --        verification
+                                                            mutants
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds

@@ -249,11 +249,40 @@ unreachable state (its branch is uncovered), and 109 selects between two equal
 indices. Mutant 103 (quantum 8 read as 9 on port 3 of ``u_chan3``) changes
 the weights and needs a case with a small quantum on port 3.
 
-7 Open points
+7 Tests for the survivors
+=========================
+
+Three cases joined ``+test=qos`` (run V3 of the run table): the shares of
+ports 5 and 6 while port 2 is the losing first choice, in every partition in
+turn; the order of a partition's grants after an overdue burst has charged
+its port to the deficit floor, with quanta 2 on ports 0 to 3; and quanta 2:4
+on ports 3 and 6 in every partition. Each failed on its mutant in a scratch
+copy of the scheduler:
+
+.. code-block:: text
+
+   (25)  quanta 8:1 beside a losing port 2, partition 0, port 5 at quantum 8:
+         share 0.800 of 1000 beats, expected 0.889 within 0.080
+   (28)  m0_valid: 7 of the first 12 beats of partition 0 after the overdue
+         burst went to port 0, expected 8 to 8
+   (103) quanta 2:4 on ports 3 and 6, partition 3, port 3 at quantum 2:
+         share 0.431 of 1000 beats, expected 0.333 within 0.050
+
+The floor case expects exactly 8 of 12 beats, the count measured on the RTL
+(2:1 from the first beat), since any allowance lets the mutant through. The
+count is not derived from the specification's rules, which is a weakness of
+the case. The new draws gave the partition 28 of 30 (19 of 20 in control),
+with survivors 1 and 3, and the slice 26 of 30 (18 of 20 in control), with
+survivors 1, 13, 27 and 28 of the table above, whose reasons stand. Gate
+simulation of the partition passed all 22 items with the new bench.
+
+8 Open points
 =============
 
-Survivors 1, 25 and 28 of the partition and 103 of the slice can change
-outputs that the interface defines and have no test yet. Both levels sit
-exactly at the bar of 26 of 30, so an RTL change that moves the draw can
-bring either below it. The bench's one-beat corner can show a grant hold
-only where the hold costs a beat.
+Partition survivor 1 (``urgent_found`` stuck at 1 in ``first_valid``) changes
+the order in which a partition serves its ports after an idle spell (the
+floor case shows ``HlHHlHH...`` where the RTL gives ``lHHlHH...``), but the
+count that the case asserts stays 8 of 12, and no check asserts the exact
+order yet. The slice sits exactly at the bar of 26 of 30, so an RTL change
+that moves the draw can bring it below. The bench's one-beat corner can show
+a grant hold only where the hold costs a beat.

@@ -30,6 +30,11 @@ module spica_tb;
   localparam real         SHARE_TOLERANCE  = 0.05;
   localparam real         LOSING_TOLERANCE = 0.08;
 
+  // Port n's beats among the partition's first beats after an overdue burst
+  localparam int          FLOOR_WINDOW     = 12;
+  localparam int          FLOOR_LEAST      = 8;
+  localparam int          FLOOR_MOST       = 8;
+
   // Longest wait between two deadline checks of a stored descriptor
   localparam int          SCRUB_INTERVAL   = 16384;
 
@@ -1092,6 +1097,96 @@ module spica_tb;
     drain(1000);
   endtask
 
+  // Weights of compute ports 5 and 6 while camera port 2 keeps losing its
+  // first choice to an overdue stream from the next partition, each
+  // partition losing in turn, with the larger quantum on either port
+  task automatic losing_port_weights();
+    int counts [CHANNELS][PORTS];
+    set_quantum(2, 8);
+    set_threshold(2, 100);
+    set_channels('1);
+    for (int losing = 0; losing < CHANNELS; losing++)
+      for (int heavy = 5; heavy <= 6; heavy++) begin
+        int winning = (losing + 1) % CHANNELS;
+        set_quantum(heavy, 8);
+        set_quantum(11 - heavy, 1);
+        set_ports(8'h00);
+        send_beats(losing, 2, 16, 16, 20000, 96);
+        start_traffic(4'h1 << losing, 8'h60, 1600, 4, 16, 20000);
+        start_traffic(4'h1 << winning, 8'h04, 1600, 16, 16, -1000);
+        wait_cycles(300);
+        set_ports(8'h64);
+        wait_cycles(150);
+        window_counts(1000, counts);
+        check_share($sformatf("urgent port 2 stream from partition %0d", winning), counts[winning][2], 1000, 1.0, 0.03);
+        check_share($sformatf("losing first choice, port 2 of partition %0d", losing), counts[losing][2], 1000, 0.0, 0.02);
+        check_weights(heavy == 5 ? "quanta 8:1 beside a losing port 2" : "quanta 1:8 beside a losing port 2",
+                      losing, '{5, 6}, counts, LOSING_TOLERANCE);
+        stop_traffic();
+        drain(3000);
+      end
+    set_threshold(2, 0);
+  endtask
+
+  // An overdue 16-beat burst on port n charges its deficit down to minus
+  // the largest quantum, 2 here, and port n then shares partition n with
+  // port 4 + n at quanta 2:1. With the floor at -2 the first four rounds
+  // after the burst give port n exactly 8 of 12 beats. A floor of -1 shifts
+  // port n's beats in those rounds and leaves it 7.
+  task automatic floor_debt();
+    int order [CHANNELS][$];
+    int seen;
+    int taken;
+    int index;
+    string text;
+
+    set_ports(8'h00);
+    for (int m = 0; m < PORTS; m++)
+      set_quantum(m, (m < 4) ? 2 : 1);
+    set_channels('1);
+    for (int n = 0; n < CHANNELS; n++) begin
+      send_beats(n, n, 16, 16, -1000, 112);
+      send_beats(n, n, 32, 8, 20000, 113);
+      send_beats(n, 4 + n, 48, 8, 20000, 120);
+    end
+    for (int n = 0; n < CHANNELS; n++)
+      wait_accepted(n);
+
+    set_ports(8'hFF);
+    repeat (120) begin
+      @(negedge core_clk);
+      for (int n = 0; n < CHANNELS; n++) begin
+        if (m_valid[n] && m_chan[n] == 2'(n))
+          order[n].push_back(1);
+        if (m_valid[4 + n] && m_chan[4 + n] == 2'(n))
+          order[n].push_back(0);
+      end
+    end
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      seen = 0;
+      index = 0;
+      while (index < order[n].size() && seen < 16) begin
+        seen += order[n][index];
+        index++;
+      end
+      taken = 0;
+      text = "";
+      for (int i = index; i < index + FLOOR_WINDOW && i < order[n].size(); i++) begin
+        taken += order[n][i];
+        text = {text, order[n][i] ? "H" : "l"};
+      end
+      $display("order after the overdue burst, partition %0d: %s (H port %0d, l port %0d)", n, text, n, 4 + n);
+      if (taken < FLOOR_LEAST || taken > FLOOR_MOST)
+        fail($sformatf("m%0d_valid: %0d of the first %0d beats of partition %0d after the overdue burst went to port %0d, expected %0d to %0d",
+                       n, taken, FLOOR_WINDOW, n, n, FLOOR_LEAST, FLOOR_MOST));
+      else
+        $display("deficit floor, partition %0d: port %0d took %0d of the first %0d beats after the overdue burst",
+                 n, n, taken, FLOOR_WINDOW);
+    end
+    drain(2000);
+  endtask
+
   task automatic test_qos();
     int counts [CHANNELS][PORTS];
     int offsets [$];
@@ -1269,6 +1364,28 @@ module spica_tb;
     for (int n = 1; n < CHANNELS; n++)
       paused[n] = 1'b0;
     drain(3000);
+
+    // Losing first choice on camera port 2
+    losing_port_weights();
+
+    // Deficit floor after an overdue burst
+    floor_debt();
+
+    // Even quantum on port 3
+    set_quantum(3, 2);
+    set_quantum(6, 4);
+    set_channels('1);
+    for (int n = 0; n < CHANNELS; n++) begin
+      set_ports(8'h00);
+      start_traffic(4'h1 << n, 8'h48, 1600, 2, 8);
+      wait_cycles(300);
+      set_ports(8'hFF);
+      wait_cycles(150);
+      window_counts(1000, counts);
+      check_weights("quanta 2:4 on ports 3 and 6", n, '{3, 6}, counts, SHARE_TOLERANCE);
+      stop_traffic();
+      drain(2000);
+    end
   endtask
 
   // ==========================================================================
