@@ -369,7 +369,7 @@ other ports on its spine edge.
    ``xb_err``              out    1      error
    ``req_stored_valid``    out    1      one beat stored
    ``req_stored_port``     out    3      port of the stored beat
-   ``req_first_valid``     out    1      first choice valid
+   ``req_first_valid``     out    1      first choice valid, low if no queue takes part
    ``req_first_port``      out    3      first choice
    ``req_urgent``          out    8      urgent queues, bit per port
    ``req_deficit``         out    8      queues with positive deficit, bit per port

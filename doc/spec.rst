@@ -298,7 +298,10 @@ partition. The largest errors measured on the RTL are 0.026 and 0.043.
 The pick is sent every cycle as the first choice (``req_first_valid``,
 ``req_first_port``) with the mask of urgent queues (``req_urgent``) and the
 mask of queues whose deficit is positive (``req_deficit``). A quantum of 0
-acts as 1.
+acts as 1. In a cycle in which no queue takes part, ``req_first_valid`` is
+low. An idle spell therefore sends no first choice that the spine could miss:
+it passes no pointer on, marks no queue losing and charges no deficit, and
+the pointer rests after the spell on the queue that held it before.
 
 3.8 Egress
 ----------

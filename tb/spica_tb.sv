@@ -35,6 +35,10 @@ module spica_tb;
   localparam int          FLOOR_LEAST      = 8;
   localparam int          FLOOR_MOST       = 8;
 
+  // A partition's first grants after an idle spell, all to the port that
+  // the pointer rests on
+  localparam int          IDLE_WINDOW      = 8;
+
   // Longest wait between two deadline checks of a stored descriptor
   localparam int          SCRUB_INTERVAL   = 16384;
 
@@ -1187,6 +1191,51 @@ module spica_tb;
     drain(2000);
   endtask
 
+  // Pointer across an idle spell, each partition in turn from the reset
+  // state, on ports 0 and 4. Port 0 at quantum 255 takes 8 beats alone, so
+  // the pointer rests on it with a deficit of 247. While both ports are
+  // disabled no queue takes part: no first choice is sent, none can be
+  // missed, and nothing passes the pointer on or charges a deficit. Once
+  // both ports are enabled together, with 16 beats stored for port 0 and 8
+  // for port 4, the pointer still rests on port 0, whose deficit stays
+  // positive, so the partition's first 8 grants all go to port 0.
+  task automatic idle_pointer();
+    for (int n = 0; n < CHANNELS; n++) begin
+      string text;
+      set_quantum(0, 255);
+      set_quantum(4, 1);
+      set_channels('1);
+      set_ports(8'h11);
+      send_beats(n, 0, 8, 8, 20000, 112);
+      wait_delivered(0, u_model.delivered[0] + 8);
+      set_ports(8'h00);
+      wait_cycles(50);
+      send_beats(n, 0, 16, 8, 20000, 113);
+      send_beats(n, 4, 8, 8, 20000, 120);
+      wait_accepted(n);
+      wait_cycles(20);
+      text = "";
+      fork
+        set_ports(8'h11);
+        while (text.len() < IDLE_WINDOW) begin
+          @(negedge core_clk);
+          if (m_valid[0] && m_chan[0] == 2'(n))
+            text = {text, "0"};
+          if (m_valid[4] && m_chan[4] == 2'(n))
+            text = {text, "4"};
+        end
+      join
+      $display("ports of partition %0d's first grants after the idle spell: %s", n, text);
+      for (int i = 0; i < IDLE_WINDOW; i++)
+        if (text[i] != "0") begin
+          fail($sformatf("m4_valid: grant %0d of partition %0d after the idle spell went to port 4 (%s), expected port 0, whose deficit stayed positive",
+                         i + 1, n, text));
+          break;
+        end
+      drain(2000);
+    end
+  endtask
+
   task automatic test_qos();
     int counts [CHANNELS][PORTS];
     int offsets [$];
@@ -1196,6 +1245,10 @@ module spica_tb;
     int start;
 
     power_on();
+    // The pointer across an idle spell, first, while every partition still
+    // holds its reset state
+    idle_pointer();
+
     // Weights in two partitions at a time on disjoint port sets, each
     // partition with both sets, and a quantum of 0 acting as 1
     set_quantum(0, 2);
