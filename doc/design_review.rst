@@ -303,11 +303,12 @@ the test or run that covers it.
      - A check bound to every register file asserts that its write and read
        clocks pulse exactly in the cycles whose enable was set. Survivors of
        the new draw are listed in the verification record with their reasons.
-     - Every bench run; mutant draws at both levels (run V3: 28 of 30 in
-       the partition, 26 of 30 at the slice). Tests now catch partition
-       survivors 25 and 28 and slice survivor 103. Open: partition survivor
-       1 changes the order of grants after an idle spell and has no test
-       yet.
+     - Every bench run; mutant draws at both levels (run S4, bench of
+       b6fa594: 29 of 30 in the partition, 26 of 30 at the slice). Tests
+       catch partition survivors 25 and 28 and slice survivor 103 (run V3),
+       and partition survivor 1, a first choice sent while no queue takes
+       part, by the pointer across an idle spell (run V4). The survivors
+       left keep reasons that a run supports. Closed.
 
 2 Known weaknesses
 ==================

@@ -194,10 +194,9 @@ The items below stay open in 1.0, each with its reason.
    Item                                                Reason
    ==================================================  ================================================================
    partition mutant 1 survives                         A first choice raised with no beat behind it changes the order
-                                                       of grants after an idle spell, but no check asserts that order
-                                                       yet. Cases added after the release (run V3) catch the earlier
-                                                       survivors 25 and 28 of the partition and 103 of the slice.
-   slice mutant figure at the bar                      The slice catches exactly 26 of 30 (the partition 28 of 30), so
+                                                       of grants after an idle spell, and the 1.0 bench asserts no such
+                                                       order. Closed after the release (section 5).
+   slice mutant figure at the bar                      The slice catches exactly 26 of 30 (the partition 29 of 30), so
                                                        an RTL change that moves the draw can bring it below the bar.
    three uncovered points                              One unreachable branch, one test-mode branch run by the scan
                                                        simulation, and one reachable case that no run arranges.
@@ -211,3 +210,25 @@ The items below stay open in 1.0, each with its reason.
                                                        of the hand-off, and every sign-off figure, repeated exactly
                                                        between runs S2 and S3.
    ==================================================  ================================================================
+
+5 Changes after 1.0
+===================
+
+The bench and the specification's text changed after the release. The RTL,
+constraints, flow and hand-off views did not.
+
+* Cases for partition survivors 25 and 28 and slice survivor 103 (commit
+  8dae5b2, run V3).
+* The pointer across an idle spell, in every partition (commit b6fa594, run
+  V4): a partition's first 8 grants after a spell with its ports disabled go
+  to the port whose deficit stayed positive. It catches partition survivor
+  1, a first choice sent while no queue takes part. The specification
+  (section 3.7) and the interface now state that no first choice is sent
+  then.
+
+Run S4, a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of b6fa594, ended SIGNOFF PASS at both levels with every project check
+passing. It caught 29 of 30 mutants in the partition and 26 of 30 at the
+slice, gate simulation passed 22 of 22 items at both levels on the new bench,
+and every recorded figure equals run S2's, so ``runs/signoff.csv`` did not
+change.

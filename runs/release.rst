@@ -172,3 +172,41 @@ clock-to-output arcs spread less between early and late than the flat paths.
 cannot express. ``scan_en`` and ``test_mode`` are held by case analysis, so
 their rows (-699.9 ps in both columns at SS) time no real path and mean
 nothing. The read-back covers func only; shift is not modelled.
+
+4 Runs on the bench after the release
+=====================================
+
+Only the bench and the specification's text changed after the release
+(``doc/release_notes.rst``, section 5). Run S4 repeated the recorded run on
+the bench of commit b6fa594: ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout in a folder of its own, with the locked limits beside it, in
+49 minutes.
+
+.. code-block:: text
+
+   SIGNOFF PASS spica_chan: 29 passed; not applicable: frozen, antenna,
+     levels, faults, record
+   SIGNOFF PASS spica_qrs: 30 passed; not applicable: frozen, antenna,
+     faults, record
+   PASS  gatesim      22 of 22 items passed          (both levels)
+   PASS  mutants      2 of 2 items passed            (both levels)
+     partition survivors: 3 (all), 98 (control)
+     slice survivors: 1, 13, 27, 28 (all), 94, 109 (control)
+   reset-x: pass
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   setup    WNS     22.6 ps  TNS        0.0 ps            (flat, func SS)
+   hold     WNS      8.5 ps  TNS        0.0 ps            (flat, func FF)
+   FIGURE flat_budget_margin_ns_shift_FF 0.0073           (least of the four)
+   cell_shares: PASS
+   scan_shift spica_chan: PASS
+   scan_shift spica_qrs: PASS
+   check_floorplan: all checks passed
+   check_channels: PASS
+   FIGURE htree_tap_spread_ps 1.4 (limit 20) ok
+   FIGURE htree_insertion_ps 308.6 (limit 590) ok
+   FIGURE htree_skew_ps 27.8 (limit 100) ok
+
+Every recorded figure equals run S2's, so ``runs/signoff.csv`` was written
+again unchanged. Both levels were laid out again from the same inputs, and
+the layout pictures under ``runs/``, taken from run S2, stand for run S4 as
+well.

@@ -53,6 +53,12 @@ fill, taps or macros. Each run has its record in this folder.
    S3    spica_qrs   release bars, hand-off, read-back      sign-off    +76.6     0       +11.5     0         0     2,733     release
    V3    both        cases for survivors 25, 28 and 103     coverage,   --        --      --        --        --    --        verification
                                                             mutants
+   V4    both        case for partition survivor 1 (commit  coverage,   --        --      --        --        --    --        verification
+                     b6fa594)                               mutants
+   S4    spica_chan  whole sign-off, clean checkout of      sign-off    +22.5     0       +8.3      0         0     3,626     release
+                     b6fa594, recorded
+   S4    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
+   S4    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds

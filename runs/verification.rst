@@ -276,13 +276,55 @@ with survivors 1 and 3, and the slice 26 of 30 (18 of 20 in control), with
 survivors 1, 13, 27 and 28 of the table above, whose reasons stand. Gate
 simulation of the partition passed all 22 items with the new bench.
 
-8 Open points
+8 Test for partition survivor 1
+===============================
+
+Partition survivor 1 (``urgent_found`` stuck at 1 in ``first_valid``) sends
+a first choice in cycles in which no queue takes part. Its port is then
+port 0, the pick of an empty request, and the spine misses it, so after an
+idle spell the pointer is passed on from port 0 and port 0 is marked
+losing. The specification (section 3.7) now states that no first choice is
+sent while no queue takes part, so an idle spell passes no pointer on.
+
+A case opens ``+test=qos`` (commit b6fa594, run V4 of the run table), right
+after the reset, in every partition in turn while the others still hold
+their reset state. Port 0 at quantum 255 takes 8 beats alone, which leaves
+the pointer resting on it with a deficit of 247. Both ports are then
+disabled for about 70 cycles while 16 beats for port 0 and 8 for port 4 are
+stored, and enabled again together. By the rules the deficit is still
+positive, nothing has passed the pointer on, and the partition's first 8
+grants must all go to port 0. The expected order follows from the rules
+alone and holds whatever the pipeline depth, since 247 beats of deficit
+outlast the 16 that port 0 holds. The RTL gives ``00000000`` in all four
+partitions. A scratch copy of the scheduler with the mutation failed the
+case in every partition:
+
+.. code-block:: text
+
+   ports of partition 0's first grants after the idle spell: 00444440
+   MISMATCH cycle 554 m4_valid: grant 3 of partition 0 after the idle spell
+   went to port 4 (00444440), expected port 0, whose deficit stayed positive
+
+Sign-off's draws on this bench (run S4, clean checkout of b6fa594) caught 29
+of 30 mutants in the partition (19 of 20 in control) and 26 of 30 at the
+slice (18 of 20 in control):
+
+.. code-block:: text
+
+   partition  survivor 3 (all): rtl/chan_desc_class.sv:223: 'opened_late ||
+              late_hot[d]' stuck at 0, in the logic of g_desc[1].u_desc.overdue
+              survivor 98 (control): rtl/chan_desc_class.sv:165
+   slice      survivors 1, 13, 27 and 28 (all), 94 and 109 (control), as in
+              run V3
+
+Survivor 3 keeps the reason of the table in section 6, and the slice
+survivors keep theirs. Gate simulation passed all 22 items at both levels
+with this bench in run S4.
+
+9 Open points
 =============
 
-Partition survivor 1 (``urgent_found`` stuck at 1 in ``first_valid``) changes
-the order in which a partition serves its ports after an idle spell (the
-floor case shows ``HlHHlHH...`` where the RTL gives ``lHHlHH...``), but the
-count that the case asserts stays 8 of 12, and no check asserts the exact
-order yet. The slice sits exactly at the bar of 26 of 30, so an RTL change
-that moves the draw can bring it below. The bench's one-beat corner can show
-a grant hold only where the hold costs a beat.
+The slice sits exactly at the bar of 26 of 30, so an RTL change that moves
+the draw can bring it below. The floor case's count of 8 in 12 was measured
+on the RTL, not derived from the rules (section 7). The bench's one-beat
+corner can show a grant hold only where the hold costs a beat.
