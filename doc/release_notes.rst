@@ -231,4 +231,6 @@ of b6fa594, ended SIGNOFF PASS at both levels with every project check
 passing. It caught 29 of 30 mutants in the partition and 26 of 30 at the
 slice, gate simulation passed 22 of 22 items at both levels on the new bench,
 and every recorded figure equals run S2's, so ``runs/signoff.csv`` did not
-change.
+change. Run S5, a plain ``make signoff`` from another clean checkout of the
+same commit, ended SIGNOFF PASS at both levels with ``record`` comparing
+every figure (16 of 16 and 17 of 17) and every project check passing.

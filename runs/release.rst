@@ -210,3 +210,23 @@ Every recorded figure equals run S2's, so ``runs/signoff.csv`` was written
 again unchanged. Both levels were laid out again from the same inputs, and
 the layout pictures under ``runs/``, taken from run S2, stand for run S4 as
 well.
+
+Run S5 then ran ``make signoff`` without flags from another clean checkout
+of b6fa594, in 46 minutes, so that ``record`` compared every figure with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed          (spica_chan)
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+   PASS  record       17 of 17 items passed          (spica_qrs)
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: frozen, antenna, faults
+   reset-x: pass
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   cell_shares: PASS
+   scan_shift spica_chan: PASS
+   scan_shift spica_qrs: PASS
+   check_floorplan: all checks passed
+   check_channels: PASS
+   check_htree: PASS
