@@ -109,6 +109,10 @@ The survivors below are left. Each changes no output that the interface
 defines in any reachable state, or only the order or the cycle of an internal
 event that another path already covers.
 
+This is the record of the first draw (run V1). Sections 6 to 8 supersede it:
+partition survivor 1 does change the order of grants after an idle spell,
+and a case added in run V4 catches it (section 8).
+
 .. table:: Survivors left
 
    ======  ========  ====================================  ======================================================
