@@ -82,9 +82,17 @@ foreach block $blocks {
 # Sinks: every register and memory clock pin on core_clk, at both levels
 # ----------------------------------------------------------------------------
 
+# A clock gate is told by its output, which carries the clock on; that test
+# reads the same in the router's timer and in OpenSTA.
 set sinks {}
 foreach pin [all_registers -clock $clock -clock_pins] {
-  if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_clock_gate]} {
+  set gate 0
+  foreach out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"] {
+    if {[lsearch -exact [get_property $out clocks] $clock] >= 0} {
+      set gate 1
+    }
+  }
+  if {!$gate} {
     lappend sinks $pin
   }
 }

@@ -4,7 +4,8 @@
 # ============================================================================
 
 .PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs eco-qrs picture-qrs \
-        check-channels check-channels-fails check-htree check-htree-fails
+        check-channels check-channels-fails check-htree check-htree-fails \
+        check-htree-sta check-htree-sta-fails
 
 include tools/pnr_top.mk
 
@@ -159,12 +160,19 @@ QRS_HTREE_CHAN_V   ?= $(firstword $(wildcard build/signoff/spica_chan/layout/fin
 QRS_HTREE_CHAN_SPEF ?= $(firstword $(wildcard build/signoff/spica_chan/parasitics/$(QRS_HTREE_CORNER).spef) build/spica_chan/views/spica_chan_$(QRS_HTREE_VIEW).spef)
 QRS_HTREE_LIBS     ?= $(if $(filter FF,$(QRS_HTREE_CORNER)),$(subst _SS_,_FF_,$(SLOW_LIBS)),$(SLOW_LIBS)) $(MACRO_LIBS)
 
+QRS_HTREE_TIMER   ?= $(QRS_STA)
+QRS_HTREE_REPORT  ?= htree
+
 check-htree:
 	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_TOP_V) $(QRS_HTREE_CHAN_V)" \
 	  HTREE_LIBS="$(QRS_HTREE_LIBS)" HTREE_SDC=$(QRS_SDC) \
 	  HTREE_TOP_SPEF=$(QRS_HTREE_TOP_SPEF) HTREE_BLOCK_SPEF=$(QRS_HTREE_CHAN_SPEF) \
-	  $(QRS_STA) scripts/check_htree.tcl > $(QRS_BUILD)/reports/htree.rpt 2>&1; \
-	  status=$$?; grep -h '^tap\|^latest\|^earliest\|^sinks\|^FIGURE\|^check_htree' $(QRS_BUILD)/reports/htree.rpt; exit $$status
+	  $(QRS_HTREE_TIMER) scripts/check_htree.tcl > $(QRS_BUILD)/reports/$(QRS_HTREE_REPORT).rpt 2>&1; \
+	  status=$$?; grep -h '^tap\|^latest\|^earliest\|^sinks\|^FIGURE\|^check_htree' $(QRS_BUILD)/reports/$(QRS_HTREE_REPORT).rpt; exit $$status
+
+# The same check in OpenSTA, to read the router's timer against it
+check-htree-sta:
+	$(MAKE) check-htree QRS_HTREE_TIMER="$(FLAT_STA)" QRS_HTREE_REPORT=htree_sta
 
 # The check must fail on its case of one branch 24 buffers longer.
 QRS_HTREE_CASE := tests/cases/htree_skewed
@@ -173,6 +181,9 @@ check-htree-fails:
 	env HTREE_TOP=spica_qrs HTREE_NETLISTS="$(QRS_HTREE_CASE)/top.v $(QRS_HTREE_CASE)/partition.v" \
 	  HTREE_LIBS="$(SLOW_LIBS)" HTREE_SDC=$(QRS_HTREE_CASE)/clocks.sdc \
 	  HTREE_TOP_SPEF=$(QRS_HTREE_CASE)/top.spef HTREE_BLOCK_SPEF=$(QRS_HTREE_CASE)/partition.spef \
-	  $(QRS_STA) scripts/check_htree.tcl > $(QRS_SCRATCH)/htree_skewed.rpt 2>&1; \
-	  status=$$?; grep -h '^tap\|^FIGURE\|^check_htree' $(QRS_SCRATCH)/htree_skewed.rpt; \
-	  test $$status -eq 1 && grep -q 'check_htree: FAIL, tap_spread, insertion, skew over' $(QRS_SCRATCH)/htree_skewed.rpt
+	  $(QRS_HTREE_TIMER) scripts/check_htree.tcl > $(QRS_SCRATCH)/$(QRS_HTREE_REPORT)_skewed.rpt 2>&1; \
+	  status=$$?; grep -h '^tap\|^FIGURE\|^check_htree' $(QRS_SCRATCH)/$(QRS_HTREE_REPORT)_skewed.rpt; \
+	  test $$status -eq 1 && grep -q 'check_htree: FAIL, tap_spread, insertion, skew over' $(QRS_SCRATCH)/$(QRS_HTREE_REPORT)_skewed.rpt
+
+check-htree-sta-fails:
+	$(MAKE) check-htree-fails QRS_HTREE_TIMER="$(FLAT_STA)" QRS_HTREE_REPORT=htree_sta
