@@ -203,8 +203,9 @@ The items below stay open in 1.0, each with its reason.
    estimates on the register files                     The register files have typical-only views, so every timing
                                                        figure through them, the power and the static drop are
                                                        estimates.
-   H-tree figures in the router's timer                The clock check runs in the router's session, and its figures
-                                                       have not been read against OpenSTA.
+   H-tree figures in the router's timer                The clock check runs in the router's session, and in 1.0 its
+                                                       figures had not been read against OpenSTA. Closed after the
+                                                       release (section 5).
    GDS checksums                                       The GDS files carry the date they were written, so their
                                                        checksums differ from one build to the next. Every other file
                                                        of the hand-off, and every sign-off figure, repeated exactly
@@ -214,8 +215,8 @@ The items below stay open in 1.0, each with its reason.
 5 Changes after 1.0
 ===================
 
-The bench and the specification's text changed after the release. The RTL,
-constraints, flow and hand-off views did not.
+The bench, the H-tree check and the specification's text changed after the
+release. The RTL, constraints, layout flow and hand-off views did not.
 
 * Cases for partition survivors 25 and 28 and slice survivor 103 (commit
   8dae5b2, run V3).
@@ -225,6 +226,10 @@ constraints, flow and hand-off views did not.
   1, a first choice sent while no queue takes part. The specification
   (section 3.7) and the interface now state that no first choice is sent
   then.
+* The H-tree check tells a clock gate by its output, so that the same script
+  runs in OpenSTA (commit b858eab). Run H1 read it there on the build of run
+  S5: both timers give the same figures at SS and FF (``runs/release.rst``,
+  section 5).
 
 Run S4, a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of b6fa594, ended SIGNOFF PASS at both levels with every project check

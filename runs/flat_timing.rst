@@ -260,8 +260,9 @@ The path runs from ``u_sched.largest[0]`` to ``u_sched.deficit[46]``. In
 ``u_chan3`` the router's timer read a full adder's carry 8 ps slower than in
 ``u_chan0`` at the same input slew and load, and its early carry delay as
 8.8 ps. Flat timing therefore runs in OpenSTA. The H-tree
-check of the top still runs in the router's session, and its figures should
-be read against a run in OpenSTA.
+check of the top still runs in the router's session. Run H1 read it against
+OpenSTA on the build of run S5 (``runs/release.rst``, section 5): both
+timers gave the same figures at SS and FF.
 
 6 Cell shares
 =============

@@ -230,3 +230,30 @@ of b6fa594, in 46 minutes, so that ``record`` compared every figure with
    check_floorplan: all checks passed
    check_channels: PASS
    check_htree: PASS
+
+5 Clock figures in OpenSTA
+==========================
+
+The H-tree check runs in the router's session. Run H1 ran the same script in
+OpenSTA (``make check-htree-sta``, commit b858eab) on the build of run S5,
+with sign-off's extraction of both levels, at SS and, with
+``QRS_HTREE_CORNER=FF``, at FF. Both timers found 20,158 sinks:
+
+.. table:: H-tree figures in the two timers (ps)
+
+   ======  ======================  ==========  =========  ======
+   Corner  Timer                   Tap spread  Insertion  Skew
+   ======  ======================  ==========  =========  ======
+   SS      router's session        1.4         308.6      27.8
+   SS      OpenSTA                 1.4         308.6      27.8
+   FF      router's session        1.2         186.1      25.4
+   FF      OpenSTA                 1.2         186.1      25.4
+   ======  ======================  ==========  =========  ======
+
+The taps differ by 0.1 ps at most (108.5 against 108.6 ps in ``u_chan2`` at
+SS). Both timers reject the skewed case of ``tests/cases/htree_skewed``
+(``make check-htree-fails`` and ``make check-htree-sta-fails``). The FF
+figures differ from those of the hand-off (section 3.1), which come from the
+hand-off's own netlists and parasitics rather than from sign-off's
+extraction.
+

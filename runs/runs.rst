@@ -62,6 +62,8 @@ fill, taps or macros. Each run has its record in this folder.
    S5    spica_chan  whole sign-off, clean checkout of      sign-off    +22.5     0       +8.3      0         0     3,626     release
                      b6fa594, record compared
    S5    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
+   H1    slice       H-tree figures in OpenSTA on the       clock       --        --      --        --        --    --        release
+                     build of run S5
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds
