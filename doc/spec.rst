@@ -227,7 +227,11 @@ head:
 * by a scrubber that reads every stored descriptor's deadline in turn and sets
   the flag once the deadline difference is negative.
 
-The scrubber uses descriptor read cycles that the port lists leave idle. After
+The scrubber uses descriptor read cycles that the port lists leave idle, one
+at most in every 32 cycles: it reads in the first idle cycle that comes 32 or
+more cycles after its last read. A store whose lists load nothing is
+therefore read once in every 32 cycles, and its read clock, which is gated by
+the read enable, runs only then (section 9.1). After
 256 cycles without such a cycle it forces one read, which delays a list load
 by one cycle. A forced read never displaces a list load that is already
 delayed, because that load's burst can be granted in the next cycle and its
@@ -834,7 +838,9 @@ Liberty gives 1.345 pJ per clock edge on each of ``rclk`` and ``wclk``, about
 4.8 mW per macro at 900 MHz when both clocks run every cycle. Sign-off adds an
 assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro. Nine ungated macros
 would take about 55 mW with the added power, so every macro clock is gated by
-its enable. In the
+its enable. While the slice holds no traffic, no bank is clocked at all and
+each descriptor store's read clock runs once in every 32 cycles for the
+deadline scrubber (section 3.7). In the
 sustained workload a partition writes one beat and reads one beat per cycle,
 which clocks two ``wclk`` and two ``rclk`` pins. The partition estimate is
 given below.

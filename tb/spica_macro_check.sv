@@ -47,6 +47,8 @@ module spica_macro_check #(
     if (ADDR_W == 5)
       store_class = index_after(path, "g_desc[");
     macros++;
+    if (channel < 0 || (ADDR_W == 5 && store_class < 0))
+      unplaced++;
     foreach (watched[i])
       watched[i] = 1'b0;
   end
@@ -76,6 +78,19 @@ module spica_macro_check #(
       if (clock_errors <= REPORTS)
         $display("MISMATCH cycle %0d %m: rclk pulsed with the read enable at %b", cycle_now(), read);
     end
+  end
+
+  // Edges per macro group
+  always @(posedge write_clock) begin
+    if (channel >= 0)
+      macro_writes[channel]++;
+  end
+
+  always @(posedge read_clock) begin
+    if (channel >= 0 && store_class >= 0)
+      store_reads[channel][store_class]++;
+    else if (channel >= 0)
+      bank_reads[channel]++;
   end
 
   // ==========================================================================

@@ -48,6 +48,12 @@ module spica_tb;
   localparam int          HOLD_PERIOD      = 264;
   localparam int          HOLD_SPACING     = 256;
 
+  // Idle spell: a descriptor store whose port lists load nothing is read
+  // only by the scrubber, once in every 32 cycles, and no bank is read and
+  // no macro written
+  localparam int          IDLE_SPELL       = 320;
+  localparam int          SCRUB_SPACING    = 32;
+
   // Master release policies
   localparam int PROMPT = 0;
   localparam int RATE   = 1;
@@ -613,6 +619,54 @@ module spica_tb;
         fail($sformatf("ch%0d_rready: %0d beats never accepted", n, u_driver.queued(n)));
   endtask
 
+  // Counts the macros' clock edges over an idle spell once the slice has
+  // drained. Every descriptor store must be read IDLE_SPELL / SCRUB_SPACING
+  // times, give or take one, and no bank read clock or write clock may run.
+  task automatic idle_clocks(input string what);
+    int store_reads  [CHANNELS][3];
+    int bank_reads   [CHANNELS];
+    int macro_writes [CHANNELS];
+    int least = IDLE_SPELL / SCRUB_SPACING - 1;
+    int most  = (IDLE_SPELL + SCRUB_SPACING - 1) / SCRUB_SPACING;
+    bit busy  = u_model.pending_total() != 0;
+    for (int n = 0; n < CHANNELS; n++)
+      busy |= !u_driver.idle_link(n);
+    if (busy) begin
+      fail($sformatf("macro clocks after %s: the slice still holds traffic, so the idle spell was not measured", what));
+      return;
+    end
+    if (spica_check_pkg::unplaced != 0) begin
+      fail($sformatf("macro clocks after %s: %0d macros have no partition or class in their instance path",
+                     what, spica_check_pkg::unplaced));
+      return;
+    end
+    wait_cycles(16);
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int c = 0; c < 3; c++)
+        store_reads[n][c] = spica_check_pkg::store_reads[n][c];
+      bank_reads[n]   = spica_check_pkg::bank_reads[n];
+      macro_writes[n] = spica_check_pkg::macro_writes[n];
+    end
+    wait_cycles(IDLE_SPELL);
+    for (int n = 0; n < CHANNELS; n++) begin
+      string reads = "";
+      for (int c = 0; c < 3; c++) begin
+        store_reads[n][c] = spica_check_pkg::store_reads[n][c] - store_reads[n][c];
+        reads = {reads, $sformatf(" %0d", store_reads[n][c])};
+        if (store_reads[n][c] < least || store_reads[n][c] > most)
+          fail($sformatf("u_chan%0d descriptor store %0d: read clock ran %0d times in %0d idle cycles after %s, expected %0d to %0d",
+                         n, c, store_reads[n][c], IDLE_SPELL, what, least, most));
+      end
+      bank_reads[n]   = spica_check_pkg::bank_reads[n] - bank_reads[n];
+      macro_writes[n] = spica_check_pkg::macro_writes[n] - macro_writes[n];
+      $display("idle macro clocks after %s: partition %0d, store reads%s, bank reads %0d, writes %0d in %0d cycles",
+               what, n, reads, bank_reads[n], macro_writes[n], IDLE_SPELL);
+      if (bank_reads[n] != 0 || macro_writes[n] != 0)
+        fail($sformatf("u_chan%0d macro clocks: %0d bank read and %0d write edges in %0d idle cycles after %s, expected none",
+                       n, bank_reads[n], macro_writes[n], IDLE_SPELL, what));
+    end
+  endtask
+
   // ==========================================================================
   // Test: sustained workload
   // ==========================================================================
@@ -749,6 +803,7 @@ module spica_tb;
     join
     $display("port 4 channel order with ID 7 reused: %s", channel_list(order));
     drain(500);
+    idle_clocks("the workload");
   endtask
 
   // ==========================================================================
@@ -808,6 +863,7 @@ module spica_tb;
                        m, n, last_cycle[m] - first_cycle[m] + 1));
     end
     drain(200);
+    idle_clocks("the latency runs");
   endtask
 
   // ==========================================================================
