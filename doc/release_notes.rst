@@ -198,6 +198,7 @@ The items below stay open in 1.0, each with its reason.
                                                        order. Closed after the release (section 5).
    slice mutant figure at the bar                      The slice catches exactly 26 of 30 (the partition 29 of 30), so
                                                        an RTL change that moves the draw can bring it below the bar.
+                                                       Eased after the release: 27 of 30 (section 5).
    three uncovered points                              One unreachable branch, one test-mode branch run by the scan
                                                        simulation, and one reachable case that no run arranges.
    estimates on the register files                     The register files have typical-only views, so every timing
@@ -226,6 +227,13 @@ release. The RTL, constraints, layout flow and hand-off views did not.
   1, a first choice sent while no queue takes part. The specification
   (section 3.7) and the interface now state that no first choice is sent
   then.
+* The idle macro clocks, in the workload and latency runs (commit daeb873,
+  run V5): once the slice has drained, each descriptor store's read clock
+  runs 9 or 10 times in 320 cycles and no bank or write clock runs. It
+  catches slice survivor 1, a store read in every cycle, and the slice's
+  draw rises to 27 of 30. The specification (sections 3.7 and 9.1) now
+  states the scrubber's spacing of one read in 32 cycles and that idle
+  macros are not clocked.
 * The H-tree check tells a clock gate by its output, so that the same script
   runs in OpenSTA (commit b858eab). Run H1 read it there on the build of run
   S5: both timers give the same figures at SS and FF (``runs/release.rst``,

@@ -109,7 +109,7 @@ The survivors below are left. Each changes no output that the interface
 defines in any reachable state, or only the order or the cycle of an internal
 event that another path already covers.
 
-This is the record of the first draw (run V1). Sections 6 to 8 supersede it:
+This is the record of the first draw (run V1). Sections 6 to 9 supersede it:
 partition survivor 1 does change the order of grants after an idle spell,
 and a case added in run V4 catches it (section 8).
 
@@ -325,10 +325,58 @@ Survivor 3 keeps the reason of the table in section 6, and the slice
 survivors keep theirs. Gate simulation passed all 22 items at both levels
 with this bench in run S4.
 
-9 Open points
-=============
+9 Idle clock check for slice survivor 1
+=======================================
 
-The slice sits exactly at the bar of 26 of 30, so an RTL change that moves
-the draw can bring it below. The floor case's count of 8 in 12 was measured
-on the RTL, not derived from the rules (section 7). The bench's one-beat
-corner can show a grant hold only where the hold costs a beat.
+Slice survivor 1 (``issue_old || issue_new`` stuck at 1 in the read enable
+of ``u_chan0``'s class-1 descriptor store) reads that store in every cycle.
+The extra reads only repeat deadline checks, so no port output changes, but
+the store's read clock, which the read enable gates, then runs in every
+cycle. The specification promises gated macro clocks and bases its power
+estimate on them (section 9.1), and now states the scrubber's spacing: it
+reads at most once in every 32 cycles, so a store whose port lists load
+nothing is read once in every 32 cycles and no bank or write clock runs
+(section 3.7).
+
+The macro checks now count each macro's clock edges by partition and store.
+After the workload and latency runs (commit daeb873, run V5 of the run
+table), once the slice has drained, the bench waits 16 cycles and then
+counts over an idle spell of 320 cycles: every descriptor store's read clock
+must run 9 or 10 times, and no bank read clock or write clock at all. A
+slice that still holds traffic, or a macro whose instance path names no
+partition or store, fails the check rather than skipping it. The RTL gives
+10 reads at each of the twelve stores and no other edge. Sign-off's draw
+at the slice failed the check on the mutant:
+
+.. code-block:: text
+
+   MISMATCH cycle 1099 u_chan0 descriptor store 1: read clock ran 320 times
+     in 320 idle cycles after the latency runs, expected 9 to 10
+   idle macro clocks after the latency runs: partition 0, store reads 10 320
+     10, bank reads 0, writes 0 in 320 cycles
+
+The draws on this bench (``signoff run --only mutants -j 4``, each alone
+with its own output folder) caught 29 of 30 mutants in the partition (20 of
+20 in control) and 27 of 30 at the slice (18 of 20 in control):
+
+.. code-block:: text
+
+   partition  survivor 3 (all): rtl/chan_desc_class.sv:223: 'opened_late ||
+              late_hot[d]' stuck at 0, in the logic of g_desc[1].u_desc.overdue
+   slice      survivors 13, 27 and 28 (all), 94 and 109 (control), as in
+              run V3
+
+Partition control survivor 98 (``rtl/chan_desc_class.sv:165``, which changes
+only when the scrubber reads) is caught as well. The survivors left keep the
+reasons of the table in section 6.
+
+10 Open points
+==============
+
+The slice catches 27 of 30, one above the bar, so an RTL change that moves
+the draw can still bring it to the bar. Slice survivor 13 rests on an
+argument, not a run: the spine's grant port register follows the one-hot
+grant, which is empty while no grant is given, so the partition's grant port
+is 6 only in a cycle whose grant is valid. The floor case's count of 8 in 12
+was measured on the RTL, not derived from the rules (section 7). The bench's
+one-beat corner can show a grant hold only where the hold costs a beat.

@@ -622,6 +622,8 @@ module spica_tb;
   // Counts the macros' clock edges over an idle spell once the slice has
   // drained. Every descriptor store must be read IDLE_SPELL / SCRUB_SPACING
   // times, give or take one, and no bank read clock or write clock may run.
+  // The latency runs end with it; the workload run does not, so that its
+  // activity, which gives the power figures, stays the workload's.
   task automatic idle_clocks(input string what);
     int store_reads  [CHANNELS][3];
     int bank_reads   [CHANNELS];
@@ -803,7 +805,6 @@ module spica_tb;
     join
     $display("port 4 channel order with ID 7 reused: %s", channel_list(order));
     drain(500);
-    idle_clocks("the workload");
   endtask
 
   // ==========================================================================
