@@ -303,12 +303,15 @@ the test or run that covers it.
      - A check bound to every register file asserts that its write and read
        clocks pulse exactly in the cycles whose enable was set. Survivors of
        the new draw are listed in the verification record with their reasons.
-     - Every bench run; mutant draws at both levels (run S4, bench of
-       b6fa594: 29 of 30 in the partition, 26 of 30 at the slice). Tests
+     - Every bench run; mutant draws at both levels (run S7, bench of
+       8682dd8: 29 of 30 in the partition, 27 of 30 at the slice). Tests
        catch partition survivors 25 and 28 and slice survivor 103 (run V3),
-       and partition survivor 1, a first choice sent while no queue takes
-       part, by the pointer across an idle spell (run V4). The survivors
-       left keep reasons that a run supports. Closed.
+       partition survivor 1, a first choice sent while no queue takes
+       part, by the pointer across an idle spell (run V4), and slice
+       survivor 1, a descriptor store read in every cycle, by the idle
+       macro clocks (run V5). The survivors left keep reasons that a run
+       supports, except slice survivor 13, which rests on an argument
+       (verification record, section 10). Closed.
 
 2 Known weaknesses
 ==================

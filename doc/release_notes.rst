@@ -227,9 +227,9 @@ release. The RTL, constraints, layout flow and hand-off views did not.
   1, a first choice sent while no queue takes part. The specification
   (section 3.7) and the interface now state that no first choice is sent
   then.
-* The idle macro clocks, in the workload and latency runs (commit daeb873,
-  run V5): once the slice has drained, each descriptor store's read clock
-  runs 9 or 10 times in 320 cycles and no bank or write clock runs. It
+* The idle macro clocks, after the latency runs (commits daeb873 and
+  8682dd8, run V5): once the slice has drained, each descriptor store's read
+  clock runs 9 or 10 times in 320 cycles and no bank or write clock runs. It
   catches slice survivor 1, a store read in every cycle, and the slice's
   draw rises to 27 of 30. The specification (sections 3.7 and 9.1) now
   states the scrubber's spacing of one read in 32 cycles and that idle
@@ -247,3 +247,12 @@ and every recorded figure equals run S2's, so ``runs/signoff.csv`` did not
 change. Run S5, a plain ``make signoff`` from another clean checkout of the
 same commit, ended SIGNOFF PASS at both levels with ``record`` comparing
 every figure (16 of 16 and 17 of 17) and every project check passing.
+
+Run S6, a plain ``make signoff`` from a clean checkout of daeb873, ended
+SIGNOFF PASS at both levels, but its power figures fell to 30.6 and 130.4
+mW, since that commit also ended the workload run, whose activity gives
+them, with the idle spell. Commit 8682dd8 keeps the check after the latency
+runs only. Run S7, a plain ``make signoff`` from a clean checkout of
+8682dd8, ended SIGNOFF PASS at both levels with every figure equal to run
+S2's and every project check passing, and caught 29 of 30 mutants in the
+partition and 27 of 30 at the slice (``runs/release.rst``, section 6).

@@ -257,3 +257,64 @@ figures differ from those of the hand-off (section 3.1), which come from the
 hand-off's own netlists and parasitics rather than from sign-off's
 extraction.
 
+
+6 Runs on the idle clock check
+==============================
+
+The bench gained a check on the macros' clocks over an idle spell
+(``runs/verification.rst``, section 9). Only the bench and the
+specification's text changed; the RTL, constraints, layout flow and views
+did not. Run S6 ran ``make signoff`` from a clean checkout of commit
+daeb873, whose workload and latency runs both ended with the check, in 53
+minutes, with the locked limits beside it:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed          (spica_chan)
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+   PASS  record       17 of 17 items passed          (spica_qrs)
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: frozen, antenna, faults
+   mutants: partition 29 of 30 (20 of 20 control), slice 27 of 30 (18 of 20)
+   gatesim: 22 of 22 at both levels
+   note: each spica_chan counts with the 30.61 mW of its own run
+
+The idle spell at the end of the workload run lowered the power figures,
+which come from that run's activity, to 30.6 mW in the partition and 130.4
+mW at the top (31.0 and 132.1 in run S2), inside the 2% that ``record``
+allows. Commit 8682dd8 therefore keeps the check after the latency runs
+only, which catch the same mutants. Run S7 ran ``make signoff`` from a clean
+checkout of 8682dd8, in 51 minutes:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed          (spica_chan)
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: frozen, antenna,
+     levels, faults
+   PASS  record       17 of 17 items passed          (spica_qrs)
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: frozen, antenna, faults
+   mutants: partition 29 of 30 (20 of 20 control), slice 27 of 30 (18 of 20)
+     partition survivor 3 (all)
+     slice survivors 13, 27, 28 (all), 94, 109 (control)
+   gatesim: 22 of 22 at both levels
+   note: each spica_chan counts with the 30.99 mW of its own run
+   reset-x: pass
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   setup    WNS     22.6 ps  TNS        0.0 ps            (flat, func SS)
+   hold     WNS      8.5 ps  TNS        0.0 ps            (flat, func FF)
+   FIGURE flat_budget_margin_ns_shift_FF 0.0073           (least of the four)
+   cell_shares: PASS
+   scan_shift spica_chan: PASS
+   scan_shift spica_qrs: PASS
+   check_floorplan: all checks passed
+   check_channels: PASS
+   FIGURE htree_tap_spread_ps 1.4 (limit 20) ok
+   FIGURE htree_insertion_ps 308.6 (limit 590) ok
+   FIGURE htree_skew_ps 27.8 (limit 100) ok
+   check_htree: PASS
+
+Every figure of run S7's two sign-off reports equals run S2's: slack at
+every corner and mode, cell area, power (31.0 and 132.1 mW), static drop
+(0.68% and 1.62%), latency and throughput. The layouts were built again
+from the same inputs, and the pictures under ``runs/``, taken from run S2,
+stand for runs S6 and S7 as well.

@@ -64,6 +64,15 @@ fill, taps or macros. Each run has its record in this folder.
    S5    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
    H1    slice       H-tree figures in OpenSTA on the       clock       --        --      --        --        --    --        release
                      build of run S5
+   V5    both        idle macro clock check (commit         mutants     --        --      --        --        --    --        verification
+                     daeb873)
+   S6    spica_chan  whole sign-off, clean checkout of      sign-off    +22.5     0       +8.3      0         0     3,626     release
+                     daeb873, record compared
+   S6    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
+   S7    spica_chan  whole sign-off, clean checkout of      sign-off    +22.5     0       +8.3      0         0     3,626     release
+                     8682dd8, record compared
+   S7    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
+   S7    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds

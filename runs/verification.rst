@@ -339,10 +339,14 @@ nothing is read once in every 32 cycles and no bank or write clock runs
 (section 3.7).
 
 The macro checks now count each macro's clock edges by partition and store.
-After the workload and latency runs (commit daeb873, run V5 of the run
-table), once the slice has drained, the bench waits 16 cycles and then
-counts over an idle spell of 320 cycles: every descriptor store's read clock
-must run 9 or 10 times, and no bank read clock or write clock at all. A
+After the latency runs, once the slice has drained, the bench waits 16
+cycles and then counts over an idle spell of 320 cycles: every descriptor
+store's read clock must run 9 or 10 times, and no bank read clock or write
+clock at all. Commit daeb873 (run V5 of the run table) also ended the
+workload run with the check; commit 8682dd8 took it out of that run again,
+because sign-off's power figures come from the workload run's activity, and
+the idle spell had lowered them from 31.0 to 30.6 mW in the partition and
+from 132.1 to 130.4 mW at the top (run S6). A
 slice that still holds traffic, or a macro whose instance path names no
 partition or store, fails the check rather than skipping it. The RTL gives
 10 reads at each of the twelve stores and no other edge. Sign-off's draw
@@ -355,9 +359,10 @@ at the slice failed the check on the mutant:
    idle macro clocks after the latency runs: partition 0, store reads 10 320
      10, bank reads 0, writes 0 in 320 cycles
 
-The draws on this bench (``signoff run --only mutants -j 4``, each alone
+The draws on the bench of daeb873 (``signoff run --only mutants -j 4``, each
 with its own output folder) caught 29 of 30 mutants in the partition (20 of
-20 in control) and 27 of 30 at the slice (18 of 20 in control):
+20 in control) and 27 of 30 at the slice (18 of 20 in control), and the
+latency run was the one that failed on both new catches:
 
 .. code-block:: text
 
@@ -368,7 +373,12 @@ with its own output folder) caught 29 of 30 mutants in the partition (20 of
 
 Partition control survivor 98 (``rtl/chan_desc_class.sv:165``, which changes
 only when the scrubber reads) is caught as well. The survivors left keep the
-reasons of the table in section 6.
+reasons of the table in section 6. Sign-off's own draws in run S7 (a whole
+``make signoff`` from a clean checkout of 8682dd8, whose bench runs the
+check after the latency runs only) gave the same figures and survivors at
+both levels, with the latency run failing on slice mutant 1 and on control
+mutant 98 at both levels. Gate simulation passed all 22 items at both
+levels with this bench in runs S6 and S7.
 
 10 Open points
 ==============
