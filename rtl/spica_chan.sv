@@ -27,7 +27,7 @@ module spica_chan #(
   output logic [spica_pkg::PORT_W-1:0]                          req_first_port,
   output logic [spica_pkg::PORTS-1:0]                           req_urgent,
   output logic [spica_pkg::PORTS-1:0]                           req_deficit,
-  output logic                                                  req_hold,
+  output logic [spica_pkg::CLASSES-1:0]                         req_hold,
 
   input  logic                                                  gnt_valid,
   input  logic [spica_pkg::PORT_W-1:0]                          gnt_port,
@@ -234,12 +234,14 @@ module spica_chan #(
     );
   end
 
-  // Grant hold while a forced scrub waits for the read port
+  // Grant hold of each class while its forced scrub waits for the read
+  // port. Only the ports of a starved class read its descriptor store, so
+  // the hold of one class never withholds a grant from another class.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n)
-      req_hold <= 1'b0;
+      req_hold <= '0;
     else
-      req_hold <= |starved;
+      req_hold <= starved;
   end
 
   // Port queues

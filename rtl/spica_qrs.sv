@@ -127,7 +127,7 @@ module spica_qrs
   logic [CHANNELS-1:0][PORT_W-1:0]              req_first_port;
   logic [CHANNELS-1:0][PORTS-1:0]               req_urgent;
   logic [CHANNELS-1:0][PORTS-1:0]               req_deficit;
-  logic [CHANNELS-1:0]                          req_hold;
+  logic [CHANNELS-1:0][CLASSES-1:0]             req_hold;
   logic [CHANNELS-1:0]                          gnt_valid;
   logic [CHANNELS-1:0][PORT_W-1:0]              gnt_port;
   logic [CHANNELS-1:0][CLASSES*OCC_W-1:0]       sts_slots;

@@ -12,7 +12,7 @@ module spine_alloc
   input  logic [CHANNELS-1:0][PORT_W-1:0] first_port,
   input  logic [CHANNELS-1:0][PORTS-1:0]  urgent,
   input  logic [CHANNELS-1:0][PORTS-1:0]  deficit,
-  input  logic [CHANNELS-1:0]             hold,
+  input  logic [CHANNELS-1:0][CLASSES-1:0] hold,
   input  logic [CHANNELS-1:0][PORTS-1:0]  present,
   input  logic [PORTS-1:0]                eligible,
   output logic [CHANNELS-1:0][PORTS-1:0]  grant,
@@ -110,7 +110,7 @@ module spine_alloc
   logic [CHANNELS-1:0][PORTS-1:0] first_hot;
   logic [CHANNELS-1:0][PORTS-1:0] urgent_q;
   logic [CHANNELS-1:0][PORTS-1:0] deficit_q;
-  logic [CHANNELS-1:0]            hold_q;
+  logic [CHANNELS-1:0][CLASSES-1:0] hold_class_q;
 
   // No reset: the beat counters hold every grant off during reset.
   always_ff @(posedge core_clk) begin
@@ -118,7 +118,7 @@ module spine_alloc
       first_hot[chan] <= first_valid[chan] ? PORTS'(1) << first_port[chan] : '0;
     urgent_q  <= urgent;
     deficit_q <= deficit;
-    hold_q    <= hold;
+    hold_class_q <= hold;
   end
 
   // ==========================================================================
@@ -134,10 +134,13 @@ module spine_alloc
 
   // Partition j goes before partition i on a port when it alone is urgent
   // there, or when both are alike and j comes first from the pointer. A
-  // partition that holds its requests takes no grant in either pass.
+  // partition that holds the requests of a class takes no grant on that
+  // class's ports in either pass; its other ports are granted as before.
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++)
-      grantable[chan] = present[chan] & eligible & {PORTS{!hold_q[chan]}};
+      for (int port = 0; port < PORTS; port++)
+        grantable[chan][port] = present[chan][port] && eligible[port]
+                                && !hold_class_q[chan][class_of(PORT_W'(port))];
 
     for (int port = 0; port < PORTS; port++) begin
       for (int i = 0; i < CHANNELS; i++) begin
