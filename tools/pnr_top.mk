@@ -15,3 +15,8 @@ QRS_VIEW  = env QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(QRS_THR
 
 # GDS merge of the top with the partition copies
 QRS_MERGE = klayout -zz
+
+# The router's repair on extracted wires for the top's ECO, with the same
+# margins and detailed route options as its stage.
+QRS_ROUTED_REPAIR = repair_routed_timing -setup_margin $$setup_margin -hold_margin $$hold_margin \
+                    -extract_args [list -ext_model_file $$rc_rules] -route_args $$route_args
