@@ -23,6 +23,7 @@ FORCE:
 include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
+include flow/release.mk
 -include $(wildcard flow/*/block.mk)
 -include $(wildcard scripts/*.mk)
 

@@ -1,0 +1,40 @@
+# ============================================================================
+# release.mk
+# Release 1.0 rebuilt from its commit as the ECO start
+# ============================================================================
+
+# Release 1.1 is an ECO on the final databases of release 1.0. They are
+# rebuilt here from the release commit by that commit's own make, in about
+# four minutes, and their checksums must equal the ones recorded from the
+# release build (flow/release-1.0.sha256).
+RELEASE_1_0       := abdffaeb4570a44e5523ff9e4742e47a87a625c1
+RELEASE_1_0_DIR   := build/release-1.0
+RELEASE_1_0_TREE  := $(RELEASE_1_0_DIR)/src
+RELEASE_1_0_STAMP := $(RELEASE_1_0_DIR)/identity
+
+CHAN_START       := $(RELEASE_1_0_TREE)/build/spica_chan/6_final.odb
+CHAN_START_DEF   := $(RELEASE_1_0_TREE)/build/spica_chan/final/spica_chan.def
+CHAN_START_V     := $(RELEASE_1_0_TREE)/build/spica_chan/final/spica_chan.v
+CHAN_START_LEF   := $(RELEASE_1_0_TREE)/build/spica_chan/views/spica_chan.lef
+CHAN_START_LIB   := $(RELEASE_1_0_TREE)/build/spica_chan/views/spica_chan_slow.lib
+QRS_START_DEF    := $(RELEASE_1_0_TREE)/build/spica_qrs/5_route.def
+QRS_START_V      := $(RELEASE_1_0_TREE)/build/spica_qrs/5_route.v
+
+.PHONY: release-1.0
+
+release-1.0: $(RELEASE_1_0_STAMP)
+
+$(RELEASE_1_0_DIR)/checksums.sha256: FORCE
+	@$(call content_stamp,$@,flow/release-1.0.sha256,$(RELEASE_1_0))
+
+$(RELEASE_1_0_STAMP): $(RELEASE_1_0_DIR)/checksums.sha256
+	rm -rf $(RELEASE_1_0_TREE)
+	mkdir -p $(RELEASE_1_0_TREE)
+	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_TREE)
+	cd $(RELEASE_1_0_TREE) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) synth-chan > ../build.log 2>&1 \
+	  && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) gds-chan >> ../build.log 2>&1 \
+	  && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) synth-qrs >> ../build.log 2>&1 \
+	  && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) gds-qrs >> ../build.log 2>&1 \
+	  || { tail -n 30 ../build.log; exit 1; }
+	cd $(RELEASE_1_0_TREE) && sha256sum -c $(CURDIR)/flow/release-1.0.sha256
+	touch $@
