@@ -516,13 +516,22 @@ class Eco:
         return net
 
 
-def substitute_registers(old, new, removed, added, points_old, points_new):
+def substitute_registers(old, new, removed, added, points_old, points_new, hint_pairs=()):
     """Move the loads of removed registers onto added ones where that makes
     the old netlist's endpoints equal to the new netlist's, so that a
     register that is split or renamed costs no copied cone."""
     moves = []
     if not removed or not added:
         return moves
+
+    # Hints name, for an added register, the registers whose loads it goes
+    # with; a term that combines a load with those settles it.
+    hints = {}
+    for leaf, register in hint_pairs:
+        key = ("reg", leaf)
+        if key not in LEAVES:
+            raise SystemExit("eco_netlist: hint register %s is not in the netlists" % leaf)
+        hints[register] = hints.get(register, 0) | (1 << LEAVES[key])
 
     # An added register may stand in for a removed one only where their next
     # values come from the same instances (a split register, say).
@@ -630,25 +639,39 @@ def substitute_registers(old, new, removed, added, points_old, points_new):
         for pin, net in pins.items():
             if new.pin_dir(master, pin) == "output":
                 company[register] |= first_gates(new, net)
+    # The inputs a load is combined with are the other pins of its term: A1
+    # goes with A2 and A3 in an AND-OR gate, and with every other pin in a
+    # simple gate. A load whose term points to one register alone is settled.
     start = {}
+    settled = set()
     for inst, pin, register_pin, parity, owner in loads:
         master, pins = old.insts[inst]
+        term = re.match(r"([A-Z]+)\d+$", pin)
         mine = 0
-        for out_pin, net in pins.items():
-            if old.pin_dir(master, out_pin) == "output":
-                mine |= old.support.get(old.canon(net), 0)
-        best = None
+        for other, net in pins.items():
+            if other == pin or old.pin_dir(master, other) == "output":
+                continue
+            if term and not re.match(term.group(1) + r"\d+$", other):
+                continue
+            mine |= old.support.get(old.canon(net), 0)
+        scores = []
         for register, out_pin in sources:
             if out_pin != register_pin or register not in allowed[owner]:
                 continue
-            score = bin(mine & company[register]).count("1")
-            if best is None or score > best[0]:
-                best = (score, source(register, out_pin, parity))
-        start[(inst, pin)] = best[1]
-        old.reconnect(inst, pin, best[1])
+            if hints:
+                score = bin(mine & hints.get(register, 0)).count("1")
+            else:
+                score = bin(mine & company[register]).count("1")
+            scores.append((score, register, out_pin))
+        scores.sort(reverse=True)
+        start[(inst, pin)] = source(scores[0][1], scores[0][2], parity)
+        if scores[0][0] > 0 and (len(scores) == 1 or scores[1][0] < scores[0][0]):
+            settled.add((inst, pin))
+        old.reconnect(inst, pin, start[(inst, pin)])
     old.propagate(list(set(start.values())) + [old.canon(old.insts[r][1][p]) for r in removed
                                                for p in old.insts[r][1] if old.pin_dir(old.insts[r][0], p) == "output"])
-    print("eco_netlist: substitution start, %d bits apart" % distance())
+    print("eco_netlist: substitution start, %d bits apart, %d of %d loads settled by their terms"
+          % (distance(), len(settled), len(loads)))
 
     # Every load takes the source that brings the endpoints nearest to the
     # new netlist's; later passes revisit loads whose effect was masked.
@@ -656,6 +679,8 @@ def substitute_registers(old, new, removed, added, points_old, points_new):
     for sweep in range(4):
         improved = False
         for inst, pin, register_pin, parity, owner in loads:
+            if (inst, pin) in settled:
+                continue
             best = (distance(), chosen.get((inst, pin)))
             for register, out_pin in sources:
                 if out_pin != register_pin or register not in allowed[owner]:
@@ -756,6 +781,7 @@ def main():
     parser.add_argument("--new", required=True, help="netlist synthesized from the new RTL")
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--flop", required=True, help="scan flop master for new registers")
+    parser.add_argument("--hints", help="pairs of a register and the added register its loads go with")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R", help="inverter for a moved load of the other sense")
     parser.add_argument("--scan-port", action="append", default=["scan_out"])
     parser.add_argument("--hold-low", action="append", default=["scan_en", "test_mode"])
@@ -787,7 +813,10 @@ def main():
             raise SystemExit("eco_netlist: endpoint %s is gone from the new netlist" % (key,))
 
     added_regs = [key[1] for key in changed if key[0] == "reg" and key not in old_points]
-    moves = substitute_registers(old, new, removed_regs, added_regs, old_points, new_points)
+    hint_pairs = []
+    if args.hints:
+        hint_pairs = [tuple(line.split()) for line in open(args.hints) if line.strip() and not line.startswith("#")]
+    moves = substitute_registers(old, new, removed_regs, added_regs, old_points, new_points, hint_pairs)
     changed = [key for key in changed
                if key not in old_points or old.sig.get(old_points[key]) != new.sig.get(new_points[key])]
 

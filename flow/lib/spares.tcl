@@ -402,7 +402,7 @@ proc place_spares {table_file {share_low ""} {share_high ""}} {
   puts $table [format "%-14s %10s %10s %6s" group x_um y_um cells]
   dict for {group cells} $groups {
     foreach tie $tie_nets {
-      set net [odb::dbNet_create $block spare_${group}_tie_$tie]
+      set net [odb::dbNet_create $block spare_${group}_tie_${tie}_net]
       $net setSigType SIGNAL
       set tie_net($tie) $net
       lappend net_names [$net getName]

@@ -91,10 +91,10 @@ $(QRS_BUILD)/5_route.odb: $(QRS_BUILD)/route.sha256
 QRS_ECO_EDITS := $(QRS_FLOW)/eco/10_scrub_hold.tcl
 QRS_ECO_ARGS   = --old $(QRS_START_V) --new $(QRS_BUILD)/1_synth.v \
                  $(addprefix --lib ,$(SLOW_LIBS) $(CHAN_START_LIB) $(QRS_CHAN_LIB)) \
-                 --flop SDFHx4_ASAP7_75t_L --inverter INVx3_ASAP7_75t_L
+                 --flop SDFHx4_ASAP7_75t_L --inverter INVx3_ASAP7_75t_L --hints $(QRS_FLOW)/eco/hints.txt
 
 $(QRS_BUILD)/eco/edits.sha256: FORCE $(RELEASE_1_0_STAMP) $(QRS_BUILD)/1_synth.v
-	@$(call content_stamp,$@,scripts/eco_netlist.py $(QRS_START_V) $(QRS_BUILD)/1_synth.v $(QRS_ECO_EDITS),)
+	@$(call content_stamp,$@,scripts/eco_netlist.py $(QRS_START_V) $(QRS_BUILD)/1_synth.v $(QRS_ECO_EDITS) $(QRS_FLOW)/eco/hints.txt,)
 
 $(QRS_BUILD)/eco/edits.checked: $(QRS_BUILD)/eco/edits.sha256
 	python3 scripts/eco_netlist.py $(QRS_ECO_ARGS) --out $(QRS_BUILD)/eco/$(notdir $(QRS_ECO_EDITS)) \

@@ -105,14 +105,14 @@ eco_add_inst eco_cell_6 INVx3_ASAP7_75t_L
 eco_connect  eco_cell_6 A {eco_net_7}
 eco_connect  eco_cell_6 Y eco_net_18
 eco_connect  {_13689_} A2 {eco_net_18}
-eco_connect  {_14094_} B1 {eco_net_17}
+eco_connect  {_14094_} B1 {eco_net_16}
 eco_connect  {_13786_} D {eco_net_16}
 eco_connect  {_13862_} B {eco_net_18}
 eco_connect  {_13885_} B {eco_net_16}
 eco_connect  {_13921_} B {eco_net_18}
 eco_connect  {_13935_} C {eco_net_17}
 eco_connect  {_13973_} D {eco_net_17}
-eco_connect  {_16093_} A1 {eco_net_17}
+eco_connect  {_16093_} A1 {eco_net_18}
 eco_connect  {_16093_} B1 {eco_net_16}
 eco_connect  {_16094_} A1 {eco_net_17}
 eco_connect  {_16094_} B1 {eco_net_17}
@@ -122,7 +122,7 @@ eco_connect  {_13522_} A {eco_net_17}
 eco_connect  {_13577_} A {eco_net_16}
 eco_connect  {_13599_} B {eco_net_16}
 eco_connect  {_13622_} C {eco_net_16}
-eco_connect  {_13647_} A2 {eco_net_16}
+eco_connect  {_13647_} A2 {eco_net_17}
 eco_connect  {_13673_} A1 {eco_net_16}
 eco_connect  {_13682_} B2 {eco_net_17}
 eco_connect  {_13682_} B3 {eco_net_17}
@@ -150,8 +150,8 @@ eco_connect  eco_cell_9 Y eco_net_21
 eco_connect  {remap9282} A2 {eco_net_21}
 eco_connect  {_13949_} C {eco_net_21}
 eco_connect  {_13964_} A1 {eco_net_20}
-eco_connect  {_13964_} B1 {eco_net_20}
-eco_connect  {_13965_} A1 {eco_net_20}
+eco_connect  {_13964_} B1 {eco_net_19}
+eco_connect  {_13965_} A1 {eco_net_21}
 eco_connect  {_13965_} B1 {eco_net_20}
 eco_connect  {_13966_} C {eco_net_21}
 eco_connect  {remap8169} C {eco_net_20}
@@ -188,9 +188,9 @@ eco_connect  {_13877_} D {eco_net_22}
 eco_connect  {_13924_} C {eco_net_24}
 eco_connect  {_13946_} B {eco_net_23}
 eco_connect  {_13970_} B {eco_net_23}
-eco_connect  {_14768_} A1 {eco_net_22}
+eco_connect  {_14768_} A1 {eco_net_24}
 eco_connect  {_14768_} B1 {eco_net_22}
-eco_connect  {_14769_} A1 {eco_net_24}
+eco_connect  {_14769_} A1 {eco_net_23}
 eco_connect  {_14769_} B1 {eco_net_24}
 eco_connect  {_13472_} B {eco_net_22}
 eco_connect  {_13513_} C {eco_net_24}
