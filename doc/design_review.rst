@@ -312,6 +312,22 @@ the test or run that covers it.
        macro clocks (run V5). The survivors left keep reasons that a run
        supports, except slice survivor 13, which rests on an argument
        (verification record, section 10). Closed.
+   * - DR-27
+     - Weakness W8: while the compute class of a partition is starved and
+       its forced scrub waits, the hold of DR-21 withholds every grant of
+       the partition, so its display and camera ports lose up to 6 grant
+       cycles in 264 although their own stores are free. For a hard
+       real-time class that is interference from best-effort traffic.
+     - moderate
+     - Release 1.1: the partition sends one hold bit per class
+       (``req_hold[2:0]``) and the spine masks only the ports of the held
+       class. The specification (section 3.7) and the interface state that a
+       scrub hold of one class never withholds a grant from a port of
+       another class. Made as a functional ECO on the released layouts.
+     - Testbench case of the hold isolation, which fails on the 1.0 RTL and
+       passes on 1.1 (verification record); equivalence of both ECO layouts
+       with the new RTL and ``[frozen]`` judged at both levels (release
+       record, section 7). Closed.
 
 2 Known weaknesses
 ==================
@@ -339,7 +355,6 @@ rule of the specification, and each is stated here so that it can be judged.
    W7    A first choice that misses on a port whose last     In the plain mix of bursts of 1 to 16 beats at
          beat is already granted marks its queue losing,     2:4:8:0 the largest share error rose from 0.009 to
          although no other partition took the port.          0.026, within the 0.05 of the specification.
-   W8    The grant hold of DR-21 stops the whole partition,  Only in the starved corner: up to 6 grant cycles in
-         not only the starved class.                         264 (1% of the slice in ``+test=scrub``). The other
-                                                             partitions can take the free ports meanwhile.
+   W8    The grant hold of DR-21 stopped the whole           Closed in release 1.1 by finding DR-27: the hold now
+         partition, not only the starved class.              covers only the starved class's ports.
    ====  ==================================================  ===================================================

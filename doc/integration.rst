@@ -218,7 +218,7 @@ mirrored about a vertical axis only.
            ``xb_port``, ``xb_valid``
    spine   ``core_rst_n``                                    1      M4      61.692
    spine   ``req_stored_port``, ``req_stored_valid``         4      M4      61.980 to 62.940
-   spine   ``req_hold``                                      1      M4      63.228
+   spine   ``req_hold[0]``, ``req_hold[1]``, ``req_hold[2]``  3      M4      63.228, 63.132, 63.036
    spine   ``req_deficit[7:0]``                              8      M4      63.516 to 65.676
    spine   ``req_urgent``, ``req_first_port``,               12     M4      65.964 to 69.372
            ``req_first_valid``
@@ -230,10 +230,17 @@ mirrored about a vertical axis only.
    ======  ================================================  =====  ======  ===================
 
 ``req_deficit`` carries the mask of the partition's queues with a positive
-deficit to the spine's fill pass. ``req_hold`` is asserted while a starved
-class waits for its forced scrub read, and the spine then grants the partition
-nothing. Both are registered in the partition and take the beat-output
-budgets.
+deficit to the spine's fill pass. Bit c of ``req_hold`` is asserted while
+class c is starved and waits for its forced scrub read, and the spine then
+grants none of that class's ports of the partition. Both are registered in the
+partition and take the beat-output budgets.
+
+Release 1.1 widened ``req_hold`` from one bit to one per class, because a
+hold of the whole partition let a best-effort class withhold display and
+camera grants (finding DR-27). ``req_hold[0]`` keeps the released pin of
+``req_hold``, and the two new pins lie on the free M4 tracks 0.096 um and
+0.192 um below it, inside the spine-edge strip, so that every other pin and
+the partition outline stay where release 1.0 put them.
 
 5.2 Budgets
 -----------
@@ -481,7 +488,12 @@ adds an assumed 1.5 mW per 64x64 macro and 0.8 mW per 32x46 macro.
    slice                           132.1         S2
    ==============================  ============  =======
 
-The slice counts each partition at the 31.0 mW of the partition's own
+The register-file line holds both the Liberty power of the register files
+and the assumed 1.5 and 0.8 mW that sign-off adds to each of them, so that the
+partition's register files read 22.8 mW where the specification assumes
+11.4 mW. The power and drop figures therefore count the register files twice
+over and are pessimistic by about 11.4 mW per partition and 45.6 mW for the
+slice. The slice counts each partition at the 31.0 mW of the partition's own
 sign-off in the same run. The workload runs for 11,006 ns, and the slice
 takes 1,454 nJ in that time. The specification's estimate for a sustained
 workload, with every channel and port busy, is about 225 mW for the slice.
@@ -575,7 +587,53 @@ of every channel that serves it. Once a bank is full, the channel link stalls
 for every class. This is a stated limitation. The SoC must keep every master
 returning credits, or reset the slice.
 
-10 Runs cited
+10 Spare cells
+==============
+
+Release 1.1 placed spare-cell groups at both levels, in free sites and
+without moving a placed cell, so that a later fix can be made in the metal
+layers alone. Each group holds 14 cells of the R threshold: two scan
+flip-flops (``SDFHx1``), one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+(which stands in for a 2:1 mux, with a group inverter on the select) and
+``BUFx2``, two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, and two
+``TIELOx1``. One tie cell holds every logic input and the other the
+flip-flops' clock, data and scan pins, so that the spares draw no clock power
+and stay out of the clock tree and the scan chains. Outputs are open. The
+instances and nets are named ``spare_<group>_*``, are marked do-not-touch and
+are placed firm.
+
+.. table:: Spare groups
+
+   =========  ======  ====================================  =============  ========
+   Level      Groups  Placement                             Area (um2)     Share
+   =========  ======  ====================================  =============  ========
+   partition  28      12.960 x 17.280 um grid over the      48.99          1.35%
+                      logic area, 2 at the scheduler and
+                      2 at the allocator
+   top        24      24.300 x 27.000 um grid over the      41.99          1.54%
+                      spine, 2 at the spine allocator and
+                      2 at the credits
+   =========  ======  ====================================  =============  ========
+
+The share is of the level's standard-cell area without the spares. The
+groups' places are listed in ``reports/spares.txt`` of each level's build.
+The hold-buffer and SLVT shares count the spares in neither part, and their
+leakage is in the power figures.
+
+A metal-only fix with the spares takes these steps:
+
+#. Write the change in the RTL and synthesize it, and find the logic that the
+   fix needs in the netlist difference, as the release 1.1 ECO did.
+#. Map that logic onto the gates of the nearest spare groups, with inverters
+   for a changed sense and the AO22 for a mux.
+#. Disconnect the used spare pins from their tie net and connect them to the
+   fix's nets in an edit script under ``flow/LEVEL/eco/``, with the placement
+   of every base-layer cell frozen.
+#. Route only the touched nets, then judge the result with sign-off's
+   ``[frozen]`` keeping ``base_layers`` as well as the placement, and with
+   ``equiv`` against the resynthesized RTL.
+
+11 Runs cited
 =============
 
 The figures above come from the runs below. The run table gives each run's

@@ -373,7 +373,7 @@ other ports on its spine edge.
    ``req_first_port``      out    3      first choice
    ``req_urgent``          out    8      urgent queues, bit per port
    ``req_deficit``         out    8      queues with positive deficit, bit per port
-   ``req_hold``            out    1      take no grant (forced scrub waiting)
+   ``req_hold``            out    3      take no grant on the class's ports (forced scrub waiting), bit per class
    ``gnt_valid``           in     1      grant
    ``gnt_port``            in     3      granted port
    ``crd_ok``              in     8      credit flags, bit per port

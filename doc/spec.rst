@@ -236,10 +236,14 @@ the read enable, runs only then (section 9.1). After
 by one cycle. A forced read never displaces a list load that is already
 delayed, because that load's burst can be granted in the next cycle and its
 ID must be read by then. When a class reads every cycle for 256 cycles and a
-delayed load is waiting, the class is starved. The partition then raises
-``req_hold``, and the spine gives it no grant, in either pass, until the
-forced read is done. No grant means no new list load, so the delayed load is
-read and the forced read takes the next cycle. Hold and release each take two
+delayed load is waiting, the class is starved. The partition then raises that
+class's bit of ``req_hold``, and the spine gives none of the class's ports a
+grant from that partition, in either pass, until the forced read is done. Only
+the ports of a class load its descriptor store, so no grant of that class
+means no new list load there, and the delayed load is read and the forced read
+takes the next cycle. A scrub hold of one class never withholds a grant from
+a port of another class: the partition's other ports are granted as if no
+hold stood. Hold and release each take two
 cycles through the registers, so a forced read comes at most 264 cycles after
 the last scrub read. Every stored descriptor is therefore checked at least
 once every 16,384 cycles (32 x 264 = 8,448 in the worst case), whatever the
@@ -248,9 +252,11 @@ the signed difference wraps only after 32,768 cycles overdue. A stamp that
 arrives up to 16,384 cycles behind is negative and is flagged at allocation.
 
 The hold costs grants only in that corner, one class granted a single-beat
-burst in almost every cycle. There the partition loses up to 6 grant cycles in
-every 264 (about 2%), and the other partitions can take the free ports in the
-meantime. In every other traffic an idle read cycle comes within 256 cycles
+burst in almost every cycle. There the starved class loses up to 6 grant
+cycles on its own ports in every 264 (about 2%), and the other partitions can
+take those ports in the meantime. Release 1.0 held all eight ports of the
+partition, so a best-effort class could delay display and camera bursts; the
+hold per class removes that interference (finding DR-27). In every other traffic an idle read cycle comes within 256 cycles
 and no hold is raised.
 
 The eight queues take part in a deficit-weighted round robin (DWRR) with these

@@ -11,6 +11,9 @@ import sys
 # Cells that the hold repair inserts, named by the router
 HOLD_NAME = re.compile(r"^hold\d+$")
 
+# Spare groups are counted apart, in neither part of either share
+SPARE_NAME = re.compile(r"^spare_")
+
 # Logic cells only: fill, decap, taps, macros and partitions stay out.
 LOGIC_CLASSES = {"CORE", "CORE TIEHIGH", "CORE TIELOW"}
 
@@ -54,14 +57,18 @@ def read_components(path):
 
 
 def shares(components, masters, path):
-    count = {"cells": 0, "slvt": 0, "hold": 0}
-    area = {"cells": 0.0, "hold": 0.0}
+    count = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0}
+    area = {"cells": 0.0, "hold": 0.0, "spare": 0.0}
     missing = set()
     for name, master in components:
         if master not in masters:
             missing.add(master)
             continue
         if masters[master]["class"] not in LOGIC_CLASSES:
+            continue
+        if SPARE_NAME.match(name.split("/")[-1]):
+            count["spare"] += 1
+            area["spare"] += masters[master]["area"]
             continue
         count["cells"] += 1
         area["cells"] += masters[master]["area"]
@@ -101,8 +108,8 @@ for level in options.levels:
     levels.append((name, path, read_components(path)))
 
 rows = []
-slice_count = {"cells": 0, "slvt": 0, "hold": 0}
-slice_area  = {"cells": 0.0, "hold": 0.0}
+slice_count = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0}
+slice_area  = {"cells": 0.0, "hold": 0.0, "spare": 0.0}
 for name, path, components in levels:
     count, area = shares(components, masters, path)
     rows.append((name, count, area))
@@ -116,13 +123,14 @@ if len(rows) > 1:
     rows.append(("slice", slice_count, slice_area))
 
 print(f"{'level':<12} {'cells':>8} {'area um2':>10} {'hold':>6} {'hold um2':>9} "
-      f"{'hold %':>7} {'SLVT':>7} {'SLVT %':>7}")
+      f"{'hold %':>7} {'SLVT':>7} {'SLVT %':>7} {'spares':>7} {'spare um2':>10}")
 failed = []
 for name, count, area in rows:
     hold_pct = 100.0 * area["hold"] / area["cells"]
     slvt_pct = 100.0 * count["slvt"] / count["cells"]
     print(f"{name:<12} {count['cells']:>8} {area['cells']:>10.1f} {count['hold']:>6} "
-          f"{area['hold']:>9.1f} {hold_pct:>7.2f} {count['slvt']:>7} {slvt_pct:>7.2f}")
+          f"{area['hold']:>9.1f} {hold_pct:>7.2f} {count['slvt']:>7} {slvt_pct:>7.2f} "
+          f"{count['spare']:>7} {area['spare']:>10.1f}")
     print(f"FIGURE hold_area_pct_{name} {hold_pct:.2f}")
     print(f"FIGURE slvt_cells_pct_{name} {slvt_pct:.2f}")
     if not hold_pct < options.hold_limit:

@@ -83,7 +83,7 @@ proc eco_connect {inst_name pin net_name} {
 # chain to the registers that are added in its slot.
 proc eco_remove_register {name} {
   set inst [eco_inst $name]
-  set slot [dict create place [$inst getLocation] previous NULL next {} next_ports {} \
+  set slot [dict create place [$inst getLocation] previous NULL output "" \
               clock NULL enable NULL filled 0 added {}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -94,16 +94,7 @@ proc eco_remove_register {name} {
       CLK { dict set slot clock $net }
       SE  { dict set slot enable $net }
       SI  { dict set slot previous $net }
-      QN  {
-        set next {}
-        foreach load [$net getITerms] {
-          if {[[$load getMTerm] getName] eq "SI"} {
-            lappend next $load
-          }
-        }
-        dict set slot next $next
-        dict set slot next_ports [$net getBTerms]
-      }
+      QN  { dict set slot output [$net getName] }
     }
     eco_touch $net
   }
@@ -150,11 +141,16 @@ proc eco_close_chains {} {
       }
       set previous $output
     }
-    foreach load [dict get $slot next] {
-      $load connect $previous
-    }
-    foreach port [dict get $slot next_ports] {
-      $port connect $previous
+    # What the edits left on the old output is the scan path onward, a scan
+    # input or a hold buffer in front of one.
+    set old_output [$::eco_block findNet [dict get $slot output]]
+    if {$old_output ne "NULL" && $old_output ne $previous} {
+      foreach load [$old_output getITerms] {
+        $load connect $previous
+      }
+      foreach port [$old_output getBTerms] {
+        $port connect $previous
+      }
     }
     eco_touch $previous
   }

@@ -168,8 +168,8 @@ picture-qrs: $(QRS_BUILD)/$(QRS_PICTURE_STAGE).odb
 
 QRS_CELL_LEFS = $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
-check-channels: $(QRS_BUILD)/2_floorplan.odb
-	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(QRS_BUILD)/2_floorplan.def \
+check-channels: $(QRS_BUILD)/5_route.odb
+	env FLOW_HOME=$(FLOW_HOME) CHECK_DEF=$(QRS_BUILD)/5_route.def \
 	  CHECK_LEFS="$(QRS_CELL_LEFS) $(QRS_CHAN_LEF)" \
 	  $(QRS_STA) scripts/check_channels.tcl > $(QRS_BUILD)/reports/channels.rpt 2>&1; \
 	  status=$$?; grep -h '^channel\|^FIGURE\|^check_channels' $(QRS_BUILD)/reports/channels.rpt; exit $$status
