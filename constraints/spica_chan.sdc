@@ -93,7 +93,7 @@ set scan_inputs     [get_ports {scan_in[*]}]
 set beat_outputs    [get_ports {xb_valid xb_data[*] xb_port[*] xb_id[*]
                                 xb_last xb_err req_first_valid
                                 req_first_port[*] req_urgent[*]
-                                req_deficit[*] req_hold}]
+                                req_deficit[*] req_hold[*]}]
 set stored_outputs  [get_ports {req_stored_valid req_stored_port[*]}]
 set status_outputs  [get_ports {sts_slots[*] sts_descs[*]}]
 set scan_outputs    [get_ports {scan_out[*]}]

@@ -13,9 +13,10 @@ SCAN_BUILD     := build/scan
 SCAN_KIT        = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELLS      = $(sort $(wildcard $(SCAN_KIT)/asap7sc7p5t_*.v)) $(SCAN_KIT)/empty.v
 SCAN_MACROS    := tb/spica_check_pkg.sv tb/spica_macro_check.sv $(sort $(wildcard tb/macros/*.sv))
-# The reset synchronizers and the spare flip-flops, whose clock, data and
-# scan pins are tied, stay out of the chains.
-SCAN_UNSCANNED := *_reset_sync.* spare_*
+# The reset synchronizers stay plain flops. The spare flip-flops are scan
+# cells with every input tied, and stay out of the chains.
+SCAN_UNSCANNED := *_reset_sync.*
+SCAN_SPARES    := spare_* *[./]spare_*
 
 SCAN_CHAN_NETLIST := build/spica_chan/views/spica_chan.v
 SCAN_QRS_NETLIST  := build/spica_qrs/5_route.v
@@ -28,6 +29,7 @@ define scan_shift
   start=$$SECONDS; \
   python3 scripts/scan_shift.py prepare --top $(1) --netlist $(2) --cells $(SCAN_CELLS) \
     --macros $(SCAN_MACROS) --clocks $(3) --high $(4) --unscanned $(foreach pattern,$(SCAN_UNSCANNED),'$(pattern)') \
+    --spares $(foreach pattern,$(SCAN_SPARES),'$(pattern)') \
     --bench tb/scan_shift_tb.sv $(if $(6),--faults $(6)) --out $(5) > $(5)/prepare.log 2>&1 \
     || { tail -n 20 $(5)/prepare.log; exit 2; }; \
   grep '^fault:' $(5)/prepare.log; \

@@ -640,7 +640,7 @@ def judge(args):
 
     counts = trace_result["counts"]
     print(f"scan flops {counts['scan']}, on one chain {counts['on_chain']}, "
-          f"on no chain {counts['off_chain']}, plain flops {counts['plain']} "
+          f"on no chain {counts['off_chain']}, spares {counts.get('spare', 0)}, plain flops {counts['plain']} "
           f"(allowed: {' '.join(trace_result['unscanned']) or 'none'})")
     for failure in failures:
         print(f"FAIL {failure}")
@@ -688,7 +688,12 @@ def prepare(args):
                   if SCAN_FLOP.match(design.cell_base(index))]
     plain_flops = [index for index in range(len(design.instances))
                    if PLAIN_FLOP.match(design.cell_base(index))]
-    off_chain = [design.instances[index][0] for index in scan_flops if index not in owner]
+    # Spare flip-flops are scan cells kept off the chains on purpose.
+    spares = [design.instances[index][0] for index in scan_flops if index not in owner
+              and any(fnmatch.fnmatchcase(design.instances[index][0].lstrip("\\"), pattern)
+                      for pattern in args.spares)]
+    off_chain = [design.instances[index][0] for index in scan_flops if index not in owner
+                 and design.instances[index][0] not in spares]
     for name in off_chain[:10]:
         print(f"on no chain: {name}")
     if off_chain:
@@ -707,7 +712,7 @@ def prepare(args):
         "chains": chains,
         "failures": failures,
         "counts": {"scan": len(scan_flops), "on_chain": len(owner), "off_chain": len(off_chain),
-                   "plain": len(plain_flops)},
+                   "plain": len(plain_flops), "spare": len(spares)},
     }
     (out_dir / "chains.json").write_text(json.dumps(result, indent=1))
     with open(out_dir / "chains.rpt", "w") as report:
@@ -740,6 +745,7 @@ def main():
     setup.add_argument("--clocks", nargs="+", required=True)
     setup.add_argument("--high", nargs="*", default=[])
     setup.add_argument("--unscanned", nargs="*", default=[])
+    setup.add_argument("--spares", nargs="*", default=[], help="scan flops left off the chains on purpose")
     setup.add_argument("--bench", required=True)
     setup.add_argument("--faults")
     setup.add_argument("--out", required=True)

@@ -194,12 +194,13 @@ $(CHAN_BUILD)/views/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.gds
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-CHECK_DEF  ?= $(CHAN_BUILD)/final/spica_chan.def
+CHECK_DEF  ?= $(RELEASE_1_0_TREE)/build/spica_chan/3_place.def
 CHECK_BAD  := tests/cases/check_floorplan_bad
 
-# Halos are judged on legal cells, so the check reads the final layout,
-# which is release 1.0's placement with the ECO's cells.
-check-floorplan: $(CHAN_BUILD)/6_final.odb
+# Halos are judged on legal cells, so the check reads the detailed
+# placement. That is release 1.0's, which the ECO kept: sign-off's [frozen]
+# shows that no placed cell moved and the outline stayed.
+check-floorplan: $(RELEASE_1_0_STAMP)
 	@mkdir -p $(CHAN_LOGS)
 	$(CHAN_ENV) CHECK_DEF=$(CHECK_DEF) $(CHAN_PNR) scripts/check_floorplan.tcl \
 	  > $(CHAN_LOGS)/check_floorplan.out 2>&1; status=$$?; \
