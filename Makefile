@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff synth-chan synth-qrs equiv-chan equiv-chan-placed \
+.PHONY: FORCE ci signoff synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
         function-chan function-qrs early-chan early-qrs
 
 content_stamp = mkdir -p $(dir $(1)) \
@@ -78,6 +78,10 @@ equiv-chan-placed: build/spica_chan/1_synth.v
 	test -n "$(CHAN_GPL_NETLIST)" && test -f "$(CHAN_GPL_NETLIST)"
 	$(call EQUIV,spica_chan,$(CHAN_RTL),$(CHAN_GPL_NETLIST),build/spica_chan/synth_stages,build/spica_chan/equiv_placed,core_clk)
 
+# The partition after the ECO of release 1.1, spares and all
+equiv-chan-final: build/spica_chan/1_synth.v build/spica_chan/6_final.odb
+	$(call EQUIV,spica_chan,$(CHAN_RTL),build/spica_chan/final/spica_chan.v,build/spica_chan/synth_stages,build/spica_chan/equiv_final,core_clk)
+
 # ----------------------------------------------------------------------------
 # Sign-off runs
 # ----------------------------------------------------------------------------
@@ -95,10 +99,13 @@ function-chan:
 function-qrs:
 	$(SIGNOFF) run signoff/spica_qrs.toml --only $(CI_FUNCTION) --out build/signoff/spica_qrs.function
 
-# CHAN_GPL_DEF comes from the partition's layout package.
+# The partition's constraints and taps are judged on its final layout,
+# which is release 1.0's placement with the ECO's cells.
+CHAN_EARLY_DEF ?= build/spica_chan/final/spica_chan.def
+
 early-chan:
-	test -n "$(CHAN_GPL_DEF)" && test -f "$(CHAN_GPL_DEF)"
-	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_GPL_DEF) --out build/signoff/spica_chan.early
+	test -f "$(CHAN_EARLY_DEF)"
+	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_EARLY_DEF) --out build/signoff/spica_chan.early
 
 # The top is judged with the partition's timing views, so that paths into and
 # out of the copies are timed too.
@@ -114,10 +121,10 @@ early-qrs: build/spica_qrs/1_synth.v
 ci:
 	$(MAKE) -j2 function-chan function-qrs
 	$(MAKE) synth-chan
-	$(MAKE) place-chan-gpl
-	$(MAKE) equiv-chan-placed
-	$(MAKE) views-chan
+	$(MAKE) gds-chan
+	$(MAKE) equiv-chan-final
 	$(MAKE) synth-qrs
+	$(MAKE) route-qrs
 	$(MAKE) early-chan early-qrs
 	$(MAKE) check-floorplan
 
