@@ -28,6 +28,8 @@ $(RELEASE_1_0_DIR)/checksums.sha256: FORCE
 	@$(call content_stamp,$@,flow/release-1.0.sha256,$(RELEASE_1_0))
 
 $(RELEASE_1_0_STAMP): $(RELEASE_1_0_DIR)/checksums.sha256
+	git cat-file -e $(RELEASE_1_0)^{commit} \
+	  || { echo "release 1.0 needs the release commit $(RELEASE_1_0) in the clone's history"; exit 1; }
 	rm -rf $(RELEASE_1_0_TREE)
 	mkdir -p $(RELEASE_1_0_TREE)
 	git archive $(RELEASE_1_0) | tar -x -C $(RELEASE_1_0_TREE)
