@@ -109,13 +109,15 @@ IDENT = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
 
 def net_name(token):
+    # The database keeps the brackets of an escaped name escaped, and those of
+    # a bus bit plain.
     token = token.strip()
     if token.startswith("\\"):
-        return token[1:].strip()
+        return token[1:].strip().replace("[", "\\[").replace("]", "\\]")
     match = re.fullmatch(r"(" + IDENT + r")\s*\[\s*(\d+)\s*\]", token)
     if match:
         base = match.group(1)
-        base = base[1:].strip() if base.startswith("\\") else base
+        base = base[1:].strip().replace("[", "\\[").replace("]", "\\]") if base.startswith("\\") else base
         return "%s[%s]" % (base, match.group(2))
     return token
 

@@ -5,55 +5,55 @@
 
 # Written by scripts/eco_netlist.py; do not edit.
 #   endpoints changed   12
-#   registers added     12  (u_alloc.hold_class_q[0]$_DFF_P_, u_alloc.hold_class_q[10]$_DFF_P_, u_alloc.hold_class_q[11]$_DFF_P_, u_alloc.hold_class_q[1]$_DFF_P_, u_alloc.hold_class_q[2]$_DFF_P_, u_alloc.hold_class_q[3]$_DFF_P_, u_alloc.hold_class_q[4]$_DFF_P_, u_alloc.hold_class_q[5]$_DFF_P_, u_alloc.hold_class_q[6]$_DFF_P_, u_alloc.hold_class_q[7]$_DFF_P_, u_alloc.hold_class_q[8]$_DFF_P_, u_alloc.hold_class_q[9]$_DFF_P_)
-#   registers removed   4  (u_alloc.hold_q[0]$_DFF_P_, u_alloc.hold_q[1]$_DFF_P_, u_alloc.hold_q[2]$_DFF_P_, u_alloc.hold_q[3]$_DFF_P_)
+#   registers added     12  (u_alloc.hold_class_q\[0\]$_DFF_P_, u_alloc.hold_class_q\[10\]$_DFF_P_, u_alloc.hold_class_q\[11\]$_DFF_P_, u_alloc.hold_class_q\[1\]$_DFF_P_, u_alloc.hold_class_q\[2\]$_DFF_P_, u_alloc.hold_class_q\[3\]$_DFF_P_, u_alloc.hold_class_q\[4\]$_DFF_P_, u_alloc.hold_class_q\[5\]$_DFF_P_, u_alloc.hold_class_q\[6\]$_DFF_P_, u_alloc.hold_class_q\[7\]$_DFF_P_, u_alloc.hold_class_q\[8\]$_DFF_P_, u_alloc.hold_class_q\[9\]$_DFF_P_)
+#   registers removed   4  (u_alloc.hold_q\[0\]$_DFF_P_, u_alloc.hold_q\[1\]$_DFF_P_, u_alloc.hold_q\[2\]$_DFF_P_, u_alloc.hold_q\[3\]$_DFF_P_)
 #   ports added         0  ()
 #   ports removed       0  ()
 #   loads moved         103
 #   gates added         12
 
 # removed registers
-eco_remove_register {u_alloc.hold_q[0]$_DFF_P_}
-eco_remove_register {u_alloc.hold_q[1]$_DFF_P_}
-eco_remove_register {u_alloc.hold_q[2]$_DFF_P_}
-eco_remove_register {u_alloc.hold_q[3]$_DFF_P_}
+eco_remove_register {u_alloc.hold_q\[0\]$_DFF_P_}
+eco_remove_register {u_alloc.hold_q\[1\]$_DFF_P_}
+eco_remove_register {u_alloc.hold_q\[2\]$_DFF_P_}
+eco_remove_register {u_alloc.hold_q\[3\]$_DFF_P_}
 # added registers
-eco_add_register {u_alloc.hold_class_q[0]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[0]$_DFF_P_}
+eco_add_register {u_alloc.hold_class_q\[0\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[0\]$_DFF_P_}
 eco_add_net  eco_net_1
-eco_connect  {u_alloc.hold_class_q[0]$_DFF_P_} QN eco_net_1
-eco_add_register {u_alloc.hold_class_q[10]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[3]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[0\]$_DFF_P_} QN eco_net_1
+eco_add_register {u_alloc.hold_class_q\[10\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[3\]$_DFF_P_}
 eco_add_net  eco_net_2
-eco_connect  {u_alloc.hold_class_q[10]$_DFF_P_} QN eco_net_2
-eco_add_register {u_alloc.hold_class_q[11]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[3]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[10\]$_DFF_P_} QN eco_net_2
+eco_add_register {u_alloc.hold_class_q\[11\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[3\]$_DFF_P_}
 eco_add_net  eco_net_3
-eco_connect  {u_alloc.hold_class_q[11]$_DFF_P_} QN eco_net_3
-eco_add_register {u_alloc.hold_class_q[1]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[0]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[11\]$_DFF_P_} QN eco_net_3
+eco_add_register {u_alloc.hold_class_q\[1\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[0\]$_DFF_P_}
 eco_add_net  eco_net_4
-eco_connect  {u_alloc.hold_class_q[1]$_DFF_P_} QN eco_net_4
-eco_add_register {u_alloc.hold_class_q[2]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[0]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[1\]$_DFF_P_} QN eco_net_4
+eco_add_register {u_alloc.hold_class_q\[2\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[0\]$_DFF_P_}
 eco_add_net  eco_net_5
-eco_connect  {u_alloc.hold_class_q[2]$_DFF_P_} QN eco_net_5
-eco_add_register {u_alloc.hold_class_q[3]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[1]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[2\]$_DFF_P_} QN eco_net_5
+eco_add_register {u_alloc.hold_class_q\[3\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[1\]$_DFF_P_}
 eco_add_net  eco_net_6
-eco_connect  {u_alloc.hold_class_q[3]$_DFF_P_} QN eco_net_6
-eco_add_register {u_alloc.hold_class_q[4]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[1]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[3\]$_DFF_P_} QN eco_net_6
+eco_add_register {u_alloc.hold_class_q\[4\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[1\]$_DFF_P_}
 eco_add_net  eco_net_7
-eco_connect  {u_alloc.hold_class_q[4]$_DFF_P_} QN eco_net_7
-eco_add_register {u_alloc.hold_class_q[5]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[1]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[4\]$_DFF_P_} QN eco_net_7
+eco_add_register {u_alloc.hold_class_q\[5\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[1\]$_DFF_P_}
 eco_add_net  eco_net_8
-eco_connect  {u_alloc.hold_class_q[5]$_DFF_P_} QN eco_net_8
-eco_add_register {u_alloc.hold_class_q[6]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[2]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[5\]$_DFF_P_} QN eco_net_8
+eco_add_register {u_alloc.hold_class_q\[6\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[2\]$_DFF_P_}
 eco_add_net  eco_net_9
-eco_connect  {u_alloc.hold_class_q[6]$_DFF_P_} QN eco_net_9
-eco_add_register {u_alloc.hold_class_q[7]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[2]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[6\]$_DFF_P_} QN eco_net_9
+eco_add_register {u_alloc.hold_class_q\[7\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[2\]$_DFF_P_}
 eco_add_net  eco_net_10
-eco_connect  {u_alloc.hold_class_q[7]$_DFF_P_} QN eco_net_10
-eco_add_register {u_alloc.hold_class_q[8]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[2]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[7\]$_DFF_P_} QN eco_net_10
+eco_add_register {u_alloc.hold_class_q\[8\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[2\]$_DFF_P_}
 eco_add_net  eco_net_11
-eco_connect  {u_alloc.hold_class_q[8]$_DFF_P_} QN eco_net_11
-eco_add_register {u_alloc.hold_class_q[9]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q[3]$_DFF_P_}
+eco_connect  {u_alloc.hold_class_q\[8\]$_DFF_P_} QN eco_net_11
+eco_add_register {u_alloc.hold_class_q\[9\]$_DFF_P_} SDFHx4_ASAP7_75t_L {u_alloc.hold_q\[3\]$_DFF_P_}
 eco_add_net  eco_net_12
-eco_connect  {u_alloc.hold_class_q[9]$_DFF_P_} QN eco_net_12
+eco_connect  {u_alloc.hold_class_q\[9\]$_DFF_P_} QN eco_net_12
 # ports
 # loads of removed registers moved to added ones
 eco_add_net  eco_net_13
@@ -210,39 +210,39 @@ eco_connect  {remap9282} B1 {eco_net_23}
 # cones
 eco_add_net  eco_net_25
 eco_connect  {u_chan0} req_hold[0] eco_net_25
-eco_connect  {u_alloc.hold_class_q[0]$_DFF_P_} D {eco_net_25}
+eco_connect  {u_alloc.hold_class_q\[0\]$_DFF_P_} D {eco_net_25}
 eco_add_net  eco_net_26
 eco_connect  {u_chan3} req_hold[1] eco_net_26
-eco_connect  {u_alloc.hold_class_q[10]$_DFF_P_} D {eco_net_26}
+eco_connect  {u_alloc.hold_class_q\[10\]$_DFF_P_} D {eco_net_26}
 eco_add_net  eco_net_27
 eco_connect  {u_chan3} req_hold[2] eco_net_27
-eco_connect  {u_alloc.hold_class_q[11]$_DFF_P_} D {eco_net_27}
+eco_connect  {u_alloc.hold_class_q\[11\]$_DFF_P_} D {eco_net_27}
 eco_add_net  eco_net_28
 eco_connect  {u_chan0} req_hold[1] eco_net_28
-eco_connect  {u_alloc.hold_class_q[1]$_DFF_P_} D {eco_net_28}
+eco_connect  {u_alloc.hold_class_q\[1\]$_DFF_P_} D {eco_net_28}
 eco_add_net  eco_net_29
 eco_connect  {u_chan0} req_hold[2] eco_net_29
-eco_connect  {u_alloc.hold_class_q[2]$_DFF_P_} D {eco_net_29}
+eco_connect  {u_alloc.hold_class_q\[2\]$_DFF_P_} D {eco_net_29}
 eco_add_net  eco_net_30
 eco_connect  {u_chan1} req_hold[0] eco_net_30
-eco_connect  {u_alloc.hold_class_q[3]$_DFF_P_} D {eco_net_30}
+eco_connect  {u_alloc.hold_class_q\[3\]$_DFF_P_} D {eco_net_30}
 eco_add_net  eco_net_31
 eco_connect  {u_chan1} req_hold[1] eco_net_31
-eco_connect  {u_alloc.hold_class_q[4]$_DFF_P_} D {eco_net_31}
+eco_connect  {u_alloc.hold_class_q\[4\]$_DFF_P_} D {eco_net_31}
 eco_add_net  eco_net_32
 eco_connect  {u_chan1} req_hold[2] eco_net_32
-eco_connect  {u_alloc.hold_class_q[5]$_DFF_P_} D {eco_net_32}
+eco_connect  {u_alloc.hold_class_q\[5\]$_DFF_P_} D {eco_net_32}
 eco_add_net  eco_net_33
 eco_connect  {u_chan2} req_hold[0] eco_net_33
-eco_connect  {u_alloc.hold_class_q[6]$_DFF_P_} D {eco_net_33}
+eco_connect  {u_alloc.hold_class_q\[6\]$_DFF_P_} D {eco_net_33}
 eco_add_net  eco_net_34
 eco_connect  {u_chan2} req_hold[1] eco_net_34
-eco_connect  {u_alloc.hold_class_q[7]$_DFF_P_} D {eco_net_34}
+eco_connect  {u_alloc.hold_class_q\[7\]$_DFF_P_} D {eco_net_34}
 eco_add_net  eco_net_35
 eco_connect  {u_chan2} req_hold[2] eco_net_35
-eco_connect  {u_alloc.hold_class_q[8]$_DFF_P_} D {eco_net_35}
+eco_connect  {u_alloc.hold_class_q\[8\]$_DFF_P_} D {eco_net_35}
 eco_add_net  eco_net_36
 eco_connect  {u_chan3} req_hold[0] eco_net_36
-eco_connect  {u_alloc.hold_class_q[9]$_DFF_P_} D {eco_net_36}
+eco_connect  {u_alloc.hold_class_q\[9\]$_DFF_P_} D {eco_net_36}
 # dead logic
 eco_sweep
