@@ -65,6 +65,7 @@
       "+test=disable",
       "+test=timebase",
       "+test=scrub",
+      "+test=class_hold",
       "+test=core_reset",
       "+test=apb_reset"
     ]

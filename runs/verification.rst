@@ -390,3 +390,339 @@ grant, which is empty while no grant is given, so the partition's grant port
 is 6 only in a cycle whose grant is valid. The floor case's count of 8 in 12
 was measured on the RTL, not derived from the rules (section 7). The bench's
 one-beat corner can show a grant hold only where the hold costs a beat.
+Sections 11 to 14 take up these points after the change to a hold per class.
+
+11 Grant hold per class
+=======================
+
+Release 1.1 holds grants per class. While the forced scrub of one class waits
+for its descriptor store, the partition raises that class's bit of
+``req_hold[2:0]``, and the spine withholds grants from that partition on the
+ports of that class only (finding DR-27). In release 1.0 one hold bit stopped
+every port of the partition, so a starved compute class took up to 6 grant
+cycles from the display and camera ports (weakness W8). The runs of sections
+11 to 14 ran on the working tree on top of 435d92e, whose RTL is that of
+release 1.1.
+
+11.1 Case ``+test=class_hold`` (run V6)
+---------------------------------------
+
+The case runs two partitions at a time. Each streams urgent one-beat bursts
+on a port of one class, which reads its descriptor store in every cycle, and
+holds a backlog of 48 beats on a port of each other class. No other
+partition holds beats for those ports. The urgent stream is the first choice
+in every cycle, so the other classes are granted only while the stream's
+class is held. In six rounds every class is starved in every partition, over
+a window of 1,600 cycles each. The case judges at the slice's ports:
+
+* the stream has at least 2 gaps (the case shows holds) and at most 4, none
+  longer than 6 cycles, so the other classes get beats only in the holds,
+* the partition delivers a beat in every cycle of the window, so no grant of
+  another class is withheld while the hold stands,
+* the reference model finds no idle cycle of the partition that the rule of
+  section 11.2 does not allow.
+
+The case was built with the bench and the 1.0 RTL (``git archive abdffae
+rtl``, unpacked outside the repository) and with the current RTL:
+
+.. table:: Case ``+test=class_hold`` on both releases
+
+   ==================================================  ===================  ===================
+   Figure, each of 12 partition rounds                 1.0 (abdffae)        1.1 (working tree)
+   ==================================================  ===================  ===================
+   holds of the urgent stream in 1,600 cycles          3                    3
+   longest hold                                        5 cycles             5 cycles
+   beats of the other two classes                      0                    15
+   partition idle cycles                               15                   0
+   idle cycles that the model's rule does not allow    15 (two classes)     0
+   verdict                                             BENCH FAIL (372      BENCH PASS
+                                                       checks: bench 12,
+                                                       model 360)
+   ==================================================  ===================  ===================
+
+On release 1.0 every hold leaves the partition idle, the model reports the
+withheld grants of both other classes, and the run fails:
+
+.. code-block:: text
+
+   class hold: partition 0, class 2 stream on port 4 held 3 times (longest 5
+     cycles), ports 0 and 2 took 0 beats, idle cycles 15
+   MISMATCH cycle 1135 m0_valid: partition 0 delivered nothing while port 0 of
+     class 0 held beats, which no hold of that class explains
+   MISMATCH cycle 1135 m2_valid: partition 0 delivered nothing while port 2 of
+     class 1 held beats, which no hold of that class explains
+   MISMATCH cycle 2281 m0_valid, m2_valid: partition 0 delivered nothing in 15
+     cycles while these ports held beats; the hold of class 2 withheld their
+     grants
+   MISMATCH cycle 11425 m2_valid, m4_valid: partition 0 delivered nothing in 15
+     cycles while these ports held beats; the hold of class 0 withheld their
+     grants
+   372 checks failed (bench 12, model 360, masters 0, APB 0, macro clocks 0)
+   BENCH FAIL
+
+On release 1.1 the other classes fill every hold cycle:
+
+.. code-block:: text
+
+   class hold: partition 0, class 2 stream on port 4 held 3 times (longest 5
+     cycles), ports 0 and 2 took 15 beats, idle cycles 0
+   class hold: partition 3, class 0 stream on port 1 held 3 times (longest 5
+     cycles), ports 3 and 7 took 15 beats, idle cycles 0
+   grant hold rule: 60960 partition and class cycles judged with a backlog
+   BENCH PASS
+
+11.2 Reference model
+--------------------
+
+The reference model now states the hold rule at the ports. A class of a
+partition can be held only after the partition has delivered a last beat of
+that class in each of at least 250 cycles in a row (a store read in every
+cycle for 256 cycles, less the pipeline), and then for at most 6 cycles. A
+partition that holds beats for a port of a class that cannot be held, where
+no other partition holds beats for that port, the port has been enabled
+throughout and its outstanding count is at least 8 below ``PORT_CREDIT``,
+must deliver a beat in every cycle. The model checks this in every run and
+reports each idle cycle that the rule does not allow. The bench passes it the
+ports that are surely enabled (``port_open``), which a port enable write
+clears before it starts and sets only once it is done. In the whole bench the
+rule was judged in 353,139 partition and class cycles, most of them in the
+``qos``, ``scrub`` and ``class_hold`` runs, and found nothing on release 1.1.
+
+The protocol models (the Spica-QRS protocol model check) do not describe the
+hold: the pipeline model's allocator takes no hold input and the message
+model has no scrub. They were left unchanged.
+
+11.3 Whole bench (run V7)
+-------------------------
+
+``make bench TB_BUILD=build/tb_h/bench`` built the bench as sign-off builds
+it and passed all twelve runs of ``designs/spica_qrs.json``. The same runs
+serve the partition, with ``dut.u_chan0`` to ``dut.u_chan3`` as its
+instances, and both levels' mutant runs of section 12 passed them with no
+mutant on. The runs took the CPU times below, 19.8 s together against the
+40 s of the design files. The model's hold rule, judged in every cycle,
+added about a tenth to the runs that stream longest (``qos`` 6.4 s before).
+
+.. table:: Runs of the whole bench
+
+   ==============  ======  ========  ====================================================
+   Run             Result  CPU (s)   Figure or check
+   ==============  ======  ========  ====================================================
+   workload        pass    0.680     57.606 GB/s (4 beats per cycle for 3,000 cycles)
+   latency         pass    0.089     9 cycles to the first beat in every case
+   qos             pass    7.086     96 shares within 0.003 of nominal (bar 0.05), 48
+                                     beside a losing first choice within 0.024 (bar 0.08)
+   credit          pass    0.425
+   banks           pass    0.611
+   apb             pass    0.495
+   disable         pass    0.585
+   timebase        pass    4.369
+   scrub           pass    2.998     longest wait of a held descriptor 8,272 cycles
+                                     (bound 16,384); holds of 5 cycles, 517 apart
+   class_hold      pass    0.861     section 11.1
+   core_reset      pass    1.341
+   apb_reset       pass    0.275
+   ==============  ======  ========  ====================================================
+
+.. code-block:: text
+
+   FIGURE slice_gbps 57.606
+   FIGURE first_beat_latency_cycles 9
+   scrub: longest wait of a held descriptor 8272 cycles
+   one-beat bursts: partition 0 stream on port 4, 2 gaps, longest 5 cycles,
+     at most 5 in 264 cycles, closest 517 apart
+
+Sign-off's own bench check passed at both levels on the final bench:
+
+.. code-block:: text
+
+   signoff run signoff/spica_chan.toml --only design,bench --out build/signoff/h_bench_chan
+   PASS  bench        15 of 15 items passed, 609 s
+   figures: bench_slice_gbps=57.606 bench_first_beat_latency_cycles=9
+   signoff run signoff/spica_qrs.toml --only design,bench --out build/signoff/h_bench_qrs
+   PASS  bench        16 of 16 items passed, 600 s
+   figures: bench_slice_gbps=57.606 bench_first_beat_latency_cycles=9
+
+Its ``rtl_simulation_s`` is 8.06 s in the partition and 6.73 s at the slice,
+against 3.64 s for the ten runs of run V1, on a machine shared with other
+runs.
+
+After these runs an unused idle counter was taken out of the model, and
+``make bench`` passed all twelve runs again on the final files (20.6 s of CPU
+together).
+
+12 Draws (run V8)
+=================
+
+Coverage and mutants were judged by sign-off at both levels on the final
+bench, side by side with four threads each:
+
+.. code-block:: text
+
+   signoff run signoff/spica_chan.toml --only coverage,mutants -j 4 --out build/signoff/h_mut_chan
+   signoff run signoff/spica_qrs.toml --only coverage,mutants -j 4 --out build/signoff/h_mut_qrs
+
+The table gives the figures against those of run V5.
+
+.. table:: Draws of run V8
+
+   ==========  ==========  =========  =========  ========  ========  ==================
+   Level       Run         Mutants    Control    Lines     Branches  Time (coverage,
+                                                                     mutants)
+   ==========  ==========  =========  =========  ========  ========  ==================
+   partition   V5          29 of 30   20 of 20   99.50%    98.20%    --
+   partition   V8          30 of 30   20 of 20   99.50%    98.20%    1,215 s, 1,305 s
+   slice       V5          27 of 30   18 of 20   99.70%    98.76%    --
+   slice       V8          27 of 30   18 of 20   99.70%    98.76%    570 s, 1,563 s
+   ==========  ==========  =========  =========  ========  ========  ==================
+
+Both levels pass their bars (90% of lines and branches, 26 of 30 and 14 of
+20). The survivors keep their numbers from run V5, and no drawn mutant sits
+in the new hold logic of either level, so the draw does not test it; the
+case of section 11.1 and the scrub bound do.
+
+Partition survivor 3 (``'opened_late || late_hot[d]'`` stuck at 0 in the
+overdue flags of the class-1 store) is now caught, by ``+test=class_hold``.
+The reason kept for it since run V2 was wrong in one point: in the starved
+corner every load is delayed, so each new head spends one cycle loading, and
+in that cycle its urgency comes from the overdue flag alone. With the flag
+not set at allocation, an urgent camera stream loses its urgency in those
+cycles, the other classes take first choices between the holds, and the
+stream is interrupted more often than its holds allow. A scratch copy of the
+RTL with the mutation in every partition's class-1 store failed the case:
+
+.. code-block:: text
+
+   class hold: partition 3, class 1 stream on port 3 held 8 times (longest 6
+     cycles), ports 1 and 7 took 34 beats, idle cycles 0
+   (6 gaps in partitions 0 to 2; the RTL gives 3 in every partition)
+
+The case now bounds the interruptions by the spacing of the holds (at most
+4 in 1,600 cycles), so the mutant fails in all four partitions. In the draw
+the partition's survivors are none, and the slice keeps the five of run V5:
+
+.. table:: Survivors of run V8
+
+   =====  =====  ========================================================  ==============================================================
+   Level  No.    Mutation                                                  State
+   =====  =====  ========================================================  ==============================================================
+   slice  13     ``grant_valid`` stuck at 1 in the grant of port 6 of      equivalent, proved (section 13.1)
+                 ``u_chan0``
+   slice  27     ``head_late`` compares against WAITING, a state that no   equivalent: a head that is due is urgent by its slack, and the
+                 head holds                                                scrubber sets the flag within 8,448 cycles, long before the
+                                                                           difference wraps
+   slice  28     scrub index bit 0 inverted in ``u_chan1`` class 0         open: every entry is still read once in 32 scrub reads, but a
+                                                                           flag set one read earlier or later can change the urgency of a
+                                                                           head that became overdue while it waited and is promoted
+                                                                           through a delayed load in between; no run arranges that
+   slice  94     ``entry.state == WAITING && issued`` stuck at 0 for the   equivalent: no head enters the waiting state (the branch at
+                 head of ``u_chan0`` port 6 (control)                      ``chan_port_queue.sv:225`` is uncovered for that reason)
+   slice  109    the select of the prefetch register's index field in      equivalent: both inputs of the select hold the same index
+                 ``u_chan0`` port 3 forced (control)                       in every state
+   =====  =====  ========================================================  ==============================================================
+
+Coverage lists the same three points as before at both levels:
+``chan_port_queue.sv:115`` (section 13.2), ``chan_port_queue.sv:225`` and
+the ``test_mode`` branch of ``spica_reset_sync.sv``, whose reasons stand
+(section 5).
+
+13 Review points F2 to F4
+=========================
+
+13.1 F2: slice survivor 13 by a proof
+-------------------------------------
+
+Slice survivor 13 sets ``grant_valid`` to 1 in the grant of port 6 of
+``u_chan0``, so the port queue sees a grant whenever the grant port register
+holds 6. It changes nothing only if the grant port is 0 in every cycle
+without a valid grant. ``make proof-grant-port`` now proves that with
+SymbiYosys (``abc pdr``, about 10 s) on the RTL of the reset pipelines, the
+beat counters, the allocator and the four egress grant registers, with every
+stored-beat event, first choice, urgent and deficit mask, hold and credit
+flag left free, so it holds for any traffic that the partitions can send. It
+assumes only the reset of the specification (section 4.7): ``core_rst_n`` low
+for at least 4 cycles, at power-up and at every later reset, with
+``test_mode`` low. The property is asserted in every cycle from cycle 8 on
+in which a partition is out of reset, for all four partitions and every
+port, so it also covers the same mutation on the other ports and copies.
+
+``make proof-grant-port-fails`` runs the same proof with later resets as
+short as one cycle, which the specification does not allow, and requires a
+counterexample. It finds one in 11 steps: a grant made in the last cycle
+before a one-cycle reset leaves its port in the grant port register after
+the grant valid has been cleared.
+
+.. code-block:: text
+
+   proof-grant-port: pass
+   Assert failed in grant_port_proof: grant_port_proof.sv:114.9-114.41
+   proof-grant-port-fails: pass (counterexample found)
+
+While the partition itself is in reset the grant port can still hold a port
+whose grant was cut by the reset. The mutant then lets that port queue see a
+grant, but its state flops are being reset in the same cycle, and the fields
+that take no reset (index, ID, deadline and count of the head and prefetch
+registers, the list index) are written again before a queue that has left
+reset reads them. Its other effects, a descriptor store read and a
+descriptor freed, fall on the store's read port and on free maps and counts
+that take their reset values in the same cycle, which no output shows. The
+survivor is therefore equivalent on every output, and the proof stands in
+for a test. The proof is listed in
+``SIGNOFF_CHECKS``, so ``make signoff`` runs it.
+
+13.2 F3: ``chan_port_queue.sv:115``
+-----------------------------------
+
+The branch is taken when a delayed prefetch is read in the cycle in which
+the last beat of its own burst writes the descriptor's count. A prefetch is
+delayed only by a forced scrub, or behind another delayed load of its class
+in the cycle before, so the branch needs the starved corner and a burst that
+is fetched one cycle before its last beat arrives. That needs a list so
+short that a burst is fetched while it still arrives, and a store read in
+every cycle for 256 cycles, which in turn needs a list that is never empty
+behind the prefetch register. The two pull against each other: a list
+short enough leaves cycles without a load, whose idle scrub reads keep the
+class from starving. A case was tried in ``+test=class_hold``: one-beat
+bursts at the link's rate into an open port, with a longer burst every 97
+bursts, and then every 40 bursts with lengths of 3 to 16 beats, for 6,000
+cycles in every partition. Sign-off's coverage still listed the line after
+the first version, and a scratch copy of the RTL with a message on the
+branch showed no hit in the second, so the case was taken out again. The
+line stays uncovered and is listed as a miss. The branch serves the
+descriptor from the write data, as the bypass of a new prefetch does
+(``chan_port_queue.sv``, the refill of the prefetch register), and coverage
+stays above its bar without it.
+
+13.3 F4: the floor case's count
+-------------------------------
+
+The case expects 8 of the first 12 beats after the overdue burst, a count
+measured on the RTL, and it was not derived in this run. The specification's
+rules do not fix it. A model of the rules as written, with a grant reaching
+the scheduler three cycles after its first choice (the pipeline model's
+register table), gives 7 of 12 at floors -2 and -1 alike, where the RTL
+gives 8 at -2 and the mutant 7 at -1. The count depends on points that the
+specification leaves open: whether the pointer moves and refills deficits
+while urgent queues take the first choice, and whether a queue that the
+pointer reaches with a deficit of 0 or less after its refill is still sent
+as the first choice. Until the specification states both, the case keeps
+the measured count, and the weakness of section 7 stands.
+
+14 Not done
+===========
+
+The points below were not done or stay open.
+
+* The hold is judged at the slice's master ports only. The partition's
+  sign-off runs the slice bench with the partition as ``dut.u_chan0`` to
+  ``dut.u_chan3``, and the bench has no probe inside the design, so no run
+  looks at ``req_hold[2:0]`` or the grant ports of a partition directly.
+* ``chan_port_queue.sv:115`` stays uncovered (section 13.2).
+* The floor case's count of 8 in 12 is not derived from the rules (section
+  13.3).
+* Slice survivor 28 can change an output in a corner that no run arranges
+  (section 12).
+* The 1.0 RTL ran ``+test=class_hold`` only, not the whole bench.
+* Gate simulation was not run with the new bench.
+* The protocol models do not describe the hold and were not changed.
+* The run table does not list runs V6 to V8 yet.

@@ -7,7 +7,8 @@ module spica_ref_model #(
   parameter int CHANNELS    = 4,
   parameter int PORTS       = 8,
   parameter int MAX_BURST   = 16,
-  parameter int LATENCY     = 9
+  parameter int LATENCY     = 9,
+  parameter int PORT_CREDIT = 32
 ) (
   input  logic                          core_clk,
   input  logic                          core_rst_n,
@@ -27,6 +28,7 @@ module spica_ref_model #(
   input  logic [PORTS-1:0]              m_credit,
   input  logic [CHANNELS-1:0]           chan_off,
   input  logic [PORTS-1:0]              port_off,
+  input  logic [PORTS-1:0]              port_open,
   output int                            errors
 );
 
@@ -64,6 +66,13 @@ module spica_ref_model #(
   int total_delivered = 0;
   logic [15:0] tb_previous = '0;
 
+  // Grant hold of a starved class, per partition and class
+  int last_run        [CHANNELS][3];
+  int run_end         [CHANNELS][3];
+  int backlog_run     [CHANNELS][3];
+  int withheld        [CHANNELS][3];
+  int hold_judged     = 0;
+
   localparam int REPORTS = 25;
 
   // Sampled cycles of core_rst_n low after which the outputs must be idle:
@@ -83,6 +92,14 @@ module spica_ref_model #(
       outstanding[m] = 0;
       for (int n = 0; n < CHANNELS; n++)
         delivered_from[n][m] = 0;
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int c = 0; c < 3; c++) begin
+        last_run[n][c]    = 0;
+        run_end[n][c]     = -(1 << 20);
+        backlog_run[n][c] = 0;
+        withheld[n][c]    = 0;
+      end
     end
   end
 
@@ -211,6 +228,95 @@ module spica_ref_model #(
   end
 
   // ==========================================================================
+  // Grant hold
+  // ==========================================================================
+
+  // A class whose descriptor store is read in every cycle for 256 cycles
+  // while a delayed load waits is starved, and the spine then grants no port
+  // of that class in that partition for at most HOLD_CYCLES cycles. Seen at
+  // the ports, a hold follows a run of at least STARVE_RUN cycles in which
+  // the partition delivered a last beat of the class in every cycle. The
+  // hold withholds no grant from another class, so a partition with a
+  // backlog of a class that cannot be held is granted in every cycle as long
+  // as no other partition holds beats for that port, the port is open and
+  // its credit count is clear of PORT_CREDIT.
+  localparam int STARVE_RUN  = 250;
+  localparam int HOLD_CYCLES = 6;
+
+  // Beats of a partition that can be granted and not yet delivered, and the
+  // age by which a stored beat is counted by the spine
+  localparam int IN_FLIGHT   = 8;
+  localparam int STORED_AGE  = 12;
+  localparam int SETTLE      = 12;
+
+  function automatic int port_class(input int port);
+    return (port < 2) ? 0 : (port < 4) ? 1 : 2;
+  endfunction
+
+  function automatic bit may_hold(input int channel, input int class_index);
+    return last_run[channel][class_index] >= STARVE_RUN
+        || cycle - run_end[channel][class_index] < HOLD_CYCLES;
+  endfunction
+
+  // A port of the class with beats in this partition alone that the spine
+  // can grant now, or -1
+  function automatic int class_backlog(input int channel, input int class_index);
+    for (int m = 0; m < PORTS; m++) begin
+      bit alone = 1'b1;
+      if (port_class(m) != class_index || port_off[m] || !port_open[m])
+        continue;
+      if (outstanding[m] + IN_FLIGHT >= PORT_CREDIT || expected[channel][m].size() <= IN_FLIGHT)
+        continue;
+      if (expected[channel][m][IN_FLIGHT].cycle > cycle - STORED_AGE)
+        continue;
+      for (int n = 0; n < CHANNELS; n++)
+        if (n != channel && expected[n][m].size() != 0)
+          alone = 1'b0;
+      if (alone)
+        return m;
+    end
+    return -1;
+  endfunction
+
+  task automatic watch_hold();
+    int backlog_port;
+    bit busy [CHANNELS];
+    bit ended [CHANNELS][3];
+    bit checked = armed && core_rst_n && reset_low == 0 && since_reset > SETTLE;
+    for (int n = 0; n < CHANNELS; n++) begin
+      busy[n] = 1'b0;
+      for (int c = 0; c < 3; c++)
+        ended[n][c] = 1'b0;
+    end
+    for (int m = 0; m < PORTS; m++)
+      if (armed && m_valid[m]) begin
+        busy[int'(m_chan[m])] = 1'b1;
+        if (m_last[m])
+          ended[int'(m_chan[m])][port_class(m)] = 1'b1;
+      end
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int c = 0; c < 3; c++) begin
+        if (ended[n][c]) begin
+          last_run[n][c]++;
+        end else begin
+          if (last_run[n][c] >= STARVE_RUN)
+            run_end[n][c] = cycle;
+          last_run[n][c] = 0;
+        end
+        backlog_port = checked ? class_backlog(n, c) : -1;
+        backlog_run[n][c] = (backlog_port >= 0) ? backlog_run[n][c] + 1 : 0;
+        if (backlog_run[n][c] > SETTLE)
+          hold_judged++;
+        if (!busy[n] && backlog_run[n][c] > SETTLE && !may_hold(n, c)) begin
+          withheld[n][c]++;
+          report($sformatf("m%0d_valid: partition %0d delivered nothing while port %0d of class %0d held beats, which no hold of that class explains",
+                           backlog_port, n, backlog_port, c));
+        end
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Master side
   // ==========================================================================
 
@@ -257,6 +363,8 @@ module spica_ref_model #(
       if (armed && core_rst_n && m_credit[m] && outstanding[m] > 0)
         outstanding[m]--;
     end
+
+    watch_hold();
 
     // Time base
     if (armed && core_rst_n && since_reset > 8 && tb_count !== 16'(tb_previous + 1))

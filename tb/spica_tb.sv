@@ -102,6 +102,7 @@ module spica_tb;
   int                         cycle     = 0;
   logic                       armed     = 1'b0;
   logic [PORTS-1:0]           port_off  = '1;
+  logic [PORTS-1:0]           port_open = '0;
   logic [CHANNELS-1:0]        chan_off  = '1;
   logic                       traffic_stop = 1'b0;
   logic                       paused [CHANNELS] = '{default: 1'b0};
@@ -257,7 +258,8 @@ module spica_tb;
     .CHANNELS    (CHANNELS),
     .PORTS       (PORTS),
     .MAX_BURST   (MAX_BURST),
-    .LATENCY     (LATENCY)
+    .LATENCY     (LATENCY),
+    .PORT_CREDIT (PORT_CREDIT)
   ) u_model (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -277,6 +279,7 @@ module spica_tb;
     .m_credit   (m_credit),
     .chan_off   (chan_off),
     .port_off   (port_off),
+    .port_open  (port_open),
     .errors     (model_errors)
   );
 
@@ -394,6 +397,7 @@ module spica_tb;
     for (int m = 0; m < PORTS; m++)
       peaks = {peaks, $sformatf(" %0d", u_master.peak[m])};
     $display("master buffers peaked at%s entries", peaks);
+    $display("grant hold rule: %0d partition and class cycles judged with a backlog", u_model.hold_judged);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -436,11 +440,14 @@ module spica_tb;
       fail($sformatf("apb_prdata: %s (0x%03h) reads 0x%08h, expected 0x%08h", name, address, value, expected));
   endtask
 
-  // Port and channel enables keep the model's idea of which may move
+  // Port and channel enables keep the model's idea of which may move, and
+  // of which are surely enabled while the write is on its way
   task automatic set_ports(input logic [PORTS-1:0] mask);
     port_off &= ~mask;
+    port_open &= mask;
     reg_write(ADDR_PORT_EN, 32'(mask));
     port_off = ~mask;
+    port_open = mask;
   endtask
 
   task automatic set_channels(input logic [CHANNELS-1:0] mask);
@@ -469,6 +476,7 @@ module spica_tb;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
     port_off = '1;
+    port_open = '0;
     chan_off = '1;
     quantum_now = '{default: 16};
     wait_cycles(4);
@@ -2154,11 +2162,131 @@ module spica_tb;
   endtask
 
   // ==========================================================================
+  // Test: grant hold of one class beside the others
+  // ==========================================================================
+
+  // Two partitions at a time stream urgent one-beat bursts on a port of one
+  // class, so that the class reads its descriptor store in every cycle and
+  // is held for up to HOLD_CYCLES at a time. Each partition also holds a
+  // backlog on a port of each other class, on ports that no other partition
+  // uses. The urgent stream is the first choice in every cycle, so the other
+  // classes are granted only while the stream's class is held, and the
+  // partition must then deliver a beat in every cycle: the hold of one class
+  // withholds no grant of another. Every class is held in every partition.
+  task automatic test_class_hold();
+    localparam int WINDOW  = 1600;
+    localparam int BACKLOG = 48;
+    int               stream    [CHANNELS];
+    int               backlog   [CHANNELS][2];
+    int               idle      [CHANNELS];
+    int               gaps      [CHANNELS];
+    int               longest   [CHANNELS];
+    int               run       [CHANNELS];
+    int               others    [CHANNELS];
+    int               withheld  [CHANNELS];
+    logic [PORTS-1:0] ports;
+    bit               busy;
+
+    power_on();
+    set_channels('1);
+
+    for (int round = 0; round < 6; round++) begin
+      int first = 2 * (round % 2);
+      int held_class = 2 - round / 2;
+      ports = 8'h00;
+      set_ports(8'h00);
+      for (int n = first; n < first + 2; n++) begin
+        int class_ports [3] = '{n % 2, 2 + n % 2, 4 + n};
+        int k = 0;
+        stream[n] = class_ports[held_class];
+        for (int c = 0; c < 3; c++)
+          if (c != held_class) begin
+            backlog[n][k] = class_ports[c];
+            send_beats(n, backlog[n][k], BACKLOG, MAX_BURST, 20000, 11'h6A0 + 11'(16 * n + 8 * k));
+            k++;
+          end
+        ports |= (PORTS'(1) << class_ports[0]) | (PORTS'(1) << class_ports[1]) | (PORTS'(1) << class_ports[2]);
+      end
+      for (int n = first; n < first + 2; n++)
+        wait_accepted(n);
+
+      // The stream's backlog fills its class's descriptors, then every port
+      // opens
+      for (int n = first; n < first + 2; n++)
+        start_traffic(4'h1 << n, PORTS'(1) << stream[n], WINDOW + 1000, 1, 1, -1000);
+      wait_cycles(300);
+      set_ports(ports);
+      wait_cycles(20);
+
+      for (int n = first; n < first + 2; n++) begin
+        idle[n]     = 0;
+        gaps[n]     = 0;
+        longest[n]  = 0;
+        run[n]      = 0;
+        others[n]   = 0;
+        withheld[n] = u_model.withheld[n][0] + u_model.withheld[n][1] + u_model.withheld[n][2];
+      end
+      repeat (WINDOW) begin
+        @(negedge core_clk);
+        for (int n = first; n < first + 2; n++) begin
+          if (u_model.pending(n, backlog[n][0]) < 8 || u_model.pending(n, backlog[n][1]) < 8
+              || u_model.pending(n, stream[n]) < 8)
+            fail($sformatf("m%0d_valid: a stream of partition %0d ran short in the window, so the case shows nothing",
+                           stream[n], n));
+          busy = 1'b0;
+          for (int m = 0; m < PORTS; m++)
+            if (m_valid[m] && m_chan[m] == 2'(n))
+              busy = 1'b1;
+          if (!busy)
+            idle[n]++;
+          if (m_valid[backlog[n][0]] || m_valid[backlog[n][1]])
+            others[n]++;
+          if (m_valid[stream[n]]) begin
+            run[n] = 0;
+          end else begin
+            if (run[n] == 0)
+              gaps[n]++;
+            run[n]++;
+            if (run[n] > longest[n])
+              longest[n] = run[n];
+          end
+        end
+      end
+
+      for (int n = first; n < first + 2; n++) begin
+        withheld[n] = u_model.withheld[n][0] + u_model.withheld[n][1] + u_model.withheld[n][2] - withheld[n];
+        $display("class hold: partition %0d, class %0d stream on port %0d held %0d times (longest %0d cycles), ports %0d and %0d took %0d beats, idle cycles %0d",
+                 n, held_class, stream[n], gaps[n], longest[n], backlog[n][0], backlog[n][1], others[n], idle[n]);
+
+        // The forced read at the end of a hold delays no load, so the next
+        // hold needs a forced read of its own and then HOLD_SPACING cycles
+        // of delayed loads: holds start at least 2 * HOLD_SPACING apart
+        if (gaps[n] < WINDOW / (2 * HOLD_PERIOD) - 1)
+          fail($sformatf("m%0d_valid: %0d gaps in the urgent one-beat stream of partition %0d in %0d cycles, expected at least %0d, so the case shows nothing",
+                         stream[n], gaps[n], n, WINDOW, WINDOW / (2 * HOLD_PERIOD) - 1));
+        if (gaps[n] > WINDOW / (2 * HOLD_SPACING) + 1)
+          fail($sformatf("m%0d_valid: urgent one-beat stream of partition %0d interrupted %0d times in %0d cycles, expected only its holds, at most %0d",
+                         stream[n], n, gaps[n], WINDOW, WINDOW / (2 * HOLD_SPACING) + 1));
+        if (longest[n] > HOLD_CYCLES)
+          fail($sformatf("m%0d_valid: urgent one-beat stream of partition %0d idle %0d cycles in a row, bound %0d",
+                         stream[n], n, longest[n], HOLD_CYCLES));
+        if (idle[n] > 0 || withheld[n] > 0)
+          fail($sformatf("m%0d_valid, m%0d_valid: partition %0d delivered nothing in %0d cycles while these ports held beats; the hold of class %0d withheld their grants",
+                         backlog[n][0], backlog[n][1], n, idle[n], held_class));
+      end
+
+      stop_traffic();
+      drain(3000);
+    end
+  endtask
+
+  // ==========================================================================
   // Test: core reset alone
   // ==========================================================================
 
   task automatic release_core_reset();
     port_off = '1;
+    port_open = '0;
     chan_off = '1;
     @(posedge core_clk);
     core_rst_n <= 1'b1;
@@ -2437,6 +2565,7 @@ module spica_tb;
       "disable":  test_disable();
       "timebase":   test_timebase();
       "scrub":      test_scrub();
+      "class_hold": test_class_hold();
       "core_reset": test_core_reset();
       "apb_reset":  test_apb_reset();
       default:    fail($sformatf("no test named %s", test_name));

@@ -1,0 +1,117 @@
+// ============================================================================
+// grant_port_proof.sv
+// Grant port of each partition is 0 without a grant
+// ============================================================================
+
+// The allocator, its beat counters, the reset pipelines and the four egress
+// grant registers, with every partition request and stored-beat event left
+// free. The partitions' own logic is cut out, so the property holds for any
+// traffic they could send.
+module grant_port_proof
+  import spica_pkg::*;
+#(
+  parameter int RESET_CYCLES = 4
+) (
+  input  logic                            core_clk,
+  input  logic                            core_rst_n,
+  input  logic [CHANNELS-1:0]             stored_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0] stored_port,
+  input  logic [CHANNELS-1:0]             first_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0] first_port,
+  input  logic [CHANNELS-1:0][PORTS-1:0]  urgent,
+  input  logic [CHANNELS-1:0][PORTS-1:0]  deficit,
+  input  logic [CHANNELS-1:0][CLASSES-1:0] hold,
+  input  logic [PORTS-1:0]                eligible
+);
+
+  logic [CHANNELS-1:0]             chan_rst_n;
+  logic                            spine_rst_n;
+  logic [CHANNELS-1:0][PORTS-1:0]  present;
+  logic [CHANNELS-1:0][PORTS-1:0]  grant;
+  logic [PORTS-1:0]                granted;
+  logic [CHANNELS-1:0]             gnt_valid;
+  logic [CHANNELS-1:0][PORT_W-1:0] gnt_port;
+  logic [CHANNELS-1:0]             grant_valid;
+  logic [CHANNELS-1:0][PORT_W-1:0] grant_port;
+
+  spine_reset u_reset (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .test_mode   (1'b0),
+    .chan_rst_n  (chan_rst_n),
+    .spine_rst_n (spine_rst_n)
+  );
+
+  spine_beat_count u_beat_count (
+    .core_clk     (core_clk),
+    .rst_n        (spine_rst_n),
+    .stored_valid (stored_valid),
+    .stored_port  (stored_port),
+    .grant        (grant),
+    .present      (present)
+  );
+
+  spine_alloc u_alloc (
+    .core_clk    (core_clk),
+    .rst_n       (spine_rst_n),
+    .first_valid (first_valid),
+    .first_port  (first_port),
+    .urgent      (urgent),
+    .deficit     (deficit),
+    .hold        (hold),
+    .present     (present),
+    .eligible    (eligible),
+    .grant       (grant),
+    .granted     (granted),
+    .gnt_valid   (gnt_valid),
+    .gnt_port    (gnt_port)
+  );
+
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_egress
+    chan_egress u_egress (
+      .clk         (core_clk),
+      .rst_n       (chan_rst_n[chan]),
+      .gnt_valid   (gnt_valid[chan]),
+      .gnt_port    (gnt_port[chan]),
+      .grant_valid (grant_valid[chan]),
+      .grant_port  (grant_port[chan]),
+      .head_id     ('0),
+      .grant_last  (1'b0),
+      .grant_err   (1'b0),
+      .bank_data   ('0),
+      .xb_valid    (),
+      .xb_data     (),
+      .xb_port     (),
+      .xb_id       (),
+      .xb_last     (),
+      .xb_err      ()
+    );
+  end
+
+  // Reset at power-up lasts 4 cycles and every later core reset
+  // RESET_CYCLES at least, which the specification sets at 4 (section 4.7)
+  logic [3:0] age       = '0;
+  logic [3:0] low_count = '0;
+
+  always_ff @(posedge core_clk) begin
+    age       <= (age == 4'd15) ? age : age + 4'd1;
+    low_count <= core_rst_n ? '0 : (low_count == 4'd15) ? low_count : low_count + 4'd1;
+  end
+
+  always_comb begin
+    if (age < 4'd4)
+      assume (!core_rst_n);
+    if (low_count != '0 && low_count < 4'(RESET_CYCLES))
+      assume (!core_rst_n);
+  end
+
+  // Out of reset, a partition's grant port is 0 in every cycle without a
+  // grant, so no port queue sees its own number without a valid grant. The
+  // first reset has passed both pipelines by cycle 8.
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++)
+      if (age >= 4'd8 && chan_rst_n[chan] && !grant_valid[chan])
+        assert (grant_port[chan] == '0);
+  end
+
+endmodule
