@@ -256,8 +256,8 @@ starts.
 
 The partition sends its pick every cycle as its first choice, together with
 the mask of its urgent queues and the mask of queues whose deficit is
-positive. It raises its hold while a forced deadline scrub waits for the
-descriptor read port (the Spica-QRS specification, section 3.7).
+positive. It raises the hold bit of a class while that class's forced
+deadline scrub waits for the descriptor read port (the Spica-QRS specification, section 3.7).
 
 A backlogged port's share of its partition's grants stays within 0.05 of its
 quantum over the sum of the backlogged ports' quanta, and within 0.08 among
@@ -270,7 +270,7 @@ to another partition.
 For each partition and port the spine counts the beats stored and not yet
 granted. A port is grantable for a partition while that count is above 0, the
 port is enabled, its outstanding count is below ``PORT_CREDIT`` and the
-partition does not hold. Each cycle
+partition does not hold the port's class. Each cycle
 the allocator grants at most one port per partition and at most one partition
 per port.
 

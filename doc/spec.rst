@@ -354,10 +354,10 @@ units below.
 -------------
 
 Each partition sends its stored-beat events, its first choice, its urgent and
-deficit masks and its hold every cycle. They are registered at the spine's request register. A port
+deficit masks and its class holds every cycle. They are registered at the spine's request register. A port
 is grantable for a partition while the beat counter of that pair is above 0,
 the port is enabled in ``PORT_EN``, its outstanding count is below
-``PORT_CREDIT`` and the partition's hold is low. Each cycle the allocator gives at most one grant per
+``PORT_CREDIT`` and the partition's hold bit of the port's class is low. Each cycle the allocator gives at most one grant per
 partition and one per port, in two passes:
 
 * First pass: each port goes to one of the partitions whose first choice it is
@@ -997,6 +997,10 @@ plusargs, as the table shows.
    ``+test=apb``          register access and error responses
    ``+test=disable``      port and channel disable and enable in mid-traffic
    ``+test=timebase``     stamps at the window's edges and bursts held overdue
+   ``+test=scrub``        single-beat bursts of one class in every cycle beside a
+                          disabled port's backlog, the forced scrub and its hold
+   ``+test=class_hold``   grant hold of one class beside backlogs of the other
+                          two, in every class and partition
    ``+test=core_reset``   core reset alone, in mid-traffic, and an access in the
                           first cycle after it
    ``+test=apb_reset``    APB reset alone, in mid-traffic, and an access in the
