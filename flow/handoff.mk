@@ -170,3 +170,22 @@ endef
 slice-readback: views-qrs
 	$(call readback,SS,slow)
 	$(call readback,FF,fast)
+
+# ----------------------------------------------------------------------------
+# Pictures of the release 1.1 ECO
+# ----------------------------------------------------------------------------
+
+.PHONY: picture-spares
+
+# Each level's final layout, spares and ECO cells highlighted
+picture-spares: $(CHAN_BUILD)/final/spica_chan.def $(QRS_BUILD)/5_route.odb
+	env FLOW_HOME=$(FLOW_HOME) PICTURE_LEFS="$(CHAN_LEFS)" PICTURE_DEF=$(CHAN_BUILD)/final/spica_chan.def \
+	  PICTURE_RESOLUTION=0.06 PICTURE_PNG=runs/spica_chan_spares.png \
+	  $(CHAN_VIEW) -gui flow/lib/picture_spares.tcl > $(CHAN_LOGS)/picture_spares.out 2>&1 \
+	  || { tail -n 20 $(CHAN_LOGS)/picture_spares.out; exit 1; }
+	grep -h '^picture:' $(CHAN_LOGS)/picture_spares.out
+	env FLOW_HOME=$(FLOW_HOME) PICTURE_LEFS="$(QRS_CHAN_LEF)" PICTURE_DEF=$(QRS_BUILD)/5_route.def \
+	  PICTURE_RESOLUTION=0.12 PICTURE_PNG=runs/spica_qrs_spares.png \
+	  $(QRS_VIEW) -gui flow/lib/picture_spares.tcl > $(QRS_BUILD)/logs/picture_spares.log 2>&1 \
+	  || { tail -n 20 $(QRS_BUILD)/logs/picture_spares.log; exit 1; }
+	grep -h '^picture:' $(QRS_BUILD)/logs/picture_spares.log
