@@ -73,6 +73,21 @@ fill, taps or macros. Each run has its record in this folder.
                      8682dd8, record compared
    S7    spica_qrs   whole sign-off, clean checkout         sign-off    +76.6     0       +11.5     0         0     2,733     release
    S7    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release
+   V6    both        class hold case on the 1.0 RTL and on  bench       --        --      --        --        --    --        verification
+                     the 1.1 RTL
+   V7    both        whole bench on the 1.1 RTL             bench       --        --      --        --        --    --        verification
+   V8    both        coverage and draws on the 1.1 RTL      coverage,   --        --      --        --        --    --        verification
+                                                            mutants
+   E1    both        first ECO layouts (9b1fda4 and         frozen,     --        --      --        --        --    --        release, section 7
+                     before): top equivalence fails, two    equiv
+                     hold loads on the wrong class
+   E2    both        hold loads settled by their terms      frozen,     --        --      --        --        --    --        release, section 7
+                     (c24e5cf)                              equiv
+   R1    both        escaped names of new registers         parasitics  --        --      --        --        --    --        release, section 7
+                     (3d8e444)
+   Q1    spica_chan  every check but the bench's, build of  sign-off    +22.6     0       +8.5      0         0     3,677     release, section 7
+                     3d8e444
+   Q1    spica_qrs   every check but the bench's            sign-off    see S8    --      --        0         0     --        release, section 7
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds

@@ -1,21 +1,21 @@
 name,figure,value
 spica_chan,bench_first_beat_latency_cycles,9
 spica_chan,bench_slice_gbps,57.606
-spica_chan,cell_area_um2,3626
+spica_chan,cell_area_um2,3676.7
 spica_chan,core_area_um2,9243.49
 spica_chan,die_area_um2,9629.8
 spica_chan,excepted_endpoints,0
 spica_chan,exceptions,1
-spica_chan,hold_slack_ns,0.008312
+spica_chan,hold_slack_ns,0.008477
 spica_chan,period_ns,1.111
-spica_chan,power_mw,30.9897
-spica_chan,setup_slack_ns,0.022523
-spica_chan,synth_cells,21092
-spica_chan,timed_endpoints,19236
-spica_chan,wire_length_um,164023
+spica_chan,power_mw,30.9927
+spica_chan,setup_slack_ns,0.022552
+spica_chan,synth_cells,21050
+spica_chan,timed_endpoints,19248
+spica_chan,wire_length_um,164427
 spica_qrs,bench_first_beat_latency_cycles,9
 spica_qrs,bench_slice_gbps,57.606
-spica_qrs,cell_area_um2,2733.08
+spica_qrs,cell_area_um2,2779.04
 spica_qrs,core_area_um2,54891.1
 spica_qrs,die_area_um2,54896.7
 spica_qrs,excepted_endpoints,1226
@@ -23,8 +23,8 @@ spica_qrs,exceptions,9
 spica_qrs,hold_slack_ns,0.011489
 spica_qrs,max_delays_ns,11.111
 spica_qrs,period_ns,1.111
-spica_qrs,power_mw,132.077
-spica_qrs,setup_slack_ns,0.076573
-spica_qrs,synth_cells,12215
-spica_qrs,timed_endpoints,15751
-spica_qrs,wire_length_um,373374
+spica_qrs,power_mw,132.106
+spica_qrs,setup_slack_ns,0.076671
+spica_qrs,synth_cells,12313
+spica_qrs,timed_endpoints,15783
+spica_qrs,wire_length_um,374328
