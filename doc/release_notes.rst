@@ -1,10 +1,10 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Spica-QRS release 1.0 notes, draft
+.. Spica-QRS release notes, 1.0 and 1.1
 .. ===========================================================================
 
 ==============================
-Spica-QRS release 1.0 notes
+Spica-QRS release notes
 ==============================
 
 1 Release
@@ -256,3 +256,178 @@ runs only. Run S7, a plain ``make signoff`` from a clean checkout of
 8682dd8, ended SIGNOFF PASS at both levels with every figure equal to run
 S2's and every project check passing, and caught 29 of 30 mutants in the
 partition and 27 of 30 at the slice (``runs/release.rst``, section 6).
+
+6 Release 1.1
+=============
+
+6.1 Change
+----------
+
+Release 1.1 changes one rule of the scheduler. In 1.0 a partition whose
+class was starved, with its forced descriptor scrub waiting for the store's
+read port, held all eight of its ports, so a best-effort class could take up
+to 6 grant cycles in 264 from the display and camera ports although their
+own stores were free (weakness W8, finding DR-27). In 1.1 the partition sends
+one hold bit per class (``req_hold[2:0]``) and the spine masks only the
+ports of the held class: a scrub hold of one class never withholds a grant
+from a port of another class (specification, section 3.7). The scrub bound,
+the share tolerances, the throughput and the first-beat latency are
+unchanged, and the bench shows each again (``runs/verification.rst``,
+sections 11 to 14).
+
+The RTL changed in three files (commit 7dcf769). The partition gained two
+output pins, ``req_hold[1]`` and ``req_hold[2]``, on free M4 tracks below
+the released ``req_hold`` pin, which became ``req_hold[0]``. Every other pin,
+the partition outline and the slice floorplan are as in 1.0.
+
+6.2 ECO
+-------
+
+The change was made as a functional ECO on the final layouts of release 1.0,
+which make rebuilds from commit abdffae and checks against their recorded
+checksums (README, section on the release 1.1 flow). No stage before the ECO
+ran on the new netlist. Sign-off's ``[frozen]`` judged each level against its
+1.0 start with the outline, placement, pins, pin order and clock tree kept,
+and every exception listed with its reason in the level's configuration.
+
+.. table:: ECO figures (run S8, sign-off's ``frozen`` check)
+
+   =====================================  ===============  ===============
+   Figure                                 ``spica_chan``   ``spica_qrs``
+   =====================================  ===============  ===============
+   registers removed, added               1, 3             4, 12
+   loads moved to the new registers       0                103
+   gates added by the netlist edits       4                12
+   port buffers added                     3                0
+   cells added by the routed repair       16               18
+   spare cells added                      392              336
+   cells added, in all                    418              378
+   cells removed (old register and the    9                22
+   gates it alone fed)
+   cells resized                          0                0
+   cells moved                            0                0
+   nets rerouted                          147              190
+   =====================================  ===============  ===============
+
+.. table:: Timing before and after the ECO (sign-off, SS setup and worst hold)
+
+   ==================  =================  =================
+   Level               1.0 (run S2)       1.1 (run S8)
+   ==================  =================  =================
+   ``spica_chan``      +22.5 / +8.3 ps    +22.6 / +8.5 ps
+   ``spica_qrs``       +76.6 / +11.5 ps   +76.7 / +11.5 ps
+   flat slice          +22.6 / +8.5 ps    +22.6 / +8.5 ps
+   ==================  =================  =================
+
+The partition's new hold outputs missed their -60 ps minimum output delay by
+up to 18.2 ps before the repair, which added 16 hold buffers on those paths
+alone. The top's class hold registers are SDFHx4 cells with an LVT inverter
+each, as the released hold registers were.
+
+6.3 Spares
+----------
+
+Spare groups were placed in the same ECO, in free sites and without moving a
+placed cell: 28 groups (392 cells, 49.0 um2, 1.35% of the partition's cell
+area) and 24 groups (336 cells, 42.0 um2, 1.54% of the top's). The
+integration notes (section 10) give the groups, where they lie and the steps
+of a metal-only fix. The hold-buffer and SLVT shares count the spares in
+neither part, and their leakage is in the power figures.
+
+6.4 Targets
+-----------
+
+The table gives each target with its figure from run S8, the recorded whole
+sign-off from a clean checkout of commit 92caef9, and the release run S9.
+
+.. table:: Targets in release 1.1
+
+   ==================================  ====================  ===============================  ======
+   Target                              Limit                 Figure                           Run
+   ==================================  ====================  ===============================  ======
+   setup, func, SS, 5% OCV             slack >= 0            +22.6 ps partition,              S8
+                                                             +76.7 ps top, +22.6 ps flat
+   hold, SS and FF                     slack >= 0            +8.5 ps partition, +11.5 ps      S8
+                                                             top, +8.5 ps flat
+   flat timing, shift                  slack >= 0            +5,420.7 ps setup, +8.5 ps hold  S8
+   partition budgets, four copies      margin >= 0           +7.2 ps least (shift, FF)        S8
+   partition utilization               53%                   53.59% at the floorplan (1.0,    S2, S8
+                                                             kept); 56.10% by the floorplan
+                                                             check of the placement;
+                                                             58.95% in sign-off's final
+                                                             count, spares included
+   plain channel between partitions    <= 10 um              1.032 um                         S8
+   insertion delay, every sink         <= 590 ps             308.6 ps (estimate)              S8
+   tap spread                          <= 20 ps              1.4 ps                           S8
+   skew through the hierarchy          <= 100 ps             27.8 ps                          S8
+   hold buffers                        < 8% of cell area     4.11% partition, 2.84% top       S8
+   SLVT cells                          <= 28%                2.12% partition, 1.86% top       S8
+   static drop, partition              <= 1% per rail        0.68% (estimate)                 S8
+   static drop, top at feed points     <= 2% per rail        1.62% (estimate)                 S8
+   first beat, channel to master       <= 11 cycles          9 cycles                         S8
+   slice throughput                    57.6 GB/s             57.606 GB/s                      S8
+   scrub interval                      <= 16,384 cycles      8,272 cycles longest wait        V7
+   weighted shares                     +/- 0.05, 0.08 with   0.003 and 0.024 largest error    V7
+                                       a losing first choice
+   cells per partition                 about 21,000          21,044 synthesized, buffers and  S8
+                                                             ties aside
+   cells at the top                    about 15,000          12,308 synthesized, buffers and  S8
+                                                             ties aside
+   cells of the slice                  about 99,000          96,484                           S8
+   power at the workload, TT           none                  31.0 mW partition, 132.1 mW      S8
+                                                             slice (estimate)
+   coverage, lines and branches        90%, 90%              99.50%, 98.20% partition,        S8
+                                                             99.70%, 98.76% slice
+   mutants caught                      85%, 70% in control   30 of 30 (20 of 20) partition,   S8
+                                                             27 of 30 (18 of 20) slice
+   DRC and LVS                         no class beyond a     pass at both levels              S8
+                                       stock block's
+   ==================================  ====================  ===============================  ======
+
+The cell counts are sign-off's count of the netlist synthesized from the 1.1
+RTL. The layouts hold the release 1.0 netlists with the ECO's cells, since
+no stage before the ECO ran on the new netlist. The power and drop figures
+count the register files' Liberty power and the assumed power that sign-off
+adds to each of them, and are pessimistic by about 11.4 mW per partition
+(integration notes, section 8.2).
+
+6.5 Review findings of release 1.0
+----------------------------------
+
+.. table:: Findings of the review of release 1.0
+
+   ====  ==============================================  ==================================================
+   No.   Finding                                         Outcome
+   ====  ==============================================  ==================================================
+   F1    Run records list checks that were not           Closed. The release record (section 7) gives each
+         applicable without the reason.                  with the reason that the report prints.
+   F2    Slice survivor 13 rests on an argument.         Closed by a proof that a partition's grant port
+                                                         is 0 without a valid grant (``make
+                                                         proof-grant-port``, with a failing case).
+   F3    ``chan_port_queue.sv:115`` is reachable and     Open, listed as a miss: two paced-stream cases
+         no run arranges it.                             did not reach it, because it needs a starved
+                                                         class and a list short enough to fetch a burst
+                                                         while its last beat arrives.
+   F4    The floor case expects a count measured on      Open: the specification's rules leave the count
+         the RTL.                                        open (7 or 8 of 12 depending on two unstated
+                                                         points), so the case keeps the measured 8.
+   F5    DRC ran on a share of the windows.              Further seeds ran on the release layouts; the
+                                                         release record (section 7) gives the share
+                                                         covered and why it stopped there.
+   F6    The utilization row gave the floorplan figure   Closed: both figures are given above, each with
+         only.                                           its run.
+   F7    The register files' power is counted twice.     Closed: the integration notes (section 8.2) say
+                                                         so and by how much.
+   ====  ==============================================  ==================================================
+
+6.6 Open items
+--------------
+
+* F3 and F4 above.
+* Slice survivors 27, 28, 94 and 109. Survivor 28, a changed order of the
+  scrubber's visits, could change one cycle of urgency in a corner that no
+  run arranges and has no test.
+* The bench judges the class holds at the slice's ports only, since it has no
+  probes inside the design.
+* Weaknesses W1, W3, W4 and W7 stand; W8 is closed by this release.
+* Every figure through the register files is an estimate.
