@@ -318,3 +318,93 @@ every corner and mode, cell area, power (31.0 and 132.1 mW), static drop
 (0.68% and 1.62%), latency and throughput. The layouts were built again
 from the same inputs, and the pictures under ``runs/``, taken from run S2,
 stand for runs S6 and S7 as well.
+
+7 Release 1.1: ECO runs and recorded run S8
+===========================================
+
+7.1 ECO runs
+------------
+
+Release 1.1 was made as a functional ECO on the layouts of release 1.0
+(``doc/release_notes.rst``, section 6). The runs below judged the ECO
+layouts with ``--only`` while the flow was built up.
+
+* Run E1 (up to commit 9b1fda4): ``frozen``, ``equiv`` and ``rtl`` at both
+  levels. The partition passed ``equiv`` and ``rtl``. At the top ``equiv``
+  failed: 321 of 2,554 registers' next states differed, all behind the
+  grants. The load search had settled 101 of the 103 loads of the released
+  holds right and two on the wrong class, in cases that the random values
+  of the search never excited. Commit c24e5cf settles every load by the
+  stored-beat flags that its own term combines it with
+  (``flow/spica_qrs/eco/hints.txt``).
+* Run E2 (commit c24e5cf, named F2 in that commit's message): ``equiv``
+  passes at both levels, and ``frozen`` fails only on the changes that the
+  ECO makes, which commit 435d92e lists under ``except`` with their reason.
+* Run Q1 (build of 3d8e444, before the bench was final): every check but the
+  bench's. ``structure`` had found two hold buffers with no driver at the
+  top, the scan path onward from a removed register (fixed in 435d92e), and
+  ``parasitics`` nine partition nets that the extraction dropped, because the
+  new registers' bracketed names were written unescaped (run R1, fixed in
+  3d8e444). After both fixes every check passed at the partition, and every
+  check at the top but ``goals``, whose figures come from the bench, which
+  the run left out.
+
+7.2 Recorded run S8
+-------------------
+
+Run S8 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit 92caef9 in 75 minutes, beside four DRC runs of section 7.4. Release
+1.0 was rebuilt from its commit and matched its checksums, and the ECO ran
+on it at both levels:
+
+.. code-block:: text
+
+   build/release-1.0/src: OK x 8 (sha256sum -c flow/release-1.0.sha256)
+   FLOW NOTE: ECO: 10 cells added, 1 registers removed, 8 gates swept, 24 nets touched
+   FLOW NOTE: 6_final setup worst slack 14.5 ps, TNS 0.0 ps, hold worst slack 8.7 ps
+   FLOW NOTE: ECO: 24 cells added, 4 registers removed, 18 gates swept, 50 nets touched
+   FLOW NOTE: 5_route setup worst slack 69.0 ps, TNS 0.0 ps, hold worst slack 11.6 ps
+   PASS  frozen       6 of 6 items passed                 (spica_chan)
+         note: placement: frozen.except allows 9 changes
+         note: pins: frozen.except allows 4 changes
+         note: pin_order: frozen.except allows 5 changes
+         note: clock_tree: frozen.except allows 60 changes
+   PASS  mutants      2 of 2 items passed                 (spica_chan, 30 of 30)
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       6 of 6 items passed                 (spica_qrs)
+         note: placement: frozen.except allows 22 changes
+         note: clock_tree: frozen.except allows 64 changes
+   PASS  mutants      2 of 2 items passed                 (spica_qrs, 27 of 30)
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: antenna, faults, record
+   reset-x: pass
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   FIGURE flat_budget_margin_ns_shift_FF 0.0072           (least of the four)
+   cell_shares: PASS   (spares 392 and 336 cells, in neither share)
+   scan_shift spica_chan: PASS   (4,395 flops on 4 chains, 56 spares off them)
+   scan_shift spica_qrs: PASS    (20 chains, 272 spares off them)
+   check_floorplan: all checks passed
+   check_channels: PASS
+   check_htree: PASS   (1.4 ps spread, 308.6 ps insertion, 27.8 ps skew)
+   proof-grant-port: pass
+
+The checks that had nothing to judge, with the reason that the report
+gives:
+
+.. table:: Checks not applicable in run S8
+
+   ===========  ===========  ===========================================================
+   Check        Level        Reason printed by sign-off
+   ===========  ===========  ===========================================================
+   antenna      both         the kit has no antenna rules
+   levels       partition    no macro is a hardened block with a gds and no netlist
+   faults       both         no [[fault]] is listed for this run
+   record       both         14 and 15 figures were written to runs/signoff.csv, not
+                             compared (a recording run)
+   ===========  ===========  ===========================================================
+
+The ECO's figures from ``frozen`` are 418 cells added, 9 removed, none
+resized or moved and 147 nets rerouted in the partition, and 378 added, 22
+removed, none resized or moved and 190 rerouted at the top. Of the cells
+added, 392 and 336 are spares. The slice's survivors are 13 (proved
+equivalent by ``make proof-grant-port``), 27, 28, 94 and 109, with the
+reasons in ``runs/verification.rst``.

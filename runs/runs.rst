@@ -87,11 +87,16 @@ fill, taps or macros. Each run has its record in this folder.
                      (3d8e444)
    Q1    spica_chan  every check but the bench's, build of  sign-off    +22.6     0       +8.5      0         0     3,677     release, section 7
                      3d8e444
-   Q1    spica_qrs   every check but the bench's            sign-off    see S8    --      --        0         0     --        release, section 7
+   Q1    spica_qrs   every check but the bench's            sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
+   S8    spica_chan  whole sign-off, clean checkout of      sign-off    +22.6     0       +8.5      0         0     3,677     release, section 7
+                     92caef9, recorded (release 1.1 ECO)
+   S8    spica_qrs   whole sign-off, clean checkout         sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
+   S8    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release, section 7
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
-Run S2 is the figure source of the README, and ``runs/signoff.csv`` holds
-its recorded figures (written by ``signoff run --record``). Run S1 was the
+Run S8 is the figure source of the README for release 1.1, and
+``runs/signoff.csv`` holds its recorded figures (written by ``signoff run
+--record``). Run S2 was the figure source of release 1.0. Run S1 was the
 figure source before the review fixes. Run V1 judged only coverage and
 mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
 mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
