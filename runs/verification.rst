@@ -401,8 +401,10 @@ for its descriptor store, the partition raises that class's bit of
 ports of that class only (finding DR-27). In release 1.0 one hold bit stopped
 every port of the partition, so a starved compute class took up to 6 grant
 cycles from the display and camera ports (weakness W8). The runs of sections
-11 to 14 ran on the working tree on top of 435d92e, whose RTL is that of
-release 1.1.
+11 to 14 ran on the bench that commit 89c53dd holds, with the RTL of release
+1.1 (commit 7dcf769), before that commit was made. Run S8 repeated the
+coverage and draws on the committed bench (30 of 30 in the partition, 27 of
+30 at the slice).
 
 11.1 Case ``+test=class_hold`` (run V6)
 ---------------------------------------
@@ -428,7 +430,7 @@ rtl``, unpacked outside the repository) and with the current RTL:
 .. table:: Case ``+test=class_hold`` on both releases
 
    ==================================================  ===================  ===================
-   Figure, each of 12 partition rounds                 1.0 (abdffae)        1.1 (working tree)
+   Figure, each of 12 partition rounds                 1.0 (abdffae)        1.1 (7dcf769)    
    ==================================================  ===================  ===================
    holds of the urgent stream in 1,600 cycles          3                    3
    longest hold                                        5 cycles             5 cycles
