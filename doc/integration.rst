@@ -636,7 +636,9 @@ A metal-only fix with the spares takes these steps:
 11 Runs cited
 =============
 
-The figures above come from the runs below. The run table gives each run's
+The figures above come from the runs below. Release 1.1 changed the class
+hold pins and added spares by an ECO, and run S8 repeated the figures of run
+S2 that this document cites, so they stand for both releases. The run table gives each run's
 record.
 
 .. table:: Runs cited
@@ -651,4 +653,10 @@ record.
    S3     both        release run from a clean checkout of commit abdffae,
                       same figures as run S2; clock check at FF on the
                       hand-off's views
+   S8     both        recorded whole sign-off of release 1.1 from a clean
+                      checkout of commit 92caef9, after the ECO: setup,
+                      hold, clock, channel and drop figures within 0.2 ps
+                      and 0.01% of run S2's; spare groups
+   S9     both        release run of release 1.1 from a clean checkout of
+                      commit 268901b
    =====  ==========  ==========================================================
