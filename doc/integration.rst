@@ -218,7 +218,7 @@ mirrored about a vertical axis only.
            ``xb_port``, ``xb_valid``
    spine   ``core_rst_n``                                    1      M4      61.692
    spine   ``req_stored_port``, ``req_stored_valid``         4      M4      61.980 to 62.940
-   spine   ``req_hold[0]``, ``req_hold[1]``, ``req_hold[2]``  3      M4      63.228, 63.132, 63.036
+   spine   ``req_hold[0]`` to ``req_hold[2]``                3      M4      63.228, 63.132, 63.036
    spine   ``req_deficit[7:0]``                              8      M4      63.516 to 65.676
    spine   ``req_urgent``, ``req_first_port``,               12     M4      65.964 to 69.372
            ``req_first_valid``
@@ -659,4 +659,7 @@ record.
                       and 0.01% of run S2's; spare groups
    S9     both        release run of release 1.1 from a clean checkout of
                       commit 268901b
+   S10    both        release run repeated from a clean checkout of commit
+                      3c01464 (documents only changed), with the hand-off
+                      manifest and further DRC seeds
    =====  ==========  ==========================================================

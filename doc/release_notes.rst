@@ -367,8 +367,8 @@ sign-off from a clean checkout of commit 92caef9, and the release run S9.
    first beat, channel to master       <= 11 cycles          9 cycles                         S8
    slice throughput                    57.6 GB/s             57.606 GB/s                      S8
    scrub interval                      <= 16,384 cycles      8,272 cycles longest wait        V7
-   weighted shares                     +/- 0.05, 0.08 with   0.003 and 0.024 largest error    V7
-                                       a losing first choice
+   weighted shares                     +/- 0.05, 0.08 when   0.003 and 0.024 largest error    V7
+                                       first choice loses
    cells per partition                 about 21,000          21,044 synthesized, buffers and  S8
                                                              ties aside
    cells at the top                    about 15,000          12,308 synthesized, buffers and  S8
@@ -411,9 +411,11 @@ adds to each of them, and are pessimistic by about 11.4 mW per partition
    F4    The floor case expects a count measured on      Open: the specification's rules leave the count
          the RTL.                                        open (7 or 8 of 12 depending on two unstated
                                                          points), so the case keeps the measured 8.
-   F5    DRC ran on a share of the windows.              Further seeds ran on the release layouts; the
-                                                         release record (section 7) gives the share
-                                                         covered and why it stopped there.
+   F5    DRC ran on a share of the windows.              Listed: seeds 1 to 4 at the partition and 1 and
+                                                         2 at the top ran on the layouts of run S10, all
+                                                         passing; with the default draw they cover at
+                                                         least 73.5% and 36.2% of the windows. The runs
+                                                         stopped for time (release record, section 7.5).
    F6    The utilization row gave the floorplan figure   Closed: both figures are given above, each with
          only.                                           its run.
    F7    The register files' power is counted twice.     Closed: the integration notes (section 8.2) say
@@ -423,7 +425,8 @@ adds to each of them, and are pessimistic by about 11.4 mW per partition
 6.6 Open items
 --------------
 
-* F3 and F4 above.
+* F3 and F4 above, and the DRC windows that no run drew (F5): at least
+  26.5% of the partition's and 63.8% of the top's.
 * Slice survivors 27, 28, 94 and 109. Survivor 28, a changed order of the
   scrubber's visits, could change one cycle of urgency in a corner that no
   run arranges and has no test.

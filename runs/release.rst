@@ -353,7 +353,8 @@ layouts with ``--only`` while the flow was built up.
 -------------------
 
 Run S8 ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit 92caef9 in 75 minutes, beside four DRC runs of section 7.4. Release
+commit 92caef9 in 75 minutes, beside DRC runs with other seeds whose
+reports were not kept (section 7.5 gives those of run S10). Release
 1.0 was rebuilt from its commit and matched its checksums, and the ECO ran
 on it at both levels:
 
@@ -408,3 +409,135 @@ removed, none resized or moved and 190 rerouted at the top. Of the cells
 added, 392 and 336 are spares. The slice's survivors are 13 (proved
 equivalent by ``make proof-grant-port``), 27, 28, 94 and 109, with the
 reasons in ``runs/verification.rst``.
+
+7.3 Release runs S9 and S10
+---------------------------
+
+Run S9 ran ``make signoff SIGNOFF_FLAGS=--release`` and then ``make
+handoff`` from a clean checkout of commit 268901b in 63 minutes: SIGNOFF
+PASS at ``spica_chan`` (31 passed, ``record`` 16 of 16, ``frozen`` judged)
+and at ``spica_qrs`` (32 passed, ``record`` 17 of 17, ``frozen`` judged),
+every project check passing, and a hand-off folder of 28 files. Its build
+folder was not kept, so the excerpts and the manifest below come from run
+S10.
+
+Run S10 repeated the same from a clean checkout of commit 3c01464, whose
+changes from 268901b are documents only, under sign-off 1.6d, in 129
+minutes beside the continuous-integration run and the DRC runs of section
+7.5. Every figure equals run S8's:
+
+.. code-block:: text
+
+   build/release-1.0/src: OK x 8 (sha256sum -c flow/release-1.0.sha256)
+   FLOW NOTE: 6_final setup worst slack 14.5 ps, TNS 0.0 ps, hold worst slack 8.7 ps
+   FLOW NOTE: ECO: 24 cells added, 4 registers removed, 18 gates swept, 50 nets touched
+   FLOW NOTE: 5_route setup worst slack 69.0 ps, TNS 0.0 ps, hold worst slack 11.6 ps
+   signoff 1.6d: spica_chan (block, asap7)
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       6 of 6 items passed, 210 s
+   PASS  drc          3 of 3 items passed, 1514 s
+         note: the deck ran on 36 of the die's 98 windows; --seed draws others
+         note: 17030 markers lie in 12 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1666 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... synth_cells=21050 cell_area_um2=3676.7 power_mw=30.993
+            setup_slack_ns=0.022552 hold_slack_ns=0.008477
+   SIGNOFF PASS spica_chan: 31 passed; not applicable: antenna, levels, faults
+   signoff 1.6d: spica_qrs (block, asap7)
+   N/A   antenna      the kit has no antenna rules
+   PASS  frozen       6 of 6 items passed, 256 s
+   PASS  drc          3 of 3 items passed, 2802 s
+         note: the deck ran on 112 of the die's 560 windows; --seed draws others
+         note: 106752 markers lie in 15 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2904 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=12313 cell_area_um2=2779 power_mw=132.11
+            setup_slack_ns=0.076671 hold_slack_ns=0.011489
+   SIGNOFF PASS spica_qrs: 32 passed; not applicable: antenna, faults
+   reset-x: pass
+   FIGURE flat_budget_margin_ns_shift_FF 0.0072
+   flat_timing: PASS, func SS / func FF / shift SS / shift FF
+   cell_shares: PASS (hold 4.11% and 2.84%, SLVT 2.12% and 1.86%)
+   proof-grant-port: pass
+   scan_shift spica_chan: PASS
+   scan_shift spica_qrs: PASS
+   check_floorplan: all checks passed
+   FIGURE plain_channel_um 1.032
+   check_htree: PASS (1.4 ps spread, 308.6 ps insertion, 27.8 ps skew)
+   handoff: 28 files in build/handoff/MANIFEST, commit 3c014647c1c6eafa5d0eeaf2226ebc04276a8429
+
+The release runs leave ``record`` applicable, since they compare with
+``runs/signoff.csv``. The reasons of the checks that stay not applicable
+are the ones that the report prints, as in run S8's table above.
+
+7.4 Hand-off manifest of run S10
+--------------------------------
+
+Written by ``make handoff`` (``scripts/handoff.py``); the partition's LEF
+and the slice's netlist have the checksums that run S9's manifest gave.
+
+.. code-block:: text
+
+   # commit 3c014647c1c6eafa5d0eeaf2226ebc04276a8429
+   # signoff  spica_chan   PASS     50 inputs unchanged
+   # signoff  spica_qrs    PASS     51 inputs unchanged
+   c2cc4317f696b358b402f7c64d2341e65fdc316dd3616b7e040259a46443d10d  partition/spica_chan.gds
+   23ec579aed1d1dae10ec059c2cdbc367048219994254bd47fff246e71a483ebc  partition/spica_chan.lef
+   dea6d78085dd0892ebfecaa9c7c7a0284345c8233c4b1cef6e250876f9dc4123  partition/spica_chan.sdc
+   e187daf780bf124e9c9bfcdd86c0ed752669ce03237e99619353a7a7912aed9a  partition/spica_chan.v
+   3051cfba43a28f4b0b03ddafa0249805e296b1b8875cf5e01be9b01331a90b82  partition/spica_chan_fast.lib
+   f5efdaaeb4bc88f3196f17bf3fbb33c76591649b4ba3cf97f0a0c74123f075fc  partition/spica_chan_slow.lib
+   20adf5efc8f3ebe618ee227a4140e4a00aae8cd903f8a524e8c824d19e4be2cd  partition/spica_chan_typical.lib
+   73ab4d338c2dcb2ef5d4fb3fa74a21e33a075ca534bdc1032fa24e727926c1ef  slice/spica_qrs.gds
+   c44b8d0d4a839667b6d403adb6601f24ca65885ce5ce74d040a0aef53b6e42dd  slice/spica_qrs.lef
+   9c3cd2fdd07bf388b36e894eb1482d7bdf310ca96beb4dad1b05084c350518be  slice/spica_qrs.v
+   9ff85f40fb6bb48d75ee8f5772968e3f79b22fb7498fd993c9e3b18046e6cebc  slice/spica_qrs_fast.lib
+   37616406050c6b295fc8ef78b9b31e5caee311969e17edb8574aef9e8da2ffea  slice/spica_qrs_slow.lib
+   cb165d43aad4011d935ed958b9e417f46a8a8330a5db409772da7a658beae0f2  slice/spica_qrs_typical.lib
+   9f10af286e278dfdbee0ea09fc190b7bc51c3411388f0cd92cd43906ed69013f  slice/spica_qrs_func.sdc
+   bfe938480b992679a57f2068c2d2716c5f78cc326e787fd2d71c487188ed5d5e  slice/spica_qrs_shift.sdc
+
+The other 13 files (parasitics, pins, placements, clock arrival, the H-tree
+script and figures) are listed in the manifest itself. The flat clock
+figures of the hand-off are 0.8, 306.2 and 28.6 ps at SS and 0.7, 183.7 and
+24.9 ps at FF (spread, insertion, skew).
+
+7.5 DRC windows (run S10)
+-------------------------
+
+Sign-off's DRC draws 36 of the partition's 98 windows and 112 of the top's
+560 in each run. On the layouts of run S10 it ran with the default draw and
+with further seeds, each ``signoff run ... --only drc --seed N -j 2`` with
+its own ``--out``. Every run passed with no marker outside the rules that
+stock blocks break. The default draws ran inside the whole run, which gives
+no time of their own:
+
+.. table:: DRC runs on the release 1.1 layouts
+
+   ==========  =======  =====  ============================  ========
+   Level       Seed     Time   Markers in stock rules        Verdict
+   ==========  =======  =====  ============================  ========
+   spica_chan  default  --     17,030 in 12 rules            PASS
+   spica_chan  1        24 m   18,064                        PASS
+   spica_chan  2        24 m   17,514                        PASS
+   spica_chan  3        21 m   17,884                        PASS
+   spica_chan  4        21 m   19,076                        PASS
+   spica_qrs   default  --     106,752 in 15 rules           PASS
+   spica_qrs   1        91 m   114,022                       PASS
+   spica_qrs   2        93 m   115,245                       PASS
+   ==========  =======  =====  ============================  ========
+
+``scripts/drc_windows.py`` places each drawn window in the die's grid
+(7 x 14 and 20 x 28 windows of 10 um) and counts the grid cells drawn at
+least once. It reads 73.5% of the partition (72 of 98) and 36.2% of the top
+(203 of 560) for these runs. Both are lower bounds: a window that a register
+file fills has its small shapes at one edge and can land in the next cell.
+The runs stopped there because of time. A top run took 90 minutes beside the
+others, and covering each of the 560 windows once by random draws of 112
+would take some 20 further runs; the undrawn share is open
+(``doc/release_notes.rst``, section 6.6).
+

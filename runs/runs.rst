@@ -92,9 +92,18 @@ fill, taps or macros. Each run has its record in this folder.
                      92caef9, recorded (release 1.1 ECO)
    S8    spica_qrs   whole sign-off, clean checkout         sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
    S8    slice       flat timing, budgets by group          flat        +22.6     0       +8.5      --        --    --        release, section 7
+   S9    spica_chan  release run, clean checkout of         sign-off    +22.6     0       +8.5      0         0     3,677     release, section 7
+                     268901b, then hand-off
+   S9    spica_qrs   release run, clean checkout            sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
+   S10   spica_chan  release run repeated, clean checkout   sign-off    +22.6     0       +8.5      0         0     3,677     release, section 7
+                     of 3c01464, sign-off 1.6d, hand-off
+   S10   spica_qrs   release run repeated                   sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
+   S10   both        DRC with seeds 1 to 4 (partition) and  drc         --        --      --        0         --    --        release, section 7
+                     1 and 2 (top)
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
-Run S8 is the figure source of the README for release 1.1, and
+Run S8 is the figure source of the README for release 1.1, runs S9 and S10
+(the release runs) gave the same figures, and
 ``runs/signoff.csv`` holds its recorded figures (written by ``signoff run
 --record``). Run S2 was the figure source of release 1.0. Run S1 was the
 figure source before the review fixes. Run V1 judged only coverage and
