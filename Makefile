@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
+.PHONY: FORCE ci signoff signoff-1.1 layouts-1.1 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
         function-chan function-qrs early-chan early-qrs
 
 content_stamp = mkdir -p $(dir $(1)) \
@@ -107,6 +107,9 @@ early-chan:
 	test -f "$(CHAN_EARLY_DEF)"
 	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_EARLY_DEF) --out build/signoff/spica_chan.early
 
+early-chan-1.2: build/release-1.2/spica_chan/final/spica_chan.def
+	$(SIGNOFF) run signoff/release-1.2/spica_chan.toml --early $< --out build/signoff/release-1.2/spica_chan.early
+
 # The top is judged with the partition's timing views, so that paths into and
 # out of the copies are timed too.
 CHAN_EARLY_VIEWS ?= build/spica_chan/views
@@ -118,14 +121,21 @@ early-qrs: build/spica_qrs/1_synth.v
 # Continuous integration
 # ----------------------------------------------------------------------------
 
+# The bench, coverage and mutants are judged on release 1.2's patched RTL;
+# the layouts are built through release 1.2's partition and proved equal to
+# it.
 ci:
-	$(MAKE) -j2 function-chan function-qrs
+	$(MAKE) patched-1.2
+	$(MAKE) -j2 function-chan-1.2 function-qrs-1.2
 	$(MAKE) synth-chan
 	$(MAKE) gds-chan
 	$(MAKE) equiv-chan-final
 	$(MAKE) synth-qrs
 	$(MAKE) route-qrs
-	$(MAKE) early-chan early-qrs
+	$(MAKE) synth-chan-1.2
+	$(MAKE) gds-chan-1.2
+	$(MAKE) equiv-chan-1.2
+	$(MAKE) early-chan early-qrs early-chan-1.2
 	$(MAKE) check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -142,12 +152,22 @@ SIGNOFF_CHECKS += check-floorplan check-channels check-htree
 # A release run records its figures: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS  ?=
 
-# Every level is judged even when one fails, and the target fails at the end.
-signoff:
+# Release 1.2 is built on release 1.1's layouts and judged with its own
+# configurations; make signoff-1.1 judges release 1.1. Every level is judged
+# even when one fails, and the target fails at the end.
+signoff: layouts-1.1
+	$(MAKE) synth-chan-1.2
+	$(MAKE) gds-chan-1.2
+	$(MAKE) gds-qrs-1.2
+	$(MAKE) signoff-1.2
+
+layouts-1.1:
 	$(MAKE) synth-chan
 	$(MAKE) $(CHAN_LAYOUT)
 	$(MAKE) synth-qrs
 	$(MAKE) $(QRS_LAYOUT)
+
+signoff-1.1: layouts-1.1
 	status=0; \
 	$(SIGNOFF) run signoff/spica_chan.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/spica_qrs.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -161,3 +181,9 @@ signoff:
 # make handoff packs what make signoff built into build/handoff with its
 # manifest; make views-update copies the partition's views into views/.
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------------------
+
+include flow/release-1.2.mk
