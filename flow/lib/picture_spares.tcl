@@ -24,10 +24,21 @@ foreach {control visible} $view {
   lappend options -display_option [list $control $visible]
 }
 
-# Spares in one colour, the cells that the ECO added in another
-set spares [select -name spare_* -type Inst -highlight 4]
+# Spares in one colour, the cells that the ECO added in another, and the
+# spares that a metal-only ECO took (PICTURE_USED) in a third
+set taken  [expr {[info exists ::env(PICTURE_USED)] ? $::env(PICTURE_USED) : {}}]
+set spares 0
+set used   0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {$name in $taken} {
+    incr used [select -name $name -type Inst -highlight 2]
+  } elseif {[string match spare_* $name]} {
+    incr spares [select -name $name -type Inst -highlight 4]
+  }
+}
 set added  [select -name eco_* -type Inst -highlight 1]
-puts "picture: $spares spare cells, $added ECO cells highlighted"
+puts "picture: $spares spare cells, $added ECO cells, $used spares taken, highlighted"
 
 gui::fit
 set die  [[ord::get_db_block] getDieArea]

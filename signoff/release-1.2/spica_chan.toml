@@ -185,14 +185,15 @@ reason = "the partition has no reset synchronizer to bypass; the pin keeps its t
 # Committed views
 # ----------------------------------------------------------------------------
 
-# The spare-cell edits leave the partition's abstract and timing views as
-# release 1.1 committed them.
+# The spare-cell edits leave the abstract as release 1.1 committed it. The
+# timing views of release 1.2 are committed beside it by make
+# views-update-1.2.
 [[rebuilt]]
 committed = "views/spica_chan/*.lef"
 built     = "build/release-1.2/spica_chan/views/*.lef"
 
 [[rebuilt]]
-committed = "views/spica_chan/*.lib"
+committed = "views/release-1.2/spica_chan/*.lib"
 built     = "build/release-1.2/spica_chan/views/*.lib"
 
 # ----------------------------------------------------------------------------
