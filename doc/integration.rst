@@ -633,6 +633,45 @@ A metal-only fix with the spares takes these steps:
    ``[frozen]`` keeping ``base_layers`` as well as the placement, and with
    ``equiv`` against the resynthesized RTL.
 
+Release 1.2 made its fix (finding DR-28) in this way on the partition.
+``scripts/eco_spares.py`` compares the release 1.1 netlist with the patched
+RTL's synthesis on random values, finds for each changed register the
+smallest edit of one or two spare cells over nets that the layout already
+carries, and accepts an edit only if its function reads exactly the inputs
+of the new logic. The partition's final netlist is then proved equal to the
+patched RTL. Each of the eight ``losing`` registers of the scheduler takes
+``D & (losing | eligible)`` in front of its data pin: a NAND2 (or an AOI22
+with its second pair left on the tie) of the register's inverted output and
+the queue's inverted eligibility, and an AO22 with its second pair on the
+tie as the AND. The table lists the groups that release 1.2 used.
+
+.. table:: Spares used by release 1.2 (partition)
+
+   ============  =================  ============================  ===========
+   Group         Place (um)         Cells taken                   Left
+   ============  =================  ============================  ===========
+   ``g14``       60.48, 69.70       2 NAND2, AOI22, AO22          8
+   ``g16``       47.70, 87.06       AO22                          11
+   ``g17``       60.58, 87.06       2 NAND2, AOI22, AO22          8
+   ``g19``       47.31, 104.05      AO22                          11
+   ``g20``       60.47, 104.28      NAND2, AOI22, AO22            9
+   ``g24``       60.37, 121.37      AO22                          11
+   ``sched1``    61.76, 112.86      AO22                          11
+   ``sched2``    61.95, 112.73      AO22                          11
+   ============  =================  ============================  ===========
+
+The last column counts the group's gates and flip-flops left, of 12 beside
+its two tie cells. Of the partition's 336 spare gates and flip-flops, 320 are
+left, among them all 56 flip-flops, 20 AO22 and every OAI22, NOR2, BUF and
+INV. The top's spares are untouched.
+
+The ceiling on rerouted nets in the release 1.2 configuration follows from
+the edit's form. Each changed register touches at most six nets: the two new
+nets, its previous data net, and the up to three nets that the spares read.
+Each spare group used gives up one tie net, and the groups number at most
+eight. That is 56 nets, and a quarter more allows for neighbouring nets that
+the detailed router rips up and routes again, which gives 70.
+
 11 Runs cited
 =============
 

@@ -250,9 +250,12 @@ partition charges one beat to its port, whichever pass granted it, and a
 deficit never falls below minus the largest quantum. A first choice that the
 spine does not grant passes the pointer on to the next queue and keeps its
 deficit, so a port that loses its first choice to another partition does not
-hold the pointer. When only queues that keep losing still hold deficit, every
-queue's deficit grows by its quantum, capped at the quantum, and a new round
-starts.
+hold the pointer. The miss marks the queue as losing only if, when the grant
+would have arrived, the queue still holds a beat that the spine has not
+granted and its credit flag is set; a queue whose last beat was granted
+meanwhile is not marked. When only queues that keep losing still hold
+deficit, every queue's deficit grows by its quantum, capped at the quantum,
+and a new round starts.
 
 The partition sends its pick every cycle as its first choice, together with
 the mask of its urgent queues and the mask of queues whose deficit is

@@ -275,8 +275,13 @@ rules:
 * A first choice that the spine does not grant passes the pointer on to the
   next queue and keeps its deficit.
 
-* A queue whose first choice was not granted is marked losing until the spine
-  grants it. When the pointer rests on a losing queue that holds deficit and
+* A first choice that the spine does not grant marks its queue losing, but
+  only if the queue could still be sent in the cycle in which the grant would
+  have reached the partition: it still holds a beat that the spine has not
+  granted and its credit flag is set. A queue whose last beat was granted
+  while the miss was in flight lost no port to another partition and is not
+  marked (finding DR-28, release 1.2). The mark stays until the spine grants
+  the queue. When the pointer rests on a losing queue that holds deficit and
   no other eligible queue holds a positive deficit, a new round starts: every
   queue's deficit grows by its quantum, capped at the quantum, as on an
   arrival of the pointer.

@@ -11,7 +11,7 @@
 
 .PHONY: patched-1.2 synth-chan-1.2 eco-edits-chan-1.2 gds-chan-1.2 gds-qrs-1.2 equiv-chan-1.2 \
         function-chan-1.2 function-qrs-1.2 signoff-1.2 checks-1.2 handoff-1.2 picture-chan-1.2 \
-        views-update-1.2
+        views-update-1.2 eco-metal-fails
 
 R12       := build/release-1.2
 R12_SRC   := $(R12)/src
@@ -131,6 +131,20 @@ $(R12_CHAN)/views/spica_chan.gds: $(R12_CHAN)/final/spica_chan.gds
 R12_CHAN_VIEWS := $(addprefix $(R12_CHAN)/views/spica_chan,_slow.lib _typical.lib _fast.lib .lef .v .gds)
 
 gds-chan-1.2: $(R12_CHAN_VIEWS)
+
+# The stage must stop on an edit that adds a cell, as a metal-only change
+# may not.
+R12_BAD_EDITS := tests/cases/eco_metal_adds_cell
+
+eco-metal-fails: $(R12_CHAN)/stamps/6_final
+	@mkdir -p $(R12)/cases/logs
+	@if env CHAN_BUILD=$(R12)/cases CHAN_NETLIST=$(R12_CHAN)/1_synth.v CHAN_START=$(CHAN_BUILD)/6_final.odb \
+	    CHAN_SDC=$(CHAN_SDC) FLOW_HOME=$(FLOW_HOME) CHAN_ECO_EDITS=$(R12_BAD_EDITS) CHAN_STEP=eco \
+	    $(CHAN_PNR) $(CHAN_FLOW)/eco_metal.tcl > $(R12)/cases/logs/eco_metal_bad.out 2>&1; then \
+	  echo "eco_metal.tcl passed an edit that adds a cell"; exit 1; fi
+	@grep -h 'FLOW FAIL' $(R12)/cases/logs/eco_metal_bad.out
+	@grep -q 'FLOW FAIL.*added or removed cells' $(R12)/cases/logs/eco_metal_bad.out
+	@echo "eco-metal-fails: the stage stopped on the added cell"
 
 # The patched partition netlist, spares and all, against the patched RTL
 equiv-chan-1.2: $(R12_CHAN)/1_synth.v $(R12_CHAN)/6_final.odb

@@ -40,7 +40,9 @@ report_timing_summary 6_start
 global_route -start_incremental
 source [file dirname [info script]]/../lib/eco_edit.tcl
 source [file dirname [info script]]/../lib/eco_metal.tcl
-foreach edit [lsort [glob [file dirname [info script]]/eco/release-1.2/*.tcl]] {
+set edit_dir [expr {[info exists ::env(CHAN_ECO_EDITS)] ? $::env(CHAN_ECO_EDITS) \
+                                                         : "[file dirname [info script]]/eco/release-1.2"}]
+foreach edit [lsort [glob $edit_dir/*.tcl]] {
   stage_note "ECO [file tail $edit]"
   source $edit
 }
