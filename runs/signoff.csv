@@ -6,13 +6,13 @@ spica_chan,core_area_um2,9243.49
 spica_chan,die_area_um2,9629.8
 spica_chan,excepted_endpoints,0
 spica_chan,exceptions,1
-spica_chan,hold_slack_ns,0.008477
+spica_chan,hold_slack_ns,0.008507
 spica_chan,period_ns,1.111
-spica_chan,power_mw,30.9927
-spica_chan,setup_slack_ns,0.022552
-spica_chan,synth_cells,21050
+spica_chan,power_mw,30.9845
+spica_chan,setup_slack_ns,0.022774
+spica_chan,synth_cells,20491
 spica_chan,timed_endpoints,19248
-spica_chan,wire_length_um,164427
+spica_chan,wire_length_um,165034
 spica_qrs,bench_first_beat_latency_cycles,9
 spica_qrs,bench_slice_gbps,57.606
 spica_qrs,cell_area_um2,2779.04
@@ -23,7 +23,7 @@ spica_qrs,exceptions,9
 spica_qrs,hold_slack_ns,0.011489
 spica_qrs,max_delays_ns,11.111
 spica_qrs,period_ns,1.111
-spica_qrs,power_mw,132.106
+spica_qrs,power_mw,132.061
 spica_qrs,setup_slack_ns,0.076671
 spica_qrs,synth_cells,12313
 spica_qrs,timed_endpoints,15783
