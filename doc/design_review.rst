@@ -12,9 +12,12 @@ Spica-QRS design review
 
 The plan was reviewed before design work against the requirements. Each
 finding was worked through the plan as a concrete case, and the plan was fixed.
-Findings DR-15 to DR-19 come from a second review of the plan, and DR-20 to
+Findings DR-15 to DR-19 come from a second review of the plan, DR-20 to
 DR-26 from a review of the built design after the first whole sign-off (run
-S1). DR-20 and DR-21 changed the RTL after its freeze. The specification
+S1), and DR-28 and DR-29 from the review of the release 1.2 rule, which
+worked it through an idle spell, an urgent queue, the deficit floor, a port
+shared by two partitions, a reset, a beat arriving and a credit falling while
+a miss is in flight. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -329,6 +332,40 @@ the test or run that covers it.
        with the new RTL and ``[frozen]`` judged at both levels (release
        record, section 7). Closed.
 
+   * - DR-28
+     - Weakness W7: a first choice that misses only because its queue's last
+       beat was already granted by an earlier first choice in flight marks
+       the queue losing, although no other partition took the port. The stale
+       mark starts a new round when the pointer next reaches the queue. With
+       port n at quantum 4 holding a two-beat overdue burst and port 4 + n at
+       quantum 2 backlogged, port 4 + n takes a turn of six beats where the
+       scheduler's rules give it one.
+     - minor
+     - Release 1.2: a miss marks its queue losing only if the queue still
+       holds a beat that the spine has not granted and its credit flag is
+       set when the grant would have arrived (specification, section 3.7).
+       Made as a metal-only ECO with spare cells on the release 1.1 layout.
+     - ``+test=first_miss`` compares the grant order of every partition with
+       the reference model's scheduler: 42 of 328 grants out of order on the
+       1.1 RTL, none on 1.2 (verification record). Closed, with residual
+       cases listed under W7.
+   * - DR-29
+     - Partitions 0 and 1 are both backlogged on ports 0, 2, 4 and 5 at
+       quanta 2:4:8:0, bursts of 1 to 16 beats, prompt masters, no urgency.
+       Both pointers meet on port 4, the spine alternates the winner, and
+       the loser passes its pointer on, while the cap at one quantum and the
+       new-round refill drop the turn that it lost. Each partition gets
+       shares of 0.188, 0.375, 0.312 and 0.125 against 0.133, 0.267, 0.533
+       and 0.067 (error 0.221), although port 4 is busy in only 62.5% of
+       cycles. Found by the review of DR-28 in releases 1.1 and 1.2 alike.
+     - serious
+     - None yet. The fix changes the scheduler's rules beyond what spare
+       cells can build, so it waits for a functional release. The
+       specification states the case as outside its share tolerances.
+     - ``+test=shared_ports`` asserts the specification's tolerance and
+       fails on both releases; it is a listed miss and is not among the
+       sign-off runs (verification record). Open.
+
 2 Known weaknesses
 ==================
 
@@ -352,9 +389,18 @@ rule of the specification, and each is stated here so that it can be judged.
    W4    The cycle-level protocol model abstracts the        Starvation of one partition by another on a shared
          partition's pick to any grantable port and sends    port is covered by the testbench only (the Spica-QRS
          first choices from one partition only.              protocol model check, section 5).
-   W7    A first choice that misses on a port whose last     In the plain mix of bursts of 1 to 16 beats at
-         beat is already granted marks its queue losing,     2:4:8:0 the largest share error rose from 0.009 to
-         although no other partition took the port.          0.026, within the 0.05 of the specification.
+   W7    A first choice that misses on a port whose last     Narrowed by DR-28 in release 1.2. A miss is still
+         beat is already granted marks its queue losing,     marked when a new beat for the port is stored in
+         although no other partition took the port.          the three cycles around the spine's decision (41%
+                                                             to 66% of such misses in the review's runs); a
+                                                             loss to another partition is not marked when that
+                                                             partition took the port's last credit and the
+                                                             credit flag is low when the miss is judged; and a
+                                                             miss caused by the partition's own last credit is
+                                                             marked when a credit returns by then. Every share
+                                                             tolerance held in those runs. Judging the miss
+                                                             from the spine's own outcome, sent back with the
+                                                             grant, would remove all three.
    W8    The grant hold of DR-21 stopped the whole           Closed in release 1.1 by finding DR-27: the hold now
          partition, not only the starved class.              covers only the starved class's ports.
    ====  ==================================================  ===================================================

@@ -274,6 +274,13 @@ rules:
   largest quantum.
 * A first choice that the spine does not grant passes the pointer on to the
   next queue and keeps its deficit.
+* The pointer and the deficits follow these rules whether or not an urgent
+  queue takes the first choice. While urgent queues are sent, the pointer
+  still rests on a queue whose deficit is positive, moves on from a queue
+  whose deficit is 0 or less, and refills the queue that it reaches.
+* The queue that the pointer reaches is sent as the first choice in that
+  cycle, even when its deficit after the refill is 0 or less. In the next
+  cycle the pointer moves on from it unless its deficit is positive.
 
 * A first choice that the spine does not grant marks its queue losing, but
   only if the queue could still be sent in the cycle in which the grant would
@@ -1006,6 +1013,8 @@ plusargs, as the table shows.
                           disabled port's backlog, the forced scrub and its hold
    ``+test=class_hold``   grant hold of one class beside backlogs of the other
                           two, in every class and partition
+   ``+test=first_miss``   first choices that miss after the queue's last beat
+                          was granted, grant order against the model's scheduler
    ``+test=core_reset``   core reset alone, in mid-traffic, and an access in the
                           first cycle after it
    ``+test=apb_reset``    APB reset alone, in mid-traffic, and an access in the

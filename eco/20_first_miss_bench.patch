@@ -1,5 +1,7 @@
 Release 1.2 bench: a scheduler model of one partition in the reference model,
-the floor case taken from it, and the case +test=first_miss of finding DR-28.
+the floor case taken from it, and inside +test=qos the cases of finding DR-28
+(first_miss) and of the plain mix of bursts of 1 to 16 beats; +test=shared_ports
+is the listed miss of finding DR-29 and is not among the sign-off runs.
 
 diff --git a/tb/spica_ref_model.sv b/tb/spica_ref_model.sv
 index 07bdf04..2ec0494 100644
@@ -263,11 +265,16 @@ index 07bdf04..2ec0494 100644
          delivered_from[channel][m]++;
          total_delivered++;
 diff --git a/tb/spica_tb.sv b/tb/spica_tb.sv
-index b09c1f5..c98661f 100644
+index b09c1f5..a3ddfb3 100644
 --- a/tb/spica_tb.sv
 +++ b/tb/spica_tb.sv
-@@ -32,8 +32,6 @@ module spica_tb;
+@@ -30,10 +30,11 @@ module spica_tb;
+   localparam real         SHARE_TOLERANCE  = 0.05;
+   localparam real         LOSING_TOLERANCE = 0.08;
  
++  // Window of the plain mix and shared port cases, in cycles
++  localparam int          MIX_WINDOW       = 4000;
++
    // Port n's beats among the partition's first beats after an overdue burst
    localparam int          FLOOR_WINDOW     = 12;
 -  localparam int          FLOOR_LEAST      = 8;
@@ -275,7 +282,34 @@ index b09c1f5..c98661f 100644
  
    // A partition's first grants after an idle spell, all to the port that
    // the pointer rests on
-@@ -1197,22 +1195,62 @@ module spica_tb;
+@@ -1018,6 +1019,26 @@ module spica_tb;
+                   real'((quantum_now[ports[i]] == 0) ? 1 : quantum_now[ports[i]]) / real'(weights), tolerance);
+   endtask
+ 
++  // Largest distance of a port's share from its quantum over the sum of
++  // the given ports' quanta, a quantum of 0 counting as 1
++  function automatic real share_error(input int channel, input int ports [$], input int counts [CHANNELS][PORTS]);
++    int  total = 0;
++    int  weights = 0;
++    real worst = 0.0;
++    foreach (ports[i]) begin
++      total   += counts[channel][ports[i]];
++      weights += (quantum_now[ports[i]] == 0) ? 1 : quantum_now[ports[i]];
++    end
++    foreach (ports[i]) begin
++      real share    = (total > 0) ? real'(counts[channel][ports[i]]) / real'(total) : 0.0;
++      real expected = real'((quantum_now[ports[i]] == 0) ? 1 : quantum_now[ports[i]]) / real'(weights);
++      real error    = (share > expected) ? share - expected : expected - share;
++      if (error > worst)
++        worst = error;
++    end
++    return worst;
++  endfunction
++
+   // Every partition backlogged on a port pair of its own
+   task automatic pair_weights(input int even_quantum, input int odd_quantum, input int shift);
+     int counts [CHANNELS][PORTS];
+@@ -1197,22 +1218,62 @@ module spica_tb;
      set_threshold(2, 0);
    endtask
  
@@ -346,7 +380,7 @@ index b09c1f5..c98661f 100644
      for (int n = 0; n < CHANNELS; n++) begin
        send_beats(n, n, 16, 16, -1000, 112);
        send_beats(n, n, 32, 8, 20000, 113);
-@@ -1222,38 +1260,30 @@ module spica_tb;
+@@ -1222,38 +1283,30 @@ module spica_tb;
        wait_accepted(n);
  
      set_ports(8'hFF);
@@ -404,10 +438,166 @@ index b09c1f5..c98661f 100644
    endtask
  
    // Pointer across an idle spell, each partition in turn from the reset
-@@ -2280,6 +2310,74 @@ module spica_tb;
+@@ -1504,6 +1557,11 @@ module spica_tb;
+       stop_traffic();
+       drain(2000);
+     end
++
++    // Grant order after misses on a drained queue, and the plain mix, each
++    // from a core reset
++    test_first_miss();
++    test_plain_mix();
+   endtask
+ 
+   // ==========================================================================
+@@ -2280,6 +2338,218 @@ module spica_tb;
      end
    endtask
  
++  // ==========================================================================
++  // Test: weighted shares of the plain mix
++  // ==========================================================================
++
++  // Cycles in the window at which a port of the set had no beat left in
++  // its partition, counted per partition and port
++  task automatic dry_cycles(input logic [CHANNELS-1:0] channels, input logic [PORTS-1:0] ports,
++                            input int cycles, output int dry [CHANNELS][PORTS]);
++    for (int n = 0; n < CHANNELS; n++)
++      for (int m = 0; m < PORTS; m++)
++        dry[n][m] = 0;
++    repeat (cycles) begin
++      @(negedge core_clk);
++      for (int n = 0; n < CHANNELS; n++)
++        for (int m = 0; m < PORTS; m++)
++          if (channels[n] && ports[m] && u_model.pending(n, m) == 0)
++            dry[n][m]++;
++    end
++  endtask
++
++  // Two partitions at a time, each backlogged on four ports of its own at
++  // quanta 2:4:8:0 with bursts of 1 to 16 beats, so that every backlogged
++  // port can be granted. Each partition runs on both port sets.
++  task automatic test_plain_mix();
++    int  counts [CHANNELS][PORTS];
++    int  dry [CHANNELS][PORTS];
++    int  sets [2][$] = '{'{0, 2, 4, 5}, '{6, 1, 3, 7}};
++    real error;
++    real worst = 0.0;
++
++    power_on();
++    set_quantum(0, 2);
++    set_quantum(2, 4);
++    set_quantum(4, 8);
++    set_quantum(5, 0);
++    set_quantum(6, 2);
++    set_quantum(1, 4);
++    set_quantum(3, 8);
++    set_quantum(7, 0);
++    set_channels('1);
++    for (int round = 0; round < CHANNELS; round++) begin
++      set_ports(8'h00);
++      start_traffic(4'h1 << round, 8'h35, MIX_WINDOW + 600, 1, 16);
++      start_traffic(4'h1 << (round ^ 1), 8'hCA, MIX_WINDOW + 600, 1, 16);
++      wait_cycles(300);
++      set_ports(8'hFF);
++      wait_cycles(200);
++      fork
++        window_counts(MIX_WINDOW, counts);
++        dry_cycles(4'h1 << round | 4'h1 << (round ^ 1), 8'hFF, MIX_WINDOW, dry);
++      join
++      for (int side = 0; side < 2; side++) begin
++        int n = (side == 0) ? round : round ^ 1;
++        check_weights("plain mix, quanta 2:4:8:0", n, sets[side], counts, SHARE_TOLERANCE);
++        foreach (sets[side][i])
++          if (dry[n][sets[side][i]] > MIX_WINDOW / 100)
++            fail($sformatf("m%0d_valid: port %0d of partition %0d had no beat stored for %0d of %0d cycles, so it was not backlogged",
++                           sets[side][i], sets[side][i], n, dry[n][sets[side][i]], MIX_WINDOW));
++        error = share_error(n, sets[side], counts);
++        if (error > worst)
++          worst = error;
++      end
++      stop_traffic();
++      drain(3000);
++    end
++    $display("plain mix: largest share error %0.3f, tolerance %0.3f", worst, SHARE_TOLERANCE);
++    $display("FIGURE plain_mix_share_error %0.3f", worst);
++  endtask
++
++  // ==========================================================================
++  // Test: weighted shares on ports shared by two partitions
++  // ==========================================================================
++
++  // Partitions 0 and 1 both backlogged on ports 0, 2, 4 and 5 at quanta
++  // 2:4:8:0, with bursts of 1 to 16 beats and prompt masters. Each port is
++  // grantable to both, so the plain tolerance applies to each partition's
++  // shares. Port 4 cannot carry 8/15 of both partitions' grants at one
++  // grant per partition per cycle, but 0.5 each keeps every share within
++  // 0.034 of its nominal value. The port 4 figures show how the port is
++  // shared: its busy fraction, and its runs of beats from one partition.
++  task automatic test_shared_ports();
++    int  counts [CHANNELS][PORTS];
++    int  dry [CHANNELS][PORTS];
++    int  ports [$] = '{0, 2, 4, 5};
++    int  busy = 0;
++    int  runs [CHANNELS] = '{default: 0};
++    int  run_beats [CHANNELS] = '{default: 0};
++    int  owner = -1;
++    real error;
++    real worst = 0.0;
++
++    power_on();
++    set_quantum(0, 2);
++    set_quantum(2, 4);
++    set_quantum(4, 8);
++    set_quantum(5, 0);
++    set_channels('1);
++    set_ports(8'h00);
++    start_traffic(4'h3, 8'h35, MIX_WINDOW + 600, 1, 16);
++    wait_cycles(300);
++    set_ports(8'hFF);
++    wait_cycles(200);
++    fork
++      window_counts(MIX_WINDOW, counts);
++      dry_cycles(4'h3, 8'h35, MIX_WINDOW, dry);
++      repeat (MIX_WINDOW) begin
++        @(negedge core_clk);
++        if (m_valid[4]) begin
++          int n = int'(m_chan[4]);
++          busy++;
++          run_beats[n]++;
++          if (n != owner)
++            runs[n]++;
++          owner = n;
++        end else begin
++          owner = -1;
++        end
++      end
++    join
++
++    for (int n = 0; n < 2; n++) begin
++      check_weights("shared ports, quanta 2:4:8:0", n, ports, counts, SHARE_TOLERANCE);
++      foreach (ports[i]) begin
++        int total = counts[n][0] + counts[n][2] + counts[n][4] + counts[n][5];
++        $display("FIGURE shared_ports_share_p%0d_m%0d %0.3f", n, ports[i],
++                 (total > 0) ? real'(counts[n][ports[i]]) / real'(total) : 0.0);
++        if (dry[n][ports[i]] > MIX_WINDOW / 100)
++          fail($sformatf("m%0d_valid: port %0d of partition %0d had no beat stored for %0d of %0d cycles, so it was not backlogged",
++                         ports[i], ports[i], n, dry[n][ports[i]], MIX_WINDOW));
++      end
++      error = share_error(n, ports, counts);
++      if (error > worst)
++        worst = error;
++      $display("shared ports, port 4: partition %0d sent %0d beats in %0d runs of %0.1f beats on average",
++               n, run_beats[n], runs[n], (runs[n] > 0) ? real'(run_beats[n]) / real'(runs[n]) : 0.0);
++    end
++    $display("shared ports: largest share error %0.3f, tolerance %0.3f; port 4 busy %0.3f of %0d cycles",
++             worst, SHARE_TOLERANCE, real'(busy) / real'(MIX_WINDOW), MIX_WINDOW);
++    $display("FIGURE shared_ports_share_error %0.3f", worst);
++    $display("FIGURE shared_ports_port4_busy %0.3f", real'(busy) / real'(MIX_WINDOW));
++    stop_traffic();
++    drain(3000);
++  endtask
++
 +  // ==========================================================================
 +  // Test: first choice missed after the last beat
 +  // ==========================================================================
@@ -479,11 +669,13 @@ index b09c1f5..c98661f 100644
    // ==========================================================================
    // Test: core reset alone
    // ==========================================================================
-@@ -2566,6 +2664,7 @@ module spica_tb;
+@@ -2566,6 +2836,9 @@ module spica_tb;
        "timebase":   test_timebase();
        "scrub":      test_scrub();
        "class_hold": test_class_hold();
 +      "first_miss": test_first_miss();
++      "plain_mix":  test_plain_mix();
++      "shared_ports": test_shared_ports();
        "core_reset": test_core_reset();
        "apb_reset":  test_apb_reset();
        default:    fail($sformatf("no test named %s", test_name));

@@ -11,7 +11,7 @@
 
 .PHONY: patched-1.2 synth-chan-1.2 eco-edits-chan-1.2 gds-chan-1.2 gds-qrs-1.2 equiv-chan-1.2 \
         function-chan-1.2 function-qrs-1.2 signoff-1.2 checks-1.2 handoff-1.2 picture-chan-1.2 \
-        views-update-1.2 eco-metal-fails
+        views-update-1.2 eco-metal-fails bench-open-1.2
 
 R12       := build/release-1.2
 R12_SRC   := $(R12)/src
@@ -237,3 +237,18 @@ picture-chan-1.2: $(R12_CHAN)/final/spica_chan.def
 	  $(CHAN_VIEW) -gui flow/lib/picture_spares.tcl > $(R12_CHAN)/logs/picture.out 2>&1 \
 	  || { tail -n 20 $(R12_CHAN)/logs/picture.out; exit 1; }
 	grep -h '^picture:' $(R12_CHAN)/logs/picture.out
+
+# ----------------------------------------------------------------------------
+# Listed miss
+# ----------------------------------------------------------------------------
+
+# +test=shared_ports asserts the specification's share tolerance with two
+# partitions backlogged on the same ports (finding DR-29, open). It fails on
+# releases 1.1 and 1.2 alike, so it stands outside the sign-off runs, and
+# this target fails while the finding is open.
+bench-open-1.2: $(R12_SRC)/patched
+	$(MAKE) bench TB_DESIGN=designs/release-1.2/spica_qrs.json TB_BUILD=$(R12)/tb
+	$(R12)/tb/bench/obj/spica_tb +test=shared_ports +period_ns=$(TB_PERIOD) > $(R12)/tb/bench/shared_ports.log 2>&1; \
+	  grep -h 'largest share error\|^FIGURE' $(R12)/tb/bench/shared_ports.log; \
+	  verdict=$$(grep -v '^- \|^FIGURE ' $(R12)/tb/bench/shared_ports.log | grep -v '^$$' | tail -1); \
+	  echo "shared_ports: $$verdict"; test "$$verdict" = "BENCH PASS"

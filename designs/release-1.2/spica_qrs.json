@@ -77,7 +77,6 @@
       "+test=timebase",
       "+test=scrub",
       "+test=class_hold",
-      "+test=first_miss",
       "+test=core_reset",
       "+test=apb_reset"
     ]

@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. release_1_2.rst
+.. Record of the release 1.2 metal-only ECO and its runs
+.. ===========================================================================
+
+==========================
+Release 1.2 run record
+==========================
+
+1 Metal-only ECO on the partition
+=================================
+
+Release 1.2 makes finding DR-28 in the metal layers of the release 1.1
+partition. The stage ``flow/spica_chan/eco_metal.tcl`` reads the final
+database of release 1.1 as make builds it, runs the edit script that
+``scripts/eco_spares.py`` wrote, routes only the touched nets and fails if a
+cell was added, removed, moved or resized. The router's repair does not run.
+Timing below is the stage's own report on its extraction (SS, setup and worst
+hold); the start reads +14.5 ps and +8.7 ps.
+
+1.1 Attempts
+------------
+
+Three edit sets were tried, each generated, routed and timed in the stage.
+
+.. table:: Edit sets of the metal-only ECO
+
+   =====  ======================================  ======  =========  ==============  ==========================
+   Run    Edit                                    Spares  Setup      Equivalence     Outcome
+   =====  ======================================  ======  =========  ==============  ==========================
+   M1     one NAND2 in the port decode of each    8       -76.7 ps   not run         rejected, timing
+          miss, in front of an OR3
+   M2     ``D & (losing | x)`` at each register,  16      +6.1 ps,   NOT-EQUIVALENT  rejected, five of eight
+          ``x`` chosen on random values alone             +9.7 ps                    edits wrong
+   M3     as M2, ``x`` reading exactly the        16      +14.5 ps   EQUIVALENT      kept
+          inputs of the new logic
+   =====  ======================================  ======  =========  ==============  ==========================
+
+M1 took the cheapest edit, one spare per port. The OR3 that decodes a miss
+for a port also feeds the new-round logic, whose paths from ``crd_ok`` to
+``deficit_positive`` are the partition's longest, so the spare NAND2 and its
+wire landed on them::
+
+   Startpoint: crd_ok[6] (input port clocked by core_clk)
+   Endpoint: u_sched.deficit_positive[4]$_SDFF_PP0_
+     1    2.7   48.3   43.6  725.1 v spare_sched1_nand2_1/Y (NAND2x1_ASAP7_75t_R)
+                             -76.7   slack (VIOLATED)
+
+The function of those paths does not change under the new rule, because the
+new round reads the losing flags only for queues that are eligible. The
+search therefore takes, before any cheaper edit, a pin that reaches no
+endpoint but the changed register, which is the register's own data pin:
+``D & (losing | eligible)`` needs a NAND2 of the register's inverted output
+and the queue's inverted eligibility and an AO22 as the AND, two spares a
+register.
+
+M2 chose the eligibility net among nets of the right function on 6,144 random
+values. For five ports it took the inverted credit flag alone, which equals
+the eligibility on those values but not where the queue holds no beat, and
+the equivalence check of the final netlist against the patched RTL failed::
+
+   Found difference for PO: req_deficit[2] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+Its timing read +6.1 ps with the spares at the centre of their loads and
++9.7 ps with the NAND2 drawn towards the gate that drives the eligibility.
+The search now accepts an edit only if the new function reads exactly the
+inputs of the new logic, which rejects the credit flag alone.
+
+M3 is the edit set of the release. It takes the eligibility nets of the new
+logic, and timing equals the start's: the worst path is the same
+``crd_ok`` path as before, and the spares lie off it.
+
+1.2 Figures
+-----------
+
+The table gives the ECO figures from sign-off's ``frozen`` check and the
+stage (run S11).
+
+.. table:: ECO figures of release 1.2
+
+   =====================================  ===============  ===============
+   Figure                                 ``spica_chan``   ``spica_qrs``
+   =====================================  ===============  ===============
+   registers whose logic changed          8                0
+   spares used                            16: 5 NAND2,     0
+                                          3 AOI22 as
+                                          NAND2, 8 AO22
+                                          as AND2
+   cells added                            0                0
+   cells removed                          0                0
+   cells resized                          0                0
+   cells moved                            0                0
+   nets touched by the edits              48               0
+   nets rerouted (sign-off)               53               --
+   =====================================  ===============  ===============
+
+The five nets rerouted beyond the 48 touched are neighbours that the detailed
+router ripped up and routed again.
