@@ -345,10 +345,12 @@ the test or run that covers it.
        holds a beat that the spine has not granted and its credit flag is
        set when the grant would have arrived (specification, section 3.7).
        Made as a metal-only ECO with spare cells on the release 1.1 layout.
-     - ``+test=first_miss`` compares the grant order of every partition with
-       the reference model's scheduler: 42 of 328 grants out of order on the
-       1.1 RTL, none on 1.2 (verification record). Closed, with residual
-       cases listed under W7.
+     - The ``first_miss`` case of ``+test=qos`` compares the grant order of
+       every partition with the reference model's scheduler: 42 of 328
+       grants out of order on the 1.1 RTL, none on 1.2. The plain mix of
+       bursts of 1 to 16 beats at 2:4:8:0 gives a largest share error of
+       0.019 on 1.1 and 0.002 on 1.2 (verification record). Closed, with
+       residual cases listed under W7.
    * - DR-29
      - Partitions 0 and 1 are both backlogged on ports 0, 2, 4 and 5 at
        quanta 2:4:8:0, bursts of 1 to 16 beats, prompt masters, no urgency.

@@ -1,6 +1,6 @@
 .. ===========================================================================
 .. release_notes.rst
-.. Spica-QRS release notes, 1.0 and 1.1
+.. Spica-QRS release notes, 1.0 to 1.2
 .. ===========================================================================
 
 ==============================
@@ -433,4 +433,177 @@ adds to each of them, and are pessimistic by about 11.4 mW per partition
 * The bench judges the class holds at the slice's ports only, since it has no
   probes inside the design.
 * Weaknesses W1, W3, W4 and W7 stand; W8 is closed by this release.
+* Every figure through the register files is an estimate.
+
+7 Release 1.2
+=============
+
+7.1 Change
+----------
+
+Release 1.2 changes one rule of the scheduler. In 1.1 a first choice that
+the spine did not grant marked its queue losing even when the miss came only
+because the queue's last beat had already been granted by an earlier first
+choice in flight, so no other partition had taken the port (weakness W7).
+The stale mark started a new round when the pointer next reached the queue
+and moved grants to other ports. In 1.2 a miss marks its queue losing only
+if the queue still holds a beat that the spine has not granted and its
+credit flag is set when the grant would have arrived (finding DR-28,
+specification section 3.7). The specification also states the two points
+that fix the floor case's count (finding F4): the pointer and the deficits
+follow their rules while urgent queues take the first choice, and the queue
+that the pointer reaches is sent even when its deficit after the refill is 0
+or less.
+
+The RTL change is one line of ``chan_sched.sv``, kept as the patch
+``eco/10_first_miss_rtl.patch``; the bench change is
+``eco/20_first_miss_bench.patch``. ``rtl/``, ``tb/``, the constraints and the
+release 1.1 flow and sign-off configurations are unchanged, and make applies
+both patches to copies in ``build/release-1.2/src``. Pins, the abstract, the
+outline and the slice floorplan are as in 1.1.
+
+7.2 ECO
+-------
+
+The change was made in the metal layers of the release 1.1 partition, with
+its spare cells. ``scripts/eco_spares.py`` writes the edits from the release
+1.1 netlist and the patched RTL's synthesis, and make checks the committed
+edits against it. Each of the eight ``losing`` registers takes
+``D & (losing | eligible)`` at its data pin from a NAND2 (or an AOI22 used as
+one) and an AO22 used as an AND2. The stage reroutes only the touched nets,
+runs no repair and fails on any cell added, removed, moved or resized. Two
+earlier edit sets were rejected, one for timing and one that the equivalence
+check refused (release 1.2 record, section 1). The top keeps release 1.1's
+layout and takes the partition's new views and GDS.
+
+.. table:: ECO figures (run S11, sign-off's ``frozen`` and ``goals``)
+
+   =====================================  ===============  ===============
+   Figure                                 ``spica_chan``   ``spica_qrs``
+   =====================================  ===============  ===============
+   registers whose logic changed          8                0
+   spares used                            16               0
+   cells added, removed                   0, 0             0, 0
+   cells resized, moved                   0, 0             0, --
+   nets rerouted                          53 (ceiling 70)  --
+   =====================================  ===============  ===============
+
+At the partition ``[frozen]`` kept the outline, placement, base layers (fill
+included), pins, pin order and clock tree against release 1.1's final DEF,
+with no exception. Sign-off refuses a start that is the final layout itself,
+and the top's DEF is release 1.1's file unchanged, so the top's ``[frozen]``
+starts from release 1.1's routed netlist and kept its ports, netlist, clock
+tree and logic; the top has no moved or rerouted figure for that reason.
+
+.. table:: Timing before and after the ECO (sign-off, SS setup and worst hold)
+
+   ==================  =================  =================
+   Level               1.1 (run S8)       1.2 (run S11)
+   ==================  =================  =================
+   ``spica_chan``      +22.6 / +8.5 ps    +22.8 / +8.5 ps
+   ``spica_qrs``       +76.7 / +11.5 ps   +76.7 / +11.5 ps
+   flat slice          +22.6 / +8.5 ps    +22.8 / +8.5 ps
+   ==================  =================  =================
+
+7.3 Spares
+----------
+
+Sixteen spares of eight groups near the scheduler were used: five NAND2,
+three AOI22 and eight AO22 (integration notes, section 10). Of the
+partition's 336 spare gates and flip-flops 320 are left, all 56 flip-flops
+among them; the top's 288 are untouched.
+
+7.4 Targets
+-----------
+
+The table gives each target with its figure from run S11, the recorded whole
+sign-off from a clean checkout of commit af55dde, and the release run S12.
+
+.. table:: Targets in release 1.2
+
+   ==================================  ====================  ===============================  ======
+   Target                              Limit                 Figure                           Run
+   ==================================  ====================  ===============================  ======
+   setup, func, SS, 5% OCV             slack >= 0            +22.8 ps partition,              S11
+                                                             +76.7 ps top, +22.8 ps flat
+   hold, SS and FF                     slack >= 0            +8.5 ps partition, +11.5 ps      S11
+                                                             top, +8.5 ps flat
+   flat timing, shift                  slack >= 0            +5,420.7 ps setup, +8.5 ps hold  S11
+   partition budgets, four copies      margin >= 0           +7.3 ps least (func and shift,   S11
+                                                             FF)
+   partition utilization               53%                   53.59% at the floorplan (1.0,    S2, S11
+                                                             kept); 56.10% by the floorplan
+                                                             check; 58.95% in sign-off's
+                                                             final count, spares included
+   plain channel between partitions    <= 10 um              1.032 um                         S11
+   insertion delay, every sink         <= 590 ps             308.6 ps (estimate)              S11
+   tap spread                          <= 20 ps              1.4 ps                           S11
+   skew through the hierarchy          <= 100 ps             27.8 ps                          S11
+   hold buffers                        < 8% of cell area     4.11% partition, 2.84% top       S11
+   SLVT cells                          <= 28%                2.12% partition, 1.86% top       S11
+   static drop, partition              <= 1% per rail        0.68% (estimate)                 S11
+   static drop, top at feed points     <= 2% per rail        1.62% (estimate)                 S11
+   first beat, channel to master       <= 11 cycles          9 cycles                         S11
+   slice throughput                    57.6 GB/s             57.606 GB/s                      S11
+   scrub interval                      <= 16,384 cycles      8,272 cycles longest wait        V9
+   weighted shares                     +/- 0.05, 0.08 when   0.003 and 0.024 largest error,   V9
+                                       first choice loses    0.002 in the plain mix; not
+                                                             met with two partitions on the
+                                                             same ports (DR-29, 0.221)
+   cells per partition                 about 21,000          20,491 synthesized from the      S11
+                                                             patched RTL
+   cells at the top                    about 15,000          12,313 synthesized               S11
+   power at the workload, TT           none                  30.98 mW partition, 132.06 mW    S11
+                                                             slice (estimate)
+   coverage, lines and branches        90%, 90%              99.50%, 98.20% partition,        S12
+                                                             99.70%, 98.76% slice
+   mutants caught                      85%, 70% in control   30 of 30 (20 of 20) partition,   S12
+                                                             27 of 30 (18 of 20) slice
+   DRC and LVS                         no class beyond a     pass at both levels              S11
+                                       stock block's
+   ==================================  ====================  ===============================  ======
+
+The layouts hold the release 1.0 netlists with the ECO cells of 1.1 and the
+spares joined by 1.2; the synthesized cell counts are sign-off's count of the
+patched RTL's synthesis, which no layout stage read. The power and drop
+figures count the register files twice, as in 1.1, and are pessimistic by
+about 11.4 mW per partition.
+
+7.5 Review findings
+-------------------
+
+.. table:: Findings closed or opened by release 1.2
+
+   ======  ==============================================  ==================================================
+   No.     Finding                                         Outcome
+   ======  ==============================================  ==================================================
+   DR-28   Weakness W7, a stale losing mark after a        Closed by the rule above; residual cases stay
+           queue's last beat was granted.                  listed under W7 (design review).
+   F4      The floor case expects a count measured on      Closed: the specification states both points and
+           the RTL.                                        the case takes 6 of 12 and the whole grant order
+                                                           from the reference model.
+   DR-29   Two partitions backlogged on the same ports     Open, serious: the fix changes the scheduler
+           get shares 0.221 away from nominal.             beyond what spares can build. ``+test=shared_ports``
+                                                           is a listed miss (``make bench-open-1.2``).
+   ======  ==============================================  ==================================================
+
+The release 1.1 sign-off configurations carried no targets of their own
+beyond the locked limits. Those of release 1.2 add goals on the ECO's
+figures: no cell added, removed, resized or moved at the partition, with a
+ceiling of 70 rerouted nets that the integration notes derive, and no cell
+added, removed or resized at the top.
+
+7.6 Open items
+--------------
+
+* Finding DR-29, with its listed miss.
+* F3: ``chan_port_queue.sv:115`` is still not arranged by any run, and slice
+  survivor 94 lies on it.
+* The DRC windows that no run drew (release 1.2 record, section 3): the
+  partition's share is given there, and the top's stays at least 63.8%
+  undrawn, as in 1.1.
+* Slice survivors 27, 28 and 94; survivor 28 can change one cycle of urgency
+  in a corner that no run arranges.
+* Weaknesses W1, W3, W4 and the narrowed W7.
+* The bench judges the class holds at the slice's ports only.
 * Every figure through the register files is an estimate.

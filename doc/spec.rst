@@ -315,7 +315,15 @@ nominal share (its quantum over the sum of the backlogged ports' quanta).
    ====================================================  ===========
 
 The bench asserts both at quanta 1:8, 8:1, 2:4:8:0 and 1:1 in every
-partition. The largest errors measured on the RTL are 0.026 and 0.043.
+partition, and the first at 2:4:8:0 with bursts of 1 to 16 beats. The largest
+errors measured on the release 1.2 RTL are 0.003 and 0.024, and 0.002 in that
+mix.
+
+The tolerances do not hold yet when two partitions are backlogged on the same
+ports at the same quanta and both win the contended port in turn (finding
+DR-29, open). At 2:4:8:0 on ports 0, 2, 4 and 5 each partition then gets
+shares of 0.188, 0.375, 0.312 and 0.125 (error 0.221), and port 4 idles in
+37.5% of cycles. The case is a listed miss of the bench.
 
 The pick is sent every cycle as the first choice (``req_first_valid``,
 ``req_first_port``) with the mask of urgent queues (``req_urgent``) and the
@@ -1003,7 +1011,10 @@ plusargs, as the table shows.
    ``+test=workload``     sustained traffic on every channel and port, throughput
                           and the activity for power
    ``+test=latency``      first-beat latency on an idle slice
-   ``+test=qos``          escalation, weights and contention on first choices
+   ``+test=qos``          escalation, weights and contention on first choices,
+                          the deficit floor and the grant order after misses on
+                          a drained queue against the model's scheduler, and
+                          the plain mix of bursts of 1 to 16 beats
    ``+test=credit``       slow and stalled masters
    ``+test=banks``        full banks and descriptor stores
    ``+test=apb``          register access and error responses
@@ -1013,13 +1024,16 @@ plusargs, as the table shows.
                           disabled port's backlog, the forced scrub and its hold
    ``+test=class_hold``   grant hold of one class beside backlogs of the other
                           two, in every class and partition
-   ``+test=first_miss``   first choices that miss after the queue's last beat
-                          was granted, grant order against the model's scheduler
    ``+test=core_reset``   core reset alone, in mid-traffic, and an access in the
                           first cycle after it
    ``+test=apb_reset``    APB reset alone, in mid-traffic, and an access in the
                           first cycle after it
    =====================  =========================================================
+
+``+test=shared_ports`` asserts the share tolerance with two partitions on the
+same ports and fails while finding DR-29 is open, so it is not among the
+sign-off runs; ``make bench-open-1.2`` runs it. The cases ``first_miss`` and
+``plain_mix`` inside ``+test=qos`` can also be run alone by those names.
 
 The credit and request-grant protocol between the partitions and the spine is
 model-checked in Murphi before its RTL is written. ``make model`` runs the two

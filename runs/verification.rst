@@ -720,11 +720,134 @@ The points below were not done or stay open.
   ``dut.u_chan3``, and the bench has no probe inside the design, so no run
   looks at ``req_hold[2:0]`` or the grant ports of a partition directly.
 * ``chan_port_queue.sv:115`` stays uncovered (section 13.2).
-* The floor case's count of 8 in 12 is not derived from the rules (section
-  13.3).
+* The floor case's count was not derived from the rules in release 1.1
+  (section 13.3); release 1.2 takes it from the model (section 15.2).
 * Slice survivor 28 can change an output in a corner that no run arranges
   (section 12).
 * The 1.0 RTL ran ``+test=class_hold`` only, not the whole bench.
 * Gate simulation was not run with the new bench.
 * The protocol models do not describe the hold and were not changed.
 * The run table does not list runs V6 to V8 yet.
+
+15 Release 1.2 bench (run V9)
+=============================
+
+The bench of release 1.2 is the patch ``eco/20_first_miss_bench.patch`` on
+the committed ``tb/``, which make applies to a copy in
+``build/release-1.2/src``. It was written from the specification by another
+author than the RTL change's, and run in Verilator on the release 1.1
+scheduler (``rtl/chan_sched.sv`` as committed) and on the patched one.
+
+15.1 Scheduler model
+--------------------
+
+The reference model gained a cycle model of one partition's scheduler
+(``predict_order``): deficits, the cap at one quantum, the floor at minus the
+largest quantum, the pointer, the urgent round robin, the pass-on of a missed
+first choice, the losing marks under rule DR-28 and the new round, beside the
+spine's allocation for ports that no other partition holds. It predicts the
+whole grant order of a partition from the arrival cycles it logs, and a case
+fails where the allocation falls to the spine's rotating order, which the
+model does not predict. It covers partitions whose ports no other partition
+holds, masters that return credits at once, and urgency from stamps that are
+overdue on arrival only.
+
+15.2 Cases
+----------
+
+The table gives the new checks and their results on both schedulers. All
+three run inside ``+test=qos`` (sign-off allows 12 runs) and alone by their
+names.
+
+.. table:: Release 1.2 cases
+
+   ================  =============================================  ========================  ======================
+   Case              Check                                          1.1 scheduler             1.2 scheduler
+   ================  =============================================  ========================  ======================
+   ``first_miss``    port n at quantum 4 with a two-beat overdue    FAIL, 42 of 328 grants    PASS, 0 of 328
+                     burst, port 4 + n at 2 backlogged; whole       out of order
+                     grant order of each partition against the
+                     model
+   floor case        count in the first 12 beats after the          6 of 12, order equal      6 of 12, order equal
+                     overdue burst and the whole order of 96
+                     grants, from a core reset, against the model
+   ``plain_mix``     quanta 2:4:8:0, bursts of 1 to 16 beats,       PASS, error 0.019         PASS, error 0.002
+                     two port sets, tolerance 0.05
+   ``shared_ports``  partitions 0 and 1 on ports 0, 2, 4, 5 at      FAIL, error 0.221         FAIL, error 0.221
+                     2:4:8:0, tolerance 0.05 (finding DR-29)
+   ================  =============================================  ========================  ======================
+
+On the 1.1 scheduler the stale losing mark of port n starts a new round when
+the pointer reaches it again, and port 4 + n takes a turn of six beats::
+
+   first_miss, partition 0: 12 of 82 grants out of the model's order
+     seen  NNbbbbbbbbbbbbbbbbbbbbNNNNNNNNbbbbbbNbNNNNNNNbbbbb...
+     model NNbbbbbbbbbbbbbbbbbbbbNNNNNNbNNNbNNNNNbNNbbbbbbbbb...
+
+The floor case now takes its count from the model, which follows the two
+rules that the specification gained (section 3.7, finding F4). From reset the
+model and both schedulers give ``HHHHHlllllHl``, 6 of 12. The former 8 of 12
+was measured from the state that the earlier qos cases left, which the ports
+do not show. Replacing either rule by its alternative in a scratch copy of
+the model gives 7, and a floor of -1 gives 7, so the case still tells the
+floor.
+
+In ``shared_ports`` the two partitions lock into one 16-cycle schedule, one
+cycle apart, so both first choices are port 4 in 4 of every 16 cycles. The
+loser passes its pointer on with 6 of its 8 deficit unused, a new round
+starts because port 4 is marked losing, and the cap turns 6 into 8, so the
+turn is lost. Port 4 gets 5 grants in 16 and idles while both pointers rest
+on port 2::
+
+   shared ports: largest share error 0.221, tolerance 0.050; port 4 busy 0.625 of 4000 cycles
+
+15.3 Figures again
+------------------
+
+The table gives the largest share error of each qos case on both schedulers
+(same binary options and seed) and the other figures on 1.2.
+
+.. table:: Share errors and figures, release 1.1 and 1.2
+
+   ==============================================  ==========  ==========
+   Case or figure                                  1.1         1.2
+   ==============================================  ==========  ==========
+   quanta 2:4:8:0, 1:8, 8:1, 1:1                   0.000       0.000
+   quanta 136:8                                    0.003       0.003
+   quanta 2:4 on ports 3 and 6                     0.001       0.002
+   8:1 beside a losing first choice                0.024       0.024
+   1:8 beside a losing first choice                0.020       0.016
+   8:1 beside a losing port 2                      0.024       0.020
+   1:8 beside a losing port 2                      0.020       0.020
+   plain mix, bursts of 1 to 16, 2:4:8:0           0.019       0.002
+   throughput (``+test=workload``)                 57.606      57.606 GB/s
+   first-beat latency (``+test=latency``)          9           9 cycles
+   scrub, longest wait (``+test=scrub``)           8,272       8,272 cycles
+   ``+test=class_hold``                            pass        pass
+   ==============================================  ==========  ==========
+
+The review's figures of W7 (0.009 and 0.026 for the plain mix) came from a
+probe with another generator, window and seed, and were not reproduced; the
+bench's own figures move the same way. Each figure rests on one seed.
+
+15.4 Protocol models
+--------------------
+
+The Murphi models abstract the partition's pick to any grantable port
+(weakness W4) and hold no losing marks, so rule DR-28 lies outside them and
+they were not changed.
+
+Release 1.2 leaves these points open as well.
+
+* ``+test=shared_ports`` fails on both releases (finding DR-29) and is a
+  listed miss outside the sign-off runs.
+* The scheduler model predicts only partitions with ports of their own,
+  prompt masters and urgency from stamps overdue on arrival, and does not run
+  beside the other cases.
+* The figures of section 15.3 rest on one seed each, and on the 1.1 scheduler
+  only ``+test=qos`` ran.
+* Slice survivors 27, 28 and 94 of the release 1.2 draws stand with the
+  reasons of section 12; survivor 28 can change an output in a corner that no
+  run arranges, and survivor 94 lies on the uncovered
+  ``chan_port_queue.sv:115`` (section 13.2). No new test was written for
+  them in this release.
