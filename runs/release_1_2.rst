@@ -97,3 +97,55 @@ stage (run S11).
 
 The five nets rerouted beyond the 48 touched are neighbours that the detailed
 router ripped up and routed again.
+
+2 Recorded and release runs
+===========================
+
+2.1 Run S11, recorded
+---------------------
+
+Run S11 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit af55dde, with the bench of commit 2da83e0 (before the cases of
+section 15.2 of the verification record). It rebuilt release 1.0 from its
+commit, the release 1.1 ECO at both levels and the release 1.2 ECO, judged
+release 1.2 with ``signoff/release-1.2`` at both levels, and ran every
+project check on the release 1.2 build, in 68 minutes beside DRC runs of
+section 3. It wrote ``runs/signoff.csv``. The report lines read::
+
+   PASS  frozen       6 of 6 items passed, 85 s
+   PASS  slack        36 of 36 items passed, 99 s
+   PASS  drc          3 of 3 items passed, 802 s
+   PASS  mutants      2 of 2 items passed, 975 s
+   figures: ... setup_slack_ns=0.022774 hold_slack_ns=0.008507 ...
+   SIGNOFF PASS spica_chan: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS spica_qrs: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The partition's six goals (the locked die area and the five of the release)
+read ``cells_added 0``, ``cells_removed 0``,
+``cells_resized 0``, ``cells_moved 0`` and ``nets_rerouted 53 (at most
+70)``; its ``frozen`` kept outline, placement, base layers, pins, pin order
+and clock tree with no exception. The project's checks read::
+
+   FIGURE flat_setup_ns_func_SS 0.0228
+   FIGURE flat_budget_margin_ns_func_FF 0.0073
+   FIGURE hold_area_pct_spica_chan 4.11
+   FIGURE slvt_cells_pct_spica_chan 2.12
+   scan_shift spica_chan: PASS
+   scan_shift spica_qrs: PASS
+   FIGURE plain_channel_um 1.032
+   FIGURE htree_insertion_ps 308.6 (limit 590) ok
+   reset-x: pass
+
+Sign-off found these checks not applicable, with the reasons it printed:
+``antenna`` (the kit has no antenna rules), ``levels`` at the partition (no
+macro is a hardened block with a gds and no netlist), ``faults`` (no
+``[[fault]]`` is listed for this run), ``rebuilt`` at the top (no
+``[[rebuilt]]`` view is listed) and ``record`` (14 and 15 figures were
+written to ``runs/signoff.csv``, not compared). Against run S8 of release 1.1 the
+partition's setup slack moved from +22.6 to +22.8 ps, its wire length from
+164,427 to 165,034 um and its power from 30.99 to 30.98 mW; the synthesized
+cell count is that of the patched RTL (20,491 against 21,050), which no
+layout stage read.
+

@@ -100,11 +100,28 @@ fill, taps or macros. Each run has its record in this folder.
    S10   spica_qrs   release run repeated                   sign-off    +76.7     0       +11.5     0         0     2,779     release, section 7
    S10   both        DRC with seeds 1 to 4 (partition) and  drc         --        --      --        0         --    --        release, section 7
                      1 and 2 (top)
+   M1    spica_chan  1.2: one NAND2 spare in each port's    6_final     -76.7     -718.9  +8.7      --        --    --        release_1_2, section 1
+                     miss decode
+   M2    spica_chan  1.2: two spares at each register's     6_final     +9.7      0       +8.8      --        --    --        release_1_2, section 1
+                     data pin, nets on random values alone
+   M3    spica_chan  1.2: as M2, nets of exact inputs,      6_final     +14.5     0       +8.8      --        0     3,677     release_1_2, section 1
+                     proved equal to the patched RTL
+   V9    both        release 1.2 bench on both schedulers   bench       --        --      --        --        --    --        verification, section 15
+   S11   spica_chan  1.2 recorded run, clean checkout of    sign-off    +22.8     0       +8.5      0         0     3,677     release_1_2, section 2
+                     af55dde
+   S11   spica_qrs   1.2 recorded run                       sign-off    +76.7     0       +11.5     0         0     2,779     release_1_2, section 2
+   S11   slice       flat timing, budgets by group          flat        +22.8     0       +8.5      --        --    --        release_1_2, section 2
+   S12   spica_chan  1.2 release run, clean checkout of     sign-off    +22.8     0       +8.5      0         0     3,677     release_1_2, section 2
+                     f93bb8c
+   S12   spica_qrs   1.2 release run                        sign-off    +76.7     0       +11.5     0         0     2,779     release_1_2, section 2
+   S12   both        DRC with further seeds on the 1.2      drc         --        --      --        0         --    --        release_1_2, section 3
+                     partition
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
-Run S8 is the figure source of the README for release 1.1, runs S9 and S10
-(the release runs) gave the same figures, and
-``runs/signoff.csv`` holds its recorded figures (written by ``signoff run
+Run S11 is the figure source of the README for release 1.2, and the release
+run S12 judged the same layouts. Run S8 was the figure source of release 1.1,
+and runs S9 and S10 (its release runs) gave the same figures.
+``runs/signoff.csv`` holds the recorded figures of run S11 (written by ``signoff run
 --record``). Run S2 was the figure source of release 1.0. Run S1 was the
 figure source before the review fixes. Run V1 judged only coverage and
 mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
