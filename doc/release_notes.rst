@@ -599,9 +599,10 @@ added, removed or resized at the top.
 * Finding DR-29, with its listed miss.
 * F3: ``chan_port_queue.sv:115`` is still not arranged by any run, and slice
   survivor 94 lies on it.
-* The DRC windows that no run drew (release 1.2 record, section 3): the
-  partition's share is given there, and the top's stays at least 63.8%
-  undrawn, as in 1.1.
+* The DRC windows that no run drew: 13 draws on the release 1.2 partition
+  covered at least 83.7% of its windows, the rest lying mostly over the
+  register files (release 1.2 record, section 3), and the top's stay at
+  least 63.8% undrawn, as in 1.1.
 * Slice survivors 27, 28 and 94; survivor 28 can change one cycle of urgency
   in a corner that no run arranges.
 * Weaknesses W1, W3, W4 and the narrowed W7.

@@ -149,3 +149,59 @@ partition's setup slack moved from +22.6 to +22.8 ps, its wire length from
 cell count is that of the patched RTL (20,491 against 21,050), which no
 layout stage read.
 
+3 DRC windows on the release 1.2 partition
+==========================================
+
+Sign-off's DRC draws 36 of the partition's 98 windows in each run. Beside the
+default draw of run S11 it ran on the release 1.2 partition GDS with seeds 1
+to 12, each ``signoff run signoff/release-1.2/spica_chan.toml --only drc
+--seed N -j 2`` with its own ``--out``, on the GDS of a build whose final DEF
+has the checksum of runs S11 and S12. Every run passed, with no marker
+outside the 12 rules that stock blocks break.
+
+.. table:: DRC runs on the release 1.2 partition
+
+   =======  ======  =======================  ========
+   Seed     Time    Markers in stock rules   Verdict
+   =======  ======  =======================  ========
+   default  --      17,055                   PASS
+   1        11 m    17,738                   PASS
+   2        11 m    17,537                   PASS
+   3        13 m    17,902                   PASS
+   4        14 m    19,079                   PASS
+   5        10 m    17,398                   PASS
+   6        10 m    17,532                   PASS
+   7        11 m    17,616                   PASS
+   8        11 m    17,315                   PASS
+   9        11 m    17,959                   PASS
+   10       10 m    18,010                   PASS
+   11       10 m    16,820                   PASS
+   12       9 m     17,299                   PASS
+   =======  ======  =======================  ========
+
+``scripts/drc_windows.py --grid 7x14`` places each drawn window in the die's
+grid and reads 83.7% of the partition (82 of 98 grid cells) drawn at least
+once. The runs stopped there: the last four draws added three cells in all,
+and 13 of the 16 cells left lie in the two register-file columns (grid
+columns 0 and 3), where a window holds the black-box macro and only a rim of
+small shapes, so a window drawn there is placed in the next column and the
+count is a lower bound. The other three lie in column 1 at the die's lower and
+upper ends, beside the descriptor stores. No marker was found outside the stock
+rules in any window. The top's windows were not drawn again, since its layout
+is release 1.1's; the top's share stays that of release 1.1 (36.2%, release
+record section 7.5) plus the default draw of each run.
+
+4 Continuous integration
+========================
+
+``.ci/run`` with an empty ``HOME`` on a clean checkout of commit f93bb8c
+(``env -i HOME=... PATH=$PATH .ci/run``) passed in 33 minutes beside the
+release run S12 and DRC runs. It judged lock, design, bench, coverage and
+mutants of release 1.2 at both levels, built releases 1.0, 1.1 and 1.2 of the
+partition, and proved the release 1.2 final netlist equal to the patched
+RTL::
+
+   PASS  design       14 of 14 items passed, 5 s
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate ...
+   CI_EXIT 0
+
