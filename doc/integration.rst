@@ -677,7 +677,10 @@ the detailed router rips up and routes again, which gives 70.
 
 The figures above come from the runs below. Release 1.1 changed the class
 hold pins and added spares by an ECO, and run S8 repeated the figures of run
-S2 that this document cites, so they stand for both releases. The run table gives each run's
+S2 that this document cites, so they stand for both releases. Release 1.2
+changed only the partition's metal, and its recorded run S11 repeated them
+again (setup +22.8 ps at the partition, every clock, channel and drop figure
+unchanged). The run table gives each run's
 record.
 
 .. table:: Runs cited
@@ -701,4 +704,9 @@ record.
    S10    both        release run repeated from a clean checkout of commit
                       3c01464 (documents only changed), with the hand-off
                       manifest and further DRC seeds
+   S11    both        recorded whole sign-off of release 1.2 from a clean
+                      checkout of commit af55dde, after the metal-only ECO;
+                      spares used
+   S12    both        release run of release 1.2 from a clean checkout of
+                      commit f93bb8c, with the hand-off
    =====  ==========  ==========================================================
