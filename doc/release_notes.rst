@@ -603,8 +603,9 @@ added, removed or resized at the top.
   covered at least 83.7% of its windows, the rest lying mostly over the
   register files (release 1.2 record, section 3), and the top's stay at
   least 63.8% undrawn, as in 1.1.
-* Slice survivors 27, 28 and 94; survivor 28 can change one cycle of urgency
-  in a corner that no run arranges.
+* Slice survivors 27, 28, 94 and 109, as in 1.1; survivor 28 can change one
+  cycle of urgency in a corner that no run arranges, and no new test was
+  written for it.
 * Weaknesses W1, W3, W4 and the narrowed W7.
 * The bench judges the class holds at the slice's ports only.
 * Every figure through the register files is an estimate.

@@ -149,6 +149,30 @@ partition's setup slack moved from +22.6 to +22.8 ps, its wire length from
 cell count is that of the patched RTL (20,491 against 21,050), which no
 layout stage read.
 
+2.2 Run S12, release run that failed the record
+-----------------------------------------------
+
+Run S12 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit f93bb8c, whose bench runs the ``first_miss`` and ``plain_mix`` cases
+inside ``+test=qos``. Every check passed but the record at both levels, and
+the top's ``levels`` check failed because the partition's report said FAIL::
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_plain_mix_share_error
+   SIGNOFF FAIL spica_chan (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL spica_qrs (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+The plain mix prints its largest share error as a figure, which sign-off
+takes as a bench figure (0.007 in the qos run), and run S11 had recorded its
+figures with the bench before that case. The fix is a record of the bench
+figures alone at both levels (``signoff run ... --only bench --record``, run
+R2), which renews only those figures in ``runs/signoff.csv``, and the
+release run again (run S13). Run S12's other figures equal run S11's, and
+its draws gave 30 of 30 mutants (20 of 20 in control) at the partition and
+27 of 30 (18 of 20) at the slice, with 99.50% and 98.20% (partition) and
+99.70% and 98.76% (slice) of lines and branches covered.
+
 3 DRC windows on the release 1.2 partition
 ==========================================
 

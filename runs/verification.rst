@@ -846,8 +846,9 @@ Release 1.2 leaves these points open as well.
   beside the other cases.
 * The figures of section 15.3 rest on one seed each, and on the 1.1 scheduler
   only ``+test=qos`` ran.
-* Slice survivors 27, 28 and 94 of the release 1.2 draws stand with the
-  reasons of section 12; survivor 28 can change an output in a corner that no
-  run arranges, and survivor 94 lies on the uncovered
+* The release 1.2 draws leave the slice survivors of release 1.1: 13
+  (settled by ``make proof-grant-port``), 27, 28, 94 and 109, with the
+  reasons of sections 6 and 12. Survivor 28 can change an output in a corner
+  that no run arranges, and survivor 94 lies on the uncovered
   ``chan_port_queue.sv:115`` (section 13.2). No new test was written for
   them in this release.
