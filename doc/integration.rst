@@ -707,6 +707,6 @@ record.
    S11    both        recorded whole sign-off of release 1.2 from a clean
                       checkout of commit af55dde, after the metal-only ECO;
                       spares used
-   S12    both        release run of release 1.2 from a clean checkout of
-                      commit f93bb8c, with the hand-off
+   S13    both        release run of release 1.2 from a clean checkout of
+                      commit 56cedaa, with the hand-off
    =====  ==========  ==========================================================

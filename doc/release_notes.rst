@@ -517,7 +517,8 @@ among them; the top's 288 are untouched.
 -----------
 
 The table gives each target with its figure from run S11, the recorded whole
-sign-off from a clean checkout of commit af55dde, and the release run S12.
+sign-off from a clean checkout of commit af55dde, and from the draws of run
+S12; the release run S13 (commit 56cedaa) judged the same layouts.
 
 .. table:: Targets in release 1.2
 

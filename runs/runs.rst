@@ -114,12 +114,18 @@ fill, taps or macros. Each run has its record in this folder.
    S12   spica_chan  1.2 release run, clean checkout of     sign-off    +22.8     0       +8.5      0         0     3,677     release_1_2, section 2
                      f93bb8c
    S12   spica_qrs   1.2 release run                        sign-off    +76.7     0       +11.5     0         0     2,779     release_1_2, section 2
-   S12   both        DRC with further seeds on the 1.2      drc         --        --      --        0         --    --        release_1_2, section 3
+   S12   both        failed record: plain mix figure not    record      --        --      --        --        --    --        release_1_2, section 2
+                     yet recorded
+   R2    both        bench figures recorded alone           bench       --        --      --        --        --    --        release_1_2, section 2
+   S13   spica_chan  1.2 release run, clean checkout of     sign-off    +22.8     0       +8.5      0         0     3,677     release_1_2, section 2
+                     56cedaa
+   S13   spica_qrs   1.2 release run                        sign-off    +76.7     0       +11.5     0         0     2,779     release_1_2, section 2
+   S13   both        DRC with further seeds on the 1.2      drc         --        --      --        0         --    --        release_1_2, section 3
                      partition
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
-run S12 judged the same layouts. Run S8 was the figure source of release 1.1,
+runs S12 and S13 judged the same layouts; S12 failed only its record check. Run S8 was the figure source of release 1.1,
 and runs S9 and S10 (its release runs) gave the same figures.
 ``runs/signoff.csv`` holds the recorded figures of run S11 (written by ``signoff run
 --record``). Run S2 was the figure source of release 1.0. Run S1 was the
