@@ -173,6 +173,38 @@ its draws gave 30 of 30 mutants (20 of 20 in control) at the partition and
 27 of 30 (18 of 20) at the slice, with 99.50% and 98.20% (partition) and
 99.70% and 98.76% (slice) of lines and branches covered.
 
+2.3 Run S13, release run
+------------------------
+
+Run S13 is ``make signoff SIGNOFF_FLAGS=--release`` and then ``make
+handoff-1.2`` from a clean checkout of commit 56cedaa, which differs from
+f93bb8c in documents and in the bench figures of ``runs/signoff.csv``. It
+took 107 minutes alone on the machine and ended::
+
+   PASS  frozen       6 of 6 items passed, 63 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS spica_chan: 31 passed; not applicable: antenna, levels, faults
+   PASS  mutants      2 of 2 items passed, 2811 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS spica_qrs: 31 passed; not applicable: antenna, rebuilt, faults
+   flat_timing: PASS, func SS
+   scan_shift spica_chan: PASS
+   check_floorplan: all checks passed
+   check_channels: PASS
+   check_htree: PASS
+   SIGNOFF_EXIT 0
+   HANDOFF_EXIT 0
+
+Every figure equals run S11's: setup +22.8 ps and hold +8.5 ps at the
+partition, +76.7 ps and +11.5 ps at the top, 53 nets rerouted, 30.98 and
+132.06 mW. The draws caught 30 of 30 mutants (20 of 20) at the partition and
+27 of 30 (18 of 20) at the slice. ``make handoff-1.2`` wrote
+``build/handoff`` with 28 files and its manifest, from the release 1.2
+partition views and GDS and the top's layout of release 1.1.
+
 3 DRC windows on the release 1.2 partition
 ==========================================
 
