@@ -47,11 +47,20 @@ FORMS = [
     ("nor_nor",   2, [("nor",  {"A": "a", "B": "b"}), ("nor", {"A": "c", "B": "n"})]),
 ]
 
+# A spare whose inputs all stay on its tie gives a constant: 0 from an AO22,
+# 1 from an inverter or a NAND2. Taken only with --constants.
+CONSTANT_FORMS = [
+    ("zero", 1, [("zero", {})]),
+    ("one",  1, [("one",  {})]),
+]
+
 KINDS = {
     "inv":  [("inv", "A", "Y")],
     "nand": [("nand2", None, "Y"), ("aoi22", None, "Y")],
     "nor":  [("nor2", None, "Y")],
     "and":  [("mux", None, "Y")],
+    "zero": [("mux", None, "Y")],
+    "one":  [("inv", None, "Y"), ("nand2", None, "Y")],
 }
 
 # Pin names of the spare masters for each kind
@@ -78,6 +87,10 @@ def apply_form(form, a, b, c, mask):
             value = ~(get(inputs["A"]) | get(inputs["B"])) & mask
         elif kind == "and":
             value = get(inputs["A1"]) & get(inputs["A2"])
+        elif kind == "zero":
+            value = 0
+        elif kind == "one":
+            value = mask
     return value
 
 
@@ -111,10 +124,12 @@ def read_def_places(path):
 
 
 class Search:
-    def __init__(self, old, new, depth):
+    def __init__(self, old, new, depth, constants=False, shared=False):
         self.old = old
         self.new = new
         self.depth = depth
+        self.forms = FORMS
+        self.shared = shared
         self.old_points = old.endpoints()
         self.new_points = new.endpoints()
         self.point_of = defaultdict(list)
@@ -216,6 +231,65 @@ class Search:
             return None
         return reached
 
+    def solve_constant(self, key, depth):
+        # A gate input tied to 0 or 1 over a deeper cone, the pin that puts
+        # the most endpoints right first
+        old_net = self.old_points[key]
+        target = self.new.sig[self.new_points[key]]
+        rank = self.old.rank
+        gates, _ = self.cone(self.old, old_net, depth)
+        best = None
+        for inst in sorted(gates, key=lambda name: -rank[name]):
+            master, inst_pins = self.old.insts[inst]
+            downstream = self.fanout(inst)
+            order = sorted([inst] + [gate for gate in gates if gate in downstream], key=lambda name: rank[name])
+            for pin, current in sorted(inst_pins.items()):
+                if self.old.pin_dir(master, pin) == "output":
+                    continue
+                for form in CONSTANT_FORMS:
+                    value = apply_form(form, 0, 0, 0, self.old.mask)
+                    local = self.evaluate_path(order, inst, pin, value)
+                    if local.get(old_net, self.old.sig.get(old_net)) != target:
+                        continue
+                    reached = self.affected(inst, pin, value, key)
+                    if reached is None:
+                        continue
+                    score = (-len(reached), -rank.get(inst, len(rank)), pin)
+                    if best is None or score < best[0]:
+                        best = (score, 1, inst, pin, self.old.canon(current), form, None, None, reached)
+        return best
+
+    def idle_pins(self, inst, pin, value):
+        # Inputs of the gate that no longer change its output once the pin
+        # holds the constant; they are tied too, so that no pin is left
+        # without a path for timing
+        master, pins = self.old.insts[inst]
+        cell = self.old.library[master]
+        idle = []
+        for other in sorted(pins):
+            if other == pin or self.old.pin_dir(master, other) == "output":
+                continue
+            same = True
+            for out, entry in cell["pins"].items():
+                if entry["dir"] != "output" or out not in pins:
+                    continue
+                names, code = base.compile_function(entry["function"])
+                results = []
+                for flip in (0, self.old.mask):
+                    env = {}
+                    for name in names:
+                        if name == pin:
+                            env[name] = value
+                        else:
+                            env[name] = self.old.sig.get(self.old.canon(pins.get(name, "1'b0")), 0)
+                        if name == other:
+                            env[name] ^= flip
+                    results.append(eval(code, {}, env) & self.old.mask)
+                same = same and results[0] == results[1]
+            if same:
+                idle.append(other)
+        return idle
+
     def solve(self, key):
         old_net = self.old_points[key]
         new_net = self.new_points[key]
@@ -252,14 +326,19 @@ class Search:
         best = None
         for inst, pin, current, gate, order, usable in pins:
             loads = [load for load in self.old.loads[current] if load != (inst, pin)]
-            for form in FORMS:
+            for form in self.forms:
                 cost = len(form[2])
                 roles = set(name for _, inputs in form[2] for name in inputs.values())
-                pairs = ((a, b) for a in usable for b in (usable if "b" in roles else [None])
-                         if b is None or (a != b and (form[0] not in ("nand2", "nor2", "and2", "or2") or a < b)))
+                if not roles:
+                    pairs = iter([(None, None)])
+                else:
+                    pairs = ((a, b) for a in usable for b in (usable if "b" in roles else [None])
+                             if b is None or (a != b and (form[0] not in ("nand2", "nor2", "and2", "or2") or a < b)))
                 for a, b in pairs:
                     used = set(net for net in (a, b, current if "c" in roles else None) if net)
-                    if not loads and current not in used:
+                    # A net left without loads is swept with its dead cone
+                    # only where constants are allowed.
+                    if not loads and current not in used and roles:
                         continue
                     # The new function must read exactly the target's inputs,
                     # which random values alone can miss in a rare corner.
@@ -270,7 +349,7 @@ class Search:
                         continue
                     if gate is not None and support & ~target_support:
                         continue
-                    value = apply_form(form, self.old.sig[a], self.old.sig.get(b, 0) if b else 0,
+                    value = apply_form(form, self.old.sig[a] if a else 0, self.old.sig.get(b, 0) if b else 0,
                                        self.old.sig.get(current, 0), mask)
                     if gate is None:
                         if value != target:
@@ -285,7 +364,10 @@ class Search:
                             continue
                     # A pin that reaches other endpoints too puts the spares
                     # on their paths, so it comes after a pin of its own.
-                    score = (len(reached) > 1, cost, -rank.get(inst, len(rank)))
+                    if self.shared:
+                        score = (-len(reached), cost, -rank.get(inst, len(rank)))
+                    else:
+                        score = (len(reached) > 1, cost, -rank.get(inst, len(rank)))
                     if best is None or score < best[0]:
                         best = (score, cost, inst, pin, current, form, a, b, reached)
                     break
@@ -341,13 +423,29 @@ def main():
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--width", type=int, default=6144)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--constants", action="store_true",
+                        help="also tie a gate input to a constant from a spare, sweeping the cone left dead")
+    parser.add_argument("--net-prefix", default="eco_metal_net",
+                        help="names of the new nets, apart from those of an earlier ECO")
+    parser.add_argument("--shared", action="store_true",
+                        help="prefer one edit that serves several endpoints")
     args = parser.parse_args()
 
     read = base.read_netlist
+    taken = set()
 
+    # A spare that an earlier ECO joined into the logic is read as logic and
+    # stays out of the pool; an unused one has only tie nets on its pins.
     def read_without_spares(path, buses):
         ports, aliases, insts = read(path, buses)
-        return ports, aliases, {name: cell for name, cell in insts.items() if not name.startswith("spare_")}
+        kept = {}
+        for name, cell in insts.items():
+            if name.startswith("spare_"):
+                if all(re.fullmatch(r"spare_\w+_tie_\w+_net", str(net)) for net in cell[1].values()):
+                    continue
+                taken.add(name)
+            kept[name] = cell
+        return ports, aliases, kept
 
     base.read_netlist = read_without_spares
     library = base.read_liberty(args.lib)
@@ -368,9 +466,9 @@ def main():
     if not changed:
         raise SystemExit("eco_spares: no endpoint changed")
 
-    search = Search(old, new, args.depth)
+    search = Search(old, new, args.depth, args.constants, args.shared)
     pool = spare_pool(places)
-    used = set()
+    used = set(taken)
     done = set()
     lines = []
     kinds = defaultdict(int)
@@ -378,17 +476,25 @@ def main():
     for key in changed:
         if key in done:
             continue
-        solution = search.solve(key)
+        solution = search.solve_constant(key, args.depth + 4) if args.constants else None
+        if solution is None:
+            solution = search.solve(key)
         if solution is None:
             raise SystemExit("eco_spares: no change of one or two spares found for %s" % (key,))
         _, cost, inst, pin, current, form, a, b, reached = solution
         done.add(key)
+        if args.shared:
+            done.update(reached)
         # Each spare goes near what drives it, the last one also near its load
         roles_of = {"a": a, "b": b, "c": current}
         lines.append("")
-        lines.append("# %s: %s/%s takes %s of %s%s%s" % (
-            " ".join(str(part) for part in key), inst, pin, form[0], a, " and %s" % b if b else "",
-            " with %s" % current if any(name == "c" for _, inputs in form[2] for name in inputs.values()) else ""))
+        if a is None:
+            lines.append("# %s: %s/%s is tied to %d from a spare" % (
+                " ".join(str(part) for part in key), inst, pin, 0 if form[0] == "zero" else 1))
+        else:
+            lines.append("# %s: %s/%s takes %s of %s%s%s" % (
+                " ".join(str(part) for part in key), inst, pin, form[0], a, " and %s" % b if b else "",
+                " with %s" % current if any(name == "c" for _, inputs in form[2] for name in inputs.values()) else ""))
         previous = None
         previous_place = None
         for step, (kind, inputs) in enumerate(form[2]):
@@ -412,7 +518,7 @@ def main():
             previous_place = places[spare][1:]
             kinds[label] += 1
             nets += 1
-            net = "eco_metal_net_%d" % nets
+            net = "%s_%d" % (args.net_prefix, nets)
             lines.append("eco_use_spare %s" % spare)
             for role, source in sorted(inputs.items()):
                 source_net = {"a": a, "b": b, "c": current, "n": previous}[source]
@@ -421,6 +527,9 @@ def main():
             lines.append("eco_connect  %s %s %s" % (spare, output, net))
             previous = net
         lines.append("eco_connect  %s %s %s" % (base.tcl_word(inst), pin, previous))
+        if a is None:
+            for other in search.idle_pins(inst, pin, apply_form(form, 0, 0, 0, old.mask)):
+                lines.append("eco_connect  %s %s %s" % (base.tcl_word(inst), other, previous))
 
     summary = [
         "endpoints changed   %d" % len(changed),
@@ -430,14 +539,17 @@ def main():
     with open(args.out, "w") as handle:
         handle.write("# " + "=" * 76 + "\n")
         handle.write("# %s\n" % args.out.split("/")[-1])
-        handle.write("# Metal-only netlist edits on spare cells\n")
+        handle.write("# %s\n" % ("Spare-cell netlist edits" if args.constants else "Metal-only netlist edits on spare cells"))
         handle.write("# " + "=" * 76 + "\n\n")
         handle.write("# Written by scripts/eco_spares.py; do not edit.\n")
         for line in summary:
             handle.write("#   %s\n" % line)
         for line in lines:
             handle.write(line + "\n")
-        handle.write("\neco_metal_done\n")
+        if args.constants:
+            handle.write("\neco_sweep\neco_spare_done\n")
+        else:
+            handle.write("\neco_metal_done\n")
     for line in summary:
         print("eco_spares: " + line)
     for key in changed:
