@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci signoff signoff-1.1 layouts-1.1 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
+.PHONY: FORCE ci ci-layouts signoff signoff-1.1 layouts-1.1 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
         function-chan function-qrs early-chan early-qrs
 
 content_stamp = mkdir -p $(dir $(1)) \
@@ -122,11 +122,14 @@ early-qrs: build/spica_qrs/1_synth.v
 # ----------------------------------------------------------------------------
 
 # The bench, coverage and mutants are judged on release 1.2's patched RTL;
-# the layouts are built through release 1.2's partition and proved equal to
-# it.
+# the layouts are built through release 1.2's partition, side by side, and
+# proved equal to it.
 ci:
 	$(MAKE) patched-1.2
-	$(MAKE) -j2 function-chan-1.2 function-qrs-1.2
+	$(MAKE) -j3 function-chan-1.2 function-qrs-1.2 ci-layouts
+
+# The layouts run beside the bench, coverage and mutant checks.
+ci-layouts:
 	$(MAKE) synth-chan
 	$(MAKE) gds-chan
 	$(MAKE) equiv-chan-final
@@ -187,3 +190,9 @@ include flow/handoff.mk
 # ----------------------------------------------------------------------------
 
 include flow/release-1.2.mk
+
+# ----------------------------------------------------------------------------
+# Release 1.3
+# ----------------------------------------------------------------------------
+
+include flow/release-1.3.mk
