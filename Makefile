@@ -128,18 +128,20 @@ ci:
 	$(MAKE) patched-1.2
 	$(MAKE) -j3 function-chan-1.2 function-qrs-1.2 ci-layouts
 
-# The layouts run beside the bench, coverage and mutant checks.
+# The layouts run beside the bench, coverage and mutant checks, one target
+# at a time, since the release 1.0 start must be rebuilt before any rule
+# reads its files.
 ci-layouts:
-	$(MAKE) synth-chan
-	$(MAKE) gds-chan
-	$(MAKE) equiv-chan-final
-	$(MAKE) synth-qrs
-	$(MAKE) route-qrs
-	$(MAKE) synth-chan-1.2
-	$(MAKE) gds-chan-1.2
-	$(MAKE) equiv-chan-1.2
-	$(MAKE) early-chan early-qrs early-chan-1.2
-	$(MAKE) check-floorplan
+	$(MAKE) -j1 synth-chan
+	$(MAKE) -j1 gds-chan
+	$(MAKE) -j1 equiv-chan-final
+	$(MAKE) -j1 synth-qrs
+	$(MAKE) -j1 route-qrs
+	$(MAKE) -j1 synth-chan-1.2
+	$(MAKE) -j1 gds-chan-1.2
+	$(MAKE) -j1 equiv-chan-1.2
+	$(MAKE) -j1 early-chan early-qrs early-chan-1.2
+	$(MAKE) -j1 check-floorplan
 
 # ----------------------------------------------------------------------------
 # Sign-off
