@@ -14,10 +14,13 @@ The plan was reviewed before design work against the requirements. Each
 finding was worked through the plan as a concrete case, and the plan was fixed.
 Findings DR-15 to DR-19 come from a second review of the plan, DR-20 to
 DR-26 from a review of the built design after the first whole sign-off (run
-S1), and DR-28 and DR-29 from the review of the release 1.2 rule, which
+S1), DR-28 and DR-29 from the review of the release 1.2 rule, which
 worked it through an idle spell, an urgent queue, the deficit floor, a port
 shared by two partitions, a reset, a beat arriving and a credit falling while
-a miss is in flight. DR-20 and DR-21 changed the RTL after its freeze. The specification
+a miss is in flight, and DR-30 to DR-34 from the review of the first rule
+tried for DR-29 (release 1.3 record, attempt A1), which worked nine
+shared-port cases through a cycle model of four schedulers around the
+spine's allocator. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -361,12 +364,75 @@ the test or run that covers it.
        and 0.067 (error 0.221), although port 4 is busy in only 62.5% of
        cycles. Found by the review of DR-28 in releases 1.1 and 1.2 alike.
      - serious
-     - None yet. The fix changes the scheduler's rules beyond what spare
-       cells can build, so it waits for a functional release. The
+     - None released. Attempt A1 of release 1.3 (a missed first choice
+       keeps its turn) gave port 4 busy 0.959 and shares within 0.023 of an
+       even division of port 4 but failed DR-30 and DR-31. Attempt A2 keeps
+       the turn across one miss and passes the pointer on at the second; it
+       keeps A1's figures on this case and removes DR-30 and DR-31 in a cycle
+       model, but its ECO is not made (release 1.3 record). The
        specification states the case as outside its share tolerances.
      - ``+test=shared_ports`` asserts the specification's tolerance and
        fails on both releases; it is a listed miss and is not among the
-       sign-off runs (verification record). Open.
+       sign-off runs (verification record). The protocol model of shared
+       ports finds the idle port on the release 1.2 rule and passes on A2's
+       (protocol model check, section 3.2). Open.
+   * - DR-30
+     - Attempt A1: partition 1 sends an urgent stream on port 4, partition 0
+       is backlogged on ports 4 and 5 at 8:8, partition 2 on port 5 alone.
+       Partition 0's pointer keeps port 4, which it never wins, so its
+       deficit is never charged, port 5 goes to partition 2's first choice
+       in every cycle, and no new round starts. Partition 0 gets no grant in
+       20,000 cycles (release 1.2: one in three cycles).
+     - serious
+     - A1 rejected. A2 passes the pointer on at the second miss in a row;
+       the cycle model gives partition 0 one grant in two cycles.
+     - Review's cycle model (release 1.3 record, section 4); a bench case
+       is to come with A2. Open until A2 is released.
+   * - DR-31
+     - Attempt A1: quantum 255 on port 0 in all four partitions, every port
+       backlogged. Every pointer rests on port 0, which each wins one cycle in
+       four, and all other grants come from the fill pass, whose single round
+       of offers follows its rotation rather than the quanta. Ports 1 to 7
+       get 0.008 to 0.359 of a partition's grants with gaps of up to 3,141
+       cycles, and ``+test=workload`` delivers 1,598 of 1,600 beats in the
+       window with every first choice on port 0.
+     - serious
+     - A1 rejected. Under A2 each partition passes the pointer on after two
+       misses, as in release 1.2, and the longest gap in the cycle model is
+       45 cycles.
+     - ``+test=workload`` (sign-off bench); review's cycle model. Open until
+       A2 is released.
+   * - DR-32
+     - Attempts A1 and A2: partition 0 at 8:1 on ports 4 and 5 keeps its
+       pointer on port 4, partition 1 at 1:1 on ports 4 and 6 visits port 4
+       for two cycles in three and wins one of them. Partition 1 gets 0.333
+       of its grants on port 4 where an even division of the port gives 0.5
+       (release 1.2: 0.5).
+     - moderate
+     - None yet. The port is divided in turn only in the cycles in which
+       several partitions send it, so the specification must state that
+       division, not max-min, with expected shares from a model of the
+       rules.
+     - Review's cycle model. Open.
+   * - DR-33
+     - Attempts A1 and A2: port 4 oversubscribed by two partitions at
+       2:4:8:0 and its master frees one entry every second cycle. The queue
+       leaves the race whenever the credit flag falls, the pointers move
+       off, and port 4 is busy in 0.70 of the cycles in which it has credit
+       and a partition holds a beat for it (release 1.2: 0.77).
+     - moderate
+     - None yet. A busy-share target can hold only over cycles in which the
+       port holds credit.
+     - Review's cycle model. Open.
+   * - DR-34
+     - Attempts A1 and A2: a class-2 hold in partition 0, six cycles in
+       every 264, beside port 4 oversubscribed by partitions 0 and 1. The
+       hold masks partition 0's first choice while partition 1's pointer is
+       on another port, so port 4 idles for the hold. Busy share 0.924 (A1)
+       and 0.917 (A2) over 100,000 and 20,000 cycles.
+     - minor
+     - None yet. A busy-share target must leave out hold cycles.
+     - Review's cycle model. Open.
 
 2 Known weaknesses
 ==================
@@ -388,9 +454,12 @@ rule of the specification, and each is stated here so that it can be judged.
    W3    The APB slave restarts after an APB reset once the  Holds with the specified clocks (900 and 100 MHz).
          core side's acknowledge has fallen, which takes     Clocks much closer in frequency would need a longer
          less than one ``apb_pclk`` period.                  wait.
-   W4    The cycle-level protocol model abstracts the        Starvation of one partition by another on a shared
-         partition's pick to any grantable port and sends    port is covered by the testbench only (the Spica-QRS
-         first choices from one partition only.              protocol model check, section 5).
+   W4    The cycle-level pipeline model abstracts the        The shared-port model checks two partitions' picks
+         partition's pick to any grantable port and sends    on shared ports without urgency, with backlogs that
+         first choices from one partition only.              never drain and equal quanta. Shares and the
+                                                             contended port's busy fraction are covered by the
+                                                             testbench only (the Spica-QRS protocol model check,
+                                                             sections 3.2 and 5).
    W7    A first choice that misses on a port whose last     Narrowed by DR-28 in release 1.2. A miss is still
          beat is already granted marks its queue losing,     marked when a new beat for the port is stored in
          although no other partition took the port.          the three cycles around the spine's decision (41%

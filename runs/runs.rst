@@ -122,6 +122,11 @@ fill, taps or macros. Each run has its record in this folder.
    S13   spica_qrs   1.2 release run                        sign-off    +76.7     0       +11.5     0         0     2,779     release_1_2, section 2
    S13   both        DRC with further seeds on the 1.2      drc         --        --      --        0         --    --        release_1_2, section 3
                      partition
+   A1    spica_chan  1.3 attempt A1: one spare tied to 1,   sign-off    +22.8     0       +8.5      0         --    3,676     release_1_3, section 2
+                     four dead gates swept; timing, frozen,
+                     goals and routing groups only
+   V10   both        1.3 attempt A2's rule on the whole     bench       --        --      --        --        --    --        release_1_3, section 4
+                     bench of release 1.2
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
