@@ -58,27 +58,30 @@ $(R13_CHAN)/1_synth.v: $(R13_CHAN)/synth.sha256
 # ----------------------------------------------------------------------------
 
 # The committed edits must be the ones that the release 1.2 netlist and the
-# patched RTL give now; make eco-edits-chan-1.3 writes them afresh.
+# patched RTL give now; make eco-edits-chan-1.3 writes them afresh. The new
+# pass term reads the losing mark under the pointer, which the release 1.2
+# netlist does not carry, so scripts/eco_select.py builds that selection from
+# spares and joins it into the gate input that takes the pass term.
 R13_EDITS     := $(R13_FLOW)/10_keep_turn.tcl
 R13_EDIT_ARGS  = --old $(R12_CHAN)/final/spica_chan.v --def $(R12_CHAN)/final/spica_chan.def \
                  --new $(R13_CHAN)/1_synth.v $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-                 --constants --shared --net-prefix eco_turn_net
+                 --data u_sched.losing --select u_sched.pointer --net-prefix eco_turn_net
 
 $(R13_CHAN)/eco/edits.sha256: FORCE $(R12_CHAN)/final/spica_chan.def $(R13_CHAN)/1_synth.v
-	@$(call content_stamp,$@,scripts/eco_spares.py scripts/eco_netlist.py $(R12_CHAN)/final/spica_chan.v \
-	  $(R12_CHAN)/final/spica_chan.def $(R13_CHAN)/1_synth.v $(R13_EDITS),)
+	@$(call content_stamp,$@,scripts/eco_select.py scripts/eco_spares.py scripts/eco_netlist.py \
+	  $(R12_CHAN)/final/spica_chan.v $(R12_CHAN)/final/spica_chan.def $(R13_CHAN)/1_synth.v $(R13_EDITS),)
 
 $(R13_CHAN)/eco/edits.checked: $(R13_CHAN)/eco/edits.sha256
-	python3 scripts/eco_spares.py $(R13_EDIT_ARGS) --out $(R13_CHAN)/eco/$(notdir $(R13_EDITS)) \
+	python3 scripts/eco_select.py $(R13_EDIT_ARGS) --out $(R13_CHAN)/eco/$(notdir $(R13_EDITS)) \
 	  > $(R13_CHAN)/eco/edits.log 2>&1 || { tail -n 20 $(R13_CHAN)/eco/edits.log; exit 1; }
-	grep -h '^eco_spares:  *[a-z]' $(R13_CHAN)/eco/edits.log | grep -v changed
+	grep -h '^eco_select:' $(R13_CHAN)/eco/edits.log
 	cmp $(R13_CHAN)/eco/$(notdir $(R13_EDITS)) $(R13_EDITS) \
 	  || { echo "$(R13_EDITS) differs from the edits of the current netlists"; exit 1; }
 	touch $@
 
 eco-edits-chan-1.3: $(R12_CHAN)/final/spica_chan.def $(R13_CHAN)/1_synth.v
 	mkdir -p $(R13_CHAN)/eco $(R13_FLOW)
-	python3 scripts/eco_spares.py $(R13_EDIT_ARGS) --out $(R13_EDITS)
+	python3 scripts/eco_select.py $(R13_EDIT_ARGS) --out $(R13_EDITS)
 
 # ----------------------------------------------------------------------------
 # Partition ECO, views and GDS

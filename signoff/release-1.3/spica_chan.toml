@@ -195,3 +195,39 @@ built     = "build/release-1.3/spica_chan/views/*.lef"
 [[rebuilt]]
 committed = "views/release-1.3/spica_chan/*.lib"
 built     = "build/release-1.3/spica_chan/views/*.lib"
+
+# ----------------------------------------------------------------------------
+# Release 1.3 spare-cell ECO
+# ----------------------------------------------------------------------------
+
+# Release 1.3 joins spare cells of release 1.2 into the scheduler's pass
+# term. Base layers keep every cell, fill included, in its place with its
+# master.
+[frozen]
+start  = "build/release-1.2/spica_chan/final/spica_chan.def"
+keep   = ["outline", "placement", "base_layers", "pins", "pin_order", "clock_tree"]
+
+# Targets of a metal-only change. The ceiling on rerouted nets is derived in
+# the integration notes: the 9 new nets, the 8 losing marks and 6 select
+# lines that the spares read, the pin's old net and one tie net for each of
+# at most 9 spare groups, with a quarter more for neighbours that the
+# detailed router rips up.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 41
