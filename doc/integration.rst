@@ -672,6 +672,38 @@ Each spare group used gives up one tie net, and the groups number at most
 eight. That is 56 nets, and a quarter more allows for neighbouring nets that
 the detailed router rips up and routes again, which gives 70.
 
+The release 1.3 candidate (finding DR-29, attempt A2 of the release 1.3
+record) changes the scheduler's pass term to ``missed && sent_port ==
+pointer && losing[pointer]``. The release 1.2 netlist carries no net for the
+losing mark under the pointer, so ``scripts/eco_select.py`` builds it from
+spares: a tree of seven inverting 2:1 selections (AOI22 or OAI22, three
+levels on the pointer bits) over the marks' inverted outputs, then an
+inverter on the old net of the OA222 input that takes the pass term
+(``_23355_``, pin C1) and a NAND2 that joins the two, giving that input
+``C1 | ~losing[pointer]``. The generator tries the new function on every
+gate input in the cone of the changed registers, takes the one that puts all
+22 right and no other endpoint wrong, and takes the spares nearest to it.
+The table lists the groups used.
+
+.. table:: Spares used by the release 1.3 candidate (partition)
+
+   ============  =================  ============================  ===========
+   Group         Place (um)         Cells taken                   Left
+   ============  =================  ============================  ===========
+   ``g19``       47.31, 104.05      AOI22, OAI22                  9
+   ``g20``       60.47, 104.28      OAI22, INV, NAND2             6
+   ``sched1``    61.76, 112.86      AOI22, OAI22                  9
+   ``sched2``    61.95, 112.73      AOI22, OAI22                  9
+   ============  =================  ============================  ===========
+
+After both ECOs, 311 of the partition's 336 spare gates and flip-flops are
+left, among them all 56 flip-flops. The ceiling on rerouted nets in the
+release 1.3 configuration follows from this form: the 9 new nets, the 8
+losing marks and 6 select lines (each pointer bit and its inverse) that the
+spares read, the input's old net, and one tie net for each spare group used,
+at most 9. That is 33 nets, and a quarter more for neighbours that the
+detailed router rips up gives 41.
+
 11 Runs cited
 =============
 

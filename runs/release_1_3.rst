@@ -11,7 +11,7 @@ Release 1.3 is to fix finding DR-29, two partitions backlogged on the same
 ports, as a functional ECO on the release 1.2 partition. It is not released:
 release 1.2 stays the release. This record gives the two rules tried, the
 layout of the first, the review and simulations that rejected it, and the
-state of the second.
+second, which is the candidate.
 
 1 Rules tried
 =============
@@ -29,9 +29,9 @@ drops the turn it lost, and the port idles while both pointers are elsewhere.
    =======  ================================================  ==================================
    A1       the queue keeps its turn: the pointer stays       layout closed; rejected by the
             while the queue takes part and holds deficit      review (section 3)
-   A2       the queue keeps its turn across one miss; a miss  best in simulation; its ECO needs
-            of a queue already marked losing passes the       logic that the release 1.2
-            pointer on, as in release 1.2                     netlist lacks (section 4)
+   A2       the queue keeps its turn across one miss; a miss  passes the whole bench; made as a
+            of a queue already marked losing passes the       metal-only ECO with nine spares
+            pointer on, as in release 1.2                     (section 4)
    =======  ================================================  ==================================
 
 2 Attempt A1: layout
@@ -165,16 +165,37 @@ section 3.2).
 A2's ``pass`` term needs ``losing[pointer]``, the mark of the queue under the
 pointer, which neither the release 1.2 netlist nor the patched RTL's
 synthesis carries as a net (checked on 6,144 random values for the function
-and its inverse). A spare-cell edit of one or two cells therefore cannot make
-it, and ``make eco-edits-chan-1.3`` stops on the first changed register. The
-ECO needs an 8-to-1 selection of the marks by the pointer, about fifteen
-cells, as new cells placed near the OA222 or as spare AO22s and inverters.
-That stage, the review of A2 and the release runs were not made.
+and its inverse), so the search of one or two spare cells stops on the first
+changed register. ``scripts/eco_select.py`` builds the selection from spares
+instead (integration notes, section 10) and joins it into pin C1 of the
+OA222 that takes the pass term. The stage ``flow/spica_chan/eco_spare.tcl``
+joined the nine spares, swept nothing and routed the 28 touched nets
+without a violation.
+
+.. table:: Attempt A2 on the release 1.2 partition (run A2)
+
+   ====================================  =================================
+   Figure                                Value
+   ====================================  =================================
+   registers whose next state changed    22
+   spares used                           9 (3 AOI22, 4 OAI22, INV, NAND2)
+   cells added, removed                  0, 0
+   cells resized, moved                  0, 0
+   nets touched, rerouted                28, 29 (ceiling 41)
+   setup, SS func                        +22.9 ps (1.2: +22.8 ps)
+   hold, worst corner                    +8.5 ps (1.2: +8.5 ps)
+   equivalence with the patched RTL      EQUIVALENT
+   ====================================  =================================
+
+Sign-off judged the layout with ``--only
+frozen,goals,slack,electrical,structure,routing,placement,equiv,rtl``, and
+every check passed, ``frozen`` keeping the outline, placement, base layers,
+pins, pin order and clock tree against the release 1.2 partition. The other
+checks wait for the whole runs.
 
 5 Open
 ======
 
-* The ECO of A2 and its layout, equivalence and sign-off.
 * A design review of A2 by a reviewer who had no part in it.
 * The specification's statement of the shared-port outcome for A2, with its
   tolerances, and the bench cases that assert it.

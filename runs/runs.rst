@@ -127,6 +127,10 @@ fill, taps or macros. Each run has its record in this folder.
                      goals and routing groups only
    V10   both        1.3 attempt A2's rule on the whole     bench       --        --      --        --        --    --        release_1_3, section 4
                      bench of release 1.2
+   A2    spica_chan  1.3 attempt A2: nine spares select    sign-off    +22.9     0       +8.5      0         --    3,677     release_1_3, section 4
+                     the losing mark under the pointer;
+                     timing, frozen, goals, routing and
+                     equivalence groups only
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
