@@ -12,8 +12,10 @@ Spica-QRS protocol model check
 
 The credit and request/grant protocol between the channel partitions, the
 spine and the master ports is model-checked in Murphi before its RTL is relied
-on. Two models cover it, both at the smallest size at which requests collide:
-two partitions, two master ports and a ``PORT_CREDIT`` of 2.
+on. Three models cover it, each at the smallest size at which requests
+collide. The message and pipeline models have two partitions, two master ports
+and a ``PORT_CREDIT`` of 2. The shared-port model has two partitions and three
+ports and adds the partition's pick.
 
 .. table:: Models
 
@@ -24,10 +26,12 @@ two partitions, two master ports and a ``PORT_CREDIT`` of 2.
                           and port enables as messages with free timing
    ``grant_pipeline.m``   The spine allocator and the beat path, cycle by
                           cycle, with every register of the specification
+   ``shared_ports.m``     Both partitions' schedulers and the allocator,
+                          cycle by cycle, on ports that the partitions share
    =====================  ==================================================
 
-``make model`` runs both outside CI. It installs the checker (Debian package
-``rumur``) when it is missing, generates each verifier, compiles it with
+``make model`` runs all three outside CI. It installs the checker (Debian
+package ``rumur``) when it is missing, generates each verifier, compiles it with
 ``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 s. A run passes
 only on "No error found". The same target then injects faults into copies of
 the models under ``build/model`` and requires each to fail with its named
@@ -78,8 +82,11 @@ The model checks the properties below in every reachable state.
                                                    stored or in flight is reachable
    ==============================================  ==========================================
 
-3 Pipeline model
-================
+3 Pipeline models
+=================
+
+3.1 Grant and beat path
+-----------------------
 
 One rule is one edge of ``core_clk``. Its inputs are a stored beat, a credit
 pulse, a write of the enable of port 0 and the first choice of partition 0 in
@@ -141,6 +148,74 @@ The model checks the properties below.
    No deadlock                                     progress while beats wait on an enabled
                                                    port, section 4
    ==============================================  ==========================================
+
+3.2 Shared ports
+----------------
+
+The shared-port model closes the loop between the partition's pick and the
+spine, so that both partitions send first choices on ports that they share.
+Two partitions and three ports are the smallest size at which a port can idle
+while each partition is granted another. Each partition runs the scheduler of
+the Spica-QRS specification (section 3.7) without urgency: a deficit per
+queue, raised to at most the quantum when the pointer arrives and never below
+minus the largest quantum, the round-robin pointer, the losing marks with
+the rule of finding DR-28, and the new round. The spine runs the first pass with its
+per-port pointer and the fill pass, which takes ports with positive deficit
+first.
+
+The grant loop is modeled in full. A pick made in cycle ``k`` moves as the
+table shows.
+
+.. table:: Grant loop
+
+   =====  ====================  ====================================================
+   Edge   Register              Update
+   =====  ====================  ====================================================
+   k+1    ``req_first_*``,      first choice and positive-deficit mask of the pick
+          ``req_deficit``
+   k+2    spine request         seen by the allocation in cycle k+2
+          register
+   k+3    ``grant_out``         grant of that allocation
+   k+4    partition grant       charges the deficit and judges a miss, so the pick
+          register              of cycle k+4 is the first to react
+   =====  ====================  ====================================================
+
+The constant ``RELEASE`` selects the pointer rule after a first choice that the
+spine does not grant. At 12 the pointer passes on to the next queue and the
+deficit is kept (release 1.2). At 13 the queue keeps its turn across one
+miss, so the pointer rests on it while it takes part and its deficit is
+positive, and a miss of a queue already marked losing passes the pointer on
+(the candidate rule of release 1.3, attempt A2, which is not released).
+Both partitions take the same quanta, 1 to 4 on each port, and each is
+backlogged from reset on any set of one to three ports, which gives 3,136
+start states. A backlogged queue never drains and masters return credits at
+once, so the pick and the allocator see the same eligibility.
+
+The model checks the properties below in every cycle.
+
+.. table:: Shared-port model checks
+
+   ==============================================  ==========================================
+   Check                                           Form
+   ==============================================  ==========================================
+   A port stays busy during a turn                 a port is granted in every cycle in which
+                                                   a partition holds a beat for it, shows
+                                                   positive deficit on it in
+                                                   ``req_deficit``, and sent it as its first
+                                                   choice in the cycle before
+   No partition is denied twice in a row           a partition whose first choice is one
+                                                   grantable port in two cycles in a row is
+                                                   granted it in one of them
+   ==============================================  ==========================================
+
+The first check is the outcome of the candidate rule at the spine, and the
+run with ``RELEASE`` at 12 must fail it (finding DR-29). A queue
+leaves its turn only when its deficit is spent, so the port that it asked for
+is asked for again while ``req_deficit`` shows deficit, and the first pass
+grants it to one of the partitions. The second check is the absence of
+starvation on a shared port. Two cover statements show that the run reaches
+the contended case (both partitions asking for one port, and a first choice
+asked for again after a miss). ``make model`` fails when a cover is never hit.
 
 4 Decisions
 ===========
@@ -206,6 +281,15 @@ given, and the RTL must take the same or one that the models show equivalent.
      - In the message model, events, grants and credit returns are counts per
        partition and port and may be taken in any order. Beats keep their
        order per partition and port, as on the fixed-latency beat path.
+   * - D12
+     - A first choice that the fill pass answers with another port is a miss.
+       The partition compares the port of its grant register with the first
+       choice sent three cycles before, as the scheduler does.
+   * - D13
+     - The fill pass of the shared-port model sweeps the cells with positive
+       deficit before all other cells, each sweep in the rotating order of
+       D2. The rotation of the RTL may start at another port, which changes
+       only which of two equal free ports a waiting partition takes.
 
 Order is checked on one tagged beat at a time. The beat is tagged when it is
 stored, together with the count of earlier beats of its partition and port
@@ -226,18 +310,32 @@ event or beat in flight or a full buffer behind it.
 
 The models bound the design as follows.
 
-* Sizes are 2 partitions, 2 ports and a ``PORT_CREDIT`` of 2 against 4, 8
-  and 32. A partition holds 2 beats against 64 slots per class.
-* In the pipeline model, partition 1 holds one beat, at most one beat is
+* In the message and pipeline models, sizes are 2 partitions, 2 ports and a
+  ``PORT_CREDIT`` of 2 against 4, 8 and 32. A partition holds 2 beats against 64 slots per class.
+* In the pipeline model of section 3.1, partition 1 holds one beat, at most one beat is
   stored and one credit pulse made per cycle in the slice, port 1 stays
   enabled while port 0 is toggled, only partition 0 sends first choices, and
   no urgent port is flagged. The first pass and urgency are covered by the
   allocator check at reset instead. With both partitions sending first choices
   the model ran past five minutes.
-* The partition's pick (DWRR, deficits, slack) is not modeled. A first choice
-  is any grantable port or none, which covers every pick. Starvation of one
-  partition on a shared port therefore is not checked. It rests on the DWRR
-  and is covered by the testbench runs for DR-02 and DR-05.
+* In the pipeline model of section 3.1 the partition's pick is not modeled.
+  A first choice is any grantable port or none, which covers every pick. The
+  pick and first choices from both partitions are checked in the shared-port
+  model instead, which covers the case of finding DR-29 and starvation of one
+  partition by the other on a shared port.
+* The shared-port model has 2 partitions and 3 ports against 4 and 8,
+  quanta of 1 to 4 against 8-bit quanta, and the same quanta in both
+  partitions. It leaves out urgency and slack, port enables, credits, the
+  scrub hold, the beat counters and the beat path. Its queues are backlogged
+  from reset and never drain. A first version with quanta of 1 to 3 set
+  apart in each partition and a backlog that could start in any cycle ran
+  past thirty minutes.
+* The first check of the shared-port model holds only under those bounds. An
+  urgent queue takes the first choice, and a beat or credit that arrives
+  between the pick and the allocation lets a port idle within the rules (the
+  cases of weakness W7). Shares against the quanta are not measured. The
+  share tolerances and the busy fraction of the contended port stay with the
+  testbench.
 * The pipeline model starts at the stored beat in cycle 2. Ingress, the skid
   buffer, ``ch_rready``, the banks and the descriptors are left out.
 * Core and APB resets are not modeled. A core reset returns every modeled
@@ -256,22 +354,25 @@ The models bound the design as follows.
 6.1 Design runs
 ---------------
 
-Both models pass. The runs below were made with ``make model`` on 4 threads
-of the shared build machine, where run times vary with load.
+All three models pass. The runs below were made with one ``make model`` on
+4 threads of the shared build machine, where run times vary with load.
 
 .. table:: Design runs
 
    ===================  ==========  ===========  ========  ==============
    Model                States      Rules fired  Time      Result
    ===================  ==========  ===========  ========  ==============
-   credit_messages      597,958     4,532,002    27 s      No error found
-   grant_pipeline       2,166,440   23,443,932   181 s     No error found
+   credit_messages      597,958     4,532,002    21 s      No error found
+   grant_pipeline       2,166,440   23,443,932   157 s     No error found
+   shared_ports         248,083     248,083      1 s       No error found
    ===================  ==========  ===========  ========  ==============
 
 The message model's time includes its liveness pass. The pipeline model took
 158 s in an earlier run on a quieter machine, so its margin to the limit is
-less than a factor of two. No counterexample was
-found against the protocol as specified. The allocator check found one against
+less than a factor of two. The whole of ``make model``, with the fault runs
+and the compiles, took 230 s. In the shared-port run both partitions ask for
+one port in 98,482 states, and a first choice is asked for again after a miss
+in 88,602. No counterexample was found against the protocol as specified. The allocator check found one against
 its first draft, which expected the first pass to prefer a partition's urgent
 port over its first choice, and this became decision D4.
 
@@ -279,7 +380,9 @@ port over its first choice, and this became decision D4.
 --------------
 
 Each fault below is switched on by the ``FAULT`` constant in a copy of the
-model, and the run must stop on the check named.
+model, and the run must stop on the check named. Run R12 sets ``RELEASE`` to
+12 instead, the pointer rule of release 1.2. Every fault run took 2 s or
+less.
 
 .. table:: Fault runs
 
@@ -305,13 +408,20 @@ model, and the run must stop on the check named.
                                                                port credit
    pipeline  6      grantable only with two stored beats       progress while beats wait
    pipeline  7      port list read from its tail               later beat overtook
+   shared    R12    missed first choice passes the pointer on  a port stays busy during a
+                                                               turn
+   shared    1      per-port pointer stays on the first-pass   no partition is denied twice
+                    winner                                     in a row
    ========  =====  =========================================  ==============================
 
 7 Testbench cases
 =================
 
 Each counterexample of section 6 is turned into a testbench case at the slice
-ports. The table gives the trace that the checker printed and the case.
+ports. The table gives the trace that the checker printed and the case. The
+two cases of the shared-port model are specified here but not yet written
+into the bench; ``+test=shared_ports`` covers the case of finding DR-29 in
+the meantime.
 
 .. list-table:: Counterexamples and testbench cases
    :header-rows: 1
@@ -389,3 +499,25 @@ ports. The table gives the trace that the checker printed and the case.
      - Credit starvation: more than ``PORT_CREDIT`` beats for one port on two
        channels and no credit returned. Exactly ``PORT_CREDIT`` beats arrive
        and OUTSTD reads ``PORT_CREDIT``.
+   * - shared R12
+     - Quanta 1:1:2, partition 0 backlogged on ports 1 and 2, partition 1 on
+       ports 0 and 1. Both ask for port 1 in the allocations of cycles 2 to 5,
+       which alternate it between them, and the other partition is filled.
+       In cycle 4 partition 1 sees the miss of cycle 2 and passes its
+       pointer on to port 0 with deficit 1 left on port 1. In cycle 6
+       partition 0 asks for port 2 and partition 1 for port 0. Port 1 idles,
+       although partition 1 asked for it in cycle 5 and still shows deficit
+       on it. This is one of several shortest traces, and a run on 4 threads
+       may print another of them.
+     - Channels 0 and 1 backlogged from an idle slice on ports 1 and 2 and
+       on ports 0 and 1, quanta 1:1:2 on ports 0 to 2, prompt masters and no
+       urgency. The grants of each channel match the reference model's
+       scheduler from the first cycle on. The ``+test=shared_ports`` case of
+       finding DR-29 covers the shares.
+   * - shared 1
+     - Quanta 1:1:1, partition 0 backlogged on ports 0 and 1, partition 1 on
+       port 1 only. Both ask for port 1 from cycle 2, and partition 0 wins it
+       in cycles 2 and 3.
+     - Channel 0 backlogged on ports 0 and 1, channel 1 on port 1 only,
+       quanta 1 and prompt masters. After the first beat of channel 1, port 1
+       takes a beat of channel 1 in at least one of every two cycles.

@@ -30,6 +30,7 @@ $(MODEL_BUILD)/%.pass: $(MODEL_DIR)/%.m | model-tool
 	$(MODEL_CC) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
+	! grep "hit 0 times" $(MODEL_BUILD)/$*.log
 	grep "rules fired in" $(MODEL_BUILD)/$*.log
 	touch $@
 
@@ -54,11 +55,13 @@ $(MODEL_BUILD)/$(1).caught: $(MODEL_DIR)/$(2).m | model-tool $(6)
 endef
 
 MODEL_NO_PROGRESS := -e '/^invariant "progress while/,/protocol_can_move/d'
+MODEL_RELEASE_12  := -e 's/^  RELEASE *: 13;/  RELEASE     : 12;/'
 
 MODEL_MSG  := $(MODEL_BUILD)/credit_messages
 MODEL_PIPE := $(MODEL_BUILD)/grant_pipeline
+MODEL_TURN := $(MODEL_BUILD)/shared_ports
 
-$(eval $(call model_fault,credit_messages_f1,credit_messages,1,invariant "credit conservation" failed,,$(MODEL_PIPE).pass))
+$(eval $(call model_fault,credit_messages_f1,credit_messages,1,invariant "credit conservation" failed,,$(MODEL_TURN).pass))
 $(eval $(call model_fault,credit_messages_f2,credit_messages,2,invariant "every granted beat has a stored beat" failed,,$(MODEL_MSG)_f1.caught))
 $(eval $(call model_fault,credit_messages_f3,credit_messages,3,invariant "every granted beat has a stored beat" failed,,$(MODEL_MSG)_f2.caught))
 $(eval $(call model_fault,credit_messages_f4,credit_messages,4,invariant "credit conservation" failed,,$(MODEL_MSG)_f3.caught))
@@ -74,11 +77,15 @@ $(eval $(call model_fault,grant_pipeline_f5,grant_pipeline,5,outstanding count a
 $(eval $(call model_fault,grant_pipeline_f6,grant_pipeline,6,invariant "progress while beats wait on an enabled port" failed,,$(MODEL_PIPE)_f5.caught))
 $(eval $(call model_fault,grant_pipeline_f7,grant_pipeline,7,overtook,,$(MODEL_PIPE)_f6.caught))
 
+$(eval $(call model_fault,shared_ports_r12,shared_ports,0,port left idle during a turn,$(MODEL_RELEASE_12),$(MODEL_PIPE)_f7.caught))
+$(eval $(call model_fault,shared_ports_f1,shared_ports,1,first choice denied twice in a row,,$(MODEL_TURN)_r12.caught))
+
 # ----------------------------------------------------------------------------
 # Entry
 # ----------------------------------------------------------------------------
 
 $(MODEL_PIPE).pass: | $(MODEL_MSG).pass
+$(MODEL_TURN).pass: | $(MODEL_PIPE).pass
 
-model: $(MODEL_MSG).pass $(MODEL_PIPE).pass $(MODEL_CAUGHT)
-	@echo "model: 2 models passed, $(words $(MODEL_CAUGHT)) faults caught"
+model: $(MODEL_MSG).pass $(MODEL_PIPE).pass $(MODEL_TURN).pass $(MODEL_CAUGHT)
+	@echo "model: 3 models passed, $(words $(MODEL_CAUGHT)) faults caught"
