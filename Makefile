@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-layouts signoff signoff-1.1 layouts-1.1 layouts-1.2 judge-1.2 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
+.PHONY: FORCE ci ci-layouts signoff signoff-1.1 layouts-1.1 layouts-1.2 judge-1.3 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
         function-chan function-qrs early-chan early-qrs
 
 content_stamp = mkdir -p $(dir $(1)) \
@@ -157,23 +157,24 @@ SIGNOFF_CHECKS += check-floorplan check-channels check-htree
 # A release run records its figures: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS  ?=
 
-# Release 1.3 is built on release 1.2's partition, which is built on release
-# 1.1's layouts, and judged with its own configurations; make judge-1.2 and
-# make signoff-1.1 judge releases 1.2 and 1.1. Every level is judged even
-# when one fails, and the target fails at the end.
+# Release 1.2 is built on release 1.1's layouts and judged with its own
+# configurations; make signoff-1.1 judges release 1.1, and make judge-1.3
+# builds and judges the release 1.3 candidate on release 1.2's partition.
+# Every level is judged even when one fails, and the target fails at the
+# end.
 signoff: layouts-1.2
-	$(MAKE) synth-chan-1.3
-	$(MAKE) gds-chan-1.3
-	$(MAKE) gds-qrs-1.3
-	$(MAKE) signoff-1.3
+	$(MAKE) signoff-1.2
 
 layouts-1.2: layouts-1.1
 	$(MAKE) synth-chan-1.2
 	$(MAKE) gds-chan-1.2
 	$(MAKE) gds-qrs-1.2
 
-judge-1.2: layouts-1.2
-	$(MAKE) signoff-1.2
+judge-1.3: layouts-1.2
+	$(MAKE) synth-chan-1.3
+	$(MAKE) gds-chan-1.3
+	$(MAKE) gds-qrs-1.3
+	$(MAKE) signoff-1.3
 
 layouts-1.1:
 	$(MAKE) synth-chan

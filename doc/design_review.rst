@@ -17,10 +17,11 @@ DR-26 from a review of the built design after the first whole sign-off (run
 S1), DR-28 and DR-29 from the review of the release 1.2 rule, which
 worked it through an idle spell, an urgent queue, the deficit floor, a port
 shared by two partitions, a reset, a beat arriving and a credit falling while
-a miss is in flight, and DR-30 to DR-34 from the review of the first rule
+a miss is in flight, DR-30 to DR-34 from the review of the first rule
 tried for DR-29 (release 1.3 record, attempt A1), which worked nine
 shared-port cases through a cycle model of four schedulers around the
-spine's allocator. DR-20 and DR-21 changed the RTL after its freeze. The specification
+spine's allocator, and DR-35 to DR-37 from the review of the second (A2)
+on the same model. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -368,9 +369,12 @@ the test or run that covers it.
        keeps its turn) gave port 4 busy 0.959 and shares within 0.023 of an
        even division of port 4 but failed DR-30 and DR-31. Attempt A2 keeps
        the turn across one miss and passes the pointer on at the second; it
-       keeps A1's figures on this case and removes DR-30 and DR-31 in a cycle
-       model, but its ECO is not made (release 1.3 record). The
-       specification states the case as outside its share tolerances.
+       keeps A1's figures on this case (busy 0.958, error 0.023 in the cycle
+       model) and removes DR-30 and DR-31, and was built with nine spares,
+       but fails DR-35. Attempt A3 fails DR-31 again. The fix needs the
+       spine's outcome in the partition, a change of both levels (release
+       1.3 record, section 6). The specification states the case as outside
+       its share tolerances.
      - ``+test=shared_ports`` asserts the specification's tolerance and
        fails on both releases; it is a listed miss and is not among the
        sign-off runs (verification record). The protocol model of shared
@@ -403,17 +407,17 @@ the test or run that covers it.
      - ``+test=workload`` (sign-off bench); review's cycle model. Open until
        A2 is released.
    * - DR-32
-     - Attempts A1 and A2: partition 0 at 8:1 on ports 4 and 5 keeps its
-       pointer on port 4, partition 1 at 1:1 on ports 4 and 6 visits port 4
-       for two cycles in three and wins one of them. Partition 1 gets 0.333
-       of its grants on port 4 where an even division of the port gives 0.5
-       (release 1.2: 0.5).
+     - Attempts A1 and A2: port 5 at quantum 8 is heavy in partition 0
+       (ports 4 and 5 at 1:8) and light in partition 1 (ports 5 and 7 at
+       8:64), and together they need exactly one beat per cycle of it.
+       Partition 0 keeps its pointer on port 5 and loses half its turns to
+       partition 1, and the fill pass moves the lost grants to port 4, which
+       gets 0.206 of partition 0's grants against 0.111 (A1; release 1.2:
+       error 0.068).
      - moderate
-     - None yet. The port is divided in turn only in the cycles in which
-       several partitions send it, so the specification must state that
-       division, not max-min, with expected shares from a model of the
-       rules.
-     - Review's cycle model. Open.
+     - None. Partitions of unequal need divide a port by the time that each
+       pointer rests on it, and no rule of the attempts gives their weights.
+     - ``+test=shared_ports``, cross case, measured only. Open.
    * - DR-33
      - Attempts A1 and A2: port 4 oversubscribed by two partitions at
        2:4:8:0 and its master frees one entry every second cycle. The queue
@@ -433,6 +437,43 @@ the test or run that covers it.
      - minor
      - None yet. A busy-share target must leave out hold cycles.
      - Review's cycle model. Open.
+   * - DR-35
+     - Attempt A2: three partitions share port 4 (quantum 8), each with two
+       private ports. Each is granted port 4 one cycle in three, so each
+       grant is followed by two misses and the second passes the pointer on;
+       all three pointers leave within about six cycles, every partition is
+       granted its private ports, and the fill pass gives port 4 to nobody.
+       Port 4 is busy in 0.581 of the cycles (release 1.2: 0.664), and with
+       four partitions at quantum 255 on port 0 in 0.667 (release 1.2:
+       0.767).
+     - serious
+     - A2 rejected. A3 (pass at the third miss) keeps three partitions on the
+       port (busy 1.000) but brings back DR-31 one partition later (a port
+       781 cycles without a grant). No rule of the partition alone separates
+       the cases (release 1.3 record, section 6).
+     - Second review's cycle model; ``+test=shared_ports``, four partitions
+       on port 4. Open.
+   * - DR-36
+     - Attempts A1 and A2: the drafted busy-share target of 0.93 for an
+       oversubscribed port. With a master that frees an entry every 2, 3 or
+       4 cycles the port carries the master's whole rate, yet is busy in
+       0.702, 0.545 and 0.435 of the cycles in which it has credit, and
+       beside a class hold in 0.915 of the cycles without a hold.
+     - moderate
+     - A target must be stated as the port's throughput against the
+       lesser of one beat per cycle and the master's credit rate, and must
+       leave out the cycles after a hold.
+     - Second review's cycle model. Open.
+   * - DR-37
+     - Attempts A1 and A2: the drafted expected shares divide an
+       oversubscribed port evenly and the rest of each partition's grants by
+       quanta. With three or four partitions at 2:4:8:0 on the same ports
+       the rest asks 1.14 and 1.71 grants per cycle of port 2.
+     - moderate
+     - Expected shares must be defined by repeated max-min division over
+       every port, or the statement narrowed to the cases that the rules
+       meet.
+     - Second review's cycle model. Open.
 
 2 Known weaknesses
 ==================
