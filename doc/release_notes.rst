@@ -610,3 +610,52 @@ added, removed or resized at the top.
 * Weaknesses W1, W3, W4 and the narrowed W7.
 * The bench judges the class holds at the slice's ports only.
 * Every figure through the register files is an estimate.
+
+8 Release 1.3, not made
+=======================
+
+Release 1.3 was to fix finding DR-29, two partitions backlogged on the same
+ports, as a functional ECO on the release 1.2 layouts. Three rules for a
+first choice that the spine does not grant were tried, and each made another
+case worse than release 1.2, so release 1.2 stays the release and DR-29
+stays open. The release 1.3 record gives each attempt with its figures and
+limiting cause; the table sums them up (cycle model of four schedulers
+around the spine's allocator, 20,000 cycles).
+
+.. table:: Attempts on DR-29
+
+   =======  =====================================  ===========================  ===============================
+   Attempt  Rule after a missed first choice       DR-29 port busy, error       Limiting case
+   =======  =====================================  ===========================  ===============================
+   1.2      pass the pointer on                    0.750, 0.125                 --
+   A1       keep the turn                          0.958, 0.023                 a partition behind an urgent
+                                                                                stream gets no grant (DR-30)
+   A2       keep it across one miss                0.958, 0.023                 three partitions on one port
+                                                                                leave it busy 0.581 (DR-35)
+   A3       keep it across two misses              0.958, 0.023                 a port 781 cycles without a
+                                                                                grant (DR-31 again)
+   =======  =====================================  ===========================  ===============================
+
+A1 and A2 were built as metal-only ECOs on the release 1.2 partition (one
+spare and four swept gates, and nine spares), and both layouts closed timing
+at +22.8 and +22.9 ps with their netlists proved equal to the patched RTL.
+The partition cannot tell a loss to an equal that will yield from a loss to
+an urgent stream, a hold or several partitions, because the spine decides
+it; the fix needs that outcome returned with the grant, which changes the
+spine and the partition's pins. A2 stays buildable as a candidate
+(``make judge-1.3``).
+
+Beside the attempts, the release 1.3 work left these results for release
+1.2 or a later release:
+
+* The protocol model of two partitions on shared ports finds DR-29 on the
+  release 1.2 rule (Spica-QRS protocol model check, section 3.2), which
+  narrows weakness W4.
+* The candidate bench kills slice survivor 28, reaches
+  ``chan_port_queue.sv:115`` (finding F3) and proves slice control survivor
+  94 equivalent (verification record, section 16). The released bench of
+  1.2 is unchanged, so its sign-off still lists both survivors.
+* CI was measured alone on a clean checkout at 27 minutes, and a whole
+  ``make signoff`` took 107 minutes in run S13 (README).
+* The README's plain-mix figure is now the signed-off 0.007, with 0.002
+  from run V9's own window beside it.

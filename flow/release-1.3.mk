@@ -11,7 +11,8 @@
 
 .PHONY: patched-1.3 synth-chan-1.3 eco-edits-chan-1.3 gds-chan-1.3 gds-qrs-1.3 equiv-chan-1.3 \
         function-chan-1.3 function-qrs-1.3 signoff-1.3 checks-1.3 handoff-1.3 picture-chan-1.3 \
-        views-update-1.3 early-chan-1.3 early-qrs-1.3 bench-1.3
+        views-update-1.3 early-chan-1.3 early-qrs-1.3 bench-1.3 \
+        proof-head-wait-1.3 proof-head-wait-1.3-fails
 
 R13       := build/release-1.3
 R13_SRC   := $(R13)/src
@@ -246,3 +247,23 @@ picture-chan-1.3: $(R13_CHAN)/final/spica_chan.def
 # builds them
 bench-1.3: $(R13_SRC)/patched
 	$(MAKE) bench TB_DESIGN=designs/release-1.3/spica_qrs.json TB_BUILD=$(R13)/tb
+
+# A port's head register never waits, so slice control survivor 94 is
+# equivalent; without the store's issue rule the proof must fail.
+R13_PROOF := $(abspath $(R13)/proof)
+
+proof-head-wait-1.3: $(R13_SRC)/patched
+	rm -rf $(R13_PROOF)/head_wait_prove
+	mkdir -p $(R13_PROOF)
+	cd $(R13_SRC) && sby -f tb/head_wait.sby prove -d $(R13_PROOF)/head_wait_prove > $(R13_PROOF)/head_wait_prove.log 2>&1 \
+	  || { tail -5 $(R13_PROOF)/head_wait_prove.log; exit 1; }
+	@grep -q 'DONE (PASS' $(R13_PROOF)/head_wait_prove.log
+	@echo "proof-head-wait-1.3: pass"
+
+proof-head-wait-1.3-fails: $(R13_SRC)/patched
+	rm -rf $(R13_PROOF)/head_wait_fails
+	mkdir -p $(R13_PROOF)
+	cd $(R13_SRC) && sby -f tb/head_wait.sby fails -d $(R13_PROOF)/head_wait_fails > $(R13_PROOF)/head_wait_fails.log 2>&1; \
+	  status=$$?; test $$status -eq 2 || { tail -5 $(R13_PROOF)/head_wait_fails.log; exit 1; }
+	@grep -q 'DONE (FAIL' $(R13_PROOF)/head_wait_fails.log
+	@echo "proof-head-wait-1.3-fails: pass (counterexample found)"

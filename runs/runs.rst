@@ -123,14 +123,18 @@ fill, taps or macros. Each run has its record in this folder.
    S13   both        DRC with further seeds on the 1.2      drc         --        --      --        0         --    --        release_1_2, section 3
                      partition
    A1    spica_chan  1.3 attempt A1: one spare tied to 1,   sign-off    +22.8     0       +8.5      0         --    3,676     release_1_3, section 2
-                     four dead gates swept; timing, frozen,
-                     goals and routing groups only
+                     four dead gates swept; timing,
+                     frozen, goals and routing only
    V10   both        1.3 attempt A2's rule on the whole     bench       --        --      --        --        --    --        release_1_3, section 4
                      bench of release 1.2
-   A2    spica_chan  1.3 attempt A2: nine spares select    sign-off    +22.9     0       +8.5      0         --    3,677     release_1_3, section 4
+   A2    spica_chan  1.3 attempt A2: nine spares select     sign-off    +22.9     0       +8.5      0         --    3,677     release_1_3, section 4
                      the losing mark under the pointer;
                      timing, frozen, goals, routing and
                      equivalence groups only
+   A3    both        1.3 attempt A3 (pass at the third      cycle       --        --      --        --        --    --        release_1_3, section 5
+                     miss) in the review's cycle model      model
+   C1    both        CI alone on a clean checkout of        ci          --        --      --        --        --    --        README, building and
+                     9d28ef5: 1,621 s, exit 0                                                                                 testing
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
