@@ -191,6 +191,15 @@ without a violation.
    equivalence with the patched RTL      EQUIVALENT
    ====================================  =================================
 
+The picture (``make picture-chan-1.3``) shows the partition with its spare
+groups in orange, the cells of the 1.1 ECO in yellow and the nine spares
+that A2 took in green, in groups ``g19``, ``g20``, ``sched1`` and ``sched2``
+beside the scheduler.
+
+.. image:: spica_chan_release_1_3.png
+   :width: 160
+   :alt: Partition with the spares of attempt A2
+
 Sign-off judged the layout with ``--only
 frozen,goals,slack,electrical,structure,routing,placement,equiv,rtl``, and
 every check passed, ``frozen`` keeping the outline, placement, base layers,
