@@ -651,10 +651,12 @@ Beside the attempts, the release 1.3 work left these results for release
 * The protocol model of two partitions on shared ports finds DR-29 on the
   release 1.2 rule (Spica-QRS protocol model check, section 3.2), which
   narrows weakness W4.
-* The candidate bench kills slice survivor 28, reaches
-  ``chan_port_queue.sv:115`` (finding F3) and proves slice control survivor
-  94 equivalent (verification record, section 16). The released bench of
-  1.2 is unchanged, so its sign-off still lists both survivors.
+* The candidate bench kills slice survivor 28 and reaches
+  ``chan_port_queue.sv:115`` (finding F3), each shown on a scratch copy of
+  the RTL, and a proof shows slice control survivor 94 equivalent
+  (verification record, section 16). Sign-off's draw and coverage were not
+  run on the candidate, and the released bench of 1.2 is unchanged, so its
+  sign-off still lists both survivors and the line.
 * CI was measured alone on a clean checkout at 27 minutes, and a whole
   ``make signoff`` took 107 minutes in run S13 (README).
 * The README's plain-mix figure is now the signed-off 0.007, with 0.002

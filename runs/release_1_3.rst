@@ -319,6 +319,13 @@ bench (``eco/release-1.3/20_keep_turn_bench.patch``) adds:
 * the proof ``tb/head_wait.sby``, which shows that a port's head register
   never waits, so slice control survivor 94 is equivalent.
 
+On A2's RTL (run V11) every run of sign-off's list passed but ``+test=qos``,
+which failed on the four-partition case (DR-35: port 4 shares 0.136 to
+0.167 against 0.25, busy 0.922) and on one DR-29 window that starts straight
+after an idle-spell phase (port 4 shares 0.445 and 0.448 against 0.500,
+error 0.055). The other DR-29 windows held within 0.025 with port 4 busy in
+0.955 to 0.960 of the cycles (verification record, section 16).
+
 8 Open
 ======
 

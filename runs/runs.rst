@@ -131,6 +131,8 @@ fill, taps or macros. Each run has its record in this folder.
                      the losing mark under the pointer;
                      timing, frozen, goals, routing and
                      equivalence groups only
+   V11   both        1.3 candidate bench on A2's RTL:       bench       --        --      --        --        --    --        verification, section 16
+                     qos fails (DR-35, one DR-29 window)
    A3    both        1.3 attempt A3 (pass at the third      cycle       --        --      --        --        --    --        release_1_3, section 5
                      miss) in the review's cycle model      model
    C1    both        CI alone on a clean checkout of        ci          --        --      --        --        --    --        README, building and
