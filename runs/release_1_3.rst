@@ -206,8 +206,11 @@ every check passed, ``frozen`` keeping the outline, placement, base layers,
 pins, pin order and clock tree against the release 1.2 partition. The review
 had feared the joining gate on the pass term's path, whose cone reaches the
 merge with the stay logic only about 50 ps ahead of the worst path there; the
-extracted timing of the ECO layout shows no loss. No whole sign-off, DRC,
-LVS, power or mutant draw ran on it.
+extracted timing of the ECO layout shows no loss. A further run with
+``--only drc,lvs,antenna,grid,macros`` passed on the candidate's GDS: the DRC
+deck ran on 36 of the die's 98 windows (default seed) and found nothing
+beyond the 12 rules that stock blocks break too, and LVS traced every pin to
+its net. No whole sign-off, power run or mutant draw ran on it.
 
 4.3 Review
 ----------

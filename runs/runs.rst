@@ -127,10 +127,10 @@ fill, taps or macros. Each run has its record in this folder.
                      frozen, goals and routing only
    V10   both        1.3 attempt A2's rule on the whole     bench       --        --      --        --        --    --        release_1_3, section 4
                      bench of release 1.2
-   A2    spica_chan  1.3 attempt A2: nine spares select     sign-off    +22.9     0       +8.5      0         --    3,677     release_1_3, section 4
+   A2    spica_chan  1.3 attempt A2: nine spares select     sign-off    +22.9     0       +8.5      0         0     3,677     release_1_3, section 4
                      the losing mark under the pointer;
-                     timing, frozen, goals, routing and
-                     equivalence groups only
+                     timing, frozen, goals, routing,
+                     equivalence, DRC and LVS groups only
    V11   both        1.3 candidate bench on A2's RTL:       bench       --        --      --        --        --    --        verification, section 16
                      qos fails (DR-35, one DR-29 window)
    A3    both        1.3 attempt A3 (pass at the third      cycle       --        --      --        --        --    --        release_1_3, section 5
