@@ -137,6 +137,8 @@ fill, taps or macros. Each run has its record in this folder.
                      miss) in the review's cycle model      model
    C1    both        CI alone on a clean checkout of        ci          --        --      --        --        --    --        README, building and
                      9d28ef5: 1,621 s, exit 0                                                                                 testing
+   C2    both        CI on a clean checkout of 1b7c9c2,     ci          --        --      --        --        --    --        README, building and
+                     beside a DRC run: 1,375 s, exit 0                                                                        testing
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
