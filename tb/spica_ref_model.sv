@@ -73,6 +73,12 @@ module spica_ref_model #(
   int withheld        [CHANNELS][3];
   int hold_judged     = 0;
 
+  // Link and port order of each partition, kept while order_log is set
+  bit          order_log = 1'b0;
+  beat_t       logged      [CHANNELS][PORTS][$];
+  int          seen_port   [CHANNELS][$];
+  int          seen_cycle  [CHANNELS][$];
+
   localparam int REPORTS = 25;
 
   // Sampled cycles of core_rst_n low after which the outputs must be idle:
@@ -164,6 +170,223 @@ module spica_ref_model #(
   endtask
 
   // ==========================================================================
+  // Scheduler of one partition
+  // ==========================================================================
+
+  // Cycles from a beat on the link to its port list and to the spine's beat
+  // counter, and from an allocation to the grant at the scheduler, to the
+  // first choice at the allocator and to the beat at the master port
+  localparam int TO_LIST       = 2;
+  localparam int TO_COUNTER    = 3;
+  localparam int TO_SCHEDULER  = 2;
+  localparam int TO_ALLOCATOR  = 2;
+  localparam int TO_PORT       = 6;
+  localparam int JUDGED        = TO_ALLOCATOR + TO_SCHEDULER;
+  localparam int MODEL_CYCLES  = 2048;
+
+  task automatic log_start();
+    for (int n = 0; n < CHANNELS; n++) begin
+      for (int m = 0; m < PORTS; m++)
+        logged[n][m].delete();
+      seen_port[n].delete();
+      seen_cycle[n].delete();
+    end
+    order_log = 1'b1;
+  endtask
+
+  task automatic log_stop();
+    order_log = 1'b0;
+  endtask
+
+  function automatic int next_after(input bit request [PORTS], input int after);
+    for (int step = 1; step <= PORTS; step++)
+      if (request[(after + step) % PORTS])
+        return (after + step) % PORTS;
+    return -1;
+  endfunction
+
+  // Grant order of a partition that starts from its reset state, with its
+  // ports enabled together and no other partition holding beats for them.
+  // The beats are those logged since log_start, the masters return credits
+  // at once, and only a stamp that is overdue on arrival makes a burst
+  // urgent. Cycle 0 is the first cycle in which the credit flags are set,
+  // which is the allocation of the partition's first delivered beat.
+  // ambiguous counts fill-pass picks that the rotating order would decide.
+  task automatic predict_order(input int channel, input int quanta [PORTS], output int order [$],
+                               output int ambiguous);
+    int  share      [PORTS];
+    int  deficit    [PORTS];
+    int  charged    [PORTS];
+    int  arrived    [PORTS];
+    int  renewed    [PORTS];
+    int  received   [PORTS];
+    int  allotted   [PORTS];
+    int  listed     [PORTS];
+    int  counted    [PORTS];
+    int  delayed    [PORTS];
+    bit  losing     [PORTS];
+    bit  losing_now [PORTS];
+    bit  eligible   [PORTS];
+    bit  urgent_now [PORTS];
+    bit  holding    [PORTS];
+    bit  urgent_pick[PORTS];
+    bit  grantable  [PORTS];
+    int  received_at [MODEL_CYCLES][PORTS];
+    logic [PORTS-1:0] urgent_at   [MODEL_CYCLES];
+    logic [PORTS-1:0] positive_at [MODEL_CYCLES];
+    int  choice_at   [MODEL_CYCLES];
+    int  grant_at    [MODEL_CYCLES + TO_SCHEDULER];
+    int  largest = 1;
+    int  pointer = 0;
+    int  urgent_pointer = 0;
+    int  origin;
+    int  total = 0;
+    int  grant;
+    int  choice;
+    int  sent;
+    int  next_port;
+    int  urgent_port;
+    int  best;
+    bit  missed;
+    bit  pass;
+    bit  stay;
+    bit  move;
+    bit  new_round;
+    bit  others;
+
+    order.delete();
+    ambiguous = 0;
+    if (seen_cycle[channel].size() == 0)
+      return;
+    origin = seen_cycle[channel][0] - TO_PORT;
+    for (int m = 0; m < PORTS; m++) begin
+      share[m]    = (quanta[m] == 0) ? 1 : quanta[m];
+      largest     = (share[m] > largest) ? share[m] : largest;
+      deficit[m]  = 0;
+      losing[m]   = 1'b0;
+      received[m] = 0;
+      allotted[m] = 0;
+      total      += logged[channel][m].size();
+    end
+    for (int k = 0; k < MODEL_CYCLES + TO_SCHEDULER; k++)
+      grant_at[k] = -1;
+
+    for (int k = 0; order.size() < total && k < MODEL_CYCLES; k++) begin
+
+      // Inputs of the cycle
+      grant = grant_at[k];
+      for (int m = 0; m < PORTS; m++) begin
+        listed[m]  = 0;
+        counted[m] = 0;
+        foreach (logged[channel][m][i]) begin
+          if (logged[channel][m][i].cycle + TO_LIST <= origin + k)
+            listed[m]++;
+          if (logged[channel][m][i].cycle + TO_COUNTER <= origin + k)
+            counted[m]++;
+        end
+        eligible[m] = listed[m] > received[m];
+
+        // The urgent flag follows the head burst through the head and the
+        // flag registers, two cycles behind the grants
+        delayed[m] = (k >= 2) ? received_at[k - 2][m] : 0;
+        urgent_now[m] = delayed[m] < listed[m]
+                     && logged[channel][m][delayed[m]].due < logged[channel][m][delayed[m]].cycle;
+      end
+
+      // Charge, down to minus the largest quantum
+      for (int m = 0; m < PORTS; m++)
+        charged[m] = (m == grant && deficit[m] > -largest) ? deficit[m] - 1 : deficit[m];
+
+      // First choice of JUDGED cycles ago against this cycle's grant. A
+      // miss marks its queue losing only while the queue can still be sent.
+      sent   = (k >= JUDGED) ? choice_at[k - JUDGED] : -1;
+      missed = sent >= 0 && grant != sent;
+      for (int m = 0; m < PORTS; m++)
+        losing_now[m] = (losing[m] || (missed && m == sent && eligible[m])) && m != grant;
+
+      // Pointer, refills and new round
+      pass = missed && sent == pointer;
+      stay = !pass && eligible[pointer] && deficit[pointer] > 0;
+      next_port = next_after(eligible, pointer);
+      move = !stay && next_port >= 0;
+      others = 1'b0;
+      for (int m = 0; m < PORTS; m++) begin
+        holding[m] = eligible[m] && charged[m] > 0;
+        arrived[m] = (charged[m] > 0) ? share[m] : charged[m] + share[m];
+        others |= holding[m] && !losing_now[m];
+      end
+      new_round = holding[pointer] && losing_now[pointer] && !others;
+      for (int m = 0; m < PORTS; m++)
+        renewed[m] = (new_round || (move && m == next_port)) ? arrived[m] : charged[m];
+
+      // Urgent queues first, then the queue that the pointer rests on or
+      // reaches, whatever its deficit after the refill
+      for (int m = 0; m < PORTS; m++)
+        urgent_pick[m] = eligible[m] && urgent_now[m];
+      urgent_port = next_after(urgent_pick, urgent_pointer);
+      if (urgent_port >= 0)
+        choice = urgent_port;
+      else if (stay)
+        choice = pointer;
+      else if (move)
+        choice = next_port;
+      else
+        choice = -1;
+
+      choice_at[k] = choice;
+      for (int m = 0; m < PORTS; m++) begin
+        urgent_at[k][m]   = urgent_now[m];
+        positive_at[k][m] = renewed[m] > 0;
+      end
+
+      if (move)
+        pointer = next_port;
+      if (urgent_port >= 0)
+        urgent_pointer = urgent_port;
+      deficit = renewed;
+      losing  = losing_now;
+      if (grant >= 0)
+        received[grant]++;
+      received_at[k] = received;
+
+      // Allocation: the first choice when the port can be granted, else the
+      // fill pass, urgent ports first, then ports with positive deficit. No
+      // grant comes before cycle 0, so the urgent flags of cycle -1 are
+      // those of cycle 0.
+      for (int m = 0; m < PORTS; m++)
+        grantable[m] = counted[m] > allotted[m];
+      choice = (k >= TO_ALLOCATOR) ? choice_at[k - TO_ALLOCATOR] : -1;
+      best = -1;
+      if (choice >= 0 && grantable[choice]) begin
+        best = choice;
+      end else begin
+        int rank_best = -1;
+        int tied = 0;
+        for (int m = 0; m < PORTS; m++) begin
+          int rank;
+          if (!grantable[m])
+            continue;
+          rank = (urgent_at[(k >= 1) ? k - 1 : 0][m] ? 2 : 0) + ((k >= 2 && positive_at[k - 2][m]) ? 1 : 0);
+          if (rank > rank_best) begin
+            rank_best = rank;
+            best = m;
+            tied = 1;
+          end else if (rank == rank_best) begin
+            tied++;
+          end
+        end
+        if (tied > 1)
+          ambiguous++;
+      end
+      if (best >= 0) begin
+        allotted[best]++;
+        grant_at[k + TO_SCHEDULER] = best;
+        order.push_back(best);
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Link side
   // ==========================================================================
 
@@ -218,6 +441,8 @@ module spica_ref_model #(
         in_burst[n] = !beat.last;
 
         expected[n][port].push_back(beat);
+        if (order_log)
+          logged[n][port].push_back(beat);
       end
 
       if (armed && core_rst_n && chan_off[n] && ch_rready[n])
@@ -352,6 +577,10 @@ module spica_ref_model #(
           if (latency > latency_max)
             latency_max = latency;
           last_latency[m] = latency;
+        end
+        if (order_log) begin
+          seen_port[channel].push_back(m);
+          seen_cycle[channel].push_back(cycle);
         end
         delivered[m]++;
         delivered_from[channel][m]++;
