@@ -249,13 +249,14 @@ by the quantum, but never above the quantum. Each grant that reaches the
 partition charges one beat to its port, whichever pass granted it, and a
 deficit never falls below minus the largest quantum. A first choice that the
 spine does not grant passes the pointer on to the next queue and keeps its
-deficit, so a port that loses its first choice to another partition does not
-hold the pointer. The miss marks the queue as losing only if, when the grant
-would have arrived, the queue still holds a beat that the spine has not
-granted and its credit flag is set; a queue whose last beat was granted
-meanwhile is not marked. When only queues that keep losing still hold
-deficit, every queue's deficit grows by its quantum, capped at the quantum,
-and a new round starts.
+deficit, unless the spine returns ``gnt_keep`` with the grant (section 4.3):
+the first choice then lost its port to an equal that the port's rotation
+serves first, and the pointer keeps its turn on the queue. A miss marks the
+queue as losing when the spine returns ``gnt_lost``, that is when another
+partition's first choice took the port; a miss for the partition's own
+credit or for a beat already granted marks nothing. When only queues that
+keep losing still hold deficit, every queue's deficit grows by its quantum,
+capped at the quantum, and a new round starts.
 
 The partition sends its pick every cycle as its first choice, together with
 the mask of its urgent queues and the mask of queues whose deficit is
@@ -282,10 +283,66 @@ per port.
   over partitions.
 * Fill pass: each partition still without a grant gets a grantable port that
   no other grant holds, urgent ports first, then ports with positive deficit,
-  in an order that rotates every cycle.
+  in an order that rotates every cycle. Free ports are offered to the waiting
+  partitions in turn, so that each of them gets a port whenever as many free
+  ports hold beats of all of them.
 
 A grant is binding. The beat leaves the partition 3 cycles after the grant
 reaches it, and the master port 2 cycles after that.
+
+With each grant the spine returns the outcome of the partition's first
+choice. ``gnt_lost`` is set when another partition's first choice took the
+port, and ``gnt_keep`` as well when that first choice was not urgent, so that
+the port's round-robin pointer serves the partition within the next three
+wins of the port. A miss for a hold, for missing credit or for a beat already
+granted sets neither.
+
+4.4 Shared master ports
+-----------------------
+
+Partitions whose queues for one master port hold beats at the same time share
+that port. Over a window of 10,000 cycles or more in which the backlogged
+queues, the quanta and the masters' credit rates stay fixed, the grants are
+divided as follows.
+
+Each backlogged queue that is not urgent is a flow from its partition to its
+port, weighted by the port's quantum (a quantum of 0 counts as 1). A partition
+carries at most one beat per cycle. A port carries at most its capacity, the
+lesser of one beat per cycle and the rate at which its master returns
+credit. Urgent queues are served first, and their beats come off the
+capacities of their partitions and ports. The expected rates are the weighted
+max-min fair division of what remains. The rates of all flows rise together
+in proportion to their weights, and the flows of a partition or a port stop
+rising once it is full, until no flow can rise.
+
+So a port that several partitions' flows oversubscribe is divided evenly
+among them (the quanta are registers of the slice, equal for every
+partition), a partition that needs less of it than its even share gets what
+it needs, and each partition's quanta divide its remaining cycles among its
+other ports. A partition alone gets its nominal shares (section 4.2), and a
+partition whose first choice loses to another partition's urgent stream gets
+the division of what the stream leaves.
+
+The division holds within the tolerances of the table below, in windows that
+leave out the cycles in which a partition backlogged on the port holds the
+port's class (``req_hold``).
+
+.. table:: Shared-port tolerances
+
+   ====================================================  =====================================
+   Figure                                                Tolerance
+   ====================================================  =====================================
+   a flow's share of its partition's grants              +/- 0.08 of its expected share
+   a partition's grants per cycle                        +/- 0.05 of its expected rate
+   beats per cycle on a port that the division fills     at least 0.95 of the port's capacity
+   longest wait of a backlogged queue with credit set    2 x quantum / expected rate + 32
+   between two of its grants                             cycles
+   ====================================================  =====================================
+
+The share tolerance is that of a partition whose first choice keeps losing
+its port (section 4.2). The wait bound is two of the queue's turns at its
+expected rate, so a queue that the fill pass passes over for long fails it
+however its shares come out.
 
 5 Ordering and conflicts
 ========================
@@ -301,7 +358,9 @@ table below gives.
    Two partitions' first choices on one port   The urgent one wins; between equals the per-port
                                                round-robin pointer decides, and moves past the
                                                winner. The loser may get another port in the fill
-                                               pass.
+                                               pass, and is told the outcome with ``gnt_lost``
+                                               and ``gnt_keep``. Over many cycles the port is
+                                               divided as section 4.4 gives.
    A grant and a credit return for one port    The count rises by one and falls by one, so it
    in one cycle                                stays. At a count of 0 the grant's rise comes first.
    A stored-beat event and a grant on one      The beat counter stays.
@@ -379,6 +438,8 @@ other ports on its spine edge.
    ``req_hold``            out    3      take no grant on the class's ports (forced scrub waiting), bit per class
    ``gnt_valid``           in     1      grant
    ``gnt_port``            in     3      granted port
+   ``gnt_lost``            in     1      the first choice was taken by another partition's first choice
+   ``gnt_keep``            in     1      the first choice was taken by an equal: keep the turn
    ``crd_ok``              in     8      credit flags, bit per port
    ``cfg_quantum``         in     64     quantum of port p at [8p+7:8p]
    ``cfg_threshold``       in     128    threshold of port p at [16p+15:16p]
@@ -403,7 +464,9 @@ Cycle 0 is the cycle in which a beat moves on ``ch_``.
    1      the beat is in the ingress register
    2      ``req_stored_valid`` and ``req_stored_port`` for the beat; the
           beat is in its bank and linked into its port's list
-   t      ``gnt_valid`` for the port, at the earliest in cycle 4
+   t      ``gnt_valid`` for the port, at the earliest in cycle 4;
+          ``gnt_lost`` and ``gnt_keep`` for the first choice sent on
+          ``req_first_port`` in cycle t - 2
    t + 3  ``xb_valid`` with the beat, its ID, ``last`` and ``err``
    =====  ================================================================
 

@@ -273,7 +273,10 @@ rules:
   the first or the fill pass gave it. A deficit never falls below minus the
   largest quantum.
 * A first choice that the spine does not grant passes the pointer on to the
-  next queue and keeps its deficit.
+  next queue and keeps its deficit, unless it lost its port to another
+  partition's first choice of the same urgency (``gnt_keep``, section 4.2).
+  The pointer then keeps its turn on the queue, because the port's
+  round-robin pointer serves the partition within the next three wins.
 * The pointer and the deficits follow these rules whether or not an urgent
   queue takes the first choice. While urgent queues are sent, the pointer
   still rests on a queue whose deficit is positive, moves on from a queue
@@ -282,23 +285,25 @@ rules:
   cycle, even when its deficit after the refill is 0 or less. In the next
   cycle the pointer moves on from it unless its deficit is positive.
 
-* A first choice that the spine does not grant marks its queue losing, but
-  only if the queue could still be sent in the cycle in which the grant would
-  have reached the partition: it still holds a beat that the spine has not
-  granted and its credit flag is set. A queue whose last beat was granted
-  while the miss was in flight lost no port to another partition and is not
-  marked (finding DR-28, release 1.2). The mark stays until the spine grants
-  the queue. When the pointer rests on a losing queue that holds deficit and
-  no other eligible queue holds a positive deficit, a new round starts: every
-  queue's deficit grows by its quantum, capped at the quantum, as on an
-  arrival of the pointer.
+* A first choice that another partition's first choice took marks its queue
+  losing (``gnt_lost``). A miss for the partition's own credit, for a hold or
+  for a beat that an earlier grant already took marks nothing, since no other
+  partition took the port (finding DR-28 and weakness W7). The mark stays
+  until the spine grants the queue. When the pointer rests on a losing queue
+  that holds deficit and no other eligible queue holds a positive deficit, a
+  new round starts: every queue's deficit grows by its quantum, capped at the
+  quantum, as on an arrival of the pointer.
 
-The cap at one quantum and the pass-on rule keep a losing queue from holding
-the pointer, or from piling up deficit on every arrival and then taking the
-port for a long run. The new round and the fill pass's preference for
-positive deficits (section 4.2) keep the weights among the ports that the
-partition can still be granted. Without them the fill pass would hand those
-ports grants in its own rotating order.
+The cap at one quantum keeps a losing queue from piling up deficit on every
+arrival and then taking the port for a long run. A queue that loses to an
+equal keeps the pointer, so that partitions backlogged on one port take it
+in turn and leave it idle only between turns, and a queue that loses to an
+urgent stream, a hold or missing credit passes it on, so that the partition
+is not starved behind a port that it cannot get (findings DR-29 and DR-30).
+While the pointer keeps a shared port, the partition's other ports are served
+by the fill pass. The new round and the fill pass's preference for positive
+deficits (section 4.2) then keep the weights among those ports, since a new
+round starts each time their deficits are spent.
 
 The weights hold within the tolerances below, measured as a port's share of
 its partition's grants over windows of several thousand beats, against the
@@ -319,11 +324,14 @@ partition, and the first at 2:4:8:0 with bursts of 1 to 16 beats. The largest
 errors measured on the release 1.2 RTL are 0.003 and 0.024, and 0.002 in that
 mix.
 
-The tolerances do not hold yet when two partitions are backlogged on the same
-ports at the same quanta and both win the contended port in turn (finding
-DR-29, open). At 2:4:8:0 on ports 0, 2, 4 and 5 each partition then gets
-shares of 0.188, 0.375, 0.312 and 0.125 (error 0.221), and port 4 idles in
-37.5% of cycles. The case is a listed miss of the bench.
+Where several partitions are backlogged on the same ports, the grants follow
+the division of the Spica-QRS interface specification (section 4.4, shared
+master ports): an oversubscribed port is divided evenly among the partitions
+that need it, and each partition's quanta divide the rest. Release 1.2 passed
+the pointer on at every miss, so two partitions at 2:4:8:0 on ports 0, 2, 4
+and 5 got shares of 0.188, 0.375, 0.312 and 0.125 against 0.143, 0.286,
+0.500 and 0.071, and port 4 idled while both pointers were elsewhere
+(finding DR-29).
 
 The pick is sent every cycle as the first choice (``req_first_valid``,
 ``req_first_port``) with the mask of urgent queues (``req_urgent``) and the
@@ -387,17 +395,25 @@ partition and one per port, in two passes:
 * Fill pass: the partitions still without a grant take grantable ports that no
   other grant holds, urgent ports first, then ports with positive deficit, in
   an order that rotates every cycle.
-  The free ports and the waiting partitions are ranked in that order. Each
-  free port offers itself to the nearest waiting partition at or after its own
-  rank that holds a beat for it, and each partition accepts one offer. The
-  offers are computed in parallel from masks rather than as a chain of
-  dependent picks, to keep the pass inside one cycle. With every port
-  grantable, the port of each rank reaches the partition of the same rank, so
-  every partition is granted. Otherwise a partition whose candidate ports all
-  offered themselves elsewhere waits for the next cycle.
+  The free ports are ranked in the turn token's order, and the waiting
+  partitions in order from a fill turn. Each free port offers itself to the
+  waiting partition of its own rank, or else to the nearest waiting partition
+  that holds a beat for it, and each partition accepts one offer. The offers
+  are computed in parallel from masks rather than as a chain of dependent
+  picks, to keep the pass inside one cycle. Ranking only the waiting
+  partitions gives each of them a port of its own whenever as many free
+  ports hold beats of all of them. Otherwise a partition whose candidate
+  ports all offered themselves elsewhere waits for the next cycle. The fill
+  turn steps by one each cycle and by two once in each turn of the token, so
+  its period of nine cycles stays out of step with the first pass. With a
+  period of four, partitions that win a shared port in turn met the same
+  offers in every rotation, and some free ports were never offered to some
+  of them.
 
 Grants are registered and sent to the partitions (``gnt_valid``,
-``gnt_port``). A grant is binding and always has a stored beat behind it.
+``gnt_port``) with the outcome of each partition's first choice. ``gnt_lost``
+is set when another partition's first choice took the port, and
+``gnt_keep`` as well when that first choice was not urgent. A grant is binding and always has a stored beat behind it.
 Clearing a port's enable stops its grants from the next allocation. Grants
 already made complete, and the port's stored beats stay until it is enabled
 again.
