@@ -249,9 +249,11 @@ by the quantum, but never above the quantum. Each grant that reaches the
 partition charges one beat to its port, whichever pass granted it, and a
 deficit never falls below minus the largest quantum. A first choice that the
 spine does not grant passes the pointer on to the next queue and keeps its
-deficit, unless the spine returns ``gnt_keep`` with the grant (section 4.3):
-the first choice then lost its port to an equal that the port's rotation
-serves first, and the pointer keeps its turn on the queue. A miss marks the
+deficit, unless the spine returns ``gnt_keep`` with the grant (section 4.3)
+and the partition was granted another port in that cycle or holds no other
+queue that it could send with a positive deficit. The first choice then lost
+its port to an equal that the port's rotation serves first, and the pointer
+keeps its turn on the queue. A miss marks the
 queue as losing when the spine returns ``gnt_lost``, that is when another
 partition's first choice took the port; a miss for the partition's own
 credit or for a beat already granted marks nothing. When only queues that
@@ -284,8 +286,8 @@ per port.
 * Fill pass: each partition still without a grant gets a grantable port that
   no other grant holds, urgent ports first, then ports with positive deficit,
   in an order that rotates every cycle. Free ports are offered to the waiting
-  partitions in turn, so that each of them gets a port whenever as many free
-  ports hold beats of all of them.
+  partitions in turn, so that each of them gets a port whenever every free
+  port holds beats of all of them.
 
 A grant is binding. The beat leaves the partition 3 cycles after the grant
 reaches it, and the master port 2 cycles after that.

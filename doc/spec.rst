@@ -274,9 +274,15 @@ rules:
   largest quantum.
 * A first choice that the spine does not grant passes the pointer on to the
   next queue and keeps its deficit, unless it lost its port to another
-  partition's first choice of the same urgency (``gnt_keep``, section 4.2).
-  The pointer then keeps its turn on the queue, because the port's
-  round-robin pointer serves the partition within the next three wins.
+  partition's first choice of the same urgency (``gnt_keep``, section 4.2)
+  and the turn costs the partition nothing: the spine granted it another port
+  in that cycle, or no other queue that it could send holds a positive
+  deficit (a queue lost to an urgent first choice does not count). The
+  pointer then keeps its turn on the queue, because the port's round-robin
+  pointer serves the partition within the next three wins. A turn kept
+  without that condition would starve the partition's other queues whenever
+  their ports are another partition's only ports, since the fill pass never
+  finds those ports free.
 * The pointer and the deficits follow these rules whether or not an urgent
   queue takes the first choice. While urgent queues are sent, the pointer
   still rests on a queue whose deficit is positive, moves on from a queue
@@ -401,14 +407,14 @@ partition and one per port, in two passes:
   that holds a beat for it, and each partition accepts one offer. The offers
   are computed in parallel from masks rather than as a chain of dependent
   picks, to keep the pass inside one cycle. Ranking only the waiting
-  partitions gives each of them a port of its own whenever as many free
-  ports hold beats of all of them. Otherwise a partition whose candidate
-  ports all offered themselves elsewhere waits for the next cycle. The fill
-  turn steps by one each cycle and by two once in each turn of the token, so
-  its period of nine cycles stays out of step with the first pass. With a
-  period of four, partitions that win a shared port in turn met the same
-  offers in every rotation, and some free ports were never offered to some
-  of them.
+  partitions gives each of them a port of its own whenever every free port
+  holds beats of all of them. Otherwise a partition whose candidate ports all
+  offered themselves elsewhere waits for the next cycle. The fill turn steps
+  by one each cycle and by two once in each turn of the token, so it advances
+  by nine in every eight cycles and the pair of fill turn and token repeats
+  only every 32 cycles. With a turn that repeated every four cycles,
+  partitions that win a shared port in turn met the same offers in every
+  rotation, and some free ports were never offered to some of them.
 
 Grants are registered and sent to the partitions (``gnt_valid``,
 ``gnt_port``) with the outcome of each partition's first choice. ``gnt_lost``
