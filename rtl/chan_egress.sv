@@ -11,8 +11,12 @@ module chan_egress
 
   input  logic                            gnt_valid,
   input  logic [PORT_W-1:0]               gnt_port,
+  input  logic                            gnt_lost,
+  input  logic                            gnt_keep,
   output logic                            grant_valid,
   output logic [PORT_W-1:0]               grant_port,
+  output logic                            grant_lost,
+  output logic                            grant_keep,
 
   input  logic [PORTS-1:0][ID_W-1:0]      head_id,
   input  logic                            grant_last,
@@ -39,8 +43,12 @@ module chan_egress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_valid <= 1'b0;
+      grant_lost  <= 1'b0;
+      grant_keep  <= 1'b0;
     end else begin
       grant_valid <= gnt_valid;
+      grant_lost  <= gnt_lost;
+      grant_keep  <= gnt_keep;
     end
   end
 

@@ -16,6 +16,8 @@ module chan_sched
 
   input  logic                         grant_valid,
   input  logic [PORT_W-1:0]            grant_port,
+  input  logic                         grant_lost,
+  input  logic                         grant_keep,
 
   output logic                         first_valid,
   output logic [PORT_W-1:0]            first_port,
@@ -99,22 +101,22 @@ module chan_sched
                                                    : charged[p] + deficit_t'({1'b0, share[p]});
   end
 
-  // A first choice that the spine did not grant passes the pointer on
+  // A first choice that the spine did not grant passes the pointer on,
+  // unless it lost to an equal that the port's rotation serves first
   assign missed = sent_valid[HISTORY-1]
                && !(grant_valid && grant_port == sent_port[HISTORY-1]);
-  assign pass   = missed && sent_port[HISTORY-1] == pointer;
+  assign pass   = missed && sent_port[HISTORY-1] == pointer && !grant_keep;
   assign stay   = !pass && eligible[pointer] && deficit[pointer] > deficit_t'(0);
 
-  // Queues whose last first choice the spine did not grant. A miss marks
-  // its queue losing only while the queue can still be sent, holding a beat
-  // and its credit flag, in the cycle the miss is judged: a queue whose last
-  // beat was granted meanwhile did not lose its port to another partition.
+  // Queues whose last first choice another partition's first choice took.
+  // The spine's outcome marks them, so a miss on a queue whose last beat or
+  // credit was already taken by the partition's own grants marks nothing.
   always_comb begin
     missed_hot = '0;
-    missed_hot[sent_port[HISTORY-1]] = missed;
+    missed_hot[sent_port[HISTORY-1]] = missed && grant_lost;
   end
 
-  assign losing_now = (losing | (missed_hot & eligible)) & ~grant_hot;
+  assign losing_now = (losing | missed_hot) & ~grant_hot;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -31,6 +31,8 @@ module spica_chan #(
 
   input  logic                                                  gnt_valid,
   input  logic [spica_pkg::PORT_W-1:0]                          gnt_port,
+  input  logic                                                  gnt_lost,
+  input  logic                                                  gnt_keep,
   input  logic [spica_pkg::PORTS-1:0]                           crd_ok,
 
   input  logic [spica_pkg::PORTS*spica_pkg::QUANTUM_W-1:0]      cfg_quantum,
@@ -76,6 +78,8 @@ module spica_chan #(
 
   logic                                        grant_valid;
   logic [PORT_W-1:0]                           grant_port;
+  logic                                        grant_lost;
+  logic                                        grant_keep;
   logic [CLASSES-1:0]                          read_class;
   logic [CLASSES-1:0][SLOT_W-1:0]              read_slot;
   logic                                        grant_last;
@@ -296,6 +300,8 @@ module spica_chan #(
     .quantum          (quantum_setting),
     .grant_valid      (grant_valid),
     .grant_port       (grant_port),
+    .grant_lost       (grant_lost),
+    .grant_keep       (grant_keep),
     .first_valid      (req_first_valid),
     .first_port       (req_first_port),
     .deficit_positive (req_deficit)
@@ -307,8 +313,12 @@ module spica_chan #(
     .rst_n       (core_rst_n),
     .gnt_valid   (gnt_valid),
     .gnt_port    (gnt_port),
+    .gnt_lost    (gnt_lost),
+    .gnt_keep    (gnt_keep),
     .grant_valid (grant_valid),
     .grant_port  (grant_port),
+    .grant_lost  (grant_lost),
+    .grant_keep  (grant_keep),
     .head_id     (head_id),
     .grant_last  (grant_last),
     .grant_err   (grant_err),

@@ -130,6 +130,8 @@ module spica_qrs
   logic [CHANNELS-1:0][CLASSES-1:0]             req_hold;
   logic [CHANNELS-1:0]                          gnt_valid;
   logic [CHANNELS-1:0][PORT_W-1:0]              gnt_port;
+  logic [CHANNELS-1:0]                          gnt_lost;
+  logic [CHANNELS-1:0]                          gnt_keep;
   logic [CHANNELS-1:0][CLASSES*OCC_W-1:0]       sts_slots;
   logic [CHANNELS-1:0][CLASSES*DESC_CNT_W-1:0]  sts_descs;
 
@@ -307,6 +309,8 @@ module spica_qrs
     .req_hold         (req_hold[0]),
     .gnt_valid        (gnt_valid[0]),
     .gnt_port         (gnt_port[0]),
+    .gnt_lost         (gnt_lost[0]),
+    .gnt_keep         (gnt_keep[0]),
     .crd_ok           (crd_ok),
     .cfg_quantum      (quantum),
     .cfg_threshold    (threshold),
@@ -342,6 +346,8 @@ module spica_qrs
     .req_hold         (req_hold[1]),
     .gnt_valid        (gnt_valid[1]),
     .gnt_port         (gnt_port[1]),
+    .gnt_lost         (gnt_lost[1]),
+    .gnt_keep         (gnt_keep[1]),
     .crd_ok           (crd_ok),
     .cfg_quantum      (quantum),
     .cfg_threshold    (threshold),
@@ -377,6 +383,8 @@ module spica_qrs
     .req_hold         (req_hold[2]),
     .gnt_valid        (gnt_valid[2]),
     .gnt_port         (gnt_port[2]),
+    .gnt_lost         (gnt_lost[2]),
+    .gnt_keep         (gnt_keep[2]),
     .crd_ok           (crd_ok),
     .cfg_quantum      (quantum),
     .cfg_threshold    (threshold),
@@ -412,6 +420,8 @@ module spica_qrs
     .req_hold         (req_hold[3]),
     .gnt_valid        (gnt_valid[3]),
     .gnt_port         (gnt_port[3]),
+    .gnt_lost         (gnt_lost[3]),
+    .gnt_keep         (gnt_keep[3]),
     .crd_ok           (crd_ok),
     .cfg_quantum      (quantum),
     .cfg_threshold    (threshold),
@@ -451,7 +461,9 @@ module spica_qrs
     .grant       (grant),
     .granted     (granted),
     .gnt_valid   (gnt_valid),
-    .gnt_port    (gnt_port)
+    .gnt_port    (gnt_port),
+    .gnt_lost    (gnt_lost),
+    .gnt_keep    (gnt_keep)
   );
 
   spine_credit u_credit (

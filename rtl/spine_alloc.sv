@@ -18,7 +18,9 @@ module spine_alloc
   output logic [CHANNELS-1:0][PORTS-1:0]  grant,
   output logic [PORTS-1:0]                granted,
   output logic [CHANNELS-1:0]             gnt_valid,
-  output logic [CHANNELS-1:0][PORT_W-1:0] gnt_port
+  output logic [CHANNELS-1:0][PORT_W-1:0] gnt_port,
+  output logic [CHANNELS-1:0]             gnt_lost,
+  output logic [CHANNELS-1:0]             gnt_keep
 );
 
   localparam int RANK_W = CHAN_W;
@@ -158,20 +160,46 @@ module spine_alloc
     end
   end
 
+  // Outcome of a first choice that another partition's first choice took.
+  // One lost to an equal keeps its turn, since the port's pointer serves
+  // that partition within three more wins; one lost to an urgent first
+  // choice passes the turn on, as does a miss for a hold or missing credit.
+  logic [PORTS-1:0]    urgent_contest;
+  logic [CHANNELS-1:0] lost;
+  logic [CHANNELS-1:0] keep;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      urgent_contest[port] = 1'b0;
+      for (int chan = 0; chan < CHANNELS; chan++)
+        urgent_contest[port] = urgent_contest[port] || (candidate[port][chan] && urgent_q[chan][port]);
+    end
+
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      lost[chan] = 1'b0;
+      keep[chan] = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        lost[chan] = lost[chan] || (candidate[port][chan] && !winner[port][chan]);
+        keep[chan] = keep[chan] || (candidate[port][chan] && !winner[port][chan] && !urgent_contest[port]);
+      end
+    end
+  end
+
   // ==========================================================================
   // Fill pass
   // ==========================================================================
 
-  // Free ports and partitions are ranked in orders that rotate every cycle.
-  // A free port is offered to the partition of its own rank, or else to the
-  // nearest waiting one that holds a beat for it, searching up from even ports
-  // and down from odd ones. With every port grantable at least four ports are
-  // free and each partition is offered the port of its rank, so all four are
-  // granted.
+  // Free ports are ranked in the turn token's order and waiting partitions
+  // from the fill turn. A free port is offered to the waiting partition of
+  // its own rank, or else to the nearest waiting one that holds a beat for
+  // it, searching up from even ports and down from odd ones. Ranking only the
+  // waiting partitions gives each of them a port of its own whenever there
+  // are as many free ports that they all hold beats for.
   logic [CHAN_W-1:0]                fill_turn;
   logic [PORTS-1:0]                 turn_token;
   logic [CHANNELS-1:0]              won;
   logic [CHANNELS-1:0]              waiting;
+  logic [CHANNELS-1:0][CHAN_W-1:0]  waiting_rank;
   logic [PORTS-1:0]                 free;
   logic [PORTS-1:0][CHAN_W-1:0]     designated;
   logic [PORTS-1:0][CHANNELS-1:0]   offer_ok;
@@ -189,6 +217,20 @@ module spine_alloc
       for (int port = 0; port < PORTS; port++)
         won[chan] = won[chan] || winner[port][chan];
       waiting[chan] = !won[chan] && |grantable[chan];
+    end
+
+    // Waiting partitions in order from the fill turn; ranks beyond the last
+    // one fall on the partitions that are not waiting
+    for (int rank = 0; rank < CHANNELS; rank++) begin
+      int seen;
+      seen = 0;
+      waiting_rank[rank] = CHAN_W'(rank) + fill_turn;
+      for (int step = 0; step < CHANNELS; step++)
+        if (waiting[CHAN_W'(step) + fill_turn]) begin
+          if (seen == rank)
+            waiting_rank[rank] = CHAN_W'(step) + fill_turn;
+          seen++;
+        end
     end
 
     for (int port = 0; port < PORTS; port++) begin
@@ -217,7 +259,7 @@ module spine_alloc
     end
 
     for (int port = 0; port < PORTS; port++) begin
-      designated[port] = rank_port(free, port, turn_token, fill_turn);
+      designated[port] = waiting_rank[rank_port(free, port, turn_token, '0)];
       for (int chan = 0; chan < CHANNELS; chan++)
         offer_preferred[port][chan] = offer_ok[port][chan] && !(shared[port] && exclusive[chan]);
       if (|offer_preferred[port])
@@ -257,21 +299,29 @@ module spine_alloc
     end
   end
 
-  // Pointers move past the first-pass winner of their port
+  // Pointers move past the first-pass winner of their port. The fill turn
+  // takes a second step once in each rotation of the turn token, so that its
+  // period of nine cycles stays out of step with the first pass: otherwise
+  // partitions that take a shared port in turn meet the same offers in every
+  // rotation, and some free ports are never offered to some of them.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pointer    <= '0;
       fill_turn  <= '0;
       turn_token <= PORTS'(1);
       gnt_valid  <= '0;
+      gnt_lost   <= '0;
+      gnt_keep   <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++)
         if (|winner[port])
           pointer[port] <= encode_channel(winner[port]) + 1'b1;
-      fill_turn  <= fill_turn + 1'b1;
+      fill_turn  <= fill_turn + (turn_token[PORTS-1] ? CHAN_W'(2) : CHAN_W'(1));
       turn_token <= {turn_token[PORTS-2:0], turn_token[PORTS-1]};
       for (int chan = 0; chan < CHANNELS; chan++)
         gnt_valid[chan] <= |grant[chan];
+      gnt_lost <= lost;
+      gnt_keep <= keep;
     end
   end
 
