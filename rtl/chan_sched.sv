@@ -50,6 +50,14 @@ module chan_sched
   logic [PORTS-1:0]                grant_hot;
   logic                            missed;
   logic [PORTS-1:0]                missed_hot;
+  logic [PORTS-1:0]                outranked_hot;
+  logic [PORTS-1:0]                outranked;
+  logic [PORTS-1:0]                outranked_now;
+  logic [PORTS-1:0]                pointer_hot;
+  logic [PORTS-1:0]                deficit_above;
+  logic                            filled;
+  logic                            waiting_other;
+  logic                            keep_turn;
   logic [PORTS-1:0]                losing;
   logic [PORTS-1:0]                losing_now;
   logic [PORTS-1:0]                holding;
@@ -68,6 +76,10 @@ module chan_sched
   for (genvar p = 0; p < PORTS; p++) begin : g_share
     assign share[p] = quantum[p*QUANTUM_W +: QUANTUM_W] == '0 ? QUANTUM_W'(1)
                                                               : quantum[p*QUANTUM_W +: QUANTUM_W];
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_above
+    assign deficit_above[p] = deficit[p] > deficit_t'(0);
   end
 
   // Largest quantum, two register stages
@@ -101,11 +113,18 @@ module chan_sched
                                                    : charged[p] + deficit_t'({1'b0, share[p]});
   end
 
-  // A first choice that the spine did not grant passes the pointer on,
-  // unless it lost to an equal that the port's rotation serves first
+  // A first choice that the spine did not grant passes the pointer on. One
+  // lost to an equal keeps its turn, since the port's rotation serves the
+  // partition next, but only while the turn costs nothing: the partition was
+  // granted another port in that cycle, or no other queue that it could send
+  // holds deficit. Otherwise a kept turn on a port shared with a partition
+  // that has no other port would starve the rest of this partition's queues.
   assign missed = sent_valid[HISTORY-1]
                && !(grant_valid && grant_port == sent_port[HISTORY-1]);
-  assign pass   = missed && sent_port[HISTORY-1] == pointer && !grant_keep;
+  assign filled        = grant_valid && grant_port != sent_port[HISTORY-1];
+  assign waiting_other = |(has_beat & deficit_above & ~outranked & ~pointer_hot);
+  assign keep_turn     = grant_keep && (filled || !waiting_other);
+  assign pass   = missed && sent_port[HISTORY-1] == pointer && !keep_turn;
   assign stay   = !pass && eligible[pointer] && deficit[pointer] > deficit_t'(0);
 
   // Queues whose last first choice another partition's first choice took.
@@ -114,6 +133,23 @@ module chan_sched
   always_comb begin
     missed_hot = '0;
     missed_hot[sent_port[HISTORY-1]] = missed && grant_lost;
+    // Queues lost to an urgent first choice, which a kept turn waits for
+    outranked_hot = '0;
+    outranked_hot[sent_port[HISTORY-1]] = missed && grant_lost && !grant_keep;
+  end
+
+  assign outranked_now = (outranked | outranked_hot) & ~grant_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      outranked <= '0;
+    else
+      outranked <= outranked_now;
+  end
+
+  always_comb begin
+    pointer_hot = '0;
+    pointer_hot[pointer] = 1'b1;
   end
 
   assign losing_now = (losing | missed_hot) & ~grant_hot;
