@@ -133,7 +133,8 @@ module chan_sched
   always_comb begin
     missed_hot = '0;
     missed_hot[sent_port[HISTORY-1]] = missed && grant_lost;
-    // Queues lost to an urgent first choice, which a kept turn waits for
+    // Queues lost to an urgent first choice, which a kept turn does not
+    // count as sendable
     outranked_hot = '0;
     outranked_hot[sent_port[HISTORY-1]] = missed && grant_lost && !grant_keep;
   end
