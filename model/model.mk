@@ -10,7 +10,7 @@ MODEL_LIMIT   := 300
 MODEL_RUMUR   := rumur --quiet --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CC      := cc -O2 -mcx16
 
-.PHONY: model model-tool
+.PHONY: model model-tool model-verifiers
 
 # ----------------------------------------------------------------------------
 # Checker
@@ -20,72 +20,109 @@ model-tool:
 	command -v rumur >/dev/null 2>&1 || (apt-get update && apt-get install -y rumur)
 
 # ----------------------------------------------------------------------------
-# Design runs
+# Verifiers
 # ----------------------------------------------------------------------------
 
-# Each run must end in "No error found" within the time limit.
-$(MODEL_BUILD)/%.pass: $(MODEL_DIR)/%.m | model-tool
+# Each run checks a copy of a model with some constants set (NAME=VALUE) and
+# further sed edits. A constant that is not found stops the build, so that a
+# renamed one cannot leave the copy checking the design by mistake.
+model_key   = $(word 1,$(subst =, ,$(1)))
+model_value = $(word 2,$(subst =, ,$(1)))
+model_sed   = $(foreach set,$(1),-e 's/^  $(call model_key,$(set)) *: [0-9]*;/  $(call model_key,$(set)) : $(call model_value,$(set));/')
+model_grep  = $(foreach set,$(1),&& grep -q '^  $(call model_key,$(set)) : $(call model_value,$(set));' $(2))
+
+# $(1) run, $(2) model, $(3) constants, $(4) further sed edits
+define model_verifier
+MODEL_VERIFIERS += $(MODEL_BUILD)/$(1)
+$(MODEL_BUILD)/$(1).m: $(MODEL_DIR)/$(2).m $(MODEL_DIR)/model.mk
 	mkdir -p $(MODEL_BUILD)
-	$(MODEL_RUMUR) --output $(MODEL_BUILD)/$*.c $<
-	$(MODEL_CC) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
-	timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1
-	grep -q "No error found" $(MODEL_BUILD)/$*.log
-	! grep "hit 0 times" $(MODEL_BUILD)/$*.log
-	grep "rules fired in" $(MODEL_BUILD)/$*.log
-	touch $@
+	sed -e '' $(call model_sed,$(3)) $(4) $$< > $$@.new $(call model_grep,$(3),$$@.new)
+	mv $$@.new $$@
+$(MODEL_BUILD)/$(1): $(MODEL_BUILD)/$(1).m | model-tool
+	$(MODEL_RUMUR) --output $$@.c $$<
+	$(MODEL_CC) -o $$@ $$@.c -lpthread
+endef
 
 # ----------------------------------------------------------------------------
-# Must-fail runs
+# Runs
 # ----------------------------------------------------------------------------
 
-# $(1) run name, $(2) model, $(3) fault, $(4) message that must appear,
-# $(5) extra sed edits, $(6) run to wait for. Runs are chained so that only
-# one verifier holds the threads at a time, even under make -j.
-define model_fault
-MODEL_CAUGHT += $(MODEL_BUILD)/$(1).caught
-$(MODEL_BUILD)/$(1).caught: $(MODEL_DIR)/$(2).m | model-tool $(6)
-	mkdir -p $(MODEL_BUILD)
-	sed -e 's/^  FAULT *: 0;/  FAULT       : $(3);/' $(5) $$< > $(MODEL_BUILD)/$(1).m
-	grep -q '^  FAULT *: $(3);' $(MODEL_BUILD)/$(1).m
-	$(MODEL_RUMUR) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m
-	$(MODEL_CC) -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
-	! timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1
-	grep -F '$(4)' $(MODEL_BUILD)/$(1).log
+# Runs are chained so that one verifier at a time holds the threads. A
+# design run must end in "No error found" and hit every cover. A must-fail
+# run must stop on its message.
+MODEL_LAST :=
+
+# $(1) run, $(2) model, $(3) constants
+define model_pass
+$(call model_verifier,$(1),$(2),$(3))
+MODEL_RESULTS += $(MODEL_BUILD)/$(1).pass
+$(MODEL_BUILD)/$(1).pass: $(MODEL_BUILD)/$(1) | $(MODEL_LAST)
+	timeout $(MODEL_LIMIT) $$< > $$<.log 2>&1
+	grep -q "No error found" $$<.log
+	! grep "hit 0 times" $$<.log
+	grep "rules fired in" $$<.log
 	touch $$@
+MODEL_LAST := $(MODEL_BUILD)/$(1).pass
+endef
+
+# $(1) run, $(2) model, $(3) constants, $(4) message, $(5) further sed edits
+define model_fail
+$(call model_verifier,$(1),$(2),$(3),$(5))
+MODEL_RESULTS += $(MODEL_BUILD)/$(1).caught
+$(MODEL_BUILD)/$(1).caught: $(MODEL_BUILD)/$(1) | $(MODEL_LAST)
+	! timeout $(MODEL_LIMIT) $$< > $$<.log 2>&1
+	grep -F '$(4)' $$<.log
+	grep "rules fired in" $$<.log
+	touch $$@
+MODEL_LAST := $(MODEL_BUILD)/$(1).caught
 endef
 
 MODEL_NO_PROGRESS := -e '/^invariant "progress while/,/protocol_can_move/d'
-MODEL_RELEASE_12  := -e 's/^  RELEASE *: 13;/  RELEASE     : 12;/'
+MODEL_THREE       := PARTITIONS=3 QUANTUM_MAX=2
+MODEL_FOUR_PORTS  := PARTITIONS=3 PORTS=4 QUANTUM_MAX=1
 
-MODEL_MSG  := $(MODEL_BUILD)/credit_messages
-MODEL_PIPE := $(MODEL_BUILD)/grant_pipeline
-MODEL_TURN := $(MODEL_BUILD)/shared_ports
+# design
+$(eval $(call model_pass,credit_messages,credit_messages,))
+$(eval $(call model_pass,grant_pipeline,grant_pipeline,))
+$(eval $(call model_pass,shared_ports,shared_ports,))
 
-$(eval $(call model_fault,credit_messages_f1,credit_messages,1,invariant "credit conservation" failed,,$(MODEL_TURN).pass))
-$(eval $(call model_fault,credit_messages_f2,credit_messages,2,invariant "every granted beat has a stored beat" failed,,$(MODEL_MSG)_f1.caught))
-$(eval $(call model_fault,credit_messages_f3,credit_messages,3,invariant "every granted beat has a stored beat" failed,,$(MODEL_MSG)_f2.caught))
-$(eval $(call model_fault,credit_messages_f4,credit_messages,4,invariant "credit conservation" failed,,$(MODEL_MSG)_f3.caught))
-$(eval $(call model_fault,credit_messages_f5,credit_messages,5,invariant "progress while beats wait on an enabled port" failed,,$(MODEL_MSG)_f4.caught))
-$(eval $(call model_fault,credit_messages_f5_live,credit_messages,5,liveness property "slice drains" violated,$(MODEL_NO_PROGRESS),$(MODEL_MSG)_f5.caught))
-$(eval $(call model_fault,credit_messages_f6,credit_messages,6,overtook,,$(MODEL_MSG)_f5_live.caught))
+# message model faults
+$(eval $(call model_fail,credit_messages_f1,credit_messages,FAULT=1,invariant "credit conservation" failed))
+$(eval $(call model_fail,credit_messages_f2,credit_messages,FAULT=2,invariant "every granted beat has a stored beat" failed))
+$(eval $(call model_fail,credit_messages_f3,credit_messages,FAULT=3,invariant "every granted beat has a stored beat" failed))
+$(eval $(call model_fail,credit_messages_f4,credit_messages,FAULT=4,invariant "credit conservation" failed))
+$(eval $(call model_fail,credit_messages_f5,credit_messages,FAULT=5,invariant "progress while beats wait on an enabled port" failed))
+$(eval $(call model_fail,credit_messages_f5_live,credit_messages,FAULT=5,liveness property "slice drains" violated,$(MODEL_NO_PROGRESS)))
+$(eval $(call model_fail,credit_messages_f6,credit_messages,FAULT=6,overtook))
 
-$(eval $(call model_fault,grant_pipeline_f1,grant_pipeline,1,eligibility lags the credit count,,$(MODEL_MSG)_f6.caught))
-$(eval $(call model_fault,grant_pipeline_f2,grant_pipeline,2,every beat count has a stored,,$(MODEL_PIPE)_f1.caught))
-$(eval $(call model_fault,grant_pipeline_f3,grant_pipeline,3,two stations hold a beat for one port,,$(MODEL_PIPE)_f2.caught))
-$(eval $(call model_fault,grant_pipeline_f4,grant_pipeline,4,one port granted to two partitions,,$(MODEL_PIPE)_f3.caught))
-$(eval $(call model_fault,grant_pipeline_f5,grant_pipeline,5,outstanding count above the port credit,,$(MODEL_PIPE)_f4.caught))
-$(eval $(call model_fault,grant_pipeline_f6,grant_pipeline,6,invariant "progress while beats wait on an enabled port" failed,,$(MODEL_PIPE)_f5.caught))
-$(eval $(call model_fault,grant_pipeline_f7,grant_pipeline,7,overtook,,$(MODEL_PIPE)_f6.caught))
+# pipeline model faults
+$(eval $(call model_fail,grant_pipeline_f1,grant_pipeline,FAULT=1,eligibility lags the credit count))
+$(eval $(call model_fail,grant_pipeline_f2,grant_pipeline,FAULT=2,every beat count has a stored))
+$(eval $(call model_fail,grant_pipeline_f3,grant_pipeline,FAULT=3,two stations hold a beat for one port))
+$(eval $(call model_fail,grant_pipeline_f4,grant_pipeline,FAULT=4,one port granted to two partitions))
+$(eval $(call model_fail,grant_pipeline_f5,grant_pipeline,FAULT=5,outstanding count above the port credit))
+$(eval $(call model_fail,grant_pipeline_f6,grant_pipeline,FAULT=6,invariant "progress while beats wait on an enabled port" failed))
+$(eval $(call model_fail,grant_pipeline_f7,grant_pipeline,FAULT=7,overtook))
 
-$(eval $(call model_fault,shared_ports_r12,shared_ports,0,port left idle during a turn,$(MODEL_RELEASE_12),$(MODEL_PIPE)_f7.caught))
-$(eval $(call model_fault,shared_ports_f1,shared_ports,1,first choice denied twice in a row,,$(MODEL_TURN)_r12.caught))
+# shared-port rules of earlier releases, faults and the fill statement
+$(eval $(call model_fail,shared_ports_r12,shared_ports,RELEASE=12 FILL_RULE=12,port left idle during a turn))
+$(eval $(call model_fail,shared_ports_a2,shared_ports,RELEASE=13 FILL_RULE=12 $(MODEL_FOUR_PORTS),port of three partitions left idle during a turn))
+$(eval $(call model_fail,shared_ports_f1,shared_ports,FAULT=1,kept first choice not served within one rotation))
+$(eval $(call model_fail,shared_ports_f2,shared_ports,FAULT=2 $(MODEL_THREE),kept first choice not served within one rotation))
+$(eval $(call model_fail,shared_ports_fill12,shared_ports,FILL_RULE=12 $(MODEL_THREE),waiting partition left without a port))
+$(eval $(call model_fail,shared_ports_fill,shared_ports,FILL_CHECK=2 $(MODEL_FOUR_PORTS),waiting partition left without a port))
+
+# three partitions on shared ports, last because it fails on release 2.0
+$(eval $(call model_pass,shared_ports_three,shared_ports,$(MODEL_THREE)))
 
 # ----------------------------------------------------------------------------
 # Entry
 # ----------------------------------------------------------------------------
 
-$(MODEL_PIPE).pass: | $(MODEL_MSG).pass
-$(MODEL_TURN).pass: | $(MODEL_PIPE).pass
+# The verifiers are compiled four at a time before the runs start.
+model-verifiers: $(MODEL_VERIFIERS)
 
-model: $(MODEL_MSG).pass $(MODEL_PIPE).pass $(MODEL_TURN).pass $(MODEL_CAUGHT)
-	@echo "model: 3 models passed, $(words $(MODEL_CAUGHT)) faults caught"
+model: | model-tool
+	$(MAKE) --no-print-directory -j$(MODEL_THREADS) model-verifiers
+	$(MAKE) --no-print-directory $(MODEL_RESULTS)
+	@echo "model: $(words $(filter %.pass,$(MODEL_RESULTS))) design runs passed, $(words $(filter %.caught,$(MODEL_RESULTS))) must-fail runs stopped on their checks"

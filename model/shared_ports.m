@@ -1,6 +1,6 @@
 -- ============================================================================
 -- shared_ports.m
--- Two partitions' schedulers contending for shared ports
+-- Partition schedulers and spine allocator on shared ports
 -- ============================================================================
 
 const
@@ -12,24 +12,54 @@ const
   -- register, grant register and partition grant register
   HISTORY     : 3;
 
-  -- Pointer rule after a first choice that the spine does not grant:
-  -- 12 passes the pointer on (release 1.2), 13 keeps the turn across one
-  -- miss and passes it on a miss of a queue already marked losing (release 1.3)
-  RELEASE     : 13;
+  -- Scheduler rule after a first choice that the spine does not grant:
+  --   12  pass the pointer on, mark losing while the queue is eligible (1.2)
+  --   13  keep the turn across one miss, pass it on a miss of a queue
+  --       already marked losing (release 1.3 attempt A2)
+  --   20  keep the turn on gnt_keep, mark losing on gnt_lost (2.0)
+  RELEASE     : 20;
+
+  -- Fill pass: 12 ranks the offers over all partitions and steps the fill
+  -- turn by one (release 1.2), 20 ranks them over the waiting partitions
+  -- and steps the fill turn by two once in each turn of the token
+  FILL_RULE   : 20;
+
+  -- Fill check of release 2.0: every waiting partition is granted when as
+  -- many free ports as there are waiting partitions hold beats of all of
+  -- them, (1) if no other free port holds beats of only some, (2) always
+  FILL_CHECK  : 1;
 
   -- Fault injection for the must-fail runs of make model (0 is the design)
   --   1  the spine's per-port pointer stays on the first-pass winner
+  --   2  gnt_keep also for a first choice lost to an urgent one
   FAULT       : 0;
+
+  -- settings enumerated at reset, for 2 or 3 partitions and 3 or 4 ports
+  PORT_SETS        : (1 << PORTS) - 1;
+  QUANTUM_SETTINGS : QUANTUM_MAX * QUANTUM_MAX * QUANTUM_MAX
+                     * (PORTS = 4 ? QUANTUM_MAX : 1);
+  BACKLOG_SETTINGS : PORT_SETS * PORT_SETS * (PARTITIONS = 3 ? PORT_SETS : 1);
+
+  -- largest wait bound of any setting
+  WAIT_MAX    : 2 * QUANTUM_MAX * (PORTS > PARTITIONS ? PORTS : PARTITIONS) + 32;
 
 type
   partition_t : 0..PARTITIONS-1;
   port_t      : 0..PORTS-1;
   quantum_t   : 1..QUANTUM_MAX;
   deficit_t   : -QUANTUM_MAX..QUANTUM_MAX;
+  port_set_t  : 1..PORT_SETS;
 
   port_event_t : record
     valid : boolean;
     port  : port_t;
+  end;
+
+  grant_t : record
+    valid : boolean;
+    port  : port_t;
+    lost  : boolean;
+    keep  : boolean;
   end;
 
   request_t : record
@@ -38,29 +68,38 @@ type
   end;
 
   scheduler_t : record
-    quantum : array [port_t] of quantum_t;
-    deficit : array [port_t] of deficit_t;
-    losing  : array [port_t] of boolean;
-    pointer : port_t;
-    sent    : array [0..HISTORY-1] of port_event_t;
+    deficit        : array [port_t] of deficit_t;
+    losing         : array [port_t] of boolean;
+    pointer        : port_t;
+    urgent_pointer : port_t;
+    sent           : array [0..HISTORY-1] of port_event_t;
   end;
 
-  grants_t : array [partition_t] of port_event_t;
+  grants_t : array [partition_t] of grant_t;
 
 var
+  -- slice settings, fixed from reset
+  quantum       : array [port_t] of quantum_t;
+  backlog       : array [partition_t] of array [port_t] of boolean;
+  urgent        : array [partition_t] of array [port_t] of boolean;
+
   -- partitions
-  backlog      : array [partition_t] of array [port_t] of boolean;
-  scheduler    : array [partition_t] of scheduler_t;
-  request_out  : array [partition_t] of request_t;
-  grant_in     : array [partition_t] of port_event_t;
+  scheduler     : array [partition_t] of scheduler_t;
+  request_out   : array [partition_t] of request_t;
+  grant_in      : array [partition_t] of grant_t;
 
   -- spine
-  counted      : array [partition_t] of array [port_t] of boolean;
-  request      : array [partition_t] of request_t;
-  last_first   : array [partition_t] of port_event_t;
-  first_pointer: array [port_t] of partition_t;
-  fill_rotate  : port_t;
-  grant_out    : grants_t;
+  counted       : array [partition_t] of array [port_t] of boolean;
+  request       : array [partition_t] of request_t;
+  first_pointer : array [port_t] of partition_t;
+  turn_token    : port_t;
+  fill_turn     : partition_t;
+  grant_out     : grants_t;
+
+  -- checks
+  last_first    : array [partition_t] of port_event_t;
+  denied        : array [partition_t] of 0..PARTITIONS;
+  waited        : array [partition_t] of array [port_t] of 0..WAIT_MAX;
 
 -- ============================================================================
 -- Helpers
@@ -72,6 +111,14 @@ begin
   undefine event.port;
 end;
 
+procedure clear_grant(var grant : grant_t);
+begin
+  grant.valid := false;
+  undefine grant.port;
+  grant.lost := false;
+  grant.keep := false;
+end;
+
 procedure clear_request(var out : request_t);
 begin
   clear_event(out.first);
@@ -80,14 +127,14 @@ begin
   end;
 end;
 
-function largest(p : partition_t) : quantum_t;
+function largest() : quantum_t;
 var
   top : quantum_t;
 begin
   top := 1;
   for m : port_t do
-    if scheduler[p].quantum[m] > top then
-      top := scheduler[p].quantum[m];
+    if quantum[m] > top then
+      top := quantum[m];
     end;
   end;
   return top;
@@ -98,41 +145,274 @@ begin
   return exists p : partition_t do granted[p].valid & granted[p].port = m end;
 end;
 
+function sharers(m : port_t) : 0..PARTITIONS;
+var
+  count : 0..PARTITIONS;
+begin
+  count := 0;
+  for p : partition_t do
+    if counted[p][m] then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- An urgent stream takes its port and its partition in every cycle, so
+-- the other queues of both wait for good within the rules.
+function served(p : partition_t; m : port_t) : boolean;
+begin
+  return backlog[p][m] &
+         !exists q : partition_t do
+            exists n : port_t do urgent[q][n] & (q = p) != (n = m) end
+          end;
+end;
+
+-- A queue may wait 2 x quantum / rate + 32 cycles. Max-min division gives
+-- every flow at least its quantum over the largest sum of quanta at one
+-- partition or port, so this bound is never below the one of its rate.
+function wait_bound() : 0..WAIT_MAX;
+var
+  weight : 0..QUANTUM_MAX * PARTITIONS * PORTS;
+  most   : 0..QUANTUM_MAX * PARTITIONS * PORTS;
+begin
+  most := 0;
+  for p : partition_t do
+    weight := 0;
+    for m : port_t do
+      if served(p, m) then
+        weight := weight + quantum[m];
+      end;
+    end;
+    if weight > most then
+      most := weight;
+    end;
+  end;
+  for m : port_t do
+    weight := 0;
+    for p : partition_t do
+      if served(p, m) then
+        weight := weight + quantum[m];
+      end;
+    end;
+    if weight > most then
+      most := weight;
+    end;
+  end;
+  return 2 * most + 32;
+end;
+
+-- Port j comes before port i in the order that starts at the turn token
+function port_before(j : port_t; i : port_t) : boolean;
+var
+  token_step : 0..PORTS-1;
+begin
+  token_step := (turn_token - i + PORTS) % PORTS;
+  return j != i & token_step >= 1 & token_step <= (j - i + PORTS) % PORTS;
+end;
+
+-- First partition of a set in cyclic order from start, PARTITIONS if none
+function pick_partition(offer : array [partition_t] of boolean;
+                        start : partition_t;
+                        descending : boolean) : 0..PARTITIONS;
+var
+  c : partition_t;
+begin
+  for k : 0..PARTITIONS-1 do
+    if descending then
+      c := (start - k + PARTITIONS) % PARTITIONS;
+    else
+      c := (start + k) % PARTITIONS;
+    end;
+    if offer[c] then
+      return c;
+    end;
+  end;
+  return PARTITIONS;
+end;
+
 -- ============================================================================
 -- Spine allocation
 -- ============================================================================
 
--- Every queue that is backlogged has credit, and no queue is urgent.
+-- Every queue that is backlogged has credit and no class is held, so a port
+-- is grantable for a partition once its beats are counted.
 procedure allocate(var granted : grants_t);
 var
-  candidate : partition_t;
-  m         : port_t;
+  candidate   : array [port_t] of array [partition_t] of boolean;
+  winner      : array [port_t] of 0..PARTITIONS;
+  contest     : array [port_t] of boolean;
+  c           : partition_t;
+  waiting     : array [partition_t] of boolean;
+  waiting_rank: array [partition_t] of partition_t;
+  seen        : 0..PARTITIONS;
+  free        : array [port_t] of boolean;
+  offer_ok    : array [port_t] of array [partition_t] of boolean;
+  preferred   : array [port_t] of array [partition_t] of boolean;
+  shared      : array [port_t] of boolean;
+  exclusive   : array [partition_t] of boolean;
+  rank        : 0..PORTS;
+  designated  : partition_t;
+  offered     : array [port_t] of 0..PARTITIONS;
+  best        : 0..PORTS;
+  before      : boolean;
+  waiting_count : 0..PARTITIONS;
+  common_count  : 0..PORTS;
+  partial       : boolean;
 begin
   for p : partition_t do
-    clear_event(granted[p]);
+    clear_grant(granted[p]);
   end;
 
-  -- first pass
-  for port : port_t do
+  -- first pass, urgent first, then round robin from the port's pointer
+  for m : port_t do
+    winner[m] := PARTITIONS;
+    contest[m] := false;
+    for p : partition_t do
+      candidate[m][p] := request[p].first.valid & request[p].first.port = m &
+                         counted[p][m];
+      if candidate[m][p] & urgent[p][m] then
+        contest[m] := true;
+      end;
+    end;
     for k : 0..PARTITIONS-1 do
-      candidate := (first_pointer[port] + k) % PARTITIONS;
-      if !granted_port(granted, port) & request[candidate].first.valid &
-         request[candidate].first.port = port & counted[candidate][port] then
-        granted[candidate].valid := true;
-        granted[candidate].port := port;
+      c := (first_pointer[m] + k) % PARTITIONS;
+      if winner[m] = PARTITIONS & candidate[m][c] & (urgent[c][m] | !contest[m]) then
+        winner[m] := c;
+      end;
+    end;
+    if winner[m] != PARTITIONS then
+      granted[winner[m]].valid := true;
+      granted[winner[m]].port := m;
+    end;
+  end;
+
+  -- outcome of each first choice
+  for m : port_t do
+    for p : partition_t do
+      if candidate[m][p] & winner[m] != p then
+        granted[p].lost := true;
+        granted[p].keep := !contest[m] | FAULT = 2;
       end;
     end;
   end;
 
-  -- fill pass, positive deficit first
-  for sweep : 0..1 do
-    for k : 0..PORTS-1 do
-      for p : partition_t do
-        m := (p + fill_rotate + k) % PORTS;
-        if !granted[p].valid & !granted_port(granted, m) & counted[p][m] &
-           (sweep = 1 | request[p].positive[m]) then
-          granted[p].valid := true;
-          granted[p].port := m;
+  -- waiting partitions, ranked from the fill turn
+  for p : partition_t do
+    waiting[p] := !granted[p].valid & exists m : port_t do counted[p][m] end;
+  end;
+  for r : partition_t do
+    waiting_rank[r] := (r + fill_turn) % PARTITIONS;
+    seen := 0;
+    for step : partition_t do
+      c := (step + fill_turn) % PARTITIONS;
+      if waiting[c] then
+        if seen = r then
+          waiting_rank[r] := c;
+        end;
+        seen := seen + 1;
+      end;
+    end;
+  end;
+
+  -- offers
+  for m : port_t do
+    free[m] := winner[m] = PARTITIONS &
+               exists p : partition_t do counted[p][m] end;
+    for p : partition_t do
+      offer_ok[m][p] := waiting[p] & counted[p][m] & free[m];
+    end;
+    shared[m] := exists i : partition_t do
+                   exists j : partition_t do
+                     i != j & offer_ok[m][i] & offer_ok[m][j]
+                   end
+                 end;
+  end;
+  for p : partition_t do
+    exclusive[p] := exists m : port_t do offer_ok[m][p] & !shared[m] end;
+  end;
+  for m : port_t do
+    rank := 0;
+    for j : port_t do
+      if free[j] & port_before(j, m) then
+        rank := rank + 1;
+      end;
+    end;
+    if FILL_RULE = 20 then
+      designated := waiting_rank[rank % PARTITIONS];
+    else
+      designated := (rank + fill_turn) % PARTITIONS;
+    end;
+    for p : partition_t do
+      preferred[m][p] := offer_ok[m][p] & !(shared[m] & exclusive[p]);
+    end;
+    if exists p : partition_t do preferred[m][p] end then
+      offered[m] := pick_partition(preferred[m], designated, m % 2 = 1);
+    else
+      offered[m] := pick_partition(offer_ok[m], designated, m % 2 = 1);
+    end;
+  end;
+
+  -- acceptance, urgent ports first, then positive deficit, then token order
+  for p : partition_t do
+    best := PORTS;
+    for m : port_t do
+      if offered[m] = p then
+        if best = PORTS then
+          best := m;
+        else
+          if urgent[p][m] != urgent[p][best] then
+            before := urgent[p][m];
+          elsif request[p].positive[m] != request[p].positive[best] then
+            before := request[p].positive[m];
+          else
+            before := port_before(m, best);
+          end;
+          if before then
+            best := m;
+          end;
+        end;
+      end;
+    end;
+    if best != PORTS then
+      granted[p].valid := true;
+      granted[p].port := best;
+    end;
+  end;
+
+  -- fill checks
+  waiting_count := 0;
+  for p : partition_t do
+    if waiting[p] then
+      waiting_count := waiting_count + 1;
+    end;
+  end;
+  common_count := 0;
+  partial := false;
+  for m : port_t do
+    if free[m] then
+      if forall p : partition_t do !waiting[p] | counted[p][m] end then
+        common_count := common_count + 1;
+      else
+        partial := true;
+      end;
+    end;
+  end;
+  if RELEASE = 20 & waiting_count > 0 & common_count >= waiting_count &
+     (FILL_CHECK = 2 | !partial) then
+    for p : partition_t do
+      if waiting[p] & !granted[p].valid then
+        error "waiting partition left without a port";
+      end;
+    end;
+  end;
+
+  -- The offers are maximal between two partitions.
+  if PARTITIONS = 2 then
+    for p : partition_t do
+      for m : port_t do
+        if counted[p][m] & !granted[p].valid & !granted_port(granted, m) then
+          error "grantable pair left idle";
         end;
       end;
     end;
@@ -143,18 +423,18 @@ end;
 -- Partition pick
 -- ============================================================================
 
--- Lowest eligible port above the pointer, else the lowest at or below it
-function next_port(p : partition_t) : 0..PORTS;
+-- First eligible queue after a pointer in cyclic order, PORTS if none
+function next_port(p : partition_t; after : port_t; only_urgent : boolean) : 0..PORTS;
 var
-  found : 0..PORTS;
+  m : port_t;
 begin
-  found := PORTS;
   for k : 1..PORTS do
-    if found = PORTS & backlog[p][(scheduler[p].pointer + k) % PORTS] then
-      found := (scheduler[p].pointer + k) % PORTS;
+    m := (after + k) % PORTS;
+    if backlog[p][m] & (!only_urgent | urgent[p][m]) then
+      return m;
     end;
   end;
-  return found;
+  return PORTS;
 end;
 
 procedure pick(p : partition_t; var out : request_t);
@@ -162,6 +442,7 @@ var
   grant_hot  : array [port_t] of boolean;
   charged    : array [port_t] of deficit_t;
   arrived    : array [port_t] of deficit_t;
+  marked     : array [port_t] of boolean;
   losing_now : array [port_t] of boolean;
   holding    : array [port_t] of boolean;
   missed     : boolean;
@@ -169,50 +450,67 @@ var
   stay       : boolean;
   new_round  : boolean;
   next       : 0..PORTS;
+  urgent_next: 0..PORTS;
   pointer    : port_t;
+  sent       : port_event_t;
 begin
   pointer := scheduler[p].pointer;
+  sent := scheduler[p].sent[HISTORY-1];
 
   -- charge and refill
   for m : port_t do
     grant_hot[m] := grant_in[p].valid & grant_in[p].port = m;
     charged[m] := scheduler[p].deficit[m];
-    if grant_hot[m] & charged[m] > -largest(p) then
+    if grant_hot[m] & charged[m] > -largest() then
       charged[m] := charged[m] - 1;
     end;
     if charged[m] > 0 then
-      arrived[m] := scheduler[p].quantum[m];
+      arrived[m] := quantum[m];
     else
-      arrived[m] := charged[m] + scheduler[p].quantum[m];
+      arrived[m] := charged[m] + quantum[m];
     end;
   end;
 
   -- missed first choice
-  missed := scheduler[p].sent[HISTORY-1].valid &
-            !(grant_in[p].valid & grant_in[p].port = scheduler[p].sent[HISTORY-1].port);
-  pass := missed & scheduler[p].sent[HISTORY-1].port = pointer &
-          (RELEASE = 12 | scheduler[p].losing[pointer]);
+  missed := sent.valid & !(grant_in[p].valid & grant_in[p].port = sent.port);
+  pass := missed & sent.port = pointer;
+  if RELEASE = 13 then
+    pass := pass & scheduler[p].losing[pointer];
+  elsif RELEASE = 20 then
+    pass := pass & !grant_in[p].keep;
+  end;
   stay := !pass & backlog[p][pointer] & scheduler[p].deficit[pointer] > 0;
 
   -- losing marks and new round
   for m : port_t do
-    losing_now[m] := (scheduler[p].losing[m] |
-                      (missed & scheduler[p].sent[HISTORY-1].port = m & backlog[p][m]))
-                     & !grant_hot[m];
+    marked[m] := missed & sent.port = m;
+    if RELEASE = 20 then
+      marked[m] := marked[m] & grant_in[p].lost;
+    else
+      marked[m] := marked[m] & backlog[p][m];
+    end;
+    losing_now[m] := (scheduler[p].losing[m] | marked[m]) & !grant_hot[m];
     holding[m] := backlog[p][m] & charged[m] > 0;
   end;
   new_round := holding[pointer] & losing_now[pointer] &
                !exists m : port_t do holding[m] & !losing_now[m] end;
 
-  -- pointer and deficits
-  next := next_port(p);
+  -- pointers, deficits and the first choice, urgent queues first
+  next := next_port(p, pointer, false);
+  urgent_next := next_port(p, scheduler[p].urgent_pointer, true);
   clear_request(out);
-  if stay then
+  if urgent_next != PORTS then
+    out.first.valid := true;
+    out.first.port := urgent_next;
+    scheduler[p].urgent_pointer := urgent_next;
+  elsif stay then
     out.first.valid := true;
     out.first.port := pointer;
   elsif next != PORTS then
     out.first.valid := true;
     out.first.port := next;
+  end;
+  if !stay & next != PORTS then
     scheduler[p].pointer := next;
   end;
   for m : port_t do
@@ -230,41 +528,56 @@ end;
 -- Reset
 -- ============================================================================
 
--- Both partitions take the same quanta, and each is backlogged from reset
--- on its own set of ports, which never drains. Masters return credits at
--- once. A queue that drains and refills, or a credit stall, lets the pick
+-- Every partition takes the same quanta and is backlogged from reset on its
+-- own set of ports, which never drains. Masters return credits at once. A
+-- stream, when chosen, makes one backlogged queue of partition 0 urgent for
+-- good. A queue that drains and refills, or a credit stall, lets the pick
 -- and the allocator see different eligibility for a cycle, and the port can
 -- then idle within the rules.
-ruleset q0 : quantum_t; q1 : quantum_t; q2 : quantum_t;
-        set0 : 1..(1 << PORTS)-1; set1 : 1..(1 << PORTS)-1 do
+ruleset quanta : 0..QUANTUM_SETTINGS-1; backlogs : 0..BACKLOG_SETTINGS-1;
+        stream : 0..PORTS do
 
   startstate "core reset"
+  var
+    rest : 0..QUANTUM_SETTINGS*BACKLOG_SETTINGS;
+    set  : port_set_t;
   begin
+    rest := quanta;
+    for m : port_t do
+      quantum[m] := rest % QUANTUM_MAX + 1;
+      rest := rest / QUANTUM_MAX;
+      first_pointer[m] := 0;
+    end;
+
+    rest := backlogs;
     for p : partition_t do
-      scheduler[p].quantum[0] := q0;
-      scheduler[p].quantum[1] := q1;
-      scheduler[p].quantum[2] := q2;
+      set := rest % PORT_SETS + 1;
+      rest := rest / PORT_SETS;
       for m : port_t do
+        backlog[p][m] := (set / (1 << m)) % 2 = 1;
+        urgent[p][m] := p = 0 & stream = m + 1 & backlog[p][m];
         counted[p][m] := false;
         scheduler[p].deficit[m] := 0;
         scheduler[p].losing[m] := false;
       end;
       scheduler[p].pointer := 0;
+      scheduler[p].urgent_pointer := 0;
       for i : 0..HISTORY-1 do
         clear_event(scheduler[p].sent[i]);
       end;
       clear_request(request_out[p]);
       clear_request(request[p]);
       clear_event(last_first[p]);
-      clear_event(grant_in[p]);
-      clear_event(grant_out[p]);
+      clear_grant(grant_in[p]);
+      clear_grant(grant_out[p]);
+      denied[p] := 0;
+      for m : port_t do
+        waited[p][m] := 0;
+      end;
     end;
-    for m : port_t do
-      backlog[0][m] := (set0 / (1 << m)) % 2 = 1;
-      backlog[1][m] := (set1 / (1 << m)) % 2 = 1;
-      first_pointer[m] := 0;
-    end;
-    fill_rotate := 0;
+
+    turn_token := 0;
+    fill_turn := 0;
   end;
 
 end;
@@ -282,27 +595,51 @@ rule "core clock"
     allocate(granted);
 
     -- The port of a turn stays busy while the partition still asks for it
-    -- with positive deficit.
+    -- with positive deficit. The message tells a turn given up by every
+    -- partition that holds the port from a fill pass that missed it.
     for m : port_t do
       if !granted_port(granted, m) then
         for p : partition_t do
           if last_first[p].valid & last_first[p].port = m &
              request[p].positive[m] & counted[p][m] then
-            error "port left idle during a turn";
+            if exists q : partition_t do counted[q][m] & !granted[q].valid end then
+              error "turn port idle while a partition that holds it waits";
+            elsif sharers(m) = 3 then
+              error "port of three partitions left idle during a turn";
+            else
+              error "port left idle during a turn";
+            end;
           end;
         end;
       end;
     end;
 
-    -- A partition that asks for one port in two allocations in a row is
-    -- granted it in one of them.
+    -- A first choice kept on one port in consecutive allocations is served
+    -- within one turn of the port's pointer.
     for p : partition_t do
-      if last_first[p].valid & request[p].first.valid &
-         last_first[p].port = request[p].first.port &
-         counted[p][request[p].first.port] &
-         !(grant_out[p].valid & grant_out[p].port = last_first[p].port) &
-         !(granted[p].valid & granted[p].port = request[p].first.port) then
-        error "first choice denied twice in a row";
+      if granted[p].keep & last_first[p].valid & request[p].first.valid &
+         last_first[p].port = request[p].first.port then
+        if denied[p] = PARTITIONS - 1 then
+          error "kept first choice not served within one rotation";
+        end;
+        denied[p] := denied[p] + 1;
+      elsif granted[p].keep then
+        denied[p] := 1;
+      else
+        denied[p] := 0;
+      end;
+    end;
+
+    -- wait of every queue that the rules serve
+    for p : partition_t do
+      for m : port_t do
+        if !served(p, m) | (granted[p].valid & granted[p].port = m) then
+          waited[p][m] := 0;
+        elsif waited[p][m] = wait_bound() then
+          error "queue waited past its bound";
+        else
+          waited[p][m] := waited[p][m] + 1;
+        end;
       end;
     end;
 
@@ -339,14 +676,20 @@ rule "core clock"
       end;
     end;
 
-    fill_rotate := (fill_rotate + 1) % PORTS;
+    -- fill turn and turn token
+    if FILL_RULE = 20 & turn_token = PORTS - 1 then
+      fill_turn := (fill_turn + 2) % PARTITIONS;
+    else
+      fill_turn := (fill_turn + 1) % PARTITIONS;
+    end;
+    turn_token := (turn_token + 1) % PORTS;
   end;
 
 -- ============================================================================
 -- Properties
 -- ============================================================================
 
-cover "both partitions ask for one port"
+cover "every partition asks for one port"
   exists m : port_t do
     forall p : partition_t do
       request[p].first.valid & request[p].first.port = m & counted[p][m]
@@ -358,4 +701,14 @@ cover "a first choice asks again after a loss"
     last_first[p].valid & request[p].first.valid &
     last_first[p].port = request[p].first.port &
     !(grant_out[p].valid & grant_out[p].port = last_first[p].port)
+  end;
+
+cover "a first choice lost to an urgent one"
+  exists p : partition_t do
+    grant_out[p].lost & !grant_out[p].keep
+  end;
+
+cover "a waiting partition served by the fill pass"
+  exists p : partition_t do
+    grant_out[p].valid & grant_out[p].lost
   end;
