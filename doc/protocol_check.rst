@@ -14,8 +14,9 @@ The credit and request/grant protocol between the channel partitions, the
 spine and the master ports is model-checked in Murphi before its RTL is relied
 on. Three models cover it, each at the smallest size at which requests
 collide. The message and pipeline models have two partitions, two master ports
-and a ``PORT_CREDIT`` of 2. The shared-port model has two partitions and three
-ports and adds the partition's pick.
+and a ``PORT_CREDIT`` of 2. The shared-port model closes the grant loop
+through the partitions' schedulers and runs at two partitions and three ports,
+and at three partitions and three or four ports.
 
 .. table:: Models
 
@@ -26,18 +27,21 @@ ports and adds the partition's pick.
                           and port enables as messages with free timing
    ``grant_pipeline.m``   The spine allocator and the beat path, cycle by
                           cycle, with every register of the specification
-   ``shared_ports.m``     Both partitions' schedulers and the allocator,
-                          cycle by cycle, on ports that the partitions share
+   ``shared_ports.m``     The partitions' schedulers and the allocator with
+                          the outcome of each first choice, cycle by cycle,
+                          on ports that the partitions share
    =====================  ==================================================
 
-``make model`` runs all three outside CI. It installs the checker (Debian
-package ``rumur``) when it is missing, generates each verifier, compiles it with
-``cc -O2 -mcx16`` and runs it on 4 threads with a limit of 300 s. A run passes
-only on "No error found". The same target then injects faults into copies of
-the models under ``build/model`` and requires each to fail with its named
-check, so that every check is seen to fail (section 6.2). Idle fields (the
-port and tag of an empty register, list entries beyond the count) are
-undefined, so states differ only in what matters.
+``make model`` runs them outside CI. It installs the checker (Debian package
+``rumur``) when it is missing, writes a copy of a model for each run with its
+constants set, and generates and compiles every verifier with ``cc -O2
+-mcx16``, four compiles at a time. The runs then follow one by one on 4
+threads, each with a limit of 300 s. A design run passes only on "No error
+found" with every cover hit. A must-fail run sets a fault or the rule of an
+earlier release and must stop on the check named for it, so that every check
+is seen to fail (section 6.2). Idle fields (the port and tag of an empty
+register, list entries beyond the count) are undefined, so states differ
+only in what matters.
 
 2 Message model
 ===============
@@ -63,6 +67,10 @@ A message that its receiver does not expect is an error, as the table shows.
    Credit return, count at 0        credit return meets an outstanding count of 0
    Stored-beat event, count full    stored-beat event beyond the partition's beats
    ===============================  =============================================
+
+Release 2.0 sends ``gnt_lost`` and ``gnt_keep`` with each grant. They tell
+the scheduler how its first choice fared and move no beat, credit or count,
+so the message model leaves them out.
 
 The model checks the properties below in every reachable state.
 
@@ -117,8 +125,15 @@ shows, with ``t`` the cycle of its grant.
 With ``t`` = 4 the beat is at the master port in cycle 9, as the specification
 gives. A credit pulse in cycle ``c`` lowers the buffer and the outstanding
 count at edge ``c+1``. The allocation runs the first pass (urgent first, then a
-round-robin pointer per port) and the fill pass of the specification on the
+round-robin pointer per port) and a maximal fill pass (decision D2) on the
 registered inputs, with no stall or bypass beyond those listed above.
+
+Only partition 0 sends first choices, so no first choice is ever taken by
+another partition and ``gnt_lost`` and ``gnt_keep`` of release 2.0 stay low.
+The fill pass of the RTL ranks its offers over the waiting partitions. With
+two partitions its offers leave no grantable pair idle, which the shared-port
+model checks in every cycle (section 3.2), so the pipeline model's maximal
+fill covers it at this size and the model needs no change for release 2.0.
 
 The model checks the properties below.
 
@@ -152,16 +167,17 @@ The model checks the properties below.
 3.2 Shared ports
 ----------------
 
-The shared-port model closes the loop between the partition's pick and the
-spine, so that both partitions send first choices on ports that they share.
-Two partitions and three ports are the smallest size at which a port can idle
-while each partition is granted another. Each partition runs the scheduler of
-the Spica-QRS specification (section 3.7) without urgency: a deficit per
-queue, raised to at most the quantum when the pointer arrives and never below
-minus the largest quantum, the round-robin pointer, the losing marks with
-the rule of finding DR-28, and the new round. The spine runs the first pass with its
-per-port pointer and the fill pass, which takes ports with positive deficit
-first.
+The shared-port model closes the loop between the partitions' picks and the
+spine, so that partitions send first choices on ports that they share. Each
+partition runs the scheduler of the Spica-QRS specification (section 3.7): a
+deficit per queue, raised to at most the quantum when the pointer arrives and
+never below minus the largest quantum, the round-robin pointer, urgent queues
+first, the losing marks and the new round. The spine runs the first pass
+(urgent first, then the per-port pointer), returns the outcome of each first
+choice and runs the fill pass of the specification (section 4.2): the free
+ports are ranked from the turn token, the waiting partitions from the fill
+turn, each free port offers itself and each partition accepts one offer,
+urgent first, then positive deficit, then in token order.
 
 The grant loop is modeled in full. A pick made in cycle ``k`` moves as the
 table shows.
@@ -175,23 +191,55 @@ table shows.
           ``req_deficit``
    k+2    spine request         seen by the allocation in cycle k+2
           register
-   k+3    ``grant_out``         grant of that allocation
+   k+3    ``grant_out``         grant of that allocation with ``gnt_lost`` and
+                                ``gnt_keep``
    k+4    partition grant       charges the deficit and judges a miss, so the pick
           register              of cycle k+4 is the first to react
    =====  ====================  ====================================================
 
-The constant ``RELEASE`` selects the pointer rule after a first choice that the
-spine does not grant. At 12 the pointer passes on to the next queue and the
-deficit is kept (release 1.2). At 13 the queue keeps its turn across one
-miss, so the pointer rests on it while it takes part and its deficit is
-positive, and a miss of a queue already marked losing passes the pointer on
-(the candidate rule of release 1.3, attempt A2, which is not released).
-Both partitions take the same quanta, 1 to 4 on each port, and each is
-backlogged from reset on any set of one to three ports, which gives 3,136
-start states. A backlogged queue never drains and masters return credits at
-once, so the pick and the allocator see the same eligibility.
+Two constants select the rules. ``RELEASE`` sets the scheduler's rule after a
+first choice that the spine does not grant, and ``FILL_RULE`` sets the fill
+pass. Release 1.2 is ``RELEASE`` 12 with ``FILL_RULE`` 12, the release 1.3
+candidate (attempt A2, not released) is 13 with 12, and release 2.0 is 20
+with 20.
 
-The model checks the properties below in every cycle.
+.. table:: Rules
+
+   ==========  =====  ==========================================================
+   Constant    Value  Rule
+   ==========  =====  ==========================================================
+   RELEASE     12     a miss passes the pointer on and keeps the deficit; it
+                      marks the queue losing while the queue still holds a beat
+   RELEASE     13     a miss keeps the turn, a miss of a queue already marked
+                      losing passes the pointer on
+   RELEASE     20     a miss passes the pointer on unless ``gnt_keep`` is set;
+                      only ``gnt_lost`` marks the queue losing
+   FILL_RULE   12     offers ranked over all partitions from the fill turn,
+                      fill turn one step per cycle
+   FILL_RULE   20     offers ranked over the waiting partitions, fill turn two
+                      steps once in each turn of the token
+   ==========  =====  ==========================================================
+
+Every partition takes the same quanta and is backlogged from reset on any set
+of ports, which never drains, and masters return credits at once, so the pick
+and the allocator see the same eligibility. Optionally one backlogged queue of
+partition 0 is urgent for good (an urgent stream). The model is deterministic
+once the start state is chosen, so the states are the cycles of every
+setting until it repeats. The sizes below are used.
+
+.. table:: Sizes
+
+   ==========  =====  =======  ============  ==============================
+   Partitions  Ports  Quanta   Start states  Runs
+   ==========  =====  =======  ============  ==============================
+   2           3      1 to 4   12,544        ``shared_ports``, r12, f1
+   3           3      1 or 2   10,976        ``shared_ports_three``, f2,
+                                             fill12
+   3           4      1        16,875        a2, fill
+   ==========  =====  =======  ============  ==============================
+
+The start states count every setting of quanta, backlogs and stream, some of
+which coincide. The model checks the properties below in every cycle.
 
 .. table:: Shared-port model checks
 
@@ -203,19 +251,39 @@ The model checks the properties below in every cycle.
                                                    positive deficit on it in
                                                    ``req_deficit``, and sent it as its first
                                                    choice in the cycle before
-   No partition is denied twice in a row           a partition whose first choice is one
-                                                   grantable port in two cycles in a row is
-                                                   granted it in one of them
+   A kept first choice is served within one        a partition whose first choice on one port
+   rotation                                        is answered with ``gnt_keep`` in
+                                                   consecutive allocations is served before
+                                                   the count reaches the number of partitions
+   Wait of a queue                                 a backlogged queue that the rules serve is
+                                                   granted at least once in every 2 x S + 32
+                                                   cycles, S the largest sum of quanta at one
+                                                   partition or port
+   Fill pass of release 2.0                        when every free port holds beats of all
+                                                   waiting partitions and there are at least
+                                                   as many, every waiting partition is granted
+   Fill pass with two partitions                   no grantable pair is left with its
+                                                   partition and its port both idle
    ==============================================  ==========================================
 
-The first check is the outcome of the candidate rule at the spine, and the
-run with ``RELEASE`` at 12 must fail it (finding DR-29). A queue
-leaves its turn only when its deficit is spent, so the port that it asked for
-is asked for again while ``req_deficit`` shows deficit, and the first pass
-grants it to one of the partitions. The second check is the absence of
-starvation on a shared port. Two cover statements show that the run reaches
-the contended case (both partitions asking for one port, and a first choice
-asked for again after a miss). ``make model`` fails when a cover is never hit.
+The first check is the outcome that a kept turn must give at the spine. It
+names the case: a port held by three partitions that all took other ports
+(finding DR-35), one held by fewer (finding DR-29), and one left idle while a
+partition that holds it waits without a grant, which is a miss of the fill
+pass. The second is the promise of ``gnt_keep`` that the port's pointer serves
+the partition within the next wins of the port. The third is the wait bound of
+the Spica-QRS interface specification (section 4.4), made looser: max-min
+division gives every flow at least its quantum over the largest sum of quanta
+at one of its partitions or ports, so 2 x S + 32 is never below the
+interface's bound. A queue of the stream's partition other than the stream,
+and a queue of another partition on the stream's port, wait within the rules
+and are left out. The fourth is the guarantee of the fill pass of release 2.0
+in the form that the ranking gives (section 6.3), and the fifth shows that the
+pipeline model's maximal fill covers the fill of the RTL at two partitions.
+Four cover statements show that the runs reach the contended cases (every
+partition asking for one port, a first choice asked for again after a loss, a
+loss to an urgent first choice, and a fill grant after a loss).
+``make model`` fails when a cover of a design run is never hit.
 
 4 Decisions
 ===========
@@ -237,13 +305,16 @@ given, and the RTL must take the same or one that the models show equivalent.
        the same cycle, so on an idle slice the fill pass makes the cycle-4
        grant of the 9-cycle latency.
    * - D2
-     - The fill pass is a wrapped wavefront. Cell (p, m) lies on diagonal
-       (m - p) mod ``PORTS``. The diagonals are taken in an order that starts
-       one later every cycle, and the cells of one diagonal share no partition
-       and no port, so each diagonal is decided in parallel. Urgent cells go in
-       a first sweep and all cells in a second. The result is a maximal
-       matching: no grantable pair is left with both its partition and its
-       port free.
+     - The pipeline model's fill pass is a wrapped wavefront. Cell (p, m)
+       lies on diagonal (m - p) mod ``PORTS``. The diagonals are taken in an
+       order that starts one later every cycle, and the cells of one diagonal
+       share no partition and no port, so each diagonal is decided in
+       parallel. Urgent cells go in a first sweep and all cells in a second.
+       The result is a maximal matching: no grantable pair is left with both
+       its partition and its port free. The RTL's ranked offers give a
+       maximal matching too between two partitions, in every state that the
+       shared-port model reaches (section 3.2), but not always between three
+       or more (weakness W1).
    * - D3
      - The round-robin pointer of a port moves past every first-pass winner,
        contested or not, and stays when the port goes to the fill pass or
@@ -286,10 +357,24 @@ given, and the RTL must take the same or one that the models show equivalent.
        The partition compares the port of its grant register with the first
        choice sent three cycles before, as the scheduler does.
    * - D13
-     - The fill pass of the shared-port model sweeps the cells with positive
-       deficit before all other cells, each sweep in the rotating order of
-       D2. The rotation of the RTL may start at another port, which changes
-       only which of two equal free ports a waiting partition takes.
+     - The shared-port model takes the fill pass of the RTL at its own size.
+       Ranks and the fill turn count modulo the number of partitions, as
+       they count modulo 4 in the RTL, and the turn token has one position
+       per port. The second step of the fill turn then keeps its period out
+       of step with the first pass at three partitions and three or four
+       ports, but not at two partitions and three ports. There the fill
+       turn only sets which waiting partition a port is offered to first,
+       and the offers are maximal either way.
+   * - D14
+     - ``gnt_lost`` and ``gnt_keep`` are registered with the grant and pass
+       the partition grant register with it. They are read even when
+       ``gnt_valid`` is low, because a first choice can lose its port and be
+       given no other. ``gnt_keep`` is never set without ``gnt_lost``.
+   * - D15
+     - An urgent stream is one backlogged queue of partition 0 that is urgent
+       from reset on. Its first choice wins every cycle, so its partition and
+       its port are full, and the wait check leaves out the other queues of
+       both, which the specification serves after urgent ones.
 
 Order is checked on one tagged beat at a time. The beat is tagged when it is
 stored, together with the count of earlier beats of its partition and port
@@ -321,21 +406,26 @@ The models bound the design as follows.
 * In the pipeline model of section 3.1 the partition's pick is not modeled.
   A first choice is any grantable port or none, which covers every pick. The
   pick and first choices from both partitions are checked in the shared-port
-  model instead, which covers the case of finding DR-29 and starvation of one
-  partition by the other on a shared port.
-* The shared-port model has 2 partitions and 3 ports against 4 and 8,
-  quanta of 1 to 4 against 8-bit quanta, and the same quanta in both
-  partitions. It leaves out urgency and slack, port enables, credits, the
-  scrub hold, the beat counters and the beat path. Its queues are backlogged
-  from reset and never drain. A first version with quanta of 1 to 3 set
-  apart in each partition and a backlog that could start in any cycle ran
-  past thirty minutes.
-* The first check of the shared-port model holds only under those bounds. An
-  urgent queue takes the first choice, and a beat or credit that arrives
-  between the pick and the allocation lets a port idle within the rules (the
-  cases of weakness W7). Shares against the quanta are not measured. The
-  share tolerances and the busy fraction of the contended port stay with the
-  testbench.
+  model instead, which covers the cases of findings DR-29, DR-30 and DR-35 and
+  starvation on a shared port.
+* The shared-port model has 2 or 3 partitions and 3 or 4 ports against 4
+  and 8, and quanta of 1 to 4 (two partitions), 1 or 2 (three partitions,
+  three ports) or 1 (three partitions, four ports) against 8-bit quanta. It
+  leaves out slack, port enables, credits, the scrub hold, the beat counters
+  and the beat path. Urgency is one queue of partition 0 that is urgent from
+  reset on. Its queues are backlogged from reset and never drain. A run at
+  three partitions and four ports with quanta of 1 or 2 and an urgent stream
+  on any partition's queue was stopped after ten minutes at 31.9 million
+  states, so four ports are run with quanta of 1 only, and by ``make model``
+  only in must-fail runs. The fill pass at four partitions and eight ports,
+  where ranks of up to eight free ports wrap modulo 4, is not checked.
+* The check of a turn holds only under those bounds. An urgent queue that
+  appears takes the first choice, and a beat or credit that arrives between
+  the pick and the allocation lets a port idle within the rules (the cases of
+  weakness W7). The wait check is looser than the bound of the interface
+  specification, and shares and a partition's grants per cycle against the
+  max-min division are not measured. The share tolerances and the busy
+  fraction of the contended port stay with the testbench.
 * The pipeline model starts at the stored beat in cycle 2. Ingress, the skid
   buffer, ``ch_rready``, the banks and the descriptors are left out.
 * Core and APB resets are not modeled. A core reset returns every modeled
@@ -354,74 +444,171 @@ The models bound the design as follows.
 6.1 Design runs
 ---------------
 
-All three models pass. The runs below were made with one ``make model`` on
-4 threads of the shared build machine, where run times vary with load.
+The runs below come from one ``make model`` on 4 threads of the shared build
+machine (15 cores, load average 5.9 to 6.4 during the run), where run times
+vary with load.
 
 .. table:: Design runs
 
-   ===================  ==========  ===========  ========  ==============
-   Model                States      Rules fired  Time      Result
-   ===================  ==========  ===========  ========  ==============
-   credit_messages      597,958     4,532,002    21 s      No error found
-   grant_pipeline       2,166,440   23,443,932   157 s     No error found
-   shared_ports         248,083     248,083      1 s       No error found
-   ===================  ==========  ===========  ========  ==============
+   ====================  ==========  ===========  ========  ===========================
+   Run                   States      Rules fired  Time      Result
+   ====================  ==========  ===========  ========  ===========================
+   credit_messages       597,958     4,532,002    23 s      No error found
+   grant_pipeline        2,166,440   23,443,932   163 s     No error found
+   shared_ports          411,752     411,752      6 s       No error found
+   shared_ports_three    268,572     264,339      6 s       fails: queue waited past
+                                                            its bound (section 6.3)
+   ====================  ==========  ===========  ========  ===========================
 
-The message model's time includes its liveness pass. The pipeline model took
-158 s in an earlier run on a quieter machine, so its margin to the limit is
-less than a factor of two. The whole of ``make model``, with the fault runs
-and the compiles, took 230 s. In the shared-port run both partitions ask for
-one port in 98,482 states, and a first choice is asked for again after a miss
-in 88,602. No counterexample was found against the protocol as specified. The allocator check found one against
-its first draft, which expected the first pass to prefer a partition's urgent
-port over its first choice, and this became decision D4.
+The whole of ``make model`` took 233 s, of which about 21 s went to
+generating and compiling the 24 verifiers. It ends with an error, on the last
+run. The message model's time includes its liveness pass, and the pipeline
+model took 161 s to 170 s in four runs on this machine, so its margin to
+the limit is less than a factor of two. In ``shared_ports`` every partition
+asks for one port in 143,392 states, a first choice is asked for again after
+a loss in 120,315, a first choice loses to an urgent one in 39,409, and a
+partition whose first choice lost is given a fill grant in 110,342. The
+number of states of a failing run depends on the order in which the threads
+meet the error.
 
-6.2 Fault runs
---------------
+Release 2.0 passes every check at two partitions. At three partitions and
+three ports it passes every check but the wait of a queue: with that check
+removed by hand the run ended without error after 994,444 states in 27 s,
+which a passing ``shared_ports_three`` would add to ``make model`` (about
+255 s in all). At three partitions and four ports with quanta of 1, a run by
+hand passed every check, the wait included, after 1,170,579 states in 41 s.
+It is not part of ``make model``, for time.
 
-Each fault below is switched on by the ``FAULT`` constant in a copy of the
-model, and the run must stop on the check named. Run R12 sets ``RELEASE`` to
-12 instead, the pointer rule of release 1.2. Every fault run took 2 s or
-less.
+No counterexample was found against the message and pipeline protocol as
+specified. The allocator check found one against its first draft, which
+expected the first pass to prefer a partition's urgent port over its first
+choice, and this became decision D4.
 
-.. table:: Fault runs
+6.2 Must-fail runs
+------------------
 
-   ========  =====  =========================================  ==============================
-   Model     Fault  Change                                     Check that fails
-   ========  =====  =========================================  ==============================
-   message   1      count reloaded at port enable              credit conservation
-   message   2      stored beats flushed at port disable       every granted beat has a
-                                                               stored beat
-   message   3      grant without a counted beat               every granted beat has a
-                                                               stored beat
-   message   4      credit return dropped while disabled       credit conservation
-   message   5      grant waits for two stored beats           progress while beats wait
-   message   5      same, progress invariant removed           the slice drains (liveness)
-   message   6      grant served from the list tail            tagged beat overtook
-   pipeline  1      eligibility from a flag a cycle late       eligibility lags the count
-   pipeline  2      count lowered at the partition grant       every beat count has a
-                    register                                   stored, ungranted beat
-   pipeline  3      partition 1 skips the macro stage          two stations hold one port
-   pipeline  4      fill picks made by each partition alone    one port granted to two
-                                                               partitions
-   pipeline  5      grantable up to a count of 2 inclusive     outstanding count above the
-                                                               port credit
-   pipeline  6      grantable only with two stored beats       progress while beats wait
-   pipeline  7      port list read from its tail               later beat overtook
-   shared    R12    missed first choice passes the pointer on  a port stays busy during a
-                                                               turn
-   shared    1      per-port pointer stays on the first-pass   no partition is denied twice
-                    winner                                     in a row
-   ========  =====  =========================================  ==============================
+Each run below sets a fault (``FAULT``), the rules of an earlier release or a
+stricter check in a copy of the model and must stop on the check named.
+
+.. table:: Must-fail runs
+
+   ========  ======  ============================================  ==============================
+   Model     Run     Change                                        Check that fails
+   ========  ======  ============================================  ==============================
+   message   1       count reloaded at port enable                 credit conservation
+   message   2       stored beats flushed at port disable          every granted beat has a
+                                                                   stored beat
+   message   3       grant without a counted beat                  every granted beat has a
+                                                                   stored beat
+   message   4       credit return dropped while disabled          credit conservation
+   message   5       grant waits for two stored beats              progress while beats wait
+   message   5       same, progress invariant removed              the slice drains (liveness)
+   message   6       grant served from the list tail               tagged beat overtook
+   pipeline  1       eligibility from a flag a cycle late          eligibility lags the count
+   pipeline  2       count lowered at the partition grant          every beat count has a
+                     register                                      stored, ungranted beat
+   pipeline  3       partition 1 skips the macro stage             two stations hold one port
+   pipeline  4       fill picks made by each partition alone       one port granted to two
+                                                                   partitions
+   pipeline  5       grantable up to a count of 2 inclusive        outstanding count above the
+                                                                   port credit
+   pipeline  6       grantable only with two stored beats          progress while beats wait
+   pipeline  7       port list read from its tail                  later beat overtook
+   shared    r12     release 1.2 (``RELEASE`` and ``FILL_RULE``    a port stays busy during a
+                     12), two partitions                           turn (DR-29)
+   shared    a2      attempt A2 (``RELEASE`` 13, ``FILL_RULE``     a port stays busy during a
+                     12), three partitions, four ports             turn, port of three
+                                                                   partitions (DR-35)
+   shared    f1      per-port pointer stays on the first-pass      a kept first choice is
+                     winner, two partitions                        served within one rotation
+   shared    f2      ``gnt_keep`` also for a loss to an urgent     a kept first choice is
+                     first choice, three partitions                served within one rotation
+   shared    fill12  release 2.0 scheduler with the fill of        fill pass of release 2.0
+                     release 1.2, three partitions
+   shared    fill    fill check in the form of the specification   fill pass of release 2.0
+                     (``FILL_CHECK`` 2), three partitions, four
+                     ports
+   ========  ======  ============================================  ==============================
+
+The shared-port runs of the same ``make model`` stopped as the table below
+gives. The message and pipeline runs took 2 s or less each.
+
+.. table:: Shared-port must-fail runs
+
+   ======================  ========  =====  ==================================================
+   Run                     States    Time   Message
+   ======================  ========  =====  ==================================================
+   shared_ports_r12        57,140    1 s    port left idle during a turn
+   shared_ports_a2         84,663    3 s    port of three partitions left idle during a turn
+   shared_ports_f1         32,136    0 s    kept first choice not served within one rotation
+   shared_ports_f2         35,425    1 s    kept first choice not served within one rotation
+   shared_ports_fill12     29,122    1 s    waiting partition left without a port
+   shared_ports_fill       28,080    1 s    waiting partition left without a port
+   ======================  ========  =====  ==================================================
+
+Run a2 is attempt A2 as built, its scheduler rule with the fill pass of
+release 1.2. The same rule passes at two partitions, where its counterexample
+cannot occur. Run f2 shows why ``gnt_keep`` is withheld behind an urgent first
+choice: a partition kept on a port that an urgent stream holds is never served
+by the rotation, which is the case of finding DR-30. Run fill12 fails at
+three partitions on the offers that release 2.0 changed: two waiting
+partitions hold beats for both free ports, and the ranking over all
+partitions offers both ports to the same one.
+
+6.3 Findings on release 2.0
+---------------------------
+
+The model shows two faults of release 2.0 against its own statements. Both
+are open. The first is a miss of the design run ``shared_ports_three``, so
+``make model`` fails until it is fixed.
+
+A queue starves behind a kept turn. Partition 0 is backlogged on ports 0 and
+1, partition 1 on port 0 alone and partition 2 on port 1 alone, at quanta of 2
+and 1 on ports 0 and 1. Partition 0's pointer comes to port 0, which it wins
+in every second cycle against partition 1. Each loss to an equal keeps the
+turn (``gnt_keep``) and marks the queue losing (``gnt_lost``). The queue of
+port 1 was marked by an earlier loss of port 1, so no queue without a mark
+holds deficit, and each time the pointer rests on the marked queue of port 0
+with deficit 1 left, a new round refills it to its quantum. The deficit of port 0
+never reaches 0 and the pointer never leaves it. Port 1 goes to partition 2's
+first choice in every cycle, so the fill pass never has it free when
+partition 0 waits. Partition 0's queue of port 1 is never granted again,
+against a share of 0.5 of port 1 by the division of the Spica-QRS interface
+specification (section 4.4), and partition 0 carries 0.5 beats per cycle
+against 1. The checker stops after 41 cycles without a grant (bound 40),
+in a loop of two cycles that repeats for good. The run prints this case or
+another of the same kind, with the partitions in other roles or with the
+starved queue's port taken in alternate cycles by a partition that sends it
+as its first choice. Release 1.2 passes the pointer on at each loss and
+serves the queue. A fix has to end a kept turn that only new rounds keep
+alive, or give the waiting queue a first choice, and needs a review of the
+scheduler rule.
+
+The fill statement of the Spica-QRS specification (section 4.2) and of the
+Spica-QRS interface specification (section 4.3) does not hold. It says that
+ranking only the waiting partitions
+gives each of them a port of its own whenever as many free ports hold beats of
+all of them. Run ``fill`` stops in the first cycle in which the beats are
+counted and no first choice has arrived yet: partitions 0 and 1 hold beats for
+all four ports, partition 2 for ports 0, 1 and 3, the turn token is at port 1
+and the fill turn at 1. Ports 0 and 1 are offered to partition 1 and ports 2
+and 3 to partition 0, and partition 2 gets none, although ports 0, 1 and 3
+hold beats of all three. Port 2, which partition 2 cannot take, takes a rank
+and shifts the ports after it. What the ranking does give is the narrower
+form that the design runs check: every waiting partition is granted when all
+free ports hold beats of all waiting partitions and there are at least as
+many. The statement needs that form, or a ranking that counts only the ports
+held by every waiting partition.
 
 7 Testbench cases
 =================
 
 Each counterexample of section 6 is turned into a testbench case at the slice
 ports. The table gives the trace that the checker printed and the case. The
-two cases of the shared-port model are specified here but not yet written
-into the bench; ``+test=shared_ports`` covers the case of finding DR-29 in
-the meantime.
+cases of the shared-port model are specified here but not yet written into
+the bench, and ``+test=shared_ports`` covers the cases of findings DR-29 and
+DR-35 in the meantime. A run on 4 threads may print another trace of the same
+length than the one given.
 
 .. list-table:: Counterexamples and testbench cases
    :header-rows: 1
@@ -499,25 +686,62 @@ the meantime.
      - Credit starvation: more than ``PORT_CREDIT`` beats for one port on two
        channels and no credit returned. Exactly ``PORT_CREDIT`` beats arrive
        and OUTSTD reads ``PORT_CREDIT``.
-   * - shared R12
-     - Quanta 1:1:2, partition 0 backlogged on ports 1 and 2, partition 1 on
-       ports 0 and 1. Both ask for port 1 in the allocations of cycles 2 to 5,
-       which alternate it between them, and the other partition is filled.
-       In cycle 4 partition 1 sees the miss of cycle 2 and passes its
-       pointer on to port 0 with deficit 1 left on port 1. In cycle 6
-       partition 0 asks for port 2 and partition 1 for port 0. Port 1 idles,
-       although partition 1 asked for it in cycle 5 and still shows deficit
-       on it. This is one of several shortest traces, and a run on 4 threads
-       may print another of them.
-     - Channels 0 and 1 backlogged from an idle slice on ports 1 and 2 and
-       on ports 0 and 1, quanta 1:1:2 on ports 0 to 2, prompt masters and no
-       urgency. The grants of each channel match the reference model's
-       scheduler from the first cycle on. The ``+test=shared_ports`` case of
-       finding DR-29 covers the shares.
-   * - shared 1
-     - Quanta 1:1:1, partition 0 backlogged on ports 0 and 1, partition 1 on
-       port 1 only. Both ask for port 1 from cycle 2, and partition 0 wins it
-       in cycles 2 and 3.
-     - Channel 0 backlogged on ports 0 and 1, channel 1 on port 1 only,
-       quanta 1 and prompt masters. After the first beat of channel 1, port 1
-       takes a beat of channel 1 in at least one of every two cycles.
+   * - shared r12
+     - Quanta 1, partition 0 backlogged on ports 0 and 1, partition 1 on
+       ports 0 to 2. Both ask for port 1 from cycle 2 and share it.
+       Partition 1 sees a miss, passes its pointer on to port 2 with deficit
+       left on port 1, and partition 0's turn on port 1 ends. In cycle 7
+       partition 0 asks for port 0 and partition 1 for port 2, both are
+       granted, and port 1 idles although partition 1 asked for it in the
+       cycle before and still shows deficit on it.
+     - Channels 0 and 1 backlogged from an idle slice on ports 0 and 1 and on
+       ports 0 to 2, quanta 1, prompt masters and no urgency. Port 1 carries
+       a beat in every cycle in which a channel shows positive deficit on it
+       and asked for it in the cycle before, and the grants of each channel
+       match the reference model's scheduler from the first cycle on.
+   * - shared a2
+     - Quanta 1, partitions 0 and 1 backlogged on ports 1 to 3, partition 2
+       on ports 0 and 1. All three ask for port 1 from cycle 2. Partition 2
+       loses it twice and passes its pointer on with deficit left, while the
+       turns of the others end. In cycle 8 the partitions ask for ports 2, 3
+       and 0, each is granted its first choice, and port 1 idles.
+     - Three channels share port 4 at quantum 8, each with a port of its own
+       at quantum 1, prompt masters. Port 4 is busy in at least 0.95 of the
+       cycles and each channel's grants of it are within 0.05 of a third.
+   * - shared f1
+     - Quanta 1, both partitions backlogged on one port alone. Both ask for it
+       from cycle 2. After one win of partition 1, partition 0 wins it in two
+       allocations in a row while partition 1 is told ``gnt_keep``.
+     - Channels 0 and 1 backlogged on one port, quanta 1, prompt masters.
+       After the first beat of each channel, the port takes a beat of each
+       channel in every two cycles.
+   * - shared f2
+     - Partition 0 sends an urgent stream on port 0, and another partition
+       is backlogged on port 0. The urgent first choice wins port 0 in every
+       cycle and the other partition is told ``gnt_keep`` three times in a
+       row, so it keeps its turn on a port that the rotation never gives it.
+     - Channel 1 sends bursts on port 4 that are overdue on arrival, channel
+       0 is backlogged on ports 4 and 5 at 8:8 and channel 2 on port 5 alone
+       (finding DR-30). Channel 0 gets 0.5 beats per cycle within 0.05, all
+       of them on port 5.
+   * - shared fill12
+     - Quanta 1, partition 0 urgent on port 1 and backlogged on port 2,
+       partitions 1 and 2 on ports 0 to 2. All three ask for port 1, which
+       the urgent first choice takes. Ranked over all partitions, both free
+       ports are offered to partition 1 and partition 2 waits.
+     - Covered by the next case.
+   * - shared fill
+     - See section 6.3.
+     - Three channels wait in one cycle, with three free ports that hold
+       beats of all of them and no other free port. Each is granted.
+       Whether a fourth free port that only some of them can take leaves one
+       waiting is the open finding of section 6.3.
+   * - shared three
+     - See section 6.3: partition 0 on ports 0 and 1, partition 1 on port 0,
+       partition 2 on port 1, quanta 2 and 1. Partition 0's queue of port 1
+       gets no grant after cycle 5.
+     - Channels 0, 1 and 2 backlogged in that pattern on ports 4 and 5 at
+       quanta 2 and 1, prompt masters, the channels started at every offset
+       of 0 to 5 cycles from each other. Channel 0's queue of port 5 gets a
+       beat within 2 x quantum / expected rate + 32 cycles (36 cycles) after
+       each of its beats, and half of port 5.
