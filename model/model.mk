@@ -52,9 +52,9 @@ endef
 # run must stop on its message.
 MODEL_LAST :=
 
-# $(1) run, $(2) model, $(3) constants
+# $(1) run, $(2) model, $(3) constants, $(4) further sed edits
 define model_pass
-$(call model_verifier,$(1),$(2),$(3))
+$(call model_verifier,$(1),$(2),$(3),$(4))
 MODEL_RESULTS += $(MODEL_BUILD)/$(1).pass
 $(MODEL_BUILD)/$(1).pass: $(MODEL_BUILD)/$(1) | $(MODEL_LAST)
 	timeout $(MODEL_LIMIT) $$< > $$<.log 2>&1
@@ -79,12 +79,20 @@ endef
 
 MODEL_NO_PROGRESS := -e '/^invariant "progress while/,/protocol_can_move/d'
 MODEL_THREE       := PARTITIONS=3 QUANTUM_MAX=2
+MODEL_TWO_PORTS   := PARTITIONS=3 PORTS=2 QUANTUM_MAX=4
 MODEL_FOUR_PORTS  := PARTITIONS=3 PORTS=4 QUANTUM_MAX=1
+
+# Two partitions cannot reach these covers. One that loses to an equal is
+# always given another port that it holds by the fill pass, and one that
+# loses to a stream has no equal to lose to.
+MODEL_TWO_COVERS  := -e '/^cover "a turn lost to an equal given up/,/^  end;/d' \
+                     -e '/^cover "a turn lost to an equal kept with an outranked/,/^  end;/d'
 
 # design
 $(eval $(call model_pass,credit_messages,credit_messages,))
 $(eval $(call model_pass,grant_pipeline,grant_pipeline,))
-$(eval $(call model_pass,shared_ports,shared_ports,))
+$(eval $(call model_pass,shared_ports,shared_ports,,$(MODEL_TWO_COVERS)))
+$(eval $(call model_pass,shared_ports_two_ports,shared_ports,$(MODEL_TWO_PORTS)))
 
 # message model faults
 $(eval $(call model_fail,credit_messages_f1,credit_messages,FAULT=1,invariant "credit conservation" failed))
@@ -109,10 +117,12 @@ $(eval $(call model_fail,shared_ports_r12,shared_ports,RELEASE=12 FILL_RULE=12,p
 $(eval $(call model_fail,shared_ports_a2,shared_ports,RELEASE=13 FILL_RULE=12 $(MODEL_FOUR_PORTS),port of three partitions left idle during a turn))
 $(eval $(call model_fail,shared_ports_f1,shared_ports,FAULT=1,kept first choice not served within one rotation))
 $(eval $(call model_fail,shared_ports_f2,shared_ports,FAULT=2 $(MODEL_THREE),kept first choice not served within one rotation))
+$(eval $(call model_fail,shared_ports_f3,shared_ports,FAULT=3 $(MODEL_TWO_PORTS),queue waited past its bound))
+$(eval $(call model_fail,shared_ports_f4,shared_ports,FAULT=4,port left idle during a turn))
 $(eval $(call model_fail,shared_ports_fill12,shared_ports,FILL_RULE=12 $(MODEL_THREE),waiting partition left without a port))
 $(eval $(call model_fail,shared_ports_fill,shared_ports,FILL_CHECK=2 $(MODEL_FOUR_PORTS),waiting partition left without a port))
 
-# three partitions on shared ports, last because it fails on release 2.0
+# three partitions on three ports, last because release 2.0 fails it
 $(eval $(call model_pass,shared_ports_three,shared_ports,$(MODEL_THREE)))
 
 # ----------------------------------------------------------------------------

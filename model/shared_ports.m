@@ -16,7 +16,9 @@ const
   --   12  pass the pointer on, mark losing while the queue is eligible (1.2)
   --   13  keep the turn across one miss, pass it on a miss of a queue
   --       already marked losing (release 1.3 attempt A2)
-  --   20  keep the turn on gnt_keep, mark losing on gnt_lost (2.0)
+  --   20  keep the turn on gnt_keep while the partition was granted
+  --       another port or no other queue that it could send holds
+  --       deficit, mark losing on gnt_lost (2.0)
   RELEASE     : 20;
 
   -- Fill pass: 12 ranks the offers over all partitions and steps the fill
@@ -32,11 +34,14 @@ const
   -- Fault injection for the must-fail runs of make model (0 is the design)
   --   1  the spine's per-port pointer stays on the first-pass winner
   --   2  gnt_keep also for a first choice lost to an urgent one
+  --   3  the turn kept on gnt_keep alone
+  --   4  the turn kept on gnt_keep only while no other queue waits
   FAULT       : 0;
 
-  -- settings enumerated at reset, for 2 or 3 partitions and 3 or 4 ports
+  -- settings enumerated at reset, for 2 or 3 partitions and 2 to 4 ports
   PORT_SETS        : (1 << PORTS) - 1;
-  QUANTUM_SETTINGS : QUANTUM_MAX * QUANTUM_MAX * QUANTUM_MAX
+  QUANTUM_SETTINGS : QUANTUM_MAX * QUANTUM_MAX
+                     * (PORTS > 2 ? QUANTUM_MAX : 1)
                      * (PORTS = 4 ? QUANTUM_MAX : 1);
   BACKLOG_SETTINGS : PORT_SETS * PORT_SETS * (PARTITIONS = 3 ? PORT_SETS : 1);
 
@@ -70,6 +75,7 @@ type
   scheduler_t : record
     deficit        : array [port_t] of deficit_t;
     losing         : array [port_t] of boolean;
+    outranked      : array [port_t] of boolean;
     pointer        : port_t;
     urgent_pointer : port_t;
     sent           : array [0..HISTORY-1] of port_event_t;
@@ -437,6 +443,50 @@ begin
   return PORTS;
 end;
 
+-- first choice not granted
+function missed(p : partition_t) : boolean;
+var
+  sent : port_event_t;
+begin
+  sent := scheduler[p].sent[HISTORY-1];
+  return sent.valid & !(grant_in[p].valid & grant_in[p].port = sent.port);
+end;
+
+-- another queue that the partition could send holds deficit
+function other_waits(p : partition_t) : boolean;
+begin
+  return exists m : port_t do
+           m != scheduler[p].pointer & backlog[p][m] &
+           scheduler[p].deficit[m] > 0 & !scheduler[p].outranked[m]
+         end;
+end;
+
+-- granted another port than the first choice
+function filled(p : partition_t) : boolean;
+begin
+  return grant_in[p].valid & scheduler[p].sent[HISTORY-1].valid &
+         grant_in[p].port != scheduler[p].sent[HISTORY-1].port;
+end;
+
+-- kept turn of release 2.0
+function turn_kept(p : partition_t) : boolean;
+begin
+  if FAULT = 3 then
+    return grant_in[p].keep;
+  elsif FAULT = 4 then
+    return grant_in[p].keep & !other_waits(p);
+  end;
+  return grant_in[p].keep & (filled(p) | !other_waits(p));
+end;
+
+-- a missed turn on the pointer's queue that the rule of 2.0 decides
+function turn_missed(p : partition_t) : boolean;
+begin
+  return missed(p) &
+         scheduler[p].sent[HISTORY-1].port = scheduler[p].pointer &
+         grant_in[p].keep;
+end;
+
 procedure pick(p : partition_t; var out : request_t);
 var
   grant_hot  : array [port_t] of boolean;
@@ -444,8 +494,8 @@ var
   arrived    : array [port_t] of deficit_t;
   marked     : array [port_t] of boolean;
   losing_now : array [port_t] of boolean;
+  outranked_now : array [port_t] of boolean;
   holding    : array [port_t] of boolean;
-  missed     : boolean;
   pass       : boolean;
   stay       : boolean;
   new_round  : boolean;
@@ -472,24 +522,28 @@ begin
   end;
 
   -- missed first choice
-  missed := sent.valid & !(grant_in[p].valid & grant_in[p].port = sent.port);
-  pass := missed & sent.port = pointer;
+  pass := missed(p) & sent.port = pointer;
   if RELEASE = 13 then
     pass := pass & scheduler[p].losing[pointer];
   elsif RELEASE = 20 then
-    pass := pass & !grant_in[p].keep;
+    pass := pass & !turn_kept(p);
   end;
   stay := !pass & backlog[p][pointer] & scheduler[p].deficit[pointer] > 0;
 
-  -- losing marks and new round
+  -- Losing and outranked marks, new round. Outranked marks are kept on
+  -- release 2.0 alone, so that they do not split the states of the others.
   for m : port_t do
-    marked[m] := missed & sent.port = m;
+    marked[m] := missed(p) & sent.port = m;
     if RELEASE = 20 then
       marked[m] := marked[m] & grant_in[p].lost;
     else
       marked[m] := marked[m] & backlog[p][m];
     end;
     losing_now[m] := (scheduler[p].losing[m] | marked[m]) & !grant_hot[m];
+    outranked_now[m] := RELEASE = 20 &
+                        (scheduler[p].outranked[m] |
+                         (marked[m] & !grant_in[p].keep)) &
+                        !grant_hot[m];
     holding[m] := backlog[p][m] & charged[m] > 0;
   end;
   new_round := holding[pointer] & losing_now[pointer] &
@@ -522,6 +576,7 @@ begin
     out.positive[m] := scheduler[p].deficit[m] > 0;
   end;
   scheduler[p].losing := losing_now;
+  scheduler[p].outranked := outranked_now;
 end;
 
 -- ============================================================================
@@ -559,6 +614,7 @@ ruleset quanta : 0..QUANTUM_SETTINGS-1; backlogs : 0..BACKLOG_SETTINGS-1;
         counted[p][m] := false;
         scheduler[p].deficit[m] := 0;
         scheduler[p].losing[m] := false;
+        scheduler[p].outranked[m] := false;
       end;
       scheduler[p].pointer := 0;
       scheduler[p].urgent_pointer := 0;
@@ -711,4 +767,23 @@ cover "a first choice lost to an urgent one"
 cover "a waiting partition served by the fill pass"
   exists p : partition_t do
     grant_out[p].valid & grant_out[p].lost
+  end;
+
+cover "a turn lost to an equal kept while another queue waits"
+  exists p : partition_t do
+    turn_missed(p) & filled(p) & other_waits(p)
+  end;
+
+cover "a turn lost to an equal given up for another queue"
+  exists p : partition_t do
+    turn_missed(p) & !filled(p) & other_waits(p)
+  end;
+
+cover "a turn lost to an equal kept with an outranked queue"
+  exists p : partition_t do
+    turn_missed(p) & !filled(p) & !other_waits(p) &
+    exists m : port_t do
+      m != scheduler[p].pointer & scheduler[p].outranked[m] &
+      backlog[p][m] & scheduler[p].deficit[m] > 0
+    end
   end;
