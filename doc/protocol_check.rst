@@ -16,7 +16,7 @@ on. Three models cover it, each at the smallest size at which requests
 collide. The message and pipeline models have two partitions, two master ports
 and a ``PORT_CREDIT`` of 2. The shared-port model closes the grant loop
 through the partitions' schedulers and runs at two partitions and three ports,
-and at three partitions and three or four ports.
+and at three partitions and two, three or four ports.
 
 .. table:: Models
 
@@ -134,6 +134,9 @@ The fill pass of the RTL ranks its offers over the waiting partitions. With
 two partitions its offers leave no grantable pair idle, which the shared-port
 model checks in every cycle (section 3.2), so the pipeline model's maximal
 fill covers it at this size and the model needs no change for release 2.0.
+The condition under which a partition keeps its turn after ``gnt_keep`` is a
+rule of the pick, which this model leaves free, so it changes nothing here
+either.
 
 The model checks the properties below.
 
@@ -172,7 +175,8 @@ spine, so that partitions send first choices on ports that they share. Each
 partition runs the scheduler of the Spica-QRS specification (section 3.7): a
 deficit per queue, raised to at most the quantum when the pointer arrives and
 never below minus the largest quantum, the round-robin pointer, urgent queues
-first, the losing marks and the new round. The spine runs the first pass
+first, the losing marks, the new round and the condition under which a turn
+lost to an equal is kept. The spine runs the first pass
 (urgent first, then the per-port pointer), returns the outcome of each first
 choice and runs the fill pass of the specification (section 4.2): the free
 ports are ranked from the turn token, the waiting partitions from the fill
@@ -212,12 +216,16 @@ with 20.
                       marks the queue losing while the queue still holds a beat
    RELEASE     13     a miss keeps the turn, a miss of a queue already marked
                       losing passes the pointer on
-   RELEASE     20     a miss passes the pointer on unless ``gnt_keep`` is set;
-                      only ``gnt_lost`` marks the queue losing
+   RELEASE     20     a miss passes the pointer on unless ``gnt_keep`` is set
+                      and the partition was granted another port or holds no
+                      other queue with a beat and a positive deficit (queues
+                      outranked by an urgent first choice left out); only
+                      ``gnt_lost`` marks the queue losing
    FILL_RULE   12     offers ranked over all partitions from the fill turn,
                       fill turn one step per cycle
    FILL_RULE   20     offers ranked over the waiting partitions, fill turn two
-                      steps once in each turn of the token
+                      steps once in each turn of the token, so it advances by
+                      the number of ports plus one in each turn
    ==========  =====  ==========================================================
 
 Every partition takes the same quanta and is backlogged from reset on any set
@@ -232,7 +240,8 @@ setting until it repeats. The sizes below are used.
    ==========  =====  =======  ============  ==============================
    Partitions  Ports  Quanta   Start states  Runs
    ==========  =====  =======  ============  ==============================
-   2           3      1 to 4   12,544        ``shared_ports``, r12, f1
+   2           3      1 to 4   12,544        ``shared_ports``, r12, f1, f4
+   3           2      1 to 4   1,296         ``shared_ports_two_ports``, f3
    3           3      1 or 2   10,976        ``shared_ports_three``, f2,
                                              fill12
    3           4      1        16,875        a2, fill
@@ -270,20 +279,37 @@ The first check is the outcome that a kept turn must give at the spine. It
 names the case: a port held by three partitions that all took other ports
 (finding DR-35), one held by fewer (finding DR-29), and one left idle while a
 partition that holds it waits without a grant, which is a miss of the fill
-pass. The second is the promise of ``gnt_keep`` that the port's pointer serves
+pass. On release 2.0 a partition can give up a turn with deficit left. The
+check still judges the first cycle after that, in which the partition asked
+for the port in the cycle before and still shows deficit on it (section 6.3).
+The second is the promise of ``gnt_keep`` that the port's pointer serves
 the partition within the next wins of the port. The third is the wait bound of
 the Spica-QRS interface specification (section 4.4), made looser: max-min
 division gives every flow at least its quantum over the largest sum of quanta
 at one of its partitions or ports, so 2 x S + 32 is never below the
 interface's bound. A queue of the stream's partition other than the stream,
 and a queue of another partition on the stream's port, wait within the rules
-and are left out. The fourth is the guarantee of the fill pass of release 2.0
-in the form that the ranking gives (section 6.3), and the fifth shows that the
-pipeline model's maximal fill covers the fill of the RTL at two partitions.
-Four cover statements show that the runs reach the contended cases (every
-partition asking for one port, a first choice asked for again after a loss, a
-loss to an urgent first choice, and a fill grant after a loss).
+and are left out. The fourth is the guarantee of the fill pass as the
+Spica-QRS specification (section 4.2) states it, with at least as many free
+ports as waiting partitions, and the fifth shows that the pipeline model's
+maximal fill covers the fill of the RTL at two partitions.
+
+Cover statements show that the runs reach the contended cases listed below.
 ``make model`` fails when a cover of a design run is never hit.
+
+* every partition asks for one port
+* a first choice is asked for again after a loss
+* a first choice loses to an urgent one
+* a partition whose first choice lost is given a fill grant
+* a turn lost to an equal is kept because another port was granted, while
+  another queue waits
+* a turn lost to an equal is given up for another queue
+* a turn lost to an equal is kept while the only other queue with deficit
+  lost to an urgent first choice
+
+The last two cannot be reached at two partitions. There a partition that loses
+to an equal is always given another port that it holds, and one that loses to
+the stream has no equal to lose to, so ``shared_ports`` runs without them.
 
 4 Decisions
 ===========
@@ -360,11 +386,15 @@ given, and the RTL must take the same or one that the models show equivalent.
      - The shared-port model takes the fill pass of the RTL at its own size.
        Ranks and the fill turn count modulo the number of partitions, as
        they count modulo 4 in the RTL, and the turn token has one position
-       per port. The second step of the fill turn then keeps its period out
-       of step with the first pass at three partitions and three or four
-       ports, but not at two partitions and three ports. There the fill
-       turn only sets which waiting partition a port is offered to first,
-       and the offers are maximal either way.
+       per port. The fill turn then advances by the number of ports plus one
+       in each turn of the token, as it advances by nine in every eight
+       cycles in the RTL. That keeps its period out of step with the first
+       pass at three partitions and three or four ports, but not at two
+       partitions and three ports, nor at three partitions and two ports,
+       where it advances by a multiple of the number of partitions in each
+       turn. At two partitions the fill turn only sets which waiting
+       partition a port is offered to first, and the offers are maximal
+       either way.
    * - D14
      - ``gnt_lost`` and ``gnt_keep`` are registered with the grant and pass
        the partition grant register with it. They are read even when
@@ -375,6 +405,16 @@ given, and the RTL must take the same or one that the models show equivalent.
        from reset on. Its first choice wins every cycle, so its partition and
        its port are full, and the wait check leaves out the other queues of
        both, which the specification serves after urgent ones.
+   * - D16
+     - A turn lost to an equal is kept on ``gnt_keep`` when the grant
+       register holds another port than the first choice, or when no queue
+       other than the pointer's holds a beat, a deficit above 0 and no
+       outranked mark. The deficit is the one before the charge of the grant
+       in that cycle. A miss with ``gnt_lost`` and without ``gnt_keep`` sets
+       the queue's outranked mark, and a grant of the queue clears it, so
+       the mark outlasts the urgent stream until the queue is served. The
+       RTL takes the queue's beat without its credit flag, which the models
+       cannot tell apart, because their masters return credits at once.
 
 Order is checked on one tagged beat at a time. The beat is tagged when it is
 stored, together with the count of earlier beats of its partition and port
@@ -408,17 +448,27 @@ The models bound the design as follows.
   pick and first choices from both partitions are checked in the shared-port
   model instead, which covers the cases of findings DR-29, DR-30 and DR-35 and
   starvation on a shared port.
-* The shared-port model has 2 or 3 partitions and 3 or 4 ports against 4
-  and 8, and quanta of 1 to 4 (two partitions), 1 or 2 (three partitions,
-  three ports) or 1 (three partitions, four ports) against 8-bit quanta. It
-  leaves out slack, port enables, credits, the scrub hold, the beat counters
-  and the beat path. Urgency is one queue of partition 0 that is urgent from
-  reset on. Its queues are backlogged from reset and never drain. A run at
-  three partitions and four ports with quanta of 1 or 2 and an urgent stream
-  on any partition's queue was stopped after ten minutes at 31.9 million
-  states, so four ports are run with quanta of 1 only, and by ``make model``
-  only in must-fail runs. The fill pass at four partitions and eight ports,
-  where ranks of up to eight free ports wrap modulo 4, is not checked.
+* The shared-port model has 2 or 3 partitions and 2 to 4 ports against 4
+  and 8, and quanta of 1 to 4 (two partitions, or three partitions on two
+  ports), 1 or 2 (three partitions, three ports) or 1 (three partitions, four
+  ports) against 8-bit quanta. It leaves out slack, port enables, credits,
+  the scrub hold, the beat counters and the beat path. Urgency is one queue
+  of partition 0 that is urgent from reset on. Its queues are backlogged from
+  reset and never drain. A run at three partitions and four ports with quanta
+  of 1 or 2 and an urgent stream on any partition's queue was stopped after
+  ten minutes at 31.9 million states, so four ports are run with quanta of 1
+  only, and by ``make model`` only in must-fail runs, for time (section 6.1).
+  The fill pass at four partitions and eight ports, where ranks of up to
+  eight free ports wrap modulo 4, is not checked.
+* Release 2.0 fails ``shared_ports_three`` (section 6.3), so the faults of
+  the kept-turn condition are run where it passes: at three partitions on two
+  ports and at two partitions. No run shows that queues outranked by an
+  urgent first choice must be left out of the condition. A copy that counts
+  them stopped on no check at two partitions, nor at three partitions on two
+  ports, on three ports with quanta of 1 or on four ports, and only its own
+  cover of a turn kept beside an outranked queue went unhit. The stream of
+  the model is always partition 0's, and an outranked queue beside a kept
+  turn then needs a third partition.
 * The check of a turn holds only under those bounds. An urgent queue that
   appears takes the first choice, and a beat or credit that arrives between
   the pick and the allocation lets a port idle within the rules (the cases of
@@ -444,40 +494,60 @@ The models bound the design as follows.
 6.1 Design runs
 ---------------
 
-The runs below come from one ``make model`` on 4 threads of the shared build
-machine (15 cores, load average 5.9 to 6.4 during the run), where run times
-vary with load.
+The runs below come from one ``make model MODEL_THREADS=3`` on the shared
+build machine (15 cores, load average 7.4 to 10.3 during the run), where run
+times vary with load. ``make model`` sets 4 threads, and this run used 3.
 
 .. table:: Design runs
 
-   ====================  ==========  ===========  ========  ===========================
-   Run                   States      Rules fired  Time      Result
-   ====================  ==========  ===========  ========  ===========================
-   credit_messages       597,958     4,532,002    23 s      No error found
-   grant_pipeline        2,166,440   23,443,932   163 s     No error found
-   shared_ports          411,752     411,752      6 s       No error found
-   shared_ports_three    268,572     264,339      6 s       fails: queue waited past
-                                                            its bound (section 6.3)
-   ====================  ==========  ===========  ========  ===========================
+   ======================  ==========  ===========  ========  =========================
+   Run                     States      Rules fired  Time      Result
+   ======================  ==========  ===========  ========  =========================
+   credit_messages         597,958     4,532,002    25 s      No error found
+   grant_pipeline          2,166,440   23,443,932   205 s     No error found
+   shared_ports            411,752     411,752      9 s       No error found
+   shared_ports_two_ports  28,308      28,308       0 s       No error found
+   shared_ports_three      83,580      76,132       3 s       fails: port left idle
+                                                              during a turn
+                                                              (section 6.3)
+   ======================  ==========  ===========  ========  =========================
 
-The whole of ``make model`` took 233 s, of which about 21 s went to
-generating and compiling the 24 verifiers. It ends with an error, on the last
-run. The message model's time includes its liveness pass, and the pipeline
-model took 161 s to 170 s in four runs on this machine, so its margin to
-the limit is less than a factor of two. In ``shared_ports`` every partition
-asks for one port in 143,392 states, a first choice is asked for again after
-a loss in 120,315, a first choice loses to an urgent one in 39,409, and a
-partition whose first choice lost is given a fill grant in 110,342. The
-number of states of a failing run depends on the order in which the threads
-meet the error.
+The whole of ``make model`` took 282 s, of which about 24 s went to
+generating and compiling the 27 verifiers, and 291 s in a second run on 3
+threads, with the pipeline model at 213 s. It ends with an error, on the last
+run. The message model's time includes its liveness pass. The pipeline model
+takes most of the time, so its margin to the limit of 300 s is less than a
+factor of two. In ``shared_ports`` every partition asks for one port in
+143,392 states, a first choice is asked for again after a loss in 120,315, a
+first choice loses to an urgent one in 39,409, a partition whose first choice
+lost is given a fill grant in 110,342, and a turn lost to an equal is kept
+beside another waiting queue, because another port was granted, in 29,602.
+In ``shared_ports_two_ports`` a turn is given up for another queue in 1,991
+states and kept beside an outranked queue in 666. The number of states of a
+failing run depends on the order in which the threads meet the error.
 
-Release 2.0 passes every check at two partitions. At three partitions and
-three ports it passes every check but the wait of a queue: with that check
-removed by hand the run ended without error after 994,444 states in 27 s,
-which a passing ``shared_ports_three`` would add to ``make model`` (about
-255 s in all). At three partitions and four ports with quanta of 1, a run by
-hand passed every check, the wait included, after 1,170,579 states in 41 s.
-It is not part of ``make model``, for time.
+Release 2.0 passes every check at two partitions and at three partitions on
+two ports. At three partitions and three ports it fails two checks, as
+section 6.3 gives. The runs below were made by hand on 3 threads, on copies of
+the model with checks removed, to separate them.
+
+.. table:: Runs by hand at three partitions
+
+   ============================================  ==========  ======  ===========================
+   Copy                                          States      Time    Result
+   ============================================  ==========  ======  ===========================
+   three ports, turn check removed               280,504     9 s     queue waited past its
+                                                                     bound
+   three ports, turn and wait checks removed     1,002,070   38 s    No error found
+   same, idle cycles of a turn counted, error    512,743     18 s    stops at the second
+   at the second
+   same, error at the third                      1,002,070   37 s    No error found
+   four ports, quanta of 1                       1,171,213   58 s    No error found
+   ============================================  ==========  ======  ===========================
+
+Every cover is hit in the runs without error. At four ports a turn is given up
+for another queue in 1,810 states. That run is not part of ``make model``,
+for time, because it would take the whole past 300 s.
 
 No counterexample was found against the message and pipeline protocol as
 specified. The allocator check found one against its first draft, which
@@ -523,11 +593,16 @@ stricter check in a copy of the model and must stop on the check named.
                      winner, two partitions                        served within one rotation
    shared    f2      ``gnt_keep`` also for a loss to an urgent     a kept first choice is
                      first choice, three partitions                served within one rotation
+   shared    f3      turn kept on ``gnt_keep`` alone, three        wait of a queue
+                     partitions, two ports
+   shared    f4      turn kept on ``gnt_keep`` only while no       a port stays busy during a
+                     other queue waits, also when another port     turn (DR-29)
+                     was granted, two partitions
    shared    fill12  release 2.0 scheduler with the fill of        fill pass of release 2.0
                      release 1.2, three partitions
-   shared    fill    fill check in the form of the specification   fill pass of release 2.0
-                     (``FILL_CHECK`` 2), three partitions, four
-                     ports
+   shared    fill    fill check in the earlier wording of the      fill pass of release 2.0
+                     specification (``FILL_CHECK`` 2), three
+                     partitions, four ports
    ========  ======  ============================================  ==============================
 
 The shared-port runs of the same ``make model`` stopped as the table below
@@ -538,12 +613,14 @@ gives. The message and pipeline runs took 2 s or less each.
    ======================  ========  =====  ==================================================
    Run                     States    Time   Message
    ======================  ========  =====  ==================================================
-   shared_ports_r12        57,140    1 s    port left idle during a turn
-   shared_ports_a2         84,663    3 s    port of three partitions left idle during a turn
-   shared_ports_f1         32,136    0 s    kept first choice not served within one rotation
-   shared_ports_f2         35,425    1 s    kept first choice not served within one rotation
-   shared_ports_fill12     29,122    1 s    waiting partition left without a port
-   shared_ports_fill       28,080    1 s    waiting partition left without a port
+   shared_ports_r12        59,476    1 s    port left idle during a turn
+   shared_ports_a2         86,242    4 s    port of three partitions left idle during a turn
+   shared_ports_f1         33,077    0 s    kept first choice not served within one rotation
+   shared_ports_f2         36,729    1 s    kept first choice not served within one rotation
+   shared_ports_f3         22,484    1 s    queue waited past its bound
+   shared_ports_f4         76,537    1 s    port left idle during a turn
+   shared_ports_fill12     30,504    1 s    waiting partition left without a port
+   shared_ports_fill       28,217    1 s    waiting partition left without a port
    ======================  ========  =====  ==================================================
 
 Run a2 is attempt A2 as built, its scheduler rule with the fill pass of
@@ -555,50 +632,78 @@ three partitions on the offers that release 2.0 changed: two waiting
 partitions hold beats for both free ports, and the ranking over all
 partitions offers both ports to the same one.
 
+Runs f3 and f4 take away the two halves of the condition under which release
+2.0 keeps a turn lost to an equal. Run f3 is the first form of the rule,
+which kept the turn on every ``gnt_keep``. Partition 0 is backlogged on ports
+0 and 1, partition 1 on port 0 and partition 2 on port 1, at quanta of 2 and
+1. Partition 0 keeps its turn on port 0 at every loss to partition 1, port 1
+goes to partition 2's first choice in every cycle, and partition 0's queue of
+port 1 is never granted again. Release 2.0 passes at the same size, because
+the waiting queue of port 1 ends the turn. Run f4 keeps the turn only while
+no other queue waits, even when the fill pass granted the partition another
+port. At two partitions the partition then gives up its turn on a shared port
+whenever its other queue holds deficit, and the port idles as in finding
+DR-29. Run fill keeps the fill statement in the wording that the
+specification had before, that each waiting partition gets a port whenever as
+many free ports hold beats of all of them, and shows why it was narrowed.
+
 6.3 Findings on release 2.0
 ---------------------------
 
-The model shows two faults of release 2.0 against its own statements. Both
-are open. The first is a miss of the design run ``shared_ports_three``, so
-``make model`` fails until it is fixed.
+The condition under which release 2.0 keeps a turn ends the starvation of
+run f3, and the fill statement of the Spica-QRS specification (section 4.2)
+now has the form that the model checks. Two faults remain open at three
+partitions and three ports, and ``make model`` fails on
+``shared_ports_three`` until they are resolved. Both cases were also run on
+the RTL, in a simulation of the partitions' schedulers and the allocator with
+the grant registers of the slice, every queue backlogged from reset and prompt
+masters. The RTL followed the model's trace cycle by cycle. That simulation
+is not kept in the repository, and the testbench cases of section 7 stand in
+for it.
 
-A queue starves behind a kept turn. Partition 0 is backlogged on ports 0 and
-1, partition 1 on port 0 alone and partition 2 on port 1 alone, at quanta of 2
-and 1 on ports 0 and 1. Partition 0's pointer comes to port 0, which it wins
-in every second cycle against partition 1. Each loss to an equal keeps the
-turn (``gnt_keep``) and marks the queue losing (``gnt_lost``). The queue of
-port 1 was marked by an earlier loss of port 1, so no queue without a mark
-holds deficit, and each time the pointer rests on the marked queue of port 0
-with deficit 1 left, a new round refills it to its quantum. The deficit of port 0
-never reaches 0 and the pointer never leaves it. Port 1 goes to partition 2's
-first choice in every cycle, so the fill pass never has it free when
-partition 0 waits. Partition 0's queue of port 1 is never granted again,
-against a share of 0.5 of port 1 by the division of the Spica-QRS interface
-specification (section 4.4), and partition 0 carries 0.5 beats per cycle
-against 1. The checker stops after 41 cycles without a grant (bound 40),
-in a loop of two cycles that repeats for good. The run prints this case or
-another of the same kind, with the partitions in other roles or with the
-starved queue's port taken in alternate cycles by a partition that sends it
-as its first choice. Release 1.2 passes the pointer on at each loss and
-serves the queue. A fix has to end a kept turn that only new rounds keep
-alive, or give the waiting queue a first choice, and needs a review of the
-scheduler rule.
+A queue still starves behind a kept turn, which the fill pass now keeps
+alive. Partition 0 is backlogged on ports 0, 1 and 2, partition 1 on port 0
+alone and partition 2 on ports 1 and 2, at quanta of 2, 1 and 1. Partition 0's
+pointer rests on port 0, which it wins in every second cycle against
+partition 1. In the other cycle it loses port 0 to an equal and the fill pass
+grants it port 2, so it keeps the turn because another port was granted.
+Partition 2 sends port 1 as its first choice in exactly those cycles and port
+2 in the others, so port 1 is never free while partition 0 waits. Partition
+0's queue of port 1 keeps the losing mark of its last loss, so each time the
+deficit of port 0 is spent a new round refills it, and the pointer never
+leaves port 0. The checker stops after 41 cycles without a grant (bound 40),
+in a loop of two cycles. On the RTL the queue's last grant is in cycle 4, and
+it gets none in the next 20,000 cycles, against an expected rate of 0.25 by
+the division of the Spica-QRS interface specification (section 4.4). With the
+three channels started at every offset of 0 to 5 cycles from each other, 22
+of the 216 starts end in this loop, on the RTL with the condition and without
+it. A copy of the model that keeps the turn only while no other queue waits
+(the rule of run f4) passes the wait check at this size, but run f4 shows that
+it brings back finding DR-29 at two partitions, so the fix needs a review of
+the scheduler rule.
 
-The fill statement of the Spica-QRS specification (section 4.2) and of the
-Spica-QRS interface specification (section 4.3) does not hold. It says that
-ranking only the waiting partitions
-gives each of them a port of its own whenever as many free ports hold beats of
-all of them. Run ``fill`` stops in the first cycle in which the beats are
-counted and no first choice has arrived yet: partitions 0 and 1 hold beats for
-all four ports, partition 2 for ports 0, 1 and 3, the turn token is at port 1
-and the fill turn at 1. Ports 0 and 1 are offered to partition 1 and ports 2
-and 3 to partition 0, and partition 2 gets none, although ports 0, 1 and 3
-hold beats of all three. Port 2, which partition 2 cannot take, takes a rank
-and shifts the ports after it. What the ranking does give is the narrower
-form that the design runs check: every waiting partition is granted when all
-free ports hold beats of all waiting partitions and there are at least as
-many. The statement needs that form, or a ranking that counts only the ports
-held by every waiting partition.
+A turn given up leaves its port idle for a cycle. Partition 0 is backlogged on
+ports 1 and 2, partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2,
+at quanta of 2, 2 and 1. Partition 1 loses port 1 to partition 0, is granted
+no other port and still holds deficit on port 0, so it gives up its turn on
+port 1 as the rule asks. Its next first choice is port 0, and in that
+allocation partition 0 asks for port 2 and partition 2 for port 0 as well.
+Port 1 idles although partition 1 asked for it in the cycle before and still
+shows deficit on it. The RTL idles
+port 1 in the same cycle, cycle 10, and the RTL without the condition does not
+idle it. The run may print the same case with the partitions in other roles.
+In the model it is an effect of the start alone: the copy that counts such
+cycles finds at most two in any setting, and the RTL shows no other in 20,000
+cycles. It contradicts the sentence of the Spica-QRS specification (section
+3.7) that partitions backlogged on one port leave it idle only between turns,
+and the turn check of section 3.2. Either both must allow the idle cycle after
+a turn that is given up, or the rule must not give up a turn when that leaves
+its port idle.
+
+In this second setting the RTL also gives one channel 0.82 beats per cycle
+and leaves port 2 busy in 0.82 of the cycles, against 1.0 for both by the
+division, with the condition and without it. The model does not measure rates
+(section 5).
 
 7 Testbench cases
 =================
@@ -736,12 +841,43 @@ length than the one given.
        beats of all of them and no other free port. Each is granted.
        Whether a fourth free port that only some of them can take leaves one
        waiting is the open finding of section 6.3.
-   * - shared three
-     - See section 6.3: partition 0 on ports 0 and 1, partition 1 on port 0,
-       partition 2 on port 1, quanta 2 and 1. Partition 0's queue of port 1
-       gets no grant after cycle 5.
+   * - shared f3
+     - Quanta 2 and 1, partition 0 backlogged on ports 0 and 1, partition 1
+       on port 0 and partition 2 on port 1. Partition 0 keeps its turn on
+       port 0 at every loss to partition 1, and its queue of port 1 gets no
+       grant after cycle 4.
      - Channels 0, 1 and 2 backlogged in that pattern on ports 4 and 5 at
        quanta 2 and 1, prompt masters, the channels started at every offset
        of 0 to 5 cycles from each other. Channel 0's queue of port 5 gets a
        beat within 2 x quantum / expected rate + 32 cycles (36 cycles) after
-       each of its beats, and half of port 5.
+       each of its beats. Its share of port 5 is not asserted: the RTL gives
+       it 0.25 of the port against 0.5 by the division, because both of its
+       ports are another channel's only port.
+   * - shared f4
+     - Quanta 4, 2 and 1, partition 0 backlogged on ports 0 and 1,
+       partition 1 on ports 0 to 2. Partition 1 loses port 1 to partition 0,
+       is granted port 0 and passes its pointer on to port 2 with deficit
+       left on port 1. Port 1 idles in cycle 8 while both partitions take
+       other ports.
+     - Covered by the case of run r12, with the grants of each channel
+       matched against the reference model's scheduler.
+   * - shared three
+     - See section 6.3, first finding: partition 0 on ports 0 to 2,
+       partition 1 on port 0 and partition 2 on ports 1 and 2, quanta 2, 1
+       and 1. Partition 0's queue of port 1 gets no grant after cycle 4.
+     - Channels 0, 1 and 2 backlogged in that pattern on ports 4 to 6 at
+       quanta 2, 1 and 1, prompt masters, the channels started at every
+       offset of 0 to 5 cycles from each other. Channel 0's queue of port 5
+       gets a beat within 40 cycles after each of its beats and 0.25 of the
+       port within 0.05. The case fails on the RTL until the finding is
+       fixed.
+   * - shared three, idle
+     - See section 6.3, second finding: partition 0 on ports 1 and 2,
+       partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2, quanta
+       2, 2 and 1. Port 1 idles in cycle 10 after partition 1 gave up its
+       turn on it.
+     - Channels 0, 1 and 2 backlogged in that pattern on ports 4 to 6 at
+       quanta 2, 2 and 1, prompt masters, from an idle slice. The grants of
+       each channel match the reference model's scheduler from the first
+       cycle on. Whether port 5 may idle in that cycle is the open point of
+       the finding.
