@@ -295,7 +295,11 @@ rules:
   losing (``gnt_lost``). A miss for the partition's own credit, for a hold or
   for a beat that an earlier grant already took marks nothing, since no other
   partition took the port (finding DR-28 and weakness W7). The mark stays
-  until the spine grants the queue. When the pointer rests on a losing queue
+  until the spine grants the queue, or until the second new round that finds
+  the queue ungranted and still holding deficit. The queue then holds the
+  following round back until it is served, so that a queue whose port the
+  fill pass never finds free cannot wait for good behind a kept turn that
+  every new round refills. When the pointer rests on a losing queue
   that holds deficit and no other eligible queue holds a positive deficit, a
   new round starts: every queue's deficit grows by its quantum, capped at the
   quantum, as on an arrival of the pointer.

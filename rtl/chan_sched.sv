@@ -52,6 +52,8 @@ module chan_sched
   logic [PORTS-1:0]                missed_hot;
   logic [PORTS-1:0]                outranked_hot;
   logic [PORTS-1:0]                outranked;
+  logic [PORTS-1:0]                aged;
+  logic [PORTS-1:0]                stale;
   logic [PORTS-1:0]                outranked_now;
   logic [PORTS-1:0]                pointer_hot;
   logic [PORTS-1:0]                deficit_above;
@@ -141,6 +143,22 @@ module chan_sched
 
   assign outranked_now = (outranked | outranked_hot) & ~grant_hot;
 
+  // A losing queue that still holds deficit at a new round is aged, and at
+  // the next one, still ungranted, its mark is dropped, so that it holds the
+  // round after back until it is served. Without this a queue whose port the
+  // fill pass never finds free would wait for good behind a kept turn that
+  // every new round refills.
+  assign stale = aged & holding & ~outranked_now & ~pointer_hot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      aged <= '0;
+    else if (new_round)
+      aged <= (aged | (losing_now & holding)) & ~grant_hot & ~(aged & holding);
+    else
+      aged <= aged & ~grant_hot;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       outranked <= '0;
@@ -159,7 +177,7 @@ module chan_sched
     if (!rst_n)
       losing <= '0;
     else
-      losing <= losing_now;
+      losing <= new_round ? losing_now & ~stale : losing_now;
   end
 
   // While the pointer rests on a losing queue and only losing queues hold
