@@ -78,6 +78,7 @@ MODEL_LAST := $(MODEL_BUILD)/$(1).caught
 endef
 
 MODEL_NO_PROGRESS := -e '/^invariant "progress while/,/protocol_can_move/d'
+MODEL_NO_TURN     := -e '/^    -- The port of a turn stays busy/,/^    end;/d'
 MODEL_THREE       := PARTITIONS=3 QUANTUM_MAX=2
 MODEL_TWO_PORTS   := PARTITIONS=3 PORTS=2 QUANTUM_MAX=4
 MODEL_FOUR_PORTS  := PARTITIONS=3 PORTS=4 QUANTUM_MAX=1
@@ -121,6 +122,11 @@ $(eval $(call model_fail,shared_ports_f3,shared_ports,FAULT=3 $(MODEL_TWO_PORTS)
 $(eval $(call model_fail,shared_ports_f4,shared_ports,FAULT=4,port left idle during a turn))
 $(eval $(call model_fail,shared_ports_fill12,shared_ports,FILL_RULE=12 $(MODEL_THREE),waiting partition left without a port))
 $(eval $(call model_fail,shared_ports_fill,shared_ports,FILL_CHECK=2 $(MODEL_FOUR_PORTS),waiting partition left without a port))
+
+# Without aging a queue starves at three partitions and three ports. The turn
+# check is taken out, because the idle cycle of the open finding on release
+# 2.0 comes first in that run.
+$(eval $(call model_fail,shared_ports_f5,shared_ports,FAULT=5 $(MODEL_THREE),queue waited past its bound,$(MODEL_NO_TURN)))
 
 # three partitions on three ports, last because release 2.0 fails it
 $(eval $(call model_pass,shared_ports_three,shared_ports,$(MODEL_THREE)))

@@ -34,8 +34,10 @@ const
   -- Fault injection for the must-fail runs of make model (0 is the design)
   --   1  the spine's per-port pointer stays on the first-pass winner
   --   2  gnt_keep also for a first choice lost to an urgent one
-  --   3  the turn kept on gnt_keep alone
+  --   3  the turn kept on gnt_keep alone, without aging (the first form
+  --      of the 2.0 rule)
   --   4  the turn kept on gnt_keep only while no other queue waits
+  --   5  no aging, a losing mark held until the queue is granted
   FAULT       : 0;
 
   -- settings enumerated at reset, for 2 or 3 partitions and 2 to 4 ports
@@ -76,12 +78,23 @@ type
     deficit        : array [port_t] of deficit_t;
     losing         : array [port_t] of boolean;
     outranked      : array [port_t] of boolean;
+    aged           : array [port_t] of boolean;
     pointer        : port_t;
     urgent_pointer : port_t;
     sent           : array [0..HISTORY-1] of port_event_t;
   end;
 
   grants_t : array [partition_t] of grant_t;
+
+  marks_t : record
+    charged   : array [port_t] of deficit_t;
+    losing    : array [port_t] of boolean;
+    outranked : array [port_t] of boolean;
+    holding   : array [port_t] of boolean;
+    aged      : array [port_t] of boolean;
+    stale     : array [port_t] of boolean;
+    new_round : boolean;
+  end;
 
 var
   -- slice settings, fixed from reset
@@ -487,18 +500,82 @@ begin
          grant_in[p].keep;
 end;
 
+-- Marks after the grant and the outcome of this cycle. Outranked marks and
+-- aging are kept on release 2.0 alone, so that they do not split the states
+-- of the others.
+function marks(p : partition_t) : marks_t;
+var
+  out     : marks_t;
+  hot     : boolean;
+  marked  : boolean;
+  sent    : port_event_t;
+  pointer : port_t;
+  aging   : boolean;
+begin
+  pointer := scheduler[p].pointer;
+  sent := scheduler[p].sent[HISTORY-1];
+  aging := RELEASE = 20 & FAULT != 3 & FAULT != 5;
+
+  -- charge, losing and outranked marks
+  for m : port_t do
+    hot := grant_in[p].valid & grant_in[p].port = m;
+    out.charged[m] := scheduler[p].deficit[m];
+    if hot & out.charged[m] > -largest() then
+      out.charged[m] := out.charged[m] - 1;
+    end;
+    marked := missed(p) & sent.port = m;
+    if RELEASE = 20 then
+      marked := marked & grant_in[p].lost;
+    else
+      marked := marked & backlog[p][m];
+    end;
+    out.losing[m] := (scheduler[p].losing[m] | marked) & !hot;
+    out.outranked[m] := RELEASE = 20 &
+                        (scheduler[p].outranked[m] |
+                         (marked & !grant_in[p].keep)) &
+                        !hot;
+    out.holding[m] := backlog[p][m] & out.charged[m] > 0;
+  end;
+
+  -- new round
+  out.new_round := out.holding[pointer] & out.losing[pointer] &
+                   !exists m : port_t do out.holding[m] & !out.losing[m] end;
+
+  -- A losing queue that holds deficit at a new round is aged, and at the
+  -- next new round, still ungranted, it loses its mark. The pointer's queue
+  -- and an outranked one keep the mark and lose only the age.
+  for m : port_t do
+    hot := grant_in[p].valid & grant_in[p].port = m;
+    out.stale[m] := aging & out.new_round & scheduler[p].aged[m] &
+                    out.holding[m] & !out.outranked[m] & m != pointer;
+    if !aging then
+      out.aged[m] := false;
+    elsif out.new_round then
+      out.aged[m] := (scheduler[p].aged[m] |
+                      (out.losing[m] & out.holding[m])) &
+                     !hot & !(scheduler[p].aged[m] & out.holding[m]);
+    else
+      out.aged[m] := scheduler[p].aged[m] & !hot;
+    end;
+  end;
+  return out;
+end;
+
+-- a losing mark that aging drops in this cycle
+function mark_dropped(p : partition_t) : boolean;
+var
+  view : marks_t;
+begin
+  view := marks(p);
+  return exists m : port_t do view.stale[m] end;
+end;
+
 procedure pick(p : partition_t; var out : request_t);
 var
-  grant_hot  : array [port_t] of boolean;
-  charged    : array [port_t] of deficit_t;
+  view       : marks_t;
   arrived    : array [port_t] of deficit_t;
-  marked     : array [port_t] of boolean;
-  losing_now : array [port_t] of boolean;
-  outranked_now : array [port_t] of boolean;
-  holding    : array [port_t] of boolean;
   pass       : boolean;
   stay       : boolean;
-  new_round  : boolean;
   next       : 0..PORTS;
   urgent_next: 0..PORTS;
   pointer    : port_t;
@@ -506,18 +583,14 @@ var
 begin
   pointer := scheduler[p].pointer;
   sent := scheduler[p].sent[HISTORY-1];
+  view := marks(p);
 
-  -- charge and refill
+  -- refill
   for m : port_t do
-    grant_hot[m] := grant_in[p].valid & grant_in[p].port = m;
-    charged[m] := scheduler[p].deficit[m];
-    if grant_hot[m] & charged[m] > -largest() then
-      charged[m] := charged[m] - 1;
-    end;
-    if charged[m] > 0 then
+    if view.charged[m] > 0 then
       arrived[m] := quantum[m];
     else
-      arrived[m] := charged[m] + quantum[m];
+      arrived[m] := view.charged[m] + quantum[m];
     end;
   end;
 
@@ -529,25 +602,6 @@ begin
     pass := pass & !turn_kept(p);
   end;
   stay := !pass & backlog[p][pointer] & scheduler[p].deficit[pointer] > 0;
-
-  -- Losing and outranked marks, new round. Outranked marks are kept on
-  -- release 2.0 alone, so that they do not split the states of the others.
-  for m : port_t do
-    marked[m] := missed(p) & sent.port = m;
-    if RELEASE = 20 then
-      marked[m] := marked[m] & grant_in[p].lost;
-    else
-      marked[m] := marked[m] & backlog[p][m];
-    end;
-    losing_now[m] := (scheduler[p].losing[m] | marked[m]) & !grant_hot[m];
-    outranked_now[m] := RELEASE = 20 &
-                        (scheduler[p].outranked[m] |
-                         (marked[m] & !grant_in[p].keep)) &
-                        !grant_hot[m];
-    holding[m] := backlog[p][m] & charged[m] > 0;
-  end;
-  new_round := holding[pointer] & losing_now[pointer] &
-               !exists m : port_t do holding[m] & !losing_now[m] end;
 
   -- pointers, deficits and the first choice, urgent queues first
   next := next_port(p, pointer, false);
@@ -568,15 +622,16 @@ begin
     scheduler[p].pointer := next;
   end;
   for m : port_t do
-    if new_round | (!stay & next = m) then
+    if view.new_round | (!stay & next = m) then
       scheduler[p].deficit[m] := arrived[m];
     else
-      scheduler[p].deficit[m] := charged[m];
+      scheduler[p].deficit[m] := view.charged[m];
     end;
     out.positive[m] := scheduler[p].deficit[m] > 0;
+    scheduler[p].losing[m] := view.losing[m] & !view.stale[m];
   end;
-  scheduler[p].losing := losing_now;
-  scheduler[p].outranked := outranked_now;
+  scheduler[p].outranked := view.outranked;
+  scheduler[p].aged := view.aged;
 end;
 
 -- ============================================================================
@@ -615,6 +670,7 @@ ruleset quanta : 0..QUANTUM_SETTINGS-1; backlogs : 0..BACKLOG_SETTINGS-1;
         scheduler[p].deficit[m] := 0;
         scheduler[p].losing[m] := false;
         scheduler[p].outranked[m] := false;
+        scheduler[p].aged[m] := false;
       end;
       scheduler[p].pointer := 0;
       scheduler[p].urgent_pointer := 0;
@@ -786,4 +842,9 @@ cover "a turn lost to an equal kept with an outranked queue"
       m != scheduler[p].pointer & scheduler[p].outranked[m] &
       backlog[p][m] & scheduler[p].deficit[m] > 0
     end
+  end;
+
+cover "a losing mark dropped at a second new round"
+  exists p : partition_t do
+    mark_dropped(p)
   end;
