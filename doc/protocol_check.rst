@@ -175,8 +175,8 @@ spine, so that partitions send first choices on ports that they share. Each
 partition runs the scheduler of the Spica-QRS specification (section 3.7): a
 deficit per queue, raised to at most the quantum when the pointer arrives and
 never below minus the largest quantum, the round-robin pointer, urgent queues
-first, the losing marks, the new round and the condition under which a turn
-lost to an equal is kept. The spine runs the first pass
+first, the losing marks and their aging, the new round and the condition
+under which a turn lost to an equal is kept. The spine runs the first pass
 (urgent first, then the per-port pointer), returns the outcome of each first
 choice and runs the fill pass of the specification (section 4.2): the free
 ports are ranked from the turn token, the waiting partitions from the fill
@@ -220,7 +220,9 @@ with 20.
                       and the partition was granted another port or holds no
                       other queue with a beat and a positive deficit (queues
                       outranked by an urgent first choice left out); only
-                      ``gnt_lost`` marks the queue losing
+                      ``gnt_lost`` marks the queue losing, and a losing queue
+                      that holds deficit at a new round is aged and loses its
+                      mark at the next new round if it is still ungranted
    FILL_RULE   12     offers ranked over all partitions from the fill turn,
                       fill turn one step per cycle
    FILL_RULE   20     offers ranked over the waiting partitions, fill turn two
@@ -243,7 +245,7 @@ setting until it repeats. The sizes below are used.
    2           3      1 to 4   12,544        ``shared_ports``, r12, f1, f4
    3           2      1 to 4   1,296         ``shared_ports_two_ports``, f3
    3           3      1 or 2   10,976        ``shared_ports_three``, f2,
-                                             fill12
+                                             f5, fill12
    3           4      1        16,875        a2, fill
    ==========  =====  =======  ============  ==============================
 
@@ -306,6 +308,7 @@ Cover statements show that the runs reach the contended cases listed below.
 * a turn lost to an equal is given up for another queue
 * a turn lost to an equal is kept while the only other queue with deficit
   lost to an urgent first choice
+* a losing mark is dropped at a second new round
 
 The last two cannot be reached at two partitions. There a partition that loses
 to an equal is always given another port that it holds, and one that loses to
@@ -415,6 +418,13 @@ given, and the RTL must take the same or one that the models show equivalent.
        the mark outlasts the urgent stream until the queue is served. The
        RTL takes the queue's beat without its credit flag, which the models
        cannot tell apart, because their masters return credits at once.
+   * - D17
+     - Aging is judged on the marks and deficits after the grant of the
+       cycle. At a new round a losing queue that holds deficit is aged. At
+       the next new round an aged queue that still holds deficit loses both
+       marks, unless it is the pointer's queue or outranked, in which case
+       only the aged mark is cleared. An aged queue without deficit at a new
+       round stays aged, and a grant of the queue clears both marks.
 
 Order is checked on one tagged beat at a time. The beat is tagged when it is
 stored, together with the count of earlier beats of its partition and port
@@ -460,9 +470,12 @@ The models bound the design as follows.
   only, and by ``make model`` only in must-fail runs, for time (section 6.1).
   The fill pass at four partitions and eight ports, where ranks of up to
   eight free ports wrap modulo 4, is not checked.
-* Release 2.0 fails ``shared_ports_three`` (section 6.3), so the faults of
-  the kept-turn condition are run where it passes: at three partitions on two
-  ports and at two partitions. No run shows that queues outranked by an
+* Release 2.0 fails ``shared_ports_three`` on the turn check (section 6.3),
+  so run f5 takes that check out to reach the wait check, and the faults of
+  the kept-turn condition are run where release 2.0 passes: at three
+  partitions on two ports and at two partitions. Run f3 leaves out aging as
+  well, because with aging no run fails on a turn kept on ``gnt_keep`` alone
+  (section 6.3). No run shows that queues outranked by an
   urgent first choice must be left out of the condition. A copy that counts
   them stopped on no check at two partitions, nor at three partitions on two
   ports, on three ports with quanta of 1 or on four ports, and only its own
@@ -495,59 +508,69 @@ The models bound the design as follows.
 ---------------
 
 The runs below come from one ``make model MODEL_THREADS=3`` on the shared
-build machine (15 cores, load average 7.4 to 10.3 during the run), where run
-times vary with load. ``make model`` sets 4 threads, and this run used 3.
+build machine (15 cores, load average 9.5 before the run and 8.1 after it),
+where run times vary with load. ``make model`` sets 4 threads, and this run
+used 3.
 
 .. table:: Design runs
 
    ======================  ==========  ===========  ========  =========================
    Run                     States      Rules fired  Time      Result
    ======================  ==========  ===========  ========  =========================
-   credit_messages         597,958     4,532,002    25 s      No error found
-   grant_pipeline          2,166,440   23,443,932   205 s     No error found
-   shared_ports            411,752     411,752      9 s       No error found
-   shared_ports_two_ports  28,308      28,308       0 s       No error found
-   shared_ports_three      83,580      76,132       3 s       fails: port left idle
+   credit_messages         597,958     4,532,002    24 s      No error found
+   grant_pipeline          2,166,440   23,443,932   206 s     No error found
+   shared_ports            422,061     422,061      10 s      No error found
+   shared_ports_two_ports  28,884      28,884       1 s       No error found
+   shared_ports_three      84,854      77,406       4 s       fails: port left idle
                                                               during a turn
                                                               (section 6.3)
    ======================  ==========  ===========  ========  =========================
 
-The whole of ``make model`` took 282 s, of which about 24 s went to
-generating and compiling the 27 verifiers, and 291 s in a second run on 3
-threads, with the pipeline model at 213 s. It ends with an error, on the last
+The whole of ``make model`` took 297 s, of which about 25 s went to
+generating and compiling the 28 verifiers. It ends with an error, on the last
 run. The message model's time includes its liveness pass. The pipeline model
-takes most of the time, so its margin to the limit of 300 s is less than a
-factor of two. In ``shared_ports`` every partition asks for one port in
-143,392 states, a first choice is asked for again after a loss in 120,315, a
-first choice loses to an urgent one in 39,409, a partition whose first choice
-lost is given a fill grant in 110,342, and a turn lost to an equal is kept
-beside another waiting queue, because another port was granted, in 29,602.
-In ``shared_ports_two_ports`` a turn is given up for another queue in 1,991
-states and kept beside an outranked queue in 666. The number of states of a
-failing run depends on the order in which the threads meet the error.
+takes most of the time, and its 206 s leave less than a factor of 1.5 to the
+limit of 300 s. In ``shared_ports`` every partition asks for one port in
+149,915 states, a first choice is asked for again after a loss in 123,769, a
+first choice loses to an urgent one in 46,615, a partition whose first choice
+lost is given a fill grant in 114,845, a turn lost to an equal is kept beside
+another waiting queue, because another port was granted, in 29,208, and a
+losing mark is dropped at a second new round in 19. In
+``shared_ports_two_ports`` a turn is given up for another queue in 1,991
+states, kept beside an outranked queue in 820, and a losing mark is dropped
+in 215. The number of states of a failing run depends on the order in which
+the threads meet the error.
 
 Release 2.0 passes every check at two partitions and at three partitions on
-two ports. At three partitions and three ports it fails two checks, as
-section 6.3 gives. The runs below were made by hand on 3 threads, on copies of
-the model with checks removed, to separate them.
+two ports. At three partitions and three ports it now passes the wait check
+and still fails the turn check, as section 6.3 gives. The runs below were
+made by hand on 3 threads, on copies of the model with a check removed or a
+rule changed.
 
-.. table:: Runs by hand at three partitions
+.. table:: Runs by hand
 
-   ============================================  ==========  ======  ===========================
+   ============================================  ==========  ======  ===================
    Copy                                          States      Time    Result
-   ============================================  ==========  ======  ===========================
-   three ports, turn check removed               280,504     9 s     queue waited past its
-                                                                     bound
-   three ports, turn and wait checks removed     1,002,070   38 s    No error found
-   same, idle cycles of a turn counted, error    512,743     18 s    stops at the second
-   at the second
-   same, error at the third                      1,002,070   37 s    No error found
-   four ports, quanta of 1                       1,171,213   58 s    No error found
-   ============================================  ==========  ======  ===========================
+   ============================================  ==========  ======  ===================
+   three ports, turn check removed               1,148,338   54 s    No error found
+   three ports, idle cycles of a turn counted    557,492     23 s    stops at the second
+   in place of the turn check, error at the
+   second
+   same, error at the third                      1,148,338   54 s    No error found
+   four ports, quanta of 1                       1,261,219   80 s    No error found
+   turn kept on every ``gnt_keep``, with         422,061     11 s    No error found
+   aging, two partitions
+   same, three partitions, two ports             28,358      1 s     No error found
+   same, three partitions, three ports           1,164,579   51 s    No error found
+   same, three partitions, four ports, quanta    1,262,463   73 s    No error found
+   of 1
+   ============================================  ==========  ======  ===================
 
-Every cover is hit in the runs without error. At four ports a turn is given up
-for another queue in 1,810 states. That run is not part of ``make model``,
-for time, because it would take the whole past 300 s.
+Every cover is hit in the runs without error, but for the two that two
+partitions cannot reach, which are left out there as in ``shared_ports``. At
+four ports a turn is given up for another queue in 1,669 states and a losing
+mark is dropped in 4,044. That run is not part of ``make model``, for time,
+because it would add 80 s to a whole that already takes 297 s.
 
 No counterexample was found against the message and pipeline protocol as
 specified. The allocator check found one against its first draft, which
@@ -593,11 +616,13 @@ stricter check in a copy of the model and must stop on the check named.
                      winner, two partitions                        served within one rotation
    shared    f2      ``gnt_keep`` also for a loss to an urgent     a kept first choice is
                      first choice, three partitions                served within one rotation
-   shared    f3      turn kept on ``gnt_keep`` alone, three        wait of a queue
-                     partitions, two ports
+   shared    f3      turn kept on ``gnt_keep`` alone and no        wait of a queue
+                     aging, three partitions, two ports
    shared    f4      turn kept on ``gnt_keep`` only while no       a port stays busy during a
                      other queue waits, also when another port     turn (DR-29)
                      was granted, two partitions
+   shared    f5      no aging, three partitions, three ports,      wait of a queue
+                     turn check removed
    shared    fill12  release 2.0 scheduler with the fill of        fill pass of release 2.0
                      release 1.2, three partitions
    shared    fill    fill check in the earlier wording of the      fill pass of release 2.0
@@ -613,14 +638,15 @@ gives. The message and pipeline runs took 2 s or less each.
    ======================  ========  =====  ==================================================
    Run                     States    Time   Message
    ======================  ========  =====  ==================================================
-   shared_ports_r12        59,476    1 s    port left idle during a turn
-   shared_ports_a2         86,242    4 s    port of three partitions left idle during a turn
-   shared_ports_f1         33,077    0 s    kept first choice not served within one rotation
-   shared_ports_f2         36,729    1 s    kept first choice not served within one rotation
-   shared_ports_f3         22,484    1 s    queue waited past its bound
-   shared_ports_f4         76,537    1 s    port left idle during a turn
-   shared_ports_fill12     30,504    1 s    waiting partition left without a port
-   shared_ports_fill       28,217    1 s    waiting partition left without a port
+   shared_ports_r12        59,602    1 s    port left idle during a turn
+   shared_ports_a2         86,527    4 s    port of three partitions left idle during a turn
+   shared_ports_f1         33,998    0 s    kept first choice not served within one rotation
+   shared_ports_f2         36,397    2 s    kept first choice not served within one rotation
+   shared_ports_f3         23,003    0 s    queue waited past its bound
+   shared_ports_f4         77,112    2 s    port left idle during a turn
+   shared_ports_f5         278,790   10 s   queue waited past its bound
+   shared_ports_fill12     30,594    1 s    waiting partition left without a port
+   shared_ports_fill       28,857    1 s    waiting partition left without a port
    ======================  ========  =====  ==================================================
 
 Run a2 is attempt A2 as built, its scheduler rule with the fill pass of
@@ -634,76 +660,146 @@ partitions offers both ports to the same one.
 
 Runs f3 and f4 take away the two halves of the condition under which release
 2.0 keeps a turn lost to an equal. Run f3 is the first form of the rule,
-which kept the turn on every ``gnt_keep``. Partition 0 is backlogged on ports
-0 and 1, partition 1 on port 0 and partition 2 on port 1, at quanta of 2 and
-1. Partition 0 keeps its turn on port 0 at every loss to partition 1, port 1
-goes to partition 2's first choice in every cycle, and partition 0's queue of
-port 1 is never granted again. Release 2.0 passes at the same size, because
-the waiting queue of port 1 ends the turn. Run f4 keeps the turn only while
-no other queue waits, even when the fill pass granted the partition another
-port. At two partitions the partition then gives up its turn on a shared port
-whenever its other queue holds deficit, and the port idles as in finding
-DR-29. Run fill keeps the fill statement in the wording that the
-specification had before, that each waiting partition gets a port whenever as
-many free ports hold beats of all of them, and shows why it was narrowed.
+which kept the turn on every ``gnt_keep`` and had no aging. Partition 0 is
+backlogged on ports 0 and 1, partition 1 on port 0 and partition 2 on port 1,
+at quanta of 2 and 1. Partition 0 keeps its turn on port 0 at every loss to
+partition 1, port 1 goes to partition 2's first choice in every cycle, and
+partition 0's queue of port 1 is never granted again (the run may stop with
+the partitions in other roles). Release 2.0 passes at
+the same size, because the waiting queue of port 1 ends the turn, and aging
+alone ends it too, so run f3 leaves out both (section 6.3). Run f4 keeps the
+turn only while no other queue waits, even when the fill pass granted the
+partition another port. At two partitions the partition then gives up its
+turn on a shared port whenever its other queue holds deficit, and the port
+idles as in finding DR-29. Run fill keeps the fill statement in the wording
+that the specification had before, that each waiting partition gets a port
+whenever as many free ports hold beats of all of them, and shows why it was
+narrowed.
+
+Run f5 takes aging away from release 2.0 at three partitions and three ports
+and stops in the setting of the first finding of section 6.3, after 41 cycles
+without a grant (bound 40), in the loop of two cycles described there. The
+turn check is taken out of that run, because the open finding of section 6.3
+stops the checker after 11 cycles, long before any wait reaches its bound.
 
 6.3 Findings on release 2.0
 ---------------------------
 
-The condition under which release 2.0 keeps a turn ends the starvation of
-run f3, and the fill statement of the Spica-QRS specification (section 4.2)
-now has the form that the model checks. Two faults remain open at three
-partitions and three ports, and ``make model`` fails on
-``shared_ports_three`` until they are resolved. Both cases were also run on
+Release 2.0 now ages losing marks (Spica-QRS specification, section 3.7).
+That closes the first of the two findings that earlier runs left open at
+three partitions and three ports. The second remains, and ``make model``
+fails on ``shared_ports_three`` until it is resolved. Both cases were run on
 the RTL, in a simulation of the partitions' schedulers and the allocator with
-the grant registers of the slice, every queue backlogged from reset and prompt
-masters. The RTL followed the model's trace cycle by cycle. That simulation
-is not kept in the repository, and the testbench cases of section 7 stand in
-for it.
+the grant registers of the slice, every queue backlogged from its channel's
+start and prompt masters. The three channels were started at every offset of
+0 to 5 cycles from each other (216 starts), and each start ran for 6,000
+cycles. That simulation is not kept in the repository, and the testbench
+cases of section 7 stand in for it. The table below gives its figures for
+the RTL before and after aging.
 
-A queue still starves behind a kept turn, which the fill pass now keeps
-alive. Partition 0 is backlogged on ports 0, 1 and 2, partition 1 on port 0
-alone and partition 2 on ports 1 and 2, at quanta of 2, 1 and 1. Partition 0's
+.. table:: RTL starts before and after aging
+
+   ==================================================  ==============  ===========
+   Figure                                              Without aging   With aging
+   ==================================================  ==============  ===========
+   first finding: starts in which a queue waits more   22 of 216       0 of 216
+   than 40 cycles
+   first finding: longest wait of partition 0's queue  no grant in     9 cycles
+   of port 1                                           5,000 cycles
+   second finding: starts in which port 1 idles        8 of 216        8 of 216
+   during a turn, at most once each
+   ==================================================  ==============  ===========
+
+The first finding, now closed, was a queue starved behind a kept turn.
+Partition 0 is backlogged on ports 0, 1 and 2, partition 1 on port 0 alone
+and partition 2 on ports 1 and 2, at quanta of 2, 1 and 1. Partition 0's
 pointer rests on port 0, which it wins in every second cycle against
 partition 1. In the other cycle it loses port 0 to an equal and the fill pass
 grants it port 2, so it keeps the turn because another port was granted.
-Partition 2 sends port 1 as its first choice in exactly those cycles and port
-2 in the others, so port 1 is never free while partition 0 waits. Partition
-0's queue of port 1 keeps the losing mark of its last loss, so each time the
-deficit of port 0 is spent a new round refills it, and the pointer never
-leaves port 0. The checker stops after 41 cycles without a grant (bound 40),
-in a loop of two cycles. On the RTL the queue's last grant is in cycle 4, and
-it gets none in the next 20,000 cycles, against an expected rate of 0.25 by
-the division of the Spica-QRS interface specification (section 4.4). With the
-three channels started at every offset of 0 to 5 cycles from each other, 22
-of the 216 starts end in this loop, on the RTL with the condition and without
-it. A copy of the model that keeps the turn only while no other queue waits
-(the rule of run f4) passes the wait check at this size, but run f4 shows that
-it brings back finding DR-29 at two partitions, so the fix needs a review of
-the scheduler rule.
+Partition 2 sends port 1 as its first choice in exactly those cycles, so port
+1 is never free while partition 0 waits. Without aging partition 0's queue of
+port 1 keeps the losing mark of its last loss, each time the deficit of port
+0 is spent a new round refills it, and the pointer never leaves port 0. With
+aging the queue is aged at the first new round that finds it ungranted with
+deficit and loses its mark at the second. It then holds deficit without a
+mark, so no new round starts, and the pointer moves on to port 1 once the
+deficit of port 0 is spent. The model passes the wait check at this size
+(section 6.1), and run f5 shows the starvation again without aging.
 
-A turn given up leaves its port idle for a cycle. Partition 0 is backlogged on
-ports 1 and 2, partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2,
-at quanta of 2, 2 and 1. Partition 1 loses port 1 to partition 0, is granted
-no other port and still holds deficit on port 0, so it gives up its turn on
-port 1 as the rule asks. Its next first choice is port 0, and in that
-allocation partition 0 asks for port 2 and partition 2 for port 0 as well.
-Port 1 idles although partition 1 asked for it in the cycle before and still
-shows deficit on it. The RTL idles
-port 1 in the same cycle, cycle 10, and the RTL without the condition does not
-idle it. The run may print the same case with the partitions in other roles.
+The queue is now served, but the RTL divides partition 0's grants evenly
+over its three ports (0.33 of the cycles each) and gives partition 1 0.67 of
+port 0. It does so in every start with aging and in every start without it
+that does not starve. The division of the Spica-QRS interface specification
+(section 4.4) gives partition 0 0.5, 0.25 and 0.25 on ports 0, 1 and 2 and
+partition 1 0.5 of port 0. The RTL misses the share tolerance of 0.08 on each
+of partition 0's queues and the rate tolerance of 0.05 on partition 1. The
+model does not measure rates (section 5), and this stays open for the
+testbench case of section 7.
+
+The second finding, still open, is a port left idle for a cycle after a turn
+is given up. ``shared_ports_three`` stops on it in the setting below, or in
+the same setting with the partitions in other roles (in the run of section
+6.1, partition 0 on ports 0 and 2, partition 1 on ports 1 and 2 and
+partition 2 on ports 0 and 1). The RTL with aging follows the model's trace
+cycle by cycle in both. Partition 0 is backlogged on ports 1 and 2,
+partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2, at quanta of
+2, 2 and 1. The table gives the first choice and
+the grant of each partition in the last allocations, with L for ``gnt_lost``
+and K for ``gnt_keep``.
+
+.. table:: Turn given up at three partitions and three ports
+
+   =====  =============  =============  =============  ==========
+   Cycle  Partition 0    Partition 1    Partition 2    Idle port
+   =====  =============  =============  =============  ==========
+   6      1, granted 1   1, none (LK)   0, granted 0
+   7      1, granted 2   1, granted 1   0, granted 0
+          (LK)
+   8      1, granted 1   1, none (LK)   0, granted 0
+   9      2, granted 2   1, granted 1   0, granted 0
+   10     2, granted 2   0, granted 0   0, none (LK)   1
+   =====  =============  =============  =============  ==========
+
+Partition 1 loses port 1 to partition 0 in cycle 6, is granted no other port
+and still holds deficit on port 0, so it gives up its turn on port 1 as the
+rule asks. Its first choices of cycles 7 to 9 were made before it saw the
+loss. Its next first choice is port 0, in cycle 10, and in that allocation
+partition 0 asks for port 2 and partition 2 for port 0 as well. Port 1 idles
+although partition 1 asked for it in the cycle before and still shows deficit
+on it.
+
 In the model it is an effect of the start alone: the copy that counts such
-cycles finds at most two in any setting, and the RTL shows no other in 20,000
-cycles. It contradicts the sentence of the Spica-QRS specification (section
-3.7) that partitions backlogged on one port leave it idle only between turns,
-and the turn check of section 3.2. Either both must allow the idle cycle after
-a turn that is given up, or the rule must not give up a turn when that leaves
-its port idle.
+cycles stops at the second in some setting and passes at the third (section
+6.1). With quanta of 2 on every port and partition 0 on ports 0 and 1,
+partition 1 on ports 1 and 2 and partition 2 on ports 0 and 2, 78 of the 216
+starts idle a port during a turn on the RTL, at most twice in a start. In a
+common start the second idle cycle is cycle 119, as in the counting copy of
+the model. No start of either setting idles a port during a turn after cycle
+1,000, and aging changes none of these figures.
 
-In this second setting the RTL also gives one channel 0.82 beats per cycle
-and leaves port 2 busy in 0.82 of the cycles, against 1.0 for both by the
-division, with the condition and without it. The model does not measure rates
-(section 5).
+The idle cycle contradicts the sentence of the Spica-QRS specification
+(section 3.7) that partitions backlogged on one port leave it idle only
+between turns, and the turn check of section 3.2. Either both must allow the
+idle cycle after a turn that is given up, or the rule must not give up a turn
+when that leaves its port idle.
+
+With aging the condition under which a turn is kept is no longer needed for
+the wait check. A copy of the model that keeps the turn on every
+``gnt_keep`` and ages losing marks passes every check at every size of
+section 3.2, the turn check included (section 6.1). A copy of the RTL with
+that rule idled no port during a turn in any start of the two settings above,
+and no queue waited more than 40 cycles in the settings of runs f3 and f5. The
+same rule without aging starves a queue in 32 of the 216 starts of run f3's
+setting. That rule is a candidate fix for the second finding. It removes the
+condition that release 2.0 added against the starvation of run f3 and
+changes the scheduler rule of the specification, so it needs a design review
+before the RTL takes it.
+
+In the setting of the second finding the RTL also gives partition 1 0.82
+beats per cycle and leaves port 2 busy in 0.82 of the cycles, against 1.0 for
+both by the division. The figures are the same with aging and without it,
+and with the turn kept on every ``gnt_keep``. The model does not measure
+rates (section 5).
 
 7 Testbench cases
 =================
@@ -836,11 +932,11 @@ length than the one given.
        ports are offered to partition 1 and partition 2 waits.
      - Covered by the next case.
    * - shared fill
-     - See section 6.3.
+     - See section 6.2.
      - Three channels wait in one cycle, with three free ports that hold
-       beats of all of them and no other free port. Each is granted.
-       Whether a fourth free port that only some of them can take leaves one
-       waiting is the open finding of section 6.3.
+       beats of all of them and no other free port. Each is granted. A
+       fourth free port that only some of them can take may leave one
+       waiting, as the specification allows (section 4.2).
    * - shared f3
      - Quanta 2 and 1, partition 0 backlogged on ports 0 and 1, partition 1
        on port 0 and partition 2 on port 1. Partition 0 keeps its turn on
@@ -861,23 +957,28 @@ length than the one given.
        other ports.
      - Covered by the case of run r12, with the grants of each channel
        matched against the reference model's scheduler.
-   * - shared three
-     - See section 6.3, first finding: partition 0 on ports 0 to 2,
+   * - shared f5, shared three
+     - See section 6.3, first finding (closed): partition 0 on ports 0 to 2,
        partition 1 on port 0 and partition 2 on ports 1 and 2, quanta 2, 1
-       and 1. Partition 0's queue of port 1 gets no grant after cycle 4.
-     - Channels 0, 1 and 2 backlogged in that pattern on ports 4 to 6 at
+       and 1. Without aging, partition 0's queue of port 1 gets no grant
+       after cycle 4.
+     - Channels 0, 1 and 2 backlogged in that pattern on ports 0 to 2 at
        quanta 2, 1 and 1, prompt masters, the channels started at every
-       offset of 0 to 5 cycles from each other. Channel 0's queue of port 5
+       offset of 0 to 5 cycles from each other. Channel 0's queue of port 1
        gets a beat within 40 cycles after each of its beats and 0.25 of the
-       port within 0.05. The case fails on the RTL until the finding is
-       fixed.
+       port within 0.05. The RTL with aging meets the wait in every start but
+       gives the queue 0.33 of the port, so the case fails on the share
+       (section 6.3). On ports 4 to 6 the RTL without aging starved in none
+       of the 216 starts, so the case uses ports 0 to 2.
    * - shared three, idle
      - See section 6.3, second finding: partition 0 on ports 1 and 2,
        partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2, quanta
        2, 2 and 1. Port 1 idles in cycle 10 after partition 1 gave up its
        turn on it.
-     - Channels 0, 1 and 2 backlogged in that pattern on ports 4 to 6 at
+     - Channels 0, 1 and 2 backlogged in that pattern on ports 0 to 2 at
        quanta 2, 2 and 1, prompt masters, from an idle slice. The grants of
        each channel match the reference model's scheduler from the first
-       cycle on. Whether port 5 may idle in that cycle is the open point of
-       the finding.
+       cycle on. Whether port 1 may idle in that cycle is the open point of
+       the finding. On ports 4 to 6 the RTL idles no port from a common
+       start, and a port in 1 of the 216 starts, so the case uses ports 0
+       to 2.
