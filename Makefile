@@ -10,7 +10,7 @@ SHELL := /bin/bash
 
 .DEFAULT_GOAL := ci
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci ci-layouts signoff signoff-1.1 layouts-1.1 layouts-1.2 judge-1.3 early-chan-1.2 synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
+.PHONY: FORCE ci ci-layouts signoff layouts synth-chan synth-qrs equiv-chan equiv-chan-placed equiv-chan-final \
         function-chan function-qrs early-chan early-qrs
 
 content_stamp = mkdir -p $(dir $(1)) \
@@ -78,7 +78,7 @@ equiv-chan-placed: build/spica_chan/1_synth.v
 	test -n "$(CHAN_GPL_NETLIST)" && test -f "$(CHAN_GPL_NETLIST)"
 	$(call EQUIV,spica_chan,$(CHAN_RTL),$(CHAN_GPL_NETLIST),build/spica_chan/synth_stages,build/spica_chan/equiv_placed,core_clk)
 
-# The partition after the ECO of release 1.1, spares and all
+# The final partition, spares and all
 equiv-chan-final: build/spica_chan/1_synth.v build/spica_chan/6_final.odb
 	$(call EQUIV,spica_chan,$(CHAN_RTL),build/spica_chan/final/spica_chan.v,build/spica_chan/synth_stages,build/spica_chan/equiv_final,core_clk)
 
@@ -99,20 +99,17 @@ function-chan:
 function-qrs:
 	$(SIGNOFF) run signoff/spica_qrs.toml --only $(CI_FUNCTION) --out build/signoff/spica_qrs.function
 
-# The partition's constraints and taps are judged on its final layout,
-# which is release 1.0's placement with the ECO's cells.
-CHAN_EARLY_DEF ?= build/spica_chan/final/spica_chan.def
+# The partition's constraints and taps are judged on its global placement,
+# which has its scan ports.
+CHAN_EARLY_DEF ?= $(CHAN_GPL_DEF)
 
 early-chan:
 	test -f "$(CHAN_EARLY_DEF)"
 	$(SIGNOFF) run signoff/spica_chan.toml --early $(CHAN_EARLY_DEF) --out build/signoff/spica_chan.early
 
-early-chan-1.2: build/release-1.2/spica_chan/final/spica_chan.def
-	$(SIGNOFF) run signoff/release-1.2/spica_chan.toml --early $< --out build/signoff/release-1.2/spica_chan.early
-
-# The top is judged with the partition's timing views, so that paths into and
-# out of the copies are timed too.
-CHAN_EARLY_VIEWS ?= build/spica_chan/views
+# The top is judged with the committed partition views, so that paths into
+# and out of the copies are timed without a partition layout.
+CHAN_EARLY_VIEWS ?= views/spica_chan
 
 early-qrs: build/spica_qrs/1_synth.v
 	$(SIGNOFF) run signoff/spica_qrs.toml --early $< -D chan=$(CHAN_EARLY_VIEWS) --out build/signoff/spica_qrs.early
@@ -121,26 +118,19 @@ early-qrs: build/spica_qrs/1_synth.v
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The bench, coverage and mutants are judged on release 1.2's patched RTL;
-# the layouts are built through release 1.2's partition, side by side, and
-# proved equal to it.
+# The bench, coverage and mutants run beside the partition's flow through
+# detailed placement, which the floorplan check reads. The top is only
+# synthesized. No rule reads a routed layout.
 ci:
-	$(MAKE) patched-1.2
-	$(MAKE) -j3 function-chan-1.2 function-qrs-1.2 ci-layouts
+	$(MAKE) -j3 function-chan function-qrs ci-layouts
 
-# The layouts run beside the bench, coverage and mutant checks, one target
-# at a time, since the release 1.0 start must be rebuilt before any rule
-# reads its files.
+# One target at a time, so that the layout sessions keep to their threads
 ci-layouts:
 	$(MAKE) -j1 synth-chan
-	$(MAKE) -j1 gds-chan
-	$(MAKE) -j1 equiv-chan-final
+	$(MAKE) -j1 place-chan
+	$(MAKE) -j1 equiv-chan-placed
 	$(MAKE) -j1 synth-qrs
-	$(MAKE) -j1 route-qrs
-	$(MAKE) -j1 synth-chan-1.2
-	$(MAKE) -j1 gds-chan-1.2
-	$(MAKE) -j1 equiv-chan-1.2
-	$(MAKE) -j1 early-chan early-qrs early-chan-1.2
+	$(MAKE) -j1 early-chan early-qrs
 	$(MAKE) -j1 check-floorplan
 
 # ----------------------------------------------------------------------------
@@ -157,37 +147,20 @@ SIGNOFF_CHECKS += check-floorplan check-channels check-htree
 # A release run records its figures: make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_FLAGS  ?=
 
-# Release 1.2 is built on release 1.1's layouts and judged with its own
-# configurations; make signoff-1.1 judges release 1.1, and make judge-1.3
-# builds and judges the release 1.3 candidate on release 1.2's partition.
-# Every level is judged even when one fails, and the target fails at the
-# end.
-signoff: layouts-1.2
-	$(MAKE) signoff-1.2
-
-layouts-1.2: layouts-1.1
-	$(MAKE) synth-chan-1.2
-	$(MAKE) gds-chan-1.2
-	$(MAKE) gds-qrs-1.2
-
-judge-1.3: layouts-1.2
-	$(MAKE) synth-chan-1.3
-	$(MAKE) gds-chan-1.3
-	$(MAKE) gds-qrs-1.3
-	$(MAKE) signoff-1.3
-
-layouts-1.1:
-	$(MAKE) synth-chan
-	$(MAKE) $(CHAN_LAYOUT)
-	$(MAKE) synth-qrs
-	$(MAKE) $(QRS_LAYOUT)
-
-signoff-1.1: layouts-1.1
+# Every level is built from its RTL, and judged even when one fails; the
+# target fails at the end.
+signoff: layouts
 	status=0; \
 	$(SIGNOFF) run signoff/spica_chan.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/spica_qrs.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(if $(strip $(SIGNOFF_CHECKS)),$(MAKE) -k $(SIGNOFF_CHECKS) || status=1;) \
 	exit $$status
+
+layouts:
+	$(MAKE) synth-chan
+	$(MAKE) $(CHAN_LAYOUT)
+	$(MAKE) synth-qrs
+	$(MAKE) $(QRS_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Hand-off
@@ -196,15 +169,3 @@ signoff-1.1: layouts-1.1
 # make handoff packs what make signoff built into build/handoff with its
 # manifest; make views-update copies the partition's views into views/.
 include flow/handoff.mk
-
-# ----------------------------------------------------------------------------
-# Release 1.2
-# ----------------------------------------------------------------------------
-
-include flow/release-1.2.mk
-
-# ----------------------------------------------------------------------------
-# Release 1.3
-# ----------------------------------------------------------------------------
-
-include flow/release-1.3.mk

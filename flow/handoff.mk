@@ -172,7 +172,7 @@ slice-readback: views-qrs
 	$(call readback,FF,fast)
 
 # ----------------------------------------------------------------------------
-# Pictures of the release 1.1 ECO
+# Pictures with the spare groups
 # ----------------------------------------------------------------------------
 
 .PHONY: picture-spares

@@ -1,26 +1,21 @@
 # ============================================================================
 # release.mk
-# Release 1.0 rebuilt from its commit as the ECO start
+# Release 1.0 rebuilt from its commit
 # ============================================================================
 
-# Release 1.1 is an ECO on the final databases of release 1.0. They are
-# rebuilt here from the release commit by that commit's own make, in about
-# four minutes, and their checksums must equal the ones recorded from the
-# release build (flow/release-1.0.sha256).
+.PHONY: release-1.0
+
+# ----------------------------------------------------------------------------
+# Release 1.0
+# ----------------------------------------------------------------------------
+
+# Both layouts of release 1.0 are rebuilt from the release commit by that
+# commit's own make, in about four minutes, and their checksums must equal
+# the ones recorded from the release build (flow/release-1.0.sha256).
 RELEASE_1_0       := abdffaeb4570a44e5523ff9e4742e47a87a625c1
 RELEASE_1_0_DIR   := build/release-1.0
 RELEASE_1_0_TREE  := $(RELEASE_1_0_DIR)/src
 RELEASE_1_0_STAMP := $(RELEASE_1_0_DIR)/identity
-
-CHAN_START       := $(RELEASE_1_0_TREE)/build/spica_chan/6_final.odb
-CHAN_START_DEF   := $(RELEASE_1_0_TREE)/build/spica_chan/final/spica_chan.def
-CHAN_START_V     := $(RELEASE_1_0_TREE)/build/spica_chan/final/spica_chan.v
-CHAN_START_LEF   := $(RELEASE_1_0_TREE)/build/spica_chan/views/spica_chan.lef
-CHAN_START_LIB   := $(RELEASE_1_0_TREE)/build/spica_chan/views/spica_chan_slow.lib
-QRS_START_DEF    := $(RELEASE_1_0_TREE)/build/spica_qrs/5_route.def
-QRS_START_V      := $(RELEASE_1_0_TREE)/build/spica_qrs/5_route.v
-
-.PHONY: release-1.0
 
 release-1.0: $(RELEASE_1_0_STAMP)
 
@@ -40,3 +35,4 @@ $(RELEASE_1_0_STAMP): $(RELEASE_1_0_DIR)/checksums.sha256
 	  || { tail -n 30 ../build.log; exit 1; }
 	cd $(RELEASE_1_0_TREE) && sha256sum -c $(CURDIR)/flow/release-1.0.sha256
 	touch $@
+

@@ -194,22 +194,3 @@ built     = "build/spica_chan/views/*.lef"
 [[rebuilt]]
 committed = "views/spica_chan/*.lib"
 built     = "build/spica_chan/views/*.lib"
-
-# ----------------------------------------------------------------------------
-# Release 1.1 ECO
-# ----------------------------------------------------------------------------
-
-# Release 1.1 is a functional ECO on the final layout of release 1.0, which
-# make rebuilds from the release commit and checks against its checksums.
-[frozen]
-start  = "build/release-1.0/src/build/spica_chan/final/spica_chan.def"
-keep   = ["outline", "placement", "pins", "pin_order", "clock_tree"]
-except = ["req_hold*", "req_deficit[7]", "spare_*",
-          "_21900_", "_37931_", "hold3645", "hold3646", "hold4953",
-          "output1907", "output4593", "output5249"]
-reason = """The change replaces the register and pin req_hold by one per class: \
-req_hold[0] takes the released pin and req_hold[1] and req_hold[2] the two \
-free tracks below it, so req_deficit[7] is followed by req_hold[0]. The old \
-register's gates, hold buffers and port buffers lose every load and are \
-swept. The spare groups are new cells with their own tie cells; their \
-flip-flops' clocks are tied, which counts as a clock-tree change."""

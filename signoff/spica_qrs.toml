@@ -119,26 +119,3 @@ built     = "build/spica_chan/views/*.lef"
 [[rebuilt]]
 committed = "views/spica_chan/*.lib"
 built     = "build/spica_chan/views/*.lib"
-
-# ----------------------------------------------------------------------------
-# Release 1.1 ECO
-# ----------------------------------------------------------------------------
-
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, which
-# make rebuilds from the release commit and checks against its checksums.
-# The start is that DEF less its four connections to the partitions' old
-# req_hold pin, which the new partition abstract no longer has, as the ECO
-# stage reads it.
-[frozen]
-start  = "build/spica_qrs/eco/start.def"
-keep   = ["outline", "placement", "pins", "pin_order", "clock_tree"]
-except = ["u_alloc.hold_q*", "u_alloc.hold_class_q*", "spare_*",
-          "_13464_", "_13465_", "_13467_", "_13471_", "_13473_", "_13474_",
-          "_13592_", "_13803_", "rebuffer2091", "rebuffer2109", "rebuffer5226",
-          "rebuffer5227", "rebuffer5229", "rebuffer5235", "rebuffer8749",
-          "rebuffer8751", "rebuffer9216", "rebuffer9223"]
-reason = """The change replaces the four partition holds by twelve class \
-holds, which take the old registers' clock leaves and scan positions; the \
-inverters and buffers that fanned the old holds out lose every load and \
-are swept. The spare groups are new cells with their own tie cells; their \
-flip-flops' clocks are tied, which counts as a clock-tree change."""

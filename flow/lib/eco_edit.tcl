@@ -3,7 +3,7 @@
 # Netlist edits of a functional ECO on a routed block
 # ============================================================================
 
-# The edit scripts under flow/LEVEL/eco/ are written by scripts/eco_netlist.py
+# The edit scripts of an ECO are written by scripts/eco_netlist.py
 # as calls of these procs. Every net that loses or gains a pin is noted, so
 # that only those nets are routed again.
 

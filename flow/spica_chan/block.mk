@@ -20,7 +20,7 @@ CHAN_VIEWS := $(addprefix $(CHAN_BUILD)/views/spica_chan, \
 CHAN_GPL_NETLIST := $(CHAN_BUILD)/3_gpl.v
 CHAN_GPL_DEF     := $(CHAN_BUILD)/3_gpl.def
 
-CHAN_ENV = CHAN_BUILD=$(CHAN_BUILD) CHAN_NETLIST=$(CHAN_NETLIST) CHAN_START=$(CHAN_START) \
+CHAN_ENV = CHAN_BUILD=$(CHAN_BUILD) CHAN_NETLIST=$(CHAN_NETLIST) \
            CHAN_SDC=$(CHAN_SDC) FLOW_HOME=$(FLOW_HOME) \
            CHAN_ROUTED_REPAIR='$(CHAN_ROUTED_REPAIR)'
 
@@ -67,17 +67,15 @@ $(CHAN_SIG)/4_cts: $(CHAN_BUILD)/3_place.odb $(CHAN_SDC) $(CHAN_SETUP) \
 	$(chan_stamp)
 
 $(CHAN_SIG)/5_grt: $(CHAN_BUILD)/4_cts.odb $(CHAN_SDC) $(CHAN_SETUP) \
-    $(CHAN_FLOW)/route.tcl FORCE
+    $(CHAN_FLOW)/route.tcl flow/lib/spares.tcl FORCE
 	$(chan_stamp)
 
 $(CHAN_SIG)/6_route: $(CHAN_BUILD)/5_grt.odb $(CHAN_SDC) $(CHAN_SETUP) \
     $(CHAN_FLOW)/route.tcl tools/pnr.mk FORCE
 	$(chan_stamp)
 
-# The final database is release 1.0's with the ECO of release 1.1 applied.
-$(CHAN_SIG)/6_final: $(RELEASE_1_0_STAMP) $(CHAN_START) $(CHAN_SDC) $(CHAN_SETUP) \
-    $(CHAN_FLOW)/eco.tcl $(wildcard $(CHAN_FLOW)/eco/*.tcl) flow/lib/eco_edit.tcl \
-    flow/lib/spares.tcl $(CHAN_BUILD)/eco/edits.checked FORCE
+$(CHAN_SIG)/6_final: $(CHAN_BUILD)/6_route.odb $(CHAN_SDC) $(CHAN_SETUP) \
+    $(CHAN_FLOW)/final.tcl FORCE
 	$(chan_stamp)
 
 $(CHAN_SIG)/views: $(CHAN_BUILD)/6_final.odb $(CHAN_SDC) $(CHAN_SETUP) \
@@ -115,33 +113,7 @@ $(CHAN_BUILD)/6_route.odb: $(CHAN_SIG)/6_route
 	$(call run_stage,6_route,route.tcl,detail)
 
 $(CHAN_BUILD)/6_final.odb $(CHAN_BUILD)/final/spica_chan.def &: $(CHAN_SIG)/6_final
-	$(call run_stage,6_final,eco.tcl,eco)
-
-# ----------------------------------------------------------------------------
-# ECO edits
-# ----------------------------------------------------------------------------
-
-# The committed netlist edits must be the ones that the released netlist and
-# the synthesized RTL give now; make eco-edits-chan writes them afresh.
-CHAN_ECO_EDITS := $(CHAN_FLOW)/eco/10_scrub_hold.tcl
-CHAN_ECO_ARGS   = --old $(CHAN_START_V) --new $(CHAN_NETLIST) \
-                  $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) --flop SDFHx1_ASAP7_75t_R
-
-$(CHAN_BUILD)/eco/edits.sha256: FORCE $(RELEASE_1_0_STAMP) $(CHAN_NETLIST)
-	@$(call content_stamp,$@,scripts/eco_netlist.py $(CHAN_START_V) $(CHAN_NETLIST) $(CHAN_ECO_EDITS),)
-
-$(CHAN_BUILD)/eco/edits.checked: $(CHAN_BUILD)/eco/edits.sha256
-	python3 scripts/eco_netlist.py $(CHAN_ECO_ARGS) --out $(CHAN_BUILD)/eco/$(notdir $(CHAN_ECO_EDITS)) \
-	  > $(CHAN_BUILD)/eco/edits.log 2>&1 || { tail -n 20 $(CHAN_BUILD)/eco/edits.log; exit 1; }
-	grep -h '^eco_netlist:  *[a-z]' $(CHAN_BUILD)/eco/edits.log | grep -v changed
-	cmp $(CHAN_BUILD)/eco/$(notdir $(CHAN_ECO_EDITS)) $(CHAN_ECO_EDITS) \
-	  || { echo "$(CHAN_ECO_EDITS) differs from the edits of the current netlists"; exit 1; }
-	touch $@
-
-.PHONY: eco-edits-chan
-eco-edits-chan: $(RELEASE_1_0_STAMP) $(CHAN_NETLIST)
-	mkdir -p $(CHAN_BUILD)/eco
-	python3 scripts/eco_netlist.py $(CHAN_ECO_ARGS) --out $(CHAN_ECO_EDITS)
+	$(call run_stage,6_final,final.tcl,final)
 
 # ----------------------------------------------------------------------------
 # Picture
@@ -194,13 +166,11 @@ $(CHAN_BUILD)/views/spica_chan.gds: $(CHAN_BUILD)/final/spica_chan.gds
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
 
-CHECK_DEF  ?= $(RELEASE_1_0_TREE)/build/spica_chan/3_place.def
+CHECK_DEF  ?= $(CHAN_BUILD)/3_place.def
 CHECK_BAD  := tests/cases/check_floorplan_bad
 
-# Halos are judged on legal cells, so the check reads the detailed
-# placement. That is release 1.0's, which the ECO kept: sign-off's [frozen]
-# shows that no placed cell moved and the outline stayed.
-check-floorplan: $(RELEASE_1_0_STAMP)
+# Halos are judged on legal cells, so the check reads the detailed placement.
+check-floorplan: $(CHAN_BUILD)/3_place.odb
 	@mkdir -p $(CHAN_LOGS)
 	$(CHAN_ENV) CHECK_DEF=$(CHECK_DEF) $(CHAN_PNR) scripts/check_floorplan.tcl \
 	  > $(CHAN_LOGS)/check_floorplan.out 2>&1; status=$$?; \
@@ -217,3 +187,4 @@ check-floorplan-fails:
 	  grep -q "^FAIL $$check " $(CHAN_LOGS)/check_floorplan_bad.out || \
 	    { echo "check_floorplan missed the fault in $$check"; exit 1; }; done
 	@echo "check_floorplan rejected the faulty layout as expected"
+

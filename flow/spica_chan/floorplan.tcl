@@ -217,7 +217,7 @@ set spine_pins [concat \
   [bus_bits tb_count 16] [bus_bits crd_ok 8] \
   gnt_valid [bus_bits gnt_port 3] \
   req_first_valid [bus_bits req_first_port 3] [bus_bits req_urgent 8] \
-  [bus_bits req_deficit 8] req_hold \
+  [bus_bits req_deficit 8] [bus_bits req_hold 3] \
   req_stored_valid [bus_bits req_stored_port 3] core_rst_n \
   xb_valid [bus_bits xb_port 3] [bus_bits xb_id 11] xb_last xb_err \
   [bus_bits xb_data 128] \

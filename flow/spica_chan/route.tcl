@@ -19,6 +19,12 @@ if {$step eq "global"} {
   estimate_parasitics -placement
   read_tree_constraints $::env(CHAN_SDC) $free_test_ports
 
+  # Spare groups take free sites once the tree is built, so that their tied
+  # flops stay out of it and their tie nets are routed with the rest.
+  source [file dirname [info script]]/../lib/spares.tcl
+  file mkdir $build_dir/reports
+  place_spares $build_dir/reports/spares.txt
+
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
   set_global_routing_layer_adjustment $route_signal_layers $route_adjustment
 

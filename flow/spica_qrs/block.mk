@@ -27,7 +27,6 @@ QRS_ENV = FLOW_HOME=$(FLOW_HOME) \
           CHAN_LEF=$(QRS_CHAN_LEF) \
           CHAN_LIB=$(QRS_CHAN_LIB) \
           CHAN_LIB_FAST=$(QRS_CHAN_LIB_FAST) \
-          QRS_START_DEF=$(QRS_START_DEF) \
           QRS_ROUTED_REPAIR='$(QRS_ROUTED_REPAIR)'
 
 # Every stage reads the constraints and the partition's timing views afresh,
@@ -71,43 +70,11 @@ $(QRS_BUILD)/cts.sha256: FORCE $(QRS_BUILD)/3_place.odb
 $(QRS_BUILD)/4_cts.odb: $(QRS_BUILD)/cts.sha256
 	$(call qrs_stage,4_cts,clock.tcl)
 
-# The routed top is release 1.0's with the ECO of release 1.1 applied; the
-# stages before it make a layout from scratch and are not part of it.
-QRS_ECO_INPUTS = $(QRS_FLOW)/eco_release.tcl $(wildcard $(QRS_FLOW)/eco/*.tcl) flow/lib/eco_edit.tcl \
-                 flow/lib/spares.tcl $(QRS_START_DEF) $(QRS_CHAN_LEF) $(QRS_BUILD)/eco/edits.checked
-
-$(QRS_BUILD)/route.sha256: FORCE $(RELEASE_1_0_STAMP) $(QRS_BUILD)/eco/edits.checked
-	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_ECO_INPUTS),)
+$(QRS_BUILD)/route.sha256: FORCE $(QRS_BUILD)/4_cts.odb
+	@$(call content_stamp,$@,$(QRS_COMMON) $(QRS_FLOW)/route.tcl flow/lib/spares.tcl $(QRS_BUILD)/4_cts.odb,)
 
 $(QRS_BUILD)/5_route.odb: $(QRS_BUILD)/route.sha256
-	$(call qrs_stage,5_route,eco_release.tcl)
-
-# ----------------------------------------------------------------------------
-# ECO edits
-# ----------------------------------------------------------------------------
-
-# The committed netlist edits must be the ones that the released netlist and
-# the synthesized RTL give now; make eco-edits-qrs writes them afresh.
-QRS_ECO_EDITS := $(QRS_FLOW)/eco/10_scrub_hold.tcl
-QRS_ECO_ARGS   = --old $(QRS_START_V) --new $(QRS_BUILD)/1_synth.v \
-                 $(addprefix --lib ,$(SLOW_LIBS) $(CHAN_START_LIB) $(QRS_CHAN_LIB)) \
-                 --flop SDFHx4_ASAP7_75t_L --inverter INVx3_ASAP7_75t_L --hints $(QRS_FLOW)/eco/hints.txt
-
-$(QRS_BUILD)/eco/edits.sha256: FORCE $(RELEASE_1_0_STAMP) $(QRS_BUILD)/1_synth.v
-	@$(call content_stamp,$@,scripts/eco_netlist.py $(QRS_START_V) $(QRS_BUILD)/1_synth.v $(QRS_ECO_EDITS) $(QRS_FLOW)/eco/hints.txt,)
-
-$(QRS_BUILD)/eco/edits.checked: $(QRS_BUILD)/eco/edits.sha256
-	python3 scripts/eco_netlist.py $(QRS_ECO_ARGS) --out $(QRS_BUILD)/eco/$(notdir $(QRS_ECO_EDITS)) \
-	  > $(QRS_BUILD)/eco/edits.log 2>&1 || { tail -n 20 $(QRS_BUILD)/eco/edits.log; exit 1; }
-	grep -h '^eco_netlist:  *[a-z]' $(QRS_BUILD)/eco/edits.log | grep -v changed
-	cmp $(QRS_BUILD)/eco/$(notdir $(QRS_ECO_EDITS)) $(QRS_ECO_EDITS) \
-	  || { echo "$(QRS_ECO_EDITS) differs from the edits of the current netlists"; exit 1; }
-	touch $@
-
-.PHONY: eco-edits-qrs
-eco-edits-qrs: $(RELEASE_1_0_STAMP) $(QRS_BUILD)/1_synth.v
-	mkdir -p $(QRS_BUILD)/eco
-	python3 scripts/eco_netlist.py $(QRS_ECO_ARGS) --out $(QRS_ECO_EDITS)
+	$(call qrs_stage,5_route,route.tcl)
 
 # ----------------------------------------------------------------------------
 # ECO

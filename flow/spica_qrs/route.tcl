@@ -14,6 +14,16 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+# The groups take free sites once the trees are built, so that their tied
+# flops stay out of them and their tie nets are routed with the rest.
+source [file join [file dirname [info script]] .. lib spares.tcl]
+file mkdir $build_dir/reports
+place_spares $build_dir/reports/spares.txt
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
