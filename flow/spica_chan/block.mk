@@ -26,7 +26,8 @@ CHAN_ENV = CHAN_BUILD=$(CHAN_BUILD) CHAN_NETLIST=$(CHAN_NETLIST) \
 
 
 .PHONY: floorplan-chan place-chan-gpl place-chan cts-chan route-chan \
-        views-chan gds-chan check-floorplan check-floorplan-fails picture-chan
+        views-chan gds-chan check-floorplan check-floorplan-fails picture-chan \
+        eco-chan eco-metal-fails
 
 floorplan-chan: $(CHAN_BUILD)/2_floorplan.odb
 place-chan-gpl: $(CHAN_BUILD)/3_gpl.odb
@@ -188,3 +189,34 @@ check-floorplan-fails:
 	    { echo "check_floorplan missed the fault in $$check"; exit 1; }; done
 	@echo "check_floorplan rejected the faulty layout as expected"
 
+# ----------------------------------------------------------------------------
+# ECO on the final database
+# ----------------------------------------------------------------------------
+
+# The next change to a released partition starts from this build's final
+# database: make eco-chan CHAN_ECO_EDITS=FOLDER, with CHAN_ECO_STAGE eco
+# (functional), eco_metal (spare cells only) or eco_spare (spare cells and
+# swept cones). The ECO writes its own final database in CHAN_ECO_BUILD.
+CHAN_ECO_STAGE ?= eco
+CHAN_ECO_BUILD ?= build/eco/spica_chan
+CHAN_ECO_EDITS ?=
+
+eco-chan: $(CHAN_BUILD)/6_final.odb
+	test -n "$(CHAN_ECO_EDITS)" && test -d "$(CHAN_ECO_EDITS)"
+	@mkdir -p $(CHAN_ECO_BUILD)/logs
+	$(CHAN_ENV) CHAN_BUILD=$(CHAN_ECO_BUILD) CHAN_START=$(CHAN_BUILD)/6_final.odb CHAN_ECO_EDITS=$(CHAN_ECO_EDITS) \
+	  CHAN_STEP=eco $(CHAN_PNR) -log $(CHAN_ECO_BUILD)/logs/6_final.log $(CHAN_FLOW)/$(CHAN_ECO_STAGE).tcl \
+	  > $(CHAN_ECO_BUILD)/logs/6_final.out 2>&1 || (tail -30 $(CHAN_ECO_BUILD)/logs/6_final.out; exit 1)
+	@grep 'FLOW NOTE' $(CHAN_ECO_BUILD)/logs/6_final.out | tail -12
+
+# The metal-only stage must stop on an edit that adds a cell.
+CHAN_BAD_EDITS := tests/cases/eco_metal_adds_cell
+
+eco-metal-fails: $(CHAN_BUILD)/6_final.odb
+	@mkdir -p build/eco/cases/logs
+	@if $(CHAN_ENV) CHAN_BUILD=build/eco/cases CHAN_START=$(CHAN_BUILD)/6_final.odb CHAN_ECO_EDITS=$(CHAN_BAD_EDITS) \
+	    CHAN_STEP=eco $(CHAN_PNR) $(CHAN_FLOW)/eco_metal.tcl > build/eco/cases/logs/eco_metal_bad.out 2>&1; then \
+	  echo "eco_metal.tcl passed an edit that adds a cell"; exit 1; fi
+	@grep -h 'FLOW FAIL' build/eco/cases/logs/eco_metal_bad.out
+	@grep -q 'FLOW FAIL.*added or removed cells' build/eco/cases/logs/eco_metal_bad.out
+	@echo "eco-metal-fails: the stage stopped on the added cell"

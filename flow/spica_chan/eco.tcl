@@ -1,12 +1,12 @@
 # ============================================================================
 # eco.tcl
-# Functional ECO and spares on the released spica_chan
+# Functional ECO on a released spica_chan
 # ============================================================================
 
-# Release 1.1 starts from the final database of release 1.0. The netlist
-# edits under eco/ run first, then only the new cells are placed, the spare
-# groups go into free sites, and only touched nets are routed again. No
-# stage before this one runs on the new netlist.
+# A functional ECO starts from the final database of a release. The netlist
+# edits in CHAN_ECO_EDITS run first, then only the new cells are placed and
+# only touched nets are routed again. The release's spare groups stay where
+# they are. No stage before this one runs on the new netlist.
 source [file dirname [info script]]/setup.tcl
 
 read_db $::env(CHAN_START)
@@ -39,7 +39,7 @@ stage_note "[llength $held] released cells held in place"
 
 global_route -start_incremental
 source [file dirname [info script]]/../lib/eco_edit.tcl
-foreach edit [lsort [glob -nocomplain [file dirname [info script]]/eco/*.tcl]] {
+foreach edit [lsort [glob $::env(CHAN_ECO_EDITS)/*.tcl]] {
   stage_note "ECO [file tail $edit]"
   source $edit
 }
@@ -53,10 +53,7 @@ detailed_placement
 global_connect
 check_placement
 
-source [file dirname [info script]]/../lib/spares.tcl
 file mkdir $build_dir/reports
-place_spares $build_dir/reports/spares.txt
-
 global_route -end_incremental -congestion_report_file $build_dir/reports/6_final.congestion.rpt
 eco_unroute_touched
 

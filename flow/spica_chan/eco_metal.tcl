@@ -1,10 +1,10 @@
 # ============================================================================
 # eco_metal.tcl
-# Metal-only ECO of release 1.2 on spica_chan
+# Metal-only ECO on a released spica_chan
 # ============================================================================
 
-# Release 1.2 starts from the final database of release 1.1. The edits under
-# eco/release-1.2 join spare cells into the logic; no cell is added, removed,
+# A metal-only ECO starts from the final database of a release. The edits in
+# CHAN_ECO_EDITS join spare cells into the logic; no cell is added, removed,
 # moved or resized, fill included, and only touched nets are routed again.
 # The router's repair does not run, since it adds and sizes cells.
 source [file dirname [info script]]/setup.tcl
@@ -40,9 +40,7 @@ report_timing_summary 6_start
 global_route -start_incremental
 source [file dirname [info script]]/../lib/eco_edit.tcl
 source [file dirname [info script]]/../lib/eco_metal.tcl
-set edit_dir [expr {[info exists ::env(CHAN_ECO_EDITS)] ? $::env(CHAN_ECO_EDITS) \
-                                                         : "[file dirname [info script]]/eco/release-1.2"}]
-foreach edit [lsort [glob $edit_dir/*.tcl]] {
+foreach edit [lsort [glob $::env(CHAN_ECO_EDITS)/*.tcl]] {
   stage_note "ECO [file tail $edit]"
   source $edit
 }

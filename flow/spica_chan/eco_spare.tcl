@@ -1,10 +1,10 @@
 # ============================================================================
 # eco_spare.tcl
-# Spare-cell ECO of release 1.3 on spica_chan
+# Spare-cell ECO on a released spica_chan
 # ============================================================================
 
-# Release 1.3 starts from the final database of release 1.2. The edits under
-# eco/release-1.3 join spare cells into the logic and may tie a gate input
+# A spare-cell ECO starts from the final database of a release. The edits in
+# CHAN_ECO_EDITS join spare cells into the logic and may tie a gate input
 # to a constant spare; the cone left without loads is swept and its sites
 # are filled again. No other cell is added, moved or resized, and only
 # touched nets are routed again. The router's repair does not run, since it

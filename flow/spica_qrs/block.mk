@@ -3,7 +3,7 @@
 # Layout stages and clock checks of spica_qrs
 # ============================================================================
 
-.PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs eco-qrs picture-qrs \
+.PHONY: floorplan-qrs place-qrs cts-qrs route-qrs gds-qrs eco-qrs eco-release-qrs picture-qrs \
         check-channels check-channels-fails check-htree check-htree-fails \
         check-htree-sta check-htree-sta-fails
 
@@ -93,6 +93,17 @@ $(QRS_BUILD)/eco.sha256: FORCE $(QRS_BUILD)/5_route.odb
 
 $(QRS_BUILD)/7_eco.odb: $(QRS_BUILD)/eco.sha256
 	$(call qrs_stage,7_eco,eco.tcl,QRS_ECO_SPEF_SLOW=$(QRS_ECO_SPEF_SLOW) QRS_ECO_SPEF_FAST=$(QRS_ECO_SPEF_FAST))
+
+# A functional ECO starts from this build's routed DEF: make eco-release-qrs
+# QRS_ECO_EDITS=FOLDER writes the changed top as the 5_route stage of
+# QRS_ECO_BUILD.
+QRS_ECO_BUILD ?= build/eco/spica_qrs
+QRS_ECO_EDITS ?=
+
+eco-release-qrs: $(QRS_BUILD)/5_route.odb
+	test -n "$(QRS_ECO_EDITS)" && test -d "$(QRS_ECO_EDITS)"
+	$(call qrs_stage,eco_release,eco_release.tcl,QRS_BUILD=$(QRS_ECO_BUILD) QRS_START_DEF=$(QRS_BUILD)/5_route.def \
+	  QRS_ECO_EDITS=$(QRS_ECO_EDITS))
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -1,34 +1,20 @@
 # ============================================================================
 # eco_release.tcl
-# Functional ECO and spares on the released spica_qrs
+# Functional ECO on the routed spica_qrs
 # ============================================================================
 
-# Release 1.1 starts from the routed DEF of release 1.0, read with the new
-# partition abstract. The netlist edits under eco/ run first, then only the
-# new cells are placed, the spare groups go into free sites, and only
-# touched nets are routed again. The result is written as the 5_route
-# stage, which every later step reads.
+# An ECO starts from the routed DEF of a released top, read with the
+# partition abstract at hand. The netlist edits in QRS_ECO_EDITS run first,
+# then only the new cells are placed and only touched nets are routed
+# again. The spare groups of the release stay where they are. The result is
+# written as the 5_route stage of the ECO's build, which every later step
+# reads.
 source [file join [file dirname [info script]] setup.tcl]
 read_technology
-
-# The released pin req_hold of the partitions is gone from the abstract, so
-# its net connections are dropped from the start before it is read; the
-# edits connect the class hold pins.
-set start [open $::env(QRS_START_DEF)]
-set text  [read $start]
-close $start
-set dropped [regsub -all {\( u_chan\d req_hold \)} $text {} text]
-if {$dropped != 4} {
-  stage_fail "expected 4 released req_hold connections in the start, found $dropped"
-}
-file mkdir $build_dir/eco
-set start [open $build_dir/eco/start.def w]
-puts -nonewline $start $text
-close $start
-unset text
-read_def $build_dir/eco/start.def
+read_def $::env(QRS_START_DEF)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+file mkdir $build_dir/eco $build_dir/reports
 
 set_wire_parasitics
 set_dont_use $dont_use_cells
@@ -56,13 +42,13 @@ stage_note "[llength $held] released cells held in place"
 
 global_route -start_incremental
 source [file join [file dirname [info script]] .. lib eco_edit.tcl]
-foreach edit [lsort [glob -nocomplain [file join [file dirname [info script]] eco *.tcl]]] {
+foreach edit [lsort [glob [file join $::env(QRS_ECO_EDITS) *.tcl]]] {
   stage_note "ECO [file tail $edit]"
   source $edit
 }
 
 # ----------------------------------------------------------------------------
-# New cells and spares
+# New cells
 # ----------------------------------------------------------------------------
 
 eco_place_added
@@ -70,15 +56,12 @@ detailed_placement
 global_connect
 check_placement
 
-source [file join [file dirname [info script]] .. lib spares.tcl]
-file mkdir $build_dir/reports
 set fill_masters {}
 foreach flavour {R L SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_masters ${cell}_ASAP7_75t_$flavour
   }
 }
-place_spares $build_dir/reports/spares.txt
 
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_route.congestion.rpt
 eco_unroute_touched
