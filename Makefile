@@ -169,3 +169,20 @@ layouts:
 # make handoff packs what make signoff built into build/handoff with its
 # manifest; make views-update copies the partition's views into views/.
 include flow/handoff.mk
+
+# ----------------------------------------------------------------------------
+# Listed miss
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-open
+
+# +test=shared_ports asserts the specification's division of a shared
+# master port (finding DR-29, open). It fails on the release 1.2 rule, so it
+# stands outside the sign-off runs until the rule of release 2.0 meets it,
+# and this target fails while the finding is open.
+bench-open:
+	$(MAKE) bench
+	$(TB_BUILD)/bench/obj/spica_tb +test=shared_ports +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bench/shared_ports.log 2>&1; \
+	  grep -h 'largest share error\|^FIGURE' $(TB_BUILD)/bench/shared_ports.log; \
+	  verdict=$$(grep -v '^- \|^FIGURE ' $(TB_BUILD)/bench/shared_ports.log | grep -v '^$$' | tail -1); \
+	  echo "shared_ports: $$verdict"; test "$$verdict" = "BENCH PASS"
