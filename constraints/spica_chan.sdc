@@ -79,14 +79,17 @@ set_load 5 [all_outputs]
 # outputs take a minimum delay of -60.
 # Every other minimum delay is zero, since any spine or strip path adds a
 # clock to output delay. In shift the top gives its ports 40% of the period,
-# and the partition adds the strip and spine wires on top.
+# and the partition adds the strip and spine wires on top. gnt_lost and
+# gnt_keep leave the spine allocator's registers beside gnt_port and enter
+# the partition's grant register beside gnt_valid, so they take the control
+# budget.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 set channel_inputs  [get_ports {ch_rvalid ch_rdata[*] ch_rside[*]}]
 set channel_outputs [get_ports {ch_rready}]
-set control_inputs  [get_ports {core_rst_n gnt_valid gnt_port[*] crd_ok[*]
-                                scan_en test_mode}]
+set control_inputs  [get_ports {core_rst_n gnt_valid gnt_lost gnt_keep gnt_port[*]
+                                crd_ok[*] scan_en test_mode}]
 set setting_inputs  [get_ports {cfg_quantum[*] cfg_threshold[*]
                                 cfg_chan_enable tb_count[*]}]
 set scan_inputs     [get_ports {scan_in[*]}]

@@ -56,15 +56,15 @@ output_ns  = [0.000, 4.050]
 
 # control inputs, func
 [[timing.port]]
-name       = ["core_rst_n", "gnt_valid", "gnt_port", "crd_ok", "scan_en",
-             "test_mode"]
+name       = ["core_rst_n", "gnt_valid", "gnt_lost", "gnt_keep", "gnt_port",
+             "crd_ok", "scan_en", "test_mode"]
 modes      = ["func"]
 input_ns   = [0.000, 0.300]
 
 # control inputs, shift
 [[timing.port]]
-name       = ["core_rst_n", "gnt_valid", "gnt_port", "crd_ok", "scan_en",
-             "test_mode"]
+name       = ["core_rst_n", "gnt_valid", "gnt_lost", "gnt_keep", "gnt_port",
+             "crd_ok", "scan_en", "test_mode"]
 modes      = ["shift"]
 input_ns   = [0.000, 4.000]
 

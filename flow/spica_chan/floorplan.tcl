@@ -215,7 +215,7 @@ place_pin_span $channel_link west $pin_layer_upper $bank_low $bank_high
 set spine_pins [concat \
   cfg_chan_enable [bus_bits cfg_quantum 64] [bus_bits cfg_threshold 128] \
   [bus_bits tb_count 16] [bus_bits crd_ok 8] \
-  gnt_valid [bus_bits gnt_port 3] \
+  gnt_valid gnt_lost gnt_keep [bus_bits gnt_port 3] \
   req_first_valid [bus_bits req_first_port 3] [bus_bits req_urgent 8] \
   [bus_bits req_deficit 8] [bus_bits req_hold 3] \
   req_stored_valid [bus_bits req_stored_port 3] core_rst_n \
