@@ -129,7 +129,7 @@ set_dont_touch [get_cells htree_*]
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $::env(QRS_SDC)
-constrain_partition_settings
+constrain_partition_budgets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

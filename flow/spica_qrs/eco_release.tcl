@@ -88,7 +88,7 @@ foreach net [$block getNets] {
 }
 set ::clock_tree_built 1
 read_constraints $::env(QRS_SDC)
-constrain_partition_settings
+constrain_partition_budgets
 set_propagated_clock [all_clocks]
 set setup_margin 0.0
 set hold_margin  10.0

@@ -11,7 +11,9 @@ set die   [$block getDieArea]
 
 # The spine is route-bound by design: about 14% of its rows hold cells, and
 # the density is kept low so that the placer spreads them along the spine.
-set place_density 0.40
+# At 0.40 the allocator of release 2.0 packed to 44% of a 12 um square at the
+# spine centre and the static drop there reached 2.2%, over the top's share.
+set place_density 0.30
 
 # ----------------------------------------------------------------------------
 # Scan flops

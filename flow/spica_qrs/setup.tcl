@@ -83,29 +83,46 @@ proc set_wire_parasitics {} {
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
   read_constraints $::env(QRS_SDC)
-  constrain_partition_settings
+  constrain_partition_budgets
   set_wire_parasitics
   set_dont_use $::dont_use_cells
 }
 
 # The top times the partitions by their views, in which the settings inputs
-# enter flops at the pins and show hundreds of ps of slack. Repair would then
-# leave the settings nets as long as it likes, although the partitions were
-# closed to a budget at those pins. For the flow only, the budget bounds the
-# path from each spine register to the pins, counted from the register's
-# clock pin, whose arrival lies within 20 ps of the partitions' mean.
-proc constrain_partition_settings {} {
+# enter flops at the pins and the status outputs leave flops early, so both
+# show hundreds of ps of slack. Repair would then leave those nets as long as
+# it likes, although the partitions were closed to a budget at those pins.
+# For the flow only, the settings budget bounds the path from each spine
+# register to the pins, counted from the register's clock pin, whose arrival
+# lies within 20 ps of the partitions' mean. The status budget less the setup
+# uncertainty bounds the path from the pins to the register file, which cuts
+# the paths through those pins in the flow.
+proc constrain_partition_budgets {} {
   set sdc [open $::env(CHAN_SDC)]
   set text [read $sdc]
   close $sdc
-  if {![regexp {set\s+setting_budget\s+\[dict get \{func (\d+)} $text -> budget]} {
+  if {![regexp {set\s+setting_budget\s+\[dict get \{func (\d+)} $text -> setting_budget]} {
     stage_fail "no settings budget in $::env(CHAN_SDC)"
   }
+  if {![regexp {set\s+status_budget\s+\[dict get \{func (\d+)} $text -> status_budget]} {
+    stage_fail "no status budget in $::env(CHAN_SDC)"
+  }
+  if {![regexp {set_clock_uncertainty\s+-setup\s+(\d+)} $text -> uncertainty]} {
+    stage_fail "no setup uncertainty in $::env(CHAN_SDC)"
+  }
+
   set pins [get_pins -quiet {u_chan*/cfg_* u_chan*/tb_count*}]
   if {[llength $pins] == 0} {
     stage_fail "no partition settings pins"
   }
-  set_max_delay -ignore_clock_latency $budget -from [get_clocks core_clk] -to $pins
+  set_max_delay -ignore_clock_latency $setting_budget -from [get_clocks core_clk] -to $pins
+
+  set pins [get_pins -quiet {u_chan*/sts_*}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition status pins"
+  }
+  set_max_delay -ignore_clock_latency [expr {$status_budget - $uncertainty}] -from $pins \
+    -to [get_clocks core_clk]
 }
 
 # The partitions repair hold at their channel inputs to a budget of 0 behind
