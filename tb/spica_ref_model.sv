@@ -170,7 +170,7 @@ module spica_ref_model #(
   endtask
 
   // ==========================================================================
-  // Scheduler of one partition
+  // Schedulers and allocator
   // ==========================================================================
 
   // Cycles from a beat on the link to its port list and to the spine's beat
@@ -183,6 +183,12 @@ module spica_ref_model #(
   localparam int TO_PORT       = 6;
   localparam int JUDGED        = TO_ALLOCATOR + TO_SCHEDULER;
   localparam int MODEL_CYCLES  = 2048;
+  localparam int HISTORY       = 8;
+
+  // Grant order of each partition predicted by predict_orders, and the
+  // allocations in it that the rotating state of the spine decides
+  int          predicted   [CHANNELS][$];
+  int          unresolved  [CHANNELS];
 
   task automatic log_start();
     for (int n = 0; n < CHANNELS; n++) begin
@@ -205,48 +211,63 @@ module spica_ref_model #(
     return -1;
   endfunction
 
-  // Grant order of a partition that starts from its reset state, with its
-  // ports enabled together and no other partition holding beats for them.
-  // The beats are those logged since log_start, the masters return credits
-  // at once, and only a stamp that is overdue on arrival makes a burst
-  // urgent. Cycle 0 is the first cycle in which the credit flags are set,
-  // which is the allocation of the partition's first delivered beat.
-  // ambiguous counts fill-pass picks that the rotating order would decide.
-  task automatic predict_order(input int channel, input int quanta [PORTS], output int order [$],
-                               output int ambiguous);
-    int  share      [PORTS];
-    int  deficit    [PORTS];
-    int  charged    [PORTS];
-    int  arrived    [PORTS];
-    int  renewed    [PORTS];
-    int  received   [PORTS];
-    int  allotted   [PORTS];
-    int  listed     [PORTS];
-    int  counted    [PORTS];
-    int  delayed    [PORTS];
-    bit  losing     [PORTS];
-    bit  losing_now [PORTS];
-    bit  eligible   [PORTS];
-    bit  urgent_now [PORTS];
-    bit  holding    [PORTS];
-    bit  urgent_pick[PORTS];
-    bit  grantable  [PORTS];
-    int  received_at [MODEL_CYCLES][PORTS];
-    logic [PORTS-1:0] urgent_at   [MODEL_CYCLES];
-    logic [PORTS-1:0] positive_at [MODEL_CYCLES];
-    int  choice_at   [MODEL_CYCLES];
-    int  grant_at    [MODEL_CYCLES + TO_SCHEDULER];
+  // Grant order of every partition from the reset state, with the ports
+  // enabled together. The beats are those logged since log_start, the
+  // masters return credits at once, and only a stamp that is overdue on
+  // arrival makes a burst urgent. Cycle 0 is the first cycle in which the
+  // credit flags are set, the allocation of the first delivered beat.
+  //
+  // The first pass gives each port to an urgent first choice, else by the
+  // port's round-robin pointer, and returns gnt_lost and gnt_keep to the
+  // partitions whose first choice another took. The pointers' start, the
+  // turn token and the fill turn are not seen at the ports, so an
+  // allocation that they decide is counted in unresolved: a contest of
+  // equals on a port that has had no winner yet, a fill pick between ports
+  // of equal rank, and free ports that several waiting partitions could take.
+  task automatic predict_orders(input int quanta [PORTS]);
+    int  share          [PORTS];
+    int  deficit        [CHANNELS][PORTS];
+    int  received       [CHANNELS][PORTS];
+    int  allotted       [CHANNELS][PORTS];
+    int  listed         [CHANNELS][PORTS];
+    int  counted        [CHANNELS][PORTS];
+    bit  losing         [CHANNELS][PORTS];
+    bit  grantable      [CHANNELS][PORTS];
+    int  pointer        [CHANNELS];
+    int  urgent_pointer [CHANNELS];
+    int  port_pointer   [PORTS];
+    int  received_at    [HISTORY][CHANNELS][PORTS];
+    bit  urgent_at      [HISTORY][CHANNELS][PORTS];
+    bit  positive_at    [HISTORY][CHANNELS][PORTS];
+    int  choice_at      [HISTORY][CHANNELS];
+    int  grant_at       [HISTORY][CHANNELS];
+    bit  lost_at        [HISTORY][CHANNELS];
+    bit  keep_at        [HISTORY][CHANNELS];
+    int  charged        [PORTS];
+    int  arrived        [PORTS];
+    int  renewed        [PORTS];
+    bit  losing_now     [PORTS];
+    bit  eligible       [PORTS];
+    bit  urgent_now     [PORTS];
+    bit  holding        [PORTS];
+    bit  urgent_pick    [PORTS];
+    int  first          [CHANNELS];
+    int  winner         [PORTS];
+    bit  winner_urgent  [PORTS];
+    bit  waiting        [CHANNELS];
+    bit  taken          [PORTS];
     int  largest = 1;
-    int  pointer = 0;
-    int  urgent_pointer = 0;
-    int  origin;
-    int  total = 0;
+    int  origin  = 1 << 30;
+    int  total   = 0;
+    int  placed  = 0;
+    int  now;
+    int  mask_at;
     int  grant;
     int  choice;
     int  sent;
     int  next_port;
     int  urgent_port;
-    int  best;
+    int  delayed;
     bit  missed;
     bit  pass;
     bit  stay;
@@ -254,119 +275,201 @@ module spica_ref_model #(
     bit  new_round;
     bit  others;
 
-    order.delete();
-    ambiguous = 0;
-    if (seen_cycle[channel].size() == 0)
-      return;
-    origin = seen_cycle[channel][0] - TO_PORT;
-    for (int m = 0; m < PORTS; m++) begin
-      share[m]    = (quanta[m] == 0) ? 1 : quanta[m];
-      largest     = (share[m] > largest) ? share[m] : largest;
-      deficit[m]  = 0;
-      losing[m]   = 1'b0;
-      received[m] = 0;
-      allotted[m] = 0;
-      total      += logged[channel][m].size();
+    for (int n = 0; n < CHANNELS; n++) begin
+      predicted[n].delete();
+      unresolved[n] = 0;
+      if (seen_cycle[n].size() > 0 && seen_cycle[n][0] - TO_PORT < origin)
+        origin = seen_cycle[n][0] - TO_PORT;
     end
-    for (int k = 0; k < MODEL_CYCLES + TO_SCHEDULER; k++)
-      grant_at[k] = -1;
+    if (origin == 1 << 30)
+      return;
 
-    for (int k = 0; order.size() < total && k < MODEL_CYCLES; k++) begin
-
-      // Inputs of the cycle
-      grant = grant_at[k];
+    for (int m = 0; m < PORTS; m++) begin
+      share[m]        = (quanta[m] == 0) ? 1 : quanta[m];
+      largest         = (share[m] > largest) ? share[m] : largest;
+      port_pointer[m] = -1;
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      pointer[n]        = 0;
+      urgent_pointer[n] = 0;
       for (int m = 0; m < PORTS; m++) begin
-        listed[m]  = 0;
-        counted[m] = 0;
-        foreach (logged[channel][m][i]) begin
-          if (logged[channel][m][i].cycle + TO_LIST <= origin + k)
-            listed[m]++;
-          if (logged[channel][m][i].cycle + TO_COUNTER <= origin + k)
-            counted[m]++;
+        deficit[n][m]  = 0;
+        losing[n][m]   = 1'b0;
+        received[n][m] = 0;
+        allotted[n][m] = 0;
+        listed[n][m]   = 0;
+        counted[n][m]  = 0;
+        total         += logged[n][m].size();
+      end
+      for (int h = 0; h < HISTORY; h++) begin
+        choice_at[h][n] = -1;
+        grant_at[h][n]  = -1;
+        lost_at[h][n]   = 1'b0;
+        keep_at[h][n]   = 1'b0;
+      end
+    end
+
+    for (int k = 0; placed < total && k < MODEL_CYCLES; k++) begin
+      now = k % HISTORY;
+
+      // ----------------------------------------------------------------------
+      // Schedulers
+      // ----------------------------------------------------------------------
+
+      for (int n = 0; n < CHANNELS; n++) begin
+        grant = grant_at[now][n];
+
+        // Inputs of the cycle
+        for (int m = 0; m < PORTS; m++) begin
+          while (listed[n][m] < logged[n][m].size()
+                 && logged[n][m][listed[n][m]].cycle + TO_LIST <= origin + k)
+            listed[n][m]++;
+          while (counted[n][m] < logged[n][m].size()
+                 && logged[n][m][counted[n][m]].cycle + TO_COUNTER <= origin + k)
+            counted[n][m]++;
+          eligible[m] = listed[n][m] > received[n][m];
+
+          // The urgent flag follows the head burst through the head and the
+          // flag registers, two cycles behind the grants
+          delayed = (k >= 2) ? received_at[(k - 2) % HISTORY][n][m] : 0;
+          urgent_now[m] = delayed < listed[n][m]
+                       && logged[n][m][delayed].due < logged[n][m][delayed].cycle;
         end
-        eligible[m] = listed[m] > received[m];
 
-        // The urgent flag follows the head burst through the head and the
-        // flag registers, two cycles behind the grants
-        delayed[m] = (k >= 2) ? received_at[k - 2][m] : 0;
-        urgent_now[m] = delayed[m] < listed[m]
-                     && logged[channel][m][delayed[m]].due < logged[channel][m][delayed[m]].cycle;
+        // Charge, down to minus the largest quantum
+        for (int m = 0; m < PORTS; m++)
+          charged[m] = (m == grant && deficit[n][m] > -largest) ? deficit[n][m] - 1 : deficit[n][m];
+
+        // First choice of JUDGED cycles ago against this cycle's grant and
+        // the spine's outcome. Only a loss to another partition's first
+        // choice marks the queue, and only a loss to an equal keeps the turn.
+        sent   = (k >= JUDGED) ? choice_at[(k - JUDGED) % HISTORY][n] : -1;
+        missed = sent >= 0 && grant != sent;
+        for (int m = 0; m < PORTS; m++)
+          losing_now[m] = (losing[n][m] || (missed && lost_at[now][n] && m == sent)) && m != grant;
+
+        // Pointer, refills and new round
+        pass = missed && sent == pointer[n] && !keep_at[now][n];
+        stay = !pass && eligible[pointer[n]] && deficit[n][pointer[n]] > 0;
+        next_port = next_after(eligible, pointer[n]);
+        move = !stay && next_port >= 0;
+        others = 1'b0;
+        for (int m = 0; m < PORTS; m++) begin
+          holding[m] = eligible[m] && charged[m] > 0;
+          arrived[m] = (charged[m] > 0) ? share[m] : charged[m] + share[m];
+          others |= holding[m] && !losing_now[m];
+        end
+        new_round = holding[pointer[n]] && losing_now[pointer[n]] && !others;
+        for (int m = 0; m < PORTS; m++)
+          renewed[m] = (new_round || (move && m == next_port)) ? arrived[m] : charged[m];
+
+        // Urgent queues first, then the queue that the pointer rests on or
+        // reaches, whatever its deficit after the refill
+        for (int m = 0; m < PORTS; m++)
+          urgent_pick[m] = eligible[m] && urgent_now[m];
+        urgent_port = next_after(urgent_pick, urgent_pointer[n]);
+        if (urgent_port >= 0)
+          choice = urgent_port;
+        else if (stay)
+          choice = pointer[n];
+        else if (move)
+          choice = next_port;
+        else
+          choice = -1;
+
+        choice_at[now][n] = choice;
+        for (int m = 0; m < PORTS; m++) begin
+          urgent_at[now][n][m]   = urgent_now[m];
+          positive_at[now][n][m] = renewed[m] > 0;
+        end
+
+        if (move)
+          pointer[n] = next_port;
+        if (urgent_port >= 0)
+          urgent_pointer[n] = urgent_port;
+        for (int m = 0; m < PORTS; m++) begin
+          deficit[n][m] = renewed[m];
+          losing[n][m]  = losing_now[m];
+        end
+        if (grant >= 0)
+          received[n][grant]++;
+        for (int m = 0; m < PORTS; m++)
+          received_at[now][n][m] = received[n][m];
       end
 
-      // Charge, down to minus the largest quantum
-      for (int m = 0; m < PORTS; m++)
-        charged[m] = (m == grant && deficit[m] > -largest) ? deficit[m] - 1 : deficit[m];
+      // ----------------------------------------------------------------------
+      // Allocation
+      // ----------------------------------------------------------------------
 
-      // First choice of JUDGED cycles ago against this cycle's grant. A
-      // miss marks its queue losing only while the queue can still be sent.
-      sent   = (k >= JUDGED) ? choice_at[k - JUDGED] : -1;
-      missed = sent >= 0 && grant != sent;
-      for (int m = 0; m < PORTS; m++)
-        losing_now[m] = (losing[m] || (missed && m == sent && eligible[m])) && m != grant;
+      // No grant comes before cycle 0, so the urgent flags of cycle -1 are
+      // those of cycle 0
+      mask_at = (k >= 1) ? (k - 1) % HISTORY : now;
+      for (int n = 0; n < CHANNELS; n++) begin
+        first[n] = (k >= TO_ALLOCATOR) ? choice_at[(k - TO_ALLOCATOR) % HISTORY][n] : -1;
+        for (int m = 0; m < PORTS; m++)
+          grantable[n][m] = counted[n][m] > allotted[n][m];
+      end
 
-      // Pointer, refills and new round
-      pass = missed && sent == pointer;
-      stay = !pass && eligible[pointer] && deficit[pointer] > 0;
-      next_port = next_after(eligible, pointer);
-      move = !stay && next_port >= 0;
-      others = 1'b0;
+      // First pass: an urgent first choice wins, equals go by the port's
+      // pointer, which moves past every winner
       for (int m = 0; m < PORTS; m++) begin
-        holding[m] = eligible[m] && charged[m] > 0;
-        arrived[m] = (charged[m] > 0) ? share[m] : charged[m] + share[m];
-        others |= holding[m] && !losing_now[m];
-      end
-      new_round = holding[pointer] && losing_now[pointer] && !others;
-      for (int m = 0; m < PORTS; m++)
-        renewed[m] = (new_round || (move && m == next_port)) ? arrived[m] : charged[m];
-
-      // Urgent queues first, then the queue that the pointer rests on or
-      // reaches, whatever its deficit after the refill
-      for (int m = 0; m < PORTS; m++)
-        urgent_pick[m] = eligible[m] && urgent_now[m];
-      urgent_port = next_after(urgent_pick, urgent_pointer);
-      if (urgent_port >= 0)
-        choice = urgent_port;
-      else if (stay)
-        choice = pointer;
-      else if (move)
-        choice = next_port;
-      else
-        choice = -1;
-
-      choice_at[k] = choice;
-      for (int m = 0; m < PORTS; m++) begin
-        urgent_at[k][m]   = urgent_now[m];
-        positive_at[k][m] = renewed[m] > 0;
+        int candidates = 0;
+        int urgent     = 0;
+        winner[m]        = -1;
+        winner_urgent[m] = 1'b0;
+        for (int n = 0; n < CHANNELS; n++)
+          if (first[n] == m && grantable[n][m]) begin
+            candidates++;
+            urgent += urgent_at[mask_at][n][m];
+          end
+        if (candidates == 0)
+          continue;
+        for (int step = 0; step < CHANNELS && winner[m] < 0; step++) begin
+          int n = ((port_pointer[m] < 0) ? 0 : port_pointer[m]) + step;
+          n = n % CHANNELS;
+          if (first[n] == m && grantable[n][m] && (urgent == 0 || urgent_at[mask_at][n][m]))
+            winner[m] = n;
+        end
+        if (port_pointer[m] < 0 && ((urgent == 0 && candidates > 1) || urgent > 1))
+          for (int n = 0; n < CHANNELS; n++)
+            if (first[n] == m && grantable[n][m])
+              unresolved[n]++;
+        winner_urgent[m] = urgent_at[mask_at][winner[m]][m];
+        port_pointer[m]  = (winner[m] + 1) % CHANNELS;
       end
 
-      if (move)
-        pointer = next_port;
-      if (urgent_port >= 0)
-        urgent_pointer = urgent_port;
-      deficit = renewed;
-      losing  = losing_now;
-      if (grant >= 0)
-        received[grant]++;
-      received_at[k] = received;
+      for (int n = 0; n < CHANNELS; n++) begin
+        bit contested = first[n] >= 0 && grantable[n][first[n]];
+        lost_at[(k + TO_SCHEDULER) % HISTORY][n] = contested && winner[first[n]] != n;
+        keep_at[(k + TO_SCHEDULER) % HISTORY][n] = contested && winner[first[n]] != n
+                                                && !winner_urgent[first[n]];
+        grant_at[(k + TO_SCHEDULER) % HISTORY][n] = (contested && winner[first[n]] == n) ? first[n] : -1;
+      end
 
-      // Allocation: the first choice when the port can be granted, else the
-      // fill pass, urgent ports first, then ports with positive deficit. No
-      // grant comes before cycle 0, so the urgent flags of cycle -1 are
-      // those of cycle 0.
+      // Fill pass over the ports that no first choice took: urgent ports
+      // first, then ports with positive deficit
       for (int m = 0; m < PORTS; m++)
-        grantable[m] = counted[m] > allotted[m];
-      choice = (k >= TO_ALLOCATOR) ? choice_at[k - TO_ALLOCATOR] : -1;
-      best = -1;
-      if (choice >= 0 && grantable[choice]) begin
-        best = choice;
-      end else begin
+        taken[m] = winner[m] >= 0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        waiting[n] = 1'b0;
+        if (grant_at[(k + TO_SCHEDULER) % HISTORY][n] < 0)
+          for (int m = 0; m < PORTS; m++)
+            waiting[n] |= grantable[n][m] && !taken[m];
+      end
+      for (int n = 0; n < CHANNELS; n++) begin
+        int best = -1;
         int rank_best = -1;
         int tied = 0;
+        bit crowded = 1'b0;
+        if (!waiting[n])
+          continue;
         for (int m = 0; m < PORTS; m++) begin
           int rank;
-          if (!grantable[m])
+          if (!grantable[n][m] || taken[m])
             continue;
-          rank = (urgent_at[(k >= 1) ? k - 1 : 0][m] ? 2 : 0) + ((k >= 2 && positive_at[k - 2][m]) ? 1 : 0);
+          for (int other = 0; other < CHANNELS; other++)
+            crowded |= other != n && waiting[other] && grantable[other][m];
+          rank = (urgent_at[mask_at][n][m] ? 2 : 0) + ((k >= 2 && positive_at[(k - 2) % HISTORY][n][m]) ? 1 : 0);
           if (rank > rank_best) begin
             rank_best = rank;
             best = m;
@@ -375,13 +478,21 @@ module spica_ref_model #(
             tied++;
           end
         end
-        if (tied > 1)
-          ambiguous++;
+        if (tied > 1 || crowded)
+          unresolved[n]++;
+        if (best >= 0) begin
+          taken[best] = 1'b1;
+          grant_at[(k + TO_SCHEDULER) % HISTORY][n] = best;
+        end
       end
-      if (best >= 0) begin
-        allotted[best]++;
-        grant_at[k + TO_SCHEDULER] = best;
-        order.push_back(best);
+
+      for (int n = 0; n < CHANNELS; n++) begin
+        grant = grant_at[(k + TO_SCHEDULER) % HISTORY][n];
+        if (grant >= 0) begin
+          allotted[n][grant]++;
+          predicted[n].push_back(grant);
+          placed++;
+        end
       end
     end
   endtask

@@ -1286,15 +1286,17 @@ module spica_tb;
     drain(2000);
     u_model.log_stop();
 
+    u_model.predict_orders(quantum_now);
     for (int n = 0; n < CHANNELS; n++) begin
-      u_model.predict_order(n, quantum_now, predicted, ambiguous);
+      predicted = u_model.predicted[n];
+      ambiguous = u_model.unresolved[n];
       taken    = floor_count(u_model.seen_port[n], n, text);
       expected = floor_count(predicted, n, expected_text);
       misses   = order_misses(u_model.seen_port[n], predicted);
       $display("order after the overdue burst, partition %0d: %s, model %s (H port %0d, l port %0d)",
                n, text, expected_text, n, 4 + n);
       if (ambiguous > 0)
-        fail($sformatf("m%0d_valid: the model met %0d fill-pass picks of the rotating order in partition %0d, so the case shows nothing",
+        fail($sformatf("m%0d_valid: the model met %0d allocations that the spine's rotating state decides in partition %0d, so the case shows nothing",
                        n, ambiguous, n));
       if (taken != expected)
         fail($sformatf("m%0d_valid: %0d of the first %0d beats of partition %0d after the overdue burst went to port %0d, expected %0d",
@@ -2534,14 +2536,16 @@ module spica_tb;
     drain(2000);
     u_model.log_stop();
 
+    u_model.predict_orders(quantum_now);
     for (int n = 0; n < CHANNELS; n++) begin
-      u_model.predict_order(n, quantum_now, predicted, ambiguous);
+      predicted = u_model.predicted[n];
+      ambiguous = u_model.unresolved[n];
       misses = order_misses(u_model.seen_port[n], predicted);
       total_misses += misses;
       $display("first_miss, partition %0d: %0d of %0d grants out of the model's order\n  seen  %s\n  model %s",
                n, misses, predicted.size(), order_text(u_model.seen_port[n], n, "Nb"), order_text(predicted, n, "Nb"));
       if (ambiguous > 0)
-        fail($sformatf("m%0d_valid: the model met %0d fill-pass picks of the rotating order in partition %0d, so the case shows nothing",
+        fail($sformatf("m%0d_valid: the model met %0d allocations that the spine's rotating state decides in partition %0d, so the case shows nothing",
                        n, ambiguous, n));
       if (misses > 0)
         fail($sformatf("m%0d_valid, m%0d_valid: %0d of %0d grants of partition %0d out of the model's order",
