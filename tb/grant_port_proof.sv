@@ -31,6 +31,8 @@ module grant_port_proof
   logic [PORTS-1:0]                granted;
   logic [CHANNELS-1:0]             gnt_valid;
   logic [CHANNELS-1:0][PORT_W-1:0] gnt_port;
+  logic [CHANNELS-1:0]             gnt_lost;
+  logic [CHANNELS-1:0]             gnt_keep;
   logic [CHANNELS-1:0]             grant_valid;
   logic [CHANNELS-1:0][PORT_W-1:0] grant_port;
 
@@ -64,7 +66,9 @@ module grant_port_proof
     .grant       (grant),
     .granted     (granted),
     .gnt_valid   (gnt_valid),
-    .gnt_port    (gnt_port)
+    .gnt_port    (gnt_port),
+    .gnt_lost    (gnt_lost),
+    .gnt_keep    (gnt_keep)
   );
 
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_egress
@@ -73,8 +77,12 @@ module grant_port_proof
       .rst_n       (chan_rst_n[chan]),
       .gnt_valid   (gnt_valid[chan]),
       .gnt_port    (gnt_port[chan]),
+      .gnt_lost    (gnt_lost[chan]),
+      .gnt_keep    (gnt_keep[chan]),
       .grant_valid (grant_valid[chan]),
       .grant_port  (grant_port[chan]),
+      .grant_lost  (),
+      .grant_keep  (),
       .head_id     ('0),
       .grant_last  (1'b0),
       .grant_err   (1'b0),
@@ -112,6 +120,55 @@ module grant_port_proof
     for (int chan = 0; chan < CHANNELS; chan++)
       if (age >= 4'd8 && chan_rst_n[chan] && !grant_valid[chan])
         assert (grant_port[chan] == '0);
+  end
+
+  // Requests of the last two cycles, and cycles since the spine left reset
+  logic [1:0][CHANNELS-1:0]              sent_valid;
+  logic [1:0][CHANNELS-1:0][PORT_W-1:0]  sent_port;
+  logic [1:0][CHANNELS-1:0][PORTS-1:0]   sent_urgent;
+  logic [1:0][CHANNELS-1:0][CLASSES-1:0] sent_hold;
+  logic [1:0]                            settled = '0;
+
+  always_ff @(posedge core_clk) begin
+    sent_valid  <= {sent_valid[0], first_valid};
+    sent_port   <= {sent_port[0], first_port};
+    sent_urgent <= {sent_urgent[0], urgent};
+    sent_hold   <= {sent_hold[0], hold};
+    settled     <= spine_rst_n ? {settled[0], 1'b1} : 2'b00;
+  end
+
+  // Outcome of the first choice sent two cycles before a grant cycle.
+  // gnt_lost means that another partition's first choice took the port, so
+  // the first choice missed and that partition was granted the port;
+  // gnt_keep comes only with gnt_lost, exactly when the taker was not
+  // urgent. A first choice whose class was held sets neither.
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      logic [PORT_W-1:0] port;
+      logic              taken;
+      logic              taken_urgent;
+      port         = sent_port[1][chan];
+      taken        = 1'b0;
+      taken_urgent = 1'b0;
+      for (int other = 0; other < CHANNELS; other++)
+        if (other != chan && gnt_valid[other] && gnt_port[other] == port
+            && sent_valid[1][other] && sent_port[1][other] == port) begin
+          taken        = 1'b1;
+          taken_urgent = sent_urgent[1][other][port];
+        end
+      if (age >= 4'd8 && settled[1]) begin
+        if (gnt_keep[chan])
+          assert (gnt_lost[chan]);
+        if (gnt_lost[chan]) begin
+          assert (sent_valid[1][chan]);
+          assert (!(gnt_valid[chan] && gnt_port[chan] == port));
+          assert (taken);
+          assert (gnt_keep[chan] == !taken_urgent);
+        end
+        if (sent_valid[1][chan] && sent_hold[1][chan][class_of(port)])
+          assert (!gnt_lost[chan] && !gnt_keep[chan]);
+      end
+    end
   end
 
 endmodule
