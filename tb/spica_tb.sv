@@ -106,6 +106,9 @@ module spica_tb;
   logic [PORTS-1:0]           port_open = '0;
   logic [CHANNELS-1:0]        chan_off  = '1;
   logic                       traffic_stop = 1'b0;
+  logic                       feed_on      = 1'b0;
+  logic                       feed_insert  = 1'b0;
+  int                         feed_held_id = -1;
   logic                       paused [CHANNELS] = '{default: 1'b0};
   int                         failures  = 0;
   int                         quantum_now [PORTS] = '{default: 16};
@@ -2076,6 +2079,116 @@ module spica_tb;
   // Test: deadline scrub under full-rate one-beat bursts
   // ==========================================================================
 
+  // Partition 1 keeps bursts on a disabled display port while the other
+  // display port streams one-beat bursts and an urgent best-effort beat
+  // follows every 32 of them. The stream's backlog fills the display
+  // descriptors before the ports open, so every stream grant loads a
+  // descriptor and the display store has exactly one idle read cycle in
+  // every SPACING. Every scrub read then comes an odd number of cycles
+  // after the last. The held bursts fall due early in the spell and
+  // wait until their signed difference has wrapped, so only the flags that
+  // the scrubber set while they were overdue make them urgent as head. Read
+  // in turn, each stored descriptor is read once in every 32 scrub reads,
+  // whatever the spacing.
+  task automatic scrub_order_case();
+    localparam int CHANNEL     = 1;
+    localparam int STREAM      = 0;
+    localparam int HELD        = 1;
+    localparam int MARK        = 4;
+    localparam int HELD_BURSTS = 6;
+    localparam int HELD_BEATS  = 6;
+    localparam int SPACING     = 33;
+    localparam int DUE         = 600;
+    int  spell_start;
+    int  spell_end;
+    int  least_late;
+    int  most_late;
+    int  between  = 0;
+    int  sampled;
+    int  held_before;
+    int  start;
+
+    set_ports(8'h00);
+
+    // Held bursts first, so that they take the store's lowest entries
+    for (int i = 0; i < HELD_BURSTS; i++)
+      u_driver.send(CHANNEL, HELD, 11'h700 + 11'(i), HELD_BEATS, DUE);
+    wait_accepted(CHANNEL);
+    spell_end = u_model.expected[CHANNEL][HELD][HELD_BURSTS * HELD_BEATS - 1].due + 32768 + 200;
+
+    // Stream with a marker beat in every SPACING link cycles
+    spell_start = cycle;
+    feed_on = 1'b1;
+    fork
+      begin
+        automatic int position = 0;
+        while (feed_on) begin
+          if (u_driver.queued(CHANNEL) < 12) begin
+            if (position == SPACING - 1)
+              u_driver.send(CHANNEL, MARK, 11'h780, 1, -1000);
+            else
+              u_driver.send(CHANNEL, STREAM, 11'(position), 1, 20000);
+            position = (position + 1) % SPACING;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+    wait_cycles(100);
+    set_ports((PORTS'(1) << STREAM) | (PORTS'(1) << MARK));
+    while (cycle < spell_end)
+      @(posedge core_clk);
+    feed_on = 1'b0;
+    start = cycle;
+    while ((!u_driver.idle_link(CHANNEL) || u_model.pending(CHANNEL, STREAM) > 0
+            || u_model.pending(CHANNEL, MARK) > 0) && cycle - start < 1000)
+      @(posedge core_clk);
+
+    most_late  = cycle - u_model.expected[CHANNEL][HELD][0].due;
+    least_late = cycle - u_model.expected[CHANNEL][HELD][HELD_BURSTS * HELD_BEATS - 1].due;
+    $display("scrub order: held bursts %0d to %0d cycles overdue after %0d cycles of reads %0d apart",
+             least_late, most_late, spell_end - spell_start, SPACING);
+    if (least_late <= 32768 || most_late >= 65536 - 2000)
+      fail($sformatf("m%0d_valid: held bursts %0d to %0d cycles overdue, so their signed difference has not wrapped",
+                     HELD, least_late, most_late));
+
+    // Urgent, the held bursts leave back to back before a stream port with
+    // a quantum of 255. They are six beats long, so that one that is not
+    // urgent still has beats left when the urgency of the burst ahead of it
+    // has passed through the grant pipeline.
+    set_ports(8'h00);
+    set_quantum(STREAM, 255);
+    set_quantum(HELD, 1);
+    send_beats(CHANNEL, STREAM, 24, MAX_BURST, 20000, 11'h760);
+    wait_accepted(CHANNEL);
+    sampled     = u_model.delivered[STREAM];
+    held_before = u_model.delivered[HELD];
+    fork
+      set_ports((PORTS'(1) << STREAM) | (PORTS'(1) << HELD));
+      begin
+        start = cycle;
+        while (u_model.pending(CHANNEL, HELD) > 0 && cycle - start < 1000) begin
+          @(negedge core_clk);
+          if (u_model.delivered[HELD] > held_before)
+            between += u_model.delivered[STREAM] - sampled;
+          sampled = u_model.delivered[STREAM];
+        end
+      end
+    join
+    $display("scrub order: partition %0d, %0d stream beats between the held beats on port %0d", CHANNEL, between, HELD);
+    if (u_model.pending(CHANNEL, HELD) > 0)
+      fail($sformatf("m%0d_valid: %0d held beats of partition %0d not delivered", HELD,
+                     u_model.pending(CHANNEL, HELD), CHANNEL));
+    if (u_model.pending(CHANNEL, STREAM) == 0)
+      fail($sformatf("m%0d_valid: port %0d ran dry before the held bursts left, so the case shows nothing", STREAM, STREAM));
+    if (between > 0)
+      fail($sformatf("m%0d_valid: %0d beats of port %0d from partition %0d came between its overdue held bursts, so the scrubber skipped one while it was overdue",
+                     HELD, between, STREAM, CHANNEL));
+    drain(2000);
+    set_quantum(STREAM, 16);
+    set_quantum(HELD, 16);
+  endtask
+
   // Each partition streams one-beat bursts on one port at a beat per cycle,
   // so that a descriptor load is due in almost every cycle, while a disabled
   // port of the same class holds bursts whose deadlines pass. Every class is
@@ -2219,6 +2332,94 @@ module spica_tb;
       set_quantum(held[n], 16);
     end
     drain(2000);
+
+    scrub_order_case();
+  endtask
+
+  // ==========================================================================
+  // Test: delayed load that meets its own completion
+  // ==========================================================================
+
+  // Partition 0 streams urgent one-beat bursts on port 6 with a backlog that
+  // fills the class's descriptors, so that after a forced read every load
+  // of the class is delayed. A two-beat burst then holds its last beat while
+  // the backlog ahead of it drains. The burst LEAD places ahead of it is
+  // watched at the master port, and the burst two ahead is granted
+  // LEAD - 2 cycles later, when the held burst's delayed load is due. The
+  // release is swept over ATTEMPTS cycles so that in one attempt the delayed
+  // load meets the completion write of the burst's own count, and the
+  // burst must then leave with its own ID and data.
+  task automatic delayed_completion_case();
+    localparam int CHANNEL  = 0;
+    localparam int PORT     = 6;
+    localparam int ATTEMPTS = 13;
+    localparam int LEAD     = 14;
+    int watched;
+    int start;
+    bit seen;
+    bit finished;
+
+    set_ports(8'h00);
+    feed_on     = 1'b1;
+    feed_insert = 1'b0;
+    fork
+      begin
+        automatic int next_id = 0;
+        while (feed_on) begin
+          if (u_driver.queued(CHANNEL) < 12) begin
+            if (feed_insert) begin
+              u_driver.send(CHANNEL, PORT, next_id, 2, -1000, 1'b0, 0, 1'b1);
+              feed_held_id = next_id;
+              feed_insert  = 1'b0;
+            end else begin
+              u_driver.send(CHANNEL, PORT, next_id, 1, -1000);
+            end
+            next_id = (next_id + 1) % 2048;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join_none
+    wait_cycles(300);
+    set_ports(PORTS'(1) << PORT);
+
+    for (int attempt = 0; attempt < ATTEMPTS; attempt++) begin
+
+      // Backlog refill, then a forced read and its delayed loads
+      u_master.set_mode(PORT, HOLD);
+      wait_cycles(80);
+      u_master.set_mode(PORT, PROMPT);
+      wait_cycles(330);
+
+      feed_held_id = -1;
+      feed_insert  = 1'b1;
+      while (feed_held_id < 0)
+        @(posedge core_clk);
+      watched = (feed_held_id + 2048 - LEAD) % 2048;
+      seen = 1'b0;
+      start = cycle;
+      while (!seen && cycle - start < 400) begin
+        @(negedge core_clk);
+        seen = m_valid[PORT] && m_id[PORT] == 11'(watched);
+      end
+      if (!seen)
+        fail($sformatf("m%0d_id: burst 0x%03h never delivered, so attempt %0d shows nothing", PORT, watched, attempt));
+
+      wait_cycles(attempt);
+      u_driver.release_hold(CHANNEL);
+      finished = 1'b0;
+      start = cycle;
+      while (!finished && cycle - start < 400) begin
+        @(negedge core_clk);
+        finished = m_valid[PORT] && m_id[PORT] == 11'(feed_held_id) && m_last[PORT];
+      end
+      if (!finished)
+        fail($sformatf("m%0d_last: held burst 0x%03h not finished after its release in attempt %0d", PORT, feed_held_id, attempt));
+    end
+
+    feed_on = 1'b0;
+    wait_cycles(2);
+    drain(3000);
   endtask
 
   // ==========================================================================
@@ -2338,6 +2539,8 @@ module spica_tb;
       stop_traffic();
       drain(3000);
     end
+
+    delayed_completion_case();
   endtask
 
   // ==========================================================================
