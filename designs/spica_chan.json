@@ -66,8 +66,8 @@
       "+test=timebase",
       "+test=scrub",
       "+test=class_hold",
-      "+test=core_reset",
-      "+test=apb_reset"
+      "+test=shared_ports",
+      "+test=core_reset,apb_reset"
     ]
   },
   "spec": "doc/spec.rst",

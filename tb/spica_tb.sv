@@ -30,8 +30,18 @@ module spica_tb;
   localparam real         SHARE_TOLERANCE  = 0.05;
   localparam real         LOSING_TOLERANCE = 0.08;
 
-  // Window of the plain mix and shared port cases, in cycles
+  // Window of the plain mix, in cycles
   localparam int          MIX_WINDOW       = 4000;
+
+  // Shared ports: counted window and settling time, in cycles, and the
+  // tolerances on a partition's grants per cycle, on the beats per cycle of
+  // a port that the division fills, as a fraction of its capacity, and on
+  // the longest wait beyond two turns
+  localparam int          SHARED_WINDOW    = 10000;
+  localparam int          SHARED_SETTLE    = 500;
+  localparam real         RATE_TOLERANCE   = 0.05;
+  localparam real         FILL_FLOOR       = 0.95;
+  localparam int          WAIT_SLACK       = 32;
 
   // Port n's beats among the partition's first beats after an overdue burst
   localparam int          FLOOR_WINDOW     = 12;
@@ -112,6 +122,9 @@ module spica_tb;
   logic                       paused [CHANNELS] = '{default: 1'b0};
   int                         failures  = 0;
   int                         quantum_now [PORTS] = '{default: 16};
+  int                         credit_every [PORTS] = '{default: 1};
+  real                        feed_rate [CHANNELS][PORTS];
+  int                         feed_depth = 16;
   int                         watchdog  = 200000;
   string                      test_name = "workload";
   real                        period_ns = 1.111;
@@ -2613,78 +2626,593 @@ module spica_tb;
   endtask
 
   // ==========================================================================
-  // Test: weighted shares on ports shared by two partitions
+  // Test: ports shared by several partitions
   // ==========================================================================
 
-  // Partitions 0 and 1 both backlogged on ports 0, 2, 4 and 5 at quanta
-  // 2:4:8:0, with bursts of 1 to 16 beats and prompt masters. Each port is
-  // grantable to both, so the plain tolerance applies to each partition's
-  // shares. Port 4 cannot carry 8/15 of both partitions' grants at one
-  // grant per partition per cycle, but 0.5 each keeps every share within
-  // 0.034 of its nominal value. The port 4 figures show how the port is
-  // shared: its busy fraction, and its runs of beats from one partition.
-  task automatic test_shared_ports();
-    int  counts [CHANNELS][PORTS];
-    int  dry [CHANNELS][PORTS];
-    int  ports [$] = '{0, 2, 4, 5};
-    int  busy = 0;
-    int  runs [CHANNELS] = '{default: 0};
-    int  run_beats [CHANNELS] = '{default: 0};
-    int  owner = -1;
-    real error;
-    real worst = 0.0;
+  // Weighted max-min fair rates of the flows in set, filling what is left of
+  // the partitions' and ports' capacities: every rising flow grows in
+  // proportion to its weight, and the flows of a partition or port stop once
+  // it is full
+  function automatic void fill_rates(input logic [PORTS-1:0] set [CHANNELS], input int weight [PORTS],
+                                     inout real chan_left [CHANNELS], inout real port_left [PORTS],
+                                     inout real rate [CHANNELS][PORTS]);
+    localparam real FULL = 1.0e-9;
+    bit  rising [CHANNELS][PORTS];
+    bit  any;
+    real step;
+    real load;
 
-    power_on();
-    set_quantum(0, 2);
-    set_quantum(2, 4);
-    set_quantum(4, 8);
-    set_quantum(5, 0);
-    set_channels('1);
-    set_ports(8'h00);
-    start_traffic(4'h3, 8'h35, MIX_WINDOW + 600, 1, 16);
-    wait_cycles(300);
-    set_ports(8'hFF);
-    wait_cycles(200);
-    fork
-      window_counts(MIX_WINDOW, counts);
-      dry_cycles(4'h3, 8'h35, MIX_WINDOW, dry);
-      repeat (MIX_WINDOW) begin
-        @(negedge core_clk);
-        if (m_valid[4]) begin
-          int n = int'(m_chan[4]);
-          busy++;
-          run_beats[n]++;
-          if (n != owner)
-            runs[n]++;
-          owner = n;
-        end else begin
-          owner = -1;
+    for (int n = 0; n < CHANNELS; n++)
+      for (int m = 0; m < PORTS; m++)
+        rising[n][m] = set[n][m] && chan_left[n] > FULL && port_left[m] > FULL;
+
+    any = 1'b1;
+    while (any) begin
+      any  = 1'b0;
+      step = 2.0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        load = 0.0;
+        for (int m = 0; m < PORTS; m++)
+          if (rising[n][m])
+            load += real'(weight[m]);
+        if (load > 0.0) begin
+          any = 1'b1;
+          if (chan_left[n] / load < step)
+            step = chan_left[n] / load;
         end
       end
-    join
-
-    for (int n = 0; n < 2; n++) begin
-      check_weights("shared ports, quanta 2:4:8:0", n, ports, counts, SHARE_TOLERANCE);
-      foreach (ports[i]) begin
-        int total = counts[n][0] + counts[n][2] + counts[n][4] + counts[n][5];
-        $display("FIGURE shared_ports_share_p%0d_m%0d %0.3f", n, ports[i],
-                 (total > 0) ? real'(counts[n][ports[i]]) / real'(total) : 0.0);
-        if (dry[n][ports[i]] > MIX_WINDOW / 100)
-          fail($sformatf("m%0d_valid: port %0d of partition %0d had no beat stored for %0d of %0d cycles, so it was not backlogged",
-                         ports[i], ports[i], n, dry[n][ports[i]], MIX_WINDOW));
+      for (int m = 0; m < PORTS; m++) begin
+        load = 0.0;
+        for (int n = 0; n < CHANNELS; n++)
+          if (rising[n][m])
+            load += real'(weight[m]);
+        if (load > 0.0 && port_left[m] / load < step)
+          step = port_left[m] / load;
       end
-      error = share_error(n, ports, counts);
-      if (error > worst)
-        worst = error;
-      $display("shared ports, port 4: partition %0d sent %0d beats in %0d runs of %0.1f beats on average",
-               n, run_beats[n], runs[n], (runs[n] > 0) ? real'(run_beats[n]) / real'(runs[n]) : 0.0);
+      if (!any)
+        break;
+
+      for (int n = 0; n < CHANNELS; n++)
+        for (int m = 0; m < PORTS; m++)
+          if (rising[n][m]) begin
+            rate[n][m]   += real'(weight[m]) * step;
+            chan_left[n] -= real'(weight[m]) * step;
+            port_left[m] -= real'(weight[m]) * step;
+          end
+      for (int n = 0; n < CHANNELS; n++)
+        for (int m = 0; m < PORTS; m++)
+          if (rising[n][m] && (chan_left[n] <= FULL || port_left[m] <= FULL))
+            rising[n][m] = 1'b0;
     end
-    $display("shared ports: largest share error %0.3f, tolerance %0.3f; port 4 busy %0.3f of %0d cycles",
-             worst, SHARE_TOLERANCE, real'(busy) / real'(MIX_WINDOW), MIX_WINDOW);
-    $display("FIGURE shared_ports_share_error %0.3f", worst);
-    $display("FIGURE shared_ports_port4_busy %0.3f", real'(busy) / real'(MIX_WINDOW));
+  endfunction
+
+  // Expected grants per cycle of each flow: urgent streams first, evenly
+  // among themselves, then the other backlogged queues weighted by their
+  // ports' quanta, a quantum of 0 counting as 1
+  function automatic void fair_division(input logic [PORTS-1:0] flows [CHANNELS],
+                                        input logic [PORTS-1:0] urgent [CHANNELS],
+                                        input real capacity [PORTS], output real rate [CHANNELS][PORTS]);
+    logic [PORTS-1:0] rest [CHANNELS];
+    real              chan_left [CHANNELS];
+    real              port_left [PORTS];
+    int               even [PORTS];
+    int               weight [PORTS];
+
+    for (int m = 0; m < PORTS; m++) begin
+      port_left[m] = capacity[m];
+      even[m]      = 1;
+      weight[m]    = (quantum_now[m] == 0) ? 1 : quantum_now[m];
+    end
+    for (int n = 0; n < CHANNELS; n++) begin
+      chan_left[n] = 1.0;
+      rest[n]      = flows[n] & ~urgent[n];
+      for (int m = 0; m < PORTS; m++)
+        rate[n][m] = 0.0;
+    end
+    fill_rates(urgent, even, chan_left, port_left, rate);
+    fill_rates(rest, weight, chan_left, port_left, rate);
+  endfunction
+
+  // Master m frees one buffer entry every credit_every[m] cycles
+  task automatic set_credit_rate(input int port, input int every);
+    credit_every[port] = every;
+    if (every > 1)
+      u_master.set_mode(port, RATE, every);
+    else
+      u_master.set_mode(port, PROMPT);
+  endtask
+
+  // Counts a window of a shared-port case at the master ports. A cycle in
+  // which the watched partition's class 2 is held is left out of every
+  // figure. A hold shows as a gap of at most HOLD_CYCLES after a run of at
+  // least STARVE_RUN cycles with a last beat of the class in each.
+  //
+  // Each cycle at the master ports shows the allocation made TO_PORT cycles
+  // before. A queue is backlogged in that allocation while the beats that
+  // had reached the spine's counter by then outnumber those delivered up to
+  // now, and it waits there while backlogged and its port may have credit.
+  // The spine's outstanding count then is the model's count now plus the
+  // credits freed since.
+  task automatic shared_window(input logic [PORTS-1:0] flows [CHANNELS], input int hold_channel,
+                               output int counts [CHANNELS][PORTS], output int port_beats [PORTS],
+                               output int longest [CHANNELS][PORTS], output int dry [CHANNELS][PORTS],
+                               output int counted, output int held);
+    localparam int STARVE_RUN = 250;
+    localparam int TO_PORT    = 6;
+    localparam int TO_COUNTER = 3;
+    localparam int LAG        = TO_PORT + TO_COUNTER;
+    localparam int HISTORY    = 16;
+    int  arrived  [HISTORY][CHANNELS][PORTS];
+    int  credits  [HISTORY][PORTS];
+    int  wait_now [CHANNELS][PORTS];
+    int  recent   [PORTS];
+    int  streak = 0;
+    int  after  = -1;
+    int  backlog;
+    int  delivered;
+    bit  ended;
+    bit  in_hold;
+    bit  shut;
+
+    counted = 0;
+    held    = 0;
+    for (int m = 0; m < PORTS; m++) begin
+      port_beats[m] = 0;
+      recent[m]     = 0;
+      for (int h = 0; h < HISTORY; h++)
+        credits[h][m] = 0;
+      for (int n = 0; n < CHANNELS; n++) begin
+        counts[n][m]   = 0;
+        longest[n][m]  = 0;
+        dry[n][m]      = 0;
+        wait_now[n][m] = 0;
+      end
+    end
+
+    for (int k = -HISTORY; k < SHARED_WINDOW; k++) begin
+      int now = (k + HISTORY) % HISTORY;
+      @(negedge core_clk);
+
+      // Beats accepted so far, and credits freed within the grant pipeline
+      for (int m = 0; m < PORTS; m++) begin
+        for (int n = 0; n < CHANNELS; n++)
+          arrived[now][n][m] = u_model.delivered_from[n][m] + u_model.pending(n, m);
+        recent[m] += int'(m_credit[m]) - credits[(now + HISTORY - TO_PORT - 1) % HISTORY][m];
+        credits[now][m] = int'(m_credit[m]);
+      end
+      if (k < 0)
+        continue;
+
+      // Hold of the watched partition's class 2
+      in_hold = 1'b0;
+      if (hold_channel >= 0) begin
+        ended = 1'b0;
+        for (int m = 4; m < PORTS; m++)
+          ended |= m_valid[m] && m_last[m] && m_chan[m] == 2'(hold_channel);
+        if (ended) begin
+          streak++;
+          after = -1;
+        end else begin
+          if (streak >= STARVE_RUN)
+            after = 0;
+          else if (after >= 0)
+            after++;
+          streak = 0;
+        end
+        in_hold = after >= 0 && after < HOLD_CYCLES;
+      end
+      held += in_hold;
+
+      if (!in_hold) begin
+        counted++;
+        for (int m = 0; m < PORTS; m++)
+          if (m_valid[m]) begin
+            port_beats[m]++;
+            counts[int'(m_chan[m])][m]++;
+          end
+      end
+
+      for (int n = 0; n < CHANNELS; n++)
+        for (int m = 0; m < PORTS; m++) begin
+          if (!flows[n][m])
+            continue;
+          delivered = u_model.delivered_from[n][m] + int'(m_valid[m] && m_chan[m] == 2'(n));
+          backlog   = arrived[(now + HISTORY - LAG) % HISTORY][n][m] - delivered;
+          shut      = u_model.outstanding[m] + recent[m] >= PORT_CREDIT - 2;
+          if (backlog <= 0)
+            dry[n][m]++;
+          if (m_valid[m] && m_chan[m] == 2'(n))
+            wait_now[n][m] = 0;
+          else if (!in_hold && !shut && backlog > 0)
+            wait_now[n][m]++;
+          if (wait_now[n][m] > longest[n][m])
+            longest[n][m] = wait_now[n][m];
+        end
+    end
+  endtask
+
+  // Holds a counted window to the division and to every tolerance of the
+  // shared-port table, and prints the case's figures
+  task automatic check_division(input string tag, input string what, input logic [PORTS-1:0] flows [CHANNELS],
+                                input logic [PORTS-1:0] urgent [CHANNELS], input int counts [CHANNELS][PORTS],
+                                input int port_beats [PORTS], input int longest [CHANNELS][PORTS],
+                                input int dry [CHANNELS][PORTS], input int counted, input int held);
+    real rate     [CHANNELS][PORTS];
+    real capacity [PORTS];
+    real expected;
+    real measured;
+    real load;
+    real bound;
+    real share_worst = 0.0;
+    real rate_worst  = 0.0;
+    real busy_least  = 2.0;
+    real wait_worst  = 0.0;
+    int  total;
+    int  weight;
+    int  earlier = failures;
+
+    for (int m = 0; m < PORTS; m++)
+      capacity[m] = 1.0 / real'(credit_every[m]);
+    fair_division(flows, urgent, capacity, rate);
+    $display("%s: %0d cycles counted, %0d left out for a class hold", what, counted, held);
+
+    for (int n = 0; n < CHANNELS; n++) begin
+      if (flows[n] == '0)
+        continue;
+
+      // Grants per cycle of the partition
+      total    = 0;
+      expected = 0.0;
+      for (int m = 0; m < PORTS; m++)
+        if (flows[n][m]) begin
+          total    += counts[n][m];
+          expected += rate[n][m];
+        end
+      measured = real'(total) / real'(counted);
+      if (abs_real(measured - expected) > rate_worst)
+        rate_worst = abs_real(measured - expected);
+      if (abs_real(measured - expected) > RATE_TOLERANCE)
+        fail($sformatf("m*_valid: %s, partition %0d delivered %0.3f beats per cycle, expected %0.3f within %0.3f",
+                       what, n, measured, expected, RATE_TOLERANCE));
+
+      // Share of each flow, and its longest wait
+      for (int m = 0; m < PORTS; m++) begin
+        string line;
+        if (!flows[n][m])
+          continue;
+        if (dry[n][m] > SHARED_WINDOW / 100)
+          fail($sformatf("m%0d_valid: %s, port %0d of partition %0d held no beat that the spine could grant in %0d of %0d cycles, so it was not backlogged",
+                         m, what, m, n, dry[n][m], SHARED_WINDOW));
+        weight   = (quantum_now[m] == 0) ? 1 : quantum_now[m];
+        measured = (total > 0) ? real'(counts[n][m]) / real'(total) : 0.0;
+        expected = (expected_total(rate, n) > 0.0) ? rate[n][m] / expected_total(rate, n) : 0.0;
+        if (abs_real(measured - expected) > share_worst)
+          share_worst = abs_real(measured - expected);
+        line = $sformatf("%s, partition %0d, port %0d at quantum %0d: share %0.3f, expected %0.3f, longest wait %0d cycles",
+                         what, n, m, quantum_now[m], measured, expected, longest[n][m]);
+        if (abs_real(measured - expected) > LOSING_TOLERANCE)
+          fail($sformatf("m%0d_valid: %s, partition %0d, port %0d at quantum %0d: share %0.3f of %0d beats, expected %0.3f within %0.3f",
+                         m, what, n, m, quantum_now[m], measured, total, expected, LOSING_TOLERANCE));
+        if (rate[n][m] > 0.0) begin
+          bound = 2.0 * real'(weight) / rate[n][m] + real'(WAIT_SLACK);
+          line  = {line, $sformatf(" against %0.0f", bound)};
+          if (real'(longest[n][m]) / bound > wait_worst)
+            wait_worst = real'(longest[n][m]) / bound;
+          if (real'(longest[n][m]) > bound)
+            fail($sformatf("m%0d_valid: %s, backlogged port %0d of partition %0d waited %0d cycles between two grants, bound %0.0f",
+                           m, what, m, n, longest[n][m], bound));
+        end
+        $display("%s", line);
+      end
+    end
+
+    // Ports that the division fills carry their capacity
+    for (int m = 0; m < PORTS; m++) begin
+      load = 0.0;
+      for (int n = 0; n < CHANNELS; n++)
+        load += rate[n][m];
+      if (load < capacity[m] - 1.0e-6)
+        continue;
+      measured = real'(port_beats[m]) / real'(counted) / capacity[m];
+      $display("%s, port %0d filled: %0.3f beats per cycle, %0.3f of its capacity of %0.3f",
+               what, m, real'(port_beats[m]) / real'(counted), measured, capacity[m]);
+      if (measured < busy_least)
+        busy_least = measured;
+      if (measured < FILL_FLOOR)
+        fail($sformatf("m%0d_valid: %s, port %0d carried %0.3f of its capacity, expected at least %0.3f",
+                       m, what, m, measured, FILL_FLOOR));
+    end
+
+    $display("%s: %0d checks failed", what, failures - earlier);
+    $display("FIGURE %s_share_error %0.3f", tag, share_worst);
+    $display("FIGURE %s_rate_error %0.3f", tag, rate_worst);
+    if (busy_least <= 1.5)
+      $display("FIGURE %s_busy %0.3f", tag, busy_least);
+    $display("FIGURE %s_wait_ratio %0.3f", tag, wait_worst);
+  endtask
+
+  function automatic real abs_real(input real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  function automatic real expected_total(input real rate [CHANNELS][PORTS], input int channel);
+    real total = 0.0;
+    for (int m = 0; m < PORTS; m++)
+      total += rate[channel][m];
+    return total;
+  endfunction
+
+  // Beats of the port's class stored or queued in a channel
+  function automatic int class_load(input int channel, input int port);
+    int load = 0;
+    for (int m = 0; m < PORTS; m++)
+      if (class_of(PORT_W'(m)) == class_of(PORT_W'(port)))
+        load += u_model.pending(channel, m) + u_driver.queued_for(channel, m);
+    return load;
+  endfunction
+
+  // Keeps a channel's controller busy until the given cycle with bursts of
+  // 1 to longest beats, each no longer than its class has room for, since a
+  // full class would stall the link. A port with fewer than feed_depth
+  // beats waiting comes first, the one with the fewest, and otherwise the
+  // port whose beats last the shortest time at its expected rate
+  // (feed_rate). A port that drains nearly as fast as the link fills it
+  // then keeps its backlog beside a slow one, and a slow one that the spine
+  // serves in a run still holds a few bursts.
+  task automatic feed(input int channel, input logic [PORTS-1:0] ports, input int stop_cycle, input int longest);
+    int  port;
+    int  start;
+    int  waiting;
+    int  room;
+    real least;
+    real lasting;
+    while (cycle < stop_cycle && !traffic_stop) begin
+      if (u_driver.queued(channel) < 12) begin
+        port  = -1;
+        least = 1.0e9;
+        start = $urandom % PORTS;
+        for (int i = 0; i < PORTS; i++) begin
+          int m = (start + i) % PORTS;
+          waiting = u_model.pending(channel, m) + u_driver.queued_for(channel, m);
+          lasting = real'(waiting) / ((feed_rate[channel][m] > 0.01) ? feed_rate[channel][m] : 0.01);
+          if (waiting < feed_depth)
+            lasting = real'(waiting) - 1.0e6;
+          if (ports[m] && class_load(channel, m) < SLOTS && lasting < least) begin
+            port  = m;
+            least = lasting;
+          end
+        end
+        if (port >= 0) begin
+          room = SLOTS - class_load(channel, port);
+          u_driver.send(channel, port, int'($urandom % 2048), random_length(1, (room < longest) ? room : longest), 20000);
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // One case: each partition backlogged on its flows, the urgent ones with
+  // overdue 16-beat bursts, the partitions in single with one-beat bursts
+  // and the others with 1 to 16 beats. A preloaded queue gets 16 beats once,
+  // so that beats that are never granted do not fill its class.
+  task automatic shared_case(input string tag, input string what, input logic [PORTS-1:0] flows [CHANNELS],
+                             input logic [PORTS-1:0] urgent [CHANNELS], input logic [PORTS-1:0] preload [CHANNELS],
+                             input logic [CHANNELS-1:0] single, input int hold_channel);
+    logic [PORTS-1:0] ports = '0;
+    int               counts     [CHANNELS][PORTS];
+    int               port_beats [PORTS];
+    int               longest    [CHANNELS][PORTS];
+    int               dry        [CHANNELS][PORTS];
+    int               counted;
+    int               held;
+    int               span = 300 + SHARED_SETTLE + SHARED_WINDOW + 300;
+    real              capacity [PORTS];
+
+    for (int m = 0; m < PORTS; m++)
+      capacity[m] = 1.0 / real'(credit_every[m]);
+    fair_division(flows, urgent, capacity, feed_rate);
+
+    set_ports(8'h00);
+    traffic_stop = 1'b0;
+    for (int n = 0; n < CHANNELS; n++) begin
+      ports |= flows[n];
+      for (int m = 0; m < PORTS; m++)
+        if (preload[n][m])
+          send_beats(n, m, 16, 16, 20000, 11'h600 + 11'(16 * n + m));
+      if (urgent[n] != '0)
+        start_traffic(4'h1 << n, urgent[n], span, 16, 16, -1000);
+      if ((flows[n] & ~urgent[n] & ~preload[n]) != '0)
+        fork
+          automatic int channel = n;
+          feed(channel, flows[channel] & ~urgent[channel] & ~preload[channel], cycle + span,
+               single[channel] ? 1 : MAX_BURST);
+        join_none
+    end
+    wait_cycles(300);
+    set_ports(ports);
+    wait_cycles(SHARED_SETTLE);
+
+    shared_window(flows, hold_channel, counts, port_beats, longest, dry, counted, held);
+    check_division(tag, what, flows, urgent, counts, port_beats, longest, dry, counted, held);
     stop_traffic();
-    drain(3000);
+    drain(4000);
+  endtask
+
+  // Settings of a shared-port case: its figure tag and text, each
+  // partition's backlogged ports, urgent streams, ports loaded once and
+  // one-beat feeds, the partition whose class-2 hold is left out, the
+  // quanta, each master's cycles per credit, the feed depth and whether
+  // the case starts from a core reset. Ports outside a case keep the reset
+  // quantum of 16.
+  function automatic void shared_setting(input int index, output string tag, output string what,
+                                         output logic [PORTS-1:0] flows [CHANNELS],
+                                         output logic [PORTS-1:0] urgent [CHANNELS],
+                                         output logic [PORTS-1:0] preload [CHANNELS],
+                                         output logic [CHANNELS-1:0] single, output int hold_channel,
+                                         output int quanta [PORTS], output int every [PORTS],
+                                         output int depth, output bit reset);
+    localparam int MIX [PORTS] = '{2, 16, 4, 16, 8, 0, 16, 16};
+    urgent       = '{default: 8'h00};
+    preload      = '{default: 8'h00};
+    single       = '0;
+    hold_channel = -1;
+    quanta       = MIX;
+    every        = '{default: 1};
+    depth        = 16;
+    reset        = 1'b0;
+    case (index)
+
+      // DR-29: two partitions at 2:4:8:0 on ports 0, 2, 4 and 5. Each gets
+      // half of port 4 and divides the rest 2:4:1.
+      0: begin
+        tag   = "shared_dr29";
+        what  = "two partitions at 2:4:8:0";
+        flows = '{8'h35, 8'h35, 8'h00, 8'h00};
+      end
+
+      // Three and four partitions at 2:4:8:0 on the same ports
+      1: begin
+        tag   = "shared_three_mix";
+        what  = "three partitions at 2:4:8:0";
+        flows = '{8'h35, 8'h35, 8'h35, 8'h00};
+      end
+      2: begin
+        tag   = "shared_four_mix";
+        what  = "four partitions at 2:4:8:0";
+        flows = '{8'h35, 8'h35, 8'h35, 8'h35};
+      end
+
+      // Port 4 at 8 with two private ports at 2 and 4 in each of three
+      // partitions, then in four, the fourth with one private port (DR-35)
+      3: begin
+        tag    = "shared_three_port4";
+        what   = "three partitions on port 4";
+        flows  = '{8'h31, 8'h52, 8'h94, 8'h00};
+        quanta = '{2, 2, 2, 16, 8, 4, 4, 4};
+      end
+      4: begin
+        tag    = "shared_four_port4";
+        what   = "four partitions on port 4";
+        flows  = '{8'h31, 8'h52, 8'h94, 8'h18};
+        quanta = '{2, 2, 2, 2, 8, 4, 4, 4};
+      end
+
+      // Quanta 1:8 and 8:1 on a pair of ports that two partitions share
+      5: begin
+        tag    = "shared_pair_1_8";
+        what   = "two partitions at 1:8 on ports 4 and 5";
+        flows  = '{8'h30, 8'h30, 8'h00, 8'h00};
+        quanta = '{16, 16, 16, 16, 1, 8, 16, 16};
+      end
+      6: begin
+        tag    = "shared_pair_8_1";
+        what   = "two partitions at 8:1 on ports 4 and 5";
+        flows  = '{8'h30, 8'h30, 8'h00, 8'h00};
+        quanta = '{16, 16, 16, 16, 8, 1, 16, 16};
+      end
+
+      // Port 5 heavy in partition 0 (ports 4 and 5 at 1:8) and light in
+      // partition 1 (ports 5 and 7 at 8:64); together they fill it (DR-32)
+      7: begin
+        tag    = "shared_cross";
+        what   = "port 5 heavy in one partition and light in another";
+        flows  = '{8'h30, 8'hA0, 8'h00, 8'h00};
+        quanta = '{16, 16, 16, 16, 1, 8, 16, 64};
+      end
+
+      // Urgent stream of partition 1 on port 4, which partition 0 also
+      // holds beats for beside port 5 at 8:8; partition 2 shares port 5
+      // (DR-30)
+      8: begin
+        tag     = "shared_urgent";
+        what    = "urgent stream on port 4";
+        flows   = '{8'h30, 8'h10, 8'h20, 8'h00};
+        urgent  = '{8'h00, 8'h10, 8'h00, 8'h00};
+        preload = '{8'h10, 8'h00, 8'h00, 8'h00};
+        quanta  = '{16, 16, 16, 16, 8, 8, 16, 16};
+      end
+
+      // DR-29 with port 4's master freeing an entry every 2 and every 3
+      // cycles (DR-33, DR-36)
+      9, 10: begin
+        tag      = $sformatf("shared_slow%0d", index - 7);
+        what     = $sformatf("two partitions at 2:4:8:0, port 4 credit every %0d cycles", index - 7);
+        flows    = '{8'h35, 8'h35, 8'h00, 8'h00};
+        every[4] = index - 7;
+      end
+
+      // Partition 0 sends one-beat bursts on ports 4 and 5, so that its
+      // class 2 reads its descriptors in every cycle and is held, beside
+      // partition 1 at 2:4:8:0 on ports 0, 2, 4 and 5 (DR-34)
+      11: begin
+        tag          = "shared_hold";
+        what         = "class hold beside a contended port 4";
+        flows        = '{8'h30, 8'h35, 8'h00, 8'h00};
+        single       = 4'h1;
+        hold_channel = 0;
+      end
+
+      // Quantum 255 on port 0 and 4 on the others, every port backlogged
+      // in every partition (DR-31). The longest wait here moves with the
+      // spread of the backlog over the class-2 ports and with the
+      // schedulers' state, so the case runs again from a core reset with a
+      // second feed, which fills each port to 12 beats before the expected
+      // rates share out the rest.
+      12: begin
+        tag    = "shared_q255";
+        what   = "quantum 255 on port 0, every port backlogged";
+        flows  = '{default: 8'hFF};
+        quanta = '{255, 4, 4, 4, 4, 4, 4, 4};
+      end
+      default: begin
+        tag    = "shared_q255_spread";
+        what   = "quantum 255 on port 0 from a reset, 12 beats per port first";
+        flows  = '{default: 8'hFF};
+        quanta = '{255, 4, 4, 4, 4, 4, 4, 4};
+        depth  = 12;
+        reset  = 1'b1;
+      end
+    endcase
+  endfunction
+
+  // Each case holds its partitions backlogged for SHARED_WINDOW cycles. The
+  // cases run from one call, which keeps the bench's build small.
+  task automatic test_shared_ports();
+    localparam int CASES = 14;
+    logic [PORTS-1:0]    flows [CHANNELS];
+    logic [PORTS-1:0]    urgent [CHANNELS];
+    logic [PORTS-1:0]    preload [CHANNELS];
+    logic [CHANNELS-1:0] single;
+    string               tag;
+    string               what;
+    int                  hold_channel;
+    int                  quanta [PORTS];
+    int                  every [PORTS];
+    int                  depth;
+    bit                  reset;
+
+    watchdog = cycle + 400000;
+    power_on();
+    set_channels('1);
+
+    for (int index = 0; index < CASES; index++) begin
+      shared_setting(index, tag, what, flows, urgent, preload, single, hold_channel, quanta, every, depth, reset);
+      if (reset) begin
+        power_on();
+        set_channels('1);
+      end
+      for (int m = 0; m < PORTS; m++) begin
+        if (quanta[m] != quantum_now[m])
+          set_quantum(m, quanta[m]);
+        set_credit_rate(m, every[m]);
+      end
+      feed_depth = depth;
+      shared_case(tag, what, flows, urgent, preload, single, hold_channel);
+    end
+
+    for (int m = 0; m < PORTS; m++)
+      set_credit_rate(m, 1);
+    feed_depth = 16;
   endtask
 
   // ==========================================================================
@@ -3026,30 +3554,42 @@ module spica_tb;
   // Test selection
   // ==========================================================================
 
+  task automatic run_test(input string name);
+    watchdog = cycle + 200000;
+    case (name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "apb":          test_apb();
+      "qos":          test_qos();
+      "credit":       test_credit();
+      "banks":        test_banks();
+      "disable":      test_disable();
+      "timebase":     test_timebase();
+      "scrub":        test_scrub();
+      "class_hold":   test_class_hold();
+      "first_miss":   test_first_miss();
+      "plain_mix":    test_plain_mix();
+      "shared_ports": test_shared_ports();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      default:        fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // A run may name several tests, separated by commas, since sign-off takes
+  // twelve runs at most. Each test starts from its own power-on.
   initial begin
     int seed;
+    int from = 0;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
     $display("test %s, core clock period %0.3f ns", test_name, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "latency":  test_latency();
-      "apb":      test_apb();
-      "qos":      test_qos();
-      "credit":   test_credit();
-      "banks":    test_banks();
-      "disable":  test_disable();
-      "timebase":   test_timebase();
-      "scrub":      test_scrub();
-      "class_hold": test_class_hold();
-      "first_miss": test_first_miss();
-      "plain_mix":  test_plain_mix();
-      "shared_ports": test_shared_ports();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      default:    fail($sformatf("no test named %s", test_name));
-    endcase
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
     wait_cycles(20);
     finish();
   end
