@@ -232,6 +232,8 @@ module spica_ref_model #(
     int  listed         [CHANNELS][PORTS];
     int  counted        [CHANNELS][PORTS];
     bit  losing         [CHANNELS][PORTS];
+    bit  outranked      [CHANNELS][PORTS];
+    bit  aged           [CHANNELS][PORTS];
     bit  grantable      [CHANNELS][PORTS];
     int  pointer        [CHANNELS];
     int  urgent_pointer [CHANNELS];
@@ -247,6 +249,8 @@ module spica_ref_model #(
     int  arrived        [PORTS];
     int  renewed        [PORTS];
     bit  losing_now     [PORTS];
+    bit  outranked_now  [PORTS];
+    bit  stale          [PORTS];
     bit  eligible       [PORTS];
     bit  urgent_now     [PORTS];
     bit  holding        [PORTS];
@@ -274,6 +278,9 @@ module spica_ref_model #(
     bit  move;
     bit  new_round;
     bit  others;
+    bit  filled;
+    bit  waiting_other;
+    bit  keep_turn;
 
     for (int n = 0; n < CHANNELS; n++) begin
       predicted[n].delete();
@@ -295,6 +302,8 @@ module spica_ref_model #(
       for (int m = 0; m < PORTS; m++) begin
         deficit[n][m]  = 0;
         losing[n][m]   = 1'b0;
+        outranked[n][m] = 1'b0;
+        aged[n][m]     = 1'b0;
         received[n][m] = 0;
         allotted[n][m] = 0;
         listed[n][m]   = 0;
@@ -347,9 +356,21 @@ module spica_ref_model #(
         missed = sent >= 0 && grant != sent;
         for (int m = 0; m < PORTS; m++)
           losing_now[m] = (losing[n][m] || (missed && lost_at[now][n] && m == sent)) && m != grant;
+        for (int m = 0; m < PORTS; m++)
+          outranked_now[m] = (outranked[n][m] || (missed && lost_at[now][n] && !keep_at[now][n] && m == sent))
+                             && m != grant;
+
+        // A turn lost to an equal is kept while the partition was granted
+        // another port, or while no other queue that it could send, other
+        // than one lost to an urgent first choice, holds deficit
+        filled        = grant >= 0 && grant != sent;
+        waiting_other = 1'b0;
+        for (int m = 0; m < PORTS; m++)
+          waiting_other |= m != pointer[n] && eligible[m] && deficit[n][m] > 0 && !outranked[n][m];
+        keep_turn = keep_at[now][n] && (filled || !waiting_other);
 
         // Pointer, refills and new round
-        pass = missed && sent == pointer[n] && !keep_at[now][n];
+        pass = missed && sent == pointer[n] && !keep_turn;
         stay = !pass && eligible[pointer[n]] && deficit[n][pointer[n]] > 0;
         next_port = next_after(eligible, pointer[n]);
         move = !stay && next_port >= 0;
@@ -360,6 +381,11 @@ module spica_ref_model #(
           others |= holding[m] && !losing_now[m];
         end
         new_round = holding[pointer[n]] && losing_now[pointer[n]] && !others;
+
+        // A losing queue that two new rounds find ungranted with deficit
+        // loses its mark at the second
+        for (int m = 0; m < PORTS; m++)
+          stale[m] = aged[n][m] && holding[m] && !outranked_now[m] && m != pointer[n];
         for (int m = 0; m < PORTS; m++)
           renewed[m] = (new_round || (move && m == next_port)) ? arrived[m] : charged[m];
 
@@ -389,7 +415,13 @@ module spica_ref_model #(
           urgent_pointer[n] = urgent_port;
         for (int m = 0; m < PORTS; m++) begin
           deficit[n][m] = renewed[m];
-          losing[n][m]  = losing_now[m];
+          losing[n][m]  = losing_now[m] && !(new_round && stale[m]);
+          outranked[n][m] = outranked_now[m];
+          if (new_round)
+            aged[n][m] = (aged[n][m] || (losing_now[m] && holding[m])) && m != grant
+                         && !(aged[n][m] && holding[m]);
+          else
+            aged[n][m] = aged[n][m] && m != grant;
         end
         if (grant >= 0)
           received[n][grant]++;
