@@ -177,9 +177,10 @@ include flow/handoff.mk
 .PHONY: bench-open
 
 # +test=shared_ports asserts the specification's division of a shared
-# master port (finding DR-29, open). It fails on the release 1.2 rule, so it
-# stands outside the sign-off runs until the rule of release 2.0 meets it,
-# and this target fails while the finding is open.
+# master port on every case of the design review. It fails on the release
+# 1.2 rule and still misses cases on the rule of the head (findings DR-29
+# to DR-49, runs/release_2_0.rst), so it stands outside the sign-off runs as
+# a listed miss, and this target fails while it does.
 bench-open:
 	$(MAKE) bench
 	$(TB_BUILD)/bench/obj/spica_tb +test=shared_ports +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bench/shared_ports.log 2>&1; \
