@@ -21,7 +21,9 @@ a miss is in flight, DR-30 to DR-34 from the review of the first rule
 tried for DR-29 (release 1.3 record, attempt A1), which worked nine
 shared-port cases through a cycle model of four schedulers around the
 spine's allocator, and DR-35 to DR-37 from the review of the second (A2)
-on the same model. DR-20 and DR-21 changed the RTL after its freeze. The specification
+on the same model. DR-38 to DR-49 come from two reviews of the release 2.0
+rule, each on a cycle model of the RTL with 79 cases or more and a sweep of
+start phases, and from the protocol model of shared ports. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -373,13 +375,16 @@ the test or run that covers it.
        model) and removes DR-30 and DR-31, and was built with nine spares,
        but fails DR-35. Attempt A3 fails DR-31 again. The fix needs the
        spine's outcome in the partition, a change of both levels (release
-       1.3 record, section 6). The specification states the case as outside
-       its share tolerances.
-     - ``+test=shared_ports`` asserts the specification's tolerance and
-       fails on both releases; it is a listed miss and is not among the
-       sign-off runs (verification record). The protocol model of shared
-       ports finds the idle port on the release 1.2 rule and passes on A2's
-       (protocol model check, section 3.2). Open.
+       1.3 record, section 6). Release 2.0 work (head, not released): the
+       spine returns ``gnt_lost`` and ``gnt_keep`` with each grant and a
+       turn lost to an equal is kept; the cycle model gives busy 0.958 and
+       share error 0.023 against the division of the interface
+       specification, section 4.4 (release 2.0 record, section 2).
+     - ``+test=shared_ports`` asserts the division of interface section 4.4
+       on every review case; it is a listed miss (``make bench-open``) while
+       the rule of the head misses some cases. The protocol model finds the
+       idle port on the release 1.2 rule and DR-35 on A2's. Open until a
+       rule meets every case (findings DR-38 to DR-49).
    * - DR-30
      - Attempt A1: partition 1 sends an urgent stream on port 4, partition 0
        is backlogged on ports 4 and 5 at 8:8, partition 2 on port 5 alone.
@@ -474,6 +479,107 @@ the test or run that covers it.
        every port, or the statement narrowed to the cases that the rules
        meet.
      - Second review's cycle model. Open.
+   * - DR-38
+     - Review of the 2.0 rule (first form, d5c6cc5), F1: partition 0 on
+       ports 5 and 6 at 1:8, partitions 2 and 3 each on one of those ports
+       alone. The kept turn on port 6 is refilled by every new round and
+       port 5 is never free for the fill pass: no grant in 50,000 cycles
+       against a wait bound of 36 (release 1.2: longest wait 5).
+     - serious
+     - Turn kept only while another port was granted or no other sendable
+       queue holds deficit (1fa5fa7), and losing marks aged over two new
+       rounds (2ae7985). The case now waits 11 cycles. The class is
+       narrowed, not closed: the second review found 46 of 800 random
+       configurations that starve a queue which release 1.2 serves (DR-46).
+     - ``+test=shared_ports`` (listed miss); protocol model runs f3 and f5
+       must fail. Open.
+   * - DR-39
+     - F2: where a port is another partition's only port (chain, cross,
+       ring), the division asks one beat per cycle of the partition that
+       holds both ports, and no rule of one first choice per cycle reaches
+       it: 0.52 to 0.60 beats per cycle on 2.0 and 1.2.
+     - serious
+     - None in this architecture. The statement is kept as written; the
+       cases are listed misses. A weighted arbiter per port in the spine is
+       the rule of a different kind still to try.
+     - ``+test=shared_ports`` (listed miss). Open.
+   * - DR-40
+     - F3: DR-29 after an idle spell. 35 of 101 spell lengths fail (busy
+       0.890, wait up to 117 of 60 cycles with bursts).
+     - serious
+     - None yet. The rule has several steady cycles and the start picks
+       one.
+     - Review's phase sweep. Open.
+   * - DR-41
+     - F4: the sustained workload after an idle spell waits up to 1,887
+       cycles against a bound of 107; fill grants charge deficits down to
+       minus the largest quantum.
+     - serious
+     - None yet (flooring each deficit at minus its own quantum changes the
+       grant order of one partition alone).
+     - Review's phase sweep. Open.
+   * - DR-42
+     - F5 and N3: partitions' turns leave a shared port idle. Unequal need:
+       busy 0.880 (release 1.2: 0.980); a ring of four partitions: busy
+       0.650 and 0.80 beats per partition (release 1.2: 1.000).
+     - moderate
+     - None yet.
+     - ``+test=shared_ports`` (listed miss). Open.
+   * - DR-43
+     - F6, F7, F9: three partitions at 2:4:8:0 share error 0.087; DR-32
+       share error 0.093 (release 1.2: 0.066); a port that the division
+       fills without oversubscribing it busy 0.896.
+     - moderate
+     - None yet.
+     - Review's cycle model. Open.
+   * - DR-44
+     - F8: the DR-34 class hold, hold cycles left out as the statement
+       says: busy 0.926 and a wait of 71 of 60 cycles.
+     - moderate
+     - None yet.
+     - Review's cycle model. Open.
+   * - DR-45
+     - F10: ``gnt_lost`` and ``gnt_keep`` had no input delay in the
+       partition constraints, so their paths were untimed.
+     - moderate
+     - Both joined the control inputs with the 300 ps budget and sign-off's
+       port entries (commit 3efd224).
+     - Sign-off ``sdc`` and ``constrained`` checks. Closed.
+   * - DR-46
+     - Second review, N1, N2, N4: a loss to an urgent first choice leaves
+       an ``outranked`` mark that outlives the stream and starves the
+       cross; a turn kept through a fill grant still starves a queue whose
+       port others take; ``waiting_other`` counts queues without credit, so
+       beside a slow master a queue gets no grant. Each case 50,000 cycles
+       without a grant (release 1.2: waits of 3 to 25).
+     - serious
+     - None released. The review suggests that the spine clear ``gnt_keep``
+       when another first choice took one of the loser's other ports with
+       deficit, in place of the partition's condition.
+     - Second review's cycle model. Open.
+   * - DR-47
+     - N5 and F11: the interface's keep condition left out the urgent-loss
+       exception of the specification, and the specification gave the fill
+       turn a period of nine cycles (it repeats every 32).
+     - minor
+     - Specification and interface reworded (d158811 and this revision).
+     - Review. Closed.
+   * - DR-48
+     - Protocol model: the fill statement (each waiting partition gets a
+       port whenever as many free ports hold beats of all of them) is false
+       at three partitions and four ports.
+     - moderate
+     - Statement narrowed to free ports that hold beats of every waiting
+       partition (d158811).
+     - Protocol model run ``fill`` must fail. Closed.
+   * - DR-49
+     - Protocol model: at three partitions and three ports a port idles for
+       one cycle after a turn is given up, in the first 1,000 cycles of 8
+       of 216 start offsets on the RTL.
+     - minor
+     - None yet.
+     - Protocol model run ``shared_ports_three`` fails (``make model``).
+       Open.
 
 2 Known weaknesses
 ==================
