@@ -300,8 +300,9 @@ module spine_alloc
   end
 
   // Pointers move past the first-pass winner of their port. The fill turn
-  // takes a second step once in each rotation of the turn token, so that its
-  // period of nine cycles stays out of step with the first pass: otherwise
+  // takes a second step once in each rotation of the turn token, so that it
+  // advances by nine in eight cycles and stays out of step with the first
+  // pass, repeating with the token only every 32 cycles: otherwise
   // partitions that take a shared port in turn meet the same offers in every
   // rotation, and some free ports are never offered to some of them.
   always_ff @(posedge core_clk) begin
