@@ -139,6 +139,18 @@ fill, taps or macros. Each run has its record in this folder.
                      9d28ef5: 1,621 s, exit 0                                                                                 testing
    C2    both        CI on a clean checkout of 1b7c9c2,     ci          --        --      --        --        --    --        README, building and
                      beside a DRC run: 1,375 s, exit 0                                                                        testing
+   K1    both        2.0 rule variants in the cycle model   cycle       --        --      --        --        --    --        release_2_0, section 2
+                     of four schedulers and the allocator   model
+   J1    both        first review of the 2.0 rule (79       cycle       --        --      --        --        --    --        design review, DR-38 to
+                     cases, phase sweep)                    model                                                             DR-45
+   J2    both        second review of the fixed rule (86    cycle       --        --      --        --        --    --        design review, DR-46,
+                     cases, 800 random configurations)      model                                                             DR-47
+   L1    spica_chan  2.0 layout from RTL of 2ae7985;        sign-off    +32.7     0       +8.7      0         0     --        release_2_0, section 3
+                     slack, electrical, structure,
+                     routing and placement groups only
+   L1    spica_qrs   2.0 top from RTL of 2ae7985, same      sign-off    +42.1     0       +9.8      0         0     --        release_2_0, section 3
+                     groups
+   L1    slice       flat timing, budgets by group          flat        +29.8     0       +8.7      --        --    --        release_2_0, section 3
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
