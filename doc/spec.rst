@@ -1050,15 +1050,16 @@ plusargs, as the table shows.
                           disabled port's backlog, the forced scrub and its hold
    ``+test=class_hold``   grant hold of one class beside backlogs of the other
                           two, in every class and partition
-   ``+test=core_reset``   core reset alone, in mid-traffic, and an access in the
-                          first cycle after it
-   ``+test=apb_reset``    APB reset alone, in mid-traffic, and an access in the
-                          first cycle after it
+   ``+test=core_reset,``  core reset alone, then APB reset alone, each in
+   ``apb_reset``          mid-traffic and with an access in the first cycle
+                          after it
    =====================  =========================================================
 
-``+test=shared_ports`` asserts the share tolerance with two partitions on the
-same ports and fails while finding DR-29 is open, so it is not among the
-sign-off runs; ``make bench-open-1.2`` runs it. The cases ``first_miss`` and
+``+test=shared_ports`` asserts the division of shared master ports (the
+Spica-QRS interface specification, section 4.4) on 14 cases of the design
+review, computing the weighted max-min division itself. It fails on five of
+them with the rule of the head (run V12), so it is not among the sign-off runs;
+``make bench-open`` runs it. The cases ``first_miss`` and
 ``plain_mix`` inside ``+test=qos`` can also be run alone by those names.
 
 The credit and request-grant protocol between the partitions and the spine is

@@ -163,9 +163,16 @@ release 1.2 beyond a tolerance. The design review gives each finding.
 5 Status
 ========
 
-* ``+test=shared_ports`` asserts the division of the interface
-  specification on the review's cases and is a listed miss outside the
-  sign-off runs (``make bench-open``).
+* The bench of the head passes its eleven sign-off runs (run V12): 57.606
+  GB/s, first beat in 9 cycles, plain mix error 0.002 (release 1.2: 0.007),
+  the reference model's grant order matched in every partition, scrub wait
+  8,272 cycles. ``+test=shared_ports`` asserts the division of the interface
+  specification on 14 review cases and is a listed miss outside the
+  sign-off runs (``make bench-open``). It fails five: DR-29 (port 4 busy
+  0.890 against 0.95; share error 0.055), three partitions at 2:4:8:0
+  (share error 0.087), the DR-32 cross (0.093, busy 0.920), the class hold
+  (share error 0.083, wait 1.02 of its bound) and the sustained workload at
+  quantum 255 (wait 14.3 times its bound). Release 1.2 fails ten of the 14.
 * ``make model`` fails on the three-partition run, for a port idle one cycle
   after a turn is given up (DR-49).
 * The rules tried so far are of one kind, the outcome returned with the

@@ -145,6 +145,9 @@ fill, taps or macros. Each run has its record in this folder.
                      cases, phase sweep)                    model                                                             DR-45
    J2    both        second review of the fixed rule (86    cycle       --        --      --        --        --    --        design review, DR-46,
                      cases, 800 random configurations)      model                                                             DR-47
+   V12   both        bench of c449e9f: 11 sign-off runs     bench       --        --      --        --        --    --        release_2_0, section 5
+                     pass; shared_ports fails 5 of 14
+                     cases
    L1    spica_chan  2.0 layout from RTL of 2ae7985;        sign-off    +32.7     0       +8.7      0         0     --        release_2_0, section 3
                      slack, electrical, structure,
                      routing and placement groups only
