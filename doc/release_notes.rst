@@ -661,3 +661,17 @@ Beside the attempts, the release 1.3 work left these results for release
   ``make signoff`` took 107 minutes in run S13 (README).
 * The README's plain-mix figure is now the signed-off 0.007, with 0.002
   from run V9's own window beside it.
+
+9 Release 2.0, in progress
+==========================
+
+Release 2.0 is not made, and release 1.2 stays the release. The head holds
+its RTL, bench, models and a flow that builds both levels from RTL on the
+release 1.2 floorplan; the release 2.0 record gives the rule, its reviews,
+the layouts of run L1 and the bench of run V12. The targets that sections 7
+and 8 name for the ECO chains and the candidate (``make bench-open-1.2``,
+``make judge-1.3`` and the like) live in their release commits, 56cedaa and
+61b0130, and ``make release-1.2`` rebuilds release 1.2 from its commit. For
+integrators the partition gains two inputs on its spine edge, ``gnt_lost``
+and ``gnt_keep`` (the Spica-QRS interface specification, section 7); the
+committed partition views under ``views/`` carry them.
