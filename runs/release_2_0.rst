@@ -178,3 +178,8 @@ release 1.2 beyond a tolerance. The design review gives each finding.
 * The rules tried so far are of one kind, the outcome returned with the
   grant. The next are a fill pass that follows the deficits, and a weighted
   arbiter per port in the spine, which the cases of DR-39 need.
+* Sign-off's lock, design, bench, coverage and mutant groups passed at both
+  levels on the head of commit 948df5b. Survivors: partition 19 (an aging
+  bit) and 90 (``keep_turn`` stuck at 0); slice 0 (``lost`` stuck at 1), 13,
+  27 (``urgent_contest`` stuck at 0), 28, 94 and 109 (``filled`` stuck at
+  0). Each new survivor needs a case, which the bench does not have yet.
