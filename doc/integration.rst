@@ -436,7 +436,9 @@ everywhere 4 ``core_clk`` cycles after each edge of the pin. The APB reset
 takes effect 2 ``apb_pclk`` cycles after each edge. The functional flops take
 synchronous reset, so ``core_clk`` must run during core reset, for at least
 4 cycles, and ``apb_pclk`` must run during APB reset. ``test_mode`` bypasses
-the synchronizers, so the reset pins drive the domains directly under test.
+the two synchronizer stages only, so under test the core reset takes effect 2
+``core_clk`` cycles after each edge of its pin and the APB reset at the next
+``apb_pclk`` edge.
 
 Either reset may be asserted alone, and the Spica-QRS interface, section 6,
 gives what each does. No port accepts a transfer while the logic behind it is

@@ -19,7 +19,9 @@ numbers that a testbench needs are given here once.
 
 Every port is synchronous to ``core_clk`` except the ``apb_`` ports, which are
 synchronous to ``apb_pclk``. The two clocks are asynchronous. Every output is
-driven from a flop. A cycle is one period of ``core_clk``.
+driven from a flop, except ``chn_rready``, which is also gated by its
+partition's reset, so that it falls in the cycle in which that reset falls. A
+cycle is one period of ``core_clk``.
 
 The package ``spica_pkg`` holds the sizes used below.
 
@@ -128,6 +130,8 @@ A beat moves at a rising edge of ``core_clk`` at which ``chn_rvalid`` and
 while the partition's two-entry ingress buffer is full. The buffer drains one
 beat per cycle while the beat's class bank has a free slot and, for the first
 beat of a burst, a free descriptor. A full class stalls the whole link.
+Clearing a channel's enable stops only its link, and the beats that its
+partition already stores are still delivered.
 
 2.4 Master port link
 --------------------
@@ -174,8 +178,9 @@ back to back leave back to back.
 
 The register file is an APB3 slave. Every register is 32 bits wide at a
 word address. ``apb_pready`` is low until the core domain has decided the
-access, which takes about four ``apb_pclk`` cycles and at least two. Bits
-that the table below does not list read 0 and ignore writes.
+access. At the rated clocks an access has four wait states, except the first
+access after an APB reset that dropped one (section 5). Bits that the table
+below does not list read 0 and ignore writes.
 
 An access ends with ``apb_pslverr`` high, and without effect on any register,
 when any of these holds:
@@ -292,9 +297,10 @@ per port.
 A grant is binding. The beat leaves the partition 3 cycles after the grant
 reaches it, and the master port 2 cycles after that.
 
-With each grant the spine returns the outcome of the partition's first
-choice. ``gnt_lost`` is set when another partition's first choice took the
-port, and ``gnt_keep`` as well when that first choice was not urgent, so that
+The spine returns ``gnt_lost`` and ``gnt_keep`` for every first choice that
+another partition's first choice took, also in a cycle without ``gnt_valid``.
+``gnt_lost`` is set when another partition's first choice took the port, and
+``gnt_keep`` as well when that first choice was not urgent, so that
 the port's round-robin pointer serves the partition within the next three
 wins of the port. A miss for a hold, for missing credit or for a beat already
 granted sets neither.
@@ -403,16 +409,20 @@ Both reset pins are synchronized inside the slice. The APB reset takes
 effect 2 ``apb_pclk`` cycles after each edge of ``apb_presetn``. The core
 reset takes effect in the spine and in all four partitions 4 ``core_clk``
 cycles after each edge of ``core_rst_n`` (2 in the synchronizer and 2 in the
-pipeline to the partitions). No port accepts a transfer while the logic
-behind it is in reset.
+pipeline to the partitions). ``test_mode`` bypasses the two synchronizer
+stages only, so under test the core reset takes effect 2 ``core_clk`` cycles
+after each edge of its pin and the APB reset at the next ``apb_pclk`` edge.
+No port accepts a transfer while the logic behind it is in reset.
 
 7 Partition ports
 =================
 
 The partition ``spica_chan`` is placed four times. All its ports are
-synchronous to ``core_clk``, and every output comes from a flop. Its reset is
-synchronous and active low. The ``ch_`` ports sit on its outer edge and all
-other ports on its spine edge.
+synchronous to ``core_clk``. Every output comes from a flop, except
+``ch_rready``, which is also gated by ``core_rst_n``, so that it falls in the
+cycle in which ``core_rst_n`` falls. Its reset is synchronous and active low.
+The ``ch_`` ports sit on its outer edge and all other ports on its spine
+edge.
 
 .. table:: Partition ports
 
@@ -466,11 +476,18 @@ Cycle 0 is the cycle in which a beat moves on ``ch_``.
    1      the beat is in the ingress register
    2      ``req_stored_valid`` and ``req_stored_port`` for the beat; the
           beat is in its bank and linked into its port's list
-   t      ``gnt_valid`` for the port, at the earliest in cycle 4;
-          ``gnt_lost`` and ``gnt_keep`` for the first choice sent on
-          ``req_first_port`` in cycle t - 2
-   t + 3  ``xb_valid`` with the beat, its ID, ``last`` and ``err``
+   3      ``req_first_port`` can name the beat's port
+   t      ``gnt_valid`` for the port, at the earliest in cycle 4
+   t + 2  the beat's slot, and with a burst's last beat its descriptor, no
+          longer count in ``sts_slots`` and ``sts_descs``
+   t + 3  ``xb_valid`` with the beat, its ID, ``last`` and ``err``;
+          ``req_first_port`` names no port whose stored beats were all
+          granted by cycle t
    =====  ================================================================
+
+The first choice of cycle c follows ``crd_ok`` and ``req_urgent`` of cycle
+c - 1. ``gnt_lost`` and ``gnt_keep`` of cycle c give the outcome of the first
+choice sent on ``req_first_port`` in cycle c - 2.
 
 Each stored beat gives exactly one ``req_stored_valid`` pulse. The spine
 grants a port to a partition only for a beat that the partition has reported

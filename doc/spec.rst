@@ -104,10 +104,15 @@ Spica-QRS interface, section 7.
 -----------
 
 The ingress registers ``ch_rvalid``, ``ch_rdata`` and ``ch_rside`` at the outer
-edge. A two-entry skid buffer lets ``ch_rready`` come from a flop. The buffer
-drains one beat per cycle into the allocator while the beat's class bank has a
-free slot and, for the first beat of a burst, the class has a free descriptor.
-A full class therefore stalls the whole link.
+edge. A two-entry skid buffer lets ``ch_rready`` come from a flop. The flop's
+output is also gated by the partition's reset input, so that ``ch_rready``
+falls in the cycle in which that input falls. The gate is needed because the
+flop's own reset is synchronous and would still show ready in the first cycle
+of reset. The reset input comes from a pipeline flop beside the partition, and
+its path to ``ch_rready`` is timed within the port budgets (section 7). The
+buffer drains one beat per cycle into the allocator while the beat's class bank
+has a free slot and, for the first beat of a burst, the class has a free
+descriptor. A full class therefore stalls the whole link.
 
 ``ch_rready`` is low during reset, while ``cfg_chan_enable`` is low and while
 the skid buffer is full. The channel enable is bit n of ``CHAN_EN`` and resets
@@ -357,10 +362,11 @@ the pointer rests after the spell on the queue that held it before.
 A grant (``gnt_valid``, ``gnt_port``) is registered at the partition's edge. The
 port's head slot addresses the class bank directly, so the macro captures the
 read address at the next edge without a separate address flop. The class
-select and the beat output register follow. The beat leaves on ``xb_`` with its
-port, ID, last and error 3 cycles after the grant reaches the partition. The
-slot is then freed and the head pointer follows the slot link. Every grant has
-a stored beat behind it, so the egress serves every grant.
+select and the beat output register follow. With the grant at the partition
+in cycle t, the beat leaves on ``xb_`` with its port, ID, last and error in
+cycle t + 3. The slot is freed in cycle t + 2, after its bank read, and the
+head pointer follows the slot link in the same cycle. Every grant has a stored
+beat behind it, so the egress serves every grant.
 
 4 Spine
 =======
@@ -493,10 +499,13 @@ phases are:
 4. The core side sees the request low and drops the acknowledge. The APB side
    starts the next access only after it sees the acknowledge low.
 
-An access therefore takes about four ``apb_pclk`` cycles and at least two. The
-outcome is decided in the core domain only, in the cycle after the core side
-sees the request. The core-side responder keeps answering during core reset,
-because its flops take no core reset, so an access that meets a core reset is
+At the rated clocks an access has four wait states. The request is set at the
+end of the first cycle of the access phase. The core side answers within four
+``core_clk`` cycles, inside the second cycle, and the acknowledge then passes two
+``apb_pclk`` stages before ``apb_pready`` is registered. The outcome is
+decided in the core domain only, in the cycle after the core side sees the
+request. The core-side responder keeps answering during core reset, because
+its flops take no core reset, so an access that meets a core reset is
 answered once. An access that the core side decides while the core is in
 reset ends with ``apb_pslverr`` and no effect. The registers, their
 reset values and the error rules are given in the Spica-QRS interface,
@@ -604,16 +613,17 @@ next grant that the returned credit allows, through the stages below.
    master, from beat to credit pulse               r
    credit input register                           1
    outstanding count and credit flag               1
-   partition first choice                          1
-   spine request register                          1
+   partition first choice, spine request register  0 or 2
    spine grant register                            1
    ==============================================  ======
 
-The slice's part of the loop is 10 cycles, so a port streams at full rate
-while its master returns each credit within 32 - 10 = 22 cycles of the beat.
-A master that returns its credits within about 20 cycles therefore keeps its
-port at one beat per cycle. A slower master lowers its port's rate to 32 beats
-per loop, and a master that stops returning credits stops its port.
+The loop is 8 + r cycles when the fill pass grants the port in the cycle in
+which its credit flag is set, without a first choice that names it, as for a
+port that streams alone. It is 10 + r cycles when the grant waits for a first
+choice. A port therefore streams at full rate while its master returns each
+credit within 32 - 10 = 22 cycles of the beat, or 24 cycles when the fill pass
+grants it. A slower master lowers its port's rate to 32 beats per loop, and a
+master that stops returning credits stops its port.
 
 6 Modes and test
 ================
@@ -637,10 +647,12 @@ shows.
 --------
 
 Every flop is a scan flop except the two stages of each reset synchronizer.
-``test_mode`` bypasses those synchronizers, so the reset pins drive the
-domains directly under test. Clock gates are ``ICGx*`` cells behind the
-clock-gate wrapper, with ``scan_en`` on their test enable, so every gated
-clock runs in shift. A chain never mixes clock domains, because a chain from an
+``test_mode`` bypasses the two synchronizer stages only, so under test the
+core reset takes effect 2 ``core_clk`` cycles after each edge of its pin,
+through its pipeline to the spine and the partitions, and the APB reset at the
+next ``apb_pclk`` edge. Clock gates are ``ICGx*`` cells behind the clock-gate
+wrapper, with ``scan_en`` on their test enable, so every gated clock runs in
+shift. A chain never mixes clock domains, because a chain from an
 ``apb_pclk`` flop into a ``core_clk`` flop is never timed in shift. The chains
 are assigned as follows.
 
