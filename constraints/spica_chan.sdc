@@ -54,8 +54,10 @@ set_load 5 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------------
 
-# Each output comes from a flop and each input from a spine flop or the strip
-# buffer of a top port. The budgets count from the mean clock arrival at the
+# Each output comes from a flop, except ch_rready, which the ingress flop
+# drives through a gate with core_rst_n and so also has a path from that
+# input. Each input comes from a spine flop or the strip buffer of a top
+# port. The budgets count from the mean clock arrival at the
 # registers and are set from flat timing of the routed slice, in which the
 # latest arrival of each group in any of the four copies stood as below
 # (func, SS, run S1):

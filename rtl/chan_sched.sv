@@ -39,6 +39,7 @@ module chan_sched
   deficit_t [PORTS-1:0]            deficit;
   deficit_t [PORTS-1:0]            charged;
   deficit_t [PORTS-1:0]            arrived;
+  deficit_t [PORTS-1:0]            topped;
   deficit_t [PORTS-1:0]            deficit_next;
   logic [PORT_W-1:0]               pointer;
   logic [PORT_W-1:0]               urgent_pointer;
@@ -64,6 +65,7 @@ module chan_sched
   logic [PORTS-1:0]                losing_now;
   logic [PORTS-1:0]                holding;
   logic                            new_round;
+  logic [PORTS-1:0]                renewed;
   logic                            pass;
   logic                            stay;
   logic                            move;
@@ -107,12 +109,16 @@ module chan_sched
     grant_hot[grant_port] = grant_valid;
   end
 
-  // Deficit charge and refill
+  // Deficit charge and refill. A refill is capped at one quantum, except
+  // the pointer's arrival at a queue that a new round has refilled since its
+  // last arrival, which adds a whole quantum, so that every queue takes as
+  // many quanta per round wherever it stands after a losing queue.
   for (genvar p = 0; p < PORTS; p++) begin : g_deficit
     assign charged[p] = (grant_hot[p] && deficit[p] > floor_level) ? deficit[p] - deficit_t'(1)
                                                                     : deficit[p];
     assign arrived[p] = charged[p] > deficit_t'(0) ? deficit_t'({1'b0, share[p]})
                                                    : charged[p] + deficit_t'({1'b0, share[p]});
+    assign topped[p]  = renewed[p] ? charged[p] + deficit_t'({1'b0, share[p]}) : arrived[p];
   end
 
   // A first choice that the spine did not grant passes the pointer on. One
@@ -217,7 +223,22 @@ module chan_sched
 
   // Pointers and deficits
   for (genvar p = 0; p < PORTS; p++) begin : g_next
-    assign deficit_next[p] = (new_round || (move && next_hot[p])) ? arrived[p] : charged[p];
+    assign deficit_next[p] = new_round               ? arrived[p]
+                           : (move && next_hot[p])   ? topped[p]
+                           :                           charged[p];
+  end
+
+  // Queues refilled by a new round since the pointer's last arrival. A
+  // queue that runs out of beats drops its mark.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      renewed <= '0;
+    else if (new_round)
+      renewed <= has_beat;
+    else if (move)
+      renewed <= renewed & has_beat & ~next_hot;
+    else
+      renewed <= renewed & has_beat;
   end
 
   always_ff @(posedge clk) begin

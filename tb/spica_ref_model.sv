@@ -247,7 +247,8 @@ module spica_ref_model #(
     bit  keep_at        [HISTORY][CHANNELS];
     int  charged        [PORTS];
     int  arrived        [PORTS];
-    int  renewed        [PORTS];
+    int  next_deficit   [PORTS];
+    bit  renewed        [CHANNELS][PORTS];
     bit  losing_now     [PORTS];
     bit  outranked_now  [PORTS];
     bit  stale          [PORTS];
@@ -304,6 +305,7 @@ module spica_ref_model #(
         losing[n][m]   = 1'b0;
         outranked[n][m] = 1'b0;
         aged[n][m]     = 1'b0;
+        renewed[n][m]  = 1'b0;
         received[n][m] = 0;
         allotted[n][m] = 0;
         listed[n][m]   = 0;
@@ -386,8 +388,15 @@ module spica_ref_model #(
         // loses its mark at the second
         for (int m = 0; m < PORTS; m++)
           stale[m] = aged[n][m] && holding[m] && !outranked_now[m] && m != pointer[n];
+        // The arrival at a queue that a new round has refilled since the
+        // pointer last arrived there adds a whole quantum, uncapped
         for (int m = 0; m < PORTS; m++)
-          renewed[m] = (new_round || (move && m == next_port)) ? arrived[m] : charged[m];
+          if (new_round)
+            next_deficit[m] = arrived[m];
+          else if (move && m == next_port)
+            next_deficit[m] = renewed[n][m] ? charged[m] + share[m] : arrived[m];
+          else
+            next_deficit[m] = charged[m];
 
         // Urgent queues first, then the queue that the pointer rests on or
         // reaches, whatever its deficit after the refill
@@ -406,7 +415,7 @@ module spica_ref_model #(
         choice_at[now][n] = choice;
         for (int m = 0; m < PORTS; m++) begin
           urgent_at[now][n][m]   = urgent_now[m];
-          positive_at[now][n][m] = renewed[m] > 0;
+          positive_at[now][n][m] = next_deficit[m] > 0;
         end
 
         if (move)
@@ -414,7 +423,11 @@ module spica_ref_model #(
         if (urgent_port >= 0)
           urgent_pointer[n] = urgent_port;
         for (int m = 0; m < PORTS; m++) begin
-          deficit[n][m] = renewed[m];
+          deficit[n][m] = next_deficit[m];
+          if (new_round)
+            renewed[n][m] = eligible[m];
+          else
+            renewed[n][m] = renewed[n][m] && eligible[m] && !(move && m == next_port);
           losing[n][m]  = losing_now[m] && !(new_round && stale[m]);
           outranked[n][m] = outranked_now[m];
           if (new_round)

@@ -1234,6 +1234,41 @@ module spica_tb;
     set_threshold(2, 0);
   endtask
 
+  // A partition backlogged on four ports at quanta 8, 4, 2 and 1, whose
+  // heaviest port, first in the pointer's order, another partition's urgent
+  // stream takes in every cycle. The other three ports must divide the
+  // partition's grants by their quanta in each of their six orders after it,
+  // since the queue that the pointer reaches first after the losing one has
+  // just been refilled by the new rounds that the losing queue starts.
+  task automatic losing_heavy_weights();
+    int counts [CHANNELS][PORTS];
+    int orders [6][3] = '{'{4, 2, 1}, '{4, 1, 2}, '{2, 4, 1}, '{2, 1, 4}, '{1, 4, 2}, '{1, 2, 4}};
+    for (int m = 0; m < PORTS; m++)
+      set_threshold(m, 0);
+    set_channels('1);
+    u_master.set_all(RANDOM, 1);
+    foreach (orders[i]) begin
+      set_ports(8'h00);
+      set_quantum(0, 8);
+      set_quantum(1, orders[i][0]);
+      set_quantum(2, orders[i][1]);
+      set_quantum(5, orders[i][2]);
+      start_traffic(4'h1, 8'h27, 6000, 2, 4, 30000);
+      start_traffic(4'h2, 8'h01, 6000, 16, 16, -2000);
+      wait_cycles(300);
+      set_ports(8'hFF);
+      wait_cycles(1500);
+      window_counts(4000, counts);
+      check_share($sformatf("urgent port 0 stream from partition 1, quanta %0d:%0d:%0d", orders[i][0],
+                            orders[i][1], orders[i][2]), counts[1][0], 4000, 1.0, 0.03);
+      check_weights($sformatf("quanta %0d:%0d:%0d behind a losing port 0 at quantum 8", orders[i][0],
+                              orders[i][1], orders[i][2]), 0, '{1, 2, 5}, counts, LOSING_TOLERANCE);
+      stop_traffic();
+      drain(4000);
+    end
+    u_master.set_all(PROMPT);
+  endtask
+
   // Port letters of a partition's grant order: upper case for the first
   // port, lower case for the second
   function automatic string order_text(input int order [$], input int first, input string letters);
@@ -1556,6 +1591,7 @@ module spica_tb;
 
     // Losing first choice on camera port 2
     losing_port_weights();
+    losing_heavy_weights();
 
     // Deficit floor after an overdue burst
     floor_debt();
