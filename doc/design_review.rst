@@ -23,7 +23,9 @@ shared-port cases through a cycle model of four schedulers around the
 spine's allocator, and DR-35 to DR-37 from the review of the second (A2)
 on the same model. DR-38 to DR-49 come from two reviews of the release 2.0
 rule, each on a cycle model of the RTL with 79 cases or more and a sweep of
-start phases, and from the protocol model of shared ports. DR-20 and DR-21 changed the RTL after its freeze. The specification
+start phases, and from the protocol model of shared ports. DR-50 was found
+on the release 2.0 RTL, with a partition's heaviest port lost to an urgent
+stream. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -580,6 +582,20 @@ the test or run that covers it.
      - None yet.
      - Protocol model run ``shared_ports_three`` fails (``make model``).
        Open.
+   * - DR-50
+     - A partition holds ports 0, 1, 2 and 5 backlogged at quanta 8, 4, 2
+       and 1, and another partition's urgent stream takes port 0 in every
+       cycle. Ports 1, 2 and 5 get 0.474, 0.350 and 0.175 of the grants
+       against 4/7, 2/7 and 1/7. The new rounds refill port 1, which follows
+       the losing queue, to its quantum just before the pointer reaches it,
+       so its arrival refill is lost to the cap while the later queues keep
+       theirs. Quanta 1:4:2 give port 2 0.490 against 0.571.
+     - moderate
+     - The pointer's arrival at a queue that a new round has refilled since
+       its last arrival adds the quantum without the cap (002be5f).
+     - ``+test=qos``, quanta 4, 2 and 1 in all six orders on ports 1, 2 and 5
+       behind a losing port 0 at quantum 8, each share within 0.08. Fails
+       4:2:1 and 1:4:2 on the former RTL. Closed.
 
 2 Known weaknesses
 ==================

@@ -263,7 +263,9 @@ queue as losing when the spine returns ``gnt_lost``, that is when another
 partition's first choice took the port; a miss for the partition's own
 credit or for a beat already granted marks nothing. When only queues that
 keep losing still hold deficit, every queue's deficit grows by its quantum,
-capped at the quantum, and a new round starts.
+capped at the quantum, and a new round starts. The pointer's next arrival at
+a queue that a new round has refilled adds the quantum without the cap, while
+the queue has held beats since, so that a deficit stays within two quanta.
 
 The partition sends its pick every cycle as its first choice, together with
 the mask of its urgent queues and the mask of queues whose deficit is

@@ -308,6 +308,10 @@ rules:
   that holds deficit and no other eligible queue holds a positive deficit, a
   new round starts: every queue's deficit grows by its quantum, capped at the
   quantum, as on an arrival of the pointer.
+* The pointer's next arrival at a queue that a new round has refilled adds
+  the quantum without the cap, while the queue has held beats since. Each
+  queue then takes as many quanta in a round wherever it stands after the
+  losing queue, and a deficit stays within two quanta.
 
 The cap at one quantum keeps a losing queue from piling up deficit on every
 arrival and then taking the port for a long run. A queue that loses to an
@@ -1050,6 +1054,7 @@ plusargs, as the table shows.
                           and the activity for power
    ``+test=latency``      first-beat latency on an idle slice
    ``+test=qos``          escalation, weights and contention on first choices,
+                          weights behind a heavy port lost to an urgent stream,
                           the deficit floor and the grant order after misses on
                           a drained queue against the model's scheduler, and
                           the plain mix of bursts of 1 to 16 beats
