@@ -173,15 +173,26 @@ The model checks the properties below.
 The shared-port model closes the loop between the partitions' picks and the
 spine, so that partitions send first choices on ports that they share. Each
 partition runs the scheduler of the Spica-QRS specification (section 3.7): a
-deficit per queue, raised to at most the quantum when the pointer arrives and
-never below minus the largest quantum, the round-robin pointer, urgent queues
-first, the losing marks and their aging, the new round and the condition
-under which a turn lost to an equal is kept. The spine runs the first pass
+deficit per queue that never falls below minus the largest quantum, its
+refill, the round-robin pointer, urgent queues first, the losing marks and
+their aging, the new round and the condition under which a turn lost to an
+equal is kept. The spine runs the first pass
 (urgent first, then the per-port pointer), returns the outcome of each first
 choice and runs the fill pass of the specification (section 4.2): the free
 ports are ranked from the turn token, the waiting partitions from the fill
 turn, each free port offers itself and each partition accepts one offer,
 urgent first, then positive deficit, then in token order.
+
+Every queue is refilled at a new round, and the queue that the pointer moves
+to is refilled on its arrival. A refill sets a positive deficit to the
+quantum and adds the quantum to any other. On release 2.0 a new round also
+marks every backlogged queue as renewed, and the pointer's arrival at a
+renewed queue clears the mark and adds a whole quantum to the deficit without
+that cap, so a deficit can reach two quanta. In a cycle with a new round
+every queue takes the capped refill, the queue that the pointer moves to
+included, and the marks are set again. The earlier releases keep the capped
+refill, and the model keeps the marks on release 2.0 alone, as it does the
+outranked marks and aging, so that they do not add states to the others.
 
 The grant loop is modeled in full. A pick made in cycle ``k`` moves as the
 table shows.
@@ -202,10 +213,10 @@ table shows.
    =====  ====================  ====================================================
 
 Two constants select the rules. ``RELEASE`` sets the scheduler's rule after a
-first choice that the spine does not grant, and ``FILL_RULE`` sets the fill
-pass. Release 1.2 is ``RELEASE`` 12 with ``FILL_RULE`` 12, the release 1.3
-candidate (attempt A2, not released) is 13 with 12, and release 2.0 is 20
-with 20.
+first choice that the spine does not grant and whether an arrival on a
+renewed queue is capped, and ``FILL_RULE`` sets the fill pass. Release 1.2
+is ``RELEASE`` 12 with ``FILL_RULE`` 12, the release 1.3 candidate (attempt
+A2, not released) is 13 with 12, and release 2.0 is 20 with 20.
 
 .. table:: Rules
 
@@ -309,10 +320,13 @@ Cover statements show that the runs reach the contended cases listed below.
 * a turn lost to an equal is kept while the only other queue with deficit
   lost to an urgent first choice
 * a losing mark is dropped at a second new round
+* a deficit is above its quantum after an arrival on a renewed queue
 
-The last two cannot be reached at two partitions. There a partition that loses
-to an equal is always given another port that it holds, and one that loses to
-the stream has no equal to lose to, so ``shared_ports`` runs without them.
+The covers of a turn given up for another queue and of a turn kept beside an
+outranked queue cannot be reached at two partitions. There a partition that
+loses to an equal is always given another port that it holds, and one that
+loses to the stream has no equal to lose to, so ``shared_ports`` runs without
+them.
 
 4 Decisions
 ===========
@@ -464,10 +478,12 @@ The models bound the design as follows.
   ports) against 8-bit quanta. It leaves out slack, port enables, credits,
   the scrub hold, the beat counters and the beat path. Urgency is one queue
   of partition 0 that is urgent from reset on. Its queues are backlogged from
-  reset and never drain. A run at three partitions and four ports with quanta
-  of 1 or 2 and an urgent stream on any partition's queue was stopped after
-  ten minutes at 31.9 million states, so four ports are run with quanta of 1
-  only, and by ``make model`` only in must-fail runs, for time (section 6.1).
+  reset and never drain, so the RTL's clearing of a renewed mark when its
+  queue runs out of beats never acts. A run at three partitions and four
+  ports with quanta of 1 or 2 and an urgent stream on any partition's queue
+  was stopped after ten minutes at 31.9 million states, so four ports are
+  run with quanta of 1 only, and by ``make model`` only in must-fail runs,
+  for time (section 6.1).
   The fill pass at four partitions and eight ports, where ranks of up to
   eight free ports wrap modulo 4, is not checked.
 * Release 2.0 fails ``shared_ports_three`` on the turn check (section 6.3),
@@ -507,70 +523,74 @@ The models bound the design as follows.
 6.1 Design runs
 ---------------
 
-The runs below come from one ``make model MODEL_THREADS=3`` on the shared
-build machine (15 cores, load average 9.5 before the run and 8.1 after it),
-where run times vary with load. ``make model`` sets 4 threads, and this run
-used 3.
+The runs below come from one ``make model MODEL_THREADS=4`` on the model as
+committed with the uncapped arrival refill of release 2.0 (section 3.2), on
+the shared build machine (15 cores, load average 7.6 before the run and 7.9
+after it), where run times vary with load.
 
 .. table:: Design runs
 
    ======================  ==========  ===========  ========  =========================
    Run                     States      Rules fired  Time      Result
    ======================  ==========  ===========  ========  =========================
-   credit_messages         597,958     4,532,002    24 s      No error found
-   grant_pipeline          2,166,440   23,443,932   206 s     No error found
-   shared_ports            422,061     422,061      10 s      No error found
-   shared_ports_two_ports  28,884      28,884       1 s       No error found
-   shared_ports_three      84,854      77,406       4 s       fails: port left idle
+   credit_messages         597,958     4,532,002    25 s      No error found
+   grant_pipeline          2,166,440   23,443,932   162 s     No error found
+   shared_ports            443,144     443,144      10 s      No error found
+   shared_ports_two_ports  32,441      32,441       0 s       No error found
+   shared_ports_three      82,921      75,473       3 s       fails: port left idle
                                                               during a turn
                                                               (section 6.3)
    ======================  ==========  ===========  ========  =========================
 
-The whole of ``make model`` took 297 s, of which about 25 s went to
+The whole of ``make model`` took 259 s, of which about 33 s went to
 generating and compiling the 28 verifiers. It ends with an error, on the last
 run. The message model's time includes its liveness pass. The pipeline model
-takes most of the time, and its 206 s leave less than a factor of 1.5 to the
-limit of 300 s. In ``shared_ports`` every partition asks for one port in
-149,915 states, a first choice is asked for again after a loss in 123,769, a
-first choice loses to an urgent one in 46,615, a partition whose first choice
-lost is given a fill grant in 114,845, a turn lost to an equal is kept beside
-another waiting queue, because another port was granted, in 29,208, and a
-losing mark is dropped at a second new round in 19. In
-``shared_ports_two_ports`` a turn is given up for another queue in 1,991
-states, kept beside an outranked queue in 820, and a losing mark is dropped
-in 215. The number of states of a failing run depends on the order in which
-the threads meet the error.
+takes most of the time, and its 162 s leave less than a factor of 2 to the
+limit of 300 s. The renewed marks add 5% to the states of ``shared_ports``
+and 12% to those of ``shared_ports_two_ports``, which had 422,061 and 28,884
+with the capped refill. In ``shared_ports`` every partition asks for one port
+in 156,153 states, a first choice is asked for again after a loss in
+129,975, a first choice loses to an urgent one in 43,226, a partition whose
+first choice lost is given a fill grant in 120,540, a turn lost to an equal
+is kept beside another waiting queue, because another port was granted, in
+33,325, a losing mark is dropped at a second new round in 29, and a deficit
+is above its quantum in 44,227. In ``shared_ports_two_ports`` a turn is given
+up for another queue in 2,940 states, kept beside an outranked queue in 904,
+a losing mark is dropped in 224 and a deficit is above its quantum in 11,086.
+The number of states of a failing run depends on the order in which the
+threads meet the error.
 
 Release 2.0 passes every check at two partitions and at three partitions on
-two ports. At three partitions and three ports it now passes the wait check
-and still fails the turn check, as section 6.3 gives. The runs below were
-made by hand on 3 threads, on copies of the model with a check removed or a
-rule changed.
+two ports. At three partitions and three ports it passes the wait check and
+fails the turn check, as section 6.3 gives. The runs below were made by hand
+on 4 threads right after that ``make model``, on copies of the same model
+with a check removed or a rule changed.
 
 .. table:: Runs by hand
 
    ============================================  ==========  ======  ===================
    Copy                                          States      Time    Result
    ============================================  ==========  ======  ===================
-   three ports, turn check removed               1,148,338   54 s    No error found
-   three ports, idle cycles of a turn counted    557,492     23 s    stops at the second
+   three ports, turn check removed               1,249,818   47 s    No error found
+   three ports, idle cycles of a turn counted    468,319     16 s    stops at the second
    in place of the turn check, error at the
    second
-   same, error at the third                      1,148,338   54 s    No error found
-   four ports, quanta of 1                       1,261,219   80 s    No error found
-   turn kept on every ``gnt_keep``, with         422,061     11 s    No error found
+   same, error at the third                      844,453     32 s    stops at the third
+   same, error at the 32nd                       1,226,122   45 s    stops at the 32nd
+   four ports, quanta of 1                       1,280,329   62 s    No error found
+   turn kept on every ``gnt_keep``, with         443,144     9 s     No error found
    aging, two partitions
-   same, three partitions, two ports             28,358      1 s     No error found
-   same, three partitions, three ports           1,164,579   51 s    No error found
-   same, three partitions, four ports, quanta    1,262,463   73 s    No error found
+   same, three partitions, two ports             30,370      1 s     No error found
+   same, three partitions, three ports           1,312,880   46 s    No error found
+   same, three partitions, four ports, quanta    1,273,535   62 s    No error found
    of 1
    ============================================  ==========  ======  ===================
 
 Every cover is hit in the runs without error, but for the two that two
 partitions cannot reach, which are left out there as in ``shared_ports``. At
-four ports a turn is given up for another queue in 1,669 states and a losing
-mark is dropped in 4,044. That run is not part of ``make model``, for time,
-because it would add 80 s to a whole that already takes 297 s.
+four ports a turn is given up for another queue in 1,315 states and a losing
+mark is dropped in 2,590. That run is not part of ``make model``, for time,
+because it would add 62 s to a whole that already takes 259 s.
 
 No counterexample was found against the message and pipeline protocol as
 specified. The allocator check found one against its first draft, which
@@ -638,15 +658,15 @@ gives. The message and pipeline runs took 2 s or less each.
    ======================  ========  =====  ==================================================
    Run                     States    Time   Message
    ======================  ========  =====  ==================================================
-   shared_ports_r12        59,602    1 s    port left idle during a turn
-   shared_ports_a2         86,527    4 s    port of three partitions left idle during a turn
-   shared_ports_f1         33,998    0 s    kept first choice not served within one rotation
-   shared_ports_f2         36,397    2 s    kept first choice not served within one rotation
-   shared_ports_f3         23,003    0 s    queue waited past its bound
-   shared_ports_f4         77,112    2 s    port left idle during a turn
-   shared_ports_f5         278,790   10 s   queue waited past its bound
-   shared_ports_fill12     30,594    1 s    waiting partition left without a port
-   shared_ports_fill       28,857    1 s    waiting partition left without a port
+   shared_ports_r12        58,588    1 s    port left idle during a turn
+   shared_ports_a2         83,953    4 s    port of three partitions left idle during a turn
+   shared_ports_f1         31,778    0 s    kept first choice not served within one rotation
+   shared_ports_f2         36,672    2 s    kept first choice not served within one rotation
+   shared_ports_f3         22,196    0 s    queue waited past its bound
+   shared_ports_f4         74,619    2 s    port left idle during a turn
+   shared_ports_f5         281,594   9 s    queue waited past its bound
+   shared_ports_fill12     30,415    1 s    waiting partition left without a port
+   shared_ports_fill       28,399    1 s    waiting partition left without a port
    ======================  ========  =====  ==================================================
 
 Run a2 is attempt A2 as built, its scheduler rule with the fill pass of
@@ -694,8 +714,10 @@ the grant registers of the slice, every queue backlogged from its channel's
 start and prompt masters. The three channels were started at every offset of
 0 to 5 cycles from each other (216 starts), and each start ran for 6,000
 cycles. That simulation is not kept in the repository, and the testbench
-cases of section 7 stand in for it. The table below gives its figures for
-the RTL before and after aging.
+cases of section 7 stand in for it. It was run before the partition took the
+uncapped arrival refill, and its figures in this section and in section 7
+have not been repeated since. The table below gives them for the RTL before
+and after aging.
 
 .. table:: RTL starts before and after aging
 
@@ -740,11 +762,12 @@ The second finding, still open, is a port left idle for a cycle after a turn
 is given up. ``shared_ports_three`` stops on it in the setting below, or in
 the same setting with the partitions in other roles (in the run of section
 6.1, partition 0 on ports 0 and 2, partition 1 on ports 1 and 2 and
-partition 2 on ports 0 and 1). The RTL with aging follows the model's trace
-cycle by cycle in both. Partition 0 is backlogged on ports 1 and 2,
-partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2, at quanta of
-2, 2 and 1. The table gives the first choice and
-the grant of each partition in the last allocations, with L for ``gnt_lost``
+partition 2 on ports 0 and 1). The RTL with aging followed the model's
+trace cycle by cycle in both, and the model with the uncapped arrival refill
+gives the same first choices and grants in them. Partition 0 is backlogged
+on ports 1 and 2, partition 1 on ports 0 and 1 and partition 2 on ports 0
+and 2, at quanta of 2, 2 and 1. The table gives the first choice and the
+grant of each partition in the last allocations, with L for ``gnt_lost``
 and K for ``gnt_keep``.
 
 .. table:: Turn given up at three partitions and three ports
@@ -768,14 +791,46 @@ partition 0 asks for port 2 and partition 2 for port 0 as well. Port 1 idles
 although partition 1 asked for it in the cycle before and still shows deficit
 on it.
 
-In the model it is an effect of the start alone: the copy that counts such
-cycles stops at the second in some setting and passes at the third (section
-6.1). With quanta of 2 on every port and partition 0 on ports 0 and 1,
-partition 1 on ports 1 and 2 and partition 2 on ports 0 and 2, 78 of the 216
-starts idle a port during a turn on the RTL, at most twice in a start. In a
-common start the second idle cycle is cycle 119, as in the counting copy of
-the model. No start of either setting idles a port during a turn after cycle
-1,000, and aging changes none of these figures.
+With the capped refill the idle cycle was an effect of the start alone. The
+copy of the model that counts such cycles stopped at the second in some
+setting and passed at the third, with as many states (1,148,338) as the copy
+without the turn check. With quanta of 2 on every port and partition 0 on
+ports 0 and 1, partition 1 on ports 1 and 2 and partition 2 on ports 0 and
+2, 78 of the 216 starts idled a port during a turn on that RTL, at most twice
+in a start. In a common start the second idle cycle was cycle 119, as in the
+counting copy of the model. No start of either setting idled a port during a
+turn after cycle 1,000, and aging changed none of these figures.
+
+With the uncapped arrival refill the idle cycle comes back for good in some
+settings, since the counting copy now stops at the third and at the 32nd
+(section 6.1). It reaches the 32nd with quanta of 2 on every port and
+partition 0 backlogged on ports 0 and 1, partition 1 on ports 0 and 2 and
+partition 2 on ports 1 and 2. There port 0 idles during a turn in cycle 182
+and then twice in every 393 cycles (cycles 396, 575, 789 and so on), while
+the states of that start repeat after 2,457 cycles. With the capped refill
+the same start repeats after 129 cycles and idles no port during a turn. The
+table gives the allocations up to the first idle cycle.
+
+.. table:: Turn given up in the repeating cycles
+
+   =====  =============  =============  =============  ==========
+   Cycle  Partition 0    Partition 1    Partition 2    Idle port
+   =====  =============  =============  =============  ==========
+   178    0, granted 0   0, none (LK)   2, granted 2
+   179    1, granted 1   0, granted 0   2, granted 2
+   180    1, granted 1   0, granted 0   2, granted 2
+   181    1, none (LK)   0, granted 0   1, granted 1
+   182    1, granted 1   2, granted 2   2, none (LK)   0
+   =====  =============  =============  =============  ==========
+
+Partition 1 loses port 0 to partition 0 in cycle 178 and is granted no other
+port. The pick that sees the loss, in cycle 180, starts a new round, which
+refills the queue of port 0 to its quantum, and gives up the turn, because
+the queue of port 2 holds deficit. The first choices of cycles 179 to 181
+were made before that pick and are granted. In cycle 182 partition 1 asks
+for port 2 and partition 0 for port 1, so port 0 idles although partition 1
+asked for it in the cycle before and still shows deficit on it. This setting
+has not been run on the RTL.
 
 The idle cycle contradicts the sentence of the Spica-QRS specification
 (section 3.7) that partitions backlogged on one port leave it idle only
@@ -981,4 +1036,6 @@ length than the one given.
        cycle on. Whether port 1 may idle in that cycle is the open point of
        the finding. On ports 4 to 6 the RTL idles no port from a common
        start, and a port in 1 of the 216 starts, so the case uses ports 0
-       to 2.
+       to 2. The setting of section 6.3 in which the idle cycle repeats
+       (channel 0 on ports 0 and 1, channel 1 on ports 0 and 2, channel 2
+       on ports 1 and 2, quanta of 2) is run the same way for 2,000 cycles.

@@ -18,7 +18,8 @@ const
   --       already marked losing (release 1.3 attempt A2)
   --   20  keep the turn on gnt_keep while the partition was granted
   --       another port or no other queue that it could send holds
-  --       deficit, mark losing on gnt_lost (2.0)
+  --       deficit, mark losing on gnt_lost, refill uncapped on the
+  --       pointer's arrival after a new round (2.0)
   RELEASE     : 20;
 
   -- Fill pass: 12 ranks the offers over all partitions and steps the fill
@@ -54,7 +55,7 @@ type
   partition_t : 0..PARTITIONS-1;
   port_t      : 0..PORTS-1;
   quantum_t   : 1..QUANTUM_MAX;
-  deficit_t   : -QUANTUM_MAX..QUANTUM_MAX;
+  deficit_t   : -QUANTUM_MAX..2*QUANTUM_MAX;
   port_set_t  : 1..PORT_SETS;
 
   port_event_t : record
@@ -79,6 +80,7 @@ type
     losing         : array [port_t] of boolean;
     outranked      : array [port_t] of boolean;
     aged           : array [port_t] of boolean;
+    renewed        : array [port_t] of boolean;
     pointer        : port_t;
     urgent_pointer : port_t;
     sent           : array [0..HISTORY-1] of port_event_t;
@@ -622,7 +624,11 @@ begin
     scheduler[p].pointer := next;
   end;
   for m : port_t do
-    if view.new_round | (!stay & next = m) then
+    if view.new_round then
+      scheduler[p].deficit[m] := arrived[m];
+    elsif !stay & next = m & scheduler[p].renewed[m] then
+      scheduler[p].deficit[m] := view.charged[m] + quantum[m];
+    elsif !stay & next = m then
       scheduler[p].deficit[m] := arrived[m];
     else
       scheduler[p].deficit[m] := view.charged[m];
@@ -632,6 +638,16 @@ begin
   end;
   scheduler[p].outranked := view.outranked;
   scheduler[p].aged := view.aged;
+
+  -- Renewed marks, release 2.0 alone. Queues never drain here, so the drop
+  -- of a mark on a queue without beats is not modeled.
+  for m : port_t do
+    if view.new_round then
+      scheduler[p].renewed[m] := RELEASE = 20 & backlog[p][m];
+    elsif !stay & next = m then
+      scheduler[p].renewed[m] := false;
+    end;
+  end;
 end;
 
 -- ============================================================================
@@ -671,6 +687,7 @@ ruleset quanta : 0..QUANTUM_SETTINGS-1; backlogs : 0..BACKLOG_SETTINGS-1;
         scheduler[p].losing[m] := false;
         scheduler[p].outranked[m] := false;
         scheduler[p].aged[m] := false;
+        scheduler[p].renewed[m] := false;
       end;
       scheduler[p].pointer := 0;
       scheduler[p].urgent_pointer := 0;
@@ -847,4 +864,9 @@ cover "a turn lost to an equal kept with an outranked queue"
 cover "a losing mark dropped at a second new round"
   exists p : partition_t do
     mark_dropped(p)
+  end;
+
+cover "a deficit above the quantum after an arrival"
+  exists p : partition_t do
+    exists m : port_t do scheduler[p].deficit[m] > quantum[m] end
   end;
