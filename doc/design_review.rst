@@ -577,7 +577,13 @@ the test or run that covers it.
    * - DR-49
      - Protocol model: at three partitions and three ports a port idles for
        one cycle after a turn is given up, in the first 1,000 cycles of 8
-       of 216 start offsets on the RTL.
+       of 216 start offsets on the RTL. With the refill of DR-50 the model
+       also finds it in the steady state (quanta 2, partitions on ports 0
+       and 1, 0 and 2, 1 and 2: port 0 idles twice in every 393 cycles). In
+       that setting the RTL keeps ports 0, 1 and 2 busy 0.921, 0.903 and
+       0.921 of the cycles, against 0.931, 0.914 and 0.931 before DR-50's
+       fix, both below the 0.95 of the interface specification, section 4.4
+       (simulator, 10,000 cycles; no bench case yet).
      - minor
      - None yet.
      - Protocol model run ``shared_ports_three`` fails (``make model``).
