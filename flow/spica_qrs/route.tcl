@@ -32,10 +32,16 @@ estimate_parasitics -global_routing
 report_timing_summary 5_global
 
 # Slew on routed estimates, with room for extraction; the test nets under
-# case analysis get buffers too.
+# case analysis get buffers too. Behind its port the scan enable's tree is
+# constant in func mode, so the timer gives it no slew and a small buffer
+# that timing-driven placement put into it would drive its flops unrepaired:
+# its slew is repaired once more with the enable free.
 global_route -start_incremental
 repair_design -case_ports -slew_margin 40
 repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 40
+set_case_analysis 0 [get_ports scan_en]
 repair_hold
 detailed_placement
 global_route -end_incremental

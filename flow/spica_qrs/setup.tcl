@@ -96,7 +96,10 @@ proc load_stage {name} {
 # register to the pins, counted from the register's clock pin, whose arrival
 # lies within 20 ps of the partitions' mean. The status budget less the setup
 # uncertainty bounds the path from the pins to the register file, which cuts
-# the paths through those pins in the flow.
+# the paths through those pins in the flow. The control inputs are timed
+# through the views, but a credit flag that the view's slack lets run long can
+# still pass its budget at the pin: their paths are bounded to the budget less
+# 20 ps, the spread of the spine registers' clock about the partitions' mean.
 proc constrain_partition_budgets {} {
   set sdc [open $::env(CHAN_SDC)]
   set text [read $sdc]
@@ -107,6 +110,9 @@ proc constrain_partition_budgets {} {
   if {![regexp {set\s+status_budget\s+\[dict get \{func (\d+)} $text -> status_budget]} {
     stage_fail "no status budget in $::env(CHAN_SDC)"
   }
+  if {![regexp {set\s+control_budget\s+\[dict get \{func (\d+)} $text -> control_budget]} {
+    stage_fail "no control budget in $::env(CHAN_SDC)"
+  }
   if {![regexp {set_clock_uncertainty\s+-setup\s+(\d+)} $text -> uncertainty]} {
     stage_fail "no setup uncertainty in $::env(CHAN_SDC)"
   }
@@ -116,6 +122,24 @@ proc constrain_partition_budgets {} {
     stage_fail "no partition settings pins"
   }
   set_max_delay -ignore_clock_latency $setting_budget -from [get_clocks core_clk] -to $pins
+
+  set pins [get_pins -quiet {u_chan*/crd_ok* u_chan*/gnt_*}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition control pins"
+  }
+  set bound [expr {$control_budget - 20}]
+  set_max_delay -ignore_clock_latency $bound -from [get_clocks core_clk] -to $pins
+
+  # A max delay to a view's pin still takes off the pin's setup time, which
+  # stands for the partition's own path, so each pin's bound is raised by it
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      stage_fail "no path to [get_full_name $pin]"
+    }
+    set setup [expr {$bound - [get_property $path required]}]
+    set_max_delay -ignore_clock_latency [expr {$bound + $setup}] -from [get_clocks core_clk] -to $pin
+  }
 
   set pins [get_pins -quiet {u_chan*/sts_*}]
   if {[llength $pins] == 0} {
