@@ -6,6 +6,10 @@
 include = "signoff/spica_chan.limits.toml"
 design  = "designs/spica_chan.json"
 
+# The bench's C++ compiles for about 45 minutes, close to the default
+# one-hour time-out when the machine is loaded
+patience = 2
+
 [files]
 synth = "build/spica_chan/1_synth.v"
 def   = "build/spica_chan/final/spica_chan.def"

@@ -6,6 +6,10 @@
 include = ["signoff/spica_qrs.limits.toml", "signoff/spica_qrs.feeds.toml"]
 design  = "designs/spica_qrs.json"
 
+# The bench's C++ compiles for about 45 minutes, close to the default
+# one-hour time-out when the machine is loaded
+patience = 2
+
 [vars]
 chan = "build/spica_chan/views"
 

@@ -88,6 +88,34 @@ proc load_stage {name} {
   set_dont_use $::dont_use_cells
 }
 
+# A max delay to a view's pin still takes off the pin's setup time, which
+# stands for the partition's own path, so each pin's bound is raised by it.
+proc bound_arrival {pins bound} {
+  set_max_delay -ignore_clock_latency $bound -from [get_clocks core_clk] -to $pins
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      stage_fail "no path to [get_full_name $pin]"
+    }
+    set setup [expr {$bound - [get_property $path required]}]
+    set_max_delay -ignore_clock_latency [expr {$bound + $setup}] -from [get_clocks core_clk] -to $pin
+  }
+}
+
+# The same for the delay from a path's start, a port with its input delay
+proc bound_wire {pins wire} {
+  set_max_delay $wire -to $pins
+  foreach pin $pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$path eq ""} {
+      stage_fail "no path to [get_full_name $pin]"
+    }
+    set start [get_property [get_property $path startpoint] arrival_max]
+    set setup [expr {$wire - [get_property $path required]}]
+    set_max_delay [expr {$start + $wire + $setup}] -to $pin
+  }
+}
+
 # The top times the partitions by their views, in which the settings inputs
 # enter flops at the pins and the status outputs leave flops early, so both
 # show hundreds of ps of slack. Repair would then leave those nets as long as
@@ -98,8 +126,11 @@ proc load_stage {name} {
 # uncertainty bounds the path from the pins to the register file, which cuts
 # the paths through those pins in the flow. The control inputs are timed
 # through the views, but a credit flag that the view's slack lets run long can
-# still pass its budget at the pin: their paths are bounded to the budget less
+# still pass its budget at the pin: their arrival is bounded to the budget less
 # 20 ps, the spread of the spine registers' clock about the partitions' mean.
+# The wire from a top scan port to a partition's scan input has 250 ps in
+# shift (budget 4,250 ps less the port's 4,000), which the flow does not
+# time, and 5.6 ps more in func: it is bounded to 245 ps from the port.
 proc constrain_partition_budgets {} {
   set sdc [open $::env(CHAN_SDC)]
   set text [read $sdc]
@@ -127,19 +158,13 @@ proc constrain_partition_budgets {} {
   if {[llength $pins] == 0} {
     stage_fail "no partition control pins"
   }
-  set bound [expr {$control_budget - 20}]
-  set_max_delay -ignore_clock_latency $bound -from [get_clocks core_clk] -to $pins
+  bound_arrival $pins [expr {$control_budget - 20}]
 
-  # A max delay to a view's pin still takes off the pin's setup time, which
-  # stands for the partition's own path, so each pin's bound is raised by it
-  foreach pin $pins {
-    set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
-    if {$path eq ""} {
-      stage_fail "no path to [get_full_name $pin]"
-    }
-    set setup [expr {$bound - [get_property $path required]}]
-    set_max_delay -ignore_clock_latency [expr {$bound + $setup}] -from [get_clocks core_clk] -to $pin
+  set pins [get_pins -quiet {u_chan*/scan_in*}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition scan pins"
   }
+  bound_wire $pins 245
 
   set pins [get_pins -quiet {u_chan*/sts_*}]
   if {[llength $pins] == 0} {
