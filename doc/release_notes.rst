@@ -675,3 +675,12 @@ and 8 name for the ECO chains and the candidate (``make bench-open-1.2``,
 integrators the partition gains two inputs on its spine edge, ``gnt_lost``
 and ``gnt_keep`` (the Spica-QRS interface specification, section 7); the
 committed partition views under ``views/`` carry them.
+
+The head's partition scheduler also fixes finding DR-50: while a partition's
+heaviest port keeps losing to another partition's urgent stream, the shares of
+its other ports followed their order after the lost port, not their quanta
+(0.474 against 0.571 at quanta 8, 4, 2 and 1). The pointer's arrival at a
+queue that a new round has refilled now adds the quantum without the cap. No
+pin or register changes. Both levels were rebuilt from that RTL, and the top
+flow now holds the partitions' control and scan inputs to their budgets
+(release 2.0 record, section 6).

@@ -339,9 +339,11 @@ nominal share (its quantum over the sum of the backlogged ports' quanta).
    ====================================================  ===========
 
 The bench asserts both at quanta 1:8, 8:1, 2:4:8:0 and 1:1 in every
-partition, and the first at 2:4:8:0 with bursts of 1 to 16 beats. The largest
-errors measured on the release 1.2 RTL are 0.003 and 0.024, and 0.002 in that
-mix.
+partition, the first at 2:4:8:0 with bursts of 1 to 16 beats, and the second
+at quanta 4, 2 and 1 in all six orders behind a losing port at quantum 8. The
+largest errors measured on the release 1.2 RTL are 0.003 and 0.024, and 0.002
+in that mix; on the head's RTL (run V13) the mix gives 0.001 and the case
+behind a losing port 0.021.
 
 Where several partitions are backlogged on the same ports, the grants follow
 the division of the Spica-QRS interface specification (section 4.4, shared
@@ -1075,7 +1077,7 @@ plusargs, as the table shows.
 ``+test=shared_ports`` asserts the division of shared master ports (the
 Spica-QRS interface specification, section 4.4) on 14 cases of the design
 review, computing the weighted max-min division itself. It fails on five of
-them with the rule of the head (run V12), so it is not among the sign-off runs;
+them with the rule of the head (run V13), so it is not among the sign-off runs;
 ``make bench-open`` runs it. The cases ``first_miss`` and
 ``plain_mix`` inside ``+test=qos`` can also be run alone by those names.
 
