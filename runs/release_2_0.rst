@@ -183,3 +183,160 @@ release 1.2 beyond a tolerance. The design review gives each finding.
   bit) and 90 (``keep_turn`` stuck at 0); slice 0 (``lost`` stuck at 1), 13,
   27 (``urgent_contest`` stuck at 0), 28, 94 and 109 (``filled`` stuck at
   0). Each new survivor needs a case, which the bench does not have yet.
+
+6 Refill after a new round (DR-50)
+==================================
+
+A partition held ports 0, 1, 2 and 5 backlogged at quanta 8, 4, 2 and 1,
+and another partition's urgent stream took port 0 in every cycle. Ports 1, 2
+and 5 then got 0.474, 0.350 and 0.175 of the partition's grants against
+0.571, 0.286 and 0.143 (finding DR-50). Every new round refilled each queue,
+capped at its quantum, with the pointer resting on the losing port 0, so the
+queue next in the pointer's order still held that refill when the pointer
+reached it and lost its arrival refill to the cap, while the queues further
+on had been charged in between and kept theirs. Port 1 thus took two quanta
+a round and ports 2 and 5 three each.
+
+Commit 002be5f lets the pointer's arrival at a queue that a new round has
+refilled since its last arrival add the quantum without the cap; the mark
+is dropped when the queue runs out of beats, and a deficit stays within two
+quanta. Suppressing the arrival refill instead gave 0.016 in the case above,
+but the pointer still names the queue that it reaches, so with quanta 1, 4
+and 2 the light port took a free first choice in every round and ran down to
+the deficit floor (0.250 against 0.143). The reference model, the protocol
+model (d9a9456) and the specification (sections 3.7 and 4.2) take the rule.
+A partition alone never starts a new round and keeps its grant order.
+
+The bench's ``+test=qos`` gained the case, with quanta 4, 2 and 1 in all six
+orders on ports 1, 2 and 5 behind port 0 at quantum 8, each share within
+0.08. The simulator gives the figures below, over 4,000 cycles after 1,800
+of warm-up; the Verilator bench of run V13 gives the same shares.
+
+.. table:: Largest share error behind a losing port 0 at quantum 8
+
+   ==============  =================  =================
+   Quanta, ports   RTL before         RTL of 002be5f
+   1, 2 and 5      002be5f
+   ==============  =================  =================
+   4:2:1           0.097 (fails)      0.001
+   4:1:2           0.071              0.021
+   2:4:1           0.054              0.000
+   2:1:4           0.021              0.002
+   1:4:2           0.081 (fails)      0.004
+   1:2:4           0.014              0.002
+   ==============  =================  =================
+
+On ``+test=shared_ports``, a listed miss outside the sign-off runs, the
+bench of run V13 fails the same five of its 14 cases as run V12, with these
+figures (V12 first): DR-29 share error 0.055 and 0.043, busy share 0.890 and
+0.914; three partitions at 2:4:8:0, 0.087 and 0.087; the DR-32 cross 0.093
+and 0.054, busy 0.920 and 0.914; the class hold 0.083 and 0.085, wait 1.02
+and 1.02 of its bound; quantum 255, wait 14.3 and 8.6 times its bound. In the
+simulator the quantum 255 case swings with the seed on both RTLs (share error
+0.009 to 0.104 after the fix), and the others do not. The protocol model
+then found the idle cycle of DR-49 in the steady state as well, and the RTL
+keeps the three ports of that setting busy 0.921, 0.903 and 0.921 of the
+cycles against 0.931, 0.914 and 0.931 before (design review, DR-49).
+
+Both levels were rebuilt from that RTL by the committed flow on the release
+1.2 floorplan. The first two tops each missed a partition budget in flat
+timing, by 0.5 and by 0.4 ps: ``crd_ok[5]`` of partition 3 reached its pin at 300.5 ps
+(budget 300), and in shift the wire from a top scan port to ``scan_in[2]``
+of partition 2 took 250.4 ps (250). Neither shows in the flow, which times
+the control inputs through the views, where they had 109 ps of slack, and
+does not time shift. The top flow now bounds the arrival at every ``crd_ok``
+and ``gnt_`` pin to the budget less 20 ps, and each scan port's wire to
+245 ps, each bound raised by the view's setup time at the pin, which a
+maximum delay to a view's pin keeps. The new placement also put a small
+buffer into the scan enable's tree, which drove 40 crossbar flops at
+0.377 ns against the 0.32 ns limit: behind its port that tree is constant
+under func-mode case analysis, so the timer gave it no slew, and the routing
+stage now repairs slew once more with the enable free (commits 6feb298 and
+c7f2ba5).
+
+The first whole sign-off of the partition (run S14, commit 69cc10e) passed
+every group but bench, mutants, gatesim, power and drop, which stopped at the
+one-hour time-out of their simulator builds: the bench's largest C++ file
+(20 MB) took 47 minutes in the coverage build and over 60 in the others.
+Both levels now set ``patience = 2``.
+
+Run S15 judged commit c7f2ba5 from two clean checkouts with identical
+layouts (equal final DEFs). In the first, ``make signoff`` ran the partition's
+whole sign-off, and the project's own checks then ran by ``make -k`` on the
+same build. In the second, the top's whole sign-off ran beside the
+partition's, so that both could end within the session: both spend most of
+their time in single-threaded simulator builds, and the machine had eleven
+cores idle. The partition's run ended SIGNOFF FAIL on the record group
+alone, with its 28 other groups passed, among them the five that had timed
+out in run S14. The top's run had passed every group that it had reached
+(rebuilt, placement, size, structure, equivalence, crossings, grid, design,
+parasitics, electrical, slack, corners, LVS and the RTL check) when this
+record was written; its bench, coverage, mutant, gate-level, power and drop
+groups were still building their simulators, so the top's whole sign-off was
+not complete. The top's slack below comes from sign-off's slack and
+electrical groups run alone on the same layout.
+
+.. table:: Run S15 against run L1 and release 1.2 (run S11)
+
+   ===============================  =========================  =========================  =========================
+   Figure                           Run S15                    Run L1                     Release 1.2
+   ===============================  =========================  =========================  =========================
+   Setup, partition / top / flat    +32.9 / +44.1 / +32.9 ps   +32.7 / +42.1 / +29.8 ps   +22.8 / +76.7 / +22.8 ps
+   Hold, partition / top / flat     +5.9 / +11.8 / +5.9 ps     +8.7 / +9.8 / +8.7 ps      +8.5 / +11.5 / +8.5 ps
+   Least budget margin              +4.2 ps                    +6.8 ps                    +7.3 ps
+   Insertion, spread, skew (SS)     307.1 / 1.3 / 41.2 ps      298.6 / 0.7 / 37.3 ps      308.6 / 1.4 / 27.8 ps
+   Plain channel                    1.032 um                   1.032 um                   1.032 um
+   Hold buffers, partition / top    5.07% / 3.42%              4.80% / 3.49%              4.11% / 2.84%
+   SLVT, partition / top            4.10% / 3.94%              3.15% / 5.89%              2.12% / 1.86%
+   Static drop, partition / top     0.63% / not run            -- / 1.67% (flow)          0.68% / 1.62%
+   Power, partition / top           30.7 mW / not run          --                         31.0 / 132.1 mW
+   Cells, partition                 20,675                     --                         20,491
+   Spares, partition / top          1.36% / 1.57%              1.39% / 1.61%              1.35% / 1.54%
+   ===============================  =========================  =========================  =========================
+
+The partition's floorplan check gives 55.65% utilization against its 53%
+target, as before. The project's checks passed: four-state reset, scan shift
+at both levels, flat timing in both modes and corners, cell shares, plain
+channels, the H-tree, the floorplan and both proofs. Sign-off's partition
+mutant draw caught 48 of 50, with the listed survivors 19 and 90.
+
+Sign-off's record group fails at the partition: ``runs/signoff.csv`` holds
+the figures that run S11 recorded for release 1.2, and the head's plain mix
+error (0.001 against 0.007) and partition wire length (160,340 um against
+165,030 um, 2.8% shorter) lie outside its 2%. Renewing the record takes a
+run with ``--record`` of the bench and routing groups, which has not been
+made, so the item stands in the pending list at both levels.
+
+The partition's run ended as below (excerpt of its output)::
+
+    PASS  slack        36 of 36 items passed, 100 s
+    PASS  lvs          7 of 7 items passed, 127 s
+    PASS  bench        14 of 14 items passed, 4581 s
+    PASS  drc          3 of 3 items passed, 4617 s
+    PASS  mutants      2 of 2 items passed, 4736 s
+    PASS  gatesim      22 of 22 items passed, 7605 s
+    PASS  power        3 of 3 items passed, 8999 s
+    PASS  ir           2 of 2 items passed, 9035 s
+    FAIL  record       15 of 17 items passed, 0 s
+            fail bench_plain_mix_share_error: 0.001, recorded as 0.007 (within 0.00014)
+            fail wire_length_um: 1.6034e+05, recorded as 1.6503e+05 (within 3.3e+03)
+    SIGNOFF FAIL spica_chan (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
+
+Flat timing of the slice in the project's check (run S15)::
+
+    FIGURE flat_budget_margin_ns_func_FF 0.0075
+    FIGURE flat_budget_margin_ns_func_SS 0.0042
+    FIGURE flat_budget_margin_ns_shift_FF 0.0075
+    FIGURE flat_budget_margin_ns_shift_SS 0.0128
+    FIGURE flat_hold_ns_func_FF 0.0059
+    FIGURE flat_hold_ns_func_SS 0.0166
+    FIGURE flat_hold_ns_shift_FF 0.0059
+    FIGURE flat_hold_ns_shift_SS 0.0166
+    FIGURE flat_setup_ns_func_FF 0.3152
+    FIGURE flat_setup_ns_func_SS 0.0329
+    FIGURE flat_setup_ns_shift_FF 5.6922
+    FIGURE flat_setup_ns_shift_SS 5.4106
+    flat_timing: PASS, func FF
+    flat_timing: PASS, func SS
+    flat_timing: PASS, shift FF
+    flat_timing: PASS, shift SS

@@ -154,6 +154,19 @@ fill, taps or macros. Each run has its record in this folder.
    L1    spica_qrs   2.0 top from RTL of 2ae7985, same      sign-off    +42.1     0       +9.8      0         0     --        release_2_0, section 3
                      groups
    L1    slice       flat timing, budgets by group          flat        +29.8     0       +8.7      --        --    --        release_2_0, section 3
+   S14   spica_chan  whole sign-off of 69cc10e (DR-50       sign-off    +32.9     0       +5.9      0         0     --        release_2_0, section 6
+                     fix); bench, mutant, gate-level and
+                     drop builds timed out
+   S15   spica_chan  whole sign-off of c7f2ba5, clean       sign-off    +32.9     0       +5.9      0         0     --        release_2_0, section 6
+                     checkout, patience 2: FAIL on record
+                     alone
+   S15   spica_qrs   whole sign-off of c7f2ba5, not ended   sign-off    +44.1     0       +11.8     0         --    --        release_2_0, section 6
+                     in the session; slack from its slack
+                     and electrical groups run alone
+   S15   slice       flat timing, budgets by group          flat        +32.9     0       +5.9      --        --    --        release_2_0, section 6
+   V13   both        bench of c7f2ba5 built by run S15:     bench       --        --      --        --        --    --        verification, section 18
+                     11 sign-off runs pass; shared_ports
+                     fails 5 of 14 cases
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
