@@ -268,12 +268,11 @@ partition's, so that both could end within the session: both spend most of
 their time in single-threaded simulator builds, and the machine had eleven
 cores idle. The partition's run ended SIGNOFF FAIL on the record group
 alone, with its 28 other groups passed, among them the five that had timed
-out in run S14. The top's run had passed every group that it had reached
-(rebuilt, placement, size, structure, equivalence, crossings, grid, design,
-parasitics, electrical, slack, corners, LVS and the RTL check) when this
-record was written; its bench, coverage, mutant, gate-level, power and drop
-groups were still building their simulators, so the top's whole sign-off was
-not complete. The top's slack below comes from sign-off's slack and
+out in run S14. The top's run had passed 24 groups when this record was written,
+among them bench (15 items), coverage, gate-level simulation, timing,
+electrical, DRC, LVS, equivalence and the RTL check; its mutant and activity
+builds, and so its mutant, power and drop groups and the record, had not
+ended, so the top's whole sign-off was not complete. The top's slack below comes from sign-off's slack and
 electrical groups run alone on the same layout.
 
 .. table:: Run S15 against run L1 and release 1.2 (run S11)

@@ -160,9 +160,9 @@ fill, taps or macros. Each run has its record in this folder.
    S15   spica_chan  whole sign-off of c7f2ba5, clean       sign-off    +32.9     0       +5.9      0         0     --        release_2_0, section 6
                      checkout, patience 2: FAIL on record
                      alone
-   S15   spica_qrs   whole sign-off of c7f2ba5, not ended   sign-off    +44.1     0       +11.8     0         --    --        release_2_0, section 6
-                     in the session; slack from its slack
-                     and electrical groups run alone
+   S15   spica_qrs   whole sign-off of c7f2ba5: 24 groups   sign-off    +44.1     0       +11.8     0         0     --        release_2_0, section 6
+                     passed, mutants, power and drop not
+                     ended; slack from a run of its own
    S15   slice       flat timing, budgets by group          flat        +32.9     0       +5.9      --        --    --        release_2_0, section 6
    V13   both        bench of c7f2ba5 built by run S15:     bench       --        --      --        --        --    --        verification, section 18
                      11 sign-off runs pass; shared_ports
