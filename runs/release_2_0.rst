@@ -264,7 +264,7 @@ Run S15 judged commit c7f2ba5 from two clean checkouts with identical
 layouts (equal final DEFs). In the first, ``make signoff`` ran the partition's
 whole sign-off, and the project's own checks then ran by ``make -k`` on the
 same build. In the second, the top's whole sign-off ran beside the
-partition's, so that both could end within the session: both spend most of
+partition's, so that both could end in the time at hand: both spend most of
 their time in single-threaded simulator builds, and the machine had eleven
 cores idle. The partition's run ended SIGNOFF FAIL on the record group
 alone, with its 28 other groups passed, among them the five that had timed
