@@ -13,7 +13,7 @@ Recorded sign-off and release run of both levels
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
 38e9a41 in a folder of its own. It synthesized and laid out both levels to
 GDS, ran the sign-off command in full at each level and then every project
-check, in 44 minutes. ``runs/signoff.csv`` holds the figures that it
+check, in 44 minutes. ``runs/signoff.csv`` held the figures that it
 recorded (written by ``signoff run --record``, committed in abdffae). The
 clone had no locked limits beside it, so ``lock`` was not judged there. CI
 judges it.

@@ -304,7 +304,8 @@ the figures that run S11 recorded for release 1.2, and the head's plain mix
 error (0.001 against 0.007) and partition wire length (160,340 um against
 165,030 um, 2.8% shorter) lie outside its 2%. Renewing the record takes a
 run with ``--record`` of the bench and routing groups, which has not been
-made, so the item stands in the pending list at both levels.
+made, so the item stands in the pending list at both levels (run S16
+renewed it, section 7).
 
 The partition's run ended as below (excerpt of its output)::
 
@@ -339,3 +340,77 @@ Flat timing of the slice in the project's check (run S15)::
     flat_timing: PASS, func SS
     flat_timing: PASS, shift FF
     flat_timing: PASS, shift SS
+
+7 Record renewed (runs S16 and S17)
+===================================
+
+Run S16 renewed ``runs/signoff.csv`` for the layouts of run S15 (equal final
+DEFs; the commits after c7f2ba5 change only documents and the record). At
+the partition, sign-off's bench and routing groups ran with ``--record`` on
+commit f4cc85b and wrote the four figures that had moved (plain mix error
+0.001, wire length 160,342 um); the other partition figures stay those of
+run S11, each within 2% of run S15's. Its record group failed there only
+because the pending row for the record was still listed, and commit a065dd2
+removed both pending rows. On that commit the partition's bench, routing,
+slack, size and electrical groups passed again, and a run of its record
+group with the groups that give the layout's figures passed 9 of 9 items
+against the committed file.
+
+The top's whole sign-off of commit a065dd2 then ran alone with
+``--record`` (137 minutes) and wrote the top's 16 figures (commit 6184973).
+It passed 28 groups, among them the mutant, power and drop groups that run
+S15 had not ended, and failed ``levels`` alone: that check reads the
+partition's last whole report in the same build, which was run S15's, failed
+on the record before the record was renewed.
+
+.. table:: Run S16 at the top against release 1.2 (run S11)
+
+   ===============================  =========================  =========================
+   Figure                           Run S16                    Release 1.2
+   ===============================  =========================  =========================
+   Setup / hold                     +44.1 / +11.8 ps           +76.7 / +11.5 ps
+   Power at the workload (TT)       130.8 mW                   132.1 mW
+   Static drop, VDD / VSS           1.61% / 1.50%              1.62% / --
+   Cells (synthesis)                12,765                     12,313
+   Cell area                        2,871.5 um2                2,779.0 um2
+   Wire length                      392,112 um                 374,328 um
+   Mutants, all / control           26 of 30 / 19 of 20        --
+   Lines / branches covered         100% / 99.2%               --
+   ===============================  =========================  =========================
+
+The top's mutant draw left survivors 0 (``lost`` stuck at 1 in the spine),
+13 (a partition's port-6 grant taken without ``grant_valid``), 27
+(``urgent_contest`` stuck at 0) and 28, and the control survivor 109
+(``filled`` stuck at 0); all are in the list of section 5 and still have no
+case. Survivor 13 changes nothing inside the slice, since the spine drives
+``gnt_port`` to 0 whenever it grants nothing; only a partition bench with a
+free ``gnt_port`` could catch it. Survivor 0 marks a queue losing after a
+miss for a hold or a missing credit, which no share case arranges. Branches
+not covered: ``rtl/chan_port_queue.sv`` line 225 and the test-mode branch of
+``rtl/lib/spica_reset_sync.sv`` line 23.
+
+The top's run ended as below (excerpt of its output)::
+
+    PASS  bench        15 of 15 items passed, 4371 s
+    PASS  coverage     3 of 3 items passed, 4555 s
+    PASS  drc          3 of 3 items passed, 5184 s
+    PASS  mutants      2 of 2 items passed, 5343 s
+    PASS  gatesim      22 of 22 items passed, 6716 s
+    PASS  power        4 of 4 items passed, 8178 s
+    PASS  ir           2 of 2 items passed, 8250 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail spica_chan: build/signoff/spica_chan/report.json says FAIL
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL spica_qrs (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, faults, record
+
+The partition's record group on commit a065dd2::
+
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  routing      5 of 5 items passed, 116 s
+    PASS  record       9 of 9 items passed, 0 s
+    SIGNOFF PARTIAL spica_chan (not signed off): 7 passed; not run: lock, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults
+
+Run S17, the partition's whole sign-off in the build of run S16 on commit
+6184973, had not ended when this record was written; the top's ``levels``
+check waits on it.

@@ -167,13 +167,20 @@ fill, taps or macros. Each run has its record in this folder.
    V13   both        bench of c7f2ba5 built by run S15:     bench       --        --      --        --        --    --        verification, section 18
                      11 sign-off runs pass; shared_ports
                      fails 5 of 14 cases
+   S16   spica_chan  record renewed: bench and routing      sign-off    +32.9     0       +5.9      0         0     --        release_2_0, section 7
+                     groups with --record (f4cc85b);
+                     record group passes on a065dd2
+   S16   spica_qrs   whole sign-off of a065dd2 with         sign-off    +44.1     0       +11.8     0         0     --        release_2_0, section 7
+                     --record: 28 groups pass, levels
+                     fails on run S15's partition report
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
 runs S12 and S13 judged the same layouts; S12 failed only its record check. Run S8 was the figure source of release 1.1,
 and runs S9 and S10 (its release runs) gave the same figures.
-``runs/signoff.csv`` holds the recorded figures of run S11 (written by ``signoff run
---record``). Run S2 was the figure source of release 1.0. Run S1 was the
+``runs/signoff.csv`` holds the figures recorded by run S16 (written by ``signoff run
+--record``; the partition's figures outside its bench and routing groups are
+run S11's), and the file of release 1.2's commit holds run S11's. Run S2 was the figure source of release 1.0. Run S1 was the
 figure source before the review fixes. Run V1 judged only coverage and
 mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
 mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
