@@ -411,6 +411,23 @@ The partition's record group on commit a065dd2::
     PASS  record       9 of 9 items passed, 0 s
     SIGNOFF PARTIAL spica_chan (not signed off): 7 passed; not run: lock, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions, rebuilt, levels, goals, faults
 
-Run S17, the partition's whole sign-off in the build of run S16 on commit
-6184973, had not ended when this record was written; the top's ``levels``
-check waits on it.
+Run S17 is the partition's whole sign-off in the build of run S16, on
+commit 6184973 (109 minutes, alone). It ended SIGNOFF PASS with 29 groups
+passed and its record 17 of 17, with the figures of run S15: setup +32.9 ps,
+hold +5.9 ps, 30.7 mW, 20,675 cells, mutant draw 48 of 50 (survivors 19 and
+90, listed). The top's ``levels`` check, run alone after it in the same
+build, then passed. Every group of the top has therefore passed on the
+layouts of run S15, but in two runs (S16 and this check); a whole sign-off
+of the top after run S17, which would give one SIGNOFF PASS line, was not
+made.
+
+::
+
+    PASS  power        3 of 3 items passed, 6497 s
+    PASS  ir           2 of 2 items passed, 6520 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS spica_chan: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+    PASS  levels       1 of 1 items passed, 3 s

@@ -173,6 +173,11 @@ fill, taps or macros. Each run has its record in this folder.
    S16   spica_qrs   whole sign-off of a065dd2 with         sign-off    +44.1     0       +11.8     0         0     --        release_2_0, section 7
                      --record: 28 groups pass, levels
                      fails on run S15's partition report
+   S17   spica_chan  whole sign-off of 6184973 in run       sign-off    +32.9     0       +5.9      0         0     --        release_2_0, section 7
+                     S16's build: SIGNOFF PASS, record
+                     17 of 17
+   S17   spica_qrs   levels check alone after the           sign-off    --        --      --        --        --    --        release_2_0, section 7
+                     partition's run: PASS
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
