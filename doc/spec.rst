@@ -505,7 +505,8 @@ phases are:
 4. The core side sees the request low and drops the acknowledge. The APB side
    starts the next access only after it sees the acknowledge low.
 
-At the rated clocks an access has four wait states. The request is set at the
+At the rated clocks an access has four wait states, except the first access
+after an APB reset that dropped one. The request is set at the
 end of the first cycle of the access phase. The core side answers within four
 ``core_clk`` cycles, inside the second cycle, and the acknowledge then passes two
 ``apb_pclk`` stages before ``apb_pready`` is registered. The outcome is
@@ -570,7 +571,7 @@ master returning credits, or reset the slice.
 
 The first beat of a reply on an idle slice moves through the registers below.
 Cycle 0 is the cycle in which the beat is valid and ready at the channel port,
-and each edge ends the cycle of the same number.
+and edge n is the rising edge that starts cycle n.
 
 .. table:: First-beat latency
 
