@@ -265,7 +265,9 @@ credit or for a beat already granted marks nothing. When only queues that
 keep losing still hold deficit, every queue's deficit grows by its quantum,
 capped at the quantum, and a new round starts. The pointer's next arrival at
 a queue that a new round has refilled adds the quantum without the cap, while
-the queue has held beats since, so that a deficit stays within two quanta.
+the queue has held beats since. An arrival in a cycle that starts a new round
+takes the round's capped refill and then the quantum without the cap. A
+deficit stays within two quanta.
 
 The partition sends its pick every cycle as its first choice, together with
 the mask of its urgent queues and the mask of queues whose deficit is

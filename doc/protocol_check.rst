@@ -189,8 +189,9 @@ quantum and adds the quantum to any other. On release 2.0 a new round also
 marks every backlogged queue as renewed, and the pointer's arrival at a
 renewed queue clears the mark and adds a whole quantum to the deficit without
 that cap, so a deficit can reach two quanta. In a cycle with a new round
-every queue takes the capped refill, the queue that the pointer moves to
-included, and the marks are set again. The earlier releases keep the capped
+every queue takes the capped refill and is marked again, except the queue
+that the pointer moves to, which then takes the quantum once more without
+the cap and stays unmarked. The earlier releases keep the capped
 refill, and the model keeps the marks on release 2.0 alone, as it does the
 outranked marks and aging, so that they do not add states to the others.
 

@@ -309,9 +309,11 @@ rules:
   new round starts: every queue's deficit grows by its quantum, capped at the
   quantum, as on an arrival of the pointer.
 * The pointer's next arrival at a queue that a new round has refilled adds
-  the quantum without the cap, while the queue has held beats since. Each
-  queue then takes as many quanta in a round wherever it stands after the
-  losing queue, and a deficit stays within two quanta.
+  the quantum without the cap, while the queue has held beats since. An
+  arrival in a cycle that starts a new round takes the round's capped refill
+  and then the quantum without the cap, and leaves the queue unmarked. Each
+  queue then takes as many quanta in a round wherever it stands after one or
+  more losing queues, and a deficit stays within two quanta.
 
 The cap at one quantum keeps a losing queue from piling up deficit on every
 arrival and then taking the port for a long run. A queue that loses to an

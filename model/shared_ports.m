@@ -624,7 +624,9 @@ begin
     scheduler[p].pointer := next;
   end;
   for m : port_t do
-    if view.new_round then
+    if view.new_round & !stay & next = m & RELEASE = 20 then
+      scheduler[p].deficit[m] := arrived[m] + quantum[m];
+    elsif view.new_round then
       scheduler[p].deficit[m] := arrived[m];
     elsif !stay & next = m & scheduler[p].renewed[m] then
       scheduler[p].deficit[m] := view.charged[m] + quantum[m];
@@ -643,7 +645,7 @@ begin
   -- of a mark on a queue without beats is not modeled.
   for m : port_t do
     if view.new_round then
-      scheduler[p].renewed[m] := RELEASE = 20 & backlog[p][m];
+      scheduler[p].renewed[m] := RELEASE = 20 & backlog[p][m] & !(!stay & next = m);
     elsif !stay & next = m then
       scheduler[p].renewed[m] := false;
     end;

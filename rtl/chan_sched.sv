@@ -39,6 +39,7 @@ module chan_sched
   deficit_t [PORTS-1:0]            deficit;
   deficit_t [PORTS-1:0]            charged;
   deficit_t [PORTS-1:0]            arrived;
+  deficit_t [PORTS-1:0]            doubled;
   deficit_t [PORTS-1:0]            topped;
   deficit_t [PORTS-1:0]            deficit_next;
   logic [PORT_W-1:0]               pointer;
@@ -112,13 +113,19 @@ module chan_sched
   // Deficit charge and refill. A refill is capped at one quantum, except
   // the pointer's arrival at a queue that a new round has refilled since its
   // last arrival, which adds a whole quantum, so that every queue takes as
-  // many quanta per round wherever it stands after a losing queue.
+  // many quanta per round wherever it stands after the losing queues. An
+  // arrival in a cycle that starts a new round takes both refills, the
+  // round's capped one first.
   for (genvar p = 0; p < PORTS; p++) begin : g_deficit
     assign charged[p] = (grant_hot[p] && deficit[p] > floor_level) ? deficit[p] - deficit_t'(1)
                                                                     : deficit[p];
     assign arrived[p] = charged[p] > deficit_t'(0) ? deficit_t'({1'b0, share[p]})
                                                    : charged[p] + deficit_t'({1'b0, share[p]});
-    assign topped[p]  = renewed[p] ? charged[p] + deficit_t'({1'b0, share[p]}) : arrived[p];
+    assign doubled[p] = charged[p] > deficit_t'(0) ? deficit_t'({1'b0, share[p], 1'b0})
+                                                   : charged[p] + deficit_t'({1'b0, share[p], 1'b0});
+    assign topped[p]  = new_round  ? doubled[p]
+                      : renewed[p] ? charged[p] + deficit_t'({1'b0, share[p]})
+                      :              arrived[p];
   end
 
   // A first choice that the spine did not grant passes the pointer on. One
@@ -223,8 +230,8 @@ module chan_sched
 
   // Pointers and deficits
   for (genvar p = 0; p < PORTS; p++) begin : g_next
-    assign deficit_next[p] = new_round               ? arrived[p]
-                           : (move && next_hot[p])   ? topped[p]
+    assign deficit_next[p] = (move && next_hot[p])   ? topped[p]
+                           : new_round               ? arrived[p]
                            :                           charged[p];
   end
 
@@ -234,7 +241,7 @@ module chan_sched
     if (!rst_n)
       renewed <= '0;
     else if (new_round)
-      renewed <= has_beat;
+      renewed <= has_beat & ~(move ? next_hot : '0);
     else if (move)
       renewed <= renewed & has_beat & ~next_hot;
     else

@@ -389,12 +389,15 @@ module spica_ref_model #(
         for (int m = 0; m < PORTS; m++)
           stale[m] = aged[n][m] && holding[m] && !outranked_now[m] && m != pointer[n];
         // The arrival at a queue that a new round has refilled since the
-        // pointer last arrived there adds a whole quantum, uncapped
+        // pointer last arrived there adds a whole quantum, uncapped. An
+        // arrival with a new round takes the round's refill, then its own.
         for (int m = 0; m < PORTS; m++)
-          if (new_round)
-            next_deficit[m] = arrived[m];
+          if (move && m == next_port && new_round)
+            next_deficit[m] = arrived[m] + share[m];
           else if (move && m == next_port)
             next_deficit[m] = renewed[n][m] ? charged[m] + share[m] : arrived[m];
+          else if (new_round)
+            next_deficit[m] = arrived[m];
           else
             next_deficit[m] = charged[m];
 
@@ -425,7 +428,7 @@ module spica_ref_model #(
         for (int m = 0; m < PORTS; m++) begin
           deficit[n][m] = next_deficit[m];
           if (new_round)
-            renewed[n][m] = eligible[m];
+            renewed[n][m] = eligible[m] && !(move && m == next_port);
           else
             renewed[n][m] = renewed[n][m] && eligible[m] && !(move && m == next_port);
           losing[n][m]  = losing_now[m] && !(new_round && stale[m]);
