@@ -131,6 +131,11 @@ proc bound_wire {pins wire} {
 # The wire from a top scan port to a partition's scan input has 250 ps in
 # shift (budget 4,250 ps less the port's 4,000), which the flow does not
 # time, and 5.6 ps more in func: it is bounded to 245 ps from the port.
+# The stored-beat event leaves a flop in the view, so its paths to the beat
+# counters show over 140 ps of slack while the top side can still take more
+# than the budget. They are bounded from the pins to the stored budget less
+# the setup uncertainty and 40 ps, since the counters' clock arrives about
+# 25 ps before the partitions' mean.
 proc constrain_partition_budgets {} {
   set sdc [open $::env(CHAN_SDC)]
   set text [read $sdc]
@@ -143,6 +148,9 @@ proc constrain_partition_budgets {} {
   }
   if {![regexp {set\s+control_budget\s+\[dict get \{func (\d+)} $text -> control_budget]} {
     stage_fail "no control budget in $::env(CHAN_SDC)"
+  }
+  if {![regexp {set\s+stored_budget\s+\[dict get \{func (\d+)} $text -> stored_budget]} {
+    stage_fail "no stored budget in $::env(CHAN_SDC)"
   }
   if {![regexp {set_clock_uncertainty\s+-setup\s+(\d+)} $text -> uncertainty]} {
     stage_fail "no setup uncertainty in $::env(CHAN_SDC)"
@@ -171,6 +179,13 @@ proc constrain_partition_budgets {} {
     stage_fail "no partition status pins"
   }
   set_max_delay -ignore_clock_latency [expr {$status_budget - $uncertainty}] -from $pins \
+    -to [get_clocks core_clk]
+
+  set pins [get_pins -quiet {u_chan*/req_stored_*}]
+  if {[llength $pins] == 0} {
+    stage_fail "no partition stored-beat pins"
+  }
+  set_max_delay -ignore_clock_latency [expr {$stored_budget - $uncertainty - 40}] -from $pins \
     -to [get_clocks core_clk]
 }
 
