@@ -1269,6 +1269,46 @@ module spica_tb;
     u_master.set_all(PROMPT);
   endtask
 
+  // Camera ports 2 and 3 of partition 0 at quanta 4 and 8, in both orders,
+  // behind display ports 0 and 1 at quanta 1 and 2, which urgent streams
+  // from partitions 1 and 2 take in every cycle. Both camera ports must take
+  // as many quanta per round wherever they stand after the two losing queues.
+  // Ports 0 and 1 get a fixed load, because steady traffic would fill their
+  // display bank, which they never drain, and stop the channel's link.
+  task automatic losing_pair_weights();
+    int counts [CHANNELS][PORTS];
+    int orders [2][2] = '{'{4, 8}, '{8, 4}};
+    for (int m = 0; m < PORTS; m++)
+      set_threshold(m, 0);
+    set_channels('1);
+    u_master.set_all(RANDOM, 1);
+    foreach (orders[i]) begin
+      set_ports(8'h00);
+      set_quantum(0, 1);
+      set_quantum(1, 2);
+      set_quantum(2, orders[i][0]);
+      set_quantum(3, orders[i][1]);
+      send_beats(0, 0, 16, 4, 30000, 96);
+      send_beats(0, 1, 16, 4, 30000, 112);
+      start_traffic(4'h1, 8'h0C, 6000, 2, 4, 30000);
+      start_traffic(4'h2, 8'h01, 6000, 16, 16, -2000);
+      start_traffic(4'h4, 8'h02, 6000, 16, 16, -2000);
+      wait_cycles(300);
+      set_ports(8'hFF);
+      wait_cycles(1500);
+      window_counts(4000, counts);
+      check_share($sformatf("urgent port 0 stream from partition 1, quanta %0d:%0d", orders[i][0], orders[i][1]),
+                  counts[1][0], 4000, 1.0, 0.03);
+      check_share($sformatf("urgent port 1 stream from partition 2, quanta %0d:%0d", orders[i][0], orders[i][1]),
+                  counts[2][1], 4000, 1.0, 0.03);
+      check_weights($sformatf("quanta %0d:%0d behind losing ports 0 and 1 at quanta 1 and 2", orders[i][0],
+                              orders[i][1]), 0, '{2, 3}, counts, LOSING_TOLERANCE);
+      stop_traffic();
+      drain(4000);
+    end
+    u_master.set_all(PROMPT);
+  endtask
+
   // Port letters of a partition's grant order: upper case for the first
   // port, lower case for the second
   function automatic string order_text(input int order [$], input int first, input string letters);
@@ -1592,6 +1632,7 @@ module spica_tb;
     // Losing first choice on camera port 2
     losing_port_weights();
     losing_heavy_weights();
+    losing_pair_weights();
 
     // Deficit floor after an overdue burst
     floor_debt();
