@@ -23,9 +23,9 @@ shared-port cases through a cycle model of four schedulers around the
 spine's allocator, and DR-35 to DR-37 from the review of the second (A2)
 on the same model. DR-38 to DR-49 come from two reviews of the release 2.0
 rule, each on a cycle model of the RTL with 79 cases or more and a sweep of
-start phases, and from the protocol model of shared ports. DR-50 was found
-on the release 2.0 RTL, with a partition's heaviest port lost to an urgent
-stream. DR-20 and DR-21 changed the RTL after its freeze. The specification
+start phases, and from the protocol model of shared ports. DR-50 and DR-51
+were found on the release 2.0 RTL, with one and with two of a partition's
+ports lost to urgent streams. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -602,6 +602,23 @@ the test or run that covers it.
      - ``+test=qos``, quanta 4, 2 and 1 in all six orders on ports 1, 2 and 5
        behind a losing port 0 at quantum 8, each share within 0.08. Fails
        4:2:1 and 1:4:2 on the former RTL. Closed.
+   * - DR-51
+     - A partition holds ports 0, 1, 2 and 3 backlogged at quanta 1, 2, 4
+       and 8, and urgent streams of two other partitions take ports 0 and 1
+       in every cycle. Ports 2 and 3 get 0.250 and 0.750 of the grants
+       against 1/3 and 2/3 (0.296 and 0.704 before DR-50's fix). The miss
+       of the second losing queue comes back while only the losing queues
+       hold deficit, so the pointer reaches port 2 in a cycle that starts a
+       new round. That arrival took only the round's capped refill and left
+       the queue marked, so port 2 lost one quantum in every round.
+     - moderate
+     - An arrival in a cycle that starts a new round takes the round's
+       capped refill and then the quantum without the cap, and clears the
+       queue's mark (49ed5c4).
+     - ``+test=qos``, quanta 4 and 8 in both orders on ports 2 and 3 behind
+       losing ports 0 and 1 at quanta 1 and 2, each share within 0.08.
+       Fails 4:8 on the former RTL (0.250 and 0.750), and 8:4 passes on
+       both. Closed.
 
 2 Known weaknesses
 ==================

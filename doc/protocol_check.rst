@@ -527,7 +527,11 @@ The models bound the design as follows.
 The runs below come from one ``make model MODEL_THREADS=4`` on the model as
 committed with the uncapped arrival refill of release 2.0 (section 3.2), on
 the shared build machine (15 cores, load average 7.6 before the run and 7.9
-after it), where run times vary with load.
+after it), where run times vary with load. The shared-port runs were made
+again, on 4 threads beside a layout run, once an arrival in a cycle that
+starts a new round took both refills (design review, DR-51). The message
+and pipeline models did not change, and their rows are those of the first
+run.
 
 .. table:: Design runs
 
@@ -536,9 +540,9 @@ after it), where run times vary with load.
    ======================  ==========  ===========  ========  =========================
    credit_messages         597,958     4,532,002    25 s      No error found
    grant_pipeline          2,166,440   23,443,932   162 s     No error found
-   shared_ports            443,144     443,144      10 s      No error found
-   shared_ports_two_ports  32,441      32,441       0 s       No error found
-   shared_ports_three      82,921      75,473       3 s       fails: port left idle
+   shared_ports            455,280     455,280      10 s      No error found
+   shared_ports_two_ports  32,767      32,767       1 s       No error found
+   shared_ports_three      81,825      74,377       3 s       fails: port left idle
                                                               during a turn
                                                               (section 6.3)
    ======================  ==========  ===========  ========  =========================
@@ -547,25 +551,26 @@ The whole of ``make model`` took 259 s, of which about 33 s went to
 generating and compiling the 28 verifiers. It ends with an error, on the last
 run. The message model's time includes its liveness pass. The pipeline model
 takes most of the time, and its 162 s leave less than a factor of 2 to the
-limit of 300 s. The renewed marks add 5% to the states of ``shared_ports``
-and 12% to those of ``shared_ports_two_ports``, which had 422,061 and 28,884
+limit of 300 s. The renewed marks add 8% to the states of ``shared_ports``
+and 13% to those of ``shared_ports_two_ports``, which had 422,061 and 28,884
 with the capped refill. In ``shared_ports`` every partition asks for one port
-in 156,153 states, a first choice is asked for again after a loss in
-129,975, a first choice loses to an urgent one in 43,226, a partition whose
-first choice lost is given a fill grant in 120,540, a turn lost to an equal
+in 161,314 states, a first choice is asked for again after a loss in
+136,205, a first choice loses to an urgent one in 48,861, a partition whose
+first choice lost is given a fill grant in 126,175, a turn lost to an equal
 is kept beside another waiting queue, because another port was granted, in
 33,325, a losing mark is dropped at a second new round in 29, and a deficit
-is above its quantum in 44,227. In ``shared_ports_two_ports`` a turn is given
-up for another queue in 2,940 states, kept beside an outranked queue in 904,
-a losing mark is dropped in 224 and a deficit is above its quantum in 11,086.
+is above its quantum in 54,120. In ``shared_ports_two_ports`` a turn is given
+up for another queue in 3,010 states, kept beside an outranked queue in 865,
+a losing mark is dropped in 198 and a deficit is above its quantum in 15,444.
 The number of states of a failing run depends on the order in which the
 threads meet the error.
 
 Release 2.0 passes every check at two partitions and at three partitions on
 two ports. At three partitions and three ports it passes the wait check and
 fails the turn check, as section 6.3 gives. The runs below were made by hand
-on 4 threads right after that ``make model``, on copies of the same model
-with a check removed or a rule changed.
+on 4 threads right after the first ``make model``, on copies of the model
+before the refill of DR-51 with a check removed or a rule changed, and were
+not made again.
 
 .. table:: Runs by hand
 

@@ -676,11 +676,14 @@ integrators the partition gains two inputs on its spine edge, ``gnt_lost``
 and ``gnt_keep`` (the Spica-QRS interface specification, section 7); the
 committed partition views under ``views/`` carry them.
 
-The head's partition scheduler also fixes finding DR-50: while a partition's
-heaviest port keeps losing to another partition's urgent stream, the shares of
-its other ports followed their order after the lost port, not their quanta
-(0.474 against 0.571 at quanta 8, 4, 2 and 1). The pointer's arrival at a
-queue that a new round has refilled now adds the quantum without the cap. No
-pin or register changes. Both levels were rebuilt from that RTL, and the top
-flow now holds the partitions' control and scan inputs to their budgets
-(release 2.0 record, section 6).
+The head's partition scheduler also fixes findings DR-50 and DR-51: while one
+or two of a partition's ports keep losing to other partitions' urgent
+streams, the shares of its other ports followed their order after the lost
+ports, not their quanta (0.474 against 0.571 at quanta 8, 4, 2 and 1 behind
+one lost port, 0.250 against 0.333 at quanta 1, 2, 4 and 8 behind two). The
+pointer's arrival at a queue that a new round has refilled adds the quantum
+without the cap, and an arrival in a cycle that starts a new round takes
+the round's capped refill and then that quantum. No pin or register
+changes. Both levels are built from that RTL, and the top flow holds the
+partitions' control, scan and stored-beat pins to their budgets (release 2.0
+record, sections 6 and 8).

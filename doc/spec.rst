@@ -342,10 +342,11 @@ nominal share (its quantum over the sum of the backlogged ports' quanta).
 
 The bench asserts both at quanta 1:8, 8:1, 2:4:8:0 and 1:1 in every
 partition, the first at 2:4:8:0 with bursts of 1 to 16 beats, and the second
-at quanta 4, 2 and 1 in all six orders behind a losing port at quantum 8. The
-largest errors measured on the release 1.2 RTL are 0.003 and 0.024, and 0.002
-in that mix; on the head's RTL (run V13) the mix gives 0.001 and the case
-behind a losing port 0.021.
+at quanta 4, 2 and 1 in all six orders behind a losing port at quantum 8, and
+at quanta 4 and 8 in both orders behind two losing ports at quanta 1 and 2.
+The largest errors measured on the release 1.2 RTL are 0.003 and 0.024, and
+0.002 in that mix; on the head's RTL the mix gives 0.001 (run S18), the
+cases behind one losing port 0.002 and those behind two 0.000 (run V14).
 
 Where several partitions are backlogged on the same ports, the grants follow
 the division of the Spica-QRS interface specification (section 4.4, shared
@@ -1059,7 +1060,8 @@ plusargs, as the table shows.
                           and the activity for power
    ``+test=latency``      first-beat latency on an idle slice
    ``+test=qos``          escalation, weights and contention on first choices,
-                          weights behind a heavy port lost to an urgent stream,
+                          weights behind one or two ports lost to urgent
+                          streams,
                           the deficit floor and the grant order after misses on
                           a drained queue against the model's scheduler, and
                           the plain mix of bursts of 1 to 16 beats

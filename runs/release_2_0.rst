@@ -431,3 +431,70 @@ made.
     SIGNOFF PASS spica_chan: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
     PASS  levels       1 of 1 items passed, 3 s
+
+8 Refill behind two losing queues (DR-51) and run S18
+=====================================================
+
+With quanta 1, 2, 4 and 8 on ports 0 to 3 of a partition and urgent streams
+of two other partitions on ports 0 and 1, ports 2 and 3 got 0.250 and 0.750
+of the partition's grants against 1/3 and 2/3 (finding DR-51). The miss of
+the second losing queue came back while only the losing queues held
+deficit, so the pointer moved to port 2 in the cycle that started a new
+round. The new round took precedence: port 2 got only the capped refill and
+was marked renewed again, and so lost one quantum in every round. Commit
+49ed5c4 gives such an arrival the round's capped refill and then the
+quantum without the cap, and clears the queue's mark. The reference model,
+the protocol model and the specification (sections 3.7 and 4.2) take the
+same rule. The bench's ``+test=qos`` gained the case in both orders of
+ports 2 and 3 (commit 2b8064f); on the former RTL it fails at 4:8, and on
+the new one it gives 0.333 and 0.667 (verification record, section 19). The
+DR-50 case's largest error fell from 0.021 to 0.002, since its 4:1:2 order
+also met arrivals in a new round's cycle.
+
+Both levels were rebuilt from that RTL by the committed flow (run L2). The
+partition's timing views changed, and the top placed around them let the
+path from partition 2's ``req_stored_valid`` to the spine's beat counters
+take 737 ps of the 700 ps budget in flat timing, although the top's own
+timing showed 145 ps of slack through the view. The top flow now bounds
+those paths from the partition pins to the budget less the setup
+uncertainty and 40 ps (commit 31fd247, run L3), after which flat timing
+passed in every mode and corner with 59 to 140 ps of margin on those pins.
+
+Run S18 is a whole ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 2b8064f, beside the repository so that the locked limits
+were compared. The partition ended SIGNOFF PASS with 29 groups (138
+minutes), its lock group passing, and wrote its 15 figures to
+``runs/signoff.csv``.
+
+.. table:: Run S18 at the partition against run S17
+
+   ===============================  =========================  =========================
+   Figure                           Run S18                    Run S17
+   ===============================  =========================  =========================
+   Setup / hold                     +72.2 / +6.9 ps            +32.9 / +5.9 ps
+   Power at the workload (TT)       30.7 mW                    30.7 mW
+   Static drop, VDD / VSS           0.61% / 0.48%              --
+   Cells (synthesis)                20,941                     20,675
+   Cell area                        3,653.3 um2                3,668.2 um2
+   Wire length                      161,036 um                 160,342 um
+   Mutants, all / control           29 of 30 / 19 of 20        48 of 50 (both draws)
+   Lines / branches covered         100% / 98.9%               --
+   Plain mix share error            0.001                      0.001
+   ===============================  =========================  =========================
+
+The partition's draw left survivors 19 (an aging bit) and 90 (``keep_turn``
+stuck at 0), both listed since run V12. Branches not covered:
+``rtl/chan_port_queue.sv`` line 225 and the test-mode branch of
+``rtl/lib/spica_reset_sync.sv`` line 23.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 4732 s
+    PASS  power        3 of 3 items passed, 6893 s
+    PASS  ir           2 of 2 items passed, 6924 s
+    PASS  gatesim      22 of 22 items passed, 8299 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spica_chan: 29 passed; not applicable: frozen, antenna, levels, faults, record

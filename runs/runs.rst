@@ -178,6 +178,15 @@ fill, taps or macros. Each run has its record in this folder.
                      17 of 17
    S17   spica_qrs   levels check alone after the           sign-off    --        --      --        --        --    --        release_2_0, section 7
                      partition's run: PASS
+   L2    spica_chan  layout from RTL of 49ed5c4 (DR-51);    sign-off    +72.2     0       +6.9      0         0     --        release_2_0, section 8
+                     slack, electrical, routing and size
+                     groups only
+   L2    spica_qrs   top around the new views, same groups  sign-off    +52.3     0       +6.7      0         0     --        release_2_0, section 8
+   L2    slice       flat timing: u_chan2's stored-beat     flat        +45.7     0       +7.5      --        --    --        release_2_0, section 8
+                     pins 37.4 ps over their budget: FAIL
+   L3    spica_qrs   stored-beat pins bounded in the top    sign-off    +30.7     0       +8.9      0         0     --        release_2_0, section 8
+                     flow (31fd247), same groups
+   L3    slice       flat timing, budgets by group          flat        +23.4     0       +7.5      --        --    --        release_2_0, section 8
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
