@@ -498,3 +498,53 @@ stuck at 0), both listed since run V12. Branches not covered:
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS spica_chan: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The top's run of S18 followed in the same build (133 minutes) and ended
+SIGNOFF PASS with 30 groups, its ``levels`` check reading the partition's
+passing report of the same run and its lock group passing. This is the
+first whole sign-off of the head's top that ends SIGNOFF PASS; run S16 had
+failed ``levels`` alone. It wrote the top's 16 figures to
+``runs/signoff.csv``.
+
+.. table:: Run S18 at the top against run S16
+
+   ===============================  =========================  =========================
+   Figure                           Run S18                    Run S16
+   ===============================  =========================  =========================
+   Setup / hold                     +30.7 / +8.9 ps            +44.1 / +11.8 ps
+   Power at the workload (TT)       130.7 mW                   130.8 mW
+   Static drop, VDD / VSS           1.61% / 1.50%              1.61% / 1.50%
+   Cells (synthesis)                12,838                     12,765
+   Cell area                        2,803.3 um2                2,871.5 um2
+   Wire length                      380,010 um                 392,112 um
+   Mutants, all / control           27 of 30 / 18 of 20        26 of 30 / 19 of 20
+   Lines / branches covered         100% / 99.2%               100% / 99.2%
+   ===============================  =========================  =========================
+
+The top's draw left survivors 0 (``lost`` stuck at 1 in the spine), 13 (a
+partition's port-6 grant taken without ``grant_valid``) and 28, and the
+control survivors 94 and 109 (``filled`` stuck at 0). All five are in the
+list of section 5 and still have no case; 27, a survivor of run S16, was
+caught in this draw.
+
+::
+
+    PASS  gatesim      22 of 22 items passed, 6217 s
+    PASS  mutants      2 of 2 items passed, 7962 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spica_qrs: 30 passed; not applicable: frozen, antenna, faults, record
+
+The project's own checks then ran on the same build, and each passed: the
+four-state reset simulation, flat timing in func and shift at SS and FF
+(setup +23.4 ps, hold +7.5 ps, least budget margin 7.3 ps), cell shares
+(hold buffers 3.74% of the partition's cell area and 2.70% of the top's,
+SLVT cells 5.28% of the slice), both proofs, scan shift through every chain
+of the partition and of the slice, the floorplan check, the channel widths
+and the clock tree (tap spread 1.6 ps, insertion 299.5 ps, skew 33.0 ps).
+``make signoff`` took 290 minutes from the layouts to the last check, and
+ended without an error. The final DEFs of both levels have the sha256 of a
+build of the same commit in the working repository, from which the pictures
+were drawn.

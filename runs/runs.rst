@@ -187,14 +187,24 @@ fill, taps or macros. Each run has its record in this folder.
    L3    spica_qrs   stored-beat pins bounded in the top    sign-off    +30.7     0       +8.9      0         0     --        release_2_0, section 8
                      flow (31fd247), same groups
    L3    slice       flat timing, budgets by group          flat        +23.4     0       +7.5      --        --    --        release_2_0, section 8
+   S18   spica_chan  whole make signoff --record, clean     sign-off    +72.2     0       +6.9      0         0     --        release_2_0, section 8
+                     checkout of 2b8064f: SIGNOFF PASS,
+                     lock compared
+   S18   spica_qrs   same run: SIGNOFF PASS, 30 groups,     sign-off    +30.7     0       +8.9      0         0     --        release_2_0, section 8
+                     levels included
+   S18   slice       flat timing and every own check of     flat        +23.4     0       +7.5      --        --    --        release_2_0, section 8
+                     the same build: PASS
+   V14   both        bench of 2b8064f in the simulator:     bench       --        --      --        --        --    --        verification, section 19
+                     DR-51 case passes; shared_ports
+                     fails 5 of 14 cases
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
 runs S12 and S13 judged the same layouts; S12 failed only its record check. Run S8 was the figure source of release 1.1,
 and runs S9 and S10 (its release runs) gave the same figures.
-``runs/signoff.csv`` holds the figures recorded by run S16 (written by ``signoff run
---record``; the partition's figures outside its bench and routing groups are
-run S11's), and the file of release 1.2's commit holds run S11's. Run S2 was the figure source of release 1.0. Run S1 was the
+``runs/signoff.csv`` holds the figures recorded by run S18 at both levels
+(written by ``make signoff SIGNOFF_FLAGS=--record``), and the file of release
+1.2's commit holds run S11's. Run S2 was the figure source of release 1.0. Run S1 was the
 figure source before the review fixes. Run V1 judged only coverage and
 mutants, on the bench of commit 814ee3b: the partition caught 27 of 30
 mutants (17 of 20 in control) with 99.5% of lines and 98.2% of branches, the
