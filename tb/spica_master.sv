@@ -22,6 +22,7 @@ module spica_master #(
   localparam int HOLD   = 2;
   localparam int DELAY  = 3;
   localparam int RANDOM = 4;
+  localparam int SPREAD = 5;
 
   int mode         [PORTS];
   int setting      [PORTS];
@@ -79,8 +80,14 @@ module spica_master #(
     return occupancy[port] + pulse_due[port].size();
   endfunction
 
+  // SPREAD returns each credit 1 to setting cycles after its beat, the delay
+  // drawn uniformly per beat. An entry is filed under its release cycle, in
+  // order, so that release takes the queue's head as in DELAY. Two releases
+  // in one cycle still leave one pulse per cycle, so a credit can come later.
   always @(posedge core_clk) begin
     int release_count;
+    int due;
+    int place;
 
     for (int m = 0; m < PORTS; m++) begin
 
@@ -97,7 +104,15 @@ module spica_master #(
         // Arrival
         if (valid[m]) begin
           occupancy[m]++;
-          arrival[m].push_back(cycle);
+          if (mode[m] == SPREAD) begin
+            due   = cycle + int'($urandom % setting[m]);
+            place = arrival[m].size();
+            while (place > 0 && arrival[m][place - 1] > due)
+              place--;
+            arrival[m].insert(place, due);
+          end else begin
+            arrival[m].push_back(cycle);
+          end
           if (occupancy[m] > peak[m])
             peak[m] = occupancy[m];
           if (occupancy[m] > PORT_CREDIT) begin
@@ -123,6 +138,9 @@ module spica_master #(
             for (int i = 0; i < arrival[m].size(); i++)
               if (cycle - arrival[m][i] >= setting[m])
                 release_count++;
+          SPREAD:
+            while (release_count < arrival[m].size() && arrival[m][release_count] <= cycle)
+              release_count++;
           default: release_count = 0;
         endcase
         if (mode[m] == RANDOM && release_count > 0 && ($urandom % 2) == 0)

@@ -43,6 +43,13 @@ module spica_tb;
   localparam real         FILL_FLOOR       = 0.95;
   localparam int          WAIT_SLACK       = 32;
 
+  // Shared ports fed by quantum: settling time, beats stored per port,
+  // deadline ahead of the time base and longest credit delay, in cycles
+  localparam int          QUANTUM_SETTLE   = 1500;
+  localparam int          QUANTUM_DEPTH    = 24;
+  localparam int          QUANTUM_DEADLINE = 30000;
+  localparam int          CREDIT_SPREAD    = 6;
+
   // Port n's beats among the partition's first beats after an overdue burst
   localparam int          FLOOR_WINDOW     = 12;
 
@@ -71,6 +78,7 @@ module spica_tb;
   localparam int HOLD   = 2;
   localparam int DELAY  = 3;
   localparam int RANDOM = 4;
+  localparam int SPREAD = 5;
 
   // ==========================================================================
   // Signals
@@ -3068,13 +3076,48 @@ module spica_tb;
     end
   endtask
 
+  // Keeps each of a channel's ports backlogged until the given cycle with
+  // bursts of 2 to 4 beats, each to the port with the fewest stored beats
+  // per unit of its quantum that has room for the burst, within
+  // QUANTUM_DEPTH beats and within its class
+  task automatic feed_by_quantum(input int channel, input logic [PORTS-1:0] ports, input int stop_cycle);
+    int  port;
+    int  start;
+    int  length;
+    int  waiting;
+    real least;
+    real load;
+    while (cycle < stop_cycle && !traffic_stop) begin
+      if (u_driver.queued(channel) < 12) begin
+        length = random_length(2, 4);
+        port   = -1;
+        least  = 1.0e9;
+        start  = $urandom % PORTS;
+        for (int i = 0; i < PORTS; i++) begin
+          int m = (start + i) % PORTS;
+          waiting = u_model.pending(channel, m) + u_driver.queued_for(channel, m);
+          load    = real'(waiting) / real'((quantum_now[m] == 0) ? 1 : quantum_now[m]);
+          if (ports[m] && waiting + length <= QUANTUM_DEPTH && class_load(channel, m) + length <= SLOTS &&
+              load < least) begin
+            port  = m;
+            least = load;
+          end
+        end
+        if (port >= 0)
+          u_driver.send(channel, port, int'($urandom % 2048), length, QUANTUM_DEADLINE);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
   // One case: each partition backlogged on its flows, the urgent ones with
   // overdue 16-beat bursts, the partitions in single with one-beat bursts
   // and the others with 1 to 16 beats. A preloaded queue gets 16 beats once,
-  // so that beats that are never granted do not fill its class.
+  // so that beats that are never granted do not fill its class. A case fed
+  // by quantum enables every port and settles for QUANTUM_SETTLE cycles.
   task automatic shared_case(input string tag, input string what, input logic [PORTS-1:0] flows [CHANNELS],
                              input logic [PORTS-1:0] urgent [CHANNELS], input logic [PORTS-1:0] preload [CHANNELS],
-                             input logic [CHANNELS-1:0] single, input int hold_channel);
+                             input logic [CHANNELS-1:0] single, input int hold_channel, input bit by_quantum);
     logic [PORTS-1:0] ports = '0;
     int               counts     [CHANNELS][PORTS];
     int               port_beats [PORTS];
@@ -3082,7 +3125,8 @@ module spica_tb;
     int               dry        [CHANNELS][PORTS];
     int               counted;
     int               held;
-    int               span = 300 + SHARED_SETTLE + SHARED_WINDOW + 300;
+    int               settle = by_quantum ? QUANTUM_SETTLE : SHARED_SETTLE;
+    int               span = 300 + settle + SHARED_WINDOW + 300;
     real              capacity [PORTS];
 
     for (int m = 0; m < PORTS; m++)
@@ -3101,13 +3145,16 @@ module spica_tb;
       if ((flows[n] & ~urgent[n] & ~preload[n]) != '0)
         fork
           automatic int channel = n;
-          feed(channel, flows[channel] & ~urgent[channel] & ~preload[channel], cycle + span,
-               single[channel] ? 1 : MAX_BURST);
+          if (by_quantum)
+            feed_by_quantum(channel, flows[channel], cycle + span);
+          else
+            feed(channel, flows[channel] & ~urgent[channel] & ~preload[channel], cycle + span,
+                 single[channel] ? 1 : MAX_BURST);
         join_none
     end
     wait_cycles(300);
-    set_ports(ports);
-    wait_cycles(SHARED_SETTLE);
+    set_ports(by_quantum ? '1 : ports);
+    wait_cycles(settle);
 
     shared_window(flows, hold_channel, counts, port_beats, longest, dry, counted, held);
     check_division(tag, what, flows, urgent, counts, port_beats, longest, dry, counted, held);
@@ -3118,16 +3165,20 @@ module spica_tb;
   // Settings of a shared-port case: its figure tag and text, each
   // partition's backlogged ports, urgent streams, ports loaded once and
   // one-beat feeds, the partition whose class-2 hold is left out, the
-  // quanta, each master's cycles per credit, the feed depth and whether
-  // the case starts from a core reset. Ports outside a case keep the reset
-  // quantum of 16.
+  // quanta, each master's cycles per credit, the feed depth, whether the
+  // case starts from a core reset and whether it is fed by quantum. Ports
+  // outside a case keep the reset quantum of 16.
+  //
+  // A case fed by quantum holds bursts of 2 to 4 beats due 30,000 cycles on,
+  // so no queue is urgent, and its masters return each credit 1 to 6
+  // cycles after its beat.
   function automatic void shared_setting(input int index, output string tag, output string what,
                                          output logic [PORTS-1:0] flows [CHANNELS],
                                          output logic [PORTS-1:0] urgent [CHANNELS],
                                          output logic [PORTS-1:0] preload [CHANNELS],
                                          output logic [CHANNELS-1:0] single, output int hold_channel,
                                          output int quanta [PORTS], output int every [PORTS],
-                                         output int depth, output bit reset);
+                                         output int depth, output bit reset, output bit by_quantum);
     localparam int MIX [PORTS] = '{2, 16, 4, 16, 8, 0, 16, 16};
     urgent       = '{default: 8'h00};
     preload      = '{default: 8'h00};
@@ -3137,6 +3188,7 @@ module spica_tb;
     every        = '{default: 1};
     depth        = 16;
     reset        = 1'b0;
+    by_quantum   = 1'b0;
     case (index)
 
       // DR-29: two partitions at 2:4:8:0 on ports 0, 2, 4 and 5. Each gets
@@ -3241,7 +3293,7 @@ module spica_tb;
         flows  = '{default: 8'hFF};
         quanta = '{255, 4, 4, 4, 4, 4, 4, 4};
       end
-      default: begin
+      13: begin
         tag    = "shared_q255_spread";
         what   = "quantum 255 on port 0 from a reset, 12 beats per port first";
         flows  = '{default: 8'hFF};
@@ -3249,13 +3301,60 @@ module spica_tb;
         depth  = 12;
         reset  = 1'b1;
       end
+
+      // Three partitions in a chain on ports 0 to 3 at 2:8:4:1, each sharing
+      // a port with the next. Every flow is owed 0.5 beats per cycle.
+      14: begin
+        tag        = "shared_chain";
+        what       = "three partitions in a chain at 2:8:4:1";
+        flows      = '{8'h03, 8'h06, 8'h0C, 8'h00};
+        quanta     = '{2, 8, 4, 1, 4, 4, 4, 4};
+        by_quantum = 1'b1;
+      end
+
+      // Port 4 alone in partition 0 and beside port 5 in partition 1, all at
+      // 4. Each partition is owed half of port 4.
+      15: begin
+        tag        = "shared_pair";
+        what       = "port 4 alone in one partition and beside port 5 in another";
+        flows      = '{8'h10, 8'h30, 8'h00, 8'h00};
+        quanta     = '{default: 4};
+        by_quantum = 1'b1;
+      end
+
+      // Partition 2 on ports 1, 3, 4 and 6 at 0:2:0:4, each port shared with
+      // another partition. Partitions 0 and 2 are owed half of port 6 each.
+      16: begin
+        tag        = "shared_pair_mix";
+        what       = "four partitions on ports 1, 3, 4 and 6 at 0:2:0:4";
+        flows      = '{8'h40, 8'h18, 8'h5A, 8'h02};
+        quanta     = '{4, 0, 4, 2, 0, 4, 4, 4};
+        by_quantum = 1'b1;
+      end
+
+      // Every partition on every port at 4, so each flow is owed 0.125 beats
+      // per cycle and waits at most 96 cycles. With every queue backlogged and
+      // credit always set, the window follows from the schedulers' state at
+      // its start, and a core reset would give the same window each time.
+      // The longest wait moves with that state and passes the bound from only
+      // some states, so the case runs eight times in a row, each from the
+      // state that the previous run's drain leaves, and each run is counted
+      // and checked on its own.
+      default: begin
+        tag        = $sformatf("shared_every_run%0d", index - 16);
+        what       = $sformatf("every partition on every port at 4, run %0d", index - 16);
+        flows      = '{default: 8'hFF};
+        quanta     = '{default: 4};
+        by_quantum = 1'b1;
+      end
     endcase
   endfunction
 
   // Each case holds its partitions backlogged for SHARED_WINDOW cycles. The
   // cases run from one call, which keeps the bench's build small.
   task automatic test_shared_ports();
-    localparam int CASES = 14;
+    localparam int EVERY_RUNS = 8;
+    localparam int CASES      = 17 + EVERY_RUNS;
     logic [PORTS-1:0]    flows [CHANNELS];
     logic [PORTS-1:0]    urgent [CHANNELS];
     logic [PORTS-1:0]    preload [CHANNELS];
@@ -3267,13 +3366,15 @@ module spica_tb;
     int                  every [PORTS];
     int                  depth;
     bit                  reset;
+    bit                  by_quantum;
 
-    watchdog = cycle + 400000;
+    watchdog = cycle + 760000;
     power_on();
     set_channels('1);
 
     for (int index = 0; index < CASES; index++) begin
-      shared_setting(index, tag, what, flows, urgent, preload, single, hold_channel, quanta, every, depth, reset);
+      shared_setting(index, tag, what, flows, urgent, preload, single, hold_channel, quanta, every, depth, reset,
+                     by_quantum);
       if (reset) begin
         power_on();
         set_channels('1);
@@ -3282,9 +3383,11 @@ module spica_tb;
         if (quanta[m] != quantum_now[m])
           set_quantum(m, quanta[m]);
         set_credit_rate(m, every[m]);
+        if (by_quantum)
+          u_master.set_mode(m, SPREAD, CREDIT_SPREAD);
       end
       feed_depth = depth;
-      shared_case(tag, what, flows, urgent, preload, single, hold_channel);
+      shared_case(tag, what, flows, urgent, preload, single, hold_channel, by_quantum);
     end
 
     for (int m = 0; m < PORTS; m++)
