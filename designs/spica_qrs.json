@@ -77,6 +77,7 @@
       "+test=timebase",
       "+test=scrub",
       "+test=class_hold",
+      "+test=shared_ports",
       "+test=core_reset,apb_reset"
     ]
   },

@@ -24,8 +24,9 @@ module chan_sched
   output logic [PORTS-1:0]             deficit_positive
 );
 
+  // First choices in flight until their grant returns
   localparam int DEFICIT_W = QUANTUM_W + 2;
-  localparam int HISTORY   = 3;
+  localparam int HISTORY   = 4;
 
   typedef logic signed [DEFICIT_W-1:0] deficit_t;
 

@@ -140,6 +140,8 @@ module spica_qrs
   logic [PORTS-1:0]                             granted;
   logic [PORTS-1:0]                             credit;
   logic [PORTS-1:0]                             crd_ok;
+  logic [PORTS-1:0]                             crd_room;
+  logic [CHANNELS-1:0][PORTS-1:0]               spare;
   logic [PORTS-1:0][CREDIT_W-1:0]               outstanding;
 
   logic [CHANNELS-1:0][PORTS-1:0]               station_select;
@@ -445,7 +447,8 @@ module spica_qrs
     .stored_valid (req_stored_valid),
     .stored_port  (req_stored_port),
     .grant        (grant),
-    .present      (present)
+    .present      (present),
+    .spare        (spare)
   );
 
   spine_alloc u_alloc (
@@ -457,7 +460,10 @@ module spica_qrs
     .deficit     (req_deficit),
     .hold        (req_hold),
     .present     (present),
+    .spare       (spare),
     .eligible    (crd_ok),
+    .room        (crd_room),
+    .quantum     (quantum),
     .grant       (grant),
     .granted     (granted),
     .gnt_valid   (gnt_valid),
@@ -473,6 +479,7 @@ module spica_qrs
     .granted     (granted),
     .port_enable (port_enable),
     .crd_ok      (crd_ok),
+    .crd_room    (crd_room),
     .outstanding (outstanding)
   );
 

@@ -1,29 +1,46 @@
 // ============================================================================
 // spine_alloc.sv
-// Grant allocator: first choices per port, then fill pass
+// Grant allocator: first choices, fill pass and weighted moves
 // ============================================================================
 
 module spine_alloc
   import spica_pkg::*;
 (
-  input  logic                            core_clk,
-  input  logic                            rst_n,
-  input  logic [CHANNELS-1:0]             first_valid,
-  input  logic [CHANNELS-1:0][PORT_W-1:0] first_port,
-  input  logic [CHANNELS-1:0][PORTS-1:0]  urgent,
-  input  logic [CHANNELS-1:0][PORTS-1:0]  deficit,
+  input  logic                             core_clk,
+  input  logic                             rst_n,
+  input  logic [CHANNELS-1:0]              first_valid,
+  input  logic [CHANNELS-1:0][PORT_W-1:0]  first_port,
+  input  logic [CHANNELS-1:0][PORTS-1:0]   urgent,
+  input  logic [CHANNELS-1:0][PORTS-1:0]   deficit,
   input  logic [CHANNELS-1:0][CLASSES-1:0] hold,
-  input  logic [CHANNELS-1:0][PORTS-1:0]  present,
-  input  logic [PORTS-1:0]                eligible,
-  output logic [CHANNELS-1:0][PORTS-1:0]  grant,
-  output logic [PORTS-1:0]                granted,
-  output logic [CHANNELS-1:0]             gnt_valid,
-  output logic [CHANNELS-1:0][PORT_W-1:0] gnt_port,
-  output logic [CHANNELS-1:0]             gnt_lost,
-  output logic [CHANNELS-1:0]             gnt_keep
+  input  logic [CHANNELS-1:0][PORTS-1:0]   present,
+  input  logic [CHANNELS-1:0][PORTS-1:0]   spare,
+  input  logic [PORTS-1:0]                 eligible,
+  input  logic [PORTS-1:0]                 room,
+  input  logic [PORTS-1:0][QUANTUM_W-1:0]  quantum,
+  output logic [CHANNELS-1:0][PORTS-1:0]   grant,
+  output logic [PORTS-1:0]                 granted,
+  output logic [CHANNELS-1:0]              gnt_valid,
+  output logic [CHANNELS-1:0][PORT_W-1:0]  gnt_port,
+  output logic [CHANNELS-1:0]              gnt_lost,
+  output logic [CHANNELS-1:0]              gnt_keep
 );
 
-  localparam int RANK_W = CHAN_W;
+  localparam int RANK_W    = CHAN_W;
+  localparam int LAG_W     = 3;
+  localparam int SERVICE_W = 14;
+  localparam int STRIDE_W  = 12;
+
+  // One quantum of service, the spread kept between a partition's flows and
+  // the margin of a move off a port that no other partition wants
+  localparam logic [SERVICE_W-1:0] UNIT   = SERVICE_W'(2048);
+  localparam logic [SERVICE_W-1:0] SPREAD = SERVICE_W'(4096);
+
+  // Stride of the quantum that the registers take at reset, 16
+  localparam logic [STRIDE_W-1:0] STRIDE_RESET = STRIDE_W'(128);
+
+  typedef logic [SERVICE_W-1:0]        service_t;
+  typedef logic signed [SERVICE_W-1:0] offset_t;
 
   // ==========================================================================
   // Helpers
@@ -105,22 +122,149 @@ module spine_alloc
     return index;
   endfunction
 
+  // Lowest set bit
+  function automatic logic [PORTS-1:0] lowest_port(input logic [PORTS-1:0] bits);
+    return bits & ~(bits - PORTS'(1));
+  endfunction
+
   // ==========================================================================
   // Request register
   // ==========================================================================
 
-  logic [CHANNELS-1:0][PORTS-1:0] first_hot;
-  logic [CHANNELS-1:0][PORTS-1:0] urgent_q;
-  logic [CHANNELS-1:0][PORTS-1:0] deficit_q;
+  // Grants after the moves, before their output register
+  logic [CHANNELS-1:0][PORTS-1:0] settled;
+  logic [PORTS-1:0]               settled_ports;
+
+  logic [CHANNELS-1:0][PORTS-1:0]   first_hot;
+  logic [CHANNELS-1:0][PORTS-1:0]   urgent_q;
+  logic [CHANNELS-1:0][PORTS-1:0]   deficit_q;
   logic [CHANNELS-1:0][CLASSES-1:0] hold_class_q;
 
   // No reset: the beat counters hold every grant off during reset.
   always_ff @(posedge core_clk) begin
     for (int chan = 0; chan < CHANNELS; chan++)
       first_hot[chan] <= first_valid[chan] ? PORTS'(1) << first_port[chan] : '0;
-    urgent_q  <= urgent;
-    deficit_q <= deficit;
+    urgent_q     <= urgent;
+    deficit_q    <= deficit;
     hold_class_q <= hold;
+  end
+
+  // ==========================================================================
+  // Service strides
+  // ==========================================================================
+
+  // Each grant adds 2048 / quantum to its flow's service, so that flows of
+  // one partition are served alike when their service is alike. One divider
+  // visits the ports in turn, 14 cycles each, so a new quantum reaches the
+  // strides within 112 cycles.
+  logic [PORTS-1:0][STRIDE_W-1:0] stride;
+  logic [PORT_W-1:0]              divide_port;
+  logic [3:0]                     divide_step;
+  logic [QUANTUM_W:0]             remainder;
+  logic [12:0]                    quotient;
+  logic [QUANTUM_W-1:0]           divisor;
+  logic [QUANTUM_W:0]             shifted;
+
+  assign divisor = quantum[divide_port] == '0 ? QUANTUM_W'(1) : quantum[divide_port];
+  assign shifted = {remainder[QUANTUM_W-1:0], divide_step == 4'd12};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      stride      <= {PORTS{STRIDE_RESET}};
+      divide_port <= '0;
+      divide_step <= 4'd12;
+      remainder   <= '0;
+      quotient    <= '0;
+    end else if (divide_step == 4'd15) begin
+      stride[divide_port] <= STRIDE_W'((quotient + 13'd1) >> 1);
+      divide_port         <= divide_port + 1'b1;
+      divide_step         <= 4'd12;
+      remainder           <= '0;
+      quotient            <= '0;
+    end else begin
+      if (shifted >= {1'b0, divisor}) begin
+        remainder <= shifted - {1'b0, divisor};
+        quotient  <= {quotient[11:0], 1'b1};
+      end else begin
+        remainder <= shifted;
+        quotient  <= {quotient[11:0], 1'b0};
+      end
+      divide_step <= divide_step == 4'd0 ? 4'd15 : divide_step - 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Flow service
+  // ==========================================================================
+
+  // Service of each partition's flow to each port, in strides, counted
+  // modulo 2^14. A grant adds its stride. In the next cycle every other
+  // flow of the partition is lifted to within two quanta of the one served,
+  // so the flows of a partition span less than three quanta and compare by
+  // their difference.
+  service_t [CHANNELS-1:0][PORTS-1:0] service;
+  logic [CHANNELS-1:0][PORTS-1:0]     served;
+  service_t [CHANNELS-1:0]            floor_level;
+  logic [CHANNELS-1:0][PORTS-1:0]     lift;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      served <= '0;
+    else
+      served <= settled;
+  end
+
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      service_t level;
+      level = '0;
+      for (int port = 0; port < PORTS; port++)
+        if (served[chan][port])
+          level = level | service[chan][port];
+      floor_level[chan] = level - SPREAD;
+      for (int port = 0; port < PORTS; port++)
+        lift[chan][port] = |served[chan] && !served[chan][port]
+                           && offset_t'(level - service[chan][port]) > offset_t'(SPREAD);
+    end
+  end
+
+  // Both sums are formed ahead of the grant, which only selects
+  always_ff @(posedge core_clk) begin
+    if (!rst_n)
+      service <= '0;
+    else
+      for (int chan = 0; chan < CHANNELS; chan++)
+        for (int port = 0; port < PORTS; port++) begin
+          service_t base;
+          base = lift[chan][port] ? floor_level[chan] : service[chan][port];
+          service[chan][port] <= settled[chan][port] ? base + service_t'(stride[port]) : base;
+        end
+  end
+
+  // Flow p less served than flow q, and less than one quantum ahead of it,
+  // judged on the service above its six low bits
+  localparam int ORDER_LSB = 6;
+  localparam int ORDER_W   = SERVICE_W - ORDER_LSB;
+
+  typedef logic signed [ORDER_W-1:0] order_t;
+
+  logic [CHANNELS-1:0][PORTS-1:0][PORTS-1:0] behind;
+  logic [CHANNELS-1:0][PORTS-1:0][PORTS-1:0] near;
+
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++)
+      for (int p = 0; p < PORTS; p++) begin
+        behind[chan][p][p] = 1'b0;
+        near[chan][p][p]   = 1'b1;
+        for (int q = p + 1; q < PORTS; q++) begin
+          order_t gap;
+          gap = order_t'(service[chan][p][SERVICE_W-1:ORDER_LSB] - service[chan][q][SERVICE_W-1:ORDER_LSB]);
+          behind[chan][p][q] = gap < 0;
+          behind[chan][q][p] = gap > 0;
+          near[chan][p][q]   = gap < order_t'(UNIT >> ORDER_LSB);
+          near[chan][q][p]   = gap > -order_t'(UNIT >> ORDER_LSB);
+        end
+      end
   end
 
   // ==========================================================================
@@ -128,43 +272,59 @@ module spine_alloc
   // ==========================================================================
 
   logic [PORTS-1:0][CHAN_W-1:0]                 pointer;
+  logic [PORTS-1:0][CHANNELS-1:0][LAG_W-1:0]    lag;
   logic [CHANNELS-1:0][PORTS-1:0]               grantable;
+  logic [CHANNELS-1:0][PORTS-1:0]               pass_q;
+  logic [PORTS-1:0]                             held_q;
   logic [PORTS-1:0][CHANNELS-1:0]               candidate;
   logic [PORTS-1:0][CHANNELS-1:0][CHANNELS-1:0] first_before;
   logic [PORTS-1:0][CHANNELS-1:0]               winner;
   logic [PORTS-1:0]                             taken;
+  logic [PORTS-1:0]                             contested;
 
   // Partition j goes before partition i on a port when it alone is urgent
-  // there, or when both are alike and j comes first from the pointer. A
-  // partition that holds the requests of a class takes no grant on that
-  // class's ports in either pass; its other ports are granted as before.
+  // there, or when both are alike and j trails further on the port, or
+  // trails as far and comes first from the pointer. A partition that holds
+  // the requests of a class takes no grant on that class's ports.
   always_comb begin
+    // The allocation in stage 2 is in flight: a pair needs a beat and a port
+    // a credit beyond its grants
     for (int chan = 0; chan < CHANNELS; chan++)
       for (int port = 0; port < PORTS; port++)
-        grantable[chan][port] = present[chan][port] && eligible[port]
+        grantable[chan][port] = (pass_q[chan][port] ? spare[chan][port] : present[chan][port])
+                                && (held_q[port] ? room[port] : eligible[port])
                                 && !hold_class_q[chan][class_of(PORT_W'(port))];
 
     for (int port = 0; port < PORTS; port++) begin
+      int requests;
+      requests = 0;
       for (int i = 0; i < CHANNELS; i++) begin
         candidate[port][i] = first_hot[i][port] && grantable[i][port];
+        requests += int'(candidate[port][i]);
         for (int j = 0; j < CHANNELS; j++)
           first_before[port][i][j] = (urgent_q[j][port] && !urgent_q[i][port])
                                      || (urgent_q[j][port] == urgent_q[i][port]
+                                         && lag[port][j] > lag[port][i])
+                                     || (urgent_q[j][port] == urgent_q[i][port]
+                                         && lag[port][j] == lag[port][i]
                                          && chan_order(CHAN_W'(j), pointer[port], 1'b0) < chan_order(CHAN_W'(i), pointer[port], 1'b0));
       end
 
       for (int i = 0; i < CHANNELS; i++)
         winner[port][i] = candidate[port][i] && !(|(candidate[port] & first_before[port][i]));
 
-      taken[port] = |candidate[port];
+      taken[port]     = |candidate[port];
+      contested[port] = requests > 1;
     end
   end
 
-  // Outcome of a first choice that another partition's first choice took.
-  // One lost to an equal keeps its turn, since the port's pointer serves
-  // that partition within three more wins; one lost to an urgent first
-  // choice passes the turn on, as does a miss for a hold or missing credit.
+  // Outcome of a first choice that could be granted and was not. gnt_lost
+  // marks a loss to an urgent first choice, which the partition's scheduler
+  // counts as a losing queue. A loss to an equal keeps the turn, since the
+  // port serves the partition that trails there first, and so does a first
+  // choice that one of the moves below took the partition off.
   logic [PORTS-1:0]    urgent_contest;
+  logic [CHANNELS-1:0] chosen;
   logic [CHANNELS-1:0] lost;
   logic [CHANNELS-1:0] keep;
 
@@ -176,10 +336,11 @@ module spine_alloc
     end
 
     for (int chan = 0; chan < CHANNELS; chan++) begin
-      lost[chan] = 1'b0;
-      keep[chan] = 1'b0;
+      chosen[chan] = |(first_hot[chan] & grantable[chan]);
+      lost[chan]   = 1'b0;
+      keep[chan]   = 1'b0;
       for (int port = 0; port < PORTS; port++) begin
-        lost[chan] = lost[chan] || (candidate[port][chan] && !winner[port][chan]);
+        lost[chan] = lost[chan] || (candidate[port][chan] && !winner[port][chan] && urgent_contest[port]);
         keep[chan] = keep[chan] || (candidate[port][chan] && !winner[port][chan] && !urgent_contest[port]);
       end
     end
@@ -271,7 +432,7 @@ module spine_alloc
     end
 
     // Acceptance, urgent ports first, then ports with positive deficit, then
-    // in rotating order
+    // the least served flow, then in rotating order
     for (int chan = 0; chan < CHANNELS; chan++) begin
       for (int i = 0; i < PORTS; i++) begin
         for (int j = 0; j < PORTS; j++)
@@ -280,6 +441,10 @@ module spine_alloc
                                         && deficit_q[chan][j] && !deficit_q[chan][i])
                                     || (urgent_q[chan][j] == urgent_q[chan][i]
                                         && deficit_q[chan][j] == deficit_q[chan][i]
+                                        && behind[chan][j][i])
+                                    || (urgent_q[chan][j] == urgent_q[chan][i]
+                                        && deficit_q[chan][j] == deficit_q[chan][i]
+                                        && !behind[chan][j][i] && !behind[chan][i][j]
                                         && j != i && port_before(turn_token, j, i));
         fill_grant[chan][i] = offer[chan][i] && !(|(offer[chan] & fill_before[chan][i]));
       end
@@ -287,17 +452,246 @@ module spine_alloc
   end
 
   // ==========================================================================
-  // Grants
+  // Stage register
   // ==========================================================================
 
+  // The passes' grants wait a cycle for the moves. The next allocation
+  // counts them as taken where they hold a pair's last beat or a port's
+  // last credit.
+  logic [CHANNELS-1:0][PORTS-1:0] stage_grant;
+  logic [PORTS-1:0]               stage_held;
+  logic [CHANNELS-1:0][PORTS-1:0] urgent_s;
+  logic [CHANNELS-1:0][PORTS-1:0] deficit_s;
+  logic [PORTS-1:0]               contested_s;
+  logic [CHANNELS-1:0]            chosen_s;
+  logic [CHANNELS-1:0]            lost_s;
+  logic [CHANNELS-1:0]            keep_s;
+  logic [CHANNELS-1:0][PORTS-1:0] first_s;
+
   always_comb begin
-    granted = '0;
+    stage_held = '0;
     for (int chan = 0; chan < CHANNELS; chan++) begin
       for (int port = 0; port < PORTS; port++)
-        grant[chan][port] = winner[port][chan] || fill_grant[chan][port];
-      granted = granted | grant[chan];
+        stage_grant[chan][port] = winner[port][chan] || fill_grant[chan][port];
+      stage_held = stage_held | stage_grant[chan];
     end
   end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      pass_q <= '0;
+      held_q <= '0;
+    end else begin
+      pass_q <= stage_grant;
+      held_q <= stage_held;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    urgent_s    <= urgent_q;
+    deficit_s   <= deficit_q;
+    contested_s <= contested;
+    chosen_s    <= chosen;
+    lost_s      <= lost;
+    keep_s      <= keep;
+    first_s     <= first_hot;
+  end
+
+  // ==========================================================================
+  // Moves
+  // ==========================================================================
+
+  // At most one move a cycle, in this order: a partition that the passes
+  // left without a grant takes a port from a holder that it trails there,
+  // the holder moving to an open port; a partition moves from a port that
+  // no one contested to an open port that another partition also wants and
+  // where its flow is less served; two partitions trade ports where each
+  // trails the other. None moves off an urgent grant, and a move onto a
+  // pair that the passes did not grant needs a second beat there and a
+  // second credit at a port that the passes left open.
+  logic [PORTS-1:0][CHANNELS-1:0] present_at;
+  logic [CHANNELS-1:0][PORTS-1:0] reachable;
+  logic [CHANNELS-1:0]            got;
+  logic [CHANNELS-1:0]            movable;
+  logic [CHANNELS-1:0][PORTS-1:0] wanted;
+  logic [CHANNELS-1:0]            alone_grant;
+  logic [CHANNELS-1:0][PORTS-1:0] refuges;
+  logic [CHANNELS-1:0][PORTS-1:0] displace_ok;
+  logic                           displacing;
+  logic [CHAN_W-1:0]              displacer;
+  logic [PORTS-1:0]               displaced_hot;
+  logic [CHANNELS-1:0]            displaced;
+  logic [PORTS-1:0]               refuge_hot;
+  logic [CHANNELS-1:0][PORTS-1:0] steer_ok;
+  logic [CHANNELS-1:0][PORTS-1:0] steer_target;
+  logic                           steering;
+  logic [CHAN_W-1:0]              steered;
+  logic [CHANNELS-1:0][CHANNELS-1:0][PORTS-1:0] trail_over;
+  logic                           trading;
+  logic [CHAN_W-1:0]              trade_first;
+  logic [CHAN_W-1:0]              trade_second;
+  logic [CHANNELS-1:0]            moved;
+  logic                           steer_clear;
+  logic                           trade_clear;
+
+  always_comb begin
+    for (int chan = 0; chan < CHANNELS; chan++)
+      for (int port = 0; port < PORTS; port++) begin
+        present_at[port][chan] = present[chan][port];
+        reachable[chan][port]  = spare[chan][port] && room[port]
+                                 && !hold_class_q[chan][class_of(PORT_W'(port))];
+      end
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      got[chan]     = |pass_q[chan];
+      movable[chan] = got[chan] && !(|(pass_q[chan] & (urgent_s[chan] | contested_s)));
+      for (int port = 0; port < PORTS; port++)
+        wanted[chan][port] = |(present_at[port] & ~(CHANNELS'(1) << chan));
+      alone_grant[chan] = !(|(pass_q[chan] & wanted[chan]));
+      refuges[chan]     = reachable[chan] & ~held_q;
+    end
+    for (int a = 0; a < CHANNELS; a++)
+      for (int b = 0; b < CHANNELS; b++)
+        for (int port = 0; port < PORTS; port++)
+          trail_over[a][b][port] = lag[port][a] > lag[port][b];
+
+    // Displacement
+    for (int chan = 0; chan < CHANNELS; chan++)
+      for (int port = 0; port < PORTS; port++) begin
+        displace_ok[chan][port] = 1'b0;
+        for (int other = 0; other < CHANNELS; other++)
+          if (other != chan && pass_q[other][port] && movable[other] && trail_over[chan][other][port]
+              && |refuges[other])
+            displace_ok[chan][port] = !got[chan] && reachable[chan][port];
+      end
+    displacing = 1'b0;
+    displacer  = '0;
+    for (int step = CHANNELS - 1; step >= 0; step--)
+      if (|displace_ok[CHAN_W'(step) + fill_turn]) begin
+        displacing = 1'b1;
+        displacer  = CHAN_W'(step) + fill_turn;
+      end
+    displaced_hot = lowest_port(displace_ok[displacer]);
+    for (int chan = 0; chan < CHANNELS; chan++)
+      displaced[chan] = |(pass_q[chan] & displaced_hot);
+    refuge_hot = '0;
+    for (int chan = 0; chan < CHANNELS; chan++)
+      if (displaced[chan])
+        refuge_hot = (|(refuges[chan] & deficit_s[chan])) ? lowest_port(refuges[chan] & deficit_s[chan])
+                                                          : lowest_port(refuges[chan]);
+
+    // Steering: the open port with the least served flow, where the flow is
+    // less served than the present one, or within a quantum of it when the
+    // partition trails there and no other partition wants its present port
+    for (int chan = 0; chan < CHANNELS; chan++)
+      for (int port = 0; port < PORTS; port++)
+        steer_ok[chan][port] = movable[chan] && reachable[chan][port] && !held_q[port]
+                               && wanted[chan][port]
+                               && (|(pass_q[chan] & behind[chan][port])
+                                   || (lag[port][chan] != '0 && alone_grant[chan]
+                                       && |(pass_q[chan] & near[chan][port])));
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      logic [PORTS-1:0] least;
+      for (int port = 0; port < PORTS; port++) begin
+        least[port] = steer_ok[chan][port];
+        for (int q = 0; q < PORTS; q++)
+          if (steer_ok[chan][q] && (behind[chan][q][port] || (q < port && !behind[chan][port][q])))
+            least[port] = 1'b0;
+      end
+      steer_target[chan] = lowest_port(least);
+    end
+    steering = 1'b0;
+    steered  = '0;
+    for (int step = CHANNELS - 1; step >= 0; step--)
+      if (|steer_target[CHAN_W'(step) + fill_turn + 2'd2]) begin
+        steering = 1'b1;
+        steered  = CHAN_W'(step) + fill_turn + 2'd2;
+      end
+
+    // Trade
+    trading      = 1'b0;
+    trade_first  = '0;
+    trade_second = '0;
+    for (int step = CHANNELS * (CHANNELS - 1) / 2 - 1; step >= 0; step--) begin
+      int pair;
+      int first;
+      int second;
+      pair   = (step + int'(fill_turn)) % 6;
+      first  = (pair < 3) ? 0 : (pair < 5) ? 1 : 2;
+      second = (pair < 3) ? pair + 1 : (pair < 5) ? pair - 1 : 3;
+      if (got[first] && got[second]
+          && !(|(pass_q[first] & urgent_s[first])) && !(|(pass_q[second] & urgent_s[second]))
+          && |(pass_q[second] & reachable[first]) && |(pass_q[first] & reachable[second])
+          && |(pass_q[second] & trail_over[first][second]) && |(pass_q[first] & trail_over[second][first])) begin
+        trading      = 1'b1;
+        trade_first  = CHAN_W'(first);
+        trade_second = CHAN_W'(second);
+      end
+    end
+
+    // Each kind picks on its own; a later kind yields where it would touch
+    // a partition or a port that an earlier one took
+    steer_clear = !displacing
+                  || (steered != displacer && !displaced[steered] && !(|(steer_target[steered] & refuge_hot)));
+    trade_clear = (!displacing || (trade_first != displacer && trade_second != displacer
+                                   && !displaced[trade_first] && !displaced[trade_second]))
+                  && (!steering || !steer_clear || (trade_first != steered && trade_second != steered));
+
+    settled = pass_q;
+    moved = '0;
+    if (displacing) begin
+      settled[displacer] = displaced_hot;
+      for (int chan = 0; chan < CHANNELS; chan++)
+        if (displaced[chan])
+          settled[chan] = refuge_hot;
+      moved = displaced;
+    end
+    if (steering && steer_clear) begin
+      settled[steered] = steer_target[steered];
+      moved[steered] = 1'b1;
+    end
+    if (trading && trade_clear) begin
+      settled[trade_first]  = pass_q[trade_second];
+      settled[trade_second] = pass_q[trade_first];
+      moved[trade_first]  = 1'b1;
+      moved[trade_second] = 1'b1;
+    end
+
+    settled_ports = '0;
+    for (int chan = 0; chan < CHANNELS; chan++)
+      settled_ports = settled_ports | settled[chan];
+    grant   = settled;
+    granted = settled_ports;
+
+      end
+
+  // ==========================================================================
+  // Port service
+  // ==========================================================================
+
+  // Each port counts how far each partition with beats for it trails the
+  // partition that the port served most. A grant to a trailing partition
+  // closes its gap; a grant to a leader widens the others' gaps, up to 7.
+  logic [PORTS-1:0][CHANNELS-1:0][LAG_W-1:0] lag_next;
+  logic [PORTS-1:0]                          leader_served;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      leader_served[port] = 1'b0;
+      for (int chan = 0; chan < CHANNELS; chan++)
+        leader_served[port] = leader_served[port] || (settled[chan][port] && lag[port][chan] == '0);
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        lag_next[port][chan] = lag[port][chan];
+        if (settled[chan][port] && lag[port][chan] != '0)
+          lag_next[port][chan] = lag[port][chan] - 1'b1;
+        else if (leader_served[port] && !settled[chan][port] && present[chan][port] && lag[port][chan] != '1)
+          lag_next[port][chan] = lag[port][chan] + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pointers and outcome
+  // ==========================================================================
 
   // Pointers move past the first-pass winner of their port. The fill turn
   // takes a second step once in each rotation of the turn token, so that it
@@ -308,6 +702,7 @@ module spine_alloc
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       pointer    <= '0;
+      lag        <= '0;
       fill_turn  <= '0;
       turn_token <= PORTS'(1);
       gnt_valid  <= '0;
@@ -317,19 +712,22 @@ module spine_alloc
       for (int port = 0; port < PORTS; port++)
         if (|winner[port])
           pointer[port] <= encode_channel(winner[port]) + 1'b1;
+      lag        <= lag_next;
       fill_turn  <= fill_turn + (turn_token[PORTS-1] ? CHAN_W'(2) : CHAN_W'(1));
       turn_token <= {turn_token[PORTS-2:0], turn_token[PORTS-1]};
       for (int chan = 0; chan < CHANNELS; chan++)
-        gnt_valid[chan] <= |grant[chan];
-      gnt_lost <= lost;
-      gnt_keep <= keep;
+        gnt_valid[chan] <= |settled[chan];
+      gnt_lost <= lost_s;
+      for (int chan = 0; chan < CHANNELS; chan++)
+        gnt_keep[chan] <= (keep_s[chan] || (moved[chan] && chosen_s[chan])) && !lost_s[chan]
+                          && !(|(first_s[chan] & settled[chan]));
     end
   end
 
   // Grant port register; follows the grant, which is empty during reset
   always_ff @(posedge core_clk) begin
     for (int chan = 0; chan < CHANNELS; chan++)
-      gnt_port[chan] <= encode_port(grant[chan]);
+      gnt_port[chan] <= encode_port(settled[chan]);
   end
 
 endmodule

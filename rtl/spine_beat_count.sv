@@ -11,7 +11,8 @@ module spine_beat_count
   input  logic [CHANNELS-1:0]                 stored_valid,
   input  logic [CHANNELS-1:0][PORT_W-1:0]     stored_port,
   input  logic [CHANNELS-1:0][PORTS-1:0]      grant,
-  output logic [CHANNELS-1:0][PORTS-1:0]      present
+  output logic [CHANNELS-1:0][PORTS-1:0]      present,
+  output logic [CHANNELS-1:0][PORTS-1:0]      spare
 );
 
   localparam int COUNT_W = SLOT_W + 1;
@@ -39,15 +40,18 @@ module spine_beat_count
     if (!rst_n) begin
       count   <= '0;
       present <= '0;
+      spare   <= '0;
     end else begin
       for (int chan = 0; chan < CHANNELS; chan++) begin
         for (int port = 0; port < PORTS; port++) begin
           if (grant[chan][port]) begin
             count[chan][port]   <= count_granted[chan][port];
             present[chan][port] <= stored[chan][port] || count[chan][port] > COUNT_W'(1);
+            spare[chan][port]   <= count_granted[chan][port] > COUNT_W'(1);
           end else begin
             count[chan][port]   <= count_idle[chan][port];
             present[chan][port] <= stored[chan][port] || present[chan][port];
+            spare[chan][port]   <= count_idle[chan][port] > COUNT_W'(1);
           end
         end
       end

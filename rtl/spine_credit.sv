@@ -12,6 +12,7 @@ module spine_credit
   input  logic [PORTS-1:0]                granted,
   input  logic [PORTS-1:0]                port_enable,
   output logic [PORTS-1:0]                crd_ok,
+  output logic [PORTS-1:0]                crd_room,
   output logic [PORTS-1:0][CREDIT_W-1:0]  outstanding
 );
 
@@ -20,6 +21,7 @@ module spine_credit
   logic [PORTS-1:0][CREDIT_W-1:0] count_idle;
   logic [PORTS-1:0][CREDIT_W-1:0] outstanding_next;
   logic [PORTS-1:0]               crd_ok_next;
+  logic [PORTS-1:0]               crd_room_next;
 
   // Credit input register
   always_ff @(posedge core_clk) begin
@@ -41,9 +43,11 @@ module spine_credit
       if (granted[port]) begin
         outstanding_next[port] = count_granted[port];
         crd_ok_next[port]      = port_enable[port] && count_granted[port] < CREDIT_W'(PORT_CREDIT);
+        crd_room_next[port]    = port_enable[port] && count_granted[port] < CREDIT_W'(PORT_CREDIT - 1);
       end else begin
         outstanding_next[port] = count_idle[port];
         crd_ok_next[port]      = port_enable[port] && count_idle[port] < CREDIT_W'(PORT_CREDIT);
+        crd_room_next[port]    = port_enable[port] && count_idle[port] < CREDIT_W'(PORT_CREDIT - 1);
       end
     end
   end
@@ -55,9 +59,11 @@ module spine_credit
     if (!rst_n) begin
       outstanding <= '0;
       crd_ok      <= '0;
+      crd_room    <= '0;
     end else begin
       outstanding <= outstanding_next;
       crd_ok      <= crd_ok_next;
+      crd_room    <= crd_room_next;
     end
   end
 

@@ -21,12 +21,15 @@ module grant_port_proof
   input  logic [CHANNELS-1:0][PORTS-1:0]  urgent,
   input  logic [CHANNELS-1:0][PORTS-1:0]  deficit,
   input  logic [CHANNELS-1:0][CLASSES-1:0] hold,
-  input  logic [PORTS-1:0]                eligible
+  input  logic [PORTS-1:0]                eligible,
+  input  logic [PORTS-1:0]                room,
+  input  logic [PORTS-1:0][QUANTUM_W-1:0] quantum
 );
 
   logic [CHANNELS-1:0]             chan_rst_n;
   logic                            spine_rst_n;
   logic [CHANNELS-1:0][PORTS-1:0]  present;
+  logic [CHANNELS-1:0][PORTS-1:0]  spare;
   logic [CHANNELS-1:0][PORTS-1:0]  grant;
   logic [PORTS-1:0]                granted;
   logic [CHANNELS-1:0]             gnt_valid;
@@ -50,7 +53,8 @@ module grant_port_proof
     .stored_valid (stored_valid),
     .stored_port  (stored_port),
     .grant        (grant),
-    .present      (present)
+    .present      (present),
+    .spare        (spare)
   );
 
   spine_alloc u_alloc (
@@ -62,7 +66,10 @@ module grant_port_proof
     .deficit     (deficit),
     .hold        (hold),
     .present     (present),
+    .spare       (spare),
     .eligible    (eligible),
+    .room        (room),
+    .quantum     (quantum),
     .grant       (grant),
     .granted     (granted),
     .gnt_valid   (gnt_valid),
@@ -122,50 +129,52 @@ module grant_port_proof
         assert (grant_port[chan] == '0);
   end
 
-  // Requests of the last two cycles, and cycles since the spine left reset
-  logic [1:0][CHANNELS-1:0]              sent_valid;
-  logic [1:0][CHANNELS-1:0][PORT_W-1:0]  sent_port;
-  logic [1:0][CHANNELS-1:0][PORTS-1:0]   sent_urgent;
-  logic [1:0][CHANNELS-1:0][CLASSES-1:0] sent_hold;
-  logic [1:0]                            settled = '0;
+  // Requests of the last three cycles, and cycles since the spine left reset
+  logic [2:0][CHANNELS-1:0]              sent_valid;
+  logic [2:0][CHANNELS-1:0][PORT_W-1:0]  sent_port;
+  logic [2:0][CHANNELS-1:0][PORTS-1:0]   sent_urgent;
+  logic [2:0][CHANNELS-1:0][CLASSES-1:0] sent_hold;
+  logic [2:0]                            settled = '0;
 
   always_ff @(posedge core_clk) begin
-    sent_valid  <= {sent_valid[0], first_valid};
-    sent_port   <= {sent_port[0], first_port};
-    sent_urgent <= {sent_urgent[0], urgent};
-    sent_hold   <= {sent_hold[0], hold};
-    settled     <= spine_rst_n ? {settled[0], 1'b1} : 2'b00;
+    sent_valid  <= {sent_valid[1:0], first_valid};
+    sent_port   <= {sent_port[1:0], first_port};
+    sent_urgent <= {sent_urgent[1:0], urgent};
+    sent_hold   <= {sent_hold[1:0], hold};
+    settled     <= spine_rst_n ? {settled[1:0], 1'b1} : 3'b000;
   end
 
-  // Outcome of the first choice sent two cycles before a grant cycle.
-  // gnt_lost means that another partition's first choice took the port, so
-  // the first choice missed and that partition was granted the port;
-  // gnt_keep comes only with gnt_lost, exactly when the taker was not
-  // urgent. A first choice whose class was held sets neither.
+  // Outcome of the first choice sent three cycles before a grant cycle.
+  // gnt_lost means that another partition's urgent first choice took the
+  // port, so the first choice missed and that partition was granted the
+  // port. gnt_keep never comes with gnt_lost and means that the first choice
+  // missed. A first choice whose class was held sets neither.
   always_comb begin
     for (int chan = 0; chan < CHANNELS; chan++) begin
       logic [PORT_W-1:0] port;
       logic              taken;
       logic              taken_urgent;
-      port         = sent_port[1][chan];
+      port         = sent_port[2][chan];
       taken        = 1'b0;
       taken_urgent = 1'b0;
       for (int other = 0; other < CHANNELS; other++)
         if (other != chan && gnt_valid[other] && gnt_port[other] == port
-            && sent_valid[1][other] && sent_port[1][other] == port) begin
+            && sent_valid[2][other] && sent_port[2][other] == port) begin
           taken        = 1'b1;
-          taken_urgent = sent_urgent[1][other][port];
+          taken_urgent = sent_urgent[2][other][port];
         end
-      if (age >= 4'd8 && settled[1]) begin
-        if (gnt_keep[chan])
-          assert (gnt_lost[chan]);
-        if (gnt_lost[chan]) begin
-          assert (sent_valid[1][chan]);
+      if (age >= 4'd8 && settled[2]) begin
+        if (gnt_keep[chan]) begin
+          assert (!gnt_lost[chan]);
+          assert (sent_valid[2][chan]);
           assert (!(gnt_valid[chan] && gnt_port[chan] == port));
-          assert (taken);
-          assert (gnt_keep[chan] == !taken_urgent);
         end
-        if (sent_valid[1][chan] && sent_hold[1][chan][class_of(port)])
+        if (gnt_lost[chan]) begin
+          assert (sent_valid[2][chan]);
+          assert (!(gnt_valid[chan] && gnt_port[chan] == port));
+          assert (taken && taken_urgent);
+        end
+        if (sent_valid[2][chan] && sent_hold[2][chan][class_of(port)])
           assert (!gnt_lost[chan] && !gnt_keep[chan]);
       end
     end

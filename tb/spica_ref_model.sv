@@ -7,7 +7,7 @@ module spica_ref_model #(
   parameter int CHANNELS    = 4,
   parameter int PORTS       = 8,
   parameter int MAX_BURST   = 16,
-  parameter int LATENCY     = 9,
+  parameter int LATENCY     = 10,
   parameter int PORT_CREDIT = 32
 ) (
   input  logic                          core_clk,
@@ -174,13 +174,15 @@ module spica_ref_model #(
   // ==========================================================================
 
   // Cycles from a beat on the link to its port list and to the spine's beat
-  // counter, and from an allocation to the grant at the scheduler, to the
-  // first choice at the allocator and to the beat at the master port
+  // counter, and from the allocator's first stage to its second, to the
+  // grant at the scheduler, to the first choice at the allocator and to the
+  // beat at the master port
   localparam int TO_LIST       = 2;
   localparam int TO_COUNTER    = 3;
-  localparam int TO_SCHEDULER  = 2;
+  localparam int TO_MOVES      = 1;
+  localparam int TO_SCHEDULER  = TO_MOVES + 2;
   localparam int TO_ALLOCATOR  = 2;
-  localparam int TO_PORT       = 6;
+  localparam int TO_PORT       = 7;
   localparam int JUDGED        = TO_ALLOCATOR + TO_SCHEDULER;
   localparam int MODEL_CYCLES  = 2048;
   localparam int HISTORY       = 8;

@@ -22,7 +22,7 @@ module spica_tb;
   localparam logic [11:0] ADDR_DESCUSE = 12'h0D0;
 
   localparam logic [31:0] ID_VALUE     = 32'h5153_0100;
-  localparam int          LATENCY      = 9;
+  localparam int          LATENCY      = 10;
   localparam int          LATENCY_MAX  = 11;
   localparam real         APB_PERIOD   = 10.0;
 
