@@ -122,6 +122,21 @@ module spine_alloc
     return index;
   endfunction
 
+  // First set bit at or after start in cyclic order
+  function automatic logic [CHANNELS-1:0] rotate_first(
+    input logic [CHANNELS-1:0] request,
+    input logic [CHAN_W-1:0]   start
+  );
+    logic [CHANNELS-1:0] pick;
+    pick = '0;
+    for (int step = CHANNELS - 1; step >= 0; step--)
+      if (request[CHAN_W'(step) + start]) begin
+        pick = '0;
+        pick[CHAN_W'(step) + start] = 1'b1;
+      end
+    return pick;
+  endfunction
+
   // Lowest set bit
   function automatic logic [PORTS-1:0] lowest_port(input logic [PORTS-1:0] bits);
     return bits & ~(bits - PORTS'(1));
@@ -517,19 +532,27 @@ module spine_alloc
   logic [CHANNELS-1:0]            alone_grant;
   logic [CHANNELS-1:0][PORTS-1:0] refuges;
   logic [CHANNELS-1:0][PORTS-1:0] displace_ok;
+  logic [CHANNELS-1:0][PORTS-1:0] refuge_of;
+  logic [CHANNELS-1:0][PORTS-1:0] take_port;
+  logic [CHANNELS-1:0][CHANNELS-1:0] take_holder;
+  logic [CHANNELS-1:0][PORTS-1:0] take_refuge;
+  logic [CHANNELS-1:0]            wants_port;
+  logic [CHANNELS-1:0]            displace_pick;
   logic                           displacing;
-  logic [CHAN_W-1:0]              displacer;
-  logic [PORTS-1:0]               displaced_hot;
   logic [CHANNELS-1:0]            displaced;
   logic [PORTS-1:0]               refuge_hot;
+  logic [CHANNELS-1:0]            displace_chans;
   logic [CHANNELS-1:0][PORTS-1:0] steer_ok;
   logic [CHANNELS-1:0][PORTS-1:0] steer_target;
+  logic [CHANNELS-1:0]            can_steer;
+  logic [CHANNELS-1:0]            steer_pick;
   logic                           steering;
-  logic [CHAN_W-1:0]              steered;
   logic [CHANNELS-1:0][CHANNELS-1:0][PORTS-1:0] trail_over;
+  logic [5:0]                     pair_ok;
+  logic [5:0][CHANNELS-1:0]       pair_chans;
+  logic [5:0]                     trade_pick;
   logic                           trading;
-  logic [CHAN_W-1:0]              trade_first;
-  logic [CHAN_W-1:0]              trade_second;
+  logic [CHANNELS-1:0]            trade_chans;
   logic [CHANNELS-1:0]            moved;
   logic                           steer_clear;
   logic                           trade_clear;
@@ -554,8 +577,12 @@ module spine_alloc
         for (int port = 0; port < PORTS; port++)
           trail_over[a][b][port] = lag[port][a] > lag[port][b];
 
-    // Displacement
+    // Displacement. Each partition's port, holder and refuge are formed
+    // side by side and the pick selects among them.
     for (int chan = 0; chan < CHANNELS; chan++)
+      refuge_of[chan] = (|(refuges[chan] & deficit_s[chan])) ? lowest_port(refuges[chan] & deficit_s[chan])
+                                                             : lowest_port(refuges[chan]);
+    for (int chan = 0; chan < CHANNELS; chan++) begin
       for (int port = 0; port < PORTS; port++) begin
         displace_ok[chan][port] = 1'b0;
         for (int other = 0; other < CHANNELS; other++)
@@ -563,21 +590,25 @@ module spine_alloc
               && |refuges[other])
             displace_ok[chan][port] = !got[chan] && reachable[chan][port];
       end
-    displacing = 1'b0;
-    displacer  = '0;
-    for (int step = CHANNELS - 1; step >= 0; step--)
-      if (|displace_ok[CHAN_W'(step) + fill_turn]) begin
-        displacing = 1'b1;
-        displacer  = CHAN_W'(step) + fill_turn;
+      take_port[chan] = lowest_port(displace_ok[chan]);
+      take_refuge[chan] = '0;
+      for (int other = 0; other < CHANNELS; other++) begin
+        take_holder[chan][other] = |(pass_q[other] & take_port[chan]);
+        if (take_holder[chan][other])
+          take_refuge[chan] = take_refuge[chan] | refuge_of[other];
       end
-    displaced_hot = lowest_port(displace_ok[displacer]);
+    end
     for (int chan = 0; chan < CHANNELS; chan++)
-      displaced[chan] = |(pass_q[chan] & displaced_hot);
-    refuge_hot = '0;
+      wants_port[chan] = |displace_ok[chan];
+    displace_pick = rotate_first(wants_port, fill_turn);
+    displacing    = |wants_port;
+    displaced     = '0;
+    refuge_hot    = '0;
     for (int chan = 0; chan < CHANNELS; chan++)
-      if (displaced[chan])
-        refuge_hot = (|(refuges[chan] & deficit_s[chan])) ? lowest_port(refuges[chan] & deficit_s[chan])
-                                                          : lowest_port(refuges[chan]);
+      if (displace_pick[chan]) begin
+        displaced  = displaced | take_holder[chan];
+        refuge_hot = refuge_hot | take_refuge[chan];
+      end
 
     // Steering: the open port with the least served flow, where the flow is
     // less served than the present one, or within a quantum of it when the
@@ -598,62 +629,65 @@ module spine_alloc
             least[port] = 1'b0;
       end
       steer_target[chan] = lowest_port(least);
+      can_steer[chan]    = |steer_target[chan];
     end
-    steering = 1'b0;
-    steered  = '0;
-    for (int step = CHANNELS - 1; step >= 0; step--)
-      if (|steer_target[CHAN_W'(step) + fill_turn + 2'd2]) begin
-        steering = 1'b1;
-        steered  = CHAN_W'(step) + fill_turn + 2'd2;
-      end
+    steer_pick = rotate_first(can_steer, fill_turn + 2'd2);
+    steering   = |can_steer;
 
     // Trade
-    trading      = 1'b0;
-    trade_first  = '0;
-    trade_second = '0;
-    for (int step = CHANNELS * (CHANNELS - 1) / 2 - 1; step >= 0; step--) begin
-      int pair;
+    for (int pair = 0; pair < 6; pair++) begin
       int first;
       int second;
-      pair   = (step + int'(fill_turn)) % 6;
       first  = (pair < 3) ? 0 : (pair < 5) ? 1 : 2;
       second = (pair < 3) ? pair + 1 : (pair < 5) ? pair - 1 : 3;
-      if (got[first] && got[second]
-          && !(|(pass_q[first] & urgent_s[first])) && !(|(pass_q[second] & urgent_s[second]))
-          && |(pass_q[second] & reachable[first]) && |(pass_q[first] & reachable[second])
-          && |(pass_q[second] & trail_over[first][second]) && |(pass_q[first] & trail_over[second][first])) begin
-        trading      = 1'b1;
-        trade_first  = CHAN_W'(first);
-        trade_second = CHAN_W'(second);
-      end
+      pair_ok[pair] = got[first] && got[second]
+                      && !(|(pass_q[first] & urgent_s[first])) && !(|(pass_q[second] & urgent_s[second]))
+                      && |(pass_q[second] & reachable[first]) && |(pass_q[first] & reachable[second])
+                      && |(pass_q[second] & trail_over[first][second]) && |(pass_q[first] & trail_over[second][first]);
+      pair_chans[pair] = (CHANNELS'(1) << first) | (CHANNELS'(1) << second);
     end
+    trade_pick = '0;
+    for (int step = 5; step >= 0; step--)
+      if (pair_ok[(step + int'(fill_turn)) % 6]) begin
+        trade_pick = '0;
+        trade_pick[(step + int'(fill_turn)) % 6] = 1'b1;
+      end
+    trading     = |pair_ok;
+    trade_chans = '0;
+    for (int pair = 0; pair < 6; pair++)
+      if (trade_pick[pair])
+        trade_chans = trade_chans | pair_chans[pair];
 
     // Each kind picks on its own; a later kind yields where it would touch
     // a partition or a port that an earlier one took
-    steer_clear = !displacing
-                  || (steered != displacer && !displaced[steered] && !(|(steer_target[steered] & refuge_hot)));
-    trade_clear = (!displacing || (trade_first != displacer && trade_second != displacer
-                                   && !displaced[trade_first] && !displaced[trade_second]))
-                  && (!steering || !steer_clear || (trade_first != steered && trade_second != steered));
+    displace_chans = displacing ? (displace_pick | displaced) : '0;
+    steer_clear    = !(|(steer_pick & displace_chans));
+    for (int chan = 0; chan < CHANNELS; chan++)
+      if (steer_pick[chan] && |(steer_target[chan] & refuge_hot) && displacing)
+        steer_clear = 1'b0;
+    trade_clear = !(|(trade_chans & displace_chans))
+                  && !(steering && steer_clear && |(trade_chans & steer_pick));
 
     settled = pass_q;
-    moved = '0;
-    if (displacing) begin
-      settled[displacer] = displaced_hot;
-      for (int chan = 0; chan < CHANNELS; chan++)
-        if (displaced[chan])
-          settled[chan] = refuge_hot;
-      moved = displaced;
-    end
-    if (steering && steer_clear) begin
-      settled[steered] = steer_target[steered];
-      moved[steered] = 1'b1;
-    end
-    if (trading && trade_clear) begin
-      settled[trade_first]  = pass_q[trade_second];
-      settled[trade_second] = pass_q[trade_first];
-      moved[trade_first]  = 1'b1;
-      moved[trade_second] = 1'b1;
+    moved   = '0;
+    for (int chan = 0; chan < CHANNELS; chan++) begin
+      if (displacing && displace_pick[chan])
+        settled[chan] = take_port[chan];
+      if (displacing && displaced[chan]) begin
+        settled[chan] = refuge_hot;
+        moved[chan]   = 1'b1;
+      end
+      if (steering && steer_clear && steer_pick[chan]) begin
+        settled[chan] = steer_target[chan];
+        moved[chan]   = 1'b1;
+      end
+      if (trading && trade_clear && trade_chans[chan]) begin
+        settled[chan] = '0;
+        for (int other = 0; other < CHANNELS; other++)
+          if (other != chan && trade_chans[other])
+            settled[chan] = pass_q[other];
+        moved[chan] = 1'b1;
+      end
     end
 
     settled_ports = '0;
