@@ -34,7 +34,7 @@ set spare_tie_master    TIELOx1_ASAP7_75t_R
 set spare_plans {
   design       pitch_x   pitch_y   halo_x   halo_y   extra   focus
   spica_chan   12.960    17.280    1.080    0.540    2       {u_sched u_alloc}
-  spica_qrs    24.300    27.000    1.080    0.516    2       {u_alloc u_credit}
+  spica_qrs    19.440    21.600    1.080    0.516    2       {u_alloc u_credit}
 }
 
 # Accepted spare area as a share of the block's standard-cell area
