@@ -9,11 +9,15 @@ load_stage 2_floorplan
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 
-# The spine is route-bound by design: about 14% of its rows hold cells, and
-# the density is kept low so that the placer spreads them along the spine.
-# At 0.40 the allocator of release 2.0 packed to 44% of a 12 um square at the
-# spine centre and the static drop there reached 2.2%, over the top's share.
-set place_density 0.30
+# The spine is route-bound by design, and the density is kept low so that the
+# placer spreads the cells along the spine. The two-stage allocator raised the
+# top's cell area by about 60%; at 0.30 the placer then spread cells into the
+# outer strips and the channel between the west partitions, which global
+# routing could not cross (11% of the die over capacity). At 0.40 they stay
+# in the spine. The static drop at the spine centre is checked for it, since
+# the allocator of release 2.0 packed to 44% of a 12 um square there at 0.40
+# and reached 2.2%.
+set place_density 0.40
 
 # ----------------------------------------------------------------------------
 # Scan flops
