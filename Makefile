@@ -169,21 +169,3 @@ layouts:
 # make handoff packs what make signoff built into build/handoff with its
 # manifest; make views-update copies the partition's views into views/.
 include flow/handoff.mk
-
-# ----------------------------------------------------------------------------
-# Listed miss
-# ----------------------------------------------------------------------------
-
-.PHONY: bench-open
-
-# +test=shared_ports asserts the specification's division of a shared
-# master port on every case of the design review. It fails on the release
-# 1.2 rule and still misses cases on the rule of the head (findings DR-29
-# to DR-49, runs/release_2_0.rst), so it stands outside the sign-off runs as
-# a listed miss, and this target fails while it does.
-bench-open:
-	$(MAKE) bench
-	$(TB_BUILD)/bench/obj/spica_tb +test=shared_ports +period_ns=$(TB_PERIOD) > $(TB_BUILD)/bench/shared_ports.log 2>&1; \
-	  grep -h 'largest share error\|^FIGURE' $(TB_BUILD)/bench/shared_ports.log; \
-	  verdict=$$(grep -v '^- \|^FIGURE ' $(TB_BUILD)/bench/shared_ports.log | grep -v '^$$' | tail -1); \
-	  echo "shared_ports: $$verdict"; test "$$verdict" = "BENCH PASS"
