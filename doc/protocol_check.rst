@@ -27,9 +27,9 @@ and at three partitions and two, three or four ports.
                           and port enables as messages with free timing
    ``grant_pipeline.m``   The spine allocator and the beat path, cycle by
                           cycle, with every register of the specification
-   ``shared_ports.m``     The partitions' schedulers and the allocator with
-                          the outcome of each first choice, cycle by cycle,
-                          on ports that the partitions share
+   ``shared_ports.m``     The partitions' schedulers and the two-stage
+                          allocator with the outcome of each first choice,
+                          cycle by cycle, on ports that the partitions share
    =====================  ==================================================
 
 ``make model`` runs them outside CI. It installs the checker (Debian package
@@ -128,8 +128,10 @@ count at edge ``c+1``. The allocation runs the first pass (urgent first, then a
 round-robin pointer per port) and a maximal fill pass (decision D2) on the
 registered inputs, with no stall or bypass beyond those listed above.
 
-Only partition 0 sends first choices, so no first choice is ever taken by
-another partition and ``gnt_lost`` and ``gnt_keep`` of release 2.0 stay low.
+This model keeps the single-stage allocator of release 2.0 and its grant in
+cycle 4 (section 5). Only partition 0 sends first choices, so no first choice
+is ever taken by another partition and ``gnt_lost`` and ``gnt_keep`` stay
+low.
 The fill pass of the RTL ranks its offers over the waiting partitions. With
 two partitions its offers leave no grantable pair idle, which the shared-port
 model checks in every cycle (section 3.2), so the pipeline model's maximal
@@ -176,12 +178,61 @@ partition runs the scheduler of the Spica-QRS specification (section 3.7): a
 deficit per queue that never falls below minus the largest quantum, its
 refill, the round-robin pointer, urgent queues first, the losing marks and
 their aging, the new round and the condition under which a turn lost to an
-equal is kept. The spine runs the first pass
-(urgent first, then the per-port pointer), returns the outcome of each first
-choice and runs the fill pass of the specification (section 4.2): the free
-ports are ranked from the turn token, the waiting partitions from the fill
-turn, each free port offers itself and each partition accepts one offer,
-urgent first, then positive deficit, then in token order.
+equal is kept.
+
+The spine runs the two-stage allocator of the RTL. It keeps a lag per port
+and partition and a service count per partition and port. The first stage
+runs the first pass (urgent first, then the partition that trails further on
+the port, then the per-port pointer) and the fill pass of the specification
+(section 4.2): the free ports are ranked from the turn token, the waiting
+partitions from the fill turn, each free port offers itself and each
+partition accepts one offer, urgent first, then positive deficit, then its
+least-served flow, then in token order. The grants of both passes are
+registered, and in the next cycle the second stage moves some of them as the
+table below gives, returns the outcome of each first choice and updates the
+lags and service counts from the grants that go out. At most one move of
+each kind is made in a cycle, and a later kind yields where it would touch a
+partition or a port that an earlier one took.
+
+.. table:: Lags, service and moves of the two-stage allocator
+
+   ============  =============================================================
+   Item          Rule
+   ============  =============================================================
+   Lag           0 to 7 per port and partition. A grant to a partition with
+                 a lag above 0 lowers it by one. A grant to a partition at 0
+                 raises the lag of every other partition with beats for the
+                 port by one, up to 7.
+   Service       a grant adds 2048 / quantum to its flow (a quantum of 0
+                 counts as 1). In the next cycle every other flow of the
+                 partition more than 4,096 below the flow just served is
+                 lifted to 4,096 below it.
+   Displacement  a partition that the passes left without a grant takes the
+                 lowest port that it holds beats for and that a partition it
+                 trails there holds, if that grant is neither urgent nor
+                 contested and the holder has an open port with beats. The holder moves to its lowest such port
+                 with positive deficit, or else its lowest such port.
+                 Partitions are tried from the fill turn.
+   Steering      a partition on a port that is neither urgent nor contested
+                 moves to the open port, with beats of another partition as
+                 well, where its flow is least served. That flow must be less
+                 served than the flow of its present port, or within one
+                 quantum of it when the partition trails on the new port and
+                 no other partition holds beats for its present port.
+                 Partitions are tried from the fill turn plus 2.
+   Trade         two partitions on ports that are not urgent swap them where
+                 each holds beats for the other's port and trails the other
+                 there. Pairs are tried from the fill turn.
+   Outcome       ``gnt_lost`` for a first choice that lost to an urgent first
+                 choice. ``gnt_keep`` for one that lost otherwise, or that a
+                 move took the partition off, unless ``gnt_lost`` is set or
+                 the partition is granted its first choice.
+   ============  =============================================================
+
+The single-stage allocator of release 2.0 is kept for the must-fail runs. It
+runs the first pass by urgency and pointer alone and the fill pass without the
+service order, returns its grants at once, and sets ``gnt_lost`` on every loss
+of a first choice, with ``gnt_keep`` when the winner was not urgent.
 
 Every queue is refilled at a new round, and the queue that the pointer moves
 to is refilled on its arrival. A refill sets a positive deficit to the
@@ -196,7 +247,9 @@ refill, and the model keeps the marks on release 2.0 alone, as it does the
 outranked marks and aging, so that they do not add states to the others.
 
 The grant loop is modeled in full. A pick made in cycle ``k`` moves as the
-table shows.
+table shows. The single-stage allocator has no stage register, so its grant
+reaches the partition one cycle earlier and the partition's history of first
+choices in flight is 3 instead of 4.
 
 .. table:: Grant loop
 
@@ -205,19 +258,23 @@ table shows.
    =====  ====================  ====================================================
    k+1    ``req_first_*``,      first choice and positive-deficit mask of the pick
           ``req_deficit``
-   k+2    spine request         seen by the allocation in cycle k+2
+   k+2    spine request         seen by the passes in cycle k+2
           register
-   k+3    ``grant_out``         grant of that allocation with ``gnt_lost`` and
-                                ``gnt_keep``
-   k+4    partition grant       charges the deficit and judges a miss, so the pick
-          register              of cycle k+4 is the first to react
+   k+3    stage register        grants of the passes, seen by the moves in cycle
+                                k+3
+   k+4    ``grant_out``         grant after the moves with ``gnt_lost`` and
+                                ``gnt_keep``; lags and service counts updated
+   k+5    partition grant       charges the deficit and judges a miss, so the pick
+          register              of cycle k+5 is the first to react
    =====  ====================  ====================================================
 
-Two constants select the rules. ``RELEASE`` sets the scheduler's rule after a
-first choice that the spine does not grant and whether an arrival on a
-renewed queue is capped, and ``FILL_RULE`` sets the fill pass. Release 1.2
-is ``RELEASE`` 12 with ``FILL_RULE`` 12, the release 1.3 candidate (attempt
-A2, not released) is 13 with 12, and release 2.0 is 20 with 20.
+Three constants select the rules. ``RELEASE`` sets the scheduler's rule after
+a first choice that the spine does not grant and whether an arrival on a
+renewed queue is capped, ``FILL_RULE`` sets the fill pass and ``ALLOCATOR``
+the allocator. Release 1.2 is ``RELEASE`` 12 with ``FILL_RULE`` 12 and
+``ALLOCATOR`` 20, the release 1.3 candidate (attempt A2, not released) is
+13, 12 and 20, and release 2.0 is 20, 20 and 20. The design is 20, 20 and
+21, which is the default.
 
 .. table:: Rules
 
@@ -240,6 +297,9 @@ A2, not released) is 13 with 12, and release 2.0 is 20 with 20.
    FILL_RULE   20     offers ranked over the waiting partitions, fill turn two
                       steps once in each turn of the token, so it advances by
                       the number of ports plus one in each turn
+   ALLOCATOR   20     single stage, first pass by urgency and pointer
+   ALLOCATOR   21     two stages, first pass by urgency, lag and pointer, fill
+                      pass by least-served flow, then the moves
    ==========  =====  ==========================================================
 
 Every partition takes the same quanta and is backlogged from reset on any set
@@ -254,10 +314,11 @@ setting until it repeats. The sizes below are used.
    ==========  =====  =======  ============  ==============================
    Partitions  Ports  Quanta   Start states  Runs
    ==========  =====  =======  ============  ==============================
-   2           3      1 to 4   12,544        ``shared_ports``, r12, f1, f4
+   2           3      1 to 4   12,544        ``shared_ports``, r12, f1, f4,
+                                             f6
    3           2      1 to 4   1,296         ``shared_ports_two_ports``, f3
-   3           3      1 or 2   10,976        ``shared_ports_three``, f2,
-                                             f5, fill12
+   3           3      1 or 2   10,976        ``shared_ports_three``,
+                                             three_r20, f2, f5, f8, fill12
    3           4      1        16,875        a2, fill
    ==========  =====  =======  ============  ==============================
 
@@ -273,20 +334,29 @@ which coincide. The model checks the properties below in every cycle.
                                                    a partition holds a beat for it, shows
                                                    positive deficit on it in
                                                    ``req_deficit``, and sent it as its first
-                                                   choice in the cycle before
+                                                   choice in the allocation before, unless a
+                                                   move of this allocation took that
+                                                   partition off the port
    A kept first choice is served within one        a partition whose first choice on one port
-   rotation                                        is answered with ``gnt_keep`` in
+   rotation (single stage)                         is answered with ``gnt_keep`` in
                                                    consecutive allocations is served before
                                                    the count reaches the number of partitions
+   A kept first choice is served within the lag    the same, before the count reaches
+   bound (two stages)                              (partitions - 1) x 8
+   One partition per port after the moves          no port is granted to two partitions
+   Service within three quanta                     the flows with beats of one partition
+                                                   span at most three quanta of service
    Wait of a queue                                 a backlogged queue that the rules serve is
                                                    granted at least once in every 2 x S + 32
                                                    cycles, S the largest sum of quanta at one
                                                    partition or port
-   Fill pass of release 2.0                        when every free port holds beats of all
-                                                   waiting partitions and there are at least
-                                                   as many, every waiting partition is granted
-   Fill pass with two partitions                   no grantable pair is left with its
-                                                   partition and its port both idle
+   Fill pass of release 2.0                        in the first stage, when every free port
+                                                   holds beats of all waiting partitions and
+                                                   there are at least as many, every waiting
+                                                   partition is granted
+   Fill pass with two partitions                   in the first stage, no grantable pair is
+                                                   left with its partition and its port both
+                                                   idle
    ==============================================  ==========================================
 
 The first check is the outcome that a kept turn must give at the spine. It
@@ -296,17 +366,35 @@ partition that holds it waits without a grant, which is a miss of the fill
 pass. On release 2.0 a partition can give up a turn with deficit left. The
 check still judges the first cycle after that, in which the partition asked
 for the port in the cycle before and still shows deficit on it (section 6.3).
-The second is the promise of ``gnt_keep`` that the port's pointer serves
-the partition within the next wins of the port. The third is the wait bound of
-the Spica-QRS interface specification (section 4.4), made looser: max-min
+On the two-stage allocator steering takes a partition off a port that no
+other first choice asked for, to an open port where its flow is less served,
+and tells it ``gnt_keep``. Its port then idles for that cycle by rule, so the
+check leaves out a port that a move of the same allocation took the turn's
+partition off. Without that exception ``shared_ports`` stops in cycle 5:
+partition 1, backlogged on ports 0 and 1 at quanta of 1, is steered from
+port 1, its turn, to port 0, which partition 0 also holds beats for.
+
+The second and third checks are the promise of ``gnt_keep``. On the
+single-stage allocator the port's pointer serves the partition within the
+next wins of the port. On the two-stage allocator the pointer decides only
+between partitions that trail as far. Each loss of a kept first choice to an
+equal either lowers the lag of a winner that trails further or as far, or
+raises the loser's, so the check's count may reach (partitions - 1) x 8, 8
+at two partitions and 16 at three. Both are reached: with limits of
+7 and 15 the checker stops on the check at two and three partitions. The
+fourth check guards the moves, and the fifth is the premise of the RTL's
+comparison of service modulo 2^14, which holds up to four quanta. The sixth
+is the wait bound of the Spica-QRS interface specification (section 4.4),
+made looser: max-min
 division gives every flow at least its quantum over the largest sum of quanta
 at one of its partitions or ports, so 2 x S + 32 is never below the
 interface's bound. A queue of the stream's partition other than the stream,
 and a queue of another partition on the stream's port, wait within the rules
-and are left out. The fourth is the guarantee of the fill pass as the
+and are left out. The seventh is the guarantee of the fill pass as the
 Spica-QRS specification (section 4.2) states it, with at least as many free
-ports as waiting partitions, and the fifth shows that the pipeline model's
-maximal fill covers the fill of the RTL at two partitions.
+ports as waiting partitions, and the eighth shows that the pipeline model's
+maximal fill covers the fill of the RTL at two partitions. Both judge the
+grants of the passes, before the moves.
 
 Cover statements show that the runs reach the contended cases listed below.
 ``make model`` fails when a cover of a design run is never hit.
@@ -322,12 +410,37 @@ Cover statements show that the runs reach the contended cases listed below.
   lost to an urgent first choice
 * a losing mark is dropped at a second new round
 * a deficit is above its quantum after an arrival on a renewed queue
+* a kept first choice is denied in two allocations in a row
+* a holder is displaced to an open port
+* a partition is steered to a less-served flow
+* two partitions trade ports
 
-The covers of a turn given up for another queue and of a turn kept beside an
-outranked queue cannot be reached at two partitions. There a partition that
-loses to an equal is always given another port that it holds, and one that
-loses to the stream has no equal to lose to, so ``shared_ports`` runs without
-them.
+The design runs leave out the covers that their size or the two-stage
+allocator cannot reach, as the table below gives.
+
+.. table:: Covers left out of the design runs
+
+   ==========================  ==================================================
+   Run                         Covers left out
+   ==========================  ==================================================
+   every design run            a turn given up for another queue, a losing mark
+                               dropped at a second new round
+   ``shared_ports``            also a turn kept beside an outranked queue, a
+                               holder displaced
+   ``shared_ports_two_ports``  also a turn kept while another queue waits, a
+                               holder displaced, a partition steered
+   ==========================  ==================================================
+
+On the two-stage allocator ``gnt_lost`` is never sent with ``gnt_keep``, so
+every losing mark is an outranked mark as well, and aging then clears only
+the age (decision D17). A loss to an equal sets no mark at all. In every
+state of the runs a partition that loses its first choice to an equal while
+another of its queues holds deficit is granted some port, so no turn is given
+up for another queue. At two partitions a partition that loses to the stream
+has no equal to lose to, and a partition left without a grant never trails a
+holder that may move. With two ports for three partitions no port is left
+open to move to, and no partition that loses to an equal is granted its
+other port while that queue holds deficit.
 
 4 Decisions
 ===========
@@ -397,9 +510,10 @@ given, and the RTL must take the same or one that the models show equivalent.
        partition and port and may be taken in any order. Beats keep their
        order per partition and port, as on the fixed-latency beat path.
    * - D12
-     - A first choice that the fill pass answers with another port is a miss.
-       The partition compares the port of its grant register with the first
-       choice sent three cycles before, as the scheduler does.
+     - A first choice that the fill pass or a move answers with another port
+       is a miss. The partition compares the port of its grant register with
+       the first choice sent four cycles before (three on the single-stage
+       allocator), as the scheduler does.
    * - D13
      - The shared-port model takes the fill pass of the RTL at its own size.
        Ranks and the fill turn count modulo the number of partitions, as
@@ -417,7 +531,9 @@ given, and the RTL must take the same or one that the models show equivalent.
      - ``gnt_lost`` and ``gnt_keep`` are registered with the grant and pass
        the partition grant register with it. They are read even when
        ``gnt_valid`` is low, because a first choice can lose its port and be
-       given no other. ``gnt_keep`` is never set without ``gnt_lost``.
+       given no other. On the single-stage allocator ``gnt_keep`` is never
+       set without ``gnt_lost``, and on the two-stage allocator never with
+       it.
    * - D15
      - An urgent stream is one backlogged queue of partition 0 that is urgent
        from reset on. Its first choice wins every cycle, so its partition and
@@ -440,6 +556,29 @@ given, and the RTL must take the same or one that the models show equivalent.
        marks, unless it is the pointer's queue or outranked, in which case
        only the aged mark is cleared. An aged queue without deficit at a new
        round stays aged, and a grant of the queue clears both marks.
+   * - D18
+     - The shared-port model counts service in twelfths of a quantum, so that
+       the stride of every quantum of 1 to 4 is whole (12, 6, 4 and 3), and
+       compares counts exactly. The RTL counts 2,048 per quantum modulo 2^14,
+       rounds the stride of a quantum of 3 to 683 and compares above the six
+       low bits. The model keeps each count relative to the least-served flow
+       of the partition that holds beats, and counts no other flow, because
+       no other flow is compared. The strides are exact from reset, where
+       the RTL's divider takes up to 112 cycles to reach them.
+   * - D19
+     - Backlogs never drain and masters return credits at once, so every
+       pair that the passes granted has a second beat and its port a second
+       credit. A pair is reachable for a move while it is grantable, and the
+       next first pass never counts the stage's grants as taken.
+   * - D20
+     - The moves try partitions from the fill turn (displacement) and from the
+       fill turn plus 2 (steering), modulo the number of partitions, and pairs
+       for a trade in the order (0, 1), (0, 2), (1, 2) from the fill turn,
+       modulo the number of pairs, as the RTL counts modulo 4 and 6.
+   * - D21
+     - The lags are those of the RTL, 3 bits with saturation at 7. A
+       partition with beats for a port is one whose lag rises when a leader
+       is served there, which in the model is every backlogged partition.
 
 Order is checked on one tagged beat at a time. The beat is tagged when it is
 stored, together with the count of earlier beats of its partition and port
@@ -487,10 +626,11 @@ The models bound the design as follows.
   for time (section 6.1).
   The fill pass at four partitions and eight ports, where ranks of up to
   eight free ports wrap modulo 4, is not checked.
-* Release 2.0 fails ``shared_ports_three`` on the turn check (section 6.3),
-  so run f5 takes that check out to reach the wait check, and the faults of
-  the kept-turn condition are run where release 2.0 passes: at three
-  partitions on two ports and at two partitions. Run f3 leaves out aging as
+* The single-stage allocator of release 2.0 fails ``shared_ports_three`` on
+  the turn check (section 6.3), so run f5 takes that check out to reach the
+  wait check, and the faults of the kept-turn condition are run where
+  release 2.0 passes: at three partitions on two ports and at two
+  partitions. Those runs keep the single-stage allocator. Run f3 leaves out aging as
   well, because with aging no run fails on a turn kept on ``gnt_keep`` alone
   (section 6.3). No run shows that queues outranked by an
   urgent first choice must be left out of the condition. A copy that counts
@@ -506,6 +646,23 @@ The models bound the design as follows.
   specification, and shares and a partition's grants per cycle against the
   max-min division are not measured. The share tolerances and the busy
   fraction of the contended port stay with the testbench.
+* The pipeline model of section 3.1 keeps the single-stage allocator of
+  release 2.0, with the grant in cycle 4 and the first beat in cycle 9. The
+  stage register, the moves and the ``spare`` and ``room`` flags of the
+  two-stage allocator, and its first beat in cycle 10, are not in it, so
+  credits and beat counts are not checked across the stage. The grant-port
+  proof and the testbench are left to cover them.
+* The shared-port model checks no share or rate, so it cannot see what the
+  lags and the moves are for. A copy with the moves taken out (``FAULT`` 7)
+  passes every check at two partitions and at three partitions on three
+  ports, and so does a copy in which a leader's grant raises no lag. Only the
+  covers of the moves go unhit. The lag is seen only through the bound of a
+  kept first choice (run f6).
+* In the shared-port model the stage's grants never take a pair's last beat
+  or a port's last credit (decision D19), so that rule of the first pass is
+  not exercised. The service counts are abstracted as decision D18 gives.
+* The two-stage allocator at three partitions and four ports is run by hand
+  only, for time (section 6.1).
 * The pipeline model starts at the stored beat in cycle 2. Ingress, the skid
   buffer, ``ch_rready``, the banks and the descriptors are left out.
 * Core and APB resets are not modeled. A core reset returns every modeled
@@ -524,55 +681,89 @@ The models bound the design as follows.
 6.1 Design runs
 ---------------
 
-The runs below come from one ``make model MODEL_THREADS=4`` on the model as
-committed with the uncapped arrival refill of release 2.0 (section 3.2), on
-the shared build machine (15 cores, load average 7.6 before the run and 7.9
-after it), where run times vary with load. The shared-port runs were made
-again, on 4 threads beside a layout run, once an arrival in a cycle that
-starts a new round took both refills (design review, DR-51). The message
-and pipeline models did not change, and their rows are those of the first
-run.
+The runs below come from one ``make model`` (4 threads) on the model as
+committed, with the two-stage allocator as the default, on the shared build
+machine (15 cores, load average 18.3 before the run and 12.7 after it), where
+run times vary with load.
 
 .. table:: Design runs
 
    ======================  ==========  ===========  ========  =========================
    Run                     States      Rules fired  Time      Result
    ======================  ==========  ===========  ========  =========================
-   credit_messages         597,958     4,532,002    25 s      No error found
-   grant_pipeline          2,166,440   23,443,932   162 s     No error found
-   shared_ports            455,280     455,280      10 s      No error found
-   shared_ports_two_ports  32,767      32,767       1 s       No error found
-   shared_ports_three      81,825      74,377       3 s       fails: port left idle
-                                                              during a turn
-                                                              (section 6.3)
+   credit_messages         597,958     4,532,002    21 s      No error found
+   grant_pipeline          2,166,440   23,443,932   141 s     No error found
+   shared_ports            501,941     501,941      11 s      No error found
+   shared_ports_two_ports  49,954      49,954       1 s       No error found
+   shared_ports_three      1,240,493   1,240,493    41 s      No error found
    ======================  ==========  ===========  ========  =========================
 
-The whole of ``make model`` took 259 s, of which about 33 s went to
-generating and compiling the 28 verifiers. It ends with an error, on the last
-run. The message model's time includes its liveness pass. The pipeline model
-takes most of the time, and its 162 s leave less than a factor of 2 to the
-limit of 300 s. The renewed marks add 8% to the states of ``shared_ports``
-and 13% to those of ``shared_ports_two_ports``, which had 422,061 and 28,884
-with the capped refill. In ``shared_ports`` every partition asks for one port
-in 161,314 states, a first choice is asked for again after a loss in
-136,205, a first choice loses to an urgent one in 48,861, a partition whose
-first choice lost is given a fill grant in 126,175, a turn lost to an equal
-is kept beside another waiting queue, because another port was granted, in
-33,325, a losing mark is dropped at a second new round in 29, and a deficit
-is above its quantum in 54,120. In ``shared_ports_two_ports`` a turn is given
-up for another queue in 3,010 states, kept beside an outranked queue in 865,
-a losing mark is dropped in 198 and a deficit is above its quantum in 15,444.
-The number of states of a failing run depends on the order in which the
-threads meet the error.
+The whole of ``make model`` took 280 s, generating and compiling the 31
+verifiers included, and ends without error: 5 design runs pass and 26
+must-fail runs stop on their checks. The message model's time includes its
+liveness pass. The pipeline model still takes most of the time. The lags,
+service counts and stage register add 10% to the states of ``shared_ports``
+(455,280 on release 2.0) and 52% to those of ``shared_ports_two_ports``
+(32,767). ``shared_ports_three`` now runs to its end, at 1,240,493 states in
+41 s, where release 2.0 stopped on the turn check after 3 s.
+
+The covers of the design runs were hit in the numbers of states below.
+
+.. table:: Cover hits
+
+   ==============================================  ============  ==========  ==========
+   Cover                                           shared_ports  two_ports   three
+   ==============================================  ============  ==========  ==========
+   every partition asks for one port               153,253       12,542      89,688
+   a first choice asked for again after a loss     197,279       43,793      901,438
+   a first choice lost to an urgent one            53,078        12,202      454,168
+   a fill grant after a lost first choice          42,168        1,740       200,334
+   a turn kept while another queue waits           155           left out    33
+   a turn kept beside an outranked queue           left out      692         27,208
+   a deficit above its quantum                     33,989        12,227      438,953
+   a kept first choice denied twice in a row       55,276        22,572      284,919
+   a holder displaced                              left out      left out    5,532
+   a partition steered                             51,650        left out    24,197
+   two partitions trade ports                      230           336         12,331
+   ==============================================  ============  ==========  ==========
+
+The runs below were made by hand on 4 threads while the model was written,
+on copies with a check, a limit or a rule changed.
+
+.. table:: Runs by hand on the two-stage allocator
+
+   ============================================  ==========  ======  =====================
+   Copy                                          States      Time    Result
+   ============================================  ==========  ======  =====================
+   three partitions, four ports, quanta of 1     2,108,790   122 s   No error found
+   two partitions, turn check without the        38,551      1 s     stops in cycle 5: port
+   exception for a move                                              left idle during a turn
+   two partitions, kept-choice limit 7           137,184     3 s     stops on the limit
+   three partitions, kept-choice limit 15        191,950     7 s     stops on the limit
+   moves taken out (``FAULT`` 7), two            517,812     13 s    No error found, covers
+   partitions                                                        of the moves unhit
+   same, three partitions                        1,321,924   47 s    same
+   a leader's grant raises no lag, two           505,487     12 s    No error found, covers
+   partitions                                                        of the moves unhit
+   same, three partitions                        1,329,941   46 s    same
+   ============================================  ==========  ======  =====================
+
+The four-port run hit every cover of release 2.0 but the two that the
+two-stage allocator cannot reach. The covers of the moves were added after
+it. It is not part of ``make model``, for time. The last four
+copies show that the checks of the model do not depend on the lags or the
+moves, which serve the division of section 4.4 of the interface
+specification (section 5).
 
 Release 2.0 passes every check at two partitions and at three partitions on
 two ports. At three partitions and three ports it passes the wait check and
-fails the turn check, as section 6.3 gives. The runs below were made by hand
+fails the turn check, as section 6.3 gives, which run three_r20 keeps. The
+runs below were made by hand
 on 4 threads right after the first ``make model``, on copies of the model
 before the refill of DR-51 with a check removed or a rule changed, and were
 not made again.
 
-.. table:: Runs by hand
+.. table:: Runs by hand on release 2.0
 
    ============================================  ==========  ======  ===================
    Copy                                          States      Time    Result
@@ -595,8 +786,8 @@ not made again.
 Every cover is hit in the runs without error, but for the two that two
 partitions cannot reach, which are left out there as in ``shared_ports``. At
 four ports a turn is given up for another queue in 1,315 states and a losing
-mark is dropped in 2,590. That run is not part of ``make model``, for time,
-because it would add 62 s to a whole that already takes 259 s.
+mark is dropped in 2,590. That run was not part of ``make model``, for time,
+because it would have added 62 s to a whole that then took 259 s.
 
 No counterexample was found against the message and pipeline protocol as
 specified. The allocator check found one against its first draft, which
@@ -607,72 +798,85 @@ choice, and this became decision D4.
 ------------------
 
 Each run below sets a fault (``FAULT``), the rules of an earlier release or a
-stricter check in a copy of the model and must stop on the check named.
+stricter check in a copy of the model and must stop on the check named. The
+shared-port runs r12 to fill and three_r20 run on the single-stage allocator
+(``ALLOCATOR`` 20), as they did before the two-stage allocator, and f6 and
+f8 inject faults into the two-stage allocator.
 
 .. table:: Must-fail runs
 
-   ========  ======  ============================================  ==============================
-   Model     Run     Change                                        Check that fails
-   ========  ======  ============================================  ==============================
-   message   1       count reloaded at port enable                 credit conservation
-   message   2       stored beats flushed at port disable          every granted beat has a
-                                                                   stored beat
-   message   3       grant without a counted beat                  every granted beat has a
-                                                                   stored beat
-   message   4       credit return dropped while disabled          credit conservation
-   message   5       grant waits for two stored beats              progress while beats wait
-   message   5       same, progress invariant removed              the slice drains (liveness)
-   message   6       grant served from the list tail               tagged beat overtook
-   pipeline  1       eligibility from a flag a cycle late          eligibility lags the count
-   pipeline  2       count lowered at the partition grant          every beat count has a
-                     register                                      stored, ungranted beat
-   pipeline  3       partition 1 skips the macro stage             two stations hold one port
-   pipeline  4       fill picks made by each partition alone       one port granted to two
-                                                                   partitions
-   pipeline  5       grantable up to a count of 2 inclusive        outstanding count above the
-                                                                   port credit
-   pipeline  6       grantable only with two stored beats          progress while beats wait
-   pipeline  7       port list read from its tail                  later beat overtook
-   shared    r12     release 1.2 (``RELEASE`` and ``FILL_RULE``    a port stays busy during a
-                     12), two partitions                           turn (DR-29)
-   shared    a2      attempt A2 (``RELEASE`` 13, ``FILL_RULE``     a port stays busy during a
-                     12), three partitions, four ports             turn, port of three
-                                                                   partitions (DR-35)
-   shared    f1      per-port pointer stays on the first-pass      a kept first choice is
-                     winner, two partitions                        served within one rotation
-   shared    f2      ``gnt_keep`` also for a loss to an urgent     a kept first choice is
-                     first choice, three partitions                served within one rotation
-   shared    f3      turn kept on ``gnt_keep`` alone and no        wait of a queue
-                     aging, three partitions, two ports
-   shared    f4      turn kept on ``gnt_keep`` only while no       a port stays busy during a
-                     other queue waits, also when another port     turn (DR-29)
-                     was granted, two partitions
-   shared    f5      no aging, three partitions, three ports,      wait of a queue
-                     turn check removed
-   shared    fill12  release 2.0 scheduler with the fill of        fill pass of release 2.0
-                     release 1.2, three partitions
-   shared    fill    fill check in the earlier wording of the      fill pass of release 2.0
-                     specification (``FILL_CHECK`` 2), three
-                     partitions, four ports
-   ========  ======  ============================================  ==============================
+   ========  ===========  ============================================  ==============================
+   Model     Run          Change                                        Check that fails
+   ========  ===========  ============================================  ==============================
+   message   1            count reloaded at port enable                 credit conservation
+   message   2            stored beats flushed at port disable          every granted beat has a
+                                                                        stored beat
+   message   3            grant without a counted beat                  every granted beat has a
+                                                                        stored beat
+   message   4            credit return dropped while disabled          credit conservation
+   message   5            grant waits for two stored beats              progress while beats wait
+   message   5            same, progress invariant removed              the slice drains (liveness)
+   message   6            grant served from the list tail               tagged beat overtook
+   pipeline  1            eligibility from a flag a cycle late          eligibility lags the count
+   pipeline  2            count lowered at the partition grant          every beat count has a
+                          register                                      stored, ungranted beat
+   pipeline  3            partition 1 skips the macro stage             two stations hold one port
+   pipeline  4            fill picks made by each partition alone       one port granted to two
+                                                                        partitions
+   pipeline  5            grantable up to a count of 2 inclusive        outstanding count above the
+                                                                        port credit
+   pipeline  6            grantable only with two stored beats          progress while beats wait
+   pipeline  7            port list read from its tail                  later beat overtook
+   shared    r12          release 1.2 (``RELEASE`` and ``FILL_RULE``    a port stays busy during a
+                          12), two partitions                           turn (DR-29)
+   shared    a2           attempt A2 (``RELEASE`` 13, ``FILL_RULE``     a port stays busy during a
+                          12), three partitions, four ports             turn, port of three
+                                                                        partitions (DR-35)
+   shared    f1           per-port pointer stays on the first-pass      a kept first choice is
+                          winner, two partitions                        served within one rotation
+   shared    f2           ``gnt_keep`` also for a loss to an urgent     a kept first choice is
+                          first choice, three partitions                served within one rotation
+   shared    f3           turn kept on ``gnt_keep`` alone and no        wait of a queue
+                          aging, three partitions, two ports
+   shared    f4           turn kept on ``gnt_keep`` only while no       a port stays busy during a
+                          other queue waits, also when another port     turn (DR-29)
+                          was granted, two partitions
+   shared    f5           no aging, three partitions, three ports,      wait of a queue
+                          turn check removed
+   shared    fill12       release 2.0 scheduler with the fill of        fill pass of release 2.0
+                          release 1.2, three partitions
+   shared    fill         fill check in the earlier wording of the      fill pass of release 2.0
+                          specification (``FILL_CHECK`` 2), three
+                          partitions, four ports
+   shared    three_r20    release 2.0, three partitions, three ports    a port stays busy during a
+                                                                        turn (DR-49)
+   shared    f6           first pass takes the smaller lag first, two   a kept first choice is
+                          partitions                                    served within the lag bound
+   shared    f8           a trade does not yield to a displacement,     one partition per port after
+                          three partitions                              the moves
+   ========  ===========  ============================================  ==============================
 
 The shared-port runs of the same ``make model`` stopped as the table below
-gives. The message and pipeline runs took 2 s or less each.
+gives. The message and pipeline runs took 2 s or less each and stopped on
+their checks as before.
 
 .. table:: Shared-port must-fail runs
 
    ======================  ========  =====  ==================================================
    Run                     States    Time   Message
    ======================  ========  =====  ==================================================
-   shared_ports_r12        58,588    1 s    port left idle during a turn
-   shared_ports_a2         83,953    4 s    port of three partitions left idle during a turn
-   shared_ports_f1         31,778    0 s    kept first choice not served within one rotation
-   shared_ports_f2         36,672    2 s    kept first choice not served within one rotation
-   shared_ports_f3         22,196    0 s    queue waited past its bound
-   shared_ports_f4         74,619    2 s    port left idle during a turn
-   shared_ports_f5         281,594   9 s    queue waited past its bound
-   shared_ports_fill12     30,415    1 s    waiting partition left without a port
-   shared_ports_fill       28,399    1 s    waiting partition left without a port
+   shared_ports_r12        59,373    1 s    port left idle during a turn
+   shared_ports_a2         86,240    4 s    port of three partitions left idle during a turn
+   shared_ports_f1         33,500    0 s    kept first choice not served within one rotation
+   shared_ports_f2         37,136    1 s    kept first choice not served within one rotation
+   shared_ports_f3         21,664    1 s    queue waited past its bound
+   shared_ports_f4         75,461    1 s    port left idle during a turn
+   shared_ports_f5         287,548   8 s    queue waited past its bound
+   shared_ports_fill12     30,675    1 s    waiting partition left without a port
+   shared_ports_fill       28,755    1 s    waiting partition left without a port
+   shared_ports_three_r20  83,801    3 s    port left idle during a turn
+   shared_ports_f6         99,509    2 s    kept first choice not served within the lag bound
+   shared_ports_f8         76,656    3 s    moves granted one port to two partitions
    ======================  ========  =====  ==================================================
 
 Run a2 is attempt A2 as built, its scheduler rule with the fill pass of
@@ -705,16 +909,32 @@ narrowed.
 Run f5 takes aging away from release 2.0 at three partitions and three ports
 and stops in the setting of the first finding of section 6.3, after 41 cycles
 without a grant (bound 40), in the loop of two cycles described there. The
-turn check is taken out of that run, because the open finding of section 6.3
-stops the checker after 11 cycles, long before any wait reaches its bound.
+turn check is taken out of that run, because the second finding of section
+6.3 stops the checker after 11 cycles, long before any wait reaches its
+bound. Run three_r20 is that finding, ``shared_ports_three`` on release 2.0.
+
+Run f6 reverses the order of the lags in the first pass. Quanta are 2, 1 and
+1, partition 0 is backlogged on port 1 alone and partition 1 on ports 1 and
+2. Both ask for port 1 from cycle 2. Partition 0 wins it in every
+allocation, partition 1 is told ``gnt_keep`` and served port 2 by the fill
+pass, and its lag on port 1 rises to 7 and stays there. The run stops at the
+ninth kept loss in a row.
+
+Run f8 lets a trade go ahead beside a displacement. Quanta are 2, 1 and 1,
+partitions 0 and 1 are backlogged on ports 0 and 1 and partition 2 on ports
+0 to 2. In cycle 10 the passes leave partition 1 without a grant, partition
+0 on port 0 and partition 2 on port 1. Partition 1 trails partition 2 on
+port 1 and displaces it to port 2, while partitions 0 and 2 trail each other
+on each other's ports and trade, so port 1 goes to partitions 0 and 1.
 
 6.3 Findings on release 2.0
 ---------------------------
 
 Release 2.0 now ages losing marks (Spica-QRS specification, section 3.7).
 That closes the first of the two findings that earlier runs left open at
-three partitions and three ports. The second remains, and ``make model``
-fails on ``shared_ports_three`` until it is resolved. Both cases were run on
+three partitions and three ports. The second (DR-49) remains on release
+2.0, and run three_r20 keeps it. The two-stage allocator passes
+``shared_ports_three`` (section 6.4). Both cases were run on
 the RTL, in a simulation of the partitions' schedulers and the allocator with
 the grant registers of the slice, every queue backlogged from its channel's
 start and prompt masters. The three channels were started at every offset of
@@ -861,6 +1081,37 @@ beats per cycle and leaves port 2 busy in 0.82 of the cycles, against 1.0 for
 both by the division. The figures are the same with aging and without it,
 and with the turn kept on every ``gnt_keep``. The model does not measure
 rates (section 5).
+
+6.4 Two-stage allocator
+-----------------------
+
+The two-stage allocator passes every check of section 3.2 at two partitions
+and three ports, three partitions and two or three ports, and, by hand,
+three partitions and four ports at quanta of 1. In ``shared_ports_three`` no
+port idles during a turn except where a move took the turn's partition off
+it, so the case of finding DR-49 does not occur. No partition gives up a
+turn for another queue at any of these sizes, which is how DR-49 began. The
+model does not measure how busy the ports are, so the fraction of 0.95 of
+the interface specification (section 4.4) stays with the testbench.
+
+Three results change what the documents of the interface must say.
+
+* A steer leaves the port of a turn idle for a cycle by rule, while the
+  partition is served on a less-served flow and keeps its turn. The sentence
+  of the Spica-QRS specification (section 3.7) that partitions backlogged on
+  one port leave it idle only between turns must allow that cycle, and the
+  turn check of section 3.2 allows it.
+* The port's pointer no longer serves a kept first choice within the next
+  wins of the port, as section 4.3 of the interface specification promises
+  with ``gnt_keep``. The partition that trails further goes first, and a
+  kept first choice can lose 8 allocations in a row at two partitions and 16
+  at three. At four partitions the bound of the model's argument is 24.
+* ``gnt_lost`` without ``gnt_keep`` always sets the outranked mark as well,
+  so aging never drops a losing mark. A queue that lost to an urgent first
+  choice keeps its mark until it is granted. Aging was added against a kept
+  turn that starved a losing queue (first finding above), and a loss to an
+  equal now sets no mark, so ``shared_ports_three``, which holds the setting
+  of that finding, still passes the wait check.
 
 7 Testbench cases
 =================
@@ -1031,7 +1282,7 @@ length than the one given.
        gives the queue 0.33 of the port, so the case fails on the share
        (section 6.3). On ports 4 to 6 the RTL without aging starved in none
        of the 216 starts, so the case uses ports 0 to 2.
-   * - shared three, idle
+   * - shared three_r20
      - See section 6.3, second finding: partition 0 on ports 1 and 2,
        partition 1 on ports 0 and 1 and partition 2 on ports 0 and 2, quanta
        2, 2 and 1. Port 1 idles in cycle 10 after partition 1 gave up its
@@ -1045,3 +1296,19 @@ length than the one given.
        to 2. The setting of section 6.3 in which the idle cycle repeats
        (channel 0 on ports 0 and 1, channel 1 on ports 0 and 2, channel 2
        on ports 1 and 2, quanta of 2) is run the same way for 2,000 cycles.
+   * - shared f6
+     - Quanta 2, 1 and 1, partition 0 backlogged on port 1 alone, partition 1 on ports
+       1 and 2. With the smaller lag first, partition 0 wins port 1 in every
+       allocation and partition 1 is told ``gnt_keep`` nine times in a row.
+     - Channel 0 backlogged on port 4 alone and channel 1 on ports 4 and 5,
+       quanta 1, prompt masters, from an idle slice. Channel 1 gets 0.5 of
+       port 4 within 0.05 and a beat of port 4 within 2 x quantum / expected
+       rate + 32 cycles (36 cycles) after each of its beats there.
+   * - shared f8
+     - Quanta 2, 1 and 1, partitions 0 and 1 backlogged on ports 0 and 1,
+       partition 2 on ports 0 to 2. A displacement and a trade in one cycle
+       both give port 1 away (section 6.2).
+     - Channels 0 and 1 backlogged on ports 4 and 5 and channel 2 on ports 4
+       to 6 at quanta 2, 1 and 1, prompt masters, the channels started at
+       every offset of 0 to 5 cycles from each other. No port carries two
+       beats in one cycle, and every beat arrives once, in order.

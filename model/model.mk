@@ -82,18 +82,38 @@ MODEL_NO_TURN     := -e '/^    -- The port of a turn stays busy/,/^    end;/d'
 MODEL_THREE       := PARTITIONS=3 QUANTUM_MAX=2
 MODEL_TWO_PORTS   := PARTITIONS=3 PORTS=2 QUANTUM_MAX=4
 MODEL_FOUR_PORTS  := PARTITIONS=3 PORTS=4 QUANTUM_MAX=1
+MODEL_SINGLE      := ALLOCATOR=20
 
-# Two partitions cannot reach these covers. One that loses to an equal is
-# always given another port that it holds by the fill pass, and one that
-# loses to a stream has no equal to lose to.
-MODEL_TWO_COVERS  := -e '/^cover "a turn lost to an equal given up/,/^  end;/d' \
-                     -e '/^cover "a turn lost to an equal kept with an outranked/,/^  end;/d'
+model_no_cover = -e '/^cover "$(1)/,/^  end;/d'
+
+# The two-stage allocator reaches neither of these covers at the sizes run.
+# A partition that loses to an equal while another of its queues holds
+# deficit is always granted some port, and gnt_lost, now never sent with
+# gnt_keep, marks the queue outranked as well, which aging leaves marked.
+MODEL_NEW_COVERS  := $(call model_no_cover,a turn lost to an equal given up) \
+                     $(call model_no_cover,a losing mark dropped)
+
+# Two partitions cannot reach these covers. One that loses to a stream has
+# no equal to lose to, and a partition left without a grant never trails a
+# holder that may move.
+MODEL_TWO_COVERS  := $(MODEL_NEW_COVERS) \
+                     $(call model_no_cover,a turn lost to an equal kept with an outranked) \
+                     $(call model_no_cover,a holder displaced)
+
+# With two ports for three partitions no port is left open to move to, and
+# no partition that loses to an equal is granted its other port while that
+# queue holds deficit.
+MODEL_TWO_PORTS_COVERS := $(MODEL_NEW_COVERS) \
+                          $(call model_no_cover,a turn lost to an equal kept while) \
+                          $(call model_no_cover,a holder displaced) \
+                          $(call model_no_cover,a partition steered)
 
 # design
 $(eval $(call model_pass,credit_messages,credit_messages,))
 $(eval $(call model_pass,grant_pipeline,grant_pipeline,))
 $(eval $(call model_pass,shared_ports,shared_ports,,$(MODEL_TWO_COVERS)))
-$(eval $(call model_pass,shared_ports_two_ports,shared_ports,$(MODEL_TWO_PORTS)))
+$(eval $(call model_pass,shared_ports_two_ports,shared_ports,$(MODEL_TWO_PORTS),$(MODEL_TWO_PORTS_COVERS)))
+$(eval $(call model_pass,shared_ports_three,shared_ports,$(MODEL_THREE),$(MODEL_NEW_COVERS)))
 
 # message model faults
 $(eval $(call model_fail,credit_messages_f1,credit_messages,FAULT=1,invariant "credit conservation" failed))
@@ -113,23 +133,28 @@ $(eval $(call model_fail,grant_pipeline_f5,grant_pipeline,FAULT=5,outstanding co
 $(eval $(call model_fail,grant_pipeline_f6,grant_pipeline,FAULT=6,invariant "progress while beats wait on an enabled port" failed))
 $(eval $(call model_fail,grant_pipeline_f7,grant_pipeline,FAULT=7,overtook))
 
-# shared-port rules of earlier releases, faults and the fill statement
-$(eval $(call model_fail,shared_ports_r12,shared_ports,RELEASE=12 FILL_RULE=12,port left idle during a turn))
-$(eval $(call model_fail,shared_ports_a2,shared_ports,RELEASE=13 FILL_RULE=12 $(MODEL_FOUR_PORTS),port of three partitions left idle during a turn))
-$(eval $(call model_fail,shared_ports_f1,shared_ports,FAULT=1,kept first choice not served within one rotation))
-$(eval $(call model_fail,shared_ports_f2,shared_ports,FAULT=2 $(MODEL_THREE),kept first choice not served within one rotation))
-$(eval $(call model_fail,shared_ports_f3,shared_ports,FAULT=3 $(MODEL_TWO_PORTS),queue waited past its bound))
-$(eval $(call model_fail,shared_ports_f4,shared_ports,FAULT=4,port left idle during a turn))
-$(eval $(call model_fail,shared_ports_fill12,shared_ports,FILL_RULE=12 $(MODEL_THREE),waiting partition left without a port))
-$(eval $(call model_fail,shared_ports_fill,shared_ports,FILL_CHECK=2 $(MODEL_FOUR_PORTS),waiting partition left without a port))
+# shared-port rules of earlier releases, faults and the fill statement, on
+# the single-stage allocator of release 2.0
+$(eval $(call model_fail,shared_ports_r12,shared_ports,RELEASE=12 FILL_RULE=12 $(MODEL_SINGLE),port left idle during a turn))
+$(eval $(call model_fail,shared_ports_a2,shared_ports,RELEASE=13 FILL_RULE=12 $(MODEL_SINGLE) $(MODEL_FOUR_PORTS),port of three partitions left idle during a turn))
+$(eval $(call model_fail,shared_ports_f1,shared_ports,FAULT=1 $(MODEL_SINGLE),kept first choice not served within one rotation))
+$(eval $(call model_fail,shared_ports_f2,shared_ports,FAULT=2 $(MODEL_SINGLE) $(MODEL_THREE),kept first choice not served within one rotation))
+$(eval $(call model_fail,shared_ports_f3,shared_ports,FAULT=3 $(MODEL_SINGLE) $(MODEL_TWO_PORTS),queue waited past its bound))
+$(eval $(call model_fail,shared_ports_f4,shared_ports,FAULT=4 $(MODEL_SINGLE),port left idle during a turn))
+$(eval $(call model_fail,shared_ports_fill12,shared_ports,FILL_RULE=12 $(MODEL_SINGLE) $(MODEL_THREE),waiting partition left without a port))
+$(eval $(call model_fail,shared_ports_fill,shared_ports,FILL_CHECK=2 $(MODEL_SINGLE) $(MODEL_FOUR_PORTS),waiting partition left without a port))
 
 # Without aging a queue starves at three partitions and three ports. The turn
-# check is taken out, because the idle cycle of the open finding on release
-# 2.0 comes first in that run.
-$(eval $(call model_fail,shared_ports_f5,shared_ports,FAULT=5 $(MODEL_THREE),queue waited past its bound,$(MODEL_NO_TURN)))
+# check is taken out, because the idle cycle of finding DR-49 comes first on
+# the single-stage allocator.
+$(eval $(call model_fail,shared_ports_f5,shared_ports,FAULT=5 $(MODEL_SINGLE) $(MODEL_THREE),queue waited past its bound,$(MODEL_NO_TURN)))
 
-# three partitions on three ports, last because release 2.0 fails it
-$(eval $(call model_pass,shared_ports_three,shared_ports,$(MODEL_THREE)))
+# finding DR-49 on the single-stage allocator
+$(eval $(call model_fail,shared_ports_three_r20,shared_ports,$(MODEL_SINGLE) $(MODEL_THREE),port left idle during a turn))
+
+# faults of the two-stage allocator
+$(eval $(call model_fail,shared_ports_f6,shared_ports,FAULT=6,kept first choice not served within the lag bound))
+$(eval $(call model_fail,shared_ports_f8,shared_ports,FAULT=8 $(MODEL_THREE),moves granted one port to two partitions))
 
 # ----------------------------------------------------------------------------
 # Entry

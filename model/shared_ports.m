@@ -8,9 +8,11 @@ const
   PORTS       : 3;
   QUANTUM_MAX : 4;
 
-  -- Stages from the first-choice register back to the pick: spine request
-  -- register, grant register and partition grant register
-  HISTORY     : 3;
+  -- Spine allocator:
+  --   20  one stage, first pass by urgency and the per-port pointer (2.0)
+  --   21  two stages, first pass by urgency, lag and pointer, fill pass
+  --       by least-served flow, then displacement, steering and trade
+  ALLOCATOR   : 21;
 
   -- Scheduler rule after a first choice that the spine does not grant:
   --   12  pass the pointer on, mark losing while the queue is eligible (1.2)
@@ -39,7 +41,31 @@ const
   --      of the 2.0 rule)
   --   4  the turn kept on gnt_keep only while no other queue waits
   --   5  no aging, a losing mark held until the queue is granted
+  --   6  allocator 21: the first pass takes the smaller lag first
+  --   7  allocator 21: no moves, the passes' grants go out as they are
+  --   8  allocator 21: a trade does not yield to a displacement
   FAULT       : 0;
+
+  -- Stages from the first-choice register back to the pick: spine request
+  -- register, stage register on allocator 21, grant register and
+  -- partition grant register
+  HISTORY     : (ALLOCATOR = 21 ? 4 : 3);
+
+  -- Lag saturates at 7 as in the RTL. Service counts in twelfths of a
+  -- quantum, so that the stride of every quantum of 1 to 4 is whole, and
+  -- compares exactly. The RTL counts 2048 a quantum modulo 2^14, rounds the
+  -- stride of a quantum of 3 and compares above the six low bits, and its
+  -- strides settle up to 112 cycles after reset, here at once.
+  LAG_MAX     : 7;
+  UNIT        : 12;
+  SPREAD      : 2 * UNIT;
+
+  -- Allocations in a row in which a first choice kept on one port may go
+  -- unserved. On allocator 21 each loss to an equal narrows by one the lag
+  -- of a partition that trails further or as far, and the pointer settles
+  -- equal lags.
+  KEEP_LIMIT  : (ALLOCATOR = 21 ? (PARTITIONS - 1) * (LAG_MAX + 1)
+                                : PARTITIONS - 1);
 
   -- settings enumerated at reset, for 2 or 3 partitions and 2 to 4 ports
   PORT_SETS        : (1 << PORTS) - 1;
@@ -57,6 +83,9 @@ type
   quantum_t   : 1..QUANTUM_MAX;
   deficit_t   : -QUANTUM_MAX..2*QUANTUM_MAX;
   port_set_t  : 1..PORT_SETS;
+  lag_t       : 0..LAG_MAX;
+  move_t      : 0..3;
+  service_t   : 0..3*UNIT;
 
   port_event_t : record
     valid : boolean;
@@ -88,6 +117,16 @@ type
 
   grants_t : array [partition_t] of grant_t;
 
+  -- grant of the passes and what the moves need of its allocation
+  stage_t : record
+    grant    : port_event_t;
+    first    : port_event_t;
+    positive : array [port_t] of boolean;
+    chosen   : boolean;
+    lost     : boolean;
+    keep     : boolean;
+  end;
+
   marks_t : record
     charged   : array [port_t] of deficit_t;
     losing    : array [port_t] of boolean;
@@ -117,9 +156,20 @@ var
   fill_turn     : partition_t;
   grant_out     : grants_t;
 
+  -- spine, allocator 21
+  lag           : array [port_t] of array [partition_t] of lag_t;
+  service       : array [partition_t] of array [port_t] of service_t;
+  stage         : array [partition_t] of stage_t;
+  contested     : array [port_t] of boolean;
+
+  -- move of the last allocation, for the covers: 1 displaced, 2 steered,
+  -- 3 traded
+  moved_out     : array [partition_t] of move_t;
+
   -- checks
   last_first    : array [partition_t] of port_event_t;
-  denied        : array [partition_t] of 0..PARTITIONS;
+  prior_first   : array [partition_t] of port_event_t;
+  denied        : array [partition_t] of 0..KEEP_LIMIT;
   waited        : array [partition_t] of array [port_t] of 0..WAIT_MAX;
 
 -- ============================================================================
@@ -258,7 +308,9 @@ end;
 
 -- Every queue that is backlogged has credit and no class is held, so a port
 -- is grantable for a partition once its beats are counted.
-procedure allocate(var granted : grants_t);
+procedure allocate(var granted : grants_t;
+                   var contest_out : array [port_t] of boolean;
+                   var chosen : array [partition_t] of boolean);
 var
   candidate   : array [port_t] of array [partition_t] of boolean;
   winner      : array [port_t] of 0..PARTITIONS;
@@ -280,26 +332,40 @@ var
   waiting_count : 0..PARTITIONS;
   common_count  : 0..PORTS;
   partial       : boolean;
+  requests      : 0..PARTITIONS;
 begin
   for p : partition_t do
     clear_grant(granted[p]);
+    chosen[p] := request[p].first.valid & counted[p][request[p].first.port];
   end;
 
-  -- first pass, urgent first, then round robin from the port's pointer
+  -- first pass, urgent first, on allocator 21 then the larger lag, then
+  -- round robin from the port's pointer
   for m : port_t do
     winner[m] := PARTITIONS;
     contest[m] := false;
+    requests := 0;
     for p : partition_t do
       candidate[m][p] := request[p].first.valid & request[p].first.port = m &
                          counted[p][m];
+      if candidate[m][p] then
+        requests := requests + 1;
+      end;
       if candidate[m][p] & urgent[p][m] then
         contest[m] := true;
       end;
     end;
+    contest_out[m] := requests > 1;
     for k : 0..PARTITIONS-1 do
       c := (first_pointer[m] + k) % PARTITIONS;
-      if winner[m] = PARTITIONS & candidate[m][c] & (urgent[c][m] | !contest[m]) then
-        winner[m] := c;
+      if candidate[m][c] & (urgent[c][m] | !contest[m]) then
+        if winner[m] = PARTITIONS then
+          winner[m] := c;
+        elsif ALLOCATOR = 21 & FAULT != 6 & lag[m][c] > lag[m][winner[m]] then
+          winner[m] := c;
+        elsif ALLOCATOR = 21 & FAULT = 6 & lag[m][c] < lag[m][winner[m]] then
+          winner[m] := c;
+        end;
       end;
     end;
     if winner[m] != PARTITIONS then
@@ -312,8 +378,13 @@ begin
   for m : port_t do
     for p : partition_t do
       if candidate[m][p] & winner[m] != p then
-        granted[p].lost := true;
-        granted[p].keep := !contest[m] | FAULT = 2;
+        if ALLOCATOR = 21 then
+          granted[p].lost := contest[m];
+          granted[p].keep := !contest[m];
+        else
+          granted[p].lost := true;
+          granted[p].keep := !contest[m] | FAULT = 2;
+        end;
       end;
     end;
   end;
@@ -374,7 +445,8 @@ begin
     end;
   end;
 
-  -- acceptance, urgent ports first, then positive deficit, then token order
+  -- acceptance, urgent ports first, then positive deficit, on allocator 21
+  -- then the least-served flow, then token order
   for p : partition_t do
     best := PORTS;
     for m : port_t do
@@ -386,6 +458,8 @@ begin
             before := urgent[p][m];
           elsif request[p].positive[m] != request[p].positive[best] then
             before := request[p].positive[m];
+          elsif ALLOCATOR = 21 & service[p][m] != service[p][best] then
+            before := service[p][m] < service[p][best];
           else
             before := port_before(m, best);
           end;
@@ -437,6 +511,263 @@ begin
         end;
       end;
     end;
+  end;
+end;
+
+-- ============================================================================
+-- Moves, allocator 21
+-- ============================================================================
+
+-- Backlogs never drain and masters return credits at once, so a pair that
+-- the passes granted always has a second beat and its port a second credit.
+-- Every counted pair is reachable, and the next first pass never counts a
+-- port that the stage holds as taken.
+function grant_port(grant : port_event_t; m : port_t) : boolean;
+begin
+  return grant.valid & grant.port = m;
+end;
+
+-- flow of port a less served than flow of port b
+function behind(p : partition_t; a : port_t; b : port_t) : boolean;
+begin
+  return service[p][a] < service[p][b];
+end;
+
+-- flow of port a less than one quantum ahead of flow of port b
+function near(p : partition_t; a : port_t; b : port_t) : boolean;
+begin
+  return service[p][a] < service[p][b] + UNIT;
+end;
+
+-- first set port, PORTS if none
+function lowest(bits : array [port_t] of boolean) : 0..PORTS;
+begin
+  for m : port_t do
+    if bits[m] then
+      return m;
+    end;
+  end;
+  return PORTS;
+end;
+
+procedure settle(var settled : grants_t; var moved : array [partition_t] of move_t);
+var
+  held         : array [port_t] of boolean;
+  got          : array [partition_t] of boolean;
+  movable      : array [partition_t] of boolean;
+  alone        : array [partition_t] of boolean;
+  refuge       : array [partition_t] of array [port_t] of boolean;
+  open_deficit : array [port_t] of boolean;
+  displace_ok  : array [partition_t] of array [port_t] of boolean;
+  displacing   : boolean;
+  displacer    : partition_t;
+  displaced_port : 0..PORTS;
+  displaced    : array [partition_t] of boolean;
+  refuge_port  : 0..PORTS;
+  steer_ok     : array [partition_t] of array [port_t] of boolean;
+  steer_target : array [partition_t] of 0..PORTS;
+  least        : boolean;
+  steering     : boolean;
+  steered      : partition_t;
+  trading      : boolean;
+  trade_first  : partition_t;
+  trade_second : partition_t;
+  pair         : 0..PARTITIONS * (PARTITIONS - 1) / 2;
+  pair_first   : partition_t;
+  pair_second  : partition_t;
+  index        : 0..PARTITIONS * (PARTITIONS - 1) / 2;
+  c            : partition_t;
+  port_a       : port_t;
+  port_b       : port_t;
+  steer_clear  : boolean;
+  trade_clear  : boolean;
+begin
+  for p : partition_t do
+    clear_grant(settled[p]);
+    settled[p].valid := stage[p].grant.valid;
+    if stage[p].grant.valid then
+      settled[p].port := stage[p].grant.port;
+    end;
+    moved[p] := 0;
+  end;
+
+  -- holders
+  for m : port_t do
+    held[m] := exists p : partition_t do grant_port(stage[p].grant, m) end;
+  end;
+  for p : partition_t do
+    got[p] := stage[p].grant.valid;
+    movable[p] := got[p];
+    alone[p] := true;
+    if got[p] then
+      movable[p] := !urgent[p][stage[p].grant.port] & !contested[stage[p].grant.port];
+      alone[p] := !exists q : partition_t do
+                     q != p & counted[q][stage[p].grant.port]
+                   end;
+    end;
+    for m : port_t do
+      refuge[p][m] := counted[p][m] & !held[m];
+    end;
+  end;
+
+  -- displacement
+  for p : partition_t do
+    for m : port_t do
+      displace_ok[p][m] := !got[p] & counted[p][m] &
+                           exists o : partition_t do
+                             o != p & grant_port(stage[o].grant, m) & movable[o] &
+                             lag[m][p] > lag[m][o] &
+                             exists n : port_t do refuge[o][n] end
+                           end;
+    end;
+  end;
+  displacing := false;
+  displacer := fill_turn;
+  for step : partition_t do
+    c := (fill_turn + step) % PARTITIONS;
+    if !displacing & exists m : port_t do displace_ok[c][m] end then
+      displacing := true;
+      displacer := c;
+    end;
+  end;
+  displaced_port := PORTS;
+  refuge_port := PORTS;
+  for p : partition_t do
+    displaced[p] := false;
+  end;
+  if displacing then
+    displaced_port := lowest(displace_ok[displacer]);
+    for p : partition_t do
+      displaced[p] := grant_port(stage[p].grant, displaced_port);
+      if displaced[p] then
+        for m : port_t do
+          open_deficit[m] := refuge[p][m] & stage[p].positive[m];
+        end;
+        if exists m : port_t do open_deficit[m] end then
+          refuge_port := lowest(open_deficit);
+        else
+          refuge_port := lowest(refuge[p]);
+        end;
+      end;
+    end;
+  end;
+
+  -- steering
+  for p : partition_t do
+    for m : port_t do
+      steer_ok[p][m] := movable[p] & counted[p][m] & !held[m] &
+                        exists q : partition_t do q != p & counted[q][m] end;
+      if steer_ok[p][m] then
+        steer_ok[p][m] := behind(p, m, stage[p].grant.port) |
+                          (lag[m][p] != 0 & alone[p] &
+                           near(p, m, stage[p].grant.port));
+      end;
+    end;
+  end;
+  for p : partition_t do
+    steer_target[p] := PORTS;
+    for m : port_t do
+      if steer_ok[p][m] then
+        least := true;
+        for n : port_t do
+          if steer_ok[p][n] & (behind(p, n, m) | (n < m & !behind(p, m, n))) then
+            least := false;
+          end;
+        end;
+        if least & steer_target[p] = PORTS then
+          steer_target[p] := m;
+        end;
+      end;
+    end;
+  end;
+  steering := false;
+  steered := fill_turn;
+  for step : partition_t do
+    c := (fill_turn + 2 + step) % PARTITIONS;
+    if !steering & steer_target[c] != PORTS then
+      steering := true;
+      steered := c;
+    end;
+  end;
+
+  -- trade, pairs in order from the fill turn
+  trading := false;
+  trade_first := 0;
+  trade_second := 0;
+  for step : 0..PARTITIONS * (PARTITIONS - 1) / 2 - 1 do
+    pair := (step + fill_turn) % (PARTITIONS * (PARTITIONS - 1) / 2);
+    index := 0;
+    pair_first := 0;
+    pair_second := 0;
+    for a : partition_t do
+      for b : partition_t do
+        if a < b then
+          if index = pair then
+            pair_first := a;
+            pair_second := b;
+          end;
+          index := index + 1;
+        end;
+      end;
+    end;
+    if !trading & got[pair_first] & got[pair_second] then
+      port_a := stage[pair_first].grant.port;
+      port_b := stage[pair_second].grant.port;
+      if !urgent[pair_first][port_a] & !urgent[pair_second][port_b] &
+         counted[pair_first][port_b] & counted[pair_second][port_a] &
+         lag[port_b][pair_first] > lag[port_b][pair_second] &
+         lag[port_a][pair_second] > lag[port_a][pair_first] then
+        trading := true;
+        trade_first := pair_first;
+        trade_second := pair_second;
+      end;
+    end;
+  end;
+
+  -- Each kind picks on its own, and a later kind yields where it would
+  -- touch a partition or a port that an earlier one took.
+  steer_clear := !displacing |
+                 (steered != displacer & !displaced[steered] &
+                  steer_target[steered] != refuge_port);
+  trade_clear := (!displacing | FAULT = 8 |
+                  (trade_first != displacer & trade_second != displacer &
+                   !displaced[trade_first] & !displaced[trade_second])) &
+                 (!steering | !steer_clear |
+                  (trade_first != steered & trade_second != steered));
+
+  if FAULT = 7 then
+    displacing := false;
+    steering := false;
+    trading := false;
+  end;
+  if displacing then
+    for p : partition_t do
+      if displaced[p] then
+        settled[p].port := refuge_port;
+        moved[p] := 1;
+      end;
+    end;
+    settled[displacer].valid := true;
+    settled[displacer].port := displaced_port;
+  end;
+  if steering & steer_clear then
+    settled[steered].port := steer_target[steered];
+    moved[steered] := 2;
+  end;
+  if trading & trade_clear then
+    settled[trade_first].port := stage[trade_second].grant.port;
+    settled[trade_second].port := stage[trade_first].grant.port;
+    moved[trade_first] := 3;
+    moved[trade_second] := 3;
+  end;
+
+  -- outcome of each first choice
+  for p : partition_t do
+    settled[p].lost := stage[p].lost;
+    settled[p].keep := (stage[p].keep | (moved[p] != 0 & stage[p].chosen)) &
+                       !stage[p].lost &
+                       !(stage[p].first.valid & settled[p].valid &
+                         settled[p].port = stage[p].first.port);
   end;
 end;
 
@@ -707,6 +1038,26 @@ ruleset quanta : 0..QUANTUM_SETTINGS-1; backlogs : 0..BACKLOG_SETTINGS-1;
       end;
     end;
 
+    for m : port_t do
+      contested[m] := false;
+      for p : partition_t do
+        lag[m][p] := 0;
+        service[p][m] := 0;
+      end;
+    end;
+    for p : partition_t do
+      clear_event(stage[p].grant);
+      clear_event(stage[p].first);
+      for m : port_t do
+        stage[p].positive[m] := false;
+      end;
+      stage[p].chosen := false;
+      stage[p].lost := false;
+      stage[p].keep := false;
+      clear_event(prior_first[p]);
+      moved_out[p] := 0;
+    end;
+
     turn_token := 0;
     fill_turn := 0;
   end;
@@ -719,20 +1070,65 @@ end;
 
 rule "core clock"
   var
-    granted : grants_t;
-    picked  : array [partition_t] of request_t;
+    passed    : grants_t;
+    granted   : grants_t;
+    contest   : array [port_t] of boolean;
+    chosen    : array [partition_t] of boolean;
+    moved     : array [partition_t] of move_t;
+    picked    : array [partition_t] of request_t;
+    turn      : array [partition_t] of port_event_t;
+    asked     : array [partition_t] of port_event_t;
+    positive  : array [partition_t] of array [port_t] of boolean;
+    holders   : 0..PARTITIONS;
+    was_served : boolean;
+    level     : 0..4*UNIT;
+    raised    : array [port_t] of 0..5*UNIT;
+    low       : 0..5*UNIT;
+    leader    : boolean;
   begin
-    -- allocation
-    allocate(granted);
+    -- passes, then on allocator 21 the moves on the passes' grants of the
+    -- cycle before
+    allocate(passed, contest, chosen);
+    for p : partition_t do
+      moved[p] := 0;
+    end;
+    if ALLOCATOR = 21 then
+      settle(granted, moved);
+      for p : partition_t do
+        turn[p] := prior_first[p];
+        asked[p] := stage[p].first;
+        positive[p] := stage[p].positive;
+      end;
+      for m : port_t do
+        holders := 0;
+        for p : partition_t do
+          if granted[p].valid & granted[p].port = m then
+            holders := holders + 1;
+          end;
+        end;
+        if holders > 1 then
+          error "moves granted one port to two partitions";
+        end;
+      end;
+    else
+      granted := passed;
+      for p : partition_t do
+        turn[p] := last_first[p];
+        asked[p] := request[p].first;
+        positive[p] := request[p].positive;
+      end;
+    end;
 
     -- The port of a turn stays busy while the partition still asks for it
-    -- with positive deficit. The message tells a turn given up by every
-    -- partition that holds the port from a fill pass that missed it.
+    -- with positive deficit, unless a move took the partition off it. The
+    -- message tells a turn given up by every partition that holds the port
+    -- from a fill pass that missed it.
     for m : port_t do
       if !granted_port(granted, m) then
         for p : partition_t do
-          if last_first[p].valid & last_first[p].port = m &
-             request[p].positive[m] & counted[p][m] then
+          if turn[p].valid & turn[p].port = m &
+             positive[p][m] & counted[p][m] &
+             !(moved[p] != 0 & grant_port(stage[p].grant, m)) then
             if exists q : partition_t do counted[q][m] & !granted[q].valid end then
               error "turn port idle while a partition that holds it waits";
             elsif sharers(m) = 3 then
@@ -746,11 +1142,14 @@ rule "core clock"
     end;
 
     -- A first choice kept on one port in consecutive allocations is served
-    -- within one turn of the port's pointer.
+    -- within one turn of the port's pointer, and on allocator 21 once it
+    -- trails every other partition there as well.
     for p : partition_t do
-      if granted[p].keep & last_first[p].valid & request[p].first.valid &
-         last_first[p].port = request[p].first.port then
-        if denied[p] = PARTITIONS - 1 then
+      if granted[p].keep & turn[p].valid & asked[p].valid &
+         turn[p].port = asked[p].port then
+        if denied[p] = KEEP_LIMIT & ALLOCATOR = 21 then
+          error "kept first choice not served within the lag bound";
+        elsif denied[p] = KEEP_LIMIT then
           error "kept first choice not served within one rotation";
         end;
         denied[p] := denied[p] + 1;
@@ -774,16 +1173,85 @@ rule "core clock"
       end;
     end;
 
-    -- per-port pointers
+    -- per-port pointers past the first-pass winner
     for m : port_t do
       for p : partition_t do
-        if granted[p].valid & granted[p].port = m & request[p].first.valid &
+        if passed[p].valid & passed[p].port = m & request[p].first.valid &
            request[p].first.port = m then
           if FAULT != 1 then
             first_pointer[m] := (p + 1) % PARTITIONS;
           end;
         end;
       end;
+    end;
+
+    if ALLOCATOR = 21 then
+      -- lag per port
+      for m : port_t do
+        leader := exists p : partition_t do
+                    granted[p].valid & granted[p].port = m & lag[m][p] = 0
+                  end;
+        for p : partition_t do
+          if granted[p].valid & granted[p].port = m & lag[m][p] != 0 then
+            lag[m][p] := lag[m][p] - 1;
+          elsif leader & !(granted[p].valid & granted[p].port = m) &
+                counted[p][m] & lag[m][p] != LAG_MAX then
+            lag[m][p] := lag[m][p] + 1;
+          end;
+        end;
+      end;
+
+      -- Service of each backlogged flow. Flows are lifted to within two
+      -- quanta of the flow served in the cycle before, which the grant
+      -- register still holds, and counts are kept relative to the least
+      -- served backlogged flow of the partition.
+      for p : partition_t do
+        was_served := grant_out[p].valid;
+        level := 0;
+        if was_served then
+          level := service[p][grant_out[p].port];
+        end;
+        low := 5*UNIT;
+        for m : port_t do
+          raised[m] := 0;
+          if backlog[p][m] then
+            raised[m] := service[p][m];
+            if was_served & m != grant_out[p].port & level > service[p][m] + SPREAD then
+              raised[m] := level - SPREAD;
+            end;
+            if granted[p].valid & granted[p].port = m then
+              raised[m] := raised[m] + UNIT / quantum[m];
+            end;
+            if raised[m] < low then
+              low := raised[m];
+            end;
+          end;
+        end;
+        for m : port_t do
+          if backlog[p][m] then
+            if raised[m] - low > 3*UNIT then
+              error "flows of a partition spread over three quanta";
+            end;
+            service[p][m] := raised[m] - low;
+          end;
+        end;
+      end;
+
+      -- stage register
+      for p : partition_t do
+        stage[p].grant.valid := passed[p].valid;
+        undefine stage[p].grant.port;
+        if passed[p].valid then
+          stage[p].grant.port := passed[p].port;
+        end;
+        stage[p].first := request[p].first;
+        stage[p].positive := request[p].positive;
+        stage[p].chosen := chosen[p];
+        stage[p].lost := passed[p].lost;
+        stage[p].keep := passed[p].keep;
+        prior_first[p] := last_first[p];
+      end;
+      contested := contest;
     end;
 
     -- partition picks
@@ -802,6 +1270,7 @@ rule "core clock"
       request_out[p] := picked[p];
       grant_in[p] := grant_out[p];
       grant_out[p] := granted[p];
+      moved_out[p] := moved[p];
       for m : port_t do
         counted[p][m] := backlog[p][m];
       end;
@@ -871,4 +1340,24 @@ cover "a losing mark dropped at a second new round"
 cover "a deficit above the quantum after an arrival"
   exists p : partition_t do
     exists m : port_t do scheduler[p].deficit[m] > quantum[m] end
+  end;
+
+cover "a kept first choice denied twice in a row"
+  exists p : partition_t do
+    denied[p] >= 2
+  end;
+
+cover "a holder displaced to an open port"
+  exists p : partition_t do
+    moved_out[p] = 1
+  end;
+
+cover "a partition steered to a less served flow"
+  exists p : partition_t do
+    moved_out[p] = 2
+  end;
+
+cover "two partitions trade ports"
+  exists p : partition_t do
+    moved_out[p] = 3
   end;
