@@ -25,7 +25,8 @@ on the same model. DR-38 to DR-49 come from two reviews of the release 2.0
 rule, each on a cycle model of the RTL with 79 cases or more and a sweep of
 start phases, and from the protocol model of shared ports. DR-50 and DR-51
 were found on the release 2.0 RTL, with one and with two of a partition's
-ports lost to urgent streams. DR-20 and DR-21 changed the RTL after its freeze. The specification
+ports lost to urgent streams, and DR-52 to DR-54 on its bench's new
+shared-port cases. DR-20 and DR-21 changed the RTL after its freeze. The specification
 carries every fix below. Each new check was seen to fail on the RTL or bench
 before its fix. Testbench runs follow the bench's run
 list (the Spica-QRS specification, section 12).
@@ -382,11 +383,8 @@ the test or run that covers it.
        turn lost to an equal is kept; the cycle model gives busy 0.958 and
        share error 0.023 against the division of the interface
        specification, section 4.4 (release 2.0 record, section 2).
-     - ``+test=shared_ports`` asserts the division of interface section 4.4
-       on every review case; it is a listed miss (``make bench-open``) while
-       the rule of the head misses some cases. The protocol model finds the
-       idle port on the release 1.2 rule and DR-35 on A2's. Open until a
-       rule meets every case (findings DR-38 to DR-49).
+     - Closed by DR-52: ``+test=shared_ports`` passes this case (share error
+       0.000, port 4 busy 1.000, run V15).
    * - DR-30
      - Attempt A1: partition 1 sends an urgent stream on port 4, partition 0
        is backlogged on ports 4 and 5 at 8:8, partition 2 on port 5 alone.
@@ -411,8 +409,9 @@ the test or run that covers it.
      - A1 rejected. Under A2 each partition passes the pointer on after two
        misses, as in release 1.2, and the longest gap in the cycle model is
        45 cycles.
-     - ``+test=workload`` (sign-off bench); review's cycle model. Open until
-       A2 is released.
+     - Closed by DR-52: quantum 255 on port 0 with every port backlogged
+       passes, from a reset and after other cases (wait 0.32 of the bound,
+       run V15).
    * - DR-32
      - Attempts A1 and A2: port 5 at quantum 8 is heavy in partition 0
        (ports 4 and 5 at 1:8) and light in partition 1 (ports 5 and 7 at
@@ -424,7 +423,8 @@ the test or run that covers it.
      - moderate
      - None. Partitions of unequal need divide a port by the time that each
        pointer rests on it, and no rule of the attempts gives their weights.
-     - ``+test=shared_ports``, cross case, measured only. Open.
+     - Closed by DR-52: the cross case passes (share error 0.000, port 5 busy
+       1.000, run V15).
    * - DR-33
      - Attempts A1 and A2: port 4 oversubscribed by two partitions at
        2:4:8:0 and its master frees one entry every second cycle. The queue
@@ -434,7 +434,8 @@ the test or run that covers it.
      - moderate
      - None yet. A busy-share target can hold only over cycles in which the
        port holds credit.
-     - Review's cycle model. Open.
+     - Closed by DR-52: port 4 with a credit every second and third cycle
+       passes (run V15).
    * - DR-34
      - Attempts A1 and A2: a class-2 hold in partition 0, six cycles in
        every 264, beside port 4 oversubscribed by partitions 0 and 1. The
@@ -458,8 +459,8 @@ the test or run that covers it.
        port (busy 1.000) but brings back DR-31 one partition later (a port
        781 cycles without a grant). No rule of the partition alone separates
        the cases (release 1.3 record, section 6).
-     - Second review's cycle model; ``+test=shared_ports``, four partitions
-       on port 4. Open.
+     - Closed by DR-52: three and four partitions on port 4 pass (busy 1.000,
+       run V15).
    * - DR-36
      - Attempts A1 and A2: the drafted busy-share target of 0.93 for an
        oversubscribed port. With a master that frees an entry every 2, 3 or
@@ -470,7 +471,9 @@ the test or run that covers it.
      - A target must be stated as the port's throughput against the
        lesser of one beat per cycle and the master's credit rate, and must
        leave out the cycles after a hold.
-     - Second review's cycle model. Open.
+     - Closed: the interface specification states the busy share against the
+       port's capacity and leaves out hold cycles (section 4.4), and
+       ``+test=shared_ports`` holds it.
    * - DR-37
      - Attempts A1 and A2: the drafted expected shares divide an
        oversubscribed port evenly and the rest of each partition's grants by
@@ -480,7 +483,9 @@ the test or run that covers it.
      - Expected shares must be defined by repeated max-min division over
        every port, or the statement narrowed to the cases that the rules
        meet.
-     - Second review's cycle model. Open.
+     - Closed: the interface specification defines the expected rates by
+       weighted max-min division (section 4.4); three and four partitions at
+       2:4:8:0 pass (run V15).
    * - DR-38
      - Review of the 2.0 rule (first form, d5c6cc5), F1: partition 0 on
        ports 5 and 6 at 1:8, partitions 2 and 3 each on one of those ports
@@ -504,7 +509,8 @@ the test or run that covers it.
      - None in this architecture. The statement is kept as written; the
        cases are listed misses. A weighted arbiter per port in the spine is
        the rule of a different kind still to try.
-     - ``+test=shared_ports`` (listed miss). Open.
+     - Closed by DR-52: the chain (DR-53) passes at 1.000 beats per cycle in
+       every partition (run V15).
    * - DR-40
      - F3: DR-29 after an idle spell. 35 of 101 spell lengths fail (busy
        0.890, wait up to 117 of 60 cycles with bursts).
@@ -526,20 +532,23 @@ the test or run that covers it.
        0.650 and 0.80 beats per partition (release 1.2: 1.000).
      - moderate
      - None yet.
-     - ``+test=shared_ports`` (listed miss). Open.
+     - Partly closed by DR-52: unequal need (cross) passes; the ring of four
+       partitions has no bench case yet.
    * - DR-43
      - F6, F7, F9: three partitions at 2:4:8:0 share error 0.087; DR-32
        share error 0.093 (release 1.2: 0.066); a port that the division
        fills without oversubscribing it busy 0.896.
      - moderate
      - None yet.
-     - Review's cycle model. Open.
+     - Closed by DR-52: three partitions at 2:4:8:0 (share error 0.004, busy
+       0.988) and the cross case pass (run V15).
    * - DR-44
      - F8: the DR-34 class hold, hold cycles left out as the statement
        says: busy 0.926 and a wait of 71 of 60 cycles.
      - moderate
      - None yet.
-     - Review's cycle model. Open.
+     - Closed by DR-52: the class-hold case passes (share error 0.016, busy
+       1.000, wait 0.27 of the bound, run V15).
    * - DR-45
      - F10: ``gnt_lost`` and ``gnt_keep`` had no input delay in the
        partition constraints, so their paths were untimed.
@@ -585,9 +594,11 @@ the test or run that covers it.
        fix, both below the 0.95 of the interface specification, section 4.4
        (simulator, 10,000 cycles; no bench case yet).
      - minor
-     - None yet.
-     - Protocol model run ``shared_ports_three`` fails (``make model``).
-       Open.
+     - DR-52's allocator: the partition that trails on the port goes first,
+       and a move fills the port that a turn leaves open.
+     - Protocol model run ``shared_ports_three`` passes (1,240,493 states);
+       the new must-fail run ``shared_ports_three_r20`` still finds the idle
+       port on the release 2.0 allocator. Closed.
    * - DR-50
      - A partition holds ports 0, 1, 2 and 5 backlogged at quanta 8, 4, 2
        and 1, and another partition's urgent stream takes port 0 in every
@@ -619,6 +630,47 @@ the test or run that covers it.
        losing ports 0 and 1 at quanta 1 and 2, each share within 0.08.
        Fails 4:8 on the former RTL (0.250 and 0.750), and 8:4 passes on
        both. Closed.
+
+   * - DR-52
+     - The spine divided a shared port by how often each partition's first
+       choice named it: three partitions in a chain got 0.600 beats per
+       cycle in the middle one against 1.000, a port shared with a
+       partition that has no other port went 0.607 to 0.393 against 0.5 to
+       0.5, DR-29's port 4 was busy 0.914, and with every partition on every
+       port at quantum 4 queues waited up to 1.104 of the bound (bench
+       cases DR-53 and DR-54). A partition's first choice sees neither the
+       other partitions' traffic nor its own grants until three cycles
+       later.
+     - serious
+     - A two-stage allocator (46b595a, f094bec). The spine keeps each
+       partition's lag on each port and each flow's service in strides of
+       its quantum. The first pass gives a contested port to the partition
+       that trails there, the fill pass prefers the least served flow, and
+       a second stage moves grants: displacement, steering to an open
+       wanted port and trades. ``gnt_lost`` marks only losses to urgent
+       first choices. The first beat takes 10 cycles.
+     - ``+test=shared_ports`` joins the sign-off runs: 25 windows pass on
+       seeds 1 to 6 (run V15). On the RTL of 2b8064f 13 of the windows
+       fail. Closed.
+   * - DR-53
+     - Chain: ports 0 to 3 at 2:8:4:1, partitions on ports 0 and 1, 1 and 2,
+       2 and 3. After a loss on port 1 the middle partition had no free
+       port, since its other port was a neighbour's first choice.
+     - serious
+     - Displacement of DR-52: the waiting partition takes the port that its
+       neighbour holds without contest, and the neighbour moves to its free
+       port.
+     - ``+test=shared_ports`` chain case: fails on the former RTL (rate
+       error 0.400), passes at 0.000 (run V15). Closed.
+   * - DR-54
+     - Every partition on every port at quantum 4: the rates were met, but
+       in five of eight runs a backlogged queue with credit set waited 97
+       to 106 cycles between grants against a bound of 96.
+     - moderate
+     - The least-served preference of DR-52's fill pass.
+     - ``+test=shared_ports``, eight runs of the case: fail on the former
+       RTL (wait ratio up to 1.104), pass at 0.68 of the bound at most (run
+       V15). Closed.
 
 2 Known weaknesses
 ==================
@@ -660,4 +712,12 @@ rule of the specification, and each is stated here so that it can be judged.
                                                              grant, would remove all three.
    W8    The grant hold of DR-21 stopped the whole           Closed in release 1.1 by finding DR-27: the hold now
          partition, not only the starved class.              covers only the starved class's ports.
+   W9    The division of shared ports rests on the spine's   Every case of ``+test=shared_ports`` passes on seeds
+         records (a lag of at most 7 per port, a service     1 to 6. The cases that the reviews measured on cycle
+         spread of two quanta) and on at most one move of    models or phase sweeps without a bench case (DR-30,
+         each kind a cycle, none of which the interface      DR-34, DR-38, DR-40, DR-41, DR-46, the ring of
+         states as a bound.                                  DR-42) were not measured again on it.
+   W10   The allocator grew from about 2,400 to about        The top stays under its ceiling of 30,000 cells and
+         13,700 cells, most of them for the flows' service   meets 900 MHz, but the spine needs a placement
+         counts and their comparisons.                       density of 0.40 to keep them inside it.
    ====  ==================================================  ===================================================

@@ -166,7 +166,7 @@ The ordering rules at a master port are these.
 -----------
 
 On an idle slice with credits available, the first beat of a reply leaves the
-master port 9 cycles after the cycle in which it moved on the channel link.
+master port 10 cycles after the cycle in which it moved on the channel link.
 The specification's bound is 11 cycles. Later beats of a burst that arrive
 back to back leave back to back.
 
@@ -257,11 +257,11 @@ spine does not grant passes the pointer on to the next queue and keeps its
 deficit, unless the spine returns ``gnt_keep`` with the grant (section 4.3)
 and the partition was granted another port in that cycle or holds no other
 queue that it could send with a positive deficit. The first choice then lost
-its port to an equal that the port's rotation serves first, and the pointer
-keeps its turn on the queue. A miss marks the
-queue as losing when the spine returns ``gnt_lost``, that is when another
-partition's first choice took the port; a miss for the partition's own
-credit or for a beat already granted marks nothing. When only queues that
+its port to an equal or was moved to another port by the spine, and the
+pointer keeps its turn on the queue. A miss marks the queue as losing when
+the spine returns ``gnt_lost``, that is when another partition's urgent
+first choice took the port. A miss for the partition's own credit or for a
+beat already granted marks nothing. When only queues that
 keep losing still hold deficit, every queue's deficit grows by its quantum,
 capped at the quantum, and a new round starts. The pointer's next arrival at
 a queue that a new round has refilled adds the quantum without the cap, while
@@ -285,28 +285,70 @@ to another partition.
 For each partition and port the spine counts the beats stored and not yet
 granted. A port is grantable for a partition while that count is above 0, the
 port is enabled, its outstanding count is below ``PORT_CREDIT`` and the
-partition does not hold the port's class. Each cycle
-the allocator grants at most one port per partition and at most one partition
-per port.
+partition does not hold the port's class. The allocator works in two stages
+of one cycle each and gives at most one grant per partition and at most one
+partition per port. An allocation in its second stage has taken its beats
+and credits already, so the next first stage needs a beat and a credit
+beyond its grants.
+
+The spine keeps two records of past grants.
+
+* Port lag: for each port, how far each partition with beats for the port
+  trails the partition that the port served most, from 0 to 7. A grant to a
+  partition with a lag lowers its lag by one. A grant to a partition with lag
+  0 raises by one the lag of every other partition with beats for the port.
+* Flow service: for each partition and port a count that each grant raises by
+  2048 divided by the port's quantum (a quantum of 0 counts as 1), rounded. A
+  new quantum takes effect within 112 cycles. In the cycle after a grant, the
+  partition's other flows are raised to at least 4096 below the flow served.
+  A flow is less served than another of its partition when its count is
+  lower, compared on the count's upper eight of 14 bits.
+
+The first stage makes two passes.
 
 * First pass: each port goes to one of the partitions whose first choice it
-  is and for which it is grantable, an urgent one first, then round robin
-  over partitions.
+  is and for which it is grantable, an urgent one first, then the one with
+  the larger lag on the port, then by the port's round-robin pointer over
+  partitions, which moves past the winner.
 * Fill pass: each partition still without a grant gets a grantable port that
   no other grant holds, urgent ports first, then ports with positive deficit,
-  in an order that rotates every cycle. Free ports are offered to the waiting
-  partitions in turn, so that each of them gets a port whenever every free
-  port holds beats of all of them.
+  then its least served flow, in an order that rotates every cycle. Free
+  ports are offered to the waiting partitions in turn, so that each of them
+  gets a port whenever every free port holds beats of all of them.
+
+The second stage moves grants of the first stage, at most one of each kind
+below in a cycle. No move takes a partition off a port on which it is urgent,
+and a partition moved onto a pair that the first stage did not grant needs a
+second beat there and a second credit at the port.
+
+* Displacement: a partition left without a grant takes a port from a
+  partition that holds it without contest or by the fill pass and that it
+  trails there, when that holder can move to an open port that it may take,
+  one with positive deficit first, then the lowest. The partitions are tried
+  in order from the fill turn, and the lowest such port is taken.
+* Steering: a partition whose port no other first choice named moves to an
+  open port that another partition holds beats for, where its flow is less
+  served than on its present port, or at most one quantum (2048) more served
+  while it trails on the open port and no other partition holds beats for its
+  present port. It takes its least served such port. The partitions are tried
+  in order from two after the fill turn.
+* Trade: two partitions exchange their ports when each trails the other on
+  the other's port. The pairs are tried in an order that rotates with the fill
+  turn.
+
+Steering yields to a displacement that involves the same partition or port,
+and a trade yields to either.
 
 A grant is binding. The beat leaves the partition 3 cycles after the grant
 reaches it, and the master port 2 cycles after that.
 
-The spine returns ``gnt_lost`` and ``gnt_keep`` for every first choice that
-another partition's first choice took, also in a cycle without ``gnt_valid``.
-``gnt_lost`` is set when another partition's first choice took the port, and
-``gnt_keep`` as well when that first choice was not urgent, so that
-the port's round-robin pointer serves the partition within the next three
-wins of the port. A miss for a hold, for missing credit or for a beat already
+The spine returns the outcome of each partition's first choice with the grant,
+also in a cycle without ``gnt_valid``. ``gnt_lost`` is set when the first
+choice was grantable and another partition's urgent first choice took the
+port. ``gnt_keep`` is set when the first choice was grantable and the
+partition was not granted it for any other reason: it lost the port to an
+equal, or a move of the second stage took it off the port. The two are never
+set together. A miss for a hold, for missing credit or for a beat already
 granted sets neither.
 
 4.4 Shared master ports
@@ -367,12 +409,13 @@ table below gives.
    ==========================================  ===================================================
    Case                                        Outcome
    ==========================================  ===================================================
-   Two partitions' first choices on one port   The urgent one wins; between equals the per-port
-                                               round-robin pointer decides, and moves past the
-                                               winner. The loser may get another port in the fill
-                                               pass, and is told the outcome with ``gnt_lost``
-                                               and ``gnt_keep``. Over many cycles the port is
-                                               divided as section 4.4 gives.
+   Two partitions' first choices on one port   The urgent one wins; between equals the one that
+                                               trails further on the port, then the per-port
+                                               round-robin pointer. The loser may get another
+                                               port in the fill pass or by a move, and is told
+                                               the outcome with ``gnt_lost`` and ``gnt_keep``.
+                                               Over many cycles the port is divided as section
+                                               4.4 gives.
    A grant and a credit return for one port    The count rises by one and falls by one, so it
    in one cycle                                stays. At a count of 0 the grant's rise comes first.
    A stored-beat event and a grant on one      The beat counter stays.
@@ -454,8 +497,8 @@ edge.
    ``req_hold``            out    3      take no grant on the class's ports (forced scrub waiting), bit per class
    ``gnt_valid``           in     1      grant
    ``gnt_port``            in     3      granted port
-   ``gnt_lost``            in     1      the first choice was taken by another partition's first choice
-   ``gnt_keep``            in     1      the first choice was taken by an equal: keep the turn
+   ``gnt_lost``            in     1      the first choice was taken by another partition's urgent first choice
+   ``gnt_keep``            in     1      the first choice was not granted for another reason: keep the turn
    ``crd_ok``              in     8      credit flags, bit per port
    ``cfg_quantum``         in     64     quantum of port p at [8p+7:8p]
    ``cfg_threshold``       in     128    threshold of port p at [16p+15:16p]
@@ -481,7 +524,7 @@ Cycle 0 is the cycle in which a beat moves on ``ch_``.
    2      ``req_stored_valid`` and ``req_stored_port`` for the beat; the
           beat is in its bank and linked into its port's list
    3      ``req_first_port`` can name the beat's port
-   t      ``gnt_valid`` for the port, at the earliest in cycle 4
+   t      ``gnt_valid`` for the port, at the earliest in cycle 5
    t + 2  the beat's slot, and with a burst's last beat its descriptor, no
           longer count in ``sts_slots`` and ``sts_descs``
    t + 3  ``xb_valid`` with the beat, its ID, ``last`` and ``err``;
@@ -491,7 +534,7 @@ Cycle 0 is the cycle in which a beat moves on ``ch_``.
 
 The first choice of cycle c follows ``crd_ok`` and ``req_urgent`` of cycle
 c - 1. ``gnt_lost`` and ``gnt_keep`` of cycle c give the outcome of the first
-choice sent on ``req_first_port`` in cycle c - 2.
+choice sent on ``req_first_port`` in cycle c - 3.
 
 Each stored beat gives exactly one ``req_stored_valid`` pulse. The spine
 grants a port to a partition only for a beat that the partition has reported

@@ -275,19 +275,18 @@ rules:
   positive. On arrival of the pointer at a queue the deficit grows by the
   port's quantum, but never above the quantum.
 * Each grant that reaches the partition charges one beat to its port, whether
-  the first or the fill pass gave it. A deficit never falls below minus the
+  the first pass, the fill pass or a move of the spine gave it. A deficit never falls below minus the
   largest quantum.
 * A first choice that the spine does not grant passes the pointer on to the
-  next queue and keeps its deficit, unless it lost its port to another
-  partition's first choice of the same urgency (``gnt_keep``, section 4.2)
-  and the turn costs the partition nothing: the spine granted it another port
-  in that cycle, or no other queue that it could send holds a positive
-  deficit (a queue lost to an urgent first choice does not count). The
-  pointer then keeps its turn on the queue, because the port's round-robin
-  pointer serves the partition within the next three wins. A turn kept
-  without that condition would starve the partition's other queues whenever
-  their ports are another partition's only ports, since the fill pass never
-  finds those ports free.
+  next queue and keeps its deficit, unless the spine returns ``gnt_keep``
+  (the first choice lost its port to an equal, or the spine moved the
+  partition to another port, section 4.2) and the turn costs the partition
+  nothing: the spine granted it another port in that cycle, or no other queue
+  that it could send holds a positive deficit (a queue lost to an urgent
+  first choice does not count). The pointer then keeps its turn on the queue,
+  because the spine serves the partition that trails on the port first. A
+  turn kept without that condition would starve the partition's other queues
+  whenever their ports are another partition's only ports.
 * The pointer and the deficits follow these rules whether or not an urgent
   queue takes the first choice. While urgent queues are sent, the pointer
   still rests on a queue whose deficit is positive, moves on from a queue
@@ -296,8 +295,8 @@ rules:
   cycle, even when its deficit after the refill is 0 or less. In the next
   cycle the pointer moves on from it unless its deficit is positive.
 
-* A first choice that another partition's first choice took marks its queue
-  losing (``gnt_lost``). A miss for the partition's own credit, for a hold or
+* A first choice that another partition's urgent first choice took marks its
+  queue losing (``gnt_lost``). A miss for the partition's own credit, for a hold or
   for a beat that an earlier grant already took marks nothing, since no other
   partition took the port (finding DR-28 and weakness W7). The mark stays
   until the spine grants the queue, or until the second new round that finds
@@ -317,12 +316,14 @@ rules:
 
 The cap at one quantum keeps a losing queue from piling up deficit on every
 arrival and then taking the port for a long run. A queue that loses to an
-equal keeps the pointer, so that partitions backlogged on one port take it
-in turn and leave it idle only between turns, and a queue that loses to an
-urgent stream, a hold or missing credit passes it on, so that the partition
-is not starved behind a port that it cannot get (findings DR-29 and DR-30).
-While the pointer keeps a shared port, the partition's other ports are served
-by the fill pass. The new round and the fill pass's preference for positive
+equal keeps the pointer, so that partitions backlogged on one port keep
+asking for it while the spine gives it to the one that trails there, and a
+queue that loses to an urgent stream, a hold or missing credit passes it on,
+so that the partition is not starved behind a port that it cannot get
+(findings DR-29 and DR-30). A port can idle for a cycle when the spine moves a
+partition off it to a port where its flow is less served. While the pointer
+keeps a shared port, the partition's other ports are served by the fill pass
+and the spine's moves. The new round and the fill pass's preference for positive
 deficits (section 4.2) then keep the weights among those ports, since a new
 round starts each time their deficits are spent.
 
@@ -351,11 +352,12 @@ cases behind one losing port 0.002 and those behind two 0.000 (run V14).
 Where several partitions are backlogged on the same ports, the grants follow
 the division of the Spica-QRS interface specification (section 4.4, shared
 master ports): an oversubscribed port is divided evenly among the partitions
-that need it, and each partition's quanta divide the rest. Release 1.2 passed
-the pointer on at every miss, so two partitions at 2:4:8:0 on ports 0, 2, 4
-and 5 got shares of 0.188, 0.375, 0.312 and 0.125 against 0.143, 0.286,
-0.500 and 0.071, and port 4 idled while both pointers were elsewhere
-(finding DR-29).
+that need it, and each partition's quanta divide the rest. A partition's
+first choice cannot follow that division, since it sees neither the other
+partitions' traffic nor, until three cycles later, its own grants. The spine
+therefore divides shared ports by its own records of past grants (section
+4.2), and the partitions' picks set the order in which a partition alone
+serves its queues.
 
 The pick is sent every cycle as the first choice (``req_first_valid``,
 ``req_first_port``) with the mask of urgent queues (``req_urgent``) and the
@@ -391,8 +393,8 @@ units below.
    =====================  ===========================================================
    Unit                   Function
    =====================  ===========================================================
-   Allocator              per-port channel arbiter and fill pass, one grant per
-                          partition and per port each cycle
+   Allocator              per-port channel arbiter, fill pass and moves, one grant
+                          per partition and per port each cycle
    Credit counters        outstanding count per master port, credit flag per port
    Beat counters          beats stored and not granted, per partition and port
    Stations               one pipeline register per partition on its beat bus
@@ -407,47 +409,50 @@ units below.
 -------------
 
 Each partition sends its stored-beat events, its first choice, its urgent and
-deficit masks and its class holds every cycle. They are registered at the spine's request register. A port
-is grantable for a partition while the beat counter of that pair is above 0,
-the port is enabled in ``PORT_EN``, its outstanding count is below
-``PORT_CREDIT`` and the partition's hold bit of the port's class is low. Each cycle the allocator gives at most one grant per
-partition and one per port, in two passes:
+deficit masks and its class holds every cycle. They are registered at the
+spine's request register. The allocator works in two stages of one cycle
+each and gives at most one grant per partition and one per port.
 
-* First pass: each port goes to one of the partitions whose first choice it is
-  and for which it is grantable. An urgent first choice wins. Among equals a
-  per-port round-robin pointer over the partitions decides and moves past the
-  winner.
-* Fill pass: the partitions still without a grant take grantable ports that no
-  other grant holds, urgent ports first, then ports with positive deficit, in
-  an order that rotates every cycle.
-  The free ports are ranked in the turn token's order, and the waiting
-  partitions in order from a fill turn. Each free port offers itself to the
-  waiting partition of its own rank, or else to the nearest waiting partition
-  that holds a beat for it, and each partition accepts one offer. The offers
-  are computed in parallel from masks rather than as a chain of dependent
-  picks, to keep the pass inside one cycle. Ranking only the waiting
-  partitions gives each of them a port of its own whenever every free port
-  holds beats of all of them. Otherwise a partition whose candidate ports all
-  offered themselves elsewhere waits for the next cycle. The fill turn steps
-  by one each cycle and by two once in each turn of the token, so it advances
-  by nine in every eight cycles and the pair of fill turn and token repeats
-  only every 32 cycles. With a turn that repeated every four cycles,
-  partitions that win a shared port in turn met the same offers in every
-  rotation, and some free ports were never offered to some of them.
+* The first stage makes the first pass over the first choices and the fill
+  pass over the ports that no first choice took, as the Spica-QRS interface
+  specification gives (section 4.3, allocation in the spine). A contest of
+  equal first choices goes to the partition that trails further on the port,
+  and the fill pass prefers a partition's least served flow after its
+  positive deficits.
+* The second stage moves at most one displaced, one steered and one pair of
+  traded grants of the first stage, where a partition left without a grant,
+  a port left open or a pair of partitions that each trail on the other's
+  port would otherwise keep the grants from the division of shared ports.
+
+The spine keeps for each port how far each partition trails the partition
+that the port served most (3 bits), and for each partition and port a
+service count in strides of 2048 divided by the quantum. One divider computes
+the strides from the quanta, a port every 14 cycles. The stages register
+their grants, so the allocation in the second stage counts as taken where it
+holds a pair's last beat or a port's last credit, and a move onto a new pair
+needs a second beat and a second credit. The free ports of the fill pass are
+ranked in the turn token's order, and the waiting partitions in order from a
+fill turn. Each free port offers itself to the waiting partition of its own
+rank, or else to the nearest waiting partition that holds a beat for it, and
+each partition accepts one offer. The offers are computed in parallel from
+masks rather than as a chain of dependent picks, to keep the pass inside one
+cycle. The fill turn steps by one each cycle and by two once in each turn of
+the token, so it advances by nine in every eight cycles and the pair of fill
+turn and token repeats only every 32 cycles. The moves of the second stage
+are likewise formed for every partition side by side and then picked.
 
 Grants are registered and sent to the partitions (``gnt_valid``,
-``gnt_port``) with the outcome of each partition's first choice. ``gnt_lost``
-is set when another partition's first choice took the port, and
-``gnt_keep`` as well when that first choice was not urgent. A grant is binding and always has a stored beat behind it.
-Clearing a port's enable stops its grants from the next allocation. Grants
-already made complete, and the port's stored beats stay until it is enabled
-again.
+``gnt_port``) with the outcome of each partition's first choice
+(``gnt_lost``, ``gnt_keep``). A grant is binding and always has a stored beat
+behind it. Clearing a port's enable stops its grants from the next
+allocation. Grants already made complete, and the port's stored beats stay
+until it is enabled again.
 
 4.3 Credit and beat counters
 ----------------------------
 
-The counters below move in the cycle of the grant, so the next cycle's
-allocation sees them.
+The counters below move in the cycle of the grant, so the next first stage
+sees them.
 
 .. table:: Spine counters
 
@@ -585,18 +590,19 @@ and edge n is the rising edge that starts cycle n.
    2      bank write, descriptor write, port list update, partition
           request register
    3      spine request register, beat counter
-   4      spine grant register, outstanding count
-   5      partition grant register
-   6      macro read address capture
-   7      partition beat output register, after the macro and the class
+   4      spine stage register
+   5      spine grant register, outstanding count
+   6      partition grant register
+   7      macro read address capture
+   8      partition beat output register, after the macro and the class
           select
-   8      spine station register
-   9      master output register, so the beat is at the master port in
-          cycle 9
+   9      spine station register
+   10     master output register, so the beat is at the master port in
+          cycle 10
    =====  ==============================================================
 
-The bound is 11 cycles, so two stages are left for the macro read path to the
-crossbar if placement needs them. Later beats of a burst that arrive back to
+The bound is 11 cycles, so one stage is left for the macro read path to the
+crossbar if placement needs it. Later beats of a burst that arrive back to
 back leave back to back.
 
 5.2 Throughput
@@ -624,14 +630,15 @@ next grant that the returned credit allows, through the stages below.
    credit input register                           1
    outstanding count and credit flag               1
    partition first choice, spine request register  0 or 2
+   spine stage register                            1
    spine grant register                            1
    ==============================================  ======
 
-The loop is 8 + r cycles when the fill pass grants the port in the cycle in
+The loop is 9 + r cycles when the fill pass grants the port in the cycle in
 which its credit flag is set, without a first choice that names it, as for a
-port that streams alone. It is 10 + r cycles when the grant waits for a first
+port that streams alone. It is 11 + r cycles when the grant waits for a first
 choice. A port therefore streams at full rate while its master returns each
-credit within 32 - 10 = 22 cycles of the beat, or 24 cycles when the fill pass
+credit within 32 - 11 = 21 cycles of the beat, or 23 cycles when the fill pass
 grants it. A slower master lowers its port's rate to 32 beats per loop, and a
 master that stops returning credits stops its port.
 
@@ -1028,7 +1035,7 @@ involve the macros are estimates.
                                                                the feed points; 2.25% stacked  (estimates)
    power                                           225 mW      31.0 mW partition, 132.1 mW     sign-off power
                                                                slice (estimate)                (estimate)
-   first-beat latency           11 cycles          9 cycles    9 cycles                        ``+test=latency``
+   first-beat latency           11 cycles          10 cycles   10 cycles (run V15)             ``+test=latency``
    slice throughput             57.6 GB/s          57.6 GB/s   57.606 GB/s                     ``+test=workload``
    cells                        42,000 and 30,000  99,000      21,092 per partition, 12,215    sign-off size check
                                 ceilings                       top, 96,529 slice
@@ -1053,37 +1060,39 @@ plusargs, as the table shows.
 
 .. table:: Testbench runs
 
-   =====================  =========================================================
-   Run                    Content
-   =====================  =========================================================
-   ``+test=workload``     sustained traffic on every channel and port, throughput
-                          and the activity for power
-   ``+test=latency``      first-beat latency on an idle slice
-   ``+test=qos``          escalation, weights and contention on first choices,
-                          weights behind one or two ports lost to urgent
-                          streams,
-                          the deficit floor and the grant order after misses on
-                          a drained queue against the model's scheduler, and
-                          the plain mix of bursts of 1 to 16 beats
-   ``+test=credit``       slow and stalled masters
-   ``+test=banks``        full banks and descriptor stores
-   ``+test=apb``          register access and error responses
-   ``+test=disable``      port and channel disable and enable in mid-traffic
-   ``+test=timebase``     stamps at the window's edges and bursts held overdue
-   ``+test=scrub``        single-beat bursts of one class in every cycle beside a
-                          disabled port's backlog, the forced scrub and its hold
-   ``+test=class_hold``   grant hold of one class beside backlogs of the other
-                          two, in every class and partition
-   ``+test=core_reset,``  core reset alone, then APB reset alone, each in
-   ``apb_reset``          mid-traffic and with an access in the first cycle
-                          after it
-   =====================  =========================================================
+   =======================  =========================================================
+   Run                      Content
+   =======================  =========================================================
+   ``+test=workload``       sustained traffic on every channel and port, throughput
+                            and the activity for power
+   ``+test=latency``        first-beat latency on an idle slice
+   ``+test=qos``            escalation, weights and contention on first choices,
+                            weights behind one or two ports lost to urgent
+                            streams,
+                            the deficit floor and the grant order after misses on
+                            a drained queue against the model's scheduler, and
+                            the plain mix of bursts of 1 to 16 beats
+   ``+test=credit``         slow and stalled masters
+   ``+test=banks``          full banks and descriptor stores
+   ``+test=apb``            register access and error responses
+   ``+test=disable``        port and channel disable and enable in mid-traffic
+   ``+test=timebase``       stamps at the window's edges and bursts held overdue
+   ``+test=scrub``          single-beat bursts of one class in every cycle beside a
+                            disabled port's backlog, the forced scrub and its hold
+   ``+test=class_hold``     grant hold of one class beside backlogs of the other
+                            two, in every class and partition
+   ``+test=shared_ports``   the division of shared master ports in 25 windows:
+                            the cases of the design review, a chain of three
+                            partitions, a port shared with a partition that has
+                            no other, and every partition on every port
+   ``+test=core_reset,``    core reset alone, then APB reset alone, each in
+   ``apb_reset``            mid-traffic and with an access in the first cycle
+                            after it
+   =======================  =========================================================
 
-``+test=shared_ports`` asserts the division of shared master ports (the
-Spica-QRS interface specification, section 4.4) on 14 cases of the design
-review, computing the weighted max-min division itself. It fails on five of
-them with the rule of the head (run V13), so it is not among the sign-off runs;
-``make bench-open`` runs it. The cases ``first_miss`` and
+``+test=shared_ports`` computes the weighted max-min division of the
+Spica-QRS interface specification (section 4.4) itself and holds every
+window to each tolerance of that section. The cases ``first_miss`` and
 ``plain_mix`` inside ``+test=qos`` can also be run alone by those names.
 
 The credit and request-grant protocol between the partitions and the spine is
