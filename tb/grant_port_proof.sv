@@ -144,6 +144,47 @@ module grant_port_proof
     settled     <= spine_rst_n ? {settled[1:0], 1'b1} : 3'b000;
   end
 
+  // The allocator's request and stage registers agree with the requests sent
+  // and with each other. These hold in every reachable state, and stated
+  // here they let induction reach the outcome checks below.
+  always_comb begin
+    if (age >= 4'd8 && settled[0])
+      assert (u_alloc.turn_token != '0 && (u_alloc.turn_token & (u_alloc.turn_token - PORTS'(1))) == '0);
+    if (age >= 4'd8 && settled[0]) begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        assert (u_alloc.first_hot[chan] == (sent_valid[0][chan] ? PORTS'(1) << sent_port[0][chan] : '0));
+        assert (u_alloc.urgent_q[chan] == sent_urgent[0][chan]);
+        assert (u_alloc.hold_class_q[chan] == sent_hold[0][chan]);
+      end
+    end
+    if (age >= 4'd8 && settled[1]) begin
+      for (int chan = 0; chan < CHANNELS; chan++) begin
+        logic taken_s;
+        assert (u_alloc.first_s[chan] == (sent_valid[1][chan] ? PORTS'(1) << sent_port[1][chan] : '0));
+        assert (u_alloc.urgent_s[chan] == sent_urgent[1][chan]);
+        assert ((u_alloc.pass_q[chan] & (u_alloc.pass_q[chan] - PORTS'(1))) == '0);
+        taken_s = 1'b0;
+        for (int other = 0; other < CHANNELS; other++) begin
+          if (other != chan)
+            assert (!(|(u_alloc.pass_q[chan] & u_alloc.pass_q[other])));
+          if (other != chan && |(u_alloc.pass_q[other] & u_alloc.first_s[chan])
+              && u_alloc.first_s[other] == u_alloc.first_s[chan]
+              && |(u_alloc.urgent_s[other] & u_alloc.first_s[chan]))
+            taken_s = 1'b1;
+        end
+        if (u_alloc.lost_s[chan] || u_alloc.keep_s[chan]) begin
+          assert (u_alloc.first_s[chan] != '0);
+          assert (!(|(u_alloc.pass_q[chan] & u_alloc.first_s[chan])));
+          assert (!(sent_hold[1][chan][class_of(sent_port[1][chan])]));
+        end
+        if (u_alloc.lost_s[chan])
+          assert (taken_s && !u_alloc.keep_s[chan]);
+        if (u_alloc.chosen_s[chan])
+          assert (u_alloc.first_s[chan] != '0 && !sent_hold[1][chan][class_of(sent_port[1][chan])]);
+      end
+    end
+  end
+
   // Outcome of the first choice sent three cycles before a grant cycle.
   // gnt_lost means that another partition's urgent first choice took the
   // port, so the first choice missed and that partition was granted the
