@@ -219,13 +219,15 @@ module spica_ref_model #(
   // arrival makes a burst urgent. Cycle 0 is the first cycle in which the
   // credit flags are set, the allocation of the first delivered beat.
   //
-  // The first pass gives each port to an urgent first choice, else by the
-  // port's round-robin pointer, and returns gnt_lost and gnt_keep to the
-  // partitions whose first choice another took. The pointers' start, the
-  // turn token and the fill turn are not seen at the ports, so an
-  // allocation that they decide is counted in unresolved: a contest of
-  // equals on a port that has had no winner yet, a fill pick between ports
-  // of equal rank, and free ports that several waiting partitions could take.
+  // The first pass gives each port to an urgent first choice. Between equals
+  // the spine's port lags decide, and its second stage moves grants between
+  // ports that several partitions hold beats for; the model keeps neither,
+  // and the pointers, the turn token and the fill turn are not seen at the
+  // ports. An allocation that they decide is counted in unresolved: a
+  // contest of equals, a port grantable for several partitions, a fill pick
+  // between ports of equal rank, and free ports that several waiting
+  // partitions could take. gnt_lost marks a loss to an urgent first choice
+  // and gnt_keep any other loss.
   task automatic predict_orders(input int quanta [PORTS]);
     int  share          [PORTS];
     int  deficit        [CHANNELS][PORTS];
@@ -459,6 +461,15 @@ module spica_ref_model #(
         for (int m = 0; m < PORTS; m++)
           grantable[n][m] = counted[n][m] > allotted[n][m];
       end
+      for (int m = 0; m < PORTS; m++) begin
+        int holders = 0;
+        for (int n = 0; n < CHANNELS; n++)
+          holders += int'(grantable[n][m]);
+        if (holders > 1)
+          for (int n = 0; n < CHANNELS; n++)
+            if (grantable[n][m])
+              unresolved[n]++;
+      end
 
       // First pass: an urgent first choice wins, equals go by the port's
       // pointer, which moves past every winner
@@ -480,7 +491,7 @@ module spica_ref_model #(
           if (first[n] == m && grantable[n][m] && (urgent == 0 || urgent_at[mask_at][n][m]))
             winner[m] = n;
         end
-        if (port_pointer[m] < 0 && ((urgent == 0 && candidates > 1) || urgent > 1))
+        if ((urgent == 0 && candidates > 1) || urgent > 1)
           for (int n = 0; n < CHANNELS; n++)
             if (first[n] == m && grantable[n][m])
               unresolved[n]++;
@@ -490,7 +501,8 @@ module spica_ref_model #(
 
       for (int n = 0; n < CHANNELS; n++) begin
         bit contested = first[n] >= 0 && grantable[n][first[n]];
-        lost_at[(k + TO_SCHEDULER) % HISTORY][n] = contested && winner[first[n]] != n;
+        lost_at[(k + TO_SCHEDULER) % HISTORY][n] = contested && winner[first[n]] != n
+                                                && winner_urgent[first[n]];
         keep_at[(k + TO_SCHEDULER) % HISTORY][n] = contested && winner[first[n]] != n
                                                 && !winner_urgent[first[n]];
         grant_at[(k + TO_SCHEDULER) % HISTORY][n] = (contested && winner[first[n]] == n) ? first[n] : -1;
