@@ -720,4 +720,8 @@ rule of the specification, and each is stated here so that it can be judged.
    W10   The allocator grew from about 2,400 to about        The top stays under its ceiling of 30,000 cells and
          13,700 cells, most of them for the flows' service   meets 900 MHz, but the spine needs a placement
          counts and their comparisons.                       density of 0.40 to keep them inside it.
+   W11   The grant-pipeline protocol model still has the     The stage register, the spare-beat and spare-credit
+         single-stage allocator (grant in cycle 4, first     rule and the 10-cycle first beat are covered by the
+         beat in cycle 9).                                   testbench, the grant-port proof and the shared-port
+                                                             model only.
    ====  ==================================================  ===================================================

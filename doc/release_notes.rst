@@ -687,3 +687,12 @@ the round's capped refill and then that quantum. No pin or register
 changes. Both levels are built from that RTL, and the top flow holds the
 partitions' control, scan and stored-beat pins to their budgets (release 2.0
 record, sections 6 and 8).
+
+The head's spine divides shared master ports by a two-stage allocator
+(findings DR-52 to DR-54; release 2.0 record, section 9). For integrators,
+the first beat of a reply now leaves its master port 10 cycles after it
+moved on the channel link, against 9 before and a bound of 11, a port's
+credit loop is one cycle longer, and a partition's first choice meets its
+outcome one cycle later (``gnt_lost`` and ``gnt_keep`` three cycles after
+``req_first_port``). No pin or register changes. ``gnt_lost`` now reports
+only losses to urgent first choices.

@@ -197,6 +197,19 @@ fill, taps or macros. Each run has its record in this folder.
    V14   both        bench of 2b8064f in the simulator:     bench       --        --      --        --        --    --        verification, section 19
                      DR-51 case passes; shared_ports
                      fails 5 of 14 cases
+   V15   both        two-stage allocator (46b595a,          bench       --        --      --        --        --    --        verification, section 20
+                     f094bec) in the simulator: 25
+                     shared-port windows pass, seeds 1-6
+   F19   spica_chan  function groups of 58af287, clean      sign-off    --        --      --        --        --    --        release_2_0, section 9
+                     checkout: bench, coverage, mutants
+                     29/30 and 18/20 pass
+   F19   spica_qrs   same run: mutants 27/30 and 18/20      sign-off    --        --      --        --        --    --        release_2_0, section 9
+   L4    spica_chan  layout of f2bd5cb, clean checkout;     sign-off    +43.7     0       +7.4      0         0     --        release_2_0, section 9
+                     run P19: slack, electrical and
+                     layout groups
+   L4    spica_qrs   top at density 0.40, 28 spare          sign-off    +51.0     0       +9.3      0         0     --        release_2_0, section 9
+                     groups; run P19, same groups
+   L4    slice       flat timing and own checks: PASS       flat        +32.5     0       +8.0      --        --    --        release_2_0, section 9
    ====  ==========  =====================================  ==========  ========  ======  ========  ========  ====  ========  =========================
 
 Run S11 is the figure source of the README for release 1.2, and the release
