@@ -548,3 +548,159 @@ and the clock tree (tap spread 1.6 ps, insertion 299.5 ps, skew 33.0 ps).
 ended without an error. The final DEFs of both levels have the sha256 of a
 build of the same commit in the working repository, from which the pictures
 were drawn.
+
+9 Two-stage allocator (DR-52 to DR-54)
+======================================
+
+The spine gave a shared port to the first choices that named it, so what a
+partition got of the port followed how often its own scheduler named it, not
+the division of the interface specification (section 4.4). Three
+partitions in a chain left the middle one at 0.600 beats per cycle, a port
+shared with a partition that had no other port went 0.607 to 0.393, DR-29's
+port 4 was busy 0.914, and with every partition on every port queues waited
+past their bound (findings DR-52 to DR-54). A partition's first choice
+cannot follow the division: it sees neither the other partitions' traffic
+nor, until three cycles later, its own grants. Rules tried on the way showed
+the same limit: a first pass that gives a contested port to the partition
+that trails there, and a fill pass that prefers the least served flow, still
+failed five cases while the grants followed the first choices. Moves after
+the passes met every case, but in one cycle with the passes the allocator
+needed 1.99 ns.
+
+Commit 46b595a splits the allocator into two stages. The first makes the
+first pass and the fill pass. The second, one cycle later, moves at most one
+displaced, one steered and one traded grant, from each partition's lag on
+each port (3 bits) and each flow's service in strides of 2048 divided by its
+quantum. The allocation in the second stage counts as taken where it holds a
+pair's last beat or a port's last credit (new flags of the beat and credit
+counters), and a move onto a new pair needs a second of each. ``gnt_lost``
+now marks only losses to urgent first choices. The partition keeps four
+first choices in flight instead of three, and the first beat takes 10 cycles
+(bound 11). Commit f094bec forms the moves of every partition side by side
+and then picks among them. The function is the same (200,000 random cycles
+compared in the simulator, and every bench figure equal), and the top went
+from -128.6 ps to +46.8 ps of setup after the clock tree.
+
+.. table:: The allocator's steps toward the top's timing (same layout flow)
+
+   ==============================  ============  ===========  ============================
+   Form                            Cells         Setup, CTS   Limit or failure
+   ==============================  ============  ===========  ============================
+   moves in the passes' cycle      29,086 top    -883.6 ps    lag to lag through the moves
+   two stages, moves in series     28,340 top    -382.1 ps    14-bit service compares
+   8-bit compares, series moves    about 24,400  -128.6 ps    credit flag to credit flag
+   moves side by side (f094bec)    24,389 top    +46.8 ps     spares 0.94% of cell area
+   ==============================  ============  ===========  ============================
+
+The top's cell area rose from 2,803 to about 4,300 um2. The spare grid went
+from 24.3 x 27.0 um to 19.44 x 21.6 um (28 groups, 1.15%, commit 58af287).
+At the placement density of 0.30 the placer spread cells into the outer
+strips and the channel between the west partitions, and global routing
+failed (11% of the die over capacity). At 0.40 (commit f2bd5cb) the cells
+stay in the spine, and the top routes with +31.8 ps of setup and +10.0 ps of
+hold in the flow's own timing.
+
+Run V15 ran the bench in the simulator (verification record, section 20):
+all 25 shared-port windows pass on seeds 1 to 6, where 13 fail on the RTL of
+2b8064f, and every other run passes with 57.606 GB/s and a first-beat
+latency of 10 cycles. The protocol model runs the new allocator, and ``make
+model`` passes, with the former DR-49 case (``shared_ports_three``) among the
+passing runs and a must-fail run that still finds it on the release 2.0
+allocator (Spica-QRS protocol model check). The grant-port proof now runs by
+induction with the invariants it needs (commit 7d59a5a): both tasks pass.
+
+Run F19 is sign-off's function groups (``make function-chan
+function-qrs``, as CI runs them) from a clean checkout of 58af287, whose RTL
+and bench are those of the head. Both levels passed lock, design, bench,
+coverage and mutants in 69 minutes.
+
+.. table:: Run F19
+
+   ============================  ======================  ======================
+   Figure                        Partition               Top
+   ============================  ======================  ======================
+   Bench runs                    15 of 15                16 of 16
+   Simulation time of the runs   12.2 s                  13.4 s
+   Lines / branches covered      100% / 98.9%            100% / 99.4%
+   Mutants, all / control        29 of 30 / 18 of 20     27 of 30 / 18 of 20
+   ============================  ======================  ======================
+
+The Verilator bench gives the same kind of figures as the simulator: DR-29
+at a share error of 0.000 and port 4 busy 1.000, the largest share error
+0.062 (pair beside two others) and the longest wait 0.635 of its bound. The
+partition's draw left survivors 19 (an aging bit, listed since V12), 103
+(``pass`` with the pointer test stuck at 1) and 109 (an error flag bit of the
+slot lists); the top's left 0 (a term of the fill order stuck at 1), 13
+(listed since V12), 28 (``urgent_contest`` of port 0 stuck at 0), 95 (a
+head-load condition of a port queue) and 97 (a new-round condition). None
+has a case yet. The branches not covered are those of run S18.
+
+Run L4 laid out both levels from a clean checkout of f2bd5cb by the
+committed flow, in 7 minutes 40 seconds on 4 threads. Its final DEFs have the
+sha256 prefixes ``410b525d3a808ca3`` (partition) and ``eb0fde604a3b5630``
+(top), the same as a build in another working tree. The partition's views
+went into ``views/`` (commit 89e4084). Run P19 judged those layouts with
+sign-off's slack, electrical and drop groups, and then with every other
+group but the function groups, ``levels``, ``goals`` and ``record``.
+
+.. table:: Runs L4 and P19
+
+   ============================  ======================  ======================
+   Figure                        Partition               Top
+   ============================  ======================  ======================
+   Setup / hold (sign-off)       +43.7 / +7.4 ps         +51.0 / +9.3 ps
+   Cells (synthesis)             20,513                  24,389
+   Static drop, VDD / VSS        0.73% / 0.74%           0.48% / 0.45% (own cells)
+   Power at the workload (TT)    30.9 mW                 11.2 mW (own cells)
+   Cell area                     3,665.4 um2             4,652.2 um2
+   Wire length                   163,102 um              491,843 um
+   ============================  ======================  ======================
+
+At the partition the second run passed 20 groups: size, equiv, rtl,
+structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+corners, parasitics, clocks, sdc, constrained, exceptions and gatesim (24 of
+24 runs of the routed netlist). Its ``rebuilt`` group failed on f2bd5cb,
+whose committed views were still the former partition's; on 7d59a5a, whose
+views are this build's (commit 89e4084), it passes 4 of 4.
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 4051 s
+    PASS  power        3 of 3 items passed, 4133 s
+    PASS  ir           2 of 2 items passed, 4169 s
+    figures: synth_cells=20504 die_area_um2=9629.8 core_area_um2=9243.5 cell_area_um2=3665.4 wire_length_um=1.631e+05 power_mw=30.939
+    SIGNOFF FAIL spica_chan (not signed off): 20 passed; failed: rebuilt; not applicable: frozen, antenna, faults
+
+At the top the second run passed 22 groups: the same as the partition's and
+slack and electrical, with gatesim 24 of 24 and drc on 36 of 98 windows.
+``rebuilt`` failed there for the same stale views and passes 4 of 4 on
+7d59a5a. The top's power and drop groups counted the top's own cells only
+(macro power 0): 11.2 mW and 0.48% on VDD, where the whole run S18 counted
+130.7 mW and 1.61% with the partitions' currents. The top's drop with the
+partitions at the placement density of 0.40, which the top flow had lowered
+to 0.30 for the drop at the spine centre (commit df7679d), was therefore not
+measured on the head's layout, and stays for the whole sign-off.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2758 s
+    PASS  gatesim      24 of 24 items passed, 3992 s
+    PASS  power        4 of 4 items passed, 4011 s
+    PASS  ir           2 of 2 items passed, 4087 s
+    SIGNOFF FAIL spica_qrs (not signed off): 22 passed; failed: rebuilt; not applicable: frozen, antenna, faults
+
+The project's own checks ran on the same build, and each passed: the
+four-state reset, flat timing in func and shift at SS and FF (setup +32.5 ps,
+hold +8.0 ps, least budget margin 6.1 ps), cell shares (hold buffers 4.30%
+of the partition's cell area and 2.26% of the top's, SLVT cells 8.25% of the
+slice, 12.59% at the top), both proofs, scan shift through every chain of
+the partition and of the slice, the floorplan check, the channel widths and
+the clock tree (tap spread 1.3 ps, insertion 304.5 ps, skew 36.8 ps). Run C3
+ran CI's layout part (``make ci-layouts``) on a clean checkout of 9eecff1:
+the partition's placed netlist is equivalent to its RTL, and both early runs
+and the floorplan check pass.
+
+No whole ``make signoff`` of the head has run, so the head is not signed
+off, and ``runs/signoff.csv`` still holds run S18's figures of commit
+2b8064f. The pictures ``runs/spica_qrs_two_stage.png`` (routed top) and
+``runs/spica_chan_two_stage.png`` are drawn from run L4's layouts.
