@@ -633,7 +633,10 @@ partition's draw left survivors 19 (an aging bit, listed since V12), 103
 slot lists); the top's left 0 (a term of the fill order stuck at 1), 13
 (listed since V12), 28 (``urgent_contest`` of port 0 stuck at 0), 95 (a
 head-load condition of a port queue) and 97 (a new-round condition). None
-has a case yet. The branches not covered are those of run S18.
+has a case yet. The branches not covered are those of run S18. Run F20
+repeated the function groups from a clean checkout of 8154d2c, whose bench
+holds the reference model's change, in 67 minutes: both levels pass with the
+same mutant counts and survivors, lines 100% and branches 98.9% and 99.4%.
 
 Run L4 laid out both levels from a clean checkout of f2bd5cb by the
 committed flow, in 7 minutes 40 seconds on 4 threads. Its final DEFs have the

@@ -204,6 +204,8 @@ fill, taps or macros. Each run has its record in this folder.
                      checkout: bench, coverage, mutants
                      29/30 and 18/20 pass
    F19   spica_qrs   same run: mutants 27/30 and 18/20      sign-off    --        --      --        --        --    --        release_2_0, section 9
+   F20   both        function groups of 8154d2c (model      sign-off    --        --      --        --        --    --        release_2_0, section 9
+                     change): same results as F19
    L4    spica_chan  layout of f2bd5cb, clean checkout;     sign-off    +43.7     0       +7.4      0         0     --        release_2_0, section 9
                      run P19: slack, electrical and
                      layout groups
